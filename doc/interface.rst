@@ -1,0 +1,384 @@
+Cherbourg-VO interface
+======================
+
+The block has three streams on the core clock ``clk``, a register port on
+the housekeeping clock ``hk_clk``, and the scan ports. Every stream is
+valid/ready: a beat is accepted at a rising edge of ``clk`` where both valid
+and ready are high. A source holds its beat stable while valid is high and
+ready is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 128 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hk_clk``
+     - in
+     - 1
+     -
+     - north
+     - housekeeping clock, 40 MHz, asynchronous to ``clk``
+   * - ``hk_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - housekeeping reset, active low
+   * - ``trk_valid``, ``trk_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - west
+     - track stream handshake
+   * - ``trk_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - track record
+   * - ``trk_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last record of the frame
+   * - ``trk_frame``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - frame number, on every record
+   * - ``odo_valid``, ``odo_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - east
+     - odometry stream handshake
+   * - ``odo_data``
+     - in
+     - 64
+     - ``clk``
+     - east
+     - odometry beat
+   * - ``odo_last``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - last beat of the record
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - east
+     - result stream handshake
+   * - ``res_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - result word
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - eighth word of the frame
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - ``hk_clk``
+     - north
+     - four-phase request and acknowledge
+   * - ``reg_write``
+     - in
+     - 1
+     - ``hk_clk``
+     - north
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``hk_clk``
+     - north
+     - byte address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32, 32
+     - ``hk_clk``
+     - north
+     - write and read data
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static, ``clk``
+     - south
+     - test mode and scan shift enable, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``, ``hk_clk``
+     - south
+     - scan chains, chain 15 on ``hk_clk``
+
+Track record
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0, 31:16
+     - previous frame, left u and v
+   * - 47:32, 63:48
+     - previous frame, right u and v
+   * - 79:64, 95:80
+     - current frame, left u and v
+   * - 111:96, 127:112
+     - current frame, right u and v
+
+Coordinates are signed, in 1/16 pixel, relative to the principal point.
+
+Odometry record
+---------------
+
+A record is exactly two beats, with ``odo_last`` on beat 1. Translation is the
+wheel estimate of the camera's motion, in the same frame and units as the
+pose. The weights are the inverse variances of the wheel estimate that the
+odometry source computes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 15:0, 31:16, 47:32
+     - tx, ty, tz, signed, 1/16 mm
+   * - 0
+     - 55:48
+     - zero
+   * - 0
+     - 63:56
+     - frame number
+   * - 1
+     - 15:0, 31:16
+     - sine and cosine of the heading change, signed Q1.14
+   * - 1
+     - 47:32
+     - translation weight, unsigned
+   * - 1
+     - 63:48
+     - rotation weight, unsigned
+
+Result words
+------------
+
+Eight words leave per frame, word 0 first, ``res_last`` on word 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31:16
+     - bits 15:0
+   * - 0
+     - frame number (31:24), status (23:16)
+     - best hypothesis number (15:10), its inlier count (9:0)
+   * - 1
+     - ty
+     - tx
+   * - 2
+     - slip
+     - tz
+   * - 3
+     - R01
+     - R00
+   * - 4
+     - R10
+     - R02
+   * - 5
+     - R12
+     - R11
+   * - 6
+     - R21
+     - R20
+   * - 7
+     - zero (31:26), track count N (25:16)
+     - R22
+
+Translations are signed 16-bit in 1/16 mm, saturated from the pose's 20-bit
+values. Rotation entries are Q1.14. Slip is unsigned in 1/16 mm and is 0 when
+status bit 0 is clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - meaning
+   * - 0
+     - visual estimate: the best hypothesis had at least ``min_inliers``
+       inliers and the pose is the refined one. When clear, the pose is the
+       odometry pose (R about y from the heading's sine and cosine, t from
+       the wheel translation).
+   * - 1
+     - the configuration was copied into the working set at this frame's
+       start
+   * - 7:2
+     - zero
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``hk_clk``. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
+until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high after
+a read. The requester then lowers ``reg_req``, and ``reg_ack`` falls after it.
+A new request may be raised once ``reg_ack`` is low.
+
+The registers live in the core domain. The request crosses into ``clk``
+through a two-stage synchronizer, the access is performed at one core edge,
+and the acknowledge crosses back through a two-stage synchronizer. An access
+takes about 6 ``hk_clk`` cycles. No register has a read side effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x4356_4F01
+     - block identifier
+   * - 0x0004
+     - ``STATUS``
+     - read
+     - 0
+     - 0 commit pending, 1 frame running, 2 last frame had a visual
+       estimate, 3 configuration taken since the last commit write
+   * - 0x0008
+     - ``COMMIT``
+     - write
+     -
+     - any write asks for the staging set to be copied at the next frame
+       start; reads 0
+   * - 0x000C
+     - ``FOCAL``
+     - read, write
+     - 0x3200
+     - 15:0 focal length, 1/16 pixel
+   * - 0x0010
+     - ``BASELINE``
+     - read, write
+     - 0x0780
+     - 15:0 stereo baseline, 1/16 mm
+   * - 0x0014
+     - ``HYPOTHESES``
+     - read, write
+     - 32
+     - 6:0 hypothesis count H, 1 to 64; 0 is taken as 1 and larger as 64
+   * - 0x0018
+     - ``ITERATIONS``
+     - read, write
+     - 3
+     - 1:0 Gauss-Newton iteration count G
+   * - 0x001C
+     - ``THRESHOLD``
+     - read, write
+     - 64
+     - 15:0 inlier bound on the sum of absolute residuals, 1/16 pixel
+   * - 0x0020
+     - ``MIN_INLIERS``
+     - read, write
+     - 8
+     - 9:0 inliers needed for a visual estimate; below 3 taken as 3
+   * - 0x0024
+     - ``SEED``
+     - read, write
+     - 0xACE1_2468
+     - 31:0 LFSR seed; 0 taken as 1
+   * - 0x0028
+     - ``FRAMES``
+     - read
+     - 0
+     - 15:0 frames completed
+   * - 0x002C
+     - ``DROPPED``
+     - read
+     - 0
+     - 15:0 track frames dropped, 31:16 odometry records dropped
+   * - 0x0030
+     - ``FRAME_CYCLES``
+     - read
+     - 0
+     - 31:0 cycles of the last completed frame, F of the frame schedule
+       plus any result back pressure
+
+Registers 0x000C to 0x0024 are staging registers. A read returns the staging
+value, clamped as stated. Other addresses read 0 and ignore writes. The
+counters wrap.
+
+Requests that meet
+------------------
+
+* A staging write never changes the frame in progress. The working set is
+  copied from the staging set at the first frame start after a write to
+  ``COMMIT``.
+* A ``COMMIT`` write in the same cycle as a frame start is taken by that
+  frame start: the frame runs with the new set and reports status bit 1.
+* A staging write in the same cycle as a frame start that copies is not in
+  the copy; only one access is performed in a core cycle, so this happens
+  only when the commit was already pending.
+* Two writes to one address take effect in their order on the port.
+* ``trk_ready`` and ``odo_ready`` are independent; the order in which the two
+  records of a frame arrive is free.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. With ``scan_mode`` high the synchronizers are
+bypassed.
+
+A core reset (``rst_n``) alone aborts the frame in progress, empties both
+track banks and odometry buffers, returns the configuration and the counters
+to their reset values, and keeps ``trk_ready``, ``odo_ready`` and
+``res_valid`` low until it is released. After the release each input stream
+accepts and discards beats up to and including its next last marker. The
+register port holds a request that arrives during a core reset and performs
+it after the release, and raises no ``reg_ack`` while the core is in reset.
+A request in flight when the core reset is asserted can be performed twice.
+
+A housekeeping reset (``hk_rst_n``) alone clears the port's handshake state
+and lowers ``reg_ack``. The core keeps running. An access whose request had
+already reached the core is completed there; one that had not is not
+performed. The address, direction and data held for an access are not reset,
+so the core never sees them change under a request.
+
+In the first cycle after either reset is released the block accepts beats
+and requests as in normal operation.

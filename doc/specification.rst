@@ -1,0 +1,302 @@
+Cherbourg-VO specification
+==========================
+
+Cherbourg-VO estimates the rover's motion between two stereo frames. Each
+frame brings up to 512 matched tracks and one wheel odometry record. The block
+triangulates the previous frame's points, scores random three-point motion
+hypotheses against every track, refines the best one by Gauss-Newton with the
+odometry as a prior, and sends the pose and the wheel slip out as eight 32-bit
+words. It is one flat level, ``cherbourg_vo``, on IHP SG13G2 with the core
+clock at 128 MHz.
+
+The ports, the register map, the odometry beats and the result words are in
+the interface specification (doc/interface.rst). This document describes how
+the block works inside, with every constant that the reference model and the
+testbench need.
+
+Number formats
+--------------
+
+Every quantity is an integer in a fixed unit. Shifts are arithmetic, so a
+right shift rounds towards minus infinity. Saturation clips to the range of
+the destination.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - unit
+   * - image coordinate (u, v)
+     - signed 16
+     - 1/16 pixel, relative to the principal point of the rectified pair
+   * - point coordinate (x, y, z), translation
+     - signed 20
+     - 1/16 mm, camera frame of the left camera (x right, y down, z forward)
+   * - rotation matrix entry
+     - signed 16
+     - Q1.14 (16384 is 1.0)
+   * - focal length ``focal``
+     - unsigned 16
+     - 1/16 pixel
+   * - baseline ``baseline``
+     - unsigned 16
+     - 1/16 mm
+   * - inverse depth ``inv_z``
+     - unsigned 24
+     - min(2^24 - 1, floor(2^34 / z)) for z in 1/16 mm
+   * - residual
+     - signed 16
+     - 1/16 pixel, measured minus predicted
+
+A pose or hypothesis is a rotation R and a translation t with q = R p + t,
+where p is a point of the previous frame and q the same point in the current
+frame. R is stored row by row, ``r[0]`` = R00 to ``r[8]`` = R22.
+
+Memories
+--------
+
+Every array is built from the 512x32 single-port SRAM of the kit, each behind
+the wrapper ``cvo_sram``. The design has eleven macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - macros
+     - word
+   * - track memory, 2 banks of 512 x 128
+     - 8, bank 0 and 1, slice 0 to 3
+     - slice 0 previous left (u in bits 15:0, v in 31:16), slice 1 previous
+       right, slice 2 current left, slice 3 current right
+   * - point memory, 512 x 64
+     - 2, slice 0 bits 31:0, slice 1 bits 63:32
+     - x in bits 19:0, y in 39:20, z in 59:40, valid in bit 60, bits 63:61 zero
+   * - residual memory, 512 x 32
+     - 1
+     - residual in bits 15:0, weight in 17:16, inlier flag in 31, others zero
+
+A track record from the stream is written at the track's index into the fill
+bank. Index i is the i-th record of the frame, counted from 0.
+
+Reads follow the broadcast register chain. The address register is edge 0,
+the macro latches the address at edge 1, the capture register at each
+macro's output takes the data at edge 2, the bank select and broadcast
+registers at edge 3, and each consumer's operand register at edge 4. A
+consumer that requests a read in cycle c (so that the address register takes
+it at the end of c) sees the data at its input port in cycle c + 4, which is
+``READ_LATENCY`` in ``cvo_pkg``.
+
+Memory slots
+^^^^^^^^^^^^
+
+The cycles of each single-port macro are shared by a fixed plan, counted from
+the start of each phase. Every phase and pass has an even length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - track memory, run bank
+     - point memory
+     - residual memory
+   * - triangulation
+     - slices 0 and 1, one read a cycle
+     - one write a cycle
+     - idle
+   * - first hypotheses
+     - hypothesis unit, odd cycles
+     - hypothesis unit, odd cycles
+     - idle
+   * - scoring pass
+     - broadcast on even cycles, hypothesis unit on odd cycles
+     - the same
+     - idle
+   * - final pass
+     - broadcast on even cycles
+     - the same
+     - written by lane 0
+   * - refinement pass
+     - broadcast every fourth cycle
+     - the same
+     - read by the refinement
+
+The fill bank is written by the input unit in any cycle.
+
+Frame schedule
+--------------
+
+A frame starts one cycle after the latest of three events: the last track
+record of the frame is accepted, its paired odometry record is accepted, and
+the previous frame's eighth result word is accepted. At that start the track
+banks swap, the odometry records swap, the frame's track count N is taken,
+and a pending configuration commit is copied into the working set.
+
+The schedule depends only on N, the hypothesis count H, the Gauss-Newton
+iteration count G and the lane count L. With P = ceil(H / L) passes and
+S = max(2N, L x ``HYP_CYCLES``) cycles a pass, the phases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - N = 512, H = 32, G = 3, L = 4
+   * - triangulation
+     - N + ``TRI_DEPTH`` (40)
+     - 552
+   * - first hypotheses
+     - L x ``HYP_CYCLES`` (192)
+     - 768
+   * - scoring passes
+     - P x S + ``LANE_DEPTH`` (64)
+     - 8,256
+   * - best hypothesis and final pass
+     - ``BEST_CYCLES`` (8) + 2N + ``LANE_DEPTH``
+     - 1,096
+   * - refinement
+     - G x (4N + ``REFINE_DEPTH`` (64) + ``SOLVE_CYCLES`` (320))
+     - 7,296
+   * - results
+     - ``RESULT_CYCLES`` (9)
+     - 9
+   * - frame
+     - F, the sum
+     - 17,977
+
+F counts from the clock edge at which the frame starts to the edge at which
+the eighth result word is accepted, with ``res_ready`` held high. Back
+pressure on the result stream lengthens only the results phase. The
+constants are in ``cvo_pkg`` and in the reference model, and a unit whose
+pipeline is shorter than its constant waits out the difference.
+
+Units
+-----
+
+Input unit
+^^^^^^^^^^
+
+The input unit writes each accepted track record into the fill bank at the
+next index and counts the records. Records after the 512th of a frame are
+accepted and discarded, so N is at most 512. The record with ``trk_last`` set
+closes the frame, and its ``trk_frame`` is the frame's number.
+
+An odometry record is two beats. Beat 0 carries the translation and the frame
+number and beat 1 the rotation and the information weights, as the interface
+specification gives. ``odo_last`` must be set on beat 1. A record that ends on
+another beat is dropped and counted as a dropped odometry record.
+
+Pairing by frame number
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Frames are paired by number, not by order. When the fill bank holds a closed
+track frame with number ft and the fill-side odometry buffer holds a record
+with number fo, the input unit compares them in the next cycle:
+
+* ft = fo: the pair is ready and starts as soon as the previous frame ends.
+* (ft - fo) mod 256 in 1 to 127: the odometry record is older. It is dropped
+  and counted, and ``odo_ready`` rises for the next record.
+* (ft - fo) mod 256 in 128 to 255: the track frame is older. It is dropped
+  and counted, and ``trk_ready`` rises for the next frame.
+
+While the fill bank holds a closed frame, ``trk_ready`` is low. While the
+fill-side odometry buffer holds a whole record, ``odo_ready`` is low.
+
+Triangulation pipeline
+^^^^^^^^^^^^^^^^^^^^^^
+
+The pipeline reads one track a cycle from slices 0 and 1 of the run bank and
+writes one point a cycle into the point memory. From the previous left pixel
+(uL, vL) and the previous right pixel (uR, vR) with disparity d = uL - uR:
+
+* the point is valid when d > 0 and no coordinate saturates,
+* z = focal x baseline / d, x = uL x baseline / d, y = vL x baseline / d.
+
+The exact integer steps are those of ``model/triangulate.py`` and are given
+in `Arithmetic of the units`_.
+
+Hypothesis unit
+^^^^^^^^^^^^^^^
+
+The hypothesis unit is a sequencer over a small shared datapath with a
+pipelined multiplier, an adder, and a divider and square root unit. For
+hypothesis h it draws three track indices from a 32-bit Galois LFSR, reads
+the three points and the three current pixel pairs on odd cycles,
+triangulates the current pairs, and solves the rigid motion that takes the
+first triangle onto the second.
+
+The LFSR is loaded from the working ``seed`` at each frame start (a seed of 0
+is taken as 1). Each draw steps it once and takes index = (s[31:16] x N) >>
+16, where s is the state after the step. The step shifts right and, when the
+bit shifted out is 1, XORs the polynomial 0x80200003 into the state.
+Hypothesis h uses draws 3h, 3h + 1 and 3h + 2.
+
+A hypothesis is empty (``valid`` = 0) when two indices repeat, when a point
+or current pair is invalid, or when the triangle is degenerate. An empty
+hypothesis scores zero inliers. Every hypothesis takes exactly
+``HYP_CYCLES`` cycles.
+
+The first L hypotheses are computed before the first pass. During pass p the
+unit computes hypotheses (p + 1) L to (p + 2) L - 1, which lane (h mod L)
+takes into its second hypothesis buffer. A hypothesis number h >= H is
+loaded as empty.
+
+Scoring lanes
+^^^^^^^^^^^^^
+
+Each lane holds one hypothesis and takes the broadcast track stream, one
+track every two cycles. For a track with stored point p and current pixels
+(uL, vL, uR, vR), the lane transforms q = R p + t, forms ``inv_z`` from q_z,
+projects q through the stereo model, and forms the residuals of the four
+measured coordinates. The predicted right v equals the predicted left v. The
+track is an inlier when the point and hypothesis are valid, q_z is at least
+1024 (64 mm), and the sum of the absolute residuals is below ``threshold``.
+The weight is 2 for a sum at most ``threshold`` / 2, 1 for other inliers and
+0 for outliers.
+
+A lane switches to its second hypothesis buffer at the first track of a
+pass, marked in the stream, and reports its inlier count when the pass's
+last track leaves its pipeline.
+
+Best hypothesis and final pass
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The best hypothesis has the most inliers. A tie goes to the lower hypothesis
+number. In the final pass lane 0 scores the best hypothesis again and writes
+each track's residual word into the residual memory at the track's index.
+
+Refinement and solver
+^^^^^^^^^^^^^^^^^^^^^
+
+Each Gauss-Newton iteration makes one refinement pass and one solve. In the
+pass lane 0 holds the current pose, starting from the best hypothesis, and
+hands the refinement each track's transformed point, ``inv_z`` and four
+residuals. The refinement reads the track's weight from the residual memory
+and forms one Jacobian row a cycle (left u, left v, right u, right v) over the
+six pose parameters (rotation w, translation dt). Each of the 27
+accumulators (21 of the normal matrix, 6 of the right-hand side) adds one
+weighted product into its 48-bit sum every cycle.
+
+The solver adds the odometry prior, clamps any pivot below a floor, solves
+the 6x6 system, and updates R to (I + [w]x) R and t to (I + [w]x) t + dt.
+The exact steps are those of ``model/refine.py``.
+
+When the best hypothesis has fewer inliers than the working ``min_inliers``
+(taken as 3 when set lower), every phase still runs for its fixed length,
+the update is suppressed, and the frame reports the odometry pose with
+status bit 0 clear.
+
+Results
+^^^^^^^
+
+Eight words leave per frame, as the interface specification gives. Slip is
+the sum of the absolute differences between the best hypothesis's
+translation, taken before refinement, and the wheel translation, saturated to
+16 bits. It uses the images only, so a wheel prior in the refinement cannot
+pull it towards the wheels.
+
+Arithmetic of the units
+-----------------------
+
+The reference model in model/ is the exact definition of every unit's
+arithmetic. The sections below give the steps.
