@@ -372,7 +372,10 @@ to their reset values, and keeps ``trk_ready``, ``odo_ready`` and
 accepts and discards beats up to and including its next last marker. The
 register port holds a request that arrives during a core reset and performs
 it after the release, and raises no ``reg_ack`` while the core is in reset.
-A request in flight when the core reset is asserted can be performed twice.
+The port learns of the core reset through a two-stage synchronizer, so the
+acknowledge of an access that the core performed just before the reset can
+still rise in the first two ``hk_clk`` cycles of the reset. A request in
+flight when the core reset is asserted can be performed twice.
 
 A housekeeping reset (``hk_rst_n``) alone clears the port's handshake state
 and lowers ``reg_ack``. The core keeps running. An access whose request had
@@ -381,4 +384,6 @@ performed. The address, direction and data held for an access are not reset,
 so the core never sees them change under a request.
 
 In the first cycle after either reset is released the block accepts beats
-and requests as in normal operation.
+and requests as in normal operation. After a housekeeping reset the port
+starts a request only once it has seen the core's acknowledge low, which
+takes two ``hk_clk`` cycles after the release.

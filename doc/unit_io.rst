@@ -1,0 +1,301 @@
+Input, register port and results
+================================
+
+These notes cover the input unit (``cvo_input``), the two halves of the
+register port (``cvo_reg_port`` on ``hk_clk``, ``cvo_registers`` on ``clk``),
+the result unit (``cvo_results``) and the wrappers of kit cells. The streams,
+the register map and the result words are defined in the interface
+specification, and the pairing rules in the specification. Only what those
+documents leave open is written down here.
+
+Input unit
+----------
+
+Each stream has its own small state. The track side keeps a record count, a
+closed flag and a discard flag. The odometry side keeps a beat state and a
+full flag, and writes beat 0 and beat 1 straight into the fields of the
+fill-side record, so a record that turns out malformed costs nothing but the
+drop count. ``trk_ready`` is the inverse of the closed flag and ``odo_ready``
+the inverse of the full flag, both ANDed with the synchronized core reset.
+
+We use the synchronized reset as data there because the interface asks for
+beats to be accepted in the first cycle after the release. A registered ready
+would lose that cycle. Synthesis must time this path from the reset
+synchronizer's second stage to the two ports.
+
+The pairing compare runs in the cycle after both sides are complete, as an
+8-bit subtraction of the two frame numbers. Its result is registered, so
+``frame_ready`` rises, or the older side is dropped, at the edge that ends
+that cycle. The compare is held off while ``frame_ready`` is high, so the
+edge of ``frame_start`` that frees both sides cannot start a second compare.
+
+The odometry beat state decides the fate of each record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - beat accepted with ``odo_last``
+     - beat accepted without ``odo_last``
+   * - discard after reset
+     - to beat 0, not counted
+     - stays
+   * - beat 0
+     - record dropped and counted (one beat)
+     - to beat 1
+   * - beat 1
+     - record complete, buffer full
+     - to long record
+   * - long record
+     - record dropped and counted, to beat 0
+     - stays
+
+A record of three or more beats is therefore counted once, when its last
+beat arrives.
+
+The track write has one register stage. A record accepted at edge k is
+written by the macro at edge k + 1. ``wr_data`` is the only register on the
+gated write clock. The gate opens in every cycle that accepts a record
+(``write_clock_enable`` = ``trk_valid`` AND ``trk_ready``), so these 128 flops
+have no enable of their own. ``wr_index`` and ``wr_bank`` stay on ``clk``
+because they are loaded from other ``clk`` registers, and a register on a
+derived clock that samples a register of the root clock races in the
+simulator.
+
+.. list-table:: Port added to the agreed interface
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``write_clk``
+     - in
+     - gated ``clk`` from the write path's root gate, enabled by
+       ``write_clock_enable``; may be tied to ``clk``
+
+An assertion in the unit checks that ``frame_start`` comes only while
+``frame_ready`` is high.
+
+Register port
+-------------
+
+The crossing is a four-phase level handshake with the idle value 0 on both
+sides. Only ``req_level``, ``ack_level`` and the core's reset state pass
+through synchronizers. The address, direction and write data come from
+registers of ``cvo_reg_port`` that have no reset and load only when an
+access starts, and the read data comes from a register of ``cvo_registers``
+that has no reset and loads only at a read.
+
+.. list-table:: cvo_reg_port
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``hk_clk``, ``hk_rst_n``
+     - in
+     - 1, 1
+     - housekeeping clock and its synchronized reset
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - the requester's side of the port
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_rdata`` is ``core_rdata`` passed through
+   * - ``req_level``
+     - out
+     - 1
+     - request toward the core
+   * - ``addr_hold``, ``write_hold``, ``wdata_hold``
+     - out
+     - 16, 1, 32
+     - held access, stable while ``req_level`` is high
+   * - ``ack_level``, ``core_rdata``
+     - in
+     - 1, 32
+     - from ``cvo_registers``, asynchronous
+   * - ``core_in_reset``
+     - in
+     - 1
+     - 1 while the core is in reset (the inverse of the synchronized core
+       reset)
+
+An access starts at an ``hk_clk`` edge where ``reg_req`` is high, the port is
+idle (``req_level`` and ``reg_ack`` low) and the synchronized acknowledge is
+low. ``reg_ack`` rises at the edge after the synchronized acknowledge is seen
+high, provided the synchronized core reset state is 0. Once ``reg_req``
+falls, ``req_level`` and ``reg_ack`` fall at the next edge. On the core side
+the access is performed at the edge where the synchronized request is high
+and ``ack_level`` is still low, and ``ack_level`` is simply the synchronized
+request delayed by one register.
+
+At 128 and 40 MHz the bench sees ``reg_ack`` high 4 ``hk_clk`` cycles after
+``reg_req`` rises, and the port can start the next access 3 cycles after
+``reg_req`` falls, so back-to-back accesses take about 8 cycles each.
+
+Both synchronizers of ``cvo_reg_port`` reset to 1. After a housekeeping reset
+the port therefore waits until it has seen the core's acknowledge low through
+both stages before it starts an access. Without this, a short housekeeping
+reset that cut an acknowledged access could let the next request meet the old
+acknowledge, which the core had not yet lowered, and receive ``reg_ack`` for
+an access that was never performed. A request raised in the first cycle after
+the release is held for those two cycles and then runs as usual.
+
+An acknowledge that is already high stays high through a core reset until
+``reg_req`` falls. The read data register has no reset, so the value under
+it is still the one that was read.
+
+Writes to ``HYPOTHESES``, ``MIN_INLIERS`` and ``SEED`` are clamped as they are
+written, so the staging set, its reads and the working set hold only legal
+values. ``ITERATIONS`` takes bits 1:0 as written, including 0.
+
+The working set, ``config_copied`` and the ``STATUS`` bits follow one rule
+at a frame start: the set is copied when a commit is pending or a ``COMMIT``
+write is performed in that cycle, ``config_copied`` takes that outcome for the
+frame, and the pending commit is cleared. Bit 3 of ``STATUS`` is set by a copy
+and cleared by a ``COMMIT`` write that no start takes in the same cycle.
+
+Result unit
+-----------
+
+The unit takes its inputs only in the cycle of the start pulse. The edge that
+ends that cycle loads words 0, 1 and 3 to 7, the low half of word 2 and the
+three absolute translation differences for slip. The next edge adds the
+saturated sum of the differences into the high half of word 2 and raises
+``res_valid``. The words leave from a shift register, so ``res_data`` comes
+straight from flops.
+
+With the start pulse in cycle c and ``res_ready`` held high, the words are
+accepted at the edges that end cycles c + 2 to c + 9, which is
+``RESULT_CYCLES`` (9) edges after the pulse's cycle. Back pressure adds one
+cycle for each cycle in which ``res_ready`` is low while ``res_valid`` is
+high. The unit's clock must run from the start pulse's cycle to the cycle of
+``done``.
+
+.. list-table:: cvo_results
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``start``
+     - in
+     - 1
+     - one-cycle pulse, inputs valid in the same cycle
+   * - ``frame``, ``status_visual``, ``status_copied``
+     - in
+     - 8, 1, 1
+     - word 0 fields
+   * - ``best_index``, ``inliers``
+     - in
+     - 6, 10
+     - best hypothesis and its inlier count
+   * - ``pose``, ``best``
+     - in
+     - ``pose_t``
+     - refined pose, and best hypothesis before refinement (slip)
+   * - ``odo``
+     - in
+     - ``odometry_t``
+     - the frame's odometry record
+   * - ``count``
+     - in
+     - 10
+     - track count N
+   * - ``res_ready``
+     - in
+     - 1
+     - result stream
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - out
+     - 1, 32, 1
+     - result stream, ``res_valid`` low in reset
+   * - ``done``
+     - out
+     - 1
+     - ``res_valid`` AND ``res_ready`` AND ``res_last``, high in the cycle
+       whose edge accepts word 7
+
+``done`` is combinational from ``res_ready``, so whatever it feeds (the
+frame control and the ``FRAMES`` counter) sits on the result port's input
+budget.
+
+When status bit 0 is clear the unit sends the odometry pose. R is
+[[c, 0, s], [0, 16384, 0], [-s, 0, c]] with s and c the record's sine and
+cosine, and t is the wheel translation. The negation wraps in 16 bits, so a
+sine of -32768 gives R20 = -32768. Slip is 0 in that case. The model in
+``model/results.py`` computes the same words.
+
+Wrappers
+--------
+
+``cvo_sram`` ties ``A_DLY`` high and the BIST port off, and drives
+``A_WEN`` and ``A_REN`` from ``enable`` and ``write``, so the macro sees no
+access while ``enable`` is low. ``cvo_clock_gate`` holds one
+``sg13g2_slgcp_1``. ``cvo_sync`` has the stages ``sync_stage1`` and
+``sync_stage2`` with a reset value parameter, and ``cvo_reset_sync`` has the
+stages ``reset_stage1`` and ``reset_stage2``, with the raw reset selected
+after them while ``scan_mode`` is high.
+
+Constraints
+-----------
+
+The crossing needs these exceptions beside the false paths through the
+synchronizers' first stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - limit
+     - reason
+   * - ``addr_hold``, ``write_hold``, ``wdata_hold``
+     - ``clk`` registers of ``cvo_registers``
+     - 15 ns, data path only
+     - the core uses them at least two ``clk`` periods after they change
+   * - read data register of ``cvo_registers``
+     - ``reg_rdata``
+     - 15 ns, data path only
+     - loaded with ``ack_level``, read three ``hk_clk`` edges later
+
+Unit testbench
+--------------
+
+``scripts/unit_io.sh`` builds ``tb/units/cvo_io_tb.sv`` in the simulator and
+runs it. ``SEED`` selects the random seed and ``CASES`` the number of result
+cases, which ``tb/units/cvo_io_cases.py`` draws and passes through
+``model/results.py`` into the build folder. The bench uses simple models of
+the clock gate and the SRAM macro from ``tb/units/``.
+
+The input part sends frames with random valid gaps on both streams, frame
+numbers that wrap past 255, missing track frames and odometry records,
+one-beat and three-beat records, and frames of 1 to 3, 511, 512 and 513 to
+530 records. A model of the frame control starts each ready frame after a
+random delay, checks ``ready_frame``, ``ready_count`` and ``ready_odo``
+against pairs worked out from the heads of the two lists, and reads the run
+bank back through ``cvo_sram``. The drop counters are checked at the end of
+every group of frames. A core reset is applied in the middle of a track
+frame and in the middle of an odometry record, and the frames after it are
+checked against the lists less the one on each stream that was cut.
+
+The register part covers reset values, clamping, unused and unaligned
+addresses, commit and copy, a ``COMMIT`` write in the cycle of a frame start,
+a staging write in the cycle of a copying start, accesses with ``hk_clk``
+between 31 and 56 MHz, each reset alone at a random point of an access, a
+request raised during a core reset, and a request raised in the first cycle
+after each reset. Every acknowledge must follow at least one access performed
+by the core. An access that is not cut is performed exactly once, and one cut
+by a housekeeping reset at most once.
+
+The result part runs the model's cases with random back pressure, and every
+third case with ``res_ready`` held high, where it checks the acceptance edge
+of each word.
+
+The random cases do not reach the short housekeeping reset that the reset
+value of 1 in the acknowledge synchronizer guards against: the bench passes
+with a reset value of 0 as well.
