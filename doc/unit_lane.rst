@@ -5,10 +5,11 @@ Two units of the block turn pixel coordinates into geometry. The
 triangulation pipeline (``cvo_triangulate``) makes one point a cycle from a
 previous-frame pixel pair, and each scoring lane (``cvo_lane``) scores one
 track at a time against a motion hypothesis. Both are fixed-latency pipelines
-with no stall, and both share one pipelined restoring divider
-(``cvo_divider``). This page gives their exact integer arithmetic, which the
-reference model (``triangulate`` and ``score_track``) repeats bit for bit,
-their pipeline timing and how they are tested.
+with no stall. The triangulation pipeline divides with the pipelined
+restoring divider ``cvo_divider``, and the lane has a divider of its own for
+the constant dividend 2^34. This page gives their exact integer arithmetic,
+which the reference model (``triangulate`` and ``score_track``) repeats bit
+for bit, their pipeline timing and how they are tested.
 
 Shifts are arithmetic and round towards minus infinity. Saturation clips to
 the range of the destination, so sat20 clips to -524,288 to 524,287 and sat16
@@ -39,8 +40,8 @@ subtracts the divisor, and keeps the difference when it is not negative.
 
 The caller must keep ``dividend >> QUOTIENT_WIDTH`` below the divisor, so that
 the quotient fits. The quotient appears ``QUOTIENT_WIDTH / STEPS`` clock edges
-after the operands. Both units use two steps a stage, which keeps each stage
-at two subtractions of at most 20 bits.
+after the operands. The triangulation pipeline uses two steps a stage, which
+keeps each stage at two subtractions of at most 20 bits.
 
 Triangulation
 -------------
@@ -148,12 +149,14 @@ Scoring lane
 A lane holds two hypotheses. One is active, and the other waits for the next
 pass. ``hyp_load`` writes the waiting buffer. A track with ``in_first`` makes
 the waiting buffer active at the clock edge that registers the track, so
-this track and all later ones use it. A track reads the rotation in the two
-cycles after it is registered, and its translation and valid bit are copied
-into the pipeline in the second of them. The last track of the previous pass
-has therefore finished with the other buffer when the first track of a pass
-is registered, and a load may come in the very next cycle. ``hyp_load`` must
-never come in the same cycle as ``in_first``.
+this track and all later ones use it. A track reads the rotation in the cycle
+it is offered and in the next one, and its translation and valid bit are
+copied into the pipeline in the cycle after that. A track with ``in_first``
+therefore reads the waiting buffer directly in its first cycle. The last
+track of the previous pass has finished with the other buffer when the first
+track of a pass is registered, and a load may come in the very next cycle.
+``hyp_load`` must never come in the same cycle as ``in_first``, because that
+track is reading the buffer the load would write.
 
 Tracks must be at least two cycles apart, and any larger spacing is allowed.
 
@@ -183,8 +186,9 @@ Arithmetic
      - pu_L = sat16((q_x x g) >> 18), pv = sat16((q_y x g) >> 18)
      - products 45 bits
    * - 6
-     - pu_R = sat16(((q_x - baseline) x g) >> 18)
-     - q_x - baseline signed 21, product 46 bits
+     - pu_R = sat16(((q_x - baseline) x g) >> 18), formed as
+       (q_x x g - baseline x g) >> 18
+     - products 45 and 40 bits
    * - 7
      - e = sat16(measured - predicted) for uL, vL, uR, vR, with pv as the
        prediction of both v
@@ -205,8 +209,9 @@ Step 1 rounds the rotation to the nearest unit, with halves going up. The
 sum cannot overflow 38 bits, since each product is at most 2^34 in size. In
 step 3 the divider divides the constant 2^34 by q_z[18:0]. Its result is used
 only for q_z above 1,024, where it is below 2^24, and the two clamped cases
-are chosen by flags that travel beside the divider. Note that a q_z of
-exactly 1,024 gives 2^24 - 1 and still passes the depth test of step 9.
+are chosen from q_z in its delay line when the quotient is ready. Note that a
+q_z of exactly 1,024 gives 2^24 - 1 and still passes the depth test of
+step 9.
 
 The gain g is focal / q_z scaled by 2^18. The truncation of g moves a
 prediction by at most abs(q_x) / 2^18, which is under half a unit for points
@@ -222,48 +227,55 @@ Timing
 
 A track offered with ``in_valid`` in cycle 0 leaves with ``out_valid`` in
 cycle 34. The table gives the cycle in which each register holds the track's
-value. When the
-track carries ``in_last``, ``count_valid`` is high in the same cycle 34 for
-one cycle, and ``count`` holds the pass's inlier count. The frame schedule
-allows ``LANE_DEPTH`` (64) cycles.
+value. When the track carries ``in_last``, ``count_valid`` is high in the
+same cycle 34 for one cycle, and ``count`` holds the pass's inlier count. The
+frame schedule allows ``LANE_DEPTH`` (64) cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - registers holding the track
-   * - 1
-     - operand registers
-   * - 2, 3
+   * - 1, 2
      - rotation operands, first and second half
-   * - 5, 6
+   * - 4, 5
      - rotation products, first and second half
-   * - 6, 7
+   * - 5, 6
      - sums of step 1
-   * - 8
-     - q, into the divider
-   * - 20
+   * - 7 to 18
+     - q, read by divider stage k in cycles 7 + 2k and 8 + 2k
+   * - 19
      - quotient
-   * - 21
+   * - 20
      - inv_z
-   * - 24, 25
-     - focal x inv_z
-   * - 26
-     - g and q_x - baseline
-   * - 29, 30
+   * - 23, 24
+     - inv_z times the low and the high digit of focal
+   * - 25
+     - g
+   * - 28, 29
      - prediction products
-   * - 30, 31
+   * - 29, 30
      - predictions
-   * - 32
+   * - 31
      - errors
-   * - 33
+   * - 32
      - sum of absolute errors
+   * - 33, 34
+     - q, inv_z and the errors at the outputs
    * - 34
-     - residual word, count and every output
+     - residual word, index and count
 
-Because tracks are at least two cycles apart, we run each multiplier twice
-per track where that saves one. Five multipliers take the nine rotation
-products.
+Because tracks are at least two cycles apart, every multiplier and every
+divider stage works for a track in two consecutive cycles. A factor that has
+no partner for the second cycle is split into two signed 8-bit digits and
+goes through an 8-bit multiplier, one digit a cycle. For a 16-bit value v the
+split is v = lo + 2^8 hi + 2^16 c. Here lo is the low byte read as signed.
+The high byte, read with the sign of v, plus bit 7 gives a sum h, and hi is h
+modulo 2^8 read as signed, while the carry c is set when h is at least 128.
+For example a focal length of 0xFFFF splits into lo = -1, hi = 0 and c = 1.
+The carry's product is a shifted copy of the other factor, so it is added
+from a register that already holds that factor. The rotation products use
+four multipliers and one digit multiplier.
 
 .. list-table::
    :header-rows: 1
@@ -283,16 +295,23 @@ products.
    * - 3
      - r_10 x
      - r_12 z
-   * - 4
-     - r_11 y
-     - idle
+   * - digit
+     - hi(r_11) y
+     - lo(r_11) y
 
-The first cycle's products give s_x and the first two terms of s_y, and the
-second cycle's give s_z and the last term of s_y. One more multiplier forms
-g, and two form the predictions, with pu_L and pv in the first cycle and pu_R
-in the second. Every value that waits for a later step (the current pair, q,
-inv_z, the index and the pass flags) moves through registers that load only
-when the track's valid bit reaches them, one register per two cycles.
+The first cycle's products give s_x and the first terms of s_y, and the second
+cycle's give s_z and the rest of s_y, so one adder serves s_x and s_z and
+another both parts of s_y. The carry of r_11 adds 4 y to t_y, which the
+translation register holds in 23 bits for this purpose. The gain takes focal
+one digit a cycle, with the carry adding inv_z x 2^16 from the inv_z delay
+line. One multiplier forms q_x x g and then q_y x g, and a digit multiplier
+forms baseline x g beside it. Its carry share (g x 2^16) comes from a copy of
+g, because the next track may replace g by then. The divider for step 3 has
+six stages that each resolve four quotient bits in two cycles, and they read
+the divisor from the q delay line. Every value that waits for a later step
+(the current pair, q, inv_z, the index and the pass flags) moves through
+registers that load only when the track's valid bit reaches them, one register
+per two cycles.
 
 Ports
 ^^^^^
@@ -367,9 +386,9 @@ built with them.
      - cells without clock gates
      - also met at
    * - ``cvo_lane``
-     - 24,287
-     - 5,062
-     - 29,757
+     - 20,269
+     - 4,537
+     - 26,574
      - 6.0 ns
    * - ``cvo_triangulate``
      - 9,348
@@ -378,10 +397,12 @@ built with them.
      - 6.0 ns
 
 Both units also meet 6.0 ns, so every stage holds at most about 6 ns of logic
-at the slow corner against the 7.8125 ns period. In the lane the eight
-multipliers take about 14,500 cells and the divider about 3,400. A lane whose
-only used outputs are ``count`` and ``count_valid``, as in lanes 1 and up,
-comes to about 23,300 cells.
+at the slow corner against the 7.8125 ns period. The lane's multipliers form
+14 partial products of 8 bits a cycle. A lane whose only used outputs are
+``count`` and ``count_valid``, as in lanes 1 and up, comes to about 19,500
+cells. With every register kept as written, as in the block's synthesis, the
+lane comes to 24,810 cells and 5,533 registers, mostly because synthesis then
+keeps the constant and duplicate registers inside the multipliers.
 
 Unit benches
 ------------

@@ -1,10 +1,11 @@
 // Scoring lane. It holds a motion hypothesis and scores one track every two
 // or more cycles: q = R p + t, inv_z = 2^34 / q_z, the stereo projection of q
 // and the four residuals against the current pair, then the inlier test and
-// the pass's inlier count. Because tracks are at least two cycles apart, the
-// rotation products share five multipliers over two cycles, the projection
-// shares two, and the delay lines advance every second cycle on registers
-// loaded by the travelling valid bit.
+// the pass's inlier count. Because tracks are at least two cycles apart,
+// every multiplier and divider stage is used in two cycles of a track, and the
+// delay lines advance every second cycle on registers loaded by the
+// travelling valid bit. Products with a 16-bit factor that has no spare cycle
+// are split into two signed 8-bit digits, one a cycle.
 module cvo_lane (
   input  logic clk,
   input  logic rst_n,
@@ -29,31 +30,33 @@ module cvo_lane (
 
   import cvo_pkg::*;
 
-  // cycles after the operand register
-  localparam int SUM_A = 4;
-  localparam int SUM_B = 5;
-  localparam int SATURATE = 6;
-  localparam int DIVIDE = 7;
-  localparam int DIVIDE_LATENCY = 12;
-  localparam int INVERSE = DIVIDE + DIVIDE_LATENCY;
+  // cycles after the operand registers
+  localparam int SUM_A = 3;
+  localparam int SUM_B = 4;
+  localparam int SATURATE = 5;
+  localparam int DIVIDE = 6;
+  localparam int DIVIDE_STAGES = 6;
+  localparam int INVERSE = DIVIDE + 2 * DIVIDE_STAGES;
   localparam int GAIN = INVERSE + 5;
   localparam int PROJECT = GAIN + 1;
   localparam int PREDICT_A = PROJECT + 3;
   localparam int PREDICT_B = PREDICT_A + 1;
   localparam int ERROR = PREDICT_B + 1;
   localparam int ABSOLUTE = ERROR + 1;
-  localparam int DECIDE = ABSOLUTE + 1;
+  localparam int CAPTURE = ABSOLUTE + 1;
+  localparam int DECIDE = CAPTURE + 1;
   localparam int OUTPUT = DECIDE + 1;
 
   // delay line lengths, one register per two cycles
   localparam int PAIR_STAGES = ERROR / 2;
   localparam int TAG_STAGES = DECIDE / 2;
-  localparam int Q_STAGES = (DECIDE - SATURATE - 1) / 2;
+  localparam int Q_STAGES = (CAPTURE - SATURATE - 1) / 2;
   localparam int Q_PROJECT_STAGE = (PROJECT - SATURATE - 1) / 2;
-  localparam int DEPTH_STAGES = (INVERSE - DIVIDE - 1) / 2;
-  localparam int INVERSE_STAGES = (DECIDE - INVERSE - 1) / 2;
+  localparam int DEPTH_STAGE = (INVERSE - SATURATE - 1) / 2;
+  localparam int GAIN_STAGE = (GAIN - INVERSE - 1) / 2;
+  localparam int INVERSE_STAGES = (CAPTURE - INVERSE - 1) / 2;
   localparam int DEEP_STAGE = (SATURATE + 3) / 2;
-  localparam int HOLD_STAGE = 2;
+  localparam int HYPOTHESIS_STAGE = 1;
 
   typedef struct packed {
     logic [8:0] index;
@@ -61,11 +64,6 @@ module cvo_lane (
     logic last;
     logic usable;
   } tag_t;
-
-  typedef struct packed {
-    logic not_positive;
-    logic shallow;
-  } depth_t;
 
   logic [OUTPUT:0] live;
 
@@ -75,43 +73,64 @@ module cvo_lane (
   logic [1:0] hypothesis_valid;
   logic active;
 
-  // operand registers, the rest are stage 0 of the delay lines
-  mm_t [2:0] operand_point;
-
   // rotation products
   logic phase_b;
-  logic signed [15:0] rotation_b [5];
-  logic signed [19:0] point_a [5];
-  logic signed [15:0] rotation_q [5];
-  logic signed [19:0] point_q [5];
-  logic signed [35:0] rotation_product [5];
-  mm_t [2:0] translation_hold;
-  mm_t [2:0] translation_sum;
-  logic hypothesis_valid_hold;
+  logic buffer;
+  logic signed [15:0] rotation_b [4];
+  logic signed [19:0] point_a [4];
+  logic signed [15:0] rotation_q [4];
+  logic signed [19:0] point_q [4];
+  logic signed [35:0] rotation_product [4];
+  rot_t r_11;
+  logic [7:0] r_11_high;
+  logic r_11_carry;
+  logic signed [7:0] digit_b;
+  logic signed [7:0] digit_q;
+  logic signed [27:0] digit_product;
+  logic signed [22:0] y_offset;
+  mm_t translation_x_hold;
+  logic signed [22:0] translation_y_hold;
+  mm_t translation_z_hold;
+  mm_t translation_z_sum;
 
-  logic signed [37:0] x_sum;
+  mm_t translation_row;
+  logic signed [37:0] row_total;
+  logic signed [37:0] y_base;
+  logic signed [35:0] y_digit;
+  logic signed [37:0] y_total;
+  logic signed [23:0] x_sum;
   logic signed [37:0] y_part;
-  logic signed [37:0] y_sum;
-  logic signed [37:0] z_sum;
+  logic signed [23:0] y_sum;
+  logic signed [23:0] z_sum;
 
   // delay lines
   tag_t tag_pipe [TAG_STAGES+1];
   pair_t pair_pipe [PAIR_STAGES+1];
   mm_t [2:0] q_pipe [Q_STAGES+1];
-  depth_t depth_pipe [DEPTH_STAGES+1];
   logic [23:0] inverse_pipe [INVERSE_STAGES+1];
 
   // inverse depth
-  mm_t q_z;
+  mm_t q_depth;
   logic [23:0] quotient;
 
   // projection
-  logic signed [41:0] gain_product;
+  logic [7:0] focal_high;
+  logic focal_carry;
+  logic signed [7:0] focal_digit;
+  logic signed [32:0] gain_product;
+  logic signed [24:0] gain_low;
+  logic signed [33:0] gain_sum;
   logic [23:0] gain;
-  logic signed [20:0] x_offset;
-  logic signed [20:0] projection_a;
-  logic signed [45:0] x_product;
-  logic signed [45:0] y_product;
+  logic signed [20:0] projection_b;
+  logic signed [45:0] projection_product;
+  logic [7:0] baseline_high;
+  logic baseline_carry;
+  logic signed [7:0] baseline_digit;
+  logic signed [32:0] baseline_product;
+  logic [23:0] baseline_gain;
+  logic signed [45:0] right_first;
+  logic signed [37:0] right_part;
+  logic signed [37:0] right_total;
   coord_t predicted_u_left;
   coord_t predicted_v;
   coord_t predicted_u_right;
@@ -124,11 +143,11 @@ module cvo_lane (
   logic [1:0] weight;
   logic [9:0] count_base;
   logic [9:0] count_next;
-  logic [9:0] count_accum;
+  logic out_inlier;
+  logic [1:0] out_weight;
+  logic [15:0] out_residual_value;
 
-  function automatic mm_t saturate_mm(input logic signed [37:0] sum);
-    logic signed [23:0] shifted;
-    shifted = sum[37:14];
+  function automatic mm_t saturate_mm(input logic signed [23:0] shifted);
     if (shifted > 24'sd524287) begin
       return 20'sh7FFFF;
     end else if (shifted < -24'sd524288) begin
@@ -179,47 +198,60 @@ module cvo_lane (
     end
   end
 
-  // operand registers
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      operand_point <= {in_point.z, in_point.y, in_point.x};
-    end
-  end
-
-  // rotation operands: row 0 and half of row 1 first, then the rest
-  assign phase_b = live[1];
+  // rotation operands: row 0 and half of row 1 with the track, then the rest
+  // The first half is loaded in the cycle of in_first, before the buffers
+  // swap, so it reads the waiting buffer for such a track.
+  assign phase_b = live[0];
+  assign buffer = phase_b ? active : (active ^ in_first);
 
   always_comb begin
-    point_a[0] = operand_point[0];
-    point_a[1] = operand_point[1];
-    point_a[2] = operand_point[2];
-    point_a[4] = operand_point[1];
-    rotation_b[4] = rotation[active][4];
+    point_a[0] = in_point.x;
+    point_a[1] = in_point.y;
+    point_a[2] = in_point.z;
     if (phase_b) begin
-      point_a[3] = operand_point[2];
-      rotation_b[0] = rotation[active][6];
-      rotation_b[1] = rotation[active][7];
-      rotation_b[2] = rotation[active][8];
-      rotation_b[3] = rotation[active][5];
+      point_a[3] = point_q[2];
+      rotation_b[0] = rotation[buffer][6];
+      rotation_b[1] = rotation[buffer][7];
+      rotation_b[2] = rotation[buffer][8];
+      rotation_b[3] = rotation[buffer][5];
     end else begin
-      point_a[3] = operand_point[0];
-      rotation_b[0] = rotation[active][0];
-      rotation_b[1] = rotation[active][1];
-      rotation_b[2] = rotation[active][2];
-      rotation_b[3] = rotation[active][3];
+      point_a[3] = in_point.x;
+      rotation_b[0] = rotation[buffer][0];
+      rotation_b[1] = rotation[buffer][1];
+      rotation_b[2] = rotation[buffer][2];
+      rotation_b[3] = rotation[buffer][3];
     end
   end
 
-  // The operands are registered once more, since the buffer select and the
-  // phase select in front of an 8-bit partial product miss the period.
+  // r_11 y goes through one 8-bit digit multiplier, high digit first. The
+  // digits are signed, so r_11 = low + 2^8 high + 2^16 carry, where the low
+  // byte's sign bit is added into the high digit. The carry is set only for
+  // r_11 from 32,640 up, and its product is folded into the translation. The
+  // carry reads the active buffer, to keep in_first off the translation path.
+  assign r_11 = rotation[buffer][4];
+  assign r_11_high = r_11[15:8] + 8'(r_11[7]);
+  assign r_11_carry = (rotation[active][4][15:8] == 8'h7F) && rotation[active][4][7];
+  assign digit_b = phase_b ? r_11[7:0] : r_11_high;
+  assign y_offset = 23'(translation[active][1]) + (r_11_carry ? 23'(point_q[1]) <<< 2 : 23'sd0);
+
+  // The buffer select and the phase select miss the period in front of an
+  // 8-bit partial product, so every operand is registered.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 5; m++) begin
-      point_q[m] <= point_a[m];
+    for (int m = 0; m < 3; m++) begin
+      if (in_valid) begin
+        point_q[m] <= point_a[m];
+      end
+    end
+    if (in_valid || phase_b) begin
+      point_q[3] <= point_a[3];
+    end
+    for (int m = 0; m < 4; m++) begin
       rotation_q[m] <= rotation_b[m];
     end
+    digit_q <= digit_b;
   end
 
-  for (genvar m = 0; m < 5; m++) begin : g_rotation
+  for (genvar m = 0; m < 4; m++) begin : g_rotation
     cvo_mult #(
       .WIDTH_A(20),
       .WIDTH_B(16)
@@ -231,26 +263,47 @@ module cvo_lane (
     );
   end
 
+  cvo_mult #(
+    .WIDTH_A(20),
+    .WIDTH_B(8)
+  ) u_digit_mult (
+    .clk(clk),
+    .a(point_q[1]),
+    .b(digit_q),
+    .product(digit_product)
+  );
+
   // translation follows the track, because a load may replace the buffer
+  // from the next cycle on
   always_ff @(posedge clk) begin
     if (live[1]) begin
-      translation_hold <= translation[active];
-      hypothesis_valid_hold <= hypothesis_valid[active];
+      translation_x_hold <= translation[active][0];
+      translation_y_hold <= y_offset;
+      translation_z_hold <= translation[active][2];
     end
     if (live[3]) begin
-      translation_sum <= translation_hold;
+      translation_z_sum <= translation_z_hold;
     end
   end
 
-  // sums with translation and rounding
+  // sums with translation and rounding, only the bits above the rounding kept
+  // One adder forms s_x and then s_z from multipliers 0 to 2.
+  assign translation_row = live[SUM_B] ? translation_z_sum : translation_x_hold;
+  assign row_total = 38'(rotation_product[0]) + 38'(rotation_product[1]) + 38'(rotation_product[2]) + (38'(translation_row) <<< 14) + 38'sd8192;
+
+  // Another forms the first part of s_y and then the rest.
+  assign y_base = live[SUM_B] ? y_part : (38'(translation_y_hold) <<< 14) + 38'sd8192;
+  assign y_digit = live[SUM_B] ? 36'(digit_product) : 36'(digit_product) <<< 8;
+  assign y_total = y_base + 38'(rotation_product[3]) + 38'(y_digit);
+
   always_ff @(posedge clk) begin
     if (live[SUM_A]) begin
-      x_sum <= 38'(rotation_product[0]) + 38'(rotation_product[1]) + 38'(rotation_product[2]) + (38'(translation_sum[0]) <<< 14) + 38'sd8192;
-      y_part <= 38'(rotation_product[3]) + 38'(rotation_product[4]) + (38'(translation_sum[1]) <<< 14) + 38'sd8192;
+      x_sum <= row_total[37:14];
+      y_part <= y_total;
     end
     if (live[SUM_B]) begin
-      z_sum <= 38'(rotation_product[0]) + 38'(rotation_product[1]) + 38'(rotation_product[2]) + (38'(translation_sum[2]) <<< 14) + 38'sd8192;
-      y_sum <= y_part + 38'(rotation_product[3]);
+      z_sum <= row_total[37:14];
+      y_sum <= y_total[37:14];
     end
   end
 
@@ -280,8 +333,8 @@ module cvo_lane (
     for (int s = 1; s <= TAG_STAGES; s++) begin
       if (live[2 * s - 1]) begin
         tag_pipe[s] <= tag_pipe[s-1];
-        if (s == HOLD_STAGE) begin
-          tag_pipe[s].usable <= tag_pipe[s-1].usable && hypothesis_valid_hold;
+        if (s == HYPOTHESIS_STAGE) begin
+          tag_pipe[s].usable <= tag_pipe[s-1].usable && hypothesis_valid[active];
         end
         if (s == DEEP_STAGE) begin
           tag_pipe[s].usable <= tag_pipe[s-1].usable && (q_pipe[0][2] >= 20'sd1024);
@@ -295,39 +348,68 @@ module cvo_lane (
     end
   end
 
+  // inverse depth 2^34 / q_z, four quotient bits a stage
+  for (genvar j = 0; j < DIVIDE_STAGES; j++) begin : g_divide
+    localparam int BITS = 4 * j + 4;
+    logic [18:0] divisor;
+    logic [18:0] remainder_prev;
+    logic [BITS-3:0] result_prev;
+    logic [18:0] remainder_step;
+    logic [BITS-1:0] result_step;
+    logic [19:0] shifted;
+    logic [20:0] difference;
+    logic [18:0] remainder;
+    logic [BITS-1:0] result;
 
-  // inverse depth 2^34 / q_z
-  assign q_z = q_pipe[0][2];
+    // The stage holds q_z in the delay line for both of its cycles, so the
+    // divisor is not copied.
+    assign divisor = q_pipe[j][2][18:0];
 
-  cvo_divider #(
-    .DIVIDEND_WIDTH(35),
-    .DIVISOR_WIDTH(19),
-    .QUOTIENT_WIDTH(24),
-    .STEPS(2)
-  ) u_divider (
-    .clk(clk),
-    .dividend(35'h4_0000_0000),
-    .divisor(q_z[18:0]),
-    .quotient(quotient)
-  );
-
-  always_ff @(posedge clk) begin
-    if (live[DIVIDE]) begin
-      depth_pipe[0].not_positive <= (q_z <= 20'sd0);
-      depth_pipe[0].shallow <= (q_z <= 20'sd1024);
+    if (j == 0) begin : g_first
+      assign remainder_prev = 19'd1024;
+      assign result_prev = '0;
+    end else begin : g_next
+      assign remainder_prev = g_divide[j-1].remainder;
+      assign result_prev = (BITS-2)'(g_divide[j-1].result);
     end
-    for (int s = 1; s <= DEPTH_STAGES; s++) begin
-      if (live[DIVIDE + 2 * s]) begin
-        depth_pipe[s] <= depth_pipe[s-1];
+
+    // two restoring steps, from the stage before or from the first cycle
+    always_comb begin
+      if (live[DIVIDE + 2 * j + 1]) begin
+        remainder_step = remainder;
+        result_step = BITS'(result[BITS-3:0]);
+      end else begin
+        remainder_step = remainder_prev;
+        result_step = BITS'(result_prev);
+      end
+      for (int k = 0; k < 2; k++) begin
+        shifted = {remainder_step, 1'b0};
+        difference = {1'b0, shifted} - {2'b00, divisor};
+        if (difference[20]) begin
+          remainder_step = shifted[18:0];
+        end else begin
+          remainder_step = difference[18:0];
+        end
+        result_step = {result_step[BITS-2:0], !difference[20]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (live[DIVIDE + 2 * j] || live[DIVIDE + 2 * j + 1]) begin
+        remainder <= remainder_step;
+        result <= result_step;
       end
     end
   end
 
+  assign quotient = g_divide[DIVIDE_STAGES-1].result;
+  assign q_depth = q_pipe[DEPTH_STAGE][2];
+
   always_ff @(posedge clk) begin
     if (live[INVERSE]) begin
-      if (depth_pipe[DEPTH_STAGES].not_positive) begin
+      if (q_depth <= 20'sd0) begin
         inverse_pipe[0] <= '0;
-      end else if (depth_pipe[DEPTH_STAGES].shallow) begin
+      end else if (q_depth <= 20'sd1024) begin
         inverse_pipe[0] <= '1;
       end else begin
         inverse_pipe[0] <= quotient;
@@ -340,54 +422,95 @@ module cvo_lane (
     end
   end
 
-  // gain = focal * inv_z >> 16
-  cvo_mult #(
-    .WIDTH_A(25),
-    .WIDTH_B(17)
-  ) u_gain_mult (
-    .clk(clk),
-    .a({1'b0, inverse_pipe[0]}),
-    .b({1'b0, cfg.focal}),
-    .product(gain_product)
-  );
+  // gain = focal * inv_z >> 16, one signed digit of focal a cycle, low first
+  // As for r_11, focal = low + 2^8 high + 2^16 carry, and the carry's product
+  // is added from the inv_z delay line. Only bits 8 and up of the low
+  // product can reach the gain.
+  assign focal_high = cfg.focal[15:8] + 8'(cfg.focal[7]);
+  assign focal_carry = cfg.focal[15] || (cfg.focal[14:7] == 8'hFF);
 
   always_ff @(posedge clk) begin
-    if (live[GAIN]) begin
-      gain <= gain_product[39:16];
-      x_offset <= 21'(q_pipe[Q_PROJECT_STAGE-1][0]) - 21'(signed'({1'b0, cfg.baseline}));
+    if (live[INVERSE]) begin
+      focal_digit <= cfg.focal[7:0];
+    end
+    if (live[INVERSE + 1]) begin
+      focal_digit <= focal_high;
     end
   end
 
-  // projection: left u and v first, then right u
-  assign projection_a = live[PROJECT + 1] ? x_offset : 21'(q_pipe[Q_PROJECT_STAGE][0]);
-
   cvo_mult #(
-    .WIDTH_A(21),
-    .WIDTH_B(25)
-  ) u_x_mult (
+    .WIDTH_A(25),
+    .WIDTH_B(8)
+  ) u_gain_mult (
     .clk(clk),
-    .a(projection_a),
-    .b({1'b0, gain}),
-    .product(x_product)
+    .a({1'b0, inverse_pipe[0]}),
+    .b(focal_digit),
+    .product(gain_product)
+  );
+
+  assign gain_sum = 34'(gain_low) + 34'(gain_product) + (focal_carry ? 34'($signed({1'b0, inverse_pipe[GAIN_STAGE]})) <<< 8 : 34'sd0);
+
+  always_ff @(posedge clk) begin
+    if (live[GAIN - 1]) begin
+      gain_low <= gain_product[32:8];
+    end
+    if (live[GAIN]) begin
+      gain <= gain_sum[31:8];
+    end
+  end
+
+  // projection: q_x g and q_y g, then pu_R from q_x g - baseline g
+  // baseline g takes one signed digit of baseline a cycle, split as focal is.
+  // The carry's share, baseline_gain x 2^16, leaves with the first product.
+  assign projection_b = live[PROJECT + 1] ? 21'(q_pipe[Q_PROJECT_STAGE][1]) : 21'(q_pipe[Q_PROJECT_STAGE][0]);
+  assign baseline_high = cfg.baseline[15:8] + 8'(cfg.baseline[7]);
+  assign baseline_carry = cfg.baseline[15] || (cfg.baseline[14:7] == 8'hFF);
+
+  always_ff @(posedge clk) begin
+    if (live[GAIN]) begin
+      baseline_digit <= cfg.baseline[7:0];
+    end
+    if (live[GAIN + 1]) begin
+      baseline_digit <= baseline_high;
+    end
+    if (live[PROJECT + 1]) begin
+      baseline_gain <= baseline_carry ? gain : 24'd0;
+    end
+  end
+
+  // gain is the first operand, so the 21-bit one gives three digits
+  cvo_mult #(
+    .WIDTH_A(25),
+    .WIDTH_B(21)
+  ) u_projection_mult (
+    .clk(clk),
+    .a({1'b0, gain}),
+    .b(projection_b),
+    .product(projection_product)
   );
 
   cvo_mult #(
-    .WIDTH_A(21),
-    .WIDTH_B(25)
-  ) u_y_mult (
+    .WIDTH_A(25),
+    .WIDTH_B(8)
+  ) u_baseline_mult (
     .clk(clk),
-    .a(21'(q_pipe[Q_PROJECT_STAGE][1])),
-    .b({1'b0, gain}),
-    .product(y_product)
+    .a({1'b0, gain}),
+    .b(baseline_digit),
+    .product(baseline_product)
   );
+
+  // Bits below 8 of the first part cannot reach pu_R.
+  assign right_first = projection_product - 46'(baseline_product) - (46'($signed({1'b0, baseline_gain})) <<< 16);
+  assign right_total = right_part - 38'(baseline_product);
 
   always_ff @(posedge clk) begin
     if (live[PREDICT_A]) begin
-      predicted_u_left <= saturate_coord(x_product[45:18]);
-      predicted_v <= saturate_coord(y_product[45:18]);
+      predicted_u_left <= saturate_coord(projection_product[45:18]);
+      right_part <= right_first[45:8];
     end
     if (live[PREDICT_B]) begin
-      predicted_u_right <= saturate_coord(x_product[45:18]);
+      predicted_v <= saturate_coord(projection_product[45:18]);
+      predicted_u_right <= saturate_coord(right_total[37:10]);
     end
   end
 
@@ -422,18 +545,23 @@ module cvo_lane (
     end
   end
 
-  assign count_base = tag_pipe[TAG_STAGES].first ? 10'd0 : count_accum;
+  assign count_base = tag_pipe[TAG_STAGES].first ? 10'd0 : count;
   assign count_next = count_base + 10'(inlier);
 
   always_ff @(posedge clk) begin
     if (live[DECIDE]) begin
-      count_accum <= count_next;
       count <= count_next;
       out_index <= tag_pipe[TAG_STAGES].index;
-      out_residual.inlier <= inlier;
-      out_residual.spare <= '0;
-      out_residual.weight <= weight;
-      out_residual.residual <= residual;
+      out_inlier <= inlier;
+      out_weight <= weight;
+      out_residual_value <= residual;
+    end
+  end
+
+  // q, inv_z and the errors are loaded a cycle before the decision, which is
+  // the last cycle that their sources hold the track
+  always_ff @(posedge clk) begin
+    if (live[CAPTURE]) begin
       out_q <= q_pipe[Q_STAGES];
       out_inv_z <= inverse_pipe[INVERSE_STAGES];
       for (int k = 0; k < 4; k++) begin
@@ -450,6 +578,10 @@ module cvo_lane (
     end
   end
 
+  assign out_residual.inlier = out_inlier;
+  assign out_residual.spare = '0;
+  assign out_residual.weight = out_weight;
+  assign out_residual.residual = out_residual_value;
   assign out_valid = live[OUTPUT];
 
 endmodule
