@@ -98,11 +98,12 @@ Ports
    * - ``update_enable``
      - in
      - 1
-     - when low the solve runs in full and ``pose_out`` equals ``pose_in``
+     - when low the solve runs in full and ``pose_out`` equals ``pose_in``.
+       Held from ``solve_start`` to ``solve_done``.
    * - ``solve_done``
      - out
      - 1
-     - one-cycle pulse 281 cycles after ``solve_start``
+     - one-cycle pulse 293 cycles after ``solve_start``
    * - ``pose_out``
      - out
      - ``pose_t``
@@ -112,7 +113,7 @@ The inputs of a track are taken in the cycle of ``in_valid`` and need not
 be held. Counting that cycle as 0, the residual memory is read in cycle 1,
 its weight arrives in cycle 3, the rows reach the product multipliers in
 cycles 6 to 9 and are summed in cycles 9 to 12. The solver first reads the
-sums one cycle after ``solve_start``. The solve always takes 281 cycles,
+sums one cycle after ``solve_start``. The solve always takes 293 cycles,
 because every stall in it depends only on the program, never on the data.
 
 Jacobian rows
@@ -299,9 +300,10 @@ Solver sequence
 ---------------
 
 The front end reads the six diagonals with the prior added (cycles 1 to 6)
-and walks the 27 entries column by column, A then b, writing one scaled
-entry a cycle into the register file (cycles 7 to 34). The sequencer starts
-at the same time and issues, in program order:
+and forms the exponents k_i one cycle later. It then walks the 27 entries
+column by column, A then b, writing one scaled entry a cycle into the
+register file (cycles 18 to 44). The sequencer starts at the same time and
+issues, in program order:
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +331,62 @@ and the result is shifted, saturated and written back one cycle after that.
 A pending bit per register stalls any term whose operand is still in
 flight, so a dependent term issues 6 cycles after the term it waits for. A
 division takes 14 cycles and runs beside the multiplier. The chain through
-the six pivots sets the length, 281 cycles against the 320 of
+the six pivots sets the length, 293 cycles against the 320 of
 ``SOLVE_CYCLES``.
+
+The register file holds 33 words of 32 bits, with one read port per
+multiplier operand and one write port. A word is reused once its first
+value is dead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - first
+     - then
+   * - 0 to 14
+     - A, then T, below the diagonal
+     - L_31, L_42, L_52 and L_53 in the words of T_10, T_20, T_21 and T_30,
+       and the updated R and t in words 0 to 11
+   * - 15 to 20
+     - the prior's right-hand side
+     - b, y, z, x and the scaled step
+   * - 21 to 26
+     - diagonal j of A, then of T
+     - L_j+1,j (j < 5)
+   * - 27 to 32
+     - f Delta_i
+     - L_20, L_30, L_40, L_50, L_41 and L_51
+
+Row j of T is last read by the T terms of column j and diagonal j by its
+reciprocal, and both come before the L terms of column j. No term reads
+y_j after z_j is formed, and the pose update comes after back substitution
+has read L. The second operand reads only words 0 to 20, so its
+multiplexer is 21 words wide.
+
+The front end and the sequencer share the write port. A result is written
+5 cycles after its term issues. The prior's 12 terms issue in cycles 1 to
+12 and are written by cycle 17, before the walk's first write, and the walk
+adds the prior's right-hand side from row 6 as it reaches b. No other term
+that writes a register issues in cycles 13 to 39. That holds back the first
+L term of column 0, which sets the 293 cycles.
+
+The walk and the write-back saturate without a wide shifter. A value with
+n bits below its sign, shifted right by s (left for a negative s), fits in
+w bits exactly when n - s <= w - 1, so only the low 32 bits are shifted and
+the sign picks the limit otherwise. The write-back does this for 32 bits,
+and for 16 and 20 bits when it writes R and t.
+
+The sequencer reads the latest reciprocal from the divider's result
+registers, because every term that reads a pivot's reciprocal issues
+before the next division starts, and the reciprocal of f comes last. The
+divider does not shift the divisor. floor((2^54 - 1) / m) equals
+floor((2^(54 - e) - 1) / D) for m = D << e, so we divide D itself,
+starting from a remainder of all ones below the leading one of D.
+
+With ``update_enable`` low the step terms of the update are multiplied by
+zero, so the rounded update returns ``pose_in`` unchanged and ``pose_out``
+is loaded from the register file in either case.
 
 Results
 -------
@@ -362,7 +418,7 @@ tracks.
        weight 2, suppressed update, largest prior weights and a saturated
        pose, points on the optical axis
 
-All 256 passes match at seeds 1, 2 and 3, and every solve takes 281
+All 256 passes match at seeds 1, 2 and 3, and every solve takes 293
 cycles. 40 of the passes at seed 1 clamp at least one pivot to the floor.
 The bench was seen to fail on purpose-made faults, and the script then
 exits with status 1:
@@ -374,13 +430,18 @@ exits with status 1:
 * the model's translation step halved, which the convergence check rejects
   with 5.2 mm of mean error after three iterations.
 
-An assertion in the solver checks that the prior's right-hand side is ready
-when the front end reaches it, and it fired when we inverted its condition.
+Two assertions in the solver check its fixed schedule: the front end and
+the sequencer never write a register in the same cycle, and the prior's
+right-hand side is written when the walk reaches it. The first fired with
+the walk started 8 cycles early, the second with the hold on register terms
+widened to cycles 5 to 39, which delays the prior's terms.
 
 Outside the unit script we also simulated the synthesized netlist with the
 kit's cell models on the first 40 passes of seed 1. Its poses and its solve
-length of 281 cycles match the RTL. The sums were not compared there,
-because the netlist has no hierarchy to reach them.
+length of 281 cycles matched the RTL of that time, before the solver was
+reduced to one write port. The netlist of the present solver has not been
+simulated. The sums were not compared there, because the netlist has no
+hierarchy to reach them.
 
 Convergence was checked on 20 synthetic scenes of 200 tracks with 0.15 px
 noise and 10% false matches, starting 1 degree and 40 mm from the true
@@ -431,11 +492,15 @@ A trial synthesis at slow_1p08V_125C gives:
      - about 22,350
      - about 2,670
    * - solver
-     - 25,410
-     - 3,197
+     - 18,313
+     - 2,066
    * - ``cvo_refine``
-     - 53,893
-     - 6,669
+     - 46,714
+     - 5,537
+
+The solver's figures include its divider and come from a synthesis of
+``cvo_refine`` that keeps the solver's hierarchy and every register.
+``cvo_refine`` itself is synthesized flat.
 
 Every path meets 7.8125 ns by the synthesis estimate. With a 6.0 ns clock
 the unit misses by 0.24 ns, on the path from a row entry's offset and
@@ -443,8 +508,9 @@ saturation into the first partial products of the product multipliers. That
 path has no register to spare, because the four rows must be summed within
 12 cycles, so it keeps about 1.5 ns of margin and every other stage more.
 
-The unit is 1.8 times the 30,000 cells of the plan. The 20 products and 26
-sums a cycle take about 22,000 cells and the solver about 25,000. A solver
-datapath of 24 instead of 32 bits would save an estimated 6,000 cells, but
-in the convergence check it moved the refined poses by 0.19 mm and 0.006
-degree on average, a fifth of the noise, so we kept 32 bits.
+The unit is 1.6 times the 30,000 cells of the plan. The 20 products and 26
+sums a cycle take about 22,000 cells and the solver about 18,300, of which
+the 32 x 32 multiplier alone takes about 4,600. A solver datapath of 24
+instead of 32 bits would be smaller, but in the convergence check it moved
+the refined poses by 0.19 mm and 0.006 degree on average, a fifth of the
+noise, so we kept 32 bits.

@@ -19,28 +19,67 @@ module cvo_solver (
   output cvo_pkg::pose_t pose_out
 );
 
-  localparam int REGISTERS = 48;
+  localparam int REGISTERS = 33;
+  localparam int OPERAND_WORDS = 21;
   localparam logic signed [31:0] PIVOT_FLOOR = 32'sd65536;
 
-  // register file addresses: T and A in the lower triangle, row 6 for b and y,
-  // then L, with row 6 of L holding z, then x, then the scaled step
+  // Register file addresses. The words that the second operand reads come
+  // first (T and A below the diagonal, then row 6 for b and y), then the
+  // diagonal, then L. A word is shared wherever its first value is dead
+  // before the second is written: z_j replaces y_j, L_j+1,j replaces
+  // diagonal j once the reciprocal has read it, and four entries of column
+  // j of L replace entries of T rows 1 to 3, whose last reads are the T
+  // terms of column j.
   function automatic logic [5:0] t_address(input logic [2:0] row, input logic [2:0] column);
     int r;
     int c;
     r = int'(row);
     c = int'(column);
     if (r == 6) begin
-      return 6'(21 + c);
+      return 6'(15 + c);
     end
-    return 6'((r * (r + 1)) / 2 + c);
+    if (r == c) begin
+      return 6'(21 + r);
+    end
+    return 6'((r * (r - 1)) / 2 + c);
   endfunction
 
   function automatic logic [5:0] l_address(input logic [2:0] row, input logic [2:0] column);
-    int r;
-    int c;
-    r = int'(row);
-    c = int'(column);
-    return 6'(27 + (r * (r - 1)) / 2 + c);
+    if (row == 3'd6) begin
+      return 6'(15 + int'(column));
+    end
+    if (row == column + 3'd1) begin
+      return 6'(21 + int'(column));
+    end
+    case ({row, column})
+      {3'd2, 3'd0}: return 6'd27;
+      {3'd3, 3'd0}: return 6'd28;
+      {3'd4, 3'd0}: return 6'd29;
+      {3'd5, 3'd0}: return 6'd30;
+      {3'd4, 3'd1}: return 6'd31;
+      {3'd5, 3'd1}: return 6'd32;
+      {3'd3, 3'd1}: return t_address(3'd1, 3'd0);
+      {3'd4, 3'd2}: return t_address(3'd2, 3'd0);
+      {3'd5, 3'd2}: return t_address(3'd2, 3'd1);
+      default: return t_address(3'd3, 3'd0);
+    endcase
+  endfunction
+
+  // f delta, in words of L that are written only after the walk
+  function automatic logic [5:0] prior_address(input logic [2:0] row);
+    return 6'(27 + int'(row));
+  endfunction
+
+  // words that the walk writes, pending from the start
+  function automatic logic [REGISTERS-1:0] walk_words();
+    logic [REGISTERS-1:0] words;
+    words = '0;
+    for (int c = 0; c < 6; c++) begin
+      for (int r = c; r < 7; r++) begin
+        words[t_address(3'(r), 3'(c))] = 1'b1;
+      end
+    end
+    return words;
   endfunction
 
   function automatic logic [4:0] sum_address(input logic [2:0] row, input logic [2:0] column);
@@ -94,22 +133,21 @@ module cvo_solver (
       front_count <= 6'd1;
     end else if (front_active) begin
       front_count <= front_count + 6'd1;
-      if (front_count == 6'd35) begin
+      if (front_count == 6'd45) begin
         front_active <= 1'b0;
       end
     end
   end
 
-  // diagonal being scanned, prior terms
+  // diagonal being scanned
   logic [2:0] diagonal_index;
-  logic signed [31:0] prior_rhs [6];
-  logic [5:0] prior_ready;
 
   assign diagonal_index = 3'(front_count - 6'd1);
 
   logic signed [4:0] exponent [6];
 
-  // walk counters, column by column, A then b
+  // Walk counters, column by column, A then b. The walk waits for the
+  // prior's right-hand side to be written into row 6 first.
   logic diagonal_active;
   logic walk_active;
   logic [2:0] walk_row;
@@ -117,7 +155,7 @@ module cvo_solver (
   logic walk_rhs;
 
   assign diagonal_active = front_active && front_count <= 6'd6;
-  assign walk_active = front_active && front_count >= 6'd7 && front_count <= 6'd33;
+  assign walk_active = front_active && front_count >= 6'd17 && front_count <= 6'd43;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -137,6 +175,10 @@ module cvo_solver (
     end
   end
 
+  // register file, with the words that the walk reads for the prior
+  logic signed [31:0] registers [REGISTERS];
+  logic signed [31:0] prior_words [6];
+
   // one read of the sums with the prior added, for the diagonals and the walk
   logic [4:0] front_address;
   logic signed [48:0] front_prior;
@@ -150,7 +192,7 @@ module cvo_solver (
       walk_shift = '0;
     end else if (walk_rhs) begin
       front_address = 5'(21 + walk_column);
-      front_prior = 49'(prior_rhs[walk_column]);
+      front_prior = 49'(prior_words[walk_column]);
       walk_shift = 6'(exponent[walk_column]);
     end else begin
       front_address = sum_address(walk_column, walk_row);
@@ -161,36 +203,9 @@ module cvo_solver (
 
   assign front_value = 49'(signed'(sums[front_address])) + front_prior;
 
-  // scaling exponents from the diagonals
-  logic [5:0] diagonal_length;
-
-  always_comb begin
-    diagonal_length = '0;
-    for (int b = 0; b < 48; b++) begin
-      if (front_value[b] && !front_value[48]) begin
-        diagonal_length = 6'(b + 1);
-      end
-    end
-  end
-
-  logic signed [6:0] length_offset;
-
-  assign length_offset = 7'(diagonal_length) - 7'sd29;
-
-  always_ff @(posedge clk) begin
-    if (diagonal_active) begin
-      exponent[diagonal_index] <= 5'(length_offset >>> 1);
-    end
-  end
-
-  // The walk runs at a fixed pace, so the prior terms must be ready when it
-  // reaches the first right-hand side.
-  always_ff @(posedge clk) begin
-    if (walk_active && walk_rhs) begin
-      assert (prior_ready[walk_column]);
-    end
-  end
-
+  // second stage, for the diagonals and the walk
+  logic diagonal_stage_valid;
+  logic [2:0] diagonal_stage_index;
   logic walk_stage_valid;
   logic signed [48:0] walk_value;
   logic signed [5:0] walk_stage_shift;
@@ -198,32 +213,70 @@ module cvo_solver (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      diagonal_stage_valid <= 1'b0;
       walk_stage_valid <= 1'b0;
     end else begin
+      diagonal_stage_valid <= diagonal_active;
       walk_stage_valid <= walk_active;
     end
   end
 
   always_ff @(posedge clk) begin
     walk_value <= front_value;
+    diagonal_stage_index <= diagonal_index;
     walk_stage_shift <= walk_shift;
     walk_stage_address <= walk_rhs ? t_address(3'd6, walk_column) : t_address(walk_row, walk_column);
   end
 
+  // bits below the sign
+  logic [5:0] value_length;
+
+  always_comb begin
+    value_length = '0;
+    for (int b = 0; b < 48; b++) begin
+      if (walk_value[b] != walk_value[48]) begin
+        value_length = 6'(b + 1);
+      end
+    end
+  end
+
+  // scaling exponents from the diagonals
+  logic [5:0] diagonal_length;
+  logic signed [6:0] length_offset;
+
+  assign diagonal_length = walk_value[48] ? 6'd0 : value_length;
+  assign length_offset = 7'(diagonal_length) - 7'sd29;
+
+  always_ff @(posedge clk) begin
+    if (diagonal_stage_valid) begin
+      exponent[diagonal_stage_index] <= 5'(length_offset >>> 1);
+    end
+  end
+
   // Shift right by the exponent sum, or left when it is negative, as one
-  // right shift of the value moved up by the largest left shift (30).
+  // right shift of the value moved up by the largest left shift (30). The
+  // result fits in 32 bits exactly when the bits below the sign, less the
+  // shift, number 31 or fewer, so only the low 32 bits are shifted.
   logic signed [79:0] walk_raised;
   logic [5:0] walk_amount;
   logic signed [79:0] walk_wide;
+  logic signed [7:0] walk_headroom;
   logic signed [31:0] walk_result;
 
   assign walk_raised = 80'(walk_value) <<< 30;
   assign walk_amount = 6'(walk_stage_shift + 6'sd30);
   assign walk_wide = walk_raised >>> walk_amount;
+  assign walk_headroom = 8'(value_length) - 8'(walk_stage_shift);
 
-  cvo_refine_saturate #(.WIDTH_IN(80), .WIDTH_OUT(32)) u_walk_saturate (
-    .value(walk_wide), .result(walk_result)
-  );
+  always_comb begin
+    if (walk_headroom <= 8'sd31) begin
+      walk_result = walk_wide[31:0];
+    end else if (walk_value[48]) begin
+      walk_result = 32'sh80000000;
+    end else begin
+      walk_result = 32'sh7fffffff;
+    end
+  end
 
   // sequencer
   typedef enum logic [3:0] {
@@ -243,15 +296,15 @@ module cvo_solver (
 
   typedef enum logic [3:0] {
     B_REGISTER,
-    B_PIVOT,
-    B_FOCAL_INVERSE,
+    B_INVERSE,
     B_ROTATION,
     B_TRANSLATION,
     B_DELTA,
     B_WEIGHT,
     B_SHIFT_22,
     B_SHIFT_16,
-    B_SHIFT_23
+    B_SHIFT_23,
+    B_ZERO
   } source_t;
 
   typedef enum logic [1:0] {
@@ -263,8 +316,7 @@ module cvo_solver (
   typedef enum logic [1:0] {
     D_REGISTER,
     D_ROTATION,
-    D_TRANSLATION,
-    D_PRIOR
+    D_TRANSLATION
   } destination_t;
 
   engine_t engine;
@@ -274,15 +326,13 @@ module cvo_solver (
   logic [1:0] update_row;
   logic [1:0] update_column;
 
-  logic signed [31:0] registers [REGISTERS];
+  logic signed [31:0] operand_words [OPERAND_WORDS];
   logic [REGISTERS-1:0] pending;
 
-  logic [23:0] pivot_inverse [6];
-  logic [4:0] pivot_shift [6];
-  logic [5:0] pivot_ready;
-  logic [23:0] focal_inverse;
-  logic [4:0] focal_shift;
-  logic focal_ready;
+  // last reciprocal, a pivot's or the focal length's, as the divider holds it
+  logic [23:0] inverse;
+  logic [4:0] inverse_shift;
+  logic inverse_ready;
 
   // term fields
   logic want;
@@ -303,7 +353,7 @@ module cvo_solver (
   // scaled step exponent, focal shift minus the unknown's exponent
   logic signed [6:0] step_exponent;
 
-  assign step_exponent = 7'(focal_shift) - 7'sd15 - 7'(exponent[row]) - ((row < 3'd3) ? 7'sd15 : 7'sd24);
+  assign step_exponent = 7'(inverse_shift) - 7'sd15 - 7'(exponent[row]) - ((row < 3'd3) ? 7'sd15 : 7'sd24);
 
   // the two terms of row i of [w]x: column k and the step entry 3 - i - k
   logic [1:0] cross_column;
@@ -341,14 +391,13 @@ module cvo_solver (
         want = 1'b1;
         source_a = A_FOCAL;
         source_b = B_DELTA;
-        destination = l_address(3'd6, row);
+        destination = prior_address(row);
       end
       E_PRIOR_WEIGHT: begin
         want = 1'b1;
-        address_a = l_address(3'd6, row);
+        address_a = prior_address(row);
         source_b = B_WEIGHT;
-        destination = 6'(row);
-        destination_kind = D_PRIOR;
+        destination = t_address(3'd6, row);
         post_shift = (row < 3'd3) ? 6'd20 : 6'd19;
       end
       E_COLUMN_T: begin
@@ -372,9 +421,9 @@ module cvo_solver (
       E_COLUMN_L: begin
         want = 1'b1;
         address_a = t_address(row, column);
-        source_b = B_PIVOT;
+        source_b = B_INVERSE;
         destination = l_address(row, column);
-        post_shift = ((row == 3'd6) ? 6'd38 : 6'd31) - 6'(pivot_shift[column]);
+        post_shift = ((row == 3'd6) ? 6'd38 : 6'd31) - 6'(inverse_shift);
       end
       E_BACK: begin
         want = 1'b1;
@@ -394,7 +443,7 @@ module cvo_solver (
       E_SCALE: begin
         want = 1'b1;
         address_a = l_address(3'd6, row);
-        source_b = B_FOCAL_INVERSE;
+        source_b = B_INVERSE;
         destination = l_address(3'd6, row);
         if (step_exponent > 7'sd7) begin
           scale_up = 3'd7;
@@ -422,12 +471,15 @@ module cvo_solver (
           pose_index = 4'(3 * cross_column + update_column);
           subtract = cross_negative;
         end
+        if (term != 3'd0 && !update_enable) begin
+          source_b = B_ZERO;
+        end
       end
       E_TRANSLATION: begin
         want = 1'b1;
         first = (term == 3'd0);
         last = (term == 3'd3);
-        destination = 6'(update_row);
+        destination = 6'(9 + update_row);
         destination_kind = D_TRANSLATION;
         post_shift = 6'd30;
         if (term == 3'd0) begin
@@ -444,13 +496,19 @@ module cvo_solver (
           pose_index = 4'(cross_column);
           subtract = cross_negative;
         end
+        if (term != 3'd0 && !update_enable) begin
+          source_b = B_ZERO;
+        end
       end
       default: begin
       end
     endcase
   end
 
-  // stall on a result in flight
+  // Stall on a result in flight. A register write lands 5 cycles after its
+  // term issues. The prior's terms issue in cycles 1 to 12 and the walk
+  // writes in cycles 18 to 44, so no other register term issues before
+  // cycle 40 and the write port is never contested.
   logic ready;
 
   always_comb begin
@@ -458,10 +516,10 @@ module cvo_solver (
     if (source_b == B_REGISTER && pending[address_b]) begin
       ready = 1'b0;
     end
-    if (source_b == B_PIVOT && !pivot_ready[column]) begin
+    if (source_b == B_INVERSE && !inverse_ready) begin
       ready = 1'b0;
     end
-    if (source_b == B_FOCAL_INVERSE && !focal_ready) begin
+    if (destination_kind == D_REGISTER && front_active && front_count >= 6'd13 && front_count <= 6'd39) begin
       ready = 1'b0;
     end
   end
@@ -477,8 +535,6 @@ module cvo_solver (
   logic [30:0] divisor;
   logic [23:0] divider_quotient;
   logic [4:0] divider_shift;
-  logic divider_focal;
-  logic [2:0] divider_column;
   logic signed [31:0] pivot;
 
   assign pivot = registers[address_a];
@@ -507,35 +563,19 @@ module cvo_solver (
     .shift(divider_shift)
   );
 
-  always_ff @(posedge clk) begin
-    if (divider_start) begin
-      divider_focal <= (engine == E_FOCAL);
-      divider_column <= column;
-    end
-    if (divider_done) begin
-      if (divider_focal) begin
-        focal_inverse <= divider_quotient;
-        focal_shift <= divider_shift;
-      end else begin
-        pivot_inverse[divider_column] <= divider_quotient;
-        pivot_shift[divider_column] <= divider_shift;
-      end
-    end
-  end
+  // Every term that reads a reciprocal issues before the next division
+  // starts, so the divider's own result registers serve the six pivots and
+  // the focal length.
+  assign inverse = divider_quotient;
+  assign inverse_shift = divider_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pivot_ready <= '0;
-      focal_ready <= 1'b0;
-    end else if (start) begin
-      pivot_ready <= '0;
-      focal_ready <= 1'b0;
+      inverse_ready <= 1'b0;
+    end else if (start || divider_start) begin
+      inverse_ready <= 1'b0;
     end else if (divider_done) begin
-      if (divider_focal) begin
-        focal_ready <= 1'b1;
-      end else begin
-        pivot_ready[divider_column] <= 1'b1;
-      end
+      inverse_ready <= 1'b1;
     end
   end
 
@@ -694,6 +734,15 @@ module cvo_solver (
   end
 
   // operands
+  always_comb begin
+    for (int n = 0; n < OPERAND_WORDS; n++) begin
+      operand_words[n] = registers[n];
+    end
+    for (int n = 0; n < 6; n++) begin
+      prior_words[n] = registers[t_address(3'd6, 3'(n))];
+    end
+  end
+
   logic signed [31:0] operand_a;
   logic signed [31:0] operand_b;
   logic signed [31:0] issue_a;
@@ -709,8 +758,7 @@ module cvo_solver (
 
   always_comb begin
     case (source_b)
-      B_PIVOT: operand_b = $signed({8'd0, pivot_inverse[column]});
-      B_FOCAL_INVERSE: operand_b = $signed({8'd0, focal_inverse}) <<< scale_up;
+      B_INVERSE: operand_b = $signed({8'd0, inverse}) <<< scale_up;
       B_ROTATION: operand_b = 32'($signed(pose_in.r[pose_index]));
       B_TRANSLATION: operand_b = 32'($signed(pose_in.t[pose_index[1:0]]));
       B_DELTA: operand_b = 32'(delta[row]);
@@ -718,7 +766,8 @@ module cvo_solver (
       B_SHIFT_22: operand_b = 32'sd4194304;
       B_SHIFT_16: operand_b = 32'sd65536;
       B_SHIFT_23: operand_b = 32'sd8388608;
-      default: operand_b = registers[address_b];
+      B_ZERO: operand_b = '0;
+      default: operand_b = operand_words[address_b[4:0]];
     endcase
   end
 
@@ -794,36 +843,74 @@ module cvo_solver (
     end
   end
 
-  // write back
+  // Write back, saturated to 16 bits for R, 20 for t and 32 otherwise. As in
+  // the walk, the fit is decided from the bits below the sign, so only the
+  // low 32 bits are shifted.
   logic signed [67:0] shifted;
-  logic signed [31:0] result_32;
-  logic signed [15:0] result_16;
-  logic signed [19:0] result_20;
+  logic [6:0] accumulator_length;
+  logic signed [7:0] result_headroom;
+  logic signed [7:0] result_limit;
+  logic signed [31:0] result_high;
+  logic signed [31:0] result;
 
   assign shifted = accumulator >>> post_control.post_shift;
 
-  cvo_refine_saturate #(.WIDTH_IN(68), .WIDTH_OUT(32)) u_result_32 (
-    .value(shifted), .result(result_32)
-  );
+  always_comb begin
+    accumulator_length = '0;
+    for (int b = 0; b < 67; b++) begin
+      if (accumulator[b] != accumulator[67]) begin
+        accumulator_length = 7'(b + 1);
+      end
+    end
+  end
 
-  cvo_refine_saturate #(.WIDTH_IN(68), .WIDTH_OUT(16)) u_result_16 (
-    .value(shifted), .result(result_16)
-  );
+  assign result_headroom = 8'(accumulator_length) - 8'(post_control.post_shift);
 
-  cvo_refine_saturate #(.WIDTH_IN(68), .WIDTH_OUT(20)) u_result_20 (
-    .value(shifted), .result(result_20)
-  );
+  always_comb begin
+    case (post_control.destination_kind)
+      D_ROTATION: begin
+        result_limit = 8'sd15;
+        result_high = 32'sd32767;
+      end
+      D_TRANSLATION: begin
+        result_limit = 8'sd19;
+        result_high = 32'sd524287;
+      end
+      default: begin
+        result_limit = 8'sd31;
+        result_high = 32'sh7fffffff;
+      end
+    endcase
+    if (result_headroom <= result_limit) begin
+      result = shifted[31:0];
+    end else if (accumulator[67]) begin
+      result = ~result_high;
+    end else begin
+      result = result_high;
+    end
+  end
 
+  // One write port, shared by the front end and the sequencer. The updated
+  // pose goes to words 0 to 11, whose entries of T are no longer read.
   logic write_register;
+  logic write_enable;
+  logic [5:0] write_address;
+  logic signed [31:0] write_data;
 
-  assign write_register = post_control.valid && post_control.destination_kind == D_REGISTER;
+  assign write_register = post_control.valid;
+  assign write_enable = walk_stage_valid || write_register;
+  assign write_address = walk_stage_valid ? walk_stage_address : post_control.destination;
+
+  assign write_data = walk_stage_valid ? walk_result : result;
+
+  always_ff @(posedge clk) begin
+    assert (!(walk_stage_valid && write_register));
+  end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < REGISTERS; n++) begin
-      if (walk_stage_valid && walk_stage_address == 6'(n)) begin
-        registers[n] <= walk_result;
-      end else if (write_register && post_control.destination == 6'(n)) begin
-        registers[n] <= result_32;
+      if (write_enable && write_address == 6'(n)) begin
+        registers[n] <= write_data;
       end
     end
   end
@@ -832,13 +919,10 @@ module cvo_solver (
     if (!rst_n) begin
       pending <= '0;
     end else if (start) begin
-      pending <= {21'd0, {27{1'b1}}};
+      pending <= walk_words();
     end else begin
       for (int n = 0; n < REGISTERS; n++) begin
-        if (walk_stage_valid && walk_stage_address == 6'(n)) begin
-          pending[n] <= 1'b0;
-        end
-        if (write_register && post_control.destination == 6'(n)) begin
+        if (write_enable && write_address == 6'(n)) begin
           pending[n] <= 1'b0;
         end
         if (issue && first && destination_kind == D_REGISTER && destination == 6'(n)) begin
@@ -848,39 +932,20 @@ module cvo_solver (
     end
   end
 
-  // updated pose
-  cvo_pkg::rot_t [8:0] next_r;
-  cvo_pkg::mm_t [2:0] next_t;
-
+  // The walk runs at a fixed pace, so the prior's right-hand side must be
+  // written when it reaches the first right-hand side.
   always_ff @(posedge clk) begin
-    if (post_control.valid && post_control.destination_kind == D_ROTATION) begin
-      next_r[post_control.destination[3:0]] <= result_16;
-    end
-    if (post_control.valid && post_control.destination_kind == D_TRANSLATION) begin
-      next_t[post_control.destination[1:0]] <= result_20;
-    end
-  end
-
-  // prior right-hand side, in sum units
-  always_ff @(posedge clk) begin
-    if (post_control.valid && post_control.destination_kind == D_PRIOR) begin
-      prior_rhs[post_control.destination[2:0]] <= 32'(shifted);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prior_ready <= '0;
-    end else if (start) begin
-      prior_ready <= '0;
-    end else if (post_control.valid && post_control.destination_kind == D_PRIOR) begin
-      prior_ready[post_control.destination[2:0]] <= 1'b1;
+    if (walk_active && walk_rhs) begin
+      assert (!pending[t_address(3'd6, walk_column)]);
     end
   end
 
   assign pipeline_empty = !issue_control.valid && !control_delay[0].valid && !control_delay[1].valid
                           && !control_delay[2].valid && !post_control.valid;
 
+  // With update_enable low every step term is multiplied by zero, so the
+  // update rounds back to pose_in itself. update_enable is therefore read
+  // during the update and must be held through the solve.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
@@ -890,8 +955,12 @@ module cvo_solver (
       if (engine == E_DRAIN && pipeline_empty) begin
         done <= 1'b1;
         pose_out.valid <= pose_in.valid;
-        pose_out.r <= update_enable ? next_r : pose_in.r;
-        pose_out.t <= update_enable ? next_t : pose_in.t;
+        for (int i = 0; i < 9; i++) begin
+          pose_out.r[i] <= registers[i][15:0];
+        end
+        for (int i = 0; i < 3; i++) begin
+          pose_out.t[i] <= registers[9 + i][19:0];
+        end
       end
     end
   end

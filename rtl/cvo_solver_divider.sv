@@ -1,7 +1,9 @@
 // Normalized reciprocal for the solver.
-// The divisor is shifted left by s until bit 30 is set, giving m, and the
-// quotient floor((2^54 - 1) / m) is formed two bits a cycle by restoring
-// division. The result is ready 14 cycles after start.
+// With m the divisor shifted left by s until bit 30 is set, the quotient
+// floor((2^54 - 1) / m) equals floor((2^(54 - s) - 1) / divisor). We therefore
+// divide by the divisor itself, starting from a remainder of all ones below
+// its leading one, and form two quotient bits a cycle by restoring division.
+// The result is ready 14 cycles after start.
 module cvo_solver_divider (
   input  logic clk,
   input  logic rst_n,
@@ -21,7 +23,6 @@ module cvo_solver_divider (
 
   state_t state;
   logic [30:0] held;
-  logic [30:0] normalized;
   logic [31:0] remainder;
   logic [3:0] count;
   logic [4:0] leading;
@@ -36,15 +37,24 @@ module cvo_solver_divider (
     end
   end
 
+  // ones from the leading one down
+  logic [30:0] spread [6];
+
+  assign spread[0] = held;
+
+  for (genvar level = 0; level < 5; level++) begin : g_spread
+    assign spread[level + 1] = spread[level] | (spread[level] >> (1 << level));
+  end
+
   // two restoring steps, each shifting in a numerator bit of 1
   logic [32:0] trial_first;
   logic [31:0] remainder_first;
   logic [32:0] trial_second;
   logic [31:0] remainder_second;
 
-  assign trial_first = {remainder, 1'b1} - {2'b00, normalized};
+  assign trial_first = {remainder, 1'b1} - {2'b00, held};
   assign remainder_first = trial_first[32] ? {remainder[30:0], 1'b1} : trial_first[31:0];
-  assign trial_second = {remainder_first, 1'b1} - {2'b00, normalized};
+  assign trial_second = {remainder_first, 1'b1} - {2'b00, held};
   assign remainder_second = trial_second[32] ? {remainder_first[30:0], 1'b1} : trial_second[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,9 +90,8 @@ module cvo_solver_divider (
       held <= divisor;
     end
     if (state == NORMALIZE) begin
-      normalized <= held << leading;
       shift <= leading;
-      remainder <= {2'b00, {30{1'b1}}};
+      remainder <= {2'b00, spread[5][30:1]};
       quotient <= '0;
     end
     if (state == DIVIDE) begin
