@@ -1,8 +1,8 @@
 // Input unit. Track records are written into the fill bank at the next index
 // and the odometry beats are gathered into the fill-side record. Once both
 // hold a closed frame, their frame numbers are compared in the next cycle:
-// a match raises frame_ready, and the older of two unequal ones is dropped
-// and counted. frame_start swaps the track banks and frees both sides.
+// a match raises frame_ready in that cycle and holds it, and the older of two
+// unequal ones is dropped and counted. frame_start swaps the track banks and frees both sides.
 module cvo_input (
   input  logic clk,
   input  logic rst_n,
@@ -36,6 +36,7 @@ module cvo_input (
   // pairing decision
   logic [7:0] frame_difference;
   logic compare;
+  logic paired;
   logic pair_match;
   logic drop_odometry_older;
   logic drop_tracks_older;
@@ -186,23 +187,23 @@ module cvo_input (
 
   // pairing by frame number
   assign frame_difference = trk_frame_number - odo_record.frame;
-  assign compare = trk_closed & odo_full & ~frame_ready;
+  assign compare = trk_closed & odo_full & ~paired;
   assign pair_match = compare & (frame_difference == 8'd0);
   assign drop_odometry_older = compare & (frame_difference != 8'd0) & ~frame_difference[7];
   assign drop_tracks_older = compare & frame_difference[7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_ready <= 1'b0;
+      paired <= 1'b0;
       run_bank <= 1'b0;
       dropped_tracks <= '0;
       dropped_odometry <= '0;
     end else begin
       if (frame_start) begin
-        frame_ready <= 1'b0;
+        paired <= 1'b0;
         run_bank <= ~run_bank;
       end else if (pair_match) begin
-        frame_ready <= 1'b1;
+        paired <= 1'b1;
       end
 
       if (drop_tracks_older) begin
@@ -214,6 +215,10 @@ module cvo_input (
       end
     end
   end
+
+  // a match counts in its own cycle, so a frame starts one cycle after its
+  // last beat
+  assign frame_ready = paired | pair_match;
 
   assign ready_count = trk_count;
   assign ready_frame = trk_frame_number;
