@@ -1,0 +1,288 @@
+Top level, frame control and memories
+=====================================
+
+``cherbourg_vo`` connects the units around three modules of its own. The
+frame control (``cvo_frame_control``) runs the frame schedule of the
+specification, hands out the memory slots and drives every root clock gate.
+The memory subsystem (``cvo_memories``) holds the eleven macros and the read
+pipeline that broadcasts each track to its consumers. The best hypothesis
+tracking (``cvo_best``) sits inside the frame control and keeps a copy of
+every hypothesis that a lane is scoring, so that the best one can be loaded
+again for the final pass and reported with the results.
+
+The triangulation pipeline, the hypothesis unit, each lane, the refinement
+and the result unit run on gated clocks of their own, and so do the memory
+read registers. The frame control, the register logic, the input unit's
+handshakes and the macros run on ``clk`` itself.
+
+Frame start
+-----------
+
+A frame starts at the clock edge that ends the first cycle in which the input
+unit's ``frame_ready`` is high and the frame control is idle. We call that
+cycle the start cycle, and ``frame_start`` is high in it. The frame control
+becomes idle at the edge at which the eighth result word is accepted. At the
+start edge the input unit swaps the track banks, the register unit copies a
+pending commit into the working set, and the frame control takes N, the frame
+number and the odometry record of the ready side.
+
+When the previous frame ends last, the start cycle is the first cycle after
+the edge that accepts its eighth word, so the frame starts one cycle after
+that event. When a track or odometry record comes last, the input unit
+compares the two frame numbers in the next cycle, and ``frame_ready`` must be
+high in that same cycle for the frame to start one cycle after the record.
+
+The frame length F counts from the start edge to the edge that accepts the
+eighth word. The frame control counts it in ``frame_cycles``, which is 1 in
+the first cycle after the start edge and equals F in the cycle whose edge
+accepts the eighth word. The register unit takes it there into
+``FRAME_CYCLES``.
+
+Phase sequence
+--------------
+
+Cycle 0 of a phase is the first cycle after the edge that enters it. One down
+counter holds the cycles left in the phase or pass, and the phase changes at
+the edge where it reaches zero. A second counter gives the track index, and a
+two-bit slot counter, cleared at each phase and pass start, gives the memory
+slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - what happens
+   * - triangulation
+     - N + 40
+     - track i is read in cycle i from slices 0 and 1, so the triangulation
+       pipeline sees it in cycle i + 4. The hypothesis unit gets its frame
+       start pulse in cycle 0 (see below).
+   * - first hypotheses
+     - L x 192
+     - hypotheses 0 to L - 1 start in cycles 0, 192, and so on. The
+       hypothesis unit reads in odd cycles.
+   * - scoring passes
+     - P x S + 64
+     - in pass p track i is broadcast in pass cycle 2i, with ``in_first`` on
+       track 0 and ``in_last`` on track N - 1. Except in the last pass,
+       hypotheses (p + 1) L to (p + 2) L - 1 start in pass cycles 0, 192, and
+       so on. The last 64 cycles drain the lanes.
+   * - best hypothesis
+     - 8
+     - the judging of the last counts ends, and the visual decision is made
+       at the closing edge.
+   * - final pass
+     - 2N + 64
+     - lane 0 loads the current pose in cycle 0 and scores track i from cycle
+       2i. Its outputs are written into the residual memory.
+   * - refinement pass
+     - 4N + 64
+     - lane 0 loads the current pose and the refinement gets ``pass_start``
+       in cycle 0. Track i is broadcast in cycle 4i and lane 0's outputs go
+       to the refinement.
+   * - solve
+     - 320
+     - ``solve_start`` in cycle 0. At ``solve_done`` the current pose takes
+       ``pose_out`` when the frame has a visual estimate.
+   * - results
+     - 9
+     - the eighth word is accepted at the edge that ends cycle 8 when
+       ``res_ready`` is held high.
+
+Refinement pass and solve repeat G times. With G = 0 the final pass is
+followed directly by the results, and the pose is the best hypothesis. Here
+P = ceil(H / L) and S = max(2N, 192 L) as in the specification. The frame
+control finds the last pass by comparing (p + 1) L with H, so it needs no
+divider.
+
+The result unit counts its nine cycles from the edge that takes its start
+pulse, so the frame control raises ``start`` in the last cycle before the
+results phase. For the same reason of timing the hypothesis unit's
+``frame_start`` is the first cycle of the triangulation phase rather than the
+start cycle. The unit loads its LFSR from the working seed and N on that
+pulse, and both change only at the start edge.
+
+For a 12-track frame with H = 6, G = 2 and L = 4 the phases are 52, 768,
+1,600, 8, 88, 2 x (112 + 320) and 9 cycles, so F = 3,389.
+
+Hypotheses and the best one
+---------------------------
+
+Hypothesis h is loaded into lane h mod L on its ``hyp_valid``, with its valid
+bit cleared when h >= H. The same pose is stored in ``cvo_best`` in one of
+two copies of that lane, chosen by the parity of the pass p = h / L that
+scores it. Two copies are needed because a lane reports the count of pass p
+up to about 50 cycles after pass p + 1 has begun, by which time its next hypothesis
+is already waiting. A copy is overwritten only by hypothesis h + 2L, which the
+hypothesis unit delivers well over 100 cycles into pass p + 1.
+
+Each lane's count is held when its ``count_valid`` arrives in the scoring
+phase. A judging pointer then walks the lanes in hypothesis order, one a
+cycle. Hypothesis 0 is always taken, and a later one replaces the best only
+with strictly more inliers, so a tie goes to the lower number. The judging of
+the last pass ends during the drain, well before the best hypothesis phase
+closes.
+
+The frame control's pose register takes each new best, so at the end of the
+scoring passes it holds the best hypothesis. It is the current pose from then
+on and takes ``pose_out`` at each ``solve_done``. The best translation is kept
+apart for the slip, which the result unit forms from it and the odometry.
+
+The frame is visual when the best count is at least the working
+``min_inliers``, which the register unit has already raised to at least 3.
+``update_enable`` is that decision.
+
+Memories and the track broadcast
+--------------------------------
+
+Each macro is one ``cvo_sram``. A track macro is written by the input unit
+when it belongs to the fill bank and read when it belongs to the run bank, so
+no macro sees both in one cycle. The point memory is written by the
+triangulation pipeline during the triangulation phase only. The residual
+memory is written by lane 0 in the final pass and read by the refinement,
+which drives its address directly and gets the data from its capture
+register two cycles after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the request cycle c
+     - registers
+   * - 0
+     - address registers (one for slices 0 and 1, one for slices 2 and 3 with
+       the point memory), read enables by bank
+   * - 1
+     - the macros take the address
+   * - 2
+     - capture registers at the output pins of every macro
+   * - 3
+     - bank select of the track slices into the broadcast registers
+   * - 4
+     - each consumer's operand registers
+
+Data is at a consumer's input port in cycle c + 4. The request flags, the
+index and the bank bit travel beside the data, so every consumer gets its
+valid, first, last and index with its word. Each lane has its own copy of the
+broadcast registers, and the hypothesis unit and the triangulation pipeline
+have one each. The broadcast registers load every cycle and only their valid
+bits say whose read it was. No logic other than the bank select lies between
+a capture register and a broadcast register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - track memory, run bank
+     - point memory
+     - residual memory
+   * - triangulation
+     - slices 0 and 1, every cycle
+     - written every cycle
+     - idle
+   * - first hypotheses
+     - slices 2 and 3, odd cycles
+     - odd cycles
+     - idle
+   * - scoring passes
+     - slices 2 and 3, broadcast on even and hypothesis unit on odd cycles
+     - the same
+     - idle
+   * - final pass
+     - slices 2 and 3, even cycles
+     - the same
+     - written by lane 0
+   * - refinement pass
+     - slices 2 and 3, every fourth cycle
+     - the same
+     - read by the refinement
+
+The hypothesis unit only asks on odd cycles. Should a request ever meet a
+broadcast read, the broadcast wins and the hypothesis read is lost, so the
+slot discipline is the hypothesis unit's to keep.
+
+Clock gates
+-----------
+
+Every gate is a ``cvo_clock_gate`` with its test enable on ``scan_en``. Each
+enable rises at least one cycle before the first edge its unit needs and
+falls only after its pipeline has drained. Every gate is also held open
+while the core is in reset, so that each unit takes its reset values even in
+a simulation that sees no reset edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - open in
+   * - input write
+     - track record data register of the input unit
+     - every cycle that accepts a record (``write_clock_enable``)
+   * - memory read
+     - address, capture and broadcast registers
+     - the start cycle and the whole frame
+   * - triangulation
+     - ``cvo_triangulate``
+     - the start cycle and the triangulation phase
+   * - hypothesis
+     - ``cvo_hypothesis``
+     - the start cycle, triangulation, first hypotheses and scoring passes
+   * - lane 1 to L - 1
+     - ``cvo_lane``
+     - the last triangulation cycle, first hypotheses, scoring passes and drain
+   * - lane 0
+     - ``cvo_lane``
+     - the last triangulation cycle up to the end of the last solve
+   * - refinement
+     - ``cvo_refine``
+     - the last cycle of the final pass when G > 0, refinement passes and
+       solves
+   * - results
+     - ``cvo_results``
+     - the last two cycles before the results phase, and the results phase
+
+Between frames only the frame control, the register logic, the input unit's
+handshakes and the clock trunk are clocked.
+
+Timing that the units must keep
+-------------------------------
+
+The schedule has fixed phase lengths, and the frame control relies on these
+bounds from the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - bound
+     - seen in the smoke run
+   * - triangulation
+     - out_valid at most 32 cycles after in_valid
+     - 18
+   * - lane
+     - out_valid and count_valid at most 48 cycles after in_valid
+     - 34
+   * - hypothesis
+     - hyp_valid before the next start, reads only in odd cycles
+     - 188 cycles after the start
+   * - refinement
+     - solve_done at most 318 cycles after solve_start
+     - 246
+
+The solve bound is two cycles short of ``SOLVE_CYCLES`` because the result
+unit takes the pose at the edge that ends the last solve cycle.
+
+Smoke run
+---------
+
+``scripts/unit_top.sh`` writes two 12-track cases with the reference model
+into build/top/, builds ``tb/units/cvo_top_smoke_tb.sv`` with the simulator
+and runs each case from reset. The testbench writes the configuration and a
+commit over the register port, flushes each stream up to its first last
+marker as a reset requires, sends the frame, and compares the eight result
+words with the model's. It then reads ``FRAME_CYCLES``, which must equal the
+model's schedule, and checks ``FRAMES`` and ``STATUS``. The first case has its
+best hypothesis (5) in the second pass, the second a tie between hypotheses 0
+and 1. Both have a visual estimate, so the refined pose after two iterations
+is compared too. The kit cells come from the behavioural models in tb/units/.
