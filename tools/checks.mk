@@ -1,0 +1,70 @@
+# The project's own checks that sign-off does not make, included by the Makefile
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+
+# four-state simulation: the kit's cell models without timing, and the SRAM's model
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+CHECK_MODEL_ARGS := $(addprefix --model ,$(CHECK_MODELS))
+CHECK_SIM := $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1 --top {top} {files} {args}
+CHECK_SIM_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {from_ps}
+
+# the layout's results, when they exist
+CHECK_FINAL_NETLIST ?= $(FINAL_NETLIST)
+CHECK_STITCH_REPORT ?= $(dir $(CHECK_FINAL_NETLIST))scan_chains.txt
+CHECK_SPEF ?= $(basename $(CHECK_FINAL_NETLIST)).spef
+final_exists = $(wildcard $(CHECK_FINAL_NETLIST))
+
+# X on the control outputs, in RTL, synthesis and layout
+XPROP = python3 scripts/check_xprop.py --simulator "$(CHECK_SIM)" --bench tb/checks/cvo_xprop_tb.sv $(CHECK_MODEL_ARGS)
+
+check-xprop: sram
+	$(XPROP) --label rtl --sim-extra "-DCVO_LANES=$(LANES)" --log $(CHECKS_DIR)/xprop/rtl.log $(RTL_FILES)
+	$(XPROP) --label synthesis --log $(CHECKS_DIR)/xprop/synthesis.log $(SYN_NETLIST)
+ifneq ($(final_exists),)
+	$(XPROP) --label layout --log $(CHECKS_DIR)/xprop/layout.log $(CHECK_FINAL_NETLIST)
+else
+	@echo "check-xprop: no final netlist $(CHECK_FINAL_NETLIST), so the layout is not checked"
+endif
+
+# scan shift through all chains of the stitched netlist
+SCAN = python3 scripts/check_scan.py --simulator "$(CHECK_SIM)" --bench tb/checks/cvo_scan_tb.sv $(CHECK_MODEL_ARGS)
+
+check-scan: sram
+	$(SCAN) $(addprefix --stitch-report ,$(wildcard $(CHECK_STITCH_REPORT))) --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
+
+# idle against workload power of the standard cells, at the typical corner
+CHECK_TIMER ?= sta -no_splash -exit
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+CHECK_POWER_BENCH ?= $(BENCH_FILES)
+POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activity "$(CHECK_SIM_ACTIVITY)" \
+  --timer "$(CHECK_TIMER)" --bench $(CHECK_POWER_BENCH) --window-bench tb/checks/cvo_power_window.sv \
+  $(CHECK_MODEL_ARGS) $(addprefix --liberty ,$(TYP_LIBS)) --sdc $(SDC_FUNC)
+
+check-idle-power: sram
+ifneq ($(final_exists),)
+	$(POWER) --spef $(CHECK_SPEF) --clock-tree --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST)
+else
+	@echo "check-idle-power: no final netlist $(CHECK_FINAL_NETLIST), so the synthesized netlist is taken, without parasitics"
+	$(POWER) --out $(CHECKS_DIR)/power/synthesis $(SYN_NETLIST)
+endif
+
+# open items of the project's own
+check-pending:
+	@python3 scripts/check_pending.py signoff/pending
+
+# each check on its bad input must fail, and the scan check pass on its small good netlist
+checks-selftest: sram
+	$(XPROP) --label bad --log $(CHECKS_DIR)/selftest/xprop.log $(CHECK_CASES)/xprop_unreset_valid.v; test $$? -eq 1
+	$(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt --log $(CHECKS_DIR)/selftest/scan_good.log $(CHECK_CASES)/scan_small_good.v
+	$(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt --log $(CHECKS_DIR)/selftest/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v; test $$? -eq 1
+	$(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt --log $(CHECKS_DIR)/selftest/scan_broken.log $(CHECK_CASES)/scan_small_broken.v; test $$? -eq 1
+	$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(CHECKS_DIR)/selftest/power $(SYN_NETLIST); test $$? -eq 1
+	python3 scripts/check_pending.py $(CHECK_CASES)/pending_no_text.txt; test $$? -eq 1
+
+checks: check-xprop check-scan check-idle-power check-pending
+
+.PHONY: check-xprop check-scan check-idle-power check-pending checks-selftest checks

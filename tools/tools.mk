@@ -1,0 +1,70 @@
+# Command lines of the team's tools, included by the Makefile
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis
+SYNTH_SETTINGS := top=$(TOP) lanes=$(LANES) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR) sram=$(SRAM_DIR)
+
+$(STAMP_DIR)/synth.hash: FORCE | sram
+	@$(STAMP) $@ --settings "$(SYNTH_SETTINGS) $(SYNTH_TOOL) $$($(SYNTH_TOOL) --version)" design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_DIR)/lib $(SRAM_DIR)/lef
+
+$(SYN_NETLIST): $(STAMP_DIR)/synth.hash
+	mkdir -p $(SYN_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYN_DIR)/files.txt
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_SETTINGS) files=$(SYN_DIR)/files.txt out=$(SYN_DIR) threads=$(SYNTH_THREADS) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	grep -E '^(Warning|Note): \[(FLOW-04|SEQ-011|OUT-012)' $(SYN_DIR)/synth.log || true
+
+# The same synthesis with every module kept, for cell counts by unit.
+$(SYN_UNITS_DIR)/$(TOP).flat.v: $(STAMP_DIR)/synth.hash
+	mkdir -p $(SYN_UNITS_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYN_UNITS_DIR)/files.txt
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_SETTINGS) files=$(SYN_UNITS_DIR)/files.txt out=$(SYN_UNITS_DIR) threads=$(SYNTH_THREADS) keep_units=1 > $(SYN_UNITS_DIR)/synth.log 2>&1 || (tail -20 $(SYN_UNITS_DIR)/synth.log; exit 1)
+
+# reference of the RTL for the equivalence check, without the scan outputs
+# that only the layout drives
+$(STAMP_DIR)/reference.hash: FORCE | sram
+	@$(STAMP) $@ --settings "$(TOP) $(LANES) $(SYNTH_TOOL) $$($(SYNTH_TOOL) --version)" design.json $(RTL_FILES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+$(REF_NETLIST): $(STAMP_DIR)/reference.hash
+	mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --remove-port scan_out --findings $(REF_NETLIST).found -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
+
+# equivalence of a netlist with the RTL
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the real folder with its inputs one level down.
+EQ_REAL = $(realpath $(BUILD))/$(notdir $(EQ_DIR))
+
+equivalence: $(REF_NETLIST) $(EQ_NETLIST)
+	rm -rf $(EQ_REAL)
+	mkdir -p $(EQ_REAL)/in
+	cp $(REF_NETLIST) $(EQ_REAL)/in/reference.v
+	cp $(REF_NETLIST).boxes $(EQ_REAL)/in/reference.v.boxes
+	python3 scripts/strip_ports.py scan_out $(EQ_NETLIST) $(EQ_REAL)/in/netlist.v
+	cp -r $(SYN_DIR)/hints $(EQ_REAL)/in/hints
+	sed -e 's|@CELL_LIB@|$(realpath $(CELL_LIB_SLOW))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB_SLOW))|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/$(TOP).yaml.in > $(EQ_REAL)/job.yaml
+	cd $(EQ_REAL) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# place and route: $(call pnr_run,SCRIPT,LOG) runs one layout script
+pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+
+# simulation of the design's bench
+SIM_PLUSARGS ?= +test=workload
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+simulate: sram
+	mkdir -p $(BUILD)/sim
+	$(SIM_TOOL) sim $(RTL_FILES) $(BENCH_FILES) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix -v ,$(CELL_MODELS)) --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed 1 $(SIM_PLUSARGS) > $(BUILD)/sim/run.log 2>&1; status=$$?; tail -5 $(BUILD)/sim/run.log; exit $$status
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
+
+.PHONY: equivalence simulate tool-versions
