@@ -1,0 +1,112 @@
+# Cherbourg-VO build: synthesis, layout, views, sign-off and checks
+
+TOP := cherbourg_vo
+# One lane comes nearest the planned size (runs/synthesis.rst).
+LANES ?= 1
+THREADS ?= 4
+SYNTH_THREADS ?= $(THREADS)
+PNR_THREADS ?= $(THREADS)
+EQ_THREADS ?= $(THREADS)
+SIM_THREADS ?= 2
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+BUILD := build
+STAMP_DIR := $(BUILD)/stamps
+STAMP := python3 scripts/stamp.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(BUILD)/kit/sram
+
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(call design_list,["bench"]["files"])
+
+# results of each stage
+SYN_DIR := $(BUILD)/syn
+SYN_UNITS_DIR := $(SYN_DIR)/units
+SYN_NETLIST := $(SYN_DIR)/$(TOP).v
+REF_NETLIST := $(SYN_DIR)/reference/$(TOP).v
+PNR_DIR := $(BUILD)/pnr/main
+VIEWS_DIR := $(BUILD)/views
+EQ_DIR := $(BUILD)/eq
+EQ_NETLIST ?= $(SYN_NETLIST)
+EARLY_INPUT ?= $(SYN_NETLIST)
+
+all: gds
+
+include tools/tools.mk
+include flow/flow.mk
+
+# kit set-up
+sram:
+	python3 scripts/sram_setup.py --out $(SRAM_DIR)
+
+synth: $(SYN_NETLIST)
+	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(SYN_NETLIST)
+
+synth-units: $(SYN_UNITS_DIR)/$(TOP).flat.v
+	python3 scripts/unit_cells.py $<
+
+reference: $(REF_NETLIST)
+
+# layout, by the stages of flow/flow.mk, which names their results
+floorplan: $(FLOORPLAN_RESULT)
+place: $(PLACE_RESULT)
+cts: $(CTS_RESULT)
+route: $(ROUTE_RESULT)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# hand-off views, each corner in a session of its own
+VIEWS_CORNERS := slow typ fast
+
+views: $(FINAL_DEF) | sram
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(SDC_FUNC) FINAL_DEF=$(FINAL_DEF) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  $(call pnr_run,scripts/write_views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null || exit 1; \
+	done
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+
+# sign-off
+signoff: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# the project's own checks, each seen to fail on its bad input
+FLOW_CASES := tests/cases/flow
+
+check: sram
+	python3 scripts/check_no_512x64.py $(SRAM_DIR)
+	python3 scripts/check_no_512x64.py $(FLOW_CASES)/sram_512x64_netlist.v; test $$? -eq 1
+	python3 scripts/check_no_512x64.py $(FLOW_CASES)/sram_512x64_placed.def; test $$? -eq 1
+	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_within_limit.txt
+	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_over_limit.txt; test $$? -eq 1
+	signoff validate $(SIGNOFF_CONFIG)
+
+floorplan-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+no-512x64: sram
+	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
+
+# what .ci/run calls
+ci:
+	bash scripts/ci_steps.sh
+
+print-%:
+	@echo $($*)
+
+FORCE:
+
+.PHONY: all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE

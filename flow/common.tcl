@@ -1,0 +1,128 @@
+# Procedures shared by the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+proc flow_read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  define_corners {*}$::corner_names
+  foreach corner $::corner_names {
+    foreach lib $::corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc flow_sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Constraints and wire models
+# The scan enable is left free, so that shift paths get hold repair in the
+# functional session. Its own paths to the scan flops and clock gates are
+# static in functional use and are timed in the shift mode at sign-off, so
+# the flow leaves them out. The SRAMs' clock pins get extra hold uncertainty
+# because the fast corner's SRAM hold times are not met with the common margin.
+proc flow_read_constraints {} {
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
+  read_sdc $::sdc_func
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set sram_clock_pins {}
+  foreach inst [flow_sram_instances] {
+    lappend sram_clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"]
+  }
+  if {[llength $sram_clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clock_pins
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc flow_open {stage} {
+  flow_read_libraries
+  read_db $::run_dir/$stage.odb
+  flow_read_constraints
+}
+
+proc flow_save {stage {with_def 0}} {
+  write_db $::run_dir/$stage.odb
+  if {$with_def} {
+    write_def $::run_dir/$stage.def
+  }
+}
+
+# Markers of a router report: their count and the tracks over capacity
+proc flow_markers {report} {
+  set count 0
+  set excess 0
+  if {[file exists $report]} {
+    set in [open $report r]
+    while {[gets $in line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+      if {[regexp {congestion:(\d+)} $line match tracks]} {
+        incr excess $tracks
+      }
+    }
+    close $in
+  }
+  return [list $count $excess]
+}
+
+# Figures of a stage, one "name value" pair a line, for the run table
+proc flow_record {stage {parasitics placement} {extra {}}} {
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cell_area 0.0
+  set cell_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![$master isBlock]} {
+      incr cell_count
+    }
+  }
+  set figures [dict create \
+    stage $stage \
+    setup_wns_slow [format %.3f [sta::worst_slack -max -corner slow]] \
+    setup_tns_slow [format %.2f [sta::total_negative_slack -max -corner slow]] \
+    hold_wns_slow [format %.3f [sta::worst_slack -min -corner slow]] \
+    hold_wns_fast [format %.3f [sta::worst_slack -min -corner fast]] \
+    cells $cell_count \
+    area_um2 [format %.0f $cell_area] \
+    utilization [format %.3f [expr {$cell_area / $core_area}]]]
+  set figures [dict merge $figures $extra]
+  set out [open $::run_dir/$stage.metrics w]
+  dict for {name value} $figures {
+    puts $out "$name $value"
+    puts "figure $name $value"
+  }
+  close $out
+  report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::run_dir/$stage.setup.rpt
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $::run_dir/$stage.setup.rpt
+  report_checks -path_delay min -corner fast -digits 3 > $::run_dir/$stage.hold.rpt
+}

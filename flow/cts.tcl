@@ -1,0 +1,66 @@
+# Clock tree and timing repair with propagated clocks
+
+source [file join [file dirname [info script]] common.tcl]
+
+flow_open 4_3_place_detail
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Tree
+# The cells' fanout limit of 8 holds on clock nets too, so no cluster is larger.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -balance_levels \
+  -repair_clock_nets
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again once it exists
+set ::clock_tree_built 1
+flow_read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# SRAM read paths
+# Read data goes straight from each macro into its capture registers, so the
+# macro's clock pin must not be late against theirs. Each macro's arrivals
+# and its worst read path are reported here.
+foreach sram [flow_sram_instances] {
+  set name [$sram getName]
+  set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set capture_arrivals {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set capture [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [$capture findITerm CLK] ne "NULL"} {
+        lappend capture_arrivals [get_property [get_pins [$capture getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  set read_paths [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -corner slow]
+  set slack none
+  if {[llength $read_paths] > 0} {
+    set slack [format %.3f [expr {[[lindex $read_paths 0] slack] * 1e9}]]
+  }
+  if {[llength $capture_arrivals] > 0} {
+    set capture_mean [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
+    puts [format "clock: %s at %.3f ns, its %d capture registers at %.3f ns, read slack %s ns" \
+      $name $clock_arrival [llength $capture_arrivals] $capture_mean $slack]
+  } else {
+    puts [format "clock: %s at %.3f ns, no register right at its outputs, read slack %s ns" $name $clock_arrival $slack]
+  }
+}
+
+# Repair
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+
+flow_record 5_cts
+flow_save 5_cts

@@ -1,0 +1,72 @@
+# Timing-driven placement, design repair and legalization
+
+source [file join [file dirname [info script]] common.tcl]
+
+flow_open 4_2_scan_stitch
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Port buffers
+# Inputs under case analysis get none from buffer_ports, so they are buffered one by one.
+buffer_ports
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[llength [get_clocks -quiet $name]] > 0} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first_load [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [$first_load getName]]} {
+    continue
+  }
+  set clean [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name input_buffer_$clean -net_name ${clean}_buffered
+}
+
+global_placement -incremental -timing_driven -density $place_density
+
+repair_design -max_utilization $max_utilization
+
+# Root clock gates
+# Each unit's root gate stands near the clock pin, so that the ungated trunk is
+# short and every unit's subtree is built below its own gate.
+set clock_pin [$block findBTerm $clock_port]
+lassign [$clock_pin getFirstPinLocation] found clock_x clock_y
+set sram [[ord::get_db] findMaster $sram_master]
+set gate_y [expr {[[$block getCoreArea] yMin] + [$sram getHeight] + int(($macro_halo + 10.0) * $dbu)}]
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0
+      && [regexp -- $root_clock_gate_pattern [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+set index 0
+foreach inst $root_gates {
+  set column [expr {$index % 4 - 2}]
+  set row [expr {$index / 4}]
+  $inst setLocation [expr {$clock_x + $column * int(8.0 * $dbu)}] [expr {$gate_y + $row * int(3.78 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+puts "clock: [llength $root_gates] root clock gates moved to the clock pin"
+
+detailed_placement
+optimize_mirroring
+
+# Setup repair ahead of the clock tree
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+
+flow_record 4_3_place_detail
+flow_save 4_3_place_detail 1

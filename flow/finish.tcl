@@ -1,0 +1,31 @@
+# Fill, final database, netlist and parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+
+flow_open 6_2_route
+
+# Fill
+# Decap cells break the Metal1 density rule next to some cells, so only plain fill is used.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Final views
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+flow_save 7_final 1
+write_verilog -remove_cells $fill_cells $run_dir/7_final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $run_dir/7_final_power.v
+
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/7_final.spef
+read_spef $run_dir/7_final.spef
+
+# Static drop on each supply, fed from the TopMetal1 straps
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -error_file $run_dir/7_final_$net.ir.rpt
+}
+
+flow_record 7_final none

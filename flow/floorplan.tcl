@@ -1,0 +1,198 @@
+# Floorplan with its outline, rows, tracks, macros and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+flow_read_libraries
+read_verilog $netlist_file
+link_design $design_top
+flow_read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site [[[ord::get_db] findLib sg13g2_stdcell] findSite $site_name]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_width [expr {$core_height * $core_aspect}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.3f mm2)" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+if {$die_width * $die_height > $die_area_limit} {
+  error "die area [expr {$die_width * $die_height}] um2 is over the limit of $die_area_limit um2"
+}
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Routing tracks
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+foreach layer [array names top_track] {
+  lassign $top_track($layer) offset pitch
+  make_tracks $layer -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+}
+
+# Macro roles
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+
+set macros [flow_sram_instances]
+if {[llength $macros] != 11} {
+  error "expected 11 instances of $sram_master, found [llength $macros]"
+}
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [expr {double([$sram getWidth]) / $dbu}]
+set macro_height [expr {double([$sram getHeight]) / $dbu}]
+
+foreach role [array names macro_pattern] {
+  set matches {}
+  foreach inst $macros {
+    set all_match 1
+    foreach pattern $macro_pattern($role) {
+      if {![regexp -- $pattern [$inst getName]]} {
+        set all_match 0
+      }
+    }
+    if {$all_match} {
+      lappend matches [$inst getName]
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "macro role $role matches [llength $matches] instances: $matches"
+  }
+  set macro_of($role) [lindex $matches 0]
+}
+
+# Macro rows
+# place_macro snaps each macro so that its pins meet the tracks, so the boxes
+# for halos and pins are read back from the database, and the residual memory
+# steps west until it lies inside the core.
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc placed_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+set pitch [expr {$macro_width + $macro_spacing}]
+set row_length [expr {[llength $macro_north_row] * $pitch - $macro_spacing}]
+if {$row_length > $core_urx - $core_llx} {
+  error "a macro row needs $row_length um, but the core is [expr {$core_urx - $core_llx}] um wide"
+}
+
+set north_y [snap [expr {$core_ury - $macro_height}] $core_lly $row_height]
+if {$north_y + $macro_height > $core_ury} {
+  set north_y [expr {$north_y - $row_height}]
+}
+set index 0
+foreach role $macro_north_row {
+  set x [snap [expr {$core_llx + $index * $pitch}] $core_llx $site_width]
+  place_macro -macro_name $macro_of($role) -location [list $x $north_y] -orientation R0
+  set macro_box($role) [placed_box $macro_of($role)]
+  incr index
+}
+set index 0
+foreach role $macro_south_row {
+  set x [snap [expr {$core_llx + $index * $pitch}] $core_llx $site_width]
+  place_macro -macro_name $macro_of($role) -location [list $x $core_lly] -orientation MX
+  set macro_box($role) [placed_box $macro_of($role)]
+  incr index
+}
+
+# Residual memory, east end of the middle band
+set band_bottom [expr {$core_lly + $macro_height + $macro_halo}]
+set band_top [expr {$north_y - $macro_halo}]
+set residual_x [expr {floor(($core_urx - $macro_width - $core_llx) / $site_width) * $site_width + $core_llx}]
+set residual_y [snap [expr {($band_bottom + $band_top - $macro_height) / 2}] $core_lly $row_height]
+place_macro -macro_name $macro_of(residual) -location [list $residual_x $residual_y] -orientation R0
+set macro_box(residual) [placed_box $macro_of(residual)]
+while {[lindex $macro_box(residual) 2] > $core_urx} {
+  set residual_x [expr {$residual_x - $site_width}]
+  [$block findInst $macro_of(residual)] setPlacementStatus PLACED
+  place_macro -macro_name $macro_of(residual) -location [list $residual_x $residual_y] -orientation R0
+  set macro_box(residual) [placed_box $macro_of(residual)]
+}
+
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# Halos
+# Rows are cut under each macro and its halo, and the halo is also a placement
+# blockage, so that global placement spreads no cells into the channels.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+foreach role [array names macro_box] {
+  lassign $macro_box($role) x1 y1 x2 y2
+  set x1 [expr {max($core_llx, $x1 - $macro_halo)}]
+  set y1 [expr {max($core_lly, $y1 - $macro_halo)}]
+  set x2 [expr {min($core_urx, $x2 + $macro_halo)}]
+  set y2 [expr {min($core_ury, $y2 + $macro_halo)}]
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+}
+
+# Pins
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set row_end [expr {[lindex $macro_box([lindex $macro_north_row end]) 2] + $macro_halo}]
+set west_low [expr {[lindex $macro_box([lindex $macro_south_row 0]) 3] + $macro_halo}]
+set west_high [expr {[lindex $macro_box([lindex $macro_north_row 0]) 1] - $macro_halo}]
+set residual_low [expr {[lindex $macro_box(residual) 1] - $macro_halo}]
+set residual_high [expr {[lindex $macro_box(residual) 3] + $macro_halo}]
+set gap_low [lindex $macro_box([lindex $macro_south_row $clock_port_gap]) 2]
+set gap_high [lindex $macro_box([lindex $macro_south_row [expr {$clock_port_gap + 1}]]) 0]
+
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:[format %.2f-%.2f $west_low $west_high]
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+set_io_pin_constraint -pin_names [port_names $pins_north] -region top:[format %.2f-%.2f $row_end $core_urx]
+set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:[format %.2f-%.2f $row_end $core_urx]
+set_io_pin_constraint -pin_names [port_names $clock_port] -region bottom:[format %.2f-%.2f $gap_low $gap_high]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude right:[format %.2f-%.2f $residual_low $residual_high] \
+  -exclude left:0-[format %.2f $west_low] \
+  -exclude left:[format %.2f $west_high]-$die_height \
+  -exclude top:0-[format %.2f $row_end] \
+  -exclude bottom:0-[format %.2f $gap_low] \
+  -exclude bottom:[format %.2f-%.2f $gap_high $row_end]
+
+report_design_area
+flow_save 1_floorplan 1

@@ -1,0 +1,135 @@
+# Layout flow settings for cherbourg_vo, by stage
+
+set design_top cherbourg_vo
+
+# Inputs
+# The make include passes these in the environment. The defaults suit a run
+# from the repository root.
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set run_dir [setting_from_env FLOW_RUN_DIR build/pnr/main]
+set netlist_file [setting_from_env FLOW_NETLIST build/syn/cherbourg_vo.v]
+set sdc_func [setting_from_env FLOW_SDC constraints/cherbourg_vo_func.sdc]
+set sram_dir [setting_from_env FLOW_SRAM_DIR build/kit/sram]
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set thread_count [setting_from_env FLOW_THREADS 8]
+
+# Libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_lef $sram_dir/lef/$sram_master.lef
+
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+set corner_names {slow fast}
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set core_utilization 0.62
+set core_aspect 1.5
+set core_margin 10.0
+set die_area_limit 7.0e6
+set site_name CoreSite
+
+set macro_spacing 40.0
+set macro_halo 40.0
+set row_min_width 14.0
+
+# Each macro is found by the patterns on its instance name, all of which must
+# match. The north row faces its pins south (R0), the south row north (MX).
+set macro_north_row {track_b0_s0 track_b1_s0 track_b0_s1 track_b1_s1 point_s0}
+set macro_south_row {track_b0_s2 track_b1_s2 track_b0_s3 track_b1_s3 point_s1}
+foreach bank {0 1} {
+  foreach slice {0 1 2 3} {
+    set macro_pattern(track_b${bank}_s$slice) [list "bank\\D*${bank}(\\D|\$)" "slice\\D*${slice}(\\D|\$)"]
+  }
+}
+set macro_pattern(point_s0) {{point\D*0(\D|$)}}
+set macro_pattern(point_s1) {{point\D*1(\D|$)}}
+set macro_pattern(residual) {resid}
+
+# Pins, by edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pins_west {trk_*}
+set pins_east {odo_* res_*}
+set pins_north {reg_* hk_clk hk_rst_n}
+set pins_south {rst_n scan_*}
+# The core clock enters through the channel between the third and fourth
+# macros of the south row, which lies at the middle of the die.
+set clock_port clk
+set clock_port_gap 2
+
+# Routing tracks
+# The cells' pins lie on a grid of 0.48 by 0.42 um, which every layer up to
+# Metal5 follows.
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_track(TopMetal1) {1.46 2.28}
+
+# Power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 52.92
+set m5_strap_offset 13.23
+set tm1_strap_width 4.0
+set tm1_strap_pitch 75.6
+set sram_m5_strap_width 2.0
+set sram_m5_strap_pitch 20.16
+
+# Scan
+set scan_chain_count 16
+set scan_hk_chain 15
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set clock_gate_cells {sg13g2_slgcp_1}
+set root_clock_gate_pattern {\.u_gate$}
+set sync_first_stage_pattern {(sync|reset)_stage1}
+
+# Placement
+set place_density 0.70
+set max_utilization 80
+
+# Clock tree
+# A buffer distance makes the tree repeat its trunks every 150 um or so and
+# roughly doubles its depth here, so the builder chooses its own.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+
+# Timing repair
+set setup_margin 0.0
+set hold_margin 0.03
+set sram_hold_margin 0.1
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_routing_layer TopMetal1
+set layer_adjustment(Metal2) 0.65
+set layer_adjustment(Metal3) 0.5
+set layer_adjustment(Metal4) 0.15
+set layer_adjustment(Metal5) 0.15
+set antenna_cell sg13g2_antennanp
+set route_setup_limit -0.39
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

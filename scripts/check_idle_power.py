@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+"""Fail when the standard cells draw more than 15% of their workload power with the clock running and no frame (tests/cases/checks/power_idle_high.txt fails the limit)."""
+
+import argparse
+import re
+import shlex
+import subprocess
+from pathlib import Path
+
+from check_scan import Netlist
+from check_sim import CheckError, main_guard, simulate
+
+BENCH_TOP = "cherbourg_vo_tb"
+WINDOW_TOP = "cvo_power_window"
+DUT_SCOPE = "cvo_power_window.bench.dut"
+WINDOWS = (("busy", "busy_start_ns", "busy_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
+MIN_ANNOTATED = 0.95
+NET_ACTIVITY = re.compile(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)$", re.M)
+POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+
+
+def figures_of(output):
+    if "BENCH FAIL" in output or not re.search(r"^BENCH PASS\s*$", output, re.M):
+        failure = re.search(r"^BENCH FAIL.*$", output, re.M)
+        raise CheckError("the workload run did not pass, so its windows are unknown"
+                         + (f": {failure[0]}" if failure else ""))
+    figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([\d.]+)", output, re.M)}
+    for _, start, end in WINDOWS:
+        if start not in figures or end not in figures:
+            raise CheckError(f"the workload run printed no FIGURE {start} or {end}")
+        if figures[end] <= figures[start]:
+            raise CheckError(f"window {start} to {end} is empty")
+    return figures
+
+
+def pin_activity(net_saif, netlist, window_ns, out_path):
+    """Rewrite the simulator's net activity as activity on every cell pin, which the timer reads."""
+    text = Path(net_saif).read_text(errors="replace")
+    timescale = re.search(r"\(TIMESCALE (\d+) (\w+)\)", text)
+    duration = re.search(r"\(DURATION (\d+)\)", text)
+    if timescale is None or duration is None or "(INSTANCE" not in text:
+        raise CheckError(f"{net_saif} has no TIMESCALE, DURATION or INSTANCE")
+    unit_ns = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}[timescale[2]] * int(timescale[1])
+    recorded_ns = int(duration[1]) * unit_ns
+    if abs(recorded_ns - window_ns) > 0.01 * window_ns:
+        raise CheckError(f"{net_saif} covers {recorded_ns:.1f} ns, the window {window_ns:.1f} ns")
+    nets = {name.replace("\\", ""): activity for name, activity in NET_ACTIVITY.findall(text)}
+    header = text[:text.index("(INSTANCE")]
+    pins = 0
+    missing = 0
+    with open(out_path, "w") as out:
+        out.write(header)
+        out.write("(INSTANCE cherbourg_vo\n")
+        for name, connections in netlist.pins.items():
+            rows = []
+            for pin, net in connections.items():
+                activity = nets.get(net)
+                if activity is None:
+                    missing += 1
+                    continue
+                rows.append(f"({pin} {activity})")
+            if rows:
+                # The timer takes dots as part of a flat name but needs brackets escaped.
+                escaped = re.sub(r"([\[\]])", r"\\\1", name)
+                out.write(f"(INSTANCE {escaped}\n(NET\n" + "\n".join(rows) + "\n)\n)\n")
+                pins += len(rows)
+        out.write(")\n)\n")
+    return pins, missing
+
+
+def timer_script(args, saifs):
+    lines = [f"read_liberty {lib}" for lib in args.liberty]
+    lines += [
+        f"read_verilog {args.netlist}",
+        "link_design cherbourg_vo",
+        f"set ::clock_tree_built {1 if args.clock_tree else 0}",
+        f"read_sdc {args.sdc}",
+    ]
+    if args.spef:
+        lines.append(f"read_spef {args.spef}")
+    for window, saif in saifs:
+        lines += [
+            f'puts "POWER WINDOW {window}"',
+            f"read_saif -scope cherbourg_vo {saif}",
+            "report_activity_annotation",
+            "report_power",
+        ]
+    return "\n".join(lines) + "\n"
+
+
+def power_tables(output):
+    tables = {}
+    for section in re.split(r"^POWER WINDOW ", output, flags=re.M)[1:]:
+        window = section.split()[0]
+        rows = {name: float(total) for name, _, _, _, total in POWER_ROW.findall(section)}
+        annotated = re.search(r"^saif\s+(\d+)", section, re.M)
+        unannotated = re.search(r"^unannotated\s+(\d+)", section, re.M)
+        if set(rows) != {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"} or not annotated or not unannotated:
+            raise CheckError(f"the timer's report for the {window} window lacks a power group or the annotation count")
+        rows["annotated"] = int(annotated[1]) / (int(annotated[1]) + int(unannotated[1]))
+        tables[window] = rows
+    return tables
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", required=True, help="command template with {top}, {files} and {args}")
+    parser.add_argument("--activity", required=True, help="simulator options with {saif}, {scope} and {from_ps}")
+    parser.add_argument("--timer", required=True, help="static timer command that runs a Tcl file and exits")
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--window-bench", required=True)
+    parser.add_argument("--model", action="append", default=[])
+    parser.add_argument("--liberty", action="append", required=True, help="typical Liberty, cells first")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--spef", help="parasitics of the routed netlist")
+    parser.add_argument("--clock-tree", action="store_true", help="the netlist holds its clock tree")
+    parser.add_argument("--plusargs", default="+test=workload")
+    parser.add_argument("--limit", type=float, default=0.15)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--tables", help="skip the runs and judge a saved timer report (for the bad case)")
+    parser.add_argument("netlist")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    if args.tables:
+        timer_output = Path(args.tables).read_text()
+        print(f"judging the saved report {args.tables}")
+    else:
+        # The benches go first, so that the cells' timescale does not carry over to them.
+        files = [args.bench, args.netlist] + args.model
+        if args.spef and not Path(args.spef).is_file():
+            raise CheckError(f"missing file: {args.spef}")
+        plusargs = shlex.split(args.plusargs)
+
+        # windows from a whole run
+        output = simulate(args.simulator, BENCH_TOP, files, plusargs, out / "workload.log", args.timeout)
+        figures = figures_of(output)
+
+        # activity of each window, in a run that ends with it
+        netlist = Netlist(args.netlist)
+        saifs = []
+        for window, start, end in WINDOWS:
+            net_saif = out / f"{window}.nets.saif"
+            net_saif.unlink(missing_ok=True)
+            activity = args.activity.format(saif=shlex.quote(str(net_saif)), scope=DUT_SCOPE,
+                                            from_ps=round(figures[start] * 1000))
+            window_output = simulate(args.simulator, WINDOW_TOP, [args.window_bench] + files,
+                                     plusargs + [f"+window_end_ns={figures[end]:.3f}"],
+                                     out / f"{window}.log", args.timeout, extra=activity)
+            if not re.search(r"^WINDOW END", window_output, re.M) or "BENCH FAIL" in window_output:
+                raise CheckError(f"the {window} run did not reach the end of its window, log in {out / (window + '.log')}")
+            if not net_saif.is_file():
+                raise CheckError(f"the {window} run wrote no activity file {net_saif}")
+            pin_saif = out / f"{window}.saif"
+            pins, missing = pin_activity(net_saif, netlist, figures[end] - figures[start], pin_saif)
+            print(f"{window}: {figures[start]:.1f} to {figures[end]:.1f} ns, activity on {pins} pins, {missing} pins without")
+            saifs.append((window, pin_saif))
+
+        script = out / "power.tcl"
+        script.write_text(timer_script(args, saifs))
+        print(f"timer running {script}", flush=True)
+        try:
+            result = subprocess.run(shlex.split(args.timer) + [str(script)], capture_output=True, text=True,
+                                    timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"the timer ran longer than {args.timeout} s")
+        timer_output = result.stdout + result.stderr
+        (out / "power.log").write_text(timer_output)
+        if result.returncode != 0:
+            raise CheckError(f"the timer ended with exit status {result.returncode}, log in {out / 'power.log'}")
+
+    tables = power_tables(timer_output)
+    if set(tables) != {"busy", "idle"}:
+        raise CheckError(f"the timer reported windows {sorted(tables)}, not busy and idle")
+
+    if args.tables:
+        print("parasitics: as in the saved report")
+    else:
+        print("parasitics: " + (args.spef if args.spef else "none, wire loads only (not a routed netlist)"))
+    print(f"{'window':8} {'cells mW':>9} {'sequential':>11} {'combinational':>14} {'clock':>8} {'macros mW':>10} {'annotated':>10}")
+    cells = {}
+    for window in ("busy", "idle"):
+        rows = tables[window]
+        cells[window] = rows["Total"] - rows["Macro"] - rows["Pad"]
+        print(f"{window:8} {cells[window] * 1e3:9.2f} {rows['Sequential'] * 1e3:11.2f} {rows['Combinational'] * 1e3:14.2f} "
+              f"{rows['Clock'] * 1e3:8.2f} {rows['Macro'] * 1e3:10.2f} {rows['annotated'] * 100:9.1f}%")
+    for window in ("busy", "idle"):
+        if tables[window]["annotated"] < MIN_ANNOTATED:
+            raise CheckError(f"only {tables[window]['annotated'] * 100:.1f}% of the pins have activity in the {window} window")
+    if cells["busy"] <= 0:
+        raise CheckError("no standard-cell power in the busy window")
+    ratio = cells["idle"] / cells["busy"]
+    print(f"idle / busy standard-cell power: {ratio * 100:.1f}% (limit {args.limit * 100:.0f}%)")
+    if ratio > args.limit:
+        raise CheckError(f"idle standard-cell power is {ratio * 100:.1f}% of the workload's, above {args.limit * 100:.0f}%")
+    print("PASS idle power")
+    return 0
+
+
+if __name__ == "__main__":
+    main_guard(main)

@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Fail when a control output of cherbourg_vo is X or Z after reset in a four-state run (as tests/cases/checks/xprop_unreset_valid.v does)."""
+
+import argparse
+import re
+
+from check_sim import CheckError, main_guard, simulate
+
+BENCH_TOP = "cvo_xprop_tb"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", required=True, help="command template with {top}, {files} and {args}")
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--model", action="append", default=[], help="cell or macro model, repeatable")
+    parser.add_argument("--label", required=True, help="name of the design view in the report")
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--sim-extra", default="", help="simulator options for this design view only")
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("design", nargs="+", help="RTL files or one netlist")
+    args = parser.parse_args()
+
+    # The bench goes first, so that the cells' timescale does not carry over to it.
+    files = [args.bench] + args.design + args.model
+    output = simulate(args.simulator, BENCH_TOP, files, [], args.log, args.timeout, extra=args.sim_extra)
+
+    for line in output.splitlines():
+        if line.startswith("XPROP"):
+            print(f"{args.label}: {line}")
+    summary = re.search(r"^XPROP edges checked (\d+), unknown (\d+), result words (\d+)", output, re.M)
+    if summary is None:
+        raise CheckError(f"{args.label}: the bench printed no summary, log in {args.log}")
+    if "XPROP FAIL" in output or not re.search(r"^XPROP PASS$", output, re.M):
+        raise CheckError(f"{args.label}: unknown control outputs or no traffic, log in {args.log}")
+    edges = int(summary[1])
+    if edges < 1000:
+        raise CheckError(f"{args.label}: only {edges} clock edges were checked")
+    print(f"PASS {args.label}: {edges} clock edges, no unknown control output, {summary[3]} result words")
+    return 0
+
+
+if __name__ == "__main__":
+    main_guard(main)

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# CI steps, each run to the end; the run fails if any step fails
+set -u
+
+THREADS=${THREADS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -30 "$LOGS/$name.log"
+    echo "--- $name FAILED in $((SECONDS - started)) s, log in $LOGS/$name.log"
+  fi
+}
+
+step project-checks make check
+step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench
+step synthesis make synth THREADS="$THREADS"
+step layout make route THREADS="$THREADS"
+step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
+step floorplan-scan make floorplan-check
+step no-512x64 make no-512x64
+step equivalence make equivalence THREADS="$THREADS" EQ_NETLIST="$(make -s print-ROUTED_NETLIST)"
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi

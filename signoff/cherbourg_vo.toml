@@ -1,0 +1,71 @@
+# Cherbourg-VO sign-off configuration
+
+include = "signoff/cherbourg_vo.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/cherbourg_vo.v"
+def = "build/pnr/main/7_final.def"
+gds = "build/pnr/main/cherbourg_vo.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cherbourg_vo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cherbourg_vo_shift.sdc"]
+
+# The fast corner needs no extra Liberty: the SRAM's fast_1p32V_m55C view is
+# taken by its role, the nearest characterisation the kit ships.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout replaces the flops with scan flops and stitches sixteen chains"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+reason = "access request level from the housekeeping domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack_level"]
+reason = "access acknowledge level from the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.reset_stage2"]
+reason = "core reset state, seen by the housekeeping side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_hold", "u_reg_port.write_hold", "u_reg_port.wdata_hold"]
+reason = "held with the request and read only once the request is synchronized"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hk_rst_n"]
+modes = ["func"]
+reason = "housekeeping reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hk_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers and the tester drives the resets"
+
+[power]
+workload = "test=workload"
