@@ -365,6 +365,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. With ``scan_mode`` high the synchronizers are
 bypassed.
 
+The rules for a core reset also hold at power-up, so the first beats up to
+each stream's first last marker after power-up are discarded.
+
 A core reset (``rst_n``) alone aborts the frame in progress, empties both
 track banks and odometry buffers, returns the configuration and the counters
 to their reset values, and keeps ``trk_ready``, ``odo_ready`` and

@@ -2,7 +2,7 @@
 module cherbourg_vo
   import cvo_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 1
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,10 +1,10 @@
 #!/bin/sh
 # Smoke runs of the whole top: one small frame from reset, checked against the reference model.
-# Cases are written by the model at run time, into build/top/lanes_L/ (LANES, default 4).
+# Cases are written by the model at run time, into build/top/lanes_L/ (LANES, default 1).
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-lanes="${LANES:-4}"
+lanes="${LANES:-1}"
 out="$root/build/top/lanes_$lanes"
 mkdir -p "$out"
 
@@ -32,7 +32,7 @@ for scene_seed, number in ((502, 0x35), (526, 0xC2)):
     folder = os.path.join(out, 'smoke_%d' % scene_seed)
     write_case(folder, config, [track_frame(number, records, odo)], odometry_stream([odo]))
 
-    # the case writer times the frame for four lanes
+    # retime the frame for the lane count of this build
     cfg = clamp_config(config)
     path = os.path.join(folder, 'frames.hex')
     lines = open(path).read().splitlines()
