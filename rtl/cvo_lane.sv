@@ -228,8 +228,10 @@ module cvo_lane (
   // byte's sign bit is added into the high digit. The carry is set only for
   // r_11 from 32,640 up, and its product is folded into the translation. The
   // carry reads the active buffer, to keep in_first off the translation path.
+  // Sign bits are widened through a concatenation, because some front ends
+  // extend a bit-select of a signed variable as signed.
   assign r_11 = rotation[buffer][4];
-  assign r_11_high = r_11[15:8] + 8'(r_11[7]);
+  assign r_11_high = r_11[15:8] + 8'({1'b0, r_11[7]});
   assign r_11_carry = (rotation[active][4][15:8] == 8'h7F) && rotation[active][4][7];
   assign digit_b = phase_b ? r_11[7:0] : r_11_high;
   assign y_offset = 23'(translation[active][1]) + (r_11_carry ? 23'(point_q[1]) <<< 2 : 23'sd0);
@@ -527,7 +529,7 @@ module cvo_lane (
   // sum of absolute values, the negation carries folded into one adder tree
   always_ff @(posedge clk) begin
     if (live[ABSOLUTE]) begin
-      absolute_sum <= 19'(error[0] ^ {16{error[0][15]}}) + 19'(error[1] ^ {16{error[1][15]}}) + 19'(error[2] ^ {16{error[2][15]}}) + 19'(error[3] ^ {16{error[3][15]}}) + 19'(error[0][15]) + 19'(error[1][15]) + 19'(error[2][15]) + 19'(error[3][15]);
+      absolute_sum <= 19'(error[0] ^ {16{error[0][15]}}) + 19'(error[1] ^ {16{error[1][15]}}) + 19'(error[2] ^ {16{error[2][15]}}) + 19'(error[3] ^ {16{error[3][15]}}) + 19'({1'b0, error[0][15]}) + 19'({1'b0, error[1][15]}) + 19'({1'b0, error[2][15]}) + 19'({1'b0, error[3][15]});
     end
   end
 
