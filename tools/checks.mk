@@ -16,25 +16,25 @@ CHECK_SIM_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from
 CHECK_FINAL_NETLIST ?= $(FINAL_NETLIST)
 CHECK_STITCH_REPORT ?= $(dir $(CHECK_FINAL_NETLIST))scan_chains.txt
 CHECK_SPEF ?= $(basename $(CHECK_FINAL_NETLIST)).spef
-final_exists = $(wildcard $(CHECK_FINAL_NETLIST))
 
 # X on the control outputs, in RTL, synthesis and layout
 XPROP = python3 scripts/check_xprop.py --simulator "$(CHECK_SIM)" --bench tb/checks/cvo_xprop_tb.sv $(CHECK_MODEL_ARGS)
 
 check-xprop: sram
-	$(XPROP) --label rtl --sim-extra "-DCVO_LANES=$(LANES)" --log $(CHECKS_DIR)/xprop/rtl.log $(RTL_FILES)
+	$(XPROP) --label rtl --sim-extra="-DCVO_LANES=$(LANES)" --log $(CHECKS_DIR)/xprop/rtl.log $(RTL_FILES)
 	$(XPROP) --label synthesis --log $(CHECKS_DIR)/xprop/synthesis.log $(SYN_NETLIST)
-ifneq ($(final_exists),)
-	$(XPROP) --label layout --log $(CHECKS_DIR)/xprop/layout.log $(CHECK_FINAL_NETLIST)
-else
-	@echo "check-xprop: no final netlist $(CHECK_FINAL_NETLIST), so the layout is not checked"
-endif
+	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
+	  $(XPROP) --label layout --log $(CHECKS_DIR)/xprop/layout.log $(CHECK_FINAL_NETLIST); \
+	else \
+	  echo "check-xprop: no final netlist $(CHECK_FINAL_NETLIST), so the layout is not checked"; \
+	fi
 
 # scan shift through all chains of the stitched netlist
 SCAN = python3 scripts/check_scan.py --simulator "$(CHECK_SIM)" --bench tb/checks/cvo_scan_tb.sv $(CHECK_MODEL_ARGS)
 
 check-scan: sram
-	$(SCAN) $(addprefix --stitch-report ,$(wildcard $(CHECK_STITCH_REPORT))) --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
+	if [ -f "$(CHECK_STITCH_REPORT)" ]; then report="--stitch-report $(CHECK_STITCH_REPORT)"; else report=""; fi; \
+	$(SCAN) $$report --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
 
 # idle against workload power of the standard cells, at the typical corner
 CHECK_TIMER ?= sta -no_splash -exit
@@ -45,25 +45,32 @@ POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activit
   $(CHECK_MODEL_ARGS) $(addprefix --liberty ,$(TYP_LIBS)) --sdc $(SDC_FUNC)
 
 check-idle-power: sram
-ifneq ($(final_exists),)
-	$(POWER) --spef $(CHECK_SPEF) --clock-tree --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST)
-else
-	@echo "check-idle-power: no final netlist $(CHECK_FINAL_NETLIST), so the synthesized netlist is taken, without parasitics"
-	$(POWER) --out $(CHECKS_DIR)/power/synthesis $(SYN_NETLIST)
-endif
+	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
+	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
+	else \
+	  echo "check-idle-power: no final netlist $(CHECK_FINAL_NETLIST), so the synthesized netlist is taken, without parasitics"; \
+	  $(POWER) --out $(CHECKS_DIR)/power/synthesis $(SYN_NETLIST); \
+	fi
 
 # open items of the project's own
 check-pending:
 	@python3 scripts/check_pending.py signoff/pending
 
-# each check on its bad input must fail, and the scan check pass on its small good netlist
+# each check on its bad input must fail for the expected reason, and the scan
+# check pass on its small good netlist
+# $(call expect_failure,COMMAND,LOG,TEXT): exit status 1 and TEXT in the output
+expect_failure = $(1) > $(2) 2>&1; status=$$?; tail -4 $(2); test $$status -eq 1 && grep -q "$(3)" $(2)
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+SCAN_CASES = $(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt
+
 checks-selftest: sram
-	$(XPROP) --label bad --log $(CHECKS_DIR)/selftest/xprop.log $(CHECK_CASES)/xprop_unreset_valid.v; test $$? -eq 1
-	$(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt --log $(CHECKS_DIR)/selftest/scan_good.log $(CHECK_CASES)/scan_small_good.v
-	$(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt --log $(CHECKS_DIR)/selftest/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v; test $$? -eq 1
-	$(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt --log $(CHECKS_DIR)/selftest/scan_broken.log $(CHECK_CASES)/scan_small_broken.v; test $$? -eq 1
-	$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(CHECKS_DIR)/selftest/power $(SYN_NETLIST); test $$? -eq 1
-	python3 scripts/check_pending.py $(CHECK_CASES)/pending_no_text.txt; test $$? -eq 1
+	mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,$(XPROP) --label bad --log $(SELFTEST_DIR)/xprop.log $(CHECK_CASES)/xprop_unreset_valid.v,$(SELFTEST_DIR)/xprop.out,res_valid unknown)
+	$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_good.log $(CHECK_CASES)/scan_small_good.v
+	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v,$(SELFTEST_DIR)/scan_mixed.out,scan_out\[4\] repeats scan_in\[5\])
+	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_broken.log $(CHECK_CASES)/scan_small_broken.v,$(SELFTEST_DIR)/scan_broken.out,chain 12: broken at tie_low)
+	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
+	$(call expect_failure,python3 scripts/check_pending.py $(CHECK_CASES)/pending_no_text.txt,$(SELFTEST_DIR)/pending.out,row limit-cells gives no reason)
 
 checks: check-xprop check-scan check-idle-power check-pending
 

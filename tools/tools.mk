@@ -50,6 +50,18 @@ equivalence: $(REF_NETLIST) $(EQ_NETLIST)
 	sed -e 's|@CELL_LIB@|$(realpath $(CELL_LIB_SLOW))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB_SLOW))|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/$(TOP).yaml.in > $(EQ_REAL)/job.yaml
 	cd $(EQ_REAL) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# equivalence of a layout netlist with the synthesized one, register by
+# register; with the check above it ties the layout to the RTL
+EQ_LAYOUT_REAL = $(realpath $(BUILD))/$(notdir $(EQ_DIR))_layout
+
+equivalence-layout: $(SYN_NETLIST) $(EQ_LAYOUT_NETLIST)
+	rm -rf $(EQ_LAYOUT_REAL)
+	mkdir -p $(EQ_LAYOUT_REAL)/in
+	python3 scripts/strip_ports.py scan_out $(SYN_NETLIST) $(EQ_LAYOUT_REAL)/in/synthesis.v
+	python3 scripts/strip_ports.py scan_out $(EQ_LAYOUT_NETLIST) $(EQ_LAYOUT_REAL)/in/layout.v
+	sed -e 's|@CELL_LIB@|$(realpath $(CELL_LIB_SLOW))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB_SLOW))|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/$(TOP)_layout.yaml.in > $(EQ_LAYOUT_REAL)/job.yaml
+	cd $(EQ_LAYOUT_REAL) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
 # place and route: $(call pnr_run,SCRIPT,LOG) runs one layout script
 pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 
@@ -67,4 +79,4 @@ tool-versions:
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
 
-.PHONY: equivalence simulate tool-versions
+.PHONY: equivalence equivalence-layout simulate tool-versions
