@@ -1,8 +1,8 @@
 # Cherbourg-VO build: synthesis, layout, views, sign-off and checks
 
 TOP := cherbourg_vo
-# One lane comes nearest the planned size (runs/synthesis.rst).
-LANES ?= 1
+# the top's default lane count, unless given
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 THREADS ?= 4
 SYNTH_THREADS ?= $(THREADS)
 PNR_THREADS ?= $(THREADS)
@@ -37,12 +37,14 @@ PNR_DIR := $(BUILD)/pnr/main
 VIEWS_DIR := $(BUILD)/views
 EQ_DIR := $(BUILD)/eq
 EQ_NETLIST ?= $(SYN_NETLIST)
+EQ_LAYOUT_NETLIST ?= $(ROUTED_NETLIST)
 EARLY_INPUT ?= $(SYN_NETLIST)
 
 all: gds
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 # kit set-up
 sram:

@@ -57,18 +57,19 @@ set core_reset_sync [get_cells *u_core_reset_sync.sync_stage1*]
 set payload_hold [get_cells {*addr_hold* *write_hold* *wdata_hold*}]
 
 # Before the chains are stitched, and at any flop left off them, the register
-# port still crosses between the clocks in shift. Keep the bounds of the
-# functional mode on the synchronizer inputs.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks hk_clk] -to $request_sync
+# port still crosses between the clocks in shift, and the core reset reaches
+# the housekeeping side straight from its port. Bound these paths by one
+# shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hk_clk] -to $request_sync
 set_false_path -hold -from [get_clocks hk_clk] -to $request_sync
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
 set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 
 # Payload between the domains is held by the handshake, as in the
 # functional mode.
-set_max_delay 7.8125 -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
 set_false_path -hold -from $payload_hold -to [get_clocks clk]
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
 set_false_path -hold -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]

@@ -14,8 +14,9 @@ its unit::
 
     make synth-units LANES=<n>
 
-Every register is kept as the RTL writes it, so these counts hold about 5%
-more cells than a synthesis that may join equal registers.
+Every register is kept as the RTL writes it. At one lane that costs 2.5%:
+with equal and constant registers free to go, the same run gave 109,272
+cells and 15,927 registers.
 
 Lane count
 ----------
@@ -65,11 +66,10 @@ of the standard cells.
      - +120,870
 
 Each lane adds about 28,500 cells. One lane comes nearest the planned
-105,000 cells, so the Makefile now builds ``LANES=1``. The top's default is
-still 4, which the bench and the sign-off run read, so the two disagree
-until that default changes. At one lane the frame schedule gives 41,977
-cycles for N = 512, H = 32 and G = 3, against the locked goal of 18,000
-cycles that was set for four lanes.
+105,000 cells, so the top's default is now 1, and ``make synth`` builds that
+default unless ``LANES`` is given. At one lane the frame schedule gives
+41,977 cycles for N = 512, H = 32 and G = 3, against the locked goal of
+18,000 cycles that was set for four lanes.
 
 Units
 -----
@@ -178,15 +178,19 @@ Checks on the netlists
      - four lanes, RTL of 01:30 UTC (233,096 cells)
      - equivalent, about two minutes
    * - sign-off gate simulation of the eight bench runs
-     - four lanes
+     - four lanes, with the four-lane bench
      - all pass, from three random starts and from all ones
    * - sign-off gate simulation, same runs
-     - one lane
-     - all fail, each on its frame length (41,977 cycles against 17,977 on
-       the workload), because the bench expects four lanes
+     - one lane, with the bench moved to one lane, on the synthesized and
+       the routed netlist
+     - all pass
    * - constraints before layout (``make early``)
      - one lane
      - lock, sdc, constrained and exceptions pass in both modes
+   * - the same, on the placed layout with stitched chains
+     - one lane
+     - pass, once the sign-off configuration gives the scan ports a
+       functional budget (at first the sdc check failed on all 32 of them)
 
 The equivalence check holds ``scan_en`` and ``scan_mode`` at 0 and does not
 look at the crossings between ``clk`` and ``hk_clk``.

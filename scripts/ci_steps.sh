@@ -32,7 +32,8 @@ step layout make route THREADS="$THREADS"
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step no-512x64 make no-512x64
-step equivalence make equivalence THREADS="$THREADS" EQ_NETLIST="$(make -s print-ROUTED_NETLIST)"
+step equivalence make equivalence THREADS="$THREADS"
+step equivalence-layout make equivalence-layout THREADS="$THREADS"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -16,10 +16,18 @@ sdc = ["constraints/cherbourg_vo_func.sdc"]
 name = "shift"
 sdc = ["constraints/cherbourg_vo_shift.sdc"]
 
-# The fast corner needs no extra Liberty: the SRAM's fast_1p32V_m55C view is
-# taken by its role, the nearest characterisation the kit ships.
+# The fast corner needs no extra Liberty, because the SRAM's fast_1p32V_m55C
+# view, the nearest that the kit ships, is taken there by its role.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Scan ports carry no data in functional use, but the chains' first and last
+# flops still time them there. Hold them to the odometry and result budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -47,6 +55,12 @@ reason = "core reset state, seen by the housekeeping side"
 scheme = "qualified"
 from = ["u_reg_port.addr_hold", "u_reg_port.write_hold", "u_reg_port.wdata_hold"]
 reason = "held with the request and read only once the request is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_registers.rdata"]
+to = ["reg_rdata"]
+reason = "read data, loaded with the acknowledge and read outside only while reg_ack is high"
 
 # resets
 [[crossing]]
