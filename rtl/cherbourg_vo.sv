@@ -44,6 +44,7 @@ module cherbourg_vo
   // resets
   logic core_rst_n;
   logic hk_core_rst_n;
+  logic core_in_reset;
 
   cvo_reset_sync u_core_reset (
     .clk(clk),
@@ -51,6 +52,8 @@ module cherbourg_vo
     .scan_mode(scan_mode),
     .rst_n_out(core_rst_n)
   );
+
+  assign core_in_reset = !core_rst_n;
 
   cvo_reset_sync u_hk_reset (
     .clk(hk_clk),
@@ -135,10 +138,6 @@ module cherbourg_vo
 
   // Every gate stays open while the core is in reset, so that each unit's
   // registers take their reset values even where no reset edge is seen.
-  logic core_in_reset;
-
-  assign core_in_reset = !core_rst_n;
-
   cvo_clock_gate u_input_gate (
     .clk(clk),
     .enable(input_enable || core_in_reset),
