@@ -1,4 +1,4 @@
-# Procedures shared by the layout stages
+# Procedures common to the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
 

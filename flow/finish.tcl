@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 flow_open 6_2_route
 
 # Fill
-# Decap cells break the Metal1 density rule next to some cells, so only plain fill is used.
+# Decap cells break the kit's Metal1 rule M1.b next to some cells, so only plain
+# fill is used.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -18,7 +19,6 @@ flow_save 7_final 1
 write_verilog -remove_cells $fill_cells $run_dir/7_final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $run_dir/7_final_power.v
 
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $run_dir/7_final.spef
 read_spef $run_dir/7_final.spef

@@ -1,6 +1,6 @@
 # Global placement, first pass
-# Placement is wire-driven here; the scan chains are stitched from this
-# placement, and the timing-driven pass follows in detail_place.tcl.
+# This pass places by wire length alone. The scan chains are stitched from
+# it, and the timing-driven pass follows in detail_place.tcl.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -8,7 +8,8 @@ flow_open 3_pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffers from synthesis were chosen before the cells had places
+# Buffers from synthesis were chosen before the cells had places. Every one
+# of them goes, which is safe only because no clock tree exists yet.
 remove_buffers
 
 global_placement -density $place_density

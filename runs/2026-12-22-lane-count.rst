@@ -1,9 +1,10 @@
 Outline at four lanes and one lane
 ==================================
 
-Synthesis of the current RTL at four lanes gave 233,107 cells and
-3,659,712 um2 of cells. At 62% utilization that outline does not fit the
-7 mm2 limit, and the floorplan stops::
+Synthesis at four lanes, of the RTL from before the lanes shared their
+multipliers, gave 233,107 cells and 3,659,712 um2 of cells. At 62%
+utilization that outline does not fit the 7 mm2 limit, and the floorplan
+stops::
 
     floorplan: cells 3659712 um2, macros 876919 um2, core 3313.4 x 2211.3 um, die 3333.6 x 2234.0 um (7.447 mm2)
     Error: floorplan.tcl, 44 die area 7447195.727999998 um2 is over the limit of 7.0e6 um2

@@ -1,6 +1,7 @@
 date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,overflow,drc,cell_and_macro_area_um2,utilization,record
-2026-12-22,standin,layout stand-in (not committed),142147,7_final,0.483,0.447,0.00,0.005,,0,3153659,0.696,
+2026-12-22,standin,layout stand-in (not committed),142147,7_final,0.482,0.645,0.00,0.035,290,0,3161981,0.698,
 2026-12-22,trial-first,trial synthesis at four lanes,184793,6_1_global_route,-4.402,-8.159,-449.24,0.058,8,,4586714,0.735,runs/2026-12-22-first-full-size.rst
 2026-12-22,trial,trial synthesis at four lanes,184793,7_final,0.499,0.364,0.00,0.045,8,0,4543658,0.728,runs/2026-12-22-first-full-size.rst
-2026-12-22,lanes4,synthesis at four lanes,233107,1_floorplan,,,,,,,,,runs/2026-12-22-lane-count.rst
-2026-12-22,lanes1,synthesis at one lane,171252,7_final,0.311,0.186,0.00,0.023,126,0,4079028,0.721,runs/2026-12-22-lane-count.rst
+2026-12-22,lanes4,synthesis at four lanes before the lanes shared multipliers,233107,1_floorplan,,,,,,,,,runs/2026-12-22-lane-count.rst
+2026-12-22,lanes1,synthesis at one lane before the lanes shared multipliers,171252,7_final,0.311,0.186,0.00,0.023,126,0,4079028,0.721,runs/2026-12-22-lane-count.rst
+2026-12-22,one-lane,synthesis at one lane (the chosen count),111989,7_final,0.458,0.422,0.00,0.010,156,0,2980356,0.713,runs/2026-12-22-one-lane.rst

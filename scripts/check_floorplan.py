@@ -14,7 +14,7 @@ SETTINGS = [
     "sram_master", "pins_west", "pins_east", "pins_north", "pins_south", "clock_port",
     "pin_layer_horizontal", "pin_layer_vertical", "scan_chain_count", "scan_hk_chain",
     "clock_gate_cells", "sync_first_stage_pattern", "signal_layers", "clock_layers",
-    "top_routing_layer", "tech_lef", "cell_lef", "sram_lef",
+    "top_routing_layer", "cell_lef", "sram_lef",
 ]
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_LAYER = "TopMetal1"
@@ -153,9 +153,10 @@ def main():
                 max(row[2] for row in design.rows), max(row[1] for row in design.rows) + row_height)
     master = settings["sram_master"]
     macros = {name: value for name, value in design.components.items() if value[0].startswith("RM_IHPSG13")}
-    # Rows are cut under the macros, so the core is taken from the die less its margin where rows are missing.
+    # Rows are cut under the macros, which can stand in the core's corners, so
+    # the core is the die less the smallest margin that the rows leave.
     margin = min(core[0] - die_x1, core[1] - die_y1, die_x2 - core[2], die_y2 - core[3])
-    core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin) if macros else core
+    core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     aspect = core_width / core_height
@@ -255,7 +256,7 @@ def main():
             if inst == "PIN":
                 return ("PIN", pin)
             master_name = design.components.get(inst, ("",))[0]
-            if pin in ("X", "Y", "Q", "GCLK", "L_LO", "L_HI") or (pin == "Q_N"):
+            if pin in ("X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"):
                 return (inst, master_name)
         return None
 
