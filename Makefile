@@ -94,6 +94,8 @@ check: sram
 	python3 scripts/check_no_512x64.py $(FLOW_CASES)/sram_512x64_placed.def; test $$? -eq 1
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_within_limit.txt
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_over_limit.txt; test $$? -eq 1
+	python3 scripts/check_floorplan.py tests/cases/floorplan/bad_floorplan.def; test $$? -eq 1
+	python3 model/test_model.py
 	signoff validate $(SIGNOFF_CONFIG)
 
 floorplan-check: $(PLACED_DEF)

@@ -38,6 +38,8 @@ module cvo_hypothesis (
   logic check_failed;
   logic failed;
   logic [11:0][23:0] results;
+  cvo_pkg::rot_t [8:0] rotation;
+  cvo_pkg::mm_t [2:0] translation;
 
   logic [5:0] alu_a;
   logic [5:0] alu_b;
@@ -206,6 +208,16 @@ module cvo_hypothesis (
     end
   end
 
+  // Icarus rejects a loop index into a member of a packed structure, so the
+  // entries are gathered into plain arrays first.
+  for (genvar k = 0; k < 9; k++) begin : g_rotation
+    assign rotation[k] = results[k][15:0];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_translation
+    assign translation[k] = results[9 + k][19:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hyp_valid <= 1'b0;
@@ -215,12 +227,8 @@ module cvo_hypothesis (
       if (finish && running) begin
         if (distinct && (&point_valid) && !failed) begin
           hyp_out.valid <= 1'b1;
-          for (int k = 0; k < 9; k++) begin
-            hyp_out.r[k] <= results[k][15:0];
-          end
-          for (int k = 0; k < 3; k++) begin
-            hyp_out.t[k] <= results[9 + k][19:0];
-          end
+          hyp_out.r <= rotation;
+          hyp_out.t <= translation;
         end else begin
           hyp_out <= '0;
         end
