@@ -1,0 +1,441 @@
+Cherbourg-VO project checks
+===========================
+
+Sign-off judges the layout, the timing and the bench, but it leaves a few
+questions open that matter for this block: whether an unknown value can reach
+a handshake output, whether the scan chains really shift, how much power the
+block draws while it waits for a frame, and which of our own items are still
+open. We answer each with a make target of our own. The rules are in
+``tools/checks.mk`` and the scripts in ``scripts/``. The small benches are in
+``tb/checks/``, and the bad inputs that each check is tried on are in
+``tests/cases/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - passes when
+   * - ``check-xprop``
+     - ``check_xprop.py``
+     - no control output is X or Z at any clock edge, in the RTL, the
+       synthesized netlist and the final netlist
+   * - ``check-scan``
+     - ``check_scan.py``
+     - all 16 chains of the final netlist trace cleanly from ``scan_in[k]``
+       to ``scan_out[k]`` and shift a pattern through in exactly their length
+   * - ``check-idle-power``
+     - ``check_idle_power.py``
+     - the standard cells draw at most 15% of their workload power in the
+       bench's idle window
+   * - ``check-pending``
+     - ``check_pending.py``
+     - the pending list can be read, and it prints our own open items
+   * - ``checks-selftest``
+     - all of the above
+     - each check fails on its bad input, and the scan check passes on a small
+       good netlist
+
+Every check fails when it cannot run. A missing file, a simulator or timer
+that crashes or ends with a non-zero status, a run that stops before the
+bench's last line, a report section that is not found, and a run longer than
+its time-out (15 minutes for the X check, 20 for the others) are all
+failures. Nothing is skipped silently.
+Without a final netlist, ``check-xprop`` prints that the layout was not
+checked and ``check-idle-power`` prints that it measures the synthesized
+netlist instead. Without a stitch report, ``check-scan`` prints that the
+lengths come from the netlist alone.
+
+The simulations use the four-state simulator that ``tools/tools.mk`` names,
+with the kit's cell models without timing and the SRAM's own model. The
+benches are read before the kit's models, because a file without its own
+timescale would otherwise take the cells' 10 ps precision and the 7.8125 ns
+clock would run at 7.82 ns. The final netlist defaults to the layout's
+``7_final.v``, and ``CHECK_FINAL_NETLIST=PATH`` points the checks at another
+one.
+
+Unknown control outputs
+-----------------------
+
+The bench ``cvo_xprop_tb`` asserts both resets at time 0, releases them
+between clock edges after eight core cycles, and then runs two phases.
+
+#. Idle, 400 core cycles with every input at a known constant.
+#. Traffic. We read ``ID``, set ``HYPOTHESES`` to 4 and ``ITERATIONS`` to 1,
+   commit, send the spare frame and odometry record that a reset release
+   discards, and then one frame of 16 tracks with random pixels and its
+   odometry record, with a ``STATUS`` read in flight. ``res_ready`` is high
+   two cycles in three. The bench waits for the eighth result word and reads
+   ``FRAMES``.
+
+The control outputs are ``trk_ready``, ``odo_ready``, ``res_valid``,
+``res_last``, ``reg_ack`` and the 16 bits of ``scan_out``. They are sampled
+0.1 ns after every edge of ``clk`` and of ``hk_clk``, from the first rising
+edge of each clock on, so that every value an output holds at an edge is
+seen. The bench fails on any X or Z, and also when the traffic does not
+produce a result frame within 20,000 cycles, because the check would then not
+have covered the result path. For each output it prints how many edges were
+unknown and the first time.
+
+The RTL run takes the Makefile's lane count (``LANES``), which the rule
+passes to the bench as a define, since a netlist has no parameters.
+
+Scan is off in this check (``scan_mode`` and ``scan_en`` low, ``scan_in``
+at 0). Data outputs (``res_data``, ``reg_rdata``) are not judged, since they
+may carry unknown memory contents while their valid is low. A random frame
+exercises the control paths, but not every state: the pairing cases, the
+resets in flight and back pressure of whole frames are left to the design's
+bench.
+
+Scan shift
+----------
+
+The check first traces each chain in the netlist, backwards from
+``scan_out[k]`` through buffers, delay cells and inverters to a scan flop's
+``Q``, from its ``SCD`` to the flop before it, and so on until it reaches an
+input port. It then compares the result with the stitch report
+(``scan_chains.txt`` beside the netlist, when it exists). A chain fails when:
+
+* the trace stops at another cell or at an undriven net (broken),
+* it starts at ``scan_in[j]`` with j not equal to k (mixed),
+* its length or its first or last flop differs from the stitch report,
+* a flop lies on two chains.
+
+Two further rules cover the whole netlist. Every scan flop must be on a
+chain, and the scan enable of every scan flop and clock gate must come from
+``scan_en`` through buffers and an even number of inverters.
+
+The bench ``cvo_scan_tb`` then holds ``scan_mode`` and ``scan_en`` high and
+both resets inactive, and runs both clocks in phase at the 40 ns shift
+period, as the tester does. A separate pseudo-random bit stream goes into
+each ``scan_in[k]`` a quarter period after the rising edge, and ``scan_out``
+is sampled just before the next one, for the longest chain plus 300 cycles.
+For each chain every bit that leaves after its traced length must equal the
+bit that went in that many cycles before (inverted when the trace passed an
+odd number of inverters). When a chain fails, the script looks for the input
+and delay that the output does follow, and names them.
+
+The clock gates are open in shift, since ``scan_en`` drives their test
+enable, and the latch inside the kit's gate model is transparent while the
+clock is low. We checked whether the simulator loses bits behind the clock
+tree with these zero-delay models, as Icarus does. It does not, since every
+chain of both layouts below shifted exactly its traced length. A copy of the
+models with a delay on ``Q`` would be needed only if that changes.
+
+The check does not cover capture. No pattern is launched with ``scan_en``
+low, so faults of the functional logic, the reset bypass in test mode and
+the timing of shift (left to the sign-off timer's shift mode) are not
+checked here.
+
+Idle power
+----------
+
+The check takes the windows of the design's bench. The run ``+test=workload``
+prints the busy window, from the start of the first of its three frames to
+the last result word of the third, and the idle window of 2,200 cycles after
+it, with the clock running and no frame. The script does the following.
+
+#. It runs the bench once on the netlist and reads the four ``FIGURE`` lines.
+   The bench must end with ``BENCH PASS``, or the windows are not trusted and
+   the check fails.
+#. For each window it runs the bench again inside ``cvo_power_window``, which
+   ends the run at the window's end, and has the simulator record the
+   activity of every net of the netlist from the window's start.
+#. The simulator writes activity by net, and the timer annotates pins, so
+   the script rewrites each file with the activity of every pin of every
+   cell. The duration in each file must match its window within 1%.
+#. The static timer (``CHECK_TIMER``, OpenSTA by default) reads the typical
+   Liberty of the cells and the SRAM, the netlist, the functional SDC, the
+   routed parasitics and each window's activity, and reports power.
+#. Standard-cell power is the total less the macro and pad groups. The check
+   fails when idle over busy is above 15%, or when fewer than 95% of the pins
+   have activity in either window.
+
+On the final netlist the SDC is read with the clock tree marked as built, so
+clocks are propagated, and the parasitics are the layout's ``7_final.spef``.
+Without a final netlist the rule takes the synthesized netlist with wire
+loads only and says so, which is good for trends and not for the figure.
+Glitches are not counted, as the simulation has no delays.
+
+Open items
+----------
+
+``check-pending`` prints the rows of ``signoff/pending`` whose key has no
+colon, which are our own items rather than sign-off checks, with their text.
+It fails only when the list is missing or a row has no text.
+
+Bad inputs
+----------
+
+``make checks-selftest`` runs each check on its bad input and expects exit
+status 1 with the expected reason in the output, so a check that fails for
+another reason (a missing model, say) does not count. This is how each was
+seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - X
+     - ``xprop_unreset_valid.v``, a stand-in top whose ``res_valid`` register
+       has no reset
+     - fails with ``res_valid`` and ``res_last`` unknown from the first edge,
+       and with no result frame
+   * - scan
+     - ``scan_small_mixed.v``, chains 4 and 5 crossed after their second
+       flop and chain 9 skipping a flop
+     - fails with both crossed chains found by the trace and by the shift,
+       chain 9 two flops long against three in the stitch report, and one
+       flop on no chain
+   * - scan
+     - ``scan_small_broken.v``, chain 12 fed from a tie cell after its first
+       flop
+     - fails at the tie cell, with three flops on no chain and nothing
+       simulated
+   * - scan
+     - ``scan_small_good.v``, the same 48 flops stitched correctly, with a
+       clock buffer, a delay cell and an inverter pair on the chains
+     - passes
+   * - idle power
+     - ``power_idle_high.txt``, a timer report with idle at 32.4% of busy,
+       judged without the runs (``--tables``)
+     - fails on the limit
+   * - open items
+     - ``pending_no_text.txt``, an open item without its text
+     - fails
+
+The small scan netlists and their stitch report are written by
+``scripts/make_scan_cases.py``. The power limit also failed in a whole run,
+on the synthesized netlist below, and the scan check
+failed on a copy of the earlier final netlist with two chains crossed.
+
+Runs
+----
+
+All runs below were made on 2026-12-22 between 01:50 and 03:25 UTC. The
+project moved from four lanes to one during that time, so the netlists differ
+in size. The synthesized and final netlists were copied before the runs,
+because both were rewritten while we worked. The latest final netlist is the
+one of 02:35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - made
+     - cells
+     - scan flops
+   * - synthesized, ``build/syn/cherbourg_vo.v``
+     - 02:02, one lane
+     - 111,989, of which 16,439 registers
+     - none
+   * - final, ``build/pnr/main/7_final.v``
+     - 02:35, one lane
+     - 129,592 instances, of which 2,007 antenna cells
+     - 16,439
+   * - earlier final, ``build/pnr/main/7_final.v``
+     - 01:48, one lane (the same as the run in ``build/pnr/lanes1``, whose
+       stitch report was used)
+     - 194,733 instances, of which 2,007 antenna cells
+     - 24,953
+   * - trial layout, ``build/pnr/trial/7_final.v``
+     - 01:25, four lanes
+     - 210,158 instances, of which 2,038 antenna cells
+     - 31,373
+
+Results of the checks
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+     - figures
+   * - X
+     - RTL, one lane
+     - pass
+     - 5,872 clock edges checked, 8 result words (with two and four lanes
+       6,376 and 7,384 edges, also passing)
+   * - X
+     - synthesized netlist
+     - pass
+     - 5,872 clock edges checked, 8 result words
+   * - X
+     - final netlist
+     - fail
+     - all 16 bits of ``scan_out`` unknown, bits 0, 1 and 5 at all 5,872
+       edges, bits 9 to 12 at 4,843 to 4,929, the others at 1,079 to 1,428
+   * - X
+     - earlier final netlist
+     - fail
+     - ``scan_out[1]`` and ``scan_out[5]`` unknown at all 5,879 edges,
+       bits 2 to 4 and 6 to 10 for about 1,400 edges, bits 12 and 14 for 5
+       and 10
+   * - X
+     - trial layout
+     - fail
+     - ``scan_out[0]`` and ``scan_out[4]`` unknown at all 7,391 edges, seven
+       more bits for 1,079 to 1,530 edges
+   * - scan
+     - final netlist
+     - pass
+     - chains 0 to 14 of 1,092 or 1,093 flops, chain 15 of 57, all 16,648
+       scan enables on ``scan_en``, at least 300 bits checked out of every
+       chain
+   * - scan
+     - earlier final netlist
+     - pass
+     - chains 0 to 14 of 1,659 or 1,660 flops, chain 15 of 57, all
+       25,162 scan enables on ``scan_en``
+   * - scan
+     - trial layout
+     - pass
+     - chains 0 to 14 of 2,087 or 2,088 flops, chain 15 of 57
+   * - scan
+     - copy of the earlier final netlist with the first flops of chains 3
+       and 4 swapped between ``scan_in[3]`` and ``scan_in[4]``
+     - fail
+     - both chains named as mixed by the trace and by the shift
+   * - idle power
+     - final netlist, with the bench of 02:45
+     - pass
+     - idle 13.80 mW against busy 93.12 mW, 14.8%
+   * - idle power
+     - synthesized netlist, with the bench of 02:45
+     - fail
+     - idle 10.70 mW against busy 40.92 mW, 26.1%, with no clock tree and
+       no parasitics
+   * - idle power
+     - earlier final netlist, with the bench before 02:45
+     - fail
+     - the workload run fails (frame 0x20 word 1 is 0xffb50045, expected
+       0xffb60045), so there are no windows
+   * - idle power
+     - synthesized netlist, with the bench before 02:45
+     - fail
+     - the workload run fails (frame 0x20 takes 41,977 cycles, where the
+       cases then gave 17,977 for four lanes)
+   * - open items
+     - ``signoff/pending``
+     - pass
+     - at 03:25 one item of our own (``limit-cells``) beside two sign-off
+       rows (``lanes-default``, listed at 02:36, was gone by then)
+   * - self-test
+     - the bad inputs above
+     - pass
+     - each check failed for its expected reason, and the small good scan
+       netlist passed
+
+The layouts fail the X check because the stitch drives each ``scan_out``
+from the last flop of its chain through a buffer. In functional use that
+flop is often a data register without reset, such as an SRAM capture
+register of a bank that the frame never reads, so the port is unknown. Either
+gating each ``scan_out`` with ``scan_mode`` in the stitch or ending every
+chain on a flop with a reset would mend it.
+
+Power figures
+^^^^^^^^^^^^^
+
+The bench and its cases were changed for one lane at 02:45. Before that the
+bench failed on the one-lane netlists, so to try the measurement we ran the
+check with a copy of the bench, kept in the build folder and not in the
+project, whose frame-length and result comparisons were turned off and whose
+result time-out was raised four times. Those rows are marked as relaxed. The
+windows came from the same FIGURE lines in every run, and the synthesized
+netlist gave the same figures with both benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - bench
+     - window
+     - cells (mW)
+     - sequential
+     - combinational
+     - clock
+     - macros (mW)
+     - pins annotated
+   * - final, with ``7_final.spef``
+     - of 02:45
+     - busy
+     - 93.12
+     - 51.50
+     - 15.00
+     - 26.60
+     - 3.08
+     - 99.5%
+   * - final, with ``7_final.spef``
+     - of 02:45
+     - idle
+     - 13.80
+     - 8.00
+     - 0.01
+     - 5.78
+     - 0.00
+     - 99.5%
+   * - earlier final, with its ``7_final.spef``
+     - relaxed
+     - busy
+     - 117.92
+     - 67.20
+     - 15.80
+     - 35.10
+     - 3.08
+     - 99.7%
+   * - earlier final, with its ``7_final.spef``
+     - relaxed
+     - idle
+     - 15.10
+     - 8.81
+     - 0.02
+     - 6.26
+     - 0.00
+     - 99.7%
+   * - synthesized, no parasitics
+     - of 02:45, and relaxed
+     - busy
+     - 40.92
+     - 28.60
+     - 11.20
+     - 1.10
+     - 3.08
+     - 99.4%
+   * - synthesized, no parasitics
+     - of 02:45, and relaxed
+     - idle
+     - 10.70
+     - 10.60
+     - 0.01
+     - 0.08
+     - 0.00
+     - 99.4%
+
+Idle over busy is 14.8% on the final netlist, just inside the limit, 12.8% on
+the earlier final netlist and 26.1% on the synthesized one. The synthesized
+netlist has no clock tree and no wire parasitics, so its busy power is far
+lower and its ratio far higher, which is why the check takes the routed
+netlist whenever there is one. Idle power is almost all clock, either at the
+clock pins of flops that no clock gate stops (the sequential column) or in
+the clock tree itself. More gating of the free-running flops would widen the
+margin.
+
+The busy window ran from 5,511 ns to 989,300 ns (three frames of 41,977
+cycles) and the idle window for 17,186 ns. Each window's simulation with
+activity took 5 to 8 minutes and the timer with the parasitics about 2, so
+a whole run takes about 16 minutes. In both final netlists the timer warned
+that ``net343``, which an assign joins to ``scan_out[0]``, did not match its
+parasitics, so that one net was taken without them.
+
+What was not run
+^^^^^^^^^^^^^^^^
+
+The X and power benches pass Verilator's lint with the RTL, but all the
+runs above were made in the four-state simulator, and the scan bench was
+never built in Verilator, since the gate-level runs need the kit's cell
+models. Capture, test-mode timing and the other gaps named in each section
+were not checked.
