@@ -166,7 +166,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # Scan output
   # The port is tied low in the netlist, often on a constant net that other
-  # pins share, so it is taken off that net and driven by a buffer from the last flop.
+  # pins share, so it is taken off that net, which is renamed where it keeps
+  # other loads, so that no internal net bears the port's name. The last flop
+  # drives the port through an AND gate with scan_mode, so that the port stays
+  # low in functional use instead of showing an unreset data register.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -182,6 +185,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $old_net
+    } elseif {[$old_net getName] eq "scan_out\[$chain\]"} {
+      $old_net rename "scan_out_tie_$chain"
     }
   }
   set port_net_name "scan_out\[$chain\]"
@@ -190,8 +195,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set port_net [odb::dbNet_create $block $port_net_name]
   $scan_out connect $port_net
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] "scan_out_gate_$chain"]
   [$buffer findITerm A] connect $net
+  [$buffer findITerm B] connect [[$block findBTerm scan_mode] getNet]
   [$buffer findITerm X] connect $port_net
   lassign [$scan_out getFirstPinLocation] found pin_x pin_y
   $buffer setLocation $pin_x [expr {max($pin_y, [[$block getCoreArea] yMin])}]

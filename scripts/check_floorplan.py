@@ -323,7 +323,7 @@ def main():
                 master_name = design.components.get(inst, ("",))[0]
                 if pin == "SCD":
                     found.append((inst, inverted))
-                elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master_name):
+                elif pin == "A" and re.match(r"sg13g2_(buf|dlygate|and2)", master_name):
                     queue.append((design.net_of.get((inst, "X")), inverted))
                 elif pin == "A" and master_name.startswith("sg13g2_inv"):
                     queue.append((design.net_of.get((inst, "Y")), 1 - inverted))

@@ -15,6 +15,7 @@ SCAN_ENABLE = "scan_en"
 # cells that pass a chain on unchanged or inverted, by input and output pin
 PASS_CELLS = [
     (re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", 0),
+    (re.compile(r"^sg13g2_and2_\d+$"), "A", "X", 0),
     (re.compile(r"^sg13g2_inv_\d+$"), "A", "Y", 1),
 ]
 
