@@ -26,7 +26,7 @@ check-xprop: sram
 	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
 	  $(XPROP) --label layout --log $(CHECKS_DIR)/xprop/layout.log $(CHECK_FINAL_NETLIST); \
 	else \
-	  echo "check-xprop: no final netlist $(CHECK_FINAL_NETLIST), so the layout is not checked"; \
+	  echo "check-xprop: FAIL, no final netlist $(CHECK_FINAL_NETLIST), so the layout cannot be checked"; exit 1; \
 	fi
 
 # scan shift through all chains of the stitched netlist
@@ -48,8 +48,7 @@ check-idle-power: sram
 	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
 	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
 	else \
-	  echo "check-idle-power: no final netlist $(CHECK_FINAL_NETLIST), so the synthesized netlist is taken, without parasitics"; \
-	  $(POWER) --out $(CHECKS_DIR)/power/synthesis $(SYN_NETLIST); \
+	  echo "check-idle-power: FAIL, no final netlist $(CHECK_FINAL_NETLIST) with its parasitics"; exit 1; \
 	fi
 
 # open items of the project's own
