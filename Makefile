@@ -80,7 +80,7 @@ views: $(FINAL_DEF) | sram
 
 # sign-off
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)

@@ -28,10 +28,14 @@ step() {
 step project-checks make check
 step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench
 step synthesis make synth THREADS="$THREADS"
-step layout make route THREADS="$THREADS"
+step layout make final THREADS="$THREADS"
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step no-512x64 make no-512x64
+step checks-selftest make checks-selftest
+step check-xprop make check-xprop
+step check-scan make check-scan
+step check-pending make check-pending
 step equivalence make equivalence THREADS="$THREADS"
 step equivalence-layout make equivalence-layout THREADS="$THREADS"
 
