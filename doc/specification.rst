@@ -295,8 +295,42 @@ translation, taken before refinement, and the wheel translation, saturated to
 16 bits. It uses the images only, so a wheel prior in the refinement cannot
 pull it towards the wheels.
 
+Lane count
+----------
+
+The lane count ``LANES`` is the block's sizing parameter. The first
+synthesis at full size gave 111,978 cells at one lane, 140,099 at two and
+197,491 at four, so the block is built with one lane, the count nearest the
+planned 105,000 cells. At one lane the frame schedule above gives 41,977
+cycles for N = 512, H = 32 and G = 3. The counts are in the synthesis run
+record.
+
+Floorplan and clocking
+----------------------
+
+The floorplan, the power grid and the clock tree as built, with their sizes
+derived, are in Floorplan, power grid and clock tree. In short, the outline
+is a 3:2 rectangle at 62% utilization, ten SRAMs stand in two rows along the
+north and south edges with both banks of a slice side by side, the residual
+memory stands at the east end of the middle band, and data flows west to
+east. Each unit has its own root clock gate, driven by the frame control's
+phase enables, so that between frames only the clock trunk, the stream
+handshakes, the frame control and the register logic are clocked.
+
 Arithmetic of the units
 -----------------------
 
 The reference model in model/ is the exact definition of every unit's
-arithmetic. The sections below give the steps.
+arithmetic. Each unit's steps, widths, shifts and timing are in its own
+note: Hypothesis unit; Scoring lane and triangulation pipeline; Refinement
+and solver; Input, register port and results; and Top level, frame control
+and memories.
+
+Front ends
+^^^^^^^^^^
+
+The Yosys front end of the sign-off checks sign-extends a bit-select or
+part-select of an element of a packed array of a signed type, or of a signed
+struct member, where the standard takes it as unsigned. The RTL widens such
+selects only through a concatenation or an explicit cast, so that every
+front end reads it alike.

@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who got only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second set of
+cases came from a later reading of the plan against the requirements. The
+table keeps each case, the fix that the specification now carries, and the
+test or run that covers it. Bench runs are named by their plusargs
+(doc/verification.rst lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Adding both images' rows into all 27 sums every cycle needs about 40
+       products a cycle (about 60,000 cells), and later iterations had no
+       residuals at the updated pose.
+     - high
+     - One Jacobian row a cycle, four rows a track, a refinement pass of 4N
+       cycles. Lane 0 carries the current pose and hands the refinement each
+       track's transformed point, inverse depth and residuals.
+     - runs/synthesis.rst (cells per unit); bench ``test=workload``
+       (refined poses against the model over three iterations)
+   * - 2
+     - The lane count nearest 105,000 cells could miss a frame-cycle limit
+       derived for four lanes.
+     - high
+     - The limit follows the lane count chosen at the first synthesis. The
+       refinement term of the schedule was corrected.
+     - runs/synthesis.rst; ``FIGURE frame_cycles`` of ``test=workload``
+       against the model
+   * - 3
+     - With one odometry register the next frame's record overwrote the one
+       that the running frame's solver used, so prior and slip came from
+       the next frame.
+     - high
+     - Two odometry records, swapped with the track banks at frame start
+       together with N.
+     - ``test=workload`` (frames back to back, odometry ahead of tracks)
+   * - 4
+     - The even and odd memory slots had no origin, so with N = 511 a pass
+       could start on an odd cycle and give a macro two accesses in one
+       cycle.
+     - medium
+     - Slots are counted from each phase start, every phase has an even
+       length and the hypothesis time is a fixed even number.
+     - ``test=edges`` (N = 511 and other odd counts, cycle counts compared
+       exactly)
+   * - 5
+     - A toggle handshake on the register port let ``reg_ack`` rise while
+       the core was in reset, repeated an access, or made the core perform
+       one that nobody asked for after a housekeeping reset.
+     - high
+     - Four-phase level handshake whose idle value is the reset value on
+       both sides. The core's reset state holds ``reg_ack`` low. No register
+       has a read side effect.
+     - ``test=reset_core``, ``test=reset_hk``
+   * - 6
+     - Streams paired by order lost their pairing for good after a core
+       reset in mid-frame, and a lost odometry record held ``trk_ready`` low
+       for ever.
+     - high
+     - ``odo_last`` and a frame number on both streams, pairing by number,
+       each stream discarded up to its next last marker after a core reset,
+       an unpaired frame dropped and counted.
+     - ``test=reset_core``, ``test=pairing``
+   * - 7
+     - Clock gates inferred by synthesis had no test enable, so in shift a
+       gated stage dropped bits.
+     - high
+     - Every gate is ``sg13g2_slgcp_1`` and every test enable is tied to
+       ``scan_en`` by query.
+     - scripts/check_floorplan.py (gates without ``scan_en``, limit 0);
+       scan shift simulation through every chain
+   * - 8
+     - A frame with one or two tracks, or with no inliers, left only the
+       odometry prior, a zero pivot and an arbitrary pose reported as a
+       normal frame.
+     - high
+     - A minimum inlier count of at least 3; below it the phases keep their
+       lengths, the update is suppressed and the odometry pose leaves with
+       status bit 0 clear. The solver clamps pivots at a floor.
+     - ``test=edges`` (N = 1, 2, 3 and an all-outlier frame)
+   * - 9
+     - Configuration copied at every frame start let a frame run with half
+       of a change.
+     - medium
+     - Staging registers copied at the first frame start after a commit
+       write, with a status bit.
+     - ``test=registers``
+   * - 10
+     - The residual memory turned by 90 degrees put its Metal4 supply pins
+       parallel to the Metal5 straps and its signal pins under a Metal3
+       obstruction.
+     - medium
+     - No macro is turned by 90 degrees. The residual memory stands
+       unrotated at the east end of the middle band.
+     - scripts/check_floorplan.py (orientations); sign-off macros and grid
+   * - 11
+     - Capture, broadcast, configuration and odometry registers on the
+       ungated clock put idle power at 13 to 19% of the workload's.
+     - medium
+     - Capture and broadcast registers under their own root gate, the input
+       write path gated during transfers, configuration and odometry
+       registers leaf-gated.
+     - idle power script on the routed netlist
+   * - 12
+     - Slip taken from the refined pose, which the wheel prior has already
+       pulled towards the wheels: with equal weights a 100 mm wheel spin
+       reads as 50 mm of slip, and less the more the wheels are trusted.
+     - high
+     - Slip is the difference between the best hypothesis's translation,
+       taken before refinement, and the wheel translation.
+     - ``test=edges`` (slipping frame against the model)
+   * - 13
+     - A housekeeping reset during an access clears the held address and
+       data bit by bit while the core samples them, and a core reset clears
+       the read data after the acknowledge has left.
+     - high
+     - Address, direction, write data and read data are held in registers
+       without reset, loaded only when an access starts outside reset.
+     - ``test=reset_hk``, ``test=reset_core``
