@@ -25,6 +25,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets released for the whole shift, since a reset
+# in shift would clear the chains, so their paths to the reset pins carry no
+# transition in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hk_rst_n]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]

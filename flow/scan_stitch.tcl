@@ -168,8 +168,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   # The port is tied low in the netlist, often on a constant net that other
   # pins share, so it is taken off that net, which is renamed where it keeps
   # other loads, so that no internal net bears the port's name. The last flop
-  # drives the port through an AND gate with scan_mode, so that the port stays
-  # low in functional use instead of showing an unreset data register.
+  # drives the port through an AND gate with scan_mode and a buffer, so that
+  # the port stays low in functional use instead of showing an unreset data
+  # register.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -195,13 +196,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set port_net [odb::dbNet_create $block $port_net_name]
   $scan_out connect $port_net
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] "scan_out_gate_$chain"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm X] connect $gate_net
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gate_net
   [$buffer findITerm X] connect $port_net
   lassign [$scan_out getFirstPinLocation] found pin_x pin_y
-  $buffer setLocation $pin_x [expr {max($pin_y, [[$block getCoreArea] yMin])}]
+  set pin_y [expr {max($pin_y, [[$block getCoreArea] yMin])}]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
 
   set last [lindex $flops end]
   puts $report "chain $chain [clock_domain [[$last findITerm CLK] getNet]] [llength $flops] [[lindex $flops 0] getName] [$last getName]"
