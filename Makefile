@@ -80,7 +80,15 @@ views: $(FINAL_DEF) | sram
 
 # sign-off
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks clock-report || status=1; exit $$status
+
+# clock insertion delay and skew over every sink, SRAM clock pins included;
+# tests/cases/flow/no_clock.sdc makes it fail
+clock-report: $(FINAL_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=typ FINAL_DEF=$(FINAL_DEF) \
+	FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(SDC_FUNC) \
+	openroad -no_splash -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report.log 2>&1; status=$$?; \
+	sed -n '/^corner/,$$p' $(PNR_DIR)/clock_report.log; exit $$status
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -113,4 +121,4 @@ print-%:
 
 FORCE:
 
-.PHONY: all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: clock-report all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE

@@ -77,5 +77,7 @@ set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 # functional mode.
 set_max_delay 40.0 -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
 set_false_path -hold -from $payload_hold -to [get_clocks clk]
+
+# Read data leaves from a core register that is held under the acknowledge.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
 set_false_path -hold -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]

@@ -1,0 +1,76 @@
+# Clock insertion delay and skew over every sink, SRAM clock pins included
+
+set platform $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set corner $::env(CLOCK_CORNER)
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram_master.lef
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+read_liberty $sram_dir/lib/${sram_master}_$sram_corner($corner).lib
+read_def $::env(FINAL_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+read_spef $::env(FINAL_SPEF)
+
+proc fail {message} {
+  puts "clock_report: FAIL $message"
+  exit 1
+}
+
+# mean of early and late arrival at a sink, in ns
+proc sink_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    fail "no arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc summary {label pins} {
+  if {[llength $pins] == 0} {
+    fail "no sinks in group $label"
+  }
+  set values [lmap pin $pins {sink_arrival $pin}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%-28s %7d %8.3f %8.3f %8.3f %8.3f" $label [llength $pins] $low $mean $high [expr {$high - $low}]]
+}
+
+puts "corner $corner; arrivals in ns from the clock port, mean of early and late"
+puts [format "%-28s %7s %8s %8s %8s %8s" group sinks min mean max skew]
+foreach clock {clk hk_clk} {
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    fail "the constraints define no clock $clock"
+  }
+  set flops {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend flops $pin
+    }
+  }
+
+  # SRAM clock pins are no register sinks of the timer, so they are found by
+  # the clock that reaches them
+  set macros {}
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock] >= 0} {
+      lappend macros $pin
+    }
+  }
+  summary "$clock registers" $flops
+  if {[llength $macros] > 0} {
+    summary "$clock SRAM clock pins" $macros
+    set capture [lsearch -all -inline -glob [lmap pin $flops {get_full_name $pin}] *capture*]
+    if {[llength $capture] > 0} {
+      summary "$clock capture registers" [get_pins $capture]
+    }
+  }
+  summary "$clock all sinks" [concat $flops $macros]
+}
