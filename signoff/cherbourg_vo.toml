@@ -83,3 +83,8 @@ reason = "test mode bypasses the reset synchronizers and the tester drives the r
 
 [power]
 workload = "test=workload"
+
+# The extra rules of the kit's deck run only on small designs at a release,
+# and this block is far over 10,000 cells.
+[decks]
+extra_rules = false
