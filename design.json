@@ -73,6 +73,7 @@
       "+test=edges",
       "+test=registers",
       "+test=pairing",
+      "+test=ranges",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_core",

@@ -46,6 +46,13 @@ noise and the true heading, with information weights of 4 (translation) and
 not show. With these weights the prior is weak next to a few hundred
 inliers, so the refined pose follows the images.
 
+A few scenes leave these ranges on purpose. A layered scene mixes a near
+layer with a far one, and ``make_carry_tracks`` moves each track's previous
+left v and disparity by at most 12/16 pixel so that the triangulation's y
+product needs the carry out of its lowest 8-bit digit (the low 16 bits of
+vL x quotient below 256 while bit 8 of vL x (quotient mod 256) is set).
+About half of the tracks find such a move.
+
 The model's own checks are in ``model/test_model.py``. They cover the
 schedule figures of the specification (17,977 cycles at N = 512, H = 32,
 G = 3 and four lanes, phase by phase), the first LFSR states from seed 1,
@@ -124,6 +131,10 @@ frame start takes a commit.
      - ``HYPOTHESES`` written as 100 and ``SEED`` as 0 (taken as 64 and 1),
        G = 3, threshold 48, ``min_inliers`` 10
      - two frames of 40 and 64 tracks
+   * - ``ranges``
+     - H = 16, G = 3, ``min_inliers`` 3
+     - five frames of far points, long moves, an out-of-range heading and
+       multiplier carries, given below
    * - ``pairing``
      - H = 2, G = 1, ``MIN_INLIERS`` written as 1 (taken as 3)
      - frames 0xFC to 0x02 across the wrap of the frame number. Frame 0xFD
@@ -131,6 +142,33 @@ frame start takes a commit.
        of 0x01 ends on beat 0 and the first record of 0x02 has four beats.
        Frame 0xFE has three inliers and gives a visual estimate, 0x02 has
        two and does not.
+
+Each ``ranges`` frame reaches one value that the other cases leave out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - scene
+     - what it reaches
+   * - 0x80
+     - 64 tracks, 60% of them 17 m to 30 m away and the rest 3 m to 10 m
+     - z at or above 2^18 (16.4 m) in the points that the hypothesis unit
+       reads
+   * - 0x81
+     - a drive of 2.3 m forward, points 5 m to 15 m away
+     - t_z of the refined pose below -2.048 m, saturated in word 2
+   * - 0x82
+     - a turn of 30 degrees seen by eight tracks, with a wheel record whose
+       heading sine is 0x8000 (-2.0) and whose rotation weight is 0xFFFF
+     - the prior's rotation gap below -2.0, saturated, and an update that
+       runs away until rotation entries saturate at 0x7FFF and 0x8000
+   * - 0x83
+     - 64 tracks, about half of them moved as ``make_carry_tracks`` gives
+     - the carry between the lowest digits of the y product
+   * - 0x84
+     - a climb of 2.3 m, points 5 m to 15 m away
+     - t_y of the refined pose below -2.048 m, saturated in word 1
 
 Testbench
 ---------
@@ -208,6 +246,9 @@ those of the design review table.
        without a partner and the malformed records must be dropped, and
        ``DROPPED`` must read one track frame and three odometry records.
      - 6
+   * - ``+test=ranges``
+     - The ``ranges`` frames back to back.
+     -
    * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - Six ``small`` frames with random gaps on both input streams (30% and
        40% of cycles) and ``res_ready`` low in 40% of cycles, then two more
@@ -230,7 +271,12 @@ those of the design review table.
        ``reg_ack`` must fall, the first access after the release (raised in
        its first cycle) must complete, and the cut write must be either
        performed or not, but performed in the last case. The frames must be
-       unaffected.
+       unaffected. Then, six times, a write is held at the port through a
+       core reset, and a housekeeping reset cuts it 1 ns before an
+       ``hk_clk`` edge that comes 16 ns to 36 ns after the release of
+       ``rst_n``, while the requester turns to another address and data.
+       The held write must be performed or not, and the new address and
+       data must never reach a register.
      - 5
 
 Figures
@@ -252,6 +298,27 @@ The workload run prints these lines for the sign-off reports:
    * - ``idle_start_ns``, ``idle_end_ns``
      - 2,200 cycles with the clock running and no frame, starting 16 cycles
        after the busy window
+
+Mutation check
+--------------
+
+Three of the mutants that the sign-off check draws change no output, so no
+test can catch them:
+
+* Inverting bit 4 of the best hypothesis number at its register output also
+  inverts the value that the register holds between updates, so the bit
+  toggles every cycle. At one lane every count is judged at the same point
+  of its pass, and the passes and every later phase have even lengths, so a
+  best-hypothesis update and the capture of word 0 are always an even number
+  of cycles apart and word 0 still carries the right number. With more
+  lanes the counts of a pass are judged in consecutive cycles and this
+  mutant would show.
+* With the residual saturation of a lane forced off, only bits 15:0 of the
+  residual word change. The refinement reads only the weight from the
+  residual memory, and nothing else reads it.
+* When step 67 of the hypothesis program matches no case item, its ALU
+  operation code is 0 in place of 6. Both codes select the shifter, and the
+  check flag decodes only the code of ``subchk``, so the result is the same.
 
 Not covered
 -----------

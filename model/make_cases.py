@@ -195,6 +195,58 @@ def pairing_case():
     return PAIRING_CONFIG, frames, stream
 
 
+RANGES_CONFIG = dict(REGISTER_RESET, hypotheses=16, iterations=3, min_inliers=3,
+                     seed=0x2545F491)
+
+
+def ranges_case():
+    rng = np.random.default_rng(606)
+    cfg = clamp_config(RANGES_CONFIG)
+    frames = []
+    number = 0x80
+
+    def add(records, odo):
+        nonlocal number
+        frames.append(track_frame(number, records, odo))
+        number += 1
+
+    # a near layer 3 m to 10 m and a far one 17 m to 30 m, beyond z of 2^18 (16.4 m)
+    true_motion = realistic_motion(rng)
+    records = scene.make_layered_tracks(rng, 64, cfg, true_motion, 0.6, (3000.0, 10000.0),
+                                        (17000.0, 30000.0))
+    add(records, scene.wheel_odometry(number, true_motion, rng))
+
+    # a drive of 2.3 m, so that the refined t_z is below the -2.048 m of a result word
+    true_motion = scene.motion(yaw_deg=0.5, forward_mm=2300.0)
+    records, _ = scene.make_tracks(rng, 64, cfg, true_motion, 0.05, 0.0, near_mm=5000.0,
+                                   far_mm=15000.0)
+    add(records, scene.wheel_odometry(number, true_motion, rng))
+
+    # A turn of 30 degrees seen by eight tracks, and a wheel record with a heading sine
+    # of -2.0 (0x8000), outside the range of a sine, and the largest rotation weight.
+    # The prior's rotation gap saturates and the update runs away until rotation
+    # entries saturate.
+    heading_rng = np.random.default_rng(4)
+    true_motion = scene.motion(yaw_deg=30.0, forward_mm=150.0)
+    records, _ = scene.make_tracks(heading_rng, 8, cfg, true_motion, 0.1)
+    odo = scene.wheel_odometry(number, true_motion, heading_rng, weight_rotation=0xFFFF)
+    odo.update(sin=-32768)
+    add(records, odo)
+
+    # previous pixels moved so that the triangulation's y product carries out of its lowest digit
+    true_motion = realistic_motion(rng)
+    records, _ = scene.make_carry_tracks(rng, 64, cfg, true_motion)
+    add(records, scene.wheel_odometry(number, true_motion, rng))
+
+    # a climb of 2.3 m, so that the refined t_y is below -2.048 m
+    true_motion = scene.motion(yaw_deg=-0.5, forward_mm=100.0, up_mm=2300.0)
+    records, _ = scene.make_tracks(rng, 64, cfg, true_motion, 0.05, 0.0, near_mm=5000.0,
+                                   far_mm=15000.0)
+    add(records, scene.wheel_odometry(number, true_motion, rng))
+
+    return RANGES_CONFIG, frames, odometry_stream(f['odo'] for f in frames)
+
+
 CASES = {
     'workload': workload_case,
     'small': small_case,
@@ -202,6 +254,7 @@ CASES = {
     'edges': edges_case,
     'pairing': pairing_case,
     'wide': wide_case,
+    'ranges': ranges_case,
 }
 
 

@@ -118,6 +118,65 @@ def make_tracks(rng, n, cfg, true_motion, noise_px=0.15, outlier_fraction=0.0,
     return records, outliers
 
 
+def make_layered_tracks(rng, n, cfg, true_motion, far_share, near_range, far_range,
+                        noise_px=0.1, far_noise_px=0.05):
+    """Tracks of a scene with a near and a far layer, ranges in mm.
+
+    Each track lies in the far layer with probability far_share.
+    """
+    records = []
+    for _ in range(n):
+        if rng.uniform() < far_share:
+            layer, noise = far_range, far_noise_px
+        else:
+            layer, noise = near_range, noise_px
+        _, previous, current = sample_point(rng, cfg, true_motion, layer[0], layer[1])
+        records.append(make_record(quantize(previous, rng, noise),
+                                   quantize(current, rng, noise)))
+    return records
+
+
+def y_carry_pixels(pixels, cfg, reach=12):
+    """Previous pixels moved by at most reach/16 px so that the y product of
+    triangulation carries out of its lowest digit.
+
+    vL x quotient gets its low 16 bits below 256 while bit 8 of vL x (quotient
+    mod 256) is set, so y depends on the carry from the first partial product
+    into the second. The move with the smallest sum of |dv| and |dd| is taken,
+    or None when there is none.
+    """
+    u_left, v_left, u_right, v_right = pixels
+    baseline = cfg['baseline'] & 0xFFFF
+    steps = range(-reach, reach + 1)
+    moves = sorted(((dv, dd) for dv in steps for dd in steps),
+                   key=lambda move: abs(move[0]) + abs(move[1]))
+    for dv, dd in moves:
+        v = v_left + dv
+        disparity = u_left - (u_right + dd)
+        if disparity <= (baseline >> 8) or not -32768 <= v <= 32767:
+            continue
+        quotient = (baseline << 16) // disparity
+        first_digit = v * (quotient & 0xFF)
+        if (first_digit >> 8) & 1 and (v * quotient) % (1 << 16) < 256:
+            return (u_left, v, u_right + dd, v_right + dv)
+    return None
+
+
+def make_carry_tracks(rng, n, cfg, true_motion, noise_px=0.1):
+    """Tracks whose previous pixels are moved as y_carry_pixels gives, where a move is found."""
+    records = []
+    moved = 0
+    for _ in range(n):
+        _, previous, current = sample_point(rng, cfg, true_motion)
+        previous = quantize(previous, rng, noise_px)
+        carry = y_carry_pixels(previous, cfg)
+        if carry is not None:
+            previous = carry
+            moved += 1
+        records.append(make_record(previous, quantize(current, rng, noise_px)))
+    return records, moved
+
+
 def make_outlier_tracks(rng, n, cfg):
     """Tracks whose current pixels belong to no common motion."""
     records = []

@@ -696,6 +696,12 @@ module cherbourg_vo_tb;
     check_counters(results_done);
   endtask
 
+  // far points, a long drive, a heading sine out of range and triangulation carries
+  task automatic run_ranges();
+    run_case("ranges", 20000);
+    check_counters(results_done);
+  endtask
+
   // missing odometry record, missing track frame, odometry records of one and four beats
   task automatic run_pairing();
     int expected_frames;
@@ -1065,6 +1071,54 @@ module cherbourg_vo_tb;
     reg_expect(ADDR_BASELINE, 32'h0780, "after the housekeeping resets");
     wait_results(5, 30000);
     check_counters(5);
+    cut_held_write();
+  endtask
+
+  // A write to THRESHOLD is held at the port through a core reset. Once rst_n is released
+  // the request crosses into the core, and a housekeeping reset cuts it 1 ns before an
+  // hk_clk edge while the requester turns to another address and data. The release is
+  // moved from 16 ns to 36 ns before that edge, so that in some attempts the core still
+  // has the request at the edge. The core must perform the held write or none, never
+  // the new address or data.
+  task automatic cut_held_write();
+    logic [31:0] data;
+    logic [31:0] value;
+    real lead_ns;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      value = 32'h0A50 + attempt;
+      lead_ns = 16.0 + 4.0 * attempt;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      reset_checked = 1'b1;
+      @(negedge hk_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDR_THRESHOLD;
+      reg_wdata = value;
+      repeat (3) @(negedge hk_clk);
+      if (reg_ack) fail("reg_ack high while the core is in reset");
+
+      @(posedge hk_clk);
+      #(2.0 * HK_PERIOD_NS - lead_ns);
+      rst_n = 1'b1;
+      #(lead_ns - 1.0);
+      hk_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_addr = ADDR_FOCAL;
+      reg_wdata = 32'h0000_1111;
+      repeat (3) @(negedge hk_clk);
+      #(HK_PERIOD_NS * 0.3);
+      hk_rst_n = 1'b1;
+
+      reg_expect(ADDR_FOCAL, 32'h3200, "after a cut write to THRESHOLD");
+      reg_read_word(ADDR_THRESHOLD, data);
+      if (data !== value && data !== 32'd64) begin
+        fail($sformatf("write cut at the core reset release left THRESHOLD at 0x%08h", data));
+      end
+      if (data === value) $display("release %0.0f ns before the cut edge: write performed", lead_ns);
+      else $display("release %0.0f ns before the cut edge: write not performed", lead_ns);
+    end
   endtask
 
   initial begin
@@ -1078,6 +1132,7 @@ module cherbourg_vo_tb;
       "workload": run_workload();
       "edges": run_edges();
       "pairing": run_pairing();
+      "ranges": run_ranges();
       "stalls": run_stalls();
       "registers": run_registers();
       "reset_core": run_reset_core();
