@@ -27,18 +27,26 @@ set site [[[ord::get_db] findLib sg13g2_stdcell] findSite $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_height * $core_aspect}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The outline is derived from the synthesized area until RTL freeze, and
+# fixed from then on.
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [expr {sqrt($core_area / $core_aspect)}]
+  set core_width [expr {$core_height * $core_aspect}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.3f mm2)" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.3f mm2), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 if {$die_width * $die_height > $die_area_limit} {
   error "die area [expr {$die_width * $die_height}] um2 is over the limit of $die_area_limit um2"
 }

@@ -39,6 +39,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Floorplan
 set core_utilization 0.62
 set core_aspect 1.5
+
+# Outline fixed at RTL freeze: 62% of 1,712,596 um2 of cells and 876,919 um2
+# of macros at 3:2, rounded up to whole sites and rows
+set frozen_core_width 2503.2
+set frozen_core_height 1670.76
 set core_margin 10.0
 set die_area_limit 7.0e6
 set site_name CoreSite
