@@ -26,7 +26,7 @@ step() {
 }
 
 step project-checks make check
-step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench
+step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
