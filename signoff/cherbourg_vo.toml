@@ -75,11 +75,6 @@ from = ["hk_rst_n"]
 modes = ["func"]
 reason = "housekeeping reset, released through its own synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hk_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers and the tester drives the resets"
 
 [power]
 workload = "test=workload"
