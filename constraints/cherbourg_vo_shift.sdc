@@ -59,19 +59,16 @@ set_output_delay {*}$outside_hk -min 0.0 $housekeeping_outputs
 # register port crossings
 set request_sync [get_cells *u_req_sync.sync_stage1*]
 set acknowledge_sync [get_cells *u_ack_sync.sync_stage1*]
-set core_reset_sync [get_cells *u_core_reset_sync.sync_stage1*]
 set payload_hold [get_cells {*addr_hold* *write_hold* *wdata_hold*}]
 
 # Before the chains are stitched, and at any flop left off them, the register
-# port still crosses between the clocks in shift, and the core reset reaches
-# the housekeeping side straight from its port. Bound these paths by one
-# shift period.
+# port still crosses between the clocks in shift. Bound these paths by one
+# shift period. The core reset state is constant in shift, since both resets
+# are held released.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hk_clk] -to $request_sync
 set_false_path -hold -from [get_clocks hk_clk] -to $request_sync
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
-set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 
 # Payload between the domains is held by the handshake, as in the
 # functional mode.

@@ -84,9 +84,9 @@ class Netlist:
             if kind == "flop":
                 self.drivers[pins["Q"]] = (name, "Q")
             elif kind == "pass":
-                for pin, net in pins.items():
-                    if pin != input_pin:
-                        self.drivers[net] = (name, pin)
+                output_pin = next(output for pattern, _, output, _ in PASS_CELLS if pattern.match(self.cells[name]))
+                if output_pin in pins:
+                    self.drivers[pins[output_pin]] = (name, output_pin)
             else:
                 for pin in ("X", "Y", "Q", "GCLK", "L_LO", "L_HI", "Q_N"):
                     if pin in pins:
