@@ -96,5 +96,24 @@ layout (5,872 clock edges each), the scan check shifted all 16 chains
 (16,439 flops), and the idle power check read 13.70 mW idle against
 92.72 mW busy, 14.8% against the 15% limit.
 
-Not run on this layout: DRC with the kit's extra rules, and the hand-off
-views' own checks.
+Third run
+---------
+
+With the two constraint entries removed, the whole run with ``--record`` on
+the same layout ends::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    OPEN  goals        fail bench_frame_cycles: 41977 (at most 18000) [open]
+    N/A   record       18 figures were written to runs/signoff.csv
+    SIGNOFF OPEN cherbourg_vo (not signed off): 28 passed; open: goals
+
+Its figures equal the second run's (setup +0.151 ns, hold +0.074 ns, power
+93.571 mW). The one open item is the frame-cycle goal that was set for four
+lanes, listed in signoff/pending. The CI steps also ran end to end from a
+fresh clone (13 passed, 0 failed, about 11 minutes at four threads).
+
+Not run on this layout: DRC with the kit's extra rules, and checks of the
+hand-off views beyond writing them.

@@ -10,8 +10,9 @@ and the wheel slip out as eight 32-bit words. It is one flat block,
 
 ![Routed layout](runs/cherbourg_vo.png)
 
-**Status: not signed off.** The whole sign-off run gives SIGNOFF OPEN: every
-check passes but the locked frame-cycle goal, which was set for four lanes.
+**Status: not signed off.** The whole sign-off run gives SIGNOFF OPEN: 28
+checks pass, and the one open item is the locked frame-cycle goal, which was
+set for four lanes.
 The figures below come from the layout of commit 051559c and the runs that
 the last column names.
 
