@@ -104,7 +104,13 @@ check: sram
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_over_limit.txt; test $$? -eq 1
 	python3 scripts/check_floorplan.py tests/cases/floorplan/bad_floorplan.def; test $$? -eq 1
 	python3 model/test_model.py
+	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_route.metrics $(FLOW_CASES)/bad_final.metrics; test $$? -eq 1
 	signoff validate $(SIGNOFF_CONFIG)
+
+# the flow's last figures: router violations, unrouted nets and negative
+# slack fail unless signoff/pending lists them
+flow-check: $(FINAL_DEF)
+	python3 scripts/check_flow_result.py $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/7_final.metrics
 
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -121,4 +127,4 @@ print-%:
 
 FORCE:
 
-.PHONY: clock-report all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: flow-check clock-report all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE

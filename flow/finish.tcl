@@ -28,4 +28,20 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -error_file $run_dir/7_final_$net.ir.rpt
 }
 
-flow_record 7_final none
+# Routing and supply completeness
+# A signal net with two or more pins and no wire is unrouted; the supply
+# check stops the stage on a supply pin that the grid does not reach.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+    puts "finish: unrouted net [$net getName]"
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+flow_record 7_final none [dict create unrouted $unrouted]

@@ -29,6 +29,7 @@ step project-checks make check
 step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
+step flow-result make flow-check
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step no-512x64 make no-512x64

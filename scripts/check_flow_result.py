@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Holds the layout flow's final figures to zero router violations, zero unrouted nets and no negative slack, unless signoff/pending lists the item."""
+
+import argparse
+import sys
+
+# figure, bound, sign-off key whose pending row may cover it
+RULES = [
+    ("setup_wns_slow", "slack", lambda value: value >= 0.0),
+    ("hold_wns_slow", "slack", lambda value: value >= 0.0),
+    ("hold_wns_fast", "slack", lambda value: value >= 0.0),
+    ("drc", "routing", lambda value: value == 0),
+    ("unrouted", "routing", lambda value: value == 0),
+]
+
+
+def read_metrics(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2:
+                figures[words[0]] = words[1]
+    return figures
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def listed(keys, check):
+    return any(key.startswith(f"cherbourg_vo:{check}") or key == "cherbourg_vo:*" for key in keys)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("metrics", nargs="+", help="metrics files of the flow's stages, the last one read last")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    figures = {}
+    try:
+        for path in args.metrics:
+            figures.update(read_metrics(path))
+        keys = pending_keys(args.pending)
+    except OSError as error:
+        print(f"FAIL flow result: {error}")
+        return 1
+
+    failures = 0
+    for name, check, good in RULES:
+        if name not in figures:
+            print(f"FAIL flow result: no figure {name} in {' '.join(args.metrics)}")
+            failures += 1
+            continue
+        try:
+            value = float(figures[name])
+        except ValueError:
+            print(f"FAIL flow result: {name} reads '{figures[name]}'")
+            failures += 1
+            continue
+        if good(value):
+            print(f"pass {name} {figures[name]}")
+        elif listed(keys, check):
+            print(f"open {name} {figures[name]}, listed in {args.pending}")
+        else:
+            print(f"FAIL {name} {figures[name]}, not listed in {args.pending}")
+            failures += 1
+    print("PASS flow result" if failures == 0 else f"FAIL flow result: {failures} items")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
