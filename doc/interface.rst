@@ -260,7 +260,7 @@ A new request may be raised once ``reg_ack`` is low.
 The registers live in the core domain. The request crosses into ``clk``
 through a two-stage synchronizer, the access is performed at one core edge,
 and the acknowledge crosses back through a two-stage synchronizer. An access
-takes about 6 ``hk_clk`` cycles. No register has a read side effect.
+raises ``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``. No register has a read side effect.
 
 .. list-table::
    :header-rows: 1

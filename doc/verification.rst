@@ -55,7 +55,7 @@ About half of the tracks find such a move.
 
 The model's own checks are in ``model/test_model.py``. They cover the
 schedule figures of the specification (17,977 cycles at N = 512, H = 32,
-G = 3 and four lanes, phase by phase), the first LFSR states from seed 1,
+G = 3 and four lanes, phase by phase, and 41,977 at the block's one lane), the first LFSR states from seed 1,
 the clamping of the configuration, the rule that only the first 512 records
 count, the odometry pose for frames of 1 to 3 tracks, the best-hypothesis
 rule, convergence of the refinement to within 1 mm and 0.001 of the true
