@@ -99,8 +99,12 @@ module cherbourg_vo
   logic [15:0] dropped_tracks;
   logic [15:0] dropped_odometry;
 
+  logic registers_enable;
+  logic registers_clk;
+
   cvo_registers u_registers (
     .clk(clk),
+    .gated_clk(registers_clk),
     .rst_n(core_rst_n),
     .req_async(req_level),
     .addr_async(addr_hold),
@@ -116,7 +120,8 @@ module cherbourg_vo
     .frame_done(frame_done),
     .frame_cycles(frame_cycles),
     .dropped_tracks(dropped_tracks),
-    .dropped_odometry(dropped_odometry)
+    .dropped_odometry(dropped_odometry),
+    .gate_enable(registers_enable)
   );
 
   // root clock gates
@@ -129,6 +134,7 @@ module cherbourg_vo
   logic results_enable;
 
   logic input_clk;
+  logic frame_clk;
   logic read_clk;
   logic tri_clk;
   logic hyp_clk;
@@ -143,6 +149,23 @@ module cherbourg_vo
     .enable(input_enable || core_in_reset),
     .test_enable(scan_en),
     .gated_clk(input_clk)
+  );
+
+  // The frame control changes state only in a start cycle or while a frame
+  // runs, which is the read enable, so its gate has the same enable as the
+  // memory read registers' but a branch of its own.
+  cvo_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(read_enable || core_in_reset),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  cvo_clock_gate u_registers_gate (
+    .clk(clk),
+    .enable(registers_enable || core_in_reset),
+    .test_enable(scan_en),
+    .gated_clk(registers_clk)
   );
 
   cvo_clock_gate u_read_gate (
@@ -266,7 +289,7 @@ module cherbourg_vo
   cvo_frame_control #(
     .LANES(LANES)
   ) u_frame_control (
-    .clk(clk),
+    .clk(frame_clk),
     .rst_n(core_rst_n),
     .cfg(cfg),
     .frame_ready(frame_ready),

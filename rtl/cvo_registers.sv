@@ -5,6 +5,7 @@
 // write data come unsynchronized and are stable while the request is high.
 module cvo_registers (
   input  logic clk,
+  input  logic gated_clk,
   input  logic rst_n,
   input  logic req_async,
   input  logic [15:0] addr_async,
@@ -20,7 +21,8 @@ module cvo_registers (
   input  logic frame_done,
   input  logic [31:0] frame_cycles,
   input  logic [15:0] dropped_tracks,
-  input  logic [15:0] dropped_odometry
+  input  logic [15:0] dropped_odometry,
+  output logic gate_enable
 );
 
   import cvo_pkg::*;
@@ -71,6 +73,11 @@ module cvo_registers (
   assign write_access = access & write_async;
   assign read_access = access & ~write_async;
 
+  // Every register but the request synchronizer and the acknowledge changes
+  // only on an access, in a start cycle or while a frame runs, so they run on a clock
+  // that the top gates with this enable.
+  assign gate_enable = access | frame_start | frame_running;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_level <= 1'b0;
@@ -112,7 +119,7 @@ module cvo_registers (
 
   assign commit_write = write_access & (addr_async == ADDR_COMMIT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       staging <= CONFIG_RESET;
     end else if (write_access) begin
@@ -137,7 +144,7 @@ module cvo_registers (
   // A commit written in the cycle of a frame start is taken by that start.
   assign copy = frame_start & (commit_pending | commit_write);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       working <= CONFIG_RESET;
       commit_pending <= 1'b0;
@@ -170,7 +177,7 @@ module cvo_registers (
   logic [15:0] frames;
   logic [31:0] last_frame_cycles;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= '0;
       last_frame_cycles <= '0;
@@ -203,7 +210,7 @@ module cvo_registers (
 
   // Read data has no reset, so a core reset after the acknowledge has gone
   // never changes what the housekeeping side is reading.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (read_access) begin
       rdata <= read_value;
     end
