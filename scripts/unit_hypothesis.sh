@@ -1,10 +1,10 @@
 #!/bin/sh
 # Unit bench of the hypothesis unit.
-# Vectors come from the reference model at run time, into build/hyp/.
+# Vectors come from the reference model at run time, into build/hyp/ or BUILD_DIR.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/hyp"
+out="${BUILD_DIR:-$root/build/hyp}"
 seed="${SEED:-1}"
 mkdir -p "$out"
 

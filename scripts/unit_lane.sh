@@ -1,10 +1,10 @@
 #!/bin/sh
 # Unit benches of the scoring lane and the triangulation pipeline.
-# Vectors come from the reference model at run time, into build/lane/.
+# Vectors come from the reference model at run time, into build/lane/ or BUILD_DIR.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/lane"
+out="${BUILD_DIR:-$root/build/lane}"
 seed="${SEED:-1}"
 mkdir -p "$out"
 

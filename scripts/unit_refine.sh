@@ -1,10 +1,10 @@
 #!/bin/sh
 # Unit bench of the refinement and solver.
-# Vectors come from the reference model at run time, into build/refine/.
+# Vectors come from the reference model at run time, into build/refine/ or BUILD_DIR.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/refine"
+out="${BUILD_DIR:-$root/build/refine}"
 seed="${SEED:-1}"
 mkdir -p "$out"
 

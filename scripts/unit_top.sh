@@ -1,11 +1,12 @@
 #!/bin/sh
 # Smoke runs of the whole top: one small frame from reset, checked against the reference model.
-# Cases are written by the model at run time, into build/top/lanes_L/ (LANES, default 1).
+# Cases are written by the model at run time, into build/top/lanes_L/ (LANES, default 1),
+# or under BUILD_DIR when it is set.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 lanes="${LANES:-1}"
-out="$root/build/top/lanes_$lanes"
+out="${BUILD_DIR:-$root/build/top}/lanes_$lanes"
 mkdir -p "$out"
 
 # Two 12-track frames with 6 hypotheses, so that the second pass holds two

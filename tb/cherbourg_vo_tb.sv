@@ -1,4 +1,6 @@
 // Top-level testbench of cherbourg_vo, self-checking against the reference model's cases
+`timescale 1ns / 1ps
+
 module cherbourg_vo_tb;
 
   // case library limits
@@ -26,9 +28,12 @@ module cherbourg_vo_tb;
   localparam real WATCHDOG_NS = 3.0e6;
 
   // ports
-  logic clk;
+  // Both clocks start at 0 where they are declared. Set from X at time 0 instead, they give
+  // a four-state simulator a falling edge that a two-state one does not see, and the
+  // back-pressure block then draws one random number more.
+  logic clk = 1'b0;
   logic rst_n;
-  logic hk_clk;
+  logic hk_clk = 1'b0;
   logic hk_rst_n;
   logic trk_valid;
   logic trk_ready;
@@ -122,6 +127,8 @@ module cherbourg_vo_tb;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (cycle %0d, %0.3f ns)", reason, cycle, $realtime);
+    // $error also sets the simulator's exit status, which $finish alone leaves at 0
+    $error("bench failed");
     $finish;
   endfunction
 
@@ -899,7 +906,7 @@ module cherbourg_vo_tb;
         reg_write_word(ADDR_COMMIT, 32'h1);
         begin
           @(negedge hk_clk);
-          repeat (attempt) @(posedge clk);
+          repeat (attempt) step();
           drive_track(track_line[frame_first(f) + frame_records(f) - 1]);
         end
       join

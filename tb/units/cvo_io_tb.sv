@@ -528,6 +528,8 @@ module cvo_io_tb;
   logic last_visual = 1'b0;
   logic frame_done = 1'b0;
   logic [31:0] frame_cycles = '0;
+  logic registers_enable;
+  logic registers_clk;
 
   cvo_reg_port u_reg_port (
     .hk_clk(hk_clk),
@@ -547,8 +549,17 @@ module cvo_io_tb;
     .core_in_reset(~rst_n)
   );
 
+  // the top's gate of the register unit, open during a core reset
+  cvo_clock_gate u_registers_gate (
+    .clk(clk),
+    .enable(registers_enable || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(registers_clk)
+  );
+
   cvo_registers u_registers (
     .clk(clk),
+    .gated_clk(registers_clk),
     .rst_n(rst_n),
     .req_async(req_level),
     .addr_async(addr_hold),
@@ -564,7 +575,8 @@ module cvo_io_tb;
     .frame_done(frame_done),
     .frame_cycles(frame_cycles),
     .dropped_tracks(dropped_tracks),
-    .dropped_odometry(dropped_odometry)
+    .dropped_odometry(dropped_odometry),
+    .gate_enable(registers_enable)
   );
 
   // accesses performed by the core since the last request rose
@@ -764,11 +776,15 @@ module cvo_io_tb;
     expect_register(ADDR_STATUS, 32'hE);
     frame_running = 1'b0;
     last_visual = 1'b0;
+
+    // frame_done comes in the last cycle of a running frame, as from the frame control
     for (int frame = 0; frame < 3; frame++) begin
       @(negedge clk);
+      frame_running = 1'b1;
       frame_cycles = 32'(17977 + frame);
       frame_done = 1'b1;
       @(negedge clk);
+      frame_running = 1'b0;
       frame_done = 1'b0;
     end
     expect_register(ADDR_FRAMES, 32'd3);
