@@ -5,6 +5,7 @@ import argparse
 import re
 import shlex
 import subprocess
+import sys
 from pathlib import Path
 
 from check_scan import Netlist
@@ -68,7 +69,7 @@ def pin_activity(net_saif, netlist, window_ns, out_path):
     return pins, missing
 
 
-def timer_script(args, saifs):
+def timer_script(args, saifs, instances=None):
     lines = [f"read_liberty {lib}" for lib in args.liberty]
     lines += [
         f"read_verilog {args.netlist}",
@@ -85,6 +86,8 @@ def timer_script(args, saifs):
             "report_activity_annotation",
             "report_power",
         ]
+    if instances:
+        lines.append(f"report_power -instances [get_cells *] -digits 9 > {instances}")
     return "\n".join(lines) + "\n"
 
 
@@ -118,6 +121,8 @@ def main():
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--instances", action="store_true",
+                        help="also report the idle window's power by instance, unit and clock branch")
     parser.add_argument("--tables", help="skip the runs and judge a saved timer report (for the bad case)")
     parser.add_argument("netlist")
     args = parser.parse_args()
@@ -160,7 +165,10 @@ def main():
             saifs.append((window, pin_saif))
 
         script = out / "power.tcl"
-        script.write_text(timer_script(args, saifs))
+        instances = out / "idle_instances.txt" if args.instances else None
+        if instances:
+            instances.unlink(missing_ok=True)
+        script.write_text(timer_script(args, saifs, instances))
         print(f"timer running {script}", flush=True)
         try:
             result = subprocess.run(shlex.split(args.timer) + [str(script)], capture_output=True, text=True,
@@ -171,6 +179,11 @@ def main():
         (out / "power.log").write_text(timer_output)
         if result.returncode != 0:
             raise CheckError(f"the timer ended with exit status {result.returncode}, log in {out / 'power.log'}")
+
+    unmatched = re.findall(r"^Warning.*not connected to net.*$", timer_output, re.M)
+    if unmatched:
+        raise CheckError(f"{len(unmatched)} parasitic records name a pin that the netlist does not join "
+                         f"to that net, such as: {unmatched[0]}")
 
     tables = power_tables(timer_output)
     if set(tables) != {"busy", "idle"}:
@@ -196,6 +209,13 @@ def main():
     print(f"idle / busy standard-cell power: {ratio * 100:.1f}% (limit {args.limit * 100:.0f}%)")
     if ratio > args.limit:
         raise CheckError(f"idle standard-cell power is {ratio * 100:.1f}% of the workload's, above {args.limit * 100:.0f}%")
+    if not args.tables and args.instances:
+        breakdown = subprocess.run([sys.executable, str(Path(__file__).with_name("idle_power_breakdown.py")),
+                                    args.netlist, str(out / "idle_instances.txt")], capture_output=True, text=True)
+        (out / "idle_breakdown.txt").write_text(breakdown.stdout)
+        print(breakdown.stdout, end="")
+        if breakdown.returncode != 0:
+            raise CheckError("the idle window's breakdown by unit and clock branch failed")
     print("PASS idle power")
     return 0
 
