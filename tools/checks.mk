@@ -46,7 +46,7 @@ POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activit
 
 check-idle-power: sram
 	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
-	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
+	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --instances --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
 	else \
 	  echo "check-idle-power: FAIL, no final netlist $(CHECK_FINAL_NETLIST) with its parasitics"; exit 1; \
 	fi
@@ -69,6 +69,8 @@ checks-selftest: sram
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v,$(SELFTEST_DIR)/scan_mixed.out,scan_out\[4\] repeats scan_in\[5\])
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_broken.log $(CHECK_CASES)/scan_small_broken.v,$(SELFTEST_DIR)/scan_broken.out,chain 12: broken at tie_low)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
+	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_unmatched_net.txt --out $(SELFTEST_DIR)/power_nets $(SYN_NETLIST),$(SELFTEST_DIR)/power_nets.out,not join to that net)
+	$(call expect_failure,python3 scripts/idle_power_breakdown.py $(CHECK_CASES)/scan_small_good.v $(CHECK_CASES)/power_instances_short.txt,$(SELFTEST_DIR)/power_breakdown.out,names 0.0%)
 	$(call expect_failure,python3 scripts/check_pending.py $(CHECK_CASES)/pending_no_text.txt,$(SELFTEST_DIR)/pending.out,row limit-cells gives no reason)
 
 checks: check-xprop check-scan check-idle-power check-pending

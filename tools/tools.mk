@@ -71,7 +71,7 @@ CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 
 simulate: sram
 	mkdir -p $(BUILD)/sim
-	$(SIM_TOOL) sim $(RTL_FILES) $(BENCH_FILES) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix -v ,$(CELL_MODELS)) --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed 1 $(SIM_PLUSARGS) > $(BUILD)/sim/run.log 2>&1; status=$$?; tail -5 $(BUILD)/sim/run.log; exit $$status
+	$(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix -v ,$(CELL_MODELS)) --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed 1 $(SIM_PLUSARGS) > $(BUILD)/sim/run.log 2>&1; status=$$?; tail -5 $(BUILD)/sim/run.log; exit $$status
 
 tool-versions:
 	@$(SYNTH_TOOL) --version
