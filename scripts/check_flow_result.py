@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds the layout flow's final figures to zero router violations, zero unrouted nets and no negative slack, unless signoff/pending lists the item."""
+"""Holds the layout flow's final figures to zero router violations, zero unrouted nets and no negative slack, unless signoff/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one)."""
 
 import argparse
+import re
 import sys
 
 # figure, bound, sign-off key whose pending row may cover it
@@ -33,13 +34,23 @@ def pending_keys(path):
     return keys
 
 
+ASSIGN = re.compile(r"^\s*assign\b", re.M)
+
+
+def assigns(path):
+    """An assign joins two names into one net, which the parasitics know by one name only."""
+    with open(path) as handle:
+        return [line.strip() for line in handle if ASSIGN.match(line)]
+
+
 def listed(keys, check):
     return any(key.startswith(f"cherbourg_vo:{check}") or key == "cherbourg_vo:*" for key in keys)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("metrics", nargs="+", help="metrics files of the flow's stages, the last one read last")
+    parser.add_argument("metrics", nargs="*", help="metrics files of the flow's stages, the last one read last")
+    parser.add_argument("--netlist", action="append", default=[], help="netlist that must hold no assign statement")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -48,12 +59,22 @@ def main():
         for path in args.metrics:
             figures.update(read_metrics(path))
         keys = pending_keys(args.pending)
+        netlist_assigns = {path: assigns(path) for path in args.netlist}
     except OSError as error:
         print(f"FAIL flow result: {error}")
         return 1
+    if not args.metrics and not args.netlist:
+        print("FAIL flow result: neither metrics nor a netlist given")
+        return 1
 
     failures = 0
-    for name, check, good in RULES:
+    for path, lines in netlist_assigns.items():
+        if lines:
+            print(f"FAIL {path} has {len(lines)} assign statements, such as '{lines[0]}'")
+            failures += 1
+        else:
+            print(f"pass {path} has no assign statement")
+    for name, check, good in RULES if args.metrics else []:
         if name not in figures:
             print(f"FAIL flow result: no figure {name} in {' '.join(args.metrics)}")
             failures += 1
