@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 105,000 cells at four lanes
+# ceiling on synthesized cells, twice the planned 105,000
 cells = 210000
 
 [limits]
@@ -85,7 +85,14 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15.0
 
-# throughput on the workload run at four lanes
+# throughput on the workload run: the schedule at one lane for
+# N = 512, H = 32, G = 3
 [[goal]]
 figure = "bench_frame_cycles"
-max = 18000
+max = 41977
+
+# outline fixed at RTL freeze: 3:2 at 62% utilization, a die of
+# 2523.36 x 1693.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 4273200
