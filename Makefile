@@ -3,7 +3,7 @@
 TOP := cherbourg_vo
 # the top's default lane count, unless given
 LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
-THREADS ?= 4
+THREADS ?= 8
 SYNTH_THREADS ?= $(THREADS)
 PNR_THREADS ?= $(THREADS)
 EQ_THREADS ?= $(THREADS)
@@ -79,8 +79,25 @@ views: $(FINAL_DEF) | sram
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
 
 # sign-off
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks clock-report || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks clock-report || status=1; exit $$status
+
+# skew on the worst setup paths at slow and hold paths at fast, the hold
+# buffers that clock spread costs, and insertion delay by branch
+CLOCK_PATHS_DIR := $(BUILD)/clock_paths
+
+clock-paths: $(FINAL_DEF)
+	mkdir -p $(CLOCK_PATHS_DIR)
+	for run in slow:setup fast:hold; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$${run%:*} CLOCK_CHECK=$${run#*:} \
+	  FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(SDC_FUNC) \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/clock_paths.tcl > $(CLOCK_PATHS_DIR)/$${run#*:}.log 2>&1 \
+	  || { tail -5 $(CLOCK_PATHS_DIR)/$${run#*:}.log; exit 1; }; \
+	  sed -n '/^corner/,$$p' $(CLOCK_PATHS_DIR)/$${run#*:}.log; \
+	done
 
 # clock insertion delay and skew over every sink, SRAM clock pins included;
 # tests/cases/flow/no_clock.sdc makes it fail
@@ -129,4 +146,4 @@ print-%:
 
 FORCE:
 
-.PHONY: flow-check clock-report all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE
