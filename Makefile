@@ -67,16 +67,75 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # hand-off views, each corner in a session of its own
+# VIEWS_DEF and VIEWS_GDS name the layout that sign-off judged. Setting them
+# to a copy of it times that copy without waking the layout stages, which
+# FINAL_DEF on the command line would do.
 VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_DEF ?= $(FINAL_DEF)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_clocks.txt sram_setup.py sram_setup.txt \
+  $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
+views_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
 
-views: $(FINAL_DEF) | sram
-	mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(SDC_FUNC) FINAL_DEF=$(FINAL_DEF) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	  $(call pnr_run,scripts/write_views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null || exit 1; \
+views: $(VIEWS_DEF) $(VIEWS_GDS) | sram
+	rm -rf $(VIEWS_DIR)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	mkdir -p $(VIEWS_DIR)/logs
+	$(views_env) openroad -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/views_parasitics.tcl \
+	  > $(VIEWS_DIR)/logs/parasitics.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/parasitics.log; exit 1)
+	commit=$$(git describe --always --dirty --abbrev=7); sha=$$(sha256sum $(VIEWS_DEF) | cut -d' ' -f1); \
+	for mode in $(VIEWS_MODES); do \
+	  $(views_env) VIEWS_MODE=$$mode VIEWS_CONSTRAINTS=constraints/$(TOP)_$$mode.sdc VIEWS_COMMIT=$$commit \
+	  VIEWS_DEF_NAME=$(VIEWS_DEF) VIEWS_DEF_SHA=$$sha \
+	  $(call pnr_run,scripts/write_views_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$$mode.log) > /dev/null \
+	  || (tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1) || exit 1; \
 	done
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	for corner in $(VIEWS_CORNERS); do \
+	  $(views_env) VIEWS_CORNER=$$corner \
+	  $(call pnr_run,scripts/write_views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log) > /dev/null \
+	  || (tail -20 $(VIEWS_DIR)/logs/views_$$corner.log; exit 1) || exit 1; \
+	done
+	(echo "corner clock   sinks  earliest   mean   latest  (ns from the clock pin)"; \
+	  cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/logs/clocks_$(corner).txt)) > $(VIEWS_DIR)/$(TOP)_clocks.txt
+	python3 scripts/abstract_lef.py $(VIEWS_DIR)/logs/$(TOP).written.lef \
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef -o $(VIEWS_DIR)/$(TOP).lef
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp scripts/sram_setup.py $(VIEWS_DIR)/
+	printf '%s\n' "Run-time copy of the kit's SRAM views for this block, less every view of" \
+	  "RM_IHPSG13_1P_512x64, in a folder of its own (files there that the kit lacks are removed):" "" \
+	  "    python3 sram_setup.py --kit \$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram --out FOLDER" \
+	  > $(VIEWS_DIR)/sram_setup.txt
+	ls $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) > /dev/null
+
+# The views against the routed block: abstract LEF against the layout,
+# hand-off constraints against the project's, timing views against flat
+# timing at each corner. abstract-selftest shows each part failing.
+ABSTRACT_CHECK := python3 scripts/check_abstract.py
+ABSTRACT_WORK := $(VIEWS_DIR)/check
+ABSTRACT_SESSIONS = --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) \
+  --timer '$(call pnr_run,{script},{log})'
+VIEWS_CASES := tests/cases/views
+
+abstract-check: | sram
+	$(ABSTRACT_CHECK) lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_DEF) --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+	$(ABSTRACT_CHECK) sdc $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/sdc --constraints constraints
+	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
+
+# $(call abstract_fails,ARGUMENTS,NAME,TEXT): the check must end with 1 and say TEXT
+abstract_comma := ,
+abstract_fails = $(ABSTRACT_CHECK) $(1) > $(ABSTRACT_WORK)/$(2).out 2>&1; status=$$?; tail -2 $(ABSTRACT_WORK)/$(2).out; \
+  test $$status -eq 1 && grep -q "$(3)" $(ABSTRACT_WORK)/$(2).out
+
+abstract-selftest: | sram
+	mkdir -p $(ABSTRACT_WORK)
+	$(ABSTRACT_CHECK) compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_good.txt > $(ABSTRACT_WORK)/good.out && tail -1 $(ABSTRACT_WORK)/good.out
+	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_drift.txt,drift,FAIL compare$(abstract_comma) 2 findings)
+	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_cut.txt,cut,does not end with 'done')
+	$(ABSTRACT_CHECK) lef $(VIEWS_CASES)/small_good.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ABSTRACT_WORK)/lef_good.out && tail -1 $(ABSTRACT_WORK)/lef_good.out
+	$(call abstract_fails,lef $(VIEWS_CASES)/small_open.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef,lef_open,no obstruction on Metal4)
+	$(call abstract_fails,timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/selftest --corners fast --liberty $(VIEWS_DIR)/$(TOP)_slow.lib,swapped,corner fast: trk_ outputs clock to output$(abstract_comma) latest)
 
 # sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -146,4 +205,4 @@ print-%:
 
 FORCE:
 
-.PHONY: flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE

@@ -1,0 +1,765 @@
+#!/usr/bin/env python3
+"""Check the hand-off views against the routed block they were written from."""
+
+import argparse
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import abstract_lef  # noqa: E402
+
+TOP = "cherbourg_vo"
+CORNERS = ("slow", "typ", "fast")
+CELL_CORNER = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+SRAM_CORNER = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
+SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+GROUPS = ("trk", "odo", "res", "reg", "scan")
+CLOCKS = ("clk", "hk_clk")
+SESSION_LIMIT_S = 1800
+
+# A timing view lumps each port's net into one pin capacitance, which the
+# driver at the top sees whole, while in the routed block the wire shields
+# part of it. On this block that puts every port path up to about 7 ps late
+# at the slow corner, half of it at the clock pin, so the bound is 10 ps. A
+# view of the wrong corner, or one written with two corners loaded, moves
+# the clock-to-output by hundreds of picoseconds.
+TIMING_TOLERANCE_NS = 0.010
+# The hand-off constraints hold the same figures as the project's, so only
+# the rounding of the written file may show.
+SDC_TOLERANCE_NS = 0.0005
+
+
+class CheckError(Exception):
+    pass
+
+
+# Measurement procedures of every session. Each writes its figures to a file
+# of its own, which is read back line by line.
+MEASURE_TCL = r"""
+proc check_finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+proc check_ports {prefix direction} {
+  set found {}
+  foreach port [get_ports -quiet ${prefix}_*] {
+    if {[get_property $port direction] eq $direction} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+proc check_worst_slack {key ports side corner} {
+  if {[llength $ports] == 0} {
+    return none
+  }
+  set options [list $key $ports -path_delay $side -group_path_count 1]
+  if {$corner ne ""} {
+    lappend options -corner $corner
+  }
+  set worst none
+  foreach end [find_timing_paths {*}$options] {
+    set slack [get_property $end slack]
+    if {[check_finite $slack] && ($worst eq "none" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq "none"} {
+    return none
+  }
+  return [format %.5f $worst]
+}
+
+proc check_extreme_arrival {ports side} {
+  set found none
+  foreach port $ports {
+    set value [get_property $port arrival_$side]
+    if {![check_finite $value]} {
+      continue
+    }
+    if {$found eq "none" || ($side eq "max" ? $value > $found : $value < $found)} {
+      set found $value
+    }
+  }
+  if {$found eq "none"} {
+    return none
+  }
+  return [format %.5f $found]
+}
+
+# mean of early and late arrival over the registers, SRAMs left out
+proc check_mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register is clocked by $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc check_each_port {out label} {
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in {clk hk_clk}} {
+      continue
+    }
+    if {$direction eq "input"} {
+      puts $out "port $label $name in setup [check_worst_slack -from $port max {}] hold [check_worst_slack -from $port min {}]"
+    } else {
+      puts $out "port $label $name out setup [check_worst_slack -to $port max {}] hold [check_worst_slack -to $port min {}] arrival_max [check_extreme_arrival $port max] arrival_min [check_extreme_arrival $port min]"
+    }
+  }
+}
+
+proc check_groups {out label corner arrivals} {
+  foreach group {trk odo res reg scan} {
+    set inputs [check_ports $group input]
+    set outputs [check_ports $group output]
+    puts $out "group $label $group in setup [check_worst_slack -from $inputs max $corner] hold [check_worst_slack -from $inputs min $corner]"
+    set line "group $label $group out setup [check_worst_slack -to $outputs max $corner] hold [check_worst_slack -to $outputs min $corner]"
+    if {$arrivals} {
+      append line " arrival_max [check_extreme_arrival $outputs max] arrival_min [check_extreme_arrival $outputs min]"
+    }
+    puts $out $line
+  }
+  if {$corner eq ""} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+  } else {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+  }
+  puts $out [format "worst %s setup %.5f hold %.5f" $label $setup $hold]
+}
+"""
+
+
+# Files of figures
+
+NUMBER = r"(-?[0-9]+\.[0-9]+|none)"
+GROUP_LINE = re.compile(
+    rf"group (\S+) ({'|'.join(GROUPS)}) (in|out) setup {NUMBER} hold {NUMBER}"
+    rf"(?: arrival_max {NUMBER} arrival_min {NUMBER})?$")
+PORT_LINE = re.compile(
+    rf"port (\S+) (\S+) (in|out) setup {NUMBER} hold {NUMBER}(?: arrival_max {NUMBER} arrival_min {NUMBER})?$")
+WORST_LINE = re.compile(rf"worst (\S+) setup {NUMBER} hold {NUMBER}$")
+CLOCK_LINE = re.compile(rf"clock ({'|'.join(CLOCKS)}) {NUMBER}$")
+
+
+def value(text):
+    return None if text == "none" else float(text)
+
+
+def read_figures(path, labels, arrivals):
+    """Figures of one session: {(label, group, direction, quantity): value}, and mean clock arrivals."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing: the session wrote no figures")
+    figures = {}
+    clocks = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "done":
+        raise CheckError(f"{path} does not end with 'done': the session stopped early")
+    for number, line in enumerate(lines[:-1], 1):
+        if match := GROUP_LINE.match(line):
+            label, group, direction, setup, hold, latest, earliest = match.groups()
+            figures[(label, group, direction, "setup")] = value(setup)
+            figures[(label, group, direction, "hold")] = value(hold)
+            if direction == "out" and arrivals:
+                if latest is None:
+                    raise CheckError(f"{path}:{number}: no clock-to-output on an output group")
+                figures[(label, group, direction, "arrival_max")] = value(latest)
+                figures[(label, group, direction, "arrival_min")] = value(earliest)
+        elif match := PORT_LINE.match(line):
+            label, port, direction, *numbers = match.groups()
+            for quantity, text in zip(("setup", "hold", "arrival_max", "arrival_min"), numbers):
+                if text is not None:
+                    figures[(label, "port " + port, direction, quantity)] = value(text)
+        elif match := WORST_LINE.match(line):
+            label, setup, hold = match.groups()
+            figures[(label, "all", "-", "setup")] = value(setup)
+            figures[(label, "all", "-", "hold")] = value(hold)
+        elif match := CLOCK_LINE.match(line):
+            if match.group(2) == "none":
+                raise CheckError(f"{path}:{number}: no mean clock arrival for {match.group(1)}")
+            clocks[match.group(1)] = float(match.group(2))
+        else:
+            raise CheckError(f"{path}:{number}: line not understood: {line!r}")
+    for label in labels:
+        for group in GROUPS:
+            for direction in ("in", "out"):
+                if (label, group, direction, "setup") not in figures:
+                    raise CheckError(f"{path} has no figures for {label} {group} {direction}")
+        if (label, "all", "-", "setup") not in figures:
+            raise CheckError(f"{path} has no worst slack for {label}")
+    return figures, clocks
+
+
+QUANTITIES = {
+    "setup": "setup slack",
+    "hold": "hold slack",
+    "arrival_max": "clock to output, latest",
+    "arrival_min": "clock to output, earliest",
+}
+
+
+def compare(title, reference, candidate, reference_name, candidate_name, tolerance, rows):
+    """Print one table; the rows are (key in reference, key in candidate). Returns the failures."""
+    failures = []
+    print(title)
+    print(f"{'port group':<14} {'quantity':<27} {reference_name:>12} {candidate_name:>12} {'diff ps':>8}")
+    for reference_key, candidate_key in rows:
+        if reference_key not in reference or candidate_key not in candidate:
+            missing = reference_key if reference_key not in reference else candidate_key
+            raise CheckError(f"no figure for {' '.join(missing)}")
+        first, second = reference[reference_key], candidate[candidate_key]
+        _, group, direction, quantity = reference_key
+        name = "worst of all" if group == "all" else f"{group}_ {'inputs' if direction == 'in' else 'outputs'}"
+        if first is None and second is None:
+            verdict, shown_diff = "", "-"
+        elif first is None or second is None:
+            verdict, shown_diff = "FAIL", "-"
+        else:
+            difference = second - first
+            shown_diff = f"{difference * 1000:+.1f}"
+            verdict = "FAIL" if abs(difference) > tolerance + 1e-9 else ""
+        shown = ["none" if item is None else f"{item:.4f}" for item in (first, second)]
+        print(f"{name:<14} {QUANTITIES[quantity]:<27} {shown[0]:>12} {shown[1]:>12} {shown_diff:>8} {verdict}".rstrip())
+        if verdict:
+            failures.append(f"{title.split(';')[0]}: {name} {QUANTITIES[quantity]}")
+    print()
+    return failures
+
+
+def group_rows(label_a, label_b, arrivals=True, worst=False):
+    rows = []
+    for group in GROUPS:
+        for direction in ("in", "out"):
+            quantities = ["setup", "hold"]
+            if direction == "out" and arrivals:
+                quantities += ["arrival_max", "arrival_min"]
+            for quantity in quantities:
+                rows.append(((label_a, group, direction, quantity), (label_b, group, direction, quantity)))
+    if worst:
+        for quantity in ("setup", "hold"):
+            rows.append(((label_a, "all", "-", quantity), (label_b, "all", "-", quantity)))
+    return rows
+
+
+# Sessions
+
+class Timer:
+    """Runs one Tcl session with the command that the make include gives."""
+
+    def __init__(self, template, work):
+        if "{script}" not in template or "{log}" not in template:
+            raise CheckError("the timer command needs {script} and {log} in it")
+        self.template = template
+        self.work = Path(work)
+        self.work.mkdir(parents=True, exist_ok=True)
+
+    def run(self, name, body):
+        script = self.work / f"{name}.tcl"
+        log = self.work / f"{name}.log"
+        figures = self.work / f"{name}.txt"
+        figures.unlink(missing_ok=True)
+        script.write_text(MEASURE_TCL + f"set figures [open {tcl_word(figures)} w]\n" + body
+                          + "puts $figures done\nclose $figures\n")
+        command = shlex.split(self.template.format(script=script, log=log))
+        start = time.monotonic()
+        try:
+            result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT,
+                                    timeout=SESSION_LIMIT_S)
+        except FileNotFoundError:
+            raise CheckError(f"the timer {command[0]} is not installed") from None
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"session {name} ran over {SESSION_LIMIT_S} s; log {log}") from None
+        if result.returncode != 0:
+            raise CheckError(f"session {name} ended with {result.returncode}; log {log}")
+        print(f"check_abstract: session {name} took {time.monotonic() - start:.0f} s")
+        return figures
+
+
+def tcl_word(text):
+    return "{" + str(text) + "}"
+
+
+def block_libraries(args, corner):
+    return [f"{args.platform}/lib/sg13g2_stdcell_{CELL_CORNER[corner]}.lib",
+            f"{args.sram_dir}/lib/{SRAM}_{SRAM_CORNER[corner]}.lib"]
+
+
+def block_lefs(args):
+    return [f"{args.platform}/lef/sg13g2_tech.lef", f"{args.platform}/lef/sg13g2_stdcell.lef",
+            f"{args.sram_dir}/lef/{SRAM}.lef"]
+
+
+def read_block(args, corners):
+    """Tcl that loads the hand-off netlist and parasitics at one corner or at several."""
+    lines = [f"read_lef {tcl_word(lef)}" for lef in block_lefs(args)]
+    if len(corners) > 1:
+        lines.append(f"define_corners {' '.join(corners)}")
+        for corner in corners:
+            lines += [f"read_liberty -corner {corner} {tcl_word(lib)}" for lib in block_libraries(args, corner)]
+    else:
+        lines += [f"read_liberty {tcl_word(lib)}" for lib in block_libraries(args, corners[0])]
+    lines += [f"read_verilog {tcl_word(Path(args.views) / f'{TOP}.v')}", f"link_design {TOP}"]
+    for corner in corners:
+        option = f"-corner {corner} " if len(corners) > 1 else ""
+        lines.append(f"read_spef {option}{tcl_word(Path(args.views) / f'{TOP}_{corner}.spef')}")
+    return "\n".join(lines) + "\n"
+
+
+# Constraints
+
+def sdc_commands(path):
+    """Commands of an SDC file as written by write_sdc, continuation lines joined."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    commands = []
+    pending = ""
+    for line in path.read_text().splitlines():
+        if line.rstrip().endswith("\\"):
+            pending += line.rstrip()[:-1] + " "
+            continue
+        command = " ".join((pending + line).split())
+        pending = ""
+        if command and not command.startswith("#"):
+            commands.append(command)
+    return commands
+
+
+PORT_DELAY = re.compile(
+    r"set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay"
+    r" -reference_pin \[get_pins \{[^}]+\}\] \[get_ports \{(\S+)\}\]$")
+
+
+# Cells and pins inside the block, which the abstract does not have. The
+# hand-off file may name them in one list with ports.
+INNER_OBJECT = re.compile(r" ?\[get_(?:cells|pins) \{[^}]*\}\]")
+EMPTY_OPTION = re.compile(r"-(?:from|to|through) (?:\[list *\]|-|[0-9]|$)|-(?:from|to|through)$")
+
+
+def integration_constraints(handoff):
+    """The hand-off constraints as a top of the block sees them.
+
+    Returns the commands for the routed block, those for the abstract (which
+    has no inner cells or pins), and the port budgets as (direction, budget,
+    clock, side, port)."""
+    block, abstract, budgets = [], [], []
+    for command in sdc_commands(handoff):
+        if command.startswith(("set_input_delay", "set_output_delay")):
+            match = PORT_DELAY.match(command)
+            if not match:
+                raise CheckError(f"{handoff}: port delay not understood: {command}")
+            direction, budget, clock, side, port = match.groups()
+            budgets.append((direction, float(budget), clock, side, port))
+            continue
+        if command.startswith(("source ", "read_sdc ")):
+            raise CheckError(f"{handoff} loads another file: {command}")
+        if command.startswith("current_design"):
+            continue
+        # The views hold the clock latency inside their arcs, so a bound on
+        # ports and clocks alone is taken with the latency in both sessions.
+        if not INNER_OBJECT.search(command):
+            command = command.replace(" -ignore_clock_latency", "")
+        block.append(command)
+        outer = INNER_OBJECT.sub("", command)
+        if not EMPTY_OPTION.search(outer):
+            abstract.append(outer)
+    if not budgets:
+        raise CheckError(f"{handoff} gives no port budgets")
+    return block, abstract, budgets
+
+
+def budget_tcl(budgets):
+    """Port budgets counted from the mean clock arrival, held in the array mean."""
+    lines = []
+    for direction, budget, clock, side, port in budgets:
+        sign = "+" if direction == "input" else "-"
+        lines.append(f"set_{direction}_delay [expr {{{budget!r} {sign} $mean({clock})}}] -clock [get_clocks {{{clock}}}] "
+                     f"{side} -add_delay [get_ports {{{port}}}]")
+    return "\n".join(lines) + "\n"
+
+
+def wrapper_verilog(macro):
+    """A top that holds the block and nothing else, its ports wired straight through."""
+    buses = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        direction = {"INPUT": "input", "OUTPUT": "output"}.get(pin["direction"])
+        if direction is None:
+            raise CheckError(f"pin {name} has direction {pin['direction']}")
+        entry = buses.setdefault(base, [direction, []])
+        if entry[0] != direction:
+            raise CheckError(f"bus {base} mixes directions")
+        if index is not None:
+            entry[1].append(index)
+    declarations = []
+    for base, (direction, indices) in buses.items():
+        width = f"[{max(indices)}:{min(indices)}] " if indices else ""
+        declarations.append(f"  {direction} {width}{base}")
+    connections = ",\n".join(f"    .{base}({base})" for base in buses)
+    return (f"module abstract_top (\n" + ",\n".join(declarations) + "\n);\n"
+            f"  {macro['name']} u_block (\n{connections}\n  );\nendmodule\n")
+
+
+# Subcommands
+
+def check_timing(args):
+    """Times the block flat and as its views in a small top, at each corner."""
+    timer = Timer(args.timer, args.work)
+    views = Path(args.views)
+    block_sdc, abstract_sdc, budgets = integration_constraints(views / f"{TOP}_func.sdc")
+    (timer.work / "block.sdc").write_text("\n".join(block_sdc) + "\n")
+    (timer.work / "abstract.sdc").write_text("\n".join(abstract_sdc) + "\n")
+    try:
+        macro = abstract_lef.read_macro(args.lef or views / f"{TOP}.lef")
+    except (abstract_lef.LefError, OSError, ValueError, IndexError) as error:
+        raise CheckError(str(error)) from None
+    (timer.work / "abstract_top.v").write_text(wrapper_verilog(macro))
+    budgets_tcl = budget_tcl(budgets)
+
+    failures = []
+    for corner in args.corners:
+        block = read_block(args, [corner])
+        block += f"read_sdc {tcl_word(timer.work / 'block.sdc')}\n"
+        block += "foreach clock {clk hk_clk} {\n  set mean($clock) [check_mean_arrival $clock]\n"
+        block += "  puts $figures [format {clock %s %.6f} $clock $mean($clock)]\n}\n"
+        block += budgets_tcl + "check_groups $figures block {} 1\ncheck_each_port $figures block\n"
+        block_figures, means = read_figures(timer.run(f"block_{corner}", block), ["block"], True)
+        if set(means) != set(CLOCKS):
+            raise CheckError(f"the block session at {corner} gave no mean arrival for every clock")
+
+        liberty = args.liberty or views / f"{TOP}_{corner}.lib"
+        abstract = "".join(f"read_lef {tcl_word(lef)}\n" for lef in block_lefs(args)[:2])
+        abstract += f"read_lef {tcl_word(args.lef or views / f'{TOP}.lef')}\n"
+        abstract += f"read_liberty {tcl_word(block_libraries(args, corner)[0])}\n"
+        abstract += f"read_liberty {tcl_word(liberty)}\n"
+        abstract += f"read_verilog {tcl_word(timer.work / 'abstract_top.v')}\nlink_design abstract_top\n"
+        abstract += f"read_sdc {tcl_word(timer.work / 'abstract.sdc')}\n"
+        abstract += "".join(f"set mean({clock}) {means[clock]!r}\n" for clock in CLOCKS)
+        abstract += budgets_tcl + "check_groups $figures abstract {} 1\ncheck_each_port $figures abstract\n"
+        abstract_figures, _ = read_figures(timer.run(f"abstract_{corner}", abstract), ["abstract"], True)
+
+        title = (f"corner {corner}; {Path(liberty).name} against the routed block; "
+                 f"slack and arrival in ns; tolerance {TIMING_TOLERANCE_NS * 1000:.0f} ps")
+        failures += compare(title, block_figures, abstract_figures, "block", "abstract",
+                            TIMING_TOLERANCE_NS, group_rows("block", "abstract"))
+        report_ports(corner, block_figures, abstract_figures)
+    return failures
+
+
+def report_ports(corner, block, abstract):
+    """For information: the ports whose own figures differ most, which a group's worst can hide."""
+    found = []
+    for (label, item, direction, quantity), first in block.items():
+        if label != "block" or not item.startswith("port ") or not item[5:].startswith(tuple(f"{group}_" for group in GROUPS)):
+            continue
+        second = abstract.get(("abstract", item, direction, quantity))
+        if first is not None and second is not None:
+            found.append((abs(second - first), item[5:], quantity, first, second))
+        elif (first is None) != (second is None):
+            found.append((float("inf"), item[5:], quantity, first, second))
+    if not found:
+        raise CheckError(f"no port figures at {corner}")
+    print(f"corner {corner}; for information: the largest differences of single ports")
+    for _, port, quantity, first, second in sorted(found, reverse=True)[:6]:
+        shown = ["none" if item is None else f"{item:.4f}" for item in (first, second)]
+        difference = "-" if None in (first, second) else f"{(second - first) * 1000:+.1f}"
+        print(f"{port:<14} {QUANTITIES[quantity]:<27} {shown[0]:>12} {shown[1]:>12} {difference:>8}")
+    print()
+
+
+def check_sdc(args):
+    """Reads the project's constraints and the hand-off ones on the routed block."""
+    timer = Timer(args.timer, args.work)
+    views = Path(args.views)
+    failures = []
+    for mode in args.modes:
+        handoff = views / f"{TOP}_{mode}.sdc"
+        project = Path(args.constraints) / f"{TOP}_{mode}.sdc"
+        for path in (handoff, project):
+            if not path.is_file():
+                raise CheckError(f"{path} is missing")
+        for command in sdc_commands(handoff):
+            if command.startswith(("source ", "read_sdc ")) or "at_check_mean_arrival" in command:
+                raise CheckError(f"{handoff} loads another file or calls at_mean_arrival: {command}")
+
+        # Both read with every corner loaded, as the hand-off file was written
+        figures = {}
+        for name, sdc in (("project", project), ("handoff", handoff)):
+            body = read_block(args, list(CORNERS)) + "set ::clock_tree_built 1\n"
+            body += f"read_sdc {tcl_word(sdc)}\n"
+            body += "".join(f"check_groups $figures {name}_{corner} {corner} 0\n" for corner in CORNERS)
+            found, _ = read_figures(timer.run(f"sdc_{mode}_{name}", body),
+                                    [f"{name}_{corner}" for corner in CORNERS], False)
+            figures.update(found)
+
+        # The project's constraints with one corner loaded, as sign-off reads them
+        for corner in CORNERS:
+            body = read_block(args, [corner]) + "set ::clock_tree_built 1\n"
+            body += f"read_sdc {tcl_word(project)}\ncheck_groups $figures alone_{corner} {{}} 0\n"
+            found, _ = read_figures(timer.run(f"sdc_{mode}_alone_{corner}", body), [f"alone_{corner}"], False)
+            figures.update(found)
+
+        for corner in CORNERS:
+            title = (f"mode {mode}, corner {corner}; hand-off constraints against the project's, "
+                     f"all corners loaded; slack in ns; tolerance {SDC_TOLERANCE_NS * 1000:.1f} ps")
+            failures += compare(title, figures, figures, "project", "hand-off", SDC_TOLERANCE_NS,
+                                group_rows(f"project_{corner}", f"handoff_{corner}", arrivals=False, worst=True))
+            title = (f"mode {mode}, corner {corner}; for information: the project's constraints with "
+                     f"this corner alone, as sign-off reads them, against the hand-off ones; slack in ns")
+            compare(title, figures, figures, "one corner", "hand-off", float("inf"),
+                    group_rows(f"alone_{corner}", f"handoff_{corner}", arrivals=False, worst=True))
+    return failures
+
+
+def check_lef(args):
+    """The abstract against the layout: pins, supply pins and obstructions."""
+    try:
+        macro = abstract_lef.read_macro(args.lef)
+        spacings = abstract_lef.layer_spacings(args.tech)
+    except (abstract_lef.LefError, OSError, ValueError, IndexError) as error:
+        raise CheckError(str(error)) from None
+    layout = read_def_pins(args.def_file)
+    failures = []
+
+    def fail(message):
+        failures.append(message)
+        print(f"check_abstract: {message}")
+
+    width, height = layout["die"]
+    if macro["name"] != layout["design"]:
+        fail(f"the macro is {macro['name']}, the layout {layout['design']}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(macro["size"], (width, height))):
+        fail(f"the macro is {macro['size']}, the die {width} x {height} um")
+
+    # signal pins: the layout's own, on the same layer and edge
+    edges = {}
+    for name, pin in layout["pins"].items():
+        lef_pin = macro["pins"].get(name)
+        if lef_pin is None:
+            fail(f"pin {name} of the layout is not in the abstract")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if lef_pin["direction"] != pin["direction"]:
+            fail(f"pin {name} is {lef_pin['direction']} in the abstract and {pin['direction']} in the layout")
+        if not same_shapes(lef_pin["shapes"], pin["shapes"]):
+            fail(f"pin {name} has other shapes in the abstract than in the layout")
+            continue
+        for layer, rect in pin["shapes"]:
+            edge = edge_of(rect, width, height)
+            if edge is None:
+                fail(f"pin {name} does not reach the die edge")
+            else:
+                key = (name.split("_")[0] if "_" in name else name, edge, layer)
+                edges[key] = edges.get(key, 0) + 1
+    for name in macro["pins"]:
+        if name not in layout["pins"]:
+            fail(f"pin {name} of the abstract is not in the layout")
+
+    # supply pins: exactly the TopMetal1 straps
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        lef_pin, pin = macro["pins"].get(name), layout["pins"].get(name)
+        if lef_pin is None or pin is None:
+            fail(f"supply pin {name} is missing from the {'abstract' if lef_pin is None else 'layout'}")
+            continue
+        layers = {layer for layer, _ in lef_pin["shapes"]}
+        if lef_pin["use"] != use or layers != {"TopMetal1"}:
+            fail(f"supply pin {name} is {lef_pin['use']} on {sorted(layers)}, not {use} on TopMetal1")
+        if not same_shapes(lef_pin["shapes"], pin["shapes"]):
+            fail(f"supply pin {name} has other shapes in the abstract than in the layout")
+        print(f"check_abstract: supply pin {name}, {len(lef_pin['shapes'])} straps on TopMetal1")
+
+    # obstructions: every layer from Metal1 to TopMetal1 covered, but for
+    # the pins and their spacing, and nothing on TopMetal2
+    for layer, rect in macro["obs"] + [shape for pin in macro["pins"].values() for shape in pin["shapes"]]:
+        if layer not in abstract_lef.BLOCKED_LAYERS:
+            fail(f"a shape on {layer}, which belongs to the chip")
+            break
+    for layer in abstract_lef.BLOCKED_LAYERS:
+        pins = [rect for pin in macro["pins"].values() for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+        clearance = spacings[layer]
+        holes = [(x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance) for x1, y1, x2, y2 in pins]
+        blocked = [rect for shape_layer, rect in macro["obs"] if shape_layer == layer]
+        if not blocked:
+            fail(f"no obstruction on {layer}")
+            continue
+        open_area = sum((x2 - x1) * (y2 - y1)
+                        for x1, y1, x2, y2 in abstract_lef.subtract((0.0, 0.0, width, height), holes + blocked))
+        if open_area > 1e-6:
+            fail(f"{open_area:.3f} um2 of {layer} is neither obstructed nor next to a pin")
+        if any(overlaps(pin, rect) for pin in pins for rect in blocked):
+            fail(f"an obstruction on {layer} covers a pin")
+
+    print("check_abstract: pins by group, edge and layer")
+    for (group, edge, layer), count in sorted(edges.items()):
+        print(f"  {group:<8} {edge:<6} {layer:<10} {count}")
+    return failures
+
+
+def same_shapes(first, second):
+    def rounded(shapes):
+        return sorted((layer, tuple(round(value, 3) for value in rect)) for layer, rect in shapes)
+    return rounded(first) == rounded(second)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def edge_of(rect, width, height):
+    x1, y1, x2, y2 = rect
+    for edge, touches in (("west", x1 <= 0), ("east", x2 >= width), ("south", y1 <= 0), ("north", y2 >= height)):
+        if touches:
+            return edge
+    return None
+
+
+ORIENT = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_def_pins(path):
+    """Die and pins of a DEF, in microns."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    units = None
+    die = None
+    design = None
+    pins = {}
+    statement = ""
+    in_pins = False
+    with path.open() as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DESIGN" and len(words) > 1:
+                design = words[1]
+            elif words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in words if re.fullmatch(r"-?[0-9.]+", word)]
+                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
+            elif words[0] == "PINS":
+                in_pins = True
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif in_pins:
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    name, pin = def_pin(statement, units)
+                    pins[name] = pin
+                    statement = ""
+    if design is None or units is None or die is None or not pins:
+        raise CheckError(f"{path} has no design name, units, die area or pins")
+    return {"design": design, "die": (die[0] / units, die[1] / units), "pins": pins}
+
+
+def def_pin(statement, units):
+    words = statement.replace("(", " ( ").replace(")", " ) ").split()
+    name = words[1]
+    pin = {"direction": None, "use": None, "shapes": []}
+    raw = []
+    place = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "DIRECTION":
+            pin["direction"] = words[index + 1]
+        elif word == "USE":
+            pin["use"] = words[index + 1]
+        elif word == "LAYER":
+            x1, y1, x2, y2 = (float(words[index + k]) for k in (3, 4, 7, 8))
+            raw.append((words[index + 1], (x1, y1, x2, y2)))
+            index += 9
+            continue
+        elif word in ("PLACED", "FIXED"):
+            place = (float(words[index + 2]), float(words[index + 3]), words[index + 5])
+        index += 1
+    if place is None:
+        raise CheckError(f"pin {name} is not placed")
+    x0, y0, orient = place
+    for layer, (x1, y1, x2, y2) in raw:
+        corners = [ORIENT[orient](x, y) for x, y in ((x1, y1), (x2, y2))]
+        xs, ys = [x0 + x for x, _ in corners], [y0 + y for _, y in corners]
+        pin["shapes"].append((layer, (min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units)))
+    return name, pin
+
+
+def check_figures(args):
+    """Compares two files of figures, as the timing check does."""
+    reference, _ = read_figures(args.block, ["block"], True)
+    candidate, _ = read_figures(args.abstract, ["abstract"], True)
+    return compare(f"{args.abstract} against {args.block}; tolerance {TIMING_TOLERANCE_NS * 1000:.0f} ps",
+                   reference, candidate, "block", "abstract", TIMING_TOLERANCE_NS, group_rows("block", "abstract"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    def session_options(command):
+        command.add_argument("--views", required=True, help="folder of the hand-off views")
+        command.add_argument("--platform", required=True, help="the kit's platform folder")
+        command.add_argument("--sram-dir", required=True, help="run-time copy of the SRAM views")
+        command.add_argument("--timer", required=True, help="command line with {script} and {log}")
+        command.add_argument("--work", required=True, help="folder for the sessions' scripts and logs")
+
+    timing = commands.add_parser("timing", help=check_timing.__doc__)
+    session_options(timing)
+    timing.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    timing.add_argument("--liberty", help="timing view to check in place of the corner's own")
+    timing.add_argument("--lef", help="abstract to check in place of the views' own")
+
+    sdc = commands.add_parser("sdc", help=check_sdc.__doc__)
+    session_options(sdc)
+    sdc.add_argument("--constraints", required=True, help="folder of the project's constraints")
+    sdc.add_argument("--modes", nargs="+", default=["func", "shift"])
+
+    lef = commands.add_parser("lef", help=check_lef.__doc__)
+    lef.add_argument("lef")
+    lef.add_argument("--def", dest="def_file", required=True, help="the routed layout")
+    lef.add_argument("--tech", required=True, help="technology LEF")
+
+    figures = commands.add_parser("compare", help=check_figures.__doc__)
+    figures.add_argument("block")
+    figures.add_argument("abstract")
+
+    args = parser.parse_args()
+    action = {"timing": check_timing, "sdc": check_sdc, "lef": check_lef, "compare": check_figures}[args.command]
+    try:
+        failures = action(args)
+    except CheckError as error:
+        print(f"check_abstract: FAIL {error}")
+        sys.exit(1)
+    if failures:
+        print(f"check_abstract: FAIL {args.command}, {len(failures)} findings: " + "; ".join(failures[:8]))
+        sys.exit(1)
+    print(f"check_abstract: PASS {args.command}")
+
+
+if __name__ == "__main__":
+    main()
