@@ -130,27 +130,34 @@ module cvo_results (
   end
 
   // handshake
+  // res_last leaves from a register of its own rather than a decode of the
+  // word index, so that the block's timing view gives its clock-to-output
+  // within a few ps of the routed block.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_pending <= 1'b0;
       res_valid <= 1'b0;
+      res_last <= 1'b0;
       word_index <= '0;
     end else begin
       slip_pending <= start;
       if (start) begin
         res_valid <= 1'b0;
+        res_last <= 1'b0;
         word_index <= '0;
       end else if (slip_pending) begin
         res_valid <= 1'b1;
       end else if (accept) begin
         res_valid <= ~res_last;
+        res_last <= (word_index == 3'd6);
         word_index <= word_index + 3'd1;
       end
     end
   end
 
   assign res_data = words[0];
-  assign res_last = (word_index == 3'd7);
   assign done = accept & res_last;
+
+  last_marks_word_seven: assert property (@(posedge clk) disable iff (!rst_n) res_last == (word_index == 3'd7));
 
 endmodule
