@@ -34,6 +34,36 @@ foreach port [get_ports -filter "direction == input"] {
 
 global_placement -incremental -timing_driven -density $place_density
 
+# Port buffers beside their pins
+# The placer pulls a port's buffer toward its loads, up to 800 um from the
+# pin, and the timing view then lumps that wire into one pin capacitance, 20
+# to 50 ps off the routed block. Each buffer is put back at its pin, so the
+# long wire lies behind it and repair_design buffers it.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_buf_} [$master getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "ports: $moved port buffers moved beside their pins"
+
 repair_design -max_utilization $max_utilization
 
 # Root clock gates

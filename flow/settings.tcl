@@ -121,8 +121,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 100
 
 # Timing repair
+# Sign-off read hold 0.035 ns better than the flow's last figure on the
+# layout of 051559c, and a margin of 0.03 ns left 0.074 ns there, so the
+# flow repairs hold to 0.08 ns to leave room for an ECO.
 set setup_margin 0.0
-set hold_margin 0.03
+set hold_margin 0.08
 set sram_hold_margin 0.1
 
 # Routing
