@@ -6,8 +6,8 @@ and who got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second set of
 cases came from a later reading of the plan against the requirements. The
 table keeps each case, the fix that the specification now carries, and the
-test or run that covers it. Bench runs are named by their plusargs
-(doc/verification.rst lists them).
+test or run that covers it. Bench runs are named by their plusargs, which
+Cherbourg-VO verification lists in its section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,8 @@ test or run that covers it. Bench runs are named by their plusargs
      - One Jacobian row a cycle, four rows a track, a refinement pass of 4N
        cycles. Lane 0 carries the current pose and hands the refinement each
        track's transformed point, inverse depth and residuals.
-     - runs/synthesis.rst (cells per unit); bench ``test=workload``
+     - run record Synthesis at full size and the lane count, section Units
+       (cells per unit); bench ``test=workload``
        (refined poses against the model over three iterations)
    * - 2
      - The lane count nearest 105,000 cells could miss a frame-cycle limit
@@ -34,8 +35,8 @@ test or run that covers it. Bench runs are named by their plusargs
      - high
      - The limit follows the lane count chosen at the first synthesis. The
        refinement term of the schedule was corrected.
-     - runs/synthesis.rst; ``FIGURE frame_cycles`` of ``test=workload``
-       against the model
+     - run record Synthesis at full size and the lane count, section Lane
+       count; ``FIGURE frame_cycles`` of ``test=workload`` against the model
    * - 3
      - With one odometry register the next frame's record overwrote the one
        that the running frame's solver used, so prior and slip came from

@@ -10,9 +10,9 @@ words. It is one flat level, ``cherbourg_vo``, on IHP SG13G2 with the core
 clock at 128 MHz.
 
 The ports, the register map, the odometry beats and the result words are in
-the interface specification (doc/interface.rst). This document describes how
-the block works inside, with every constant that the reference model and the
-testbench need.
+the interface specification, Cherbourg-VO interface. This document describes
+how the block works inside, with every constant that the reference model and
+the testbench need.
 
 Number formats
 --------------
@@ -74,7 +74,8 @@ the wrapper ``cvo_sram``. The design has eleven macros.
      - x in bits 19:0, y in 39:20, z in 59:40, valid in bit 60, bits 63:61 zero
    * - residual memory, 512 x 32
      - 1
-     - residual in bits 15:0, weight in 17:16, inlier flag in 31, others zero
+     - residual sum in bits 15:0, weight in 17:16, inlier flag in 31, others
+       zero
 
 A track record from the stream is written at the track's index into the fill
 bank. Index i is the i-th record of the frame, counted from 0.
@@ -134,23 +135,25 @@ and a pending configuration commit is copied into the working set.
 
 The schedule depends only on N, the hypothesis count H, the Gauss-Newton
 iteration count G and the lane count L. With P = ceil(H / L) passes and
-S = max(2N, L x ``HYP_CYCLES``) cycles a pass, the phases are:
+S = max(2N, L x ``HYP_CYCLES``) cycles a pass, the phases are as below. The
+last column is the workload at the block's one lane, where each of the 32
+passes takes 2N = 1,024 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - phase
      - cycles
-     - N = 512, H = 32, G = 3, L = 4
+     - N = 512, H = 32, G = 3, L = 1
    * - triangulation
      - N + ``TRI_DEPTH`` (40)
      - 552
    * - first hypotheses
      - L x ``HYP_CYCLES`` (192)
-     - 768
+     - 192
    * - scoring passes
      - P x S + ``LANE_DEPTH`` (64)
-     - 8,256
+     - 32,832
    * - best hypothesis and final pass
      - ``BEST_CYCLES`` (8) + 2N + ``LANE_DEPTH``
      - 1,096
@@ -162,7 +165,7 @@ S = max(2N, L x ``HYP_CYCLES``) cycles a pass, the phases are:
      - 9
    * - frame
      - F, the sum
-     - 17,977
+     - 41,977
 
 F counts from the clock edge at which the frame starts to the edge at which
 the eighth result word is accepted, with ``res_ready`` held high. Back
@@ -264,6 +267,34 @@ Best hypothesis and final pass
 The best hypothesis has the most inliers. A tie goes to the lower hypothesis
 number. In the final pass lane 0 scores the best hypothesis again and writes
 each track's residual word into the residual memory at the track's index.
+The word is formed from the scoring of that track:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+     - read by
+   * - 15:0
+     - residual sum
+     - abs(e_uL) + abs(e_vL) + abs(e_uR) + abs(e_vR), saturated to 65,535
+     - nothing
+   * - 17:16
+     - weight
+     - 2, 1 or 0 as the scoring lanes give
+     - the refinement, in every refinement pass
+   * - 30:18
+     - none
+     - 0
+     - nothing
+   * - 31
+     - inlier flag
+     - 1 for an inlier, so always equal to (weight != 0)
+     - nothing
+
+The inlier test and the weight use the sum before saturation. Only the
+weight is used, as `Limitations`_ explains.
 
 Refinement and solver
 ^^^^^^^^^^^^^^^^^^^^^
@@ -301,9 +332,10 @@ Lane count
 The lane count ``LANES`` is the block's sizing parameter. The first
 synthesis at full size gave 111,978 cells at one lane, 140,099 at two and
 197,491 at four, so the block is built with one lane, the count nearest the
-planned 105,000 cells. At one lane the frame schedule above gives 41,977
-cycles for N = 512, H = 32 and G = 3. The counts are in the synthesis run
-record.
+planned 105,000 cells. The frame schedule above is therefore given at one
+lane. Four lanes would take the same workload in 17,977 cycles. The cell
+counts are in the run record Synthesis at full size and the lane count,
+section Lane count.
 
 Floorplan and clocking
 ----------------------
@@ -314,8 +346,10 @@ is a 3:2 rectangle at 62% utilization, ten SRAMs stand in two rows along the
 north and south edges with both banks of a slice side by side, the residual
 memory stands at the east end of the middle band, and data flows west to
 east. Each unit has its own root clock gate, driven by the frame control's
-phase enables, so that between frames only the clock trunk, the stream
-handshakes, the frame control and the register logic are clocked.
+phase enables. The frame control itself and the register logic have gates
+too, so between frames only the clock trunk, the input unit's stream logic,
+the register port's request synchronizer and acknowledge, the reset
+synchronizers and the macros' clock pins are clocked.
 
 Arithmetic of the units
 -----------------------
@@ -334,3 +368,23 @@ part-select of an element of a packed array of a signed type, or of a signed
 struct member, where the standard takes it as unsigned. The RTL widens such
 selects only through a concatenation or an explicit cast, so that every
 front end reads it alike.
+
+Limitations
+-----------
+
+Nothing in the block reads the residual sum (bits 15:0) or the inlier flag
+(bit 31) of the residual memory. The refinement reads only the weight, the
+flag repeats what a non-zero weight already says, and neither field reaches a
+result word or a register. The macro's BIST port is tied off and the capture
+register at the macro's output drives nothing from those bits, so an
+integrator cannot read them through the register port or the result stream.
+Outside the macro they are held only in lane 0's output register, which a
+scan unload would show for the last track that lane 0 scored. The lane's unit
+bench compares the whole word with the reference model (Scoring lane and
+triangulation pipeline, section Unit benches).
+
+The two fields cost no macro, because the weights alone already need the one
+512x32 macro. They take 17 of the 32 bits of every word (8,704 of the
+macro's 16,384 bits), the lane's output registers for them (17 flops), the
+saturation of the sum, and the writes to those bit columns in every final
+pass.

@@ -2,11 +2,11 @@ Input, register port and results
 ================================
 
 These notes cover the input unit (``cvo_input``), the two halves of the
-register port (``cvo_reg_port`` on ``hk_clk``, ``cvo_registers`` on ``clk``),
-the result unit (``cvo_results``) and the wrappers of kit cells. The streams,
-the register map and the result words are defined in the interface
-specification, and the pairing rules in the specification. Only what those
-documents leave open is written down here.
+register port (``cvo_reg_port`` on ``hk_clk``, ``cvo_registers`` on ``clk``
+and a gated branch of it), the result unit (``cvo_results``) and the wrappers
+of kit cells. The streams, the register map and the result words are defined
+in the interface specification, and the pairing rules in the specification.
+Only what those documents leave open is written down here.
 
 Input unit
 ----------
@@ -148,6 +148,27 @@ An acknowledge that is already high stays high through a core reset until
 ``reg_req`` falls. The read data register has no reset, so the value under
 it is still the one that was read.
 
+Only the request synchronizer and ``ack_level`` of ``cvo_registers`` run on
+``clk`` itself. Every other register of the unit changes only on an access,
+a frame start or a frame end, and a frame ends while it still runs, so it
+runs on ``gated_clk``, which the top gates with the unit's own
+``gate_enable``.
+
+.. list-table:: Ports added to the agreed interface of ``cvo_registers``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``gated_clk``
+     - in
+     - gated ``clk`` for the staging and working sets, the commit state, the
+       counters and the read data, or ``clk`` itself
+   * - ``gate_enable``
+     - out
+     - high in the cycle that performs an access (synchronized request
+       high, ``ack_level`` low), in a start cycle and while a frame runs
+
 Writes to ``HYPOTHESES``, ``MIN_INLIERS`` and ``SEED`` are clamped as they are
 written, so the staging set, its reads and the working set hold only legal
 values. ``ITERATIONS`` takes bits 1:0 as written, including 0.
@@ -221,8 +242,8 @@ high. The unit's clock must run from the start pulse's cycle to the cycle of
        whose edge accepts word 7
 
 ``done`` is combinational from ``res_ready``, so whatever it feeds (the
-frame control and the ``FRAMES`` counter) sits on the result port's input
-budget.
+frame control, the register unit's clock gate enable and the ``FRAMES``
+counter) sits on the result port's input budget.
 
 When status bit 0 is clear the unit sends the odometry pose. R is
 [[c, 0, s], [0, 16384, 0], [-s, 0, c]] with s and c the record's sine and

@@ -399,10 +399,11 @@ built with them.
 Both units also meet 6.0 ns, so every stage holds at most about 6 ns of logic
 at the slow corner against the 7.8125 ns period. The lane's multipliers form
 14 partial products of 8 bits a cycle. A lane whose only used outputs are
-``count`` and ``count_valid``, as in lanes 1 and up, comes to about 19,500
-cells. With every register kept as written, as in the block's synthesis, the
-lane comes to 24,810 cells and 5,533 registers, mostly because synthesis then
-keeps the constant and duplicate registers inside the multipliers.
+``count`` and ``count_valid``, as lanes 1 and up are in a build of more than
+one lane, comes to about 19,500 cells. With every register kept as written,
+as in the block's synthesis, the lane comes to 24,810 cells and 5,533
+registers, mostly because synthesis then keeps the constant and duplicate
+registers inside the multipliers.
 
 Unit benches
 ------------

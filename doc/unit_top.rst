@@ -3,17 +3,21 @@ Top level, frame control and memories
 
 ``cherbourg_vo`` connects the units around three modules of its own. The
 frame control (``cvo_frame_control``) runs the frame schedule of the
-specification, hands out the memory slots and drives every root clock gate.
-The memory subsystem (``cvo_memories``) holds the eleven macros and the read
-pipeline that broadcasts each track to its consumers. The best hypothesis
-tracking (``cvo_best``) sits inside the frame control and keeps a copy of
-every hypothesis that a lane is scoring, so that the best one can be loaded
-again for the final pass and reported with the results.
+specification, hands out the memory slots and drives the root clock gates of
+the units that work in a frame. The memory subsystem (``cvo_memories``) holds
+the eleven macros and the read pipeline that broadcasts each track to its
+consumers. The best hypothesis tracking (``cvo_best``) sits inside the frame
+control and keeps a copy of every hypothesis that a lane is scoring, so that
+the best one can be loaded again for the final pass and reported with the
+results.
 
 The triangulation pipeline, the hypothesis unit, each lane, the refinement
 and the result unit run on gated clocks of their own, and so do the memory
-read registers. The frame control, the register logic, the input unit's
-handshakes and the macros run on ``clk`` itself.
+read registers, the frame control with ``cvo_best``, and the register unit's
+registers. Only the register unit's request synchronizer and acknowledge,
+the input unit's registers other than the track record data, the reset
+synchronizers and the macros run on ``clk`` itself. The housekeeping half of
+the register port runs on ``hk_clk``.
 
 Frame start
 -----------
@@ -103,8 +107,9 @@ results phase. For the same reason of timing the hypothesis unit's
 start cycle. The unit loads its LFSR from the working seed and N on that
 pulse, and both change only at the start edge.
 
-For a 12-track frame with H = 6, G = 2 and L = 4 the phases are 52, 768,
-1,600, 8, 88, 2 x (112 + 320) and 9 cycles, so F = 3,389.
+For a 12-track frame with H = 6, G = 2 and the block's one lane the phases
+are 52, 192, 6 x 192 + 64, 8, 88, 2 x (112 + 320) and 9 cycles, so
+F = 2,429. Each pass is held to 192 cycles there, because 2N is only 24.
 
 Hypotheses and the best one
 ---------------------------
@@ -219,9 +224,17 @@ a simulation that sees no reset edge.
    * - input write
      - track record data register of the input unit
      - every cycle that accepts a record (``write_clock_enable``)
+   * - register unit
+     - staging and working sets, commit state, ``FRAMES``,
+       ``FRAME_CYCLES`` and the read data register
+     - every cycle that performs an access, the start cycle and the whole
+       frame (``gate_enable``)
+   * - frame control
+     - ``cvo_frame_control`` with ``cvo_best``
+     - the start cycle and the whole frame (``read_enable``)
    * - memory read
      - address, capture and broadcast registers
-     - the start cycle and the whole frame
+     - the start cycle and the whole frame (``read_enable``)
    * - triangulation
      - ``cvo_triangulate``
      - the start cycle and the triangulation phase
@@ -242,8 +255,39 @@ a simulation that sees no reset edge.
      - ``cvo_results``
      - the last two cycles before the results phase, and the results phase
 
-Between frames only the frame control, the register logic, the input unit's
-handshakes and the clock trunk are clocked.
+Between frames only the clock trunk, the input unit's registers on ``clk``,
+the register unit's request synchronizer and acknowledge, the reset
+synchronizers and the macros' clock pins are clocked. The frame control and
+the register unit had no gate up to the layout of commit 051559c, and there
+their registers drew 5.3 mW and 1.6 mW of the block's 13.7 mW idle power at
+the typical corner (run record Closure of the one-lane block, section Idle
+power).
+
+The frame control has its own gate on the read enable, not a share of the
+memory read gate, so that each has a branch of its own in the tree. Gating
+it by that enable is safe because every register of it changes only in a
+start cycle or while a frame runs:
+
+* In ``IDLE`` the phase and the remaining count hold, and ``entry`` is 0,
+  because ``restart`` is low in the results phase before it.
+* The track, slot and hypothesis counters move only on a restart or while
+  the frame runs, and the frame values and the odometry record load only at
+  the start.
+* ``cvo_best`` takes counts only in the scoring passes and the drain, and
+  the last of them is judged during the drain, as described under
+  Hypotheses and the best one, so nothing is left held after the frame.
+  The visual decision is taken at the end of the best hypothesis phase, and
+  ``last_visual`` at ``frame_done``, which is high in the results phase.
+
+The register unit's gate enable is ``access | frame_start | frame_running``.
+Its staging set and read data change only on an access, its working set and
+commit state on an access or a frame start, and the frame counter and
+``FRAME_CYCLES`` on ``frame_done``, which comes in the results phase while
+the frame still runs. The enable takes the running frame rather than
+``frame_done`` because ``frame_done`` follows ``res_ready`` within the cycle,
+and an input with a 3.9 ns budget should not reach a clock gate. The request
+synchronizer and the acknowledge must see every cycle, so they stay on
+``clk``.
 
 Timing that the units must keep
 -------------------------------
@@ -278,11 +322,13 @@ Smoke run
 
 ``scripts/unit_top.sh`` writes two 12-track cases with the reference model
 into build/top/, builds ``tb/units/cvo_top_smoke_tb.sv`` with the simulator
-and runs each case from reset. The testbench writes the configuration and a
-commit over the register port, flushes each stream up to its first last
-marker as a reset requires, sends the frame, and compares the eight result
-words with the model's. It then reads ``FRAME_CYCLES``, which must equal the
-model's schedule, and checks ``FRAMES`` and ``STATUS``. The first case has its
-best hypothesis (5) in the second pass, the second a tie between hypotheses 0
-and 1. Both have a visual estimate, so the refined pose after two iterations
-is compared too. The kit cells come from the behavioural models in tb/units/.
+and runs each case from reset. ``LANES`` sets the lane count of the build,
+one unless given. The testbench writes the configuration and a commit over
+the register port, flushes each stream up to its first last marker as a reset
+requires, sends the frame, and compares the eight result words with the
+model's. It then reads ``FRAME_CYCLES``, which must equal the model's
+schedule, and checks ``FRAMES`` and ``STATUS``. The first case has its best
+hypothesis (5) in the last pass, which is the sixth at one lane and the
+second at four, and the second case a tie between hypotheses 0 and 1. Both
+have a visual estimate, so the refined pose after two iterations is compared
+too. The kit cells come from the behavioural models in tb/units/.

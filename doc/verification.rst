@@ -53,15 +53,15 @@ product needs the carry out of its lowest 8-bit digit (the low 16 bits of
 vL x quotient below 256 while bit 8 of vL x (quotient mod 256) is set).
 About half of the tracks find such a move.
 
-The model's own checks are in ``model/test_model.py``. They cover the
-schedule figures of the specification (17,977 cycles at N = 512, H = 32,
-G = 3 and four lanes, phase by phase, and 41,977 at the block's one lane), the first LFSR states from seed 1,
-the clamping of the configuration, the rule that only the first 512 records
-count, the odometry pose for frames of 1 to 3 tracks, the best-hypothesis
-rule, convergence of the refinement to within 1 mm and 0.001 of the true
-motion on a clean scene, the slip of a slipping frame, and that the
-committed cases match their generator. They run with
-``python3 -m pytest model/test_model.py``, or with
+The model's own checks are in ``model/test_model.py``. They cover the frame
+schedule (41,977 cycles at N = 512, H = 32, G = 3 and the block's one lane,
+as the specification gives, and 17,977 cycles at four lanes, checked phase
+by phase), the first LFSR states from seed 1, the clamping of the
+configuration, the rule that only the first 512 records count, the odometry
+pose for frames of 1 to 3 tracks, the best-hypothesis rule, convergence of
+the refinement to within 1 mm and 0.001 of the true motion on a clean scene,
+the slip of a slipping frame, and that the committed cases match their
+generator. They run with ``python3 -m pytest model/test_model.py``, or with
 ``python3 model/test_model.py`` where pytest is not installed.
 
 Test cases
@@ -291,7 +291,7 @@ The workload run prints these lines for the sign-off reports:
      - meaning
    * - ``frame_cycles``
      - the longest frame of the run in cycles, measured at the ports
-       without stall cycles (17,977 in the model)
+       without stall cycles (41,977 in the model at one lane)
    * - ``busy_start_ns``, ``busy_end_ns``
      - from the start edge of the first frame to the acceptance of the last
        frame's eighth word
@@ -302,8 +302,8 @@ The workload run prints these lines for the sign-off reports:
 Mutation check
 --------------
 
-Three of the mutants that the sign-off check draws change no output, so no
-test can catch them:
+Three of the mutants that the sign-off check draws change no output of the
+block, so no test of the block can catch them:
 
 * Inverting bit 4 of the best hypothesis number at its register output also
   inverts the value that the register holds between updates, so the bit
@@ -313,9 +313,12 @@ test can catch them:
   of cycles apart and word 0 still carries the right number. With more
   lanes the counts of a pass are judged in consecutive cycles and this
   mutant would show.
-* With the residual saturation of a lane forced off, only bits 15:0 of the
-  residual word change. The refinement reads only the weight from the
-  residual memory, and nothing else reads it.
+* With the residual saturation of a lane forced off, only the residual sum
+  (bits 15:0) of the residual word changes, since the inlier test and the
+  weight use the sum before saturation. Nothing in the block reads that
+  field (Cherbourg-VO specification, section Limitations). The lane's unit
+  bench compares the whole word, but the sign-off mutant run uses only the
+  top-level testbench.
 * When step 67 of the hypothesis program matches no case item, its ALU
   operation code is 0 in place of 6. Both codes select the shifter, and the
   check flag decodes only the code of ``subchk``, so the result is the same.
