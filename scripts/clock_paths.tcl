@@ -183,10 +183,11 @@ if {$check eq "hold"} {
 # Insertion delay by branch over every register clock pin
 set branch_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [$pin instance] is_macro]} {
-    continue
+  if {[string match "RM_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict lappend branch_pins "SRAM clock pins" $pin
+  } else {
+    dict lappend branch_pins [branch_label [branch_of $pin]] $pin
   }
-  dict lappend branch_pins [branch_label [branch_of $pin]] $pin
 }
 set spread_low 1e9
 set spread_high -1e9
@@ -196,7 +197,7 @@ foreach label [lsort [dict keys $branch_pins]] {
   set values [lmap pin [dict get $branch_pins $label] {mean_arrival $pin}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  if {$label ne "hk_clk"} {
+  if {$label ni {hk_clk "SRAM clock pins"}} {
     set pins [dict get $branch_pins $label]
     if {$low < $spread_low} {
       set spread_low $low
