@@ -85,6 +85,21 @@ proc flow_markers {report} {
   return [list $count $excess]
 }
 
+# Slack over limit at the pin with the least slew slack at one corner. The
+# timer's own ratio takes the worst over every corner by slack, which is the
+# fast corner's tighter limits, not the slow corner's larger slews.
+proc flow_slew_headroom {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -corner $corner -digits 4
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> limit slew slack]} {
+      return [format %.3f [expr {$slack / $limit}]]
+    }
+  }
+  error "no max slew check found at corner $corner"
+}
+
 # Figures of a stage, one "name value" pair a line, for the run table
 proc flow_record {stage {parasitics placement} {extra {}}} {
   if {$parasitics ne "none"} {
@@ -112,6 +127,9 @@ proc flow_record {stage {parasitics placement} {extra {}}} {
     setup_tns_slow [format %.2f [sta::total_negative_slack -max -corner slow]] \
     hold_wns_slow [format %.3f [sta::worst_slack -min -corner slow]] \
     hold_wns_fast [format %.3f [sta::worst_slack -min -corner fast]] \
+    max_slew_headroom [flow_slew_headroom slow] \
+    max_slew_violations [sta::max_slew_violation_count] \
+    max_cap_violations [sta::max_capacitance_violation_count] \
     cells $cell_count \
     area_um2 [format %.0f $cell_area] \
     utilization [format %.3f [expr {$cell_area / $core_area}]]]

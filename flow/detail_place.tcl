@@ -32,6 +32,15 @@ foreach port [get_ports -filter "direction == input"] {
   insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name input_buffer_$clean -net_name ${clean}_buffered
 }
 
+# Tie cells
+# Synthesis ties the reset pin of every register without a reset to one
+# cell, 14,344 loads over the whole die, and setup repair then strung weak
+# buffers along that constant net until one branch broke the slew limit at
+# sign-off. Each load gets a tie cell of its own beside it, ahead of the
+# timing-driven placement, whose repair would otherwise buffer the net.
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+
 global_placement -incremental -timing_driven -density $place_density
 
 # Port buffers beside their pins

@@ -10,8 +10,8 @@ FLOORPLAN_RESULT = $(PNR_DIR)/1_floorplan.odb
 PLACE_RESULT = $(PNR_DIR)/4_3_place_detail.odb
 PLACED_DEF = $(PNR_DIR)/4_3_place_detail.def
 CTS_RESULT = $(PNR_DIR)/5_cts.odb
-ROUTE_RESULT = $(PNR_DIR)/6_2_route.odb
-ROUTED_NETLIST = $(PNR_DIR)/6_2_route.v
+ROUTE_RESULT = $(PNR_DIR)/6_3_eco.odb
+ROUTED_NETLIST = $(PNR_DIR)/6_3_eco.v
 FINAL_DEF = $(PNR_DIR)/7_final.def
 FINAL_NETLIST = $(PNR_DIR)/7_final.v
 FINAL_GDS = $(PNR_DIR)/$(TOP).gds
@@ -45,7 +45,8 @@ $(eval $(call pnr_stage,4_3_place_detail,$(PNR_DIR)/4_2_scan_stitch.odb,detail_p
 $(eval $(call pnr_stage,5_cts,$(PNR_DIR)/4_3_place_detail.odb,cts,$(PNR_DIR)/4_3_place_detail.hash))
 $(eval $(call pnr_stage,6_1_global_route,$(PNR_DIR)/5_cts.odb,global_route,$(PNR_DIR)/5_cts.hash))
 $(eval $(call pnr_stage,6_2_route,$(PNR_DIR)/6_1_global_route.odb,route,$(PNR_DIR)/6_1_global_route.hash))
-$(eval $(call pnr_stage,7_final,$(PNR_DIR)/6_2_route.odb,finish,$(PNR_DIR)/6_2_route.hash))
+$(eval $(call pnr_stage,6_3_eco,$(PNR_DIR)/6_2_route.odb,eco,$(PNR_DIR)/6_2_route.hash))
+$(eval $(call pnr_stage,7_final,$(PNR_DIR)/6_3_eco.odb,finish,$(PNR_DIR)/6_3_eco.hash))
 
 # Files written beside a stage's database
 $(PLACED_DEF) $(PNR_DIR)/4_3_place_detail.metrics: $(PLACE_RESULT) ;

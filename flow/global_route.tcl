@@ -56,6 +56,11 @@ estimate_parasitics -global_routing
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Timing repair leaves weak buffers on side paths, and sign-off reads the
+# slow corner on 12% more wire capacitance than this estimate, so the slew
+# and load limits are met again with a margin in hand.
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_utilization $max_utilization
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $run_dir/6_1_congestion_repair.rpt

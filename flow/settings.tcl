@@ -126,6 +126,10 @@ set cts_cluster_diameter 100
 # flow repairs hold to 0.08 ns to leave room for an ECO.
 set setup_margin 0.0
 set hold_margin 0.08
+# A buffer_1 that setup repair left on a reset branch read 2.568 ns of slew
+# at sign-off against the 2.507 ns limit, 2.4% over, so slew and load are
+# repaired to 15% under their limits after the timing repair.
+set drv_margin 15
 set sram_hold_margin 0.1
 
 # Routing
