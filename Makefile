@@ -182,13 +182,14 @@ check: sram
 	python3 model/test_model.py
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_route.metrics $(FLOW_CASES)/bad_final.metrics; test $$? -eq 1
 	python3 scripts/check_flow_result.py --netlist $(FLOW_CASES)/final_with_assign.v > $(BUILD)/assign_case.log; status=$$?; cat $(BUILD)/assign_case.log; test $$status -eq 1 && grep -q 'assign statements' $(BUILD)/assign_case.log
+	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_slew.metrics > $(BUILD)/slew_case.log; status=$$?; cat $(BUILD)/slew_case.log; test $$status -eq 1 && grep -q 'FAIL max_slew_headroom' $(BUILD)/slew_case.log
 	signoff validate $(SIGNOFF_CONFIG)
 
 # the flow's last figures: router violations, unrouted nets and negative
 # slack fail unless signoff/pending lists them, and so does an assign in the
 # final netlist
 flow-check: $(FINAL_DEF)
-	python3 scripts/check_flow_result.py $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/7_final.metrics --netlist $(FINAL_NETLIST)
+	python3 scripts/check_flow_result.py $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics $(PNR_DIR)/7_final.metrics --netlist $(FINAL_NETLIST)
 
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)

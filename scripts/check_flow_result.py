@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the layout flow's final figures to zero router violations, zero unrouted nets and no negative slack, unless signoff/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one)."""
+"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack and slew a tenth under its limits, unless signoff/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom)."""
 
 import argparse
 import re
@@ -12,6 +12,11 @@ RULES = [
     ("hold_wns_fast", "slack", lambda value: value >= 0.0),
     ("drc", "routing", lambda value: value == 0),
     ("unrouted", "routing", lambda value: value == 0),
+    ("max_slew_violations", "electrical", lambda value: value == 0),
+    ("max_cap_violations", "electrical", lambda value: value == 0),
+    # Sign-off reads slew at slow on 12% more wire capacitance than the flow's
+    # extraction, so the flow keeps a tenth of each limit in hand.
+    ("max_slew_headroom", "electrical", lambda value: value >= 0.10),
 ]
 
 

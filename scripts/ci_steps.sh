@@ -37,6 +37,9 @@ step checks-selftest make checks-selftest
 step check-xprop make check-xprop
 step check-scan make check-scan
 step check-pending make check-pending
+step views make views THREADS="$THREADS"
+step abstract-check make abstract-check THREADS="$THREADS"
+step abstract-selftest make abstract-selftest THREADS="$THREADS"
 step equivalence make equivalence THREADS="$THREADS"
 step equivalence-layout make equivalence-layout THREADS="$THREADS"
 
