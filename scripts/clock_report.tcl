@@ -51,7 +51,7 @@ foreach clock {clk hk_clk} {
   }
   set flops {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
+    if {![string match "RM_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend flops $pin
     }
   }
