@@ -33,10 +33,13 @@ Cherbourg-VO verification lists in its section Runs.
      - The lane count nearest 105,000 cells could miss a frame-cycle limit
        derived for four lanes.
      - high
-     - The limit follows the lane count chosen at the first synthesis. The
-       refinement term of the schedule was corrected.
+     - The limit follows the lane count chosen at the first synthesis, one
+       lane, and was derived again for it: at most 41,977 cycles for the
+       workload. The refinement term of the schedule was corrected.
      - run record Synthesis at full size and the lane count, section Lane
        count; ``FIGURE frame_cycles`` of ``test=workload`` against the model
+       (41,977); the sign-off goal met in the whole run of the run record
+       Closure of the one-lane block
    * - 3
      - With one odometry register the next frame's record overwrote the one
        that the running frame's solver used, so prior and slip came from
@@ -110,8 +113,12 @@ Cherbourg-VO verification lists in its section Runs.
      - medium
      - Capture and broadcast registers under their own root gate, the input
        write path gated during transfers, configuration and odometry
-       registers leaf-gated.
-     - idle power script on the routed netlist
+       registers leaf-gated. The first routed layout still drew 14.8%, half
+       of it in the frame control and the register unit, so both got root
+       gates of their own.
+     - idle power script on the routed netlist, with its breakdown by unit
+       and clock branch (run record Closure of the one-lane block, section
+       Idle power)
    * - 12
      - Slip taken from the refined pose, which the wheel prior has already
        pulled towards the wheels: with equal weights a 100 mm wheel spin

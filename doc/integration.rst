@@ -1,82 +1,624 @@
 Integration notes
 =================
 
-Cherbourg-VO is handed to the processor top as one hard block with its
-views. This note lists what the top needs from it and what it must give the
-block. The ports and their protocols are in the interface specification.
+Cherbourg-VO goes into the processor top as one hard block of
+2523.36 x 1693.44 um. Its signal pins sit on the die edge on Metal2 and
+Metal3, its supply pins are the TopMetal1 straps of its own grid, and
+TopMetal2 above it is left to the chip. The top gets the routed GDS, an
+abstract LEF, a timing view at each corner, the routed netlist with a SPEF
+at each corner, stand-alone constraints for each mode and the memory set-up
+script. This note says what the top needs from each of them and what it must
+give the block in return. The ports and their protocols are in the interface
+specification.
+
+Every figure here was taken on the layout of commit 2c535a3. The whole
+sign-off of that commit from a clean checkout (``make signoff`` with
+``--record``) built this layout and passed. The views and their checks come
+from ``make views``, ``make abstract-check`` and ``make clock-paths`` on the
+same layout, whose routed DEF is byte for byte the one that sign-off read.
+Each section names the run behind its figures.
 
 Views
 -----
 
-``make views`` writes them from the routed database into ``build/views/``.
-Each timing view is written in a session of its own, with one corner loaded,
-so that no view takes another corner's delays.
+``make views`` writes every view from the routed DEF that sign-off reads,
+into ``build/views/``. We extract the parasitics once, with the extractor and
+rules file that sign-off uses, and scale the capacitance by 1.12 for the slow
+corner and by 0.88 for the fast one, as sign-off does. On the layout of
+commit 2c535a3 the wire capacitance of the views' SPEFs adds up to 1024.73,
+914.94 and 805.15 pF at the slow, typical and fast corners, the same as the
+whole sign-off of that commit from a clean checkout read.
+Each timing view is written in a session that loads its own corner alone,
+because a session with several corners gives the fast view the slow
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - note
+     - contents
    * - layout
      - ``cherbourg_vo.gds``
-     - from ``make gds``; the block's cells, SRAMs and wiring, no fill
+     - the merged GDS of the layout, cells, SRAMs and wiring, no fill
    * - abstract
      - ``cherbourg_vo.lef``
-     - pins, obstructions up to TopMetal1, supply pins on TopMetal1
+     - pins, supply straps, obstructions and antenna data of the pins
    * - timing
      - ``cherbourg_vo_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing abstract at slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C, written from the functional constraints without
-       ``set_driving_cell``
+     - slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, from the
+       functional constraints without ``set_driving_cell``
    * - netlist
      - ``cherbourg_vo.v``
-     - the routed netlist with scan
+     - the routed netlist with scan and tie cells, fill cells left out
    * - parasitics
-     - ``cherbourg_vo_slow.spef`` and the other corners
-     - for flat timing of the top
+     - ``cherbourg_vo_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - for flat timing of the top, one corner with its own SPEF
    * - constraints
      - ``cherbourg_vo_func.sdc``, ``cherbourg_vo_shift.sdc``
-     - the block's own constraints by mode
+     - every figure resolved, sources no other file
+   * - clock arrivals
+     - ``cherbourg_vo_clocks.txt``
+     - insertion delay at each corner, see Clocks
+   * - memory set-up
+     - ``sram_setup.py``, ``sram_setup.txt``
+     - the script and the command that applies it, see Memories
 
-Clocks and resets
------------------
+Every constant input of a cell or SRAM is driven by a tie cell of its own,
+placed beside it (14,696 tie-high and 982 tie-low cells in the netlist of
+``make views`` on the layout of commit 2c535a3). No tie cell sits on a port
+net, and no pin of the block is tied inside it.
+
+Outline and pins
+----------------
+
+The die is 2523.36 x 1693.44 um with the origin at its lower left corner.
+Every signal pin is a 0.2 x 0.72 um rectangle that touches the die edge. The
+spans below are read from the abstract of the layout of commit 2c535a3. A
+span of a group runs from the outer edge of its first pin to that of its
+last, and a single pin is given by its centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - span
+   * - ``trk_*``
+     - 139
+     - west
+     - Metal3
+     - y 243.08 to 1448.68 um
+   * - ``odo_*``
+     - 67
+     - east
+     - Metal3
+     - y 1037.72 to 1237.00 um
+   * - ``res_*``
+     - 35
+     - east
+     - Metal3
+     - y 1049.48 to 1410.88 um
+   * - ``reg_*``
+     - 83
+     - north
+     - Metal2
+     - x 2293.82 to 2396.74 um
+   * - ``hk_clk``, ``hk_rst_n``
+     - 2
+     - north
+     - Metal2
+     - x 2355.36 and 2354.40 um
+   * - ``scan_*``
+     - 34
+     - south
+     - Metal2
+     - x 2293.82 to 2512.90 um
+   * - ``rst_n``
+     - 1
+     - south
+     - Metal2
+     - x 2348.64 um
+   * - ``clk``
+     - 1
+     - south
+     - Metal2
+     - x 1380.00 um, in the channel between two SRAMs
+
+The obstructions cover Metal1 to TopMetal1 over the whole die, except for a
+margin round each pin of the layer's widest spacing (0.6 um on Metal2 and
+Metal3, 1.64 um round the TopMetal1 straps). The top's router therefore
+reaches a pin only from outside the die, on the pin's own layer. We redraw
+the obstructions after the abstract is written, because the written ones
+leave channels between the block's shapes that a top router would use.
+Nothing of the block is on TopMetal2.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block's grid,
+4.0 um wide and 1671.2 um long (y 11.12 to 1682.32 um). The three
+easternmost ``VSS`` straps reach 0.41 um further at each end (y 10.71 to
+1682.73 um). The straps alternate every 37.8 um. These positions are read
+from the abstract of the layout of commit 2c535a3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - centre of the first and last
+     - pitch
+   * - ``VDD``
+     - 33
+     - x 66.78 and 2485.98 um
+     - 75.6 um
+   * - ``VSS``
+     - 33
+     - x 28.98 and 2448.18 um
+     - 75.6 um
+
+The chip's grid joins them from above. Its horizontal TopMetal2 straps cross
+all 66 straps, and TopVia2 arrays are placed at each crossing of like nets. In
+the top's OpenROAD grid this is a macro grid over the block with only
+``add_pdn_connect -layers {TopMetal1 TopMetal2}``, since the block already
+has its straps. Every strap must be joined, because the block's rails meet a
+strap of their own net only every 75.6 um.
+
+Sign-off's drop check holds the supply ideal at every strap, so its figure
+is the block's own share. The chip's grid adds its drop from the pads or
+bumps to the straps, and the two add up against the limit of 3% of the
+supply on each rail (32 mV at 1.08 V), which Floorplan, power grid and clock
+tree gives in section Power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - power fed in
+     - worst drop on ``VDD``
+     - worst drop on ``VSS``
+   * - sign-off's drop check
+     - 94.0 mW, the workload at the typical corner (1.2 V)
+     - 0.61 mV (0.05%)
+     - 1.15 mV (0.10%)
+   * - the flow's analysis at the final stage
+     - 0.262 W, the flow's default activity at the slow corner (1.08 V)
+     - 24.4 mV (2.26%)
+     - 10.2 mV (0.94%)
+
+The first row comes from the whole sign-off of commit 2c535a3 from a clean
+checkout, the second from the flow's final stage of the same layout, fed
+from the TopMetal1 pins. We have not traced why the two differ by far more
+than the power fed in. Until the chip has its own activity for the block,
+its grid should be planned against the flow's figure, which leaves the chip
+8 mV (0.74%) on ``VDD``.
+
+Of the workload's power in that sign-off run, 25.9 mW is the clock network
+and 3.0 mW the SRAMs. Between frames the block draws far less. With
+``make check-idle-power`` on the same layout, run from the clean checkout
+after sign-off, the cells draw 3.26 mW at the typical corner in the bench's
+idle window against 93.32 mW while busy (3.5%), and 2.04 mW of the idle
+figure is the clock buffers.
+
+Clocks
+------
 
 ``clk`` (128 MHz) enters on the south edge and ``hk_clk`` (40 MHz) on the
-north edge. The two are asynchronous. In scan shift both run at 25 MHz. The
-block's port budgets count from the mean clock arrival at its registers, so
-the top balances its own registers against the block's clock insertion delay
-that the timing views give.
+north edge. The two are asynchronous. In scan shift both run at 25 MHz. Each
+has a buffered tree inside the block, and the timing views carry its delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest register
+     - mean
+     - latest register
+     - mean with the budgets' driver
+   * - ``clk``
+     - slow
+     - 1.492 ns
+     - 1.657 ns
+     - 1.848 ns
+     - 1.757 ns
+   * - ``clk``
+     - typ
+     - 0.961 ns
+     - 1.077 ns
+     - 1.222 ns
+     - 1.133 ns
+   * - ``clk``
+     - fast
+     - 0.668 ns
+     - 0.741 ns
+     - 0.853 ns
+     - 0.772 ns
+   * - ``hk_clk``
+     - slow
+     - 0.305 ns
+     - 0.324 ns
+     - 0.342 ns
+     - 0.398 ns
+   * - ``hk_clk``
+     - typ
+     - 0.197 ns
+     - 0.210 ns
+     - 0.222 ns
+     - 0.253 ns
+   * - ``hk_clk``
+     - fast
+     - 0.140 ns
+     - 0.150 ns
+     - 0.159 ns
+     - 0.174 ns
+
+The first three columns come from ``cherbourg_vo_clocks.txt`` of
+``make views`` on the layout of commit 2c535a3. They count from an ideal
+edge at the block's pin, over the 16,383 core and 57 housekeeping registers,
+with the 5% derates early and late. The last column comes from the same
+layout's ``make abstract-check``, which counts from the input of the
+``sg13g2_buf_4`` that the budgets assume drives the pin. The mean arrivals
+that the whole sign-off of commit 2c535a3 read agree with it to 0.4 ps at
+every corner. The SRAMs' clock pins are not in these figures.
+
+The core tree has nine root clock gates, one each for the input unit, the
+frame control, the memory read registers, the triangulation, the hypothesis
+unit, the lane, the refinement, the results and the register unit, and
+193 registers hang from it with no root gate. ``make clock-paths`` on the
+same layout gives the insertion delay of each sink as the mean of its early
+and late arrival. It times the functional constraints with the flow's own
+parasitics, so its figures show the spread between the branches rather
+than the figure to balance against, which is the mean above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - fast
+   * - core registers, all branches
+     - 1.562 to 1.723 ns
+     - 0.685 to 0.764 ns
+   * - mean of each root branch
+     - 1.598 to 1.681 ns
+     - 0.702 to 0.738 ns
+   * - SRAM clock pins
+     - 0.955 to 1.405 ns
+     - 0.431 to 0.613 ns
+   * - housekeeping registers
+     - 0.382 to 0.389 ns
+     - 0.165 to 0.169 ns
+
+The port budgets count from the mean arrival at the block's registers, so the
+top clocks the registers that face the block's ports at that mean. A top
+register that launches into ``trk_*`` at slow, for example, should see its
+clock 1.757 ns after the edge at the ``clk`` driver's input, or the budget
+shrinks by the difference. Sign-off's clock check bounds how far the
+registers on port paths may lie from the mean (0.5 ns on ``clk``, 0.75 ns on
+``hk_clk``). In the whole sign-off of commit 2c535a3 the farthest of them lay
+86 ps from the mean on ``clk`` and 2 ps on ``hk_clk``, both at the slow
+corner.
+
+Port budgets
+------------
+
+Every input is timed against a driver ``sg13g2_buf_4`` and every output
+against a load of 15 fF. Each budget is the time that the top's own logic may
+take outside the block, counted from the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode, in and out
+     - scan shift, in and out
+   * - ``trk_*``
+     - ``clk``
+     - 0 to 3.1 ns
+     - 0 to 10 ns
+   * - ``odo_*``, ``res_*``
+     - ``clk``
+     - 0 to 3.9 ns
+     - 0 to 10 ns
+   * - ``reg_*``
+     - ``hk_clk``
+     - 0 to 10 ns
+     - 0 to 10 ns
+   * - ``scan_mode``, ``scan_en``, chains 0 to 14
+     - ``clk``
+     - 0 to 3.9 ns
+     - 0 to 10 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hk_clk``
+     - 0 to 10 ns
+     - 0 to 10 ns
+
+With these budgets the block's side of each port group has this much slack
+left. The figures are read from the hand-off constraints on the routed block
+by ``make abstract-check`` on the layout of commit 2c535a3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, slow, in
+     - setup, slow, out
+     - hold, fast, in
+     - hold, fast, out
+   * - ``trk_*``
+     - +1.599 ns
+     - +1.493 ns
+     - +0.161 ns
+     - +0.558 ns
+   * - ``odo_*``
+     - +1.084 ns
+     - +1.211 ns
+     - +0.177 ns
+     - +0.161 ns
+   * - ``res_*``
+     - +0.823 ns
+     - +2.775 ns
+     - +0.186 ns
+     - +0.098 ns
+   * - ``reg_*``
+     - +12.058 ns
+     - +13.552 ns
+     - +0.125 ns
+     - +0.184 ns
+   * - ``scan_*``
+     - +1.170 ns
+     - no path
+     - +0.152 ns
+     - no path
+
+``scan_out`` has no functional path, because ``scan_mode`` holds it low.
+
+Every port net is short. Each port has its own buffer near the pin, and on
+55 ports (39 ``odo_*`` inputs, ``res_ready`` and 15 ``res_data`` outputs)
+hold repair has put one more buffer between that buffer and the pin. Either
+way the first cell on a signal port's net lies within about 50 um of the
+pin. At the slow corner an input pin is loaded by at most
+14.0 fF (``trk_data[49]``, 12.5 fF of it wire), and the last cell before an
+output pin drives at most 7.4 fF of wire inside the block (``res_data[30]``)
+before the 15 fF outside. The clock pins load their drivers more, ``clk``
+with 43 fF (27 fF of it wire to the root buffer) and ``hk_clk`` with 29 fF
+(13 fF of it wire). These loads were read with ``report_net`` in OpenSTA
+from the slow netlist and SPEF of ``make views`` on the layout of commit
+2c535a3, and the distances from the pin and cell positions of its DEF.
+
+The constraint files keep each budget as ``set_input_delay`` or
+``set_output_delay`` with ``-reference_pin``, the register whose clock
+arrival is nearest the mean at all three corners, so one file serves every
+corner. Sign-off picks that register at each corner alone. Read that way,
+the project's constraints give the same slack as the hand-off files to
+0.6 ps on every input group at every corner, and on every output group at
+the slow corner apart from ``scan_out``. The differences are on outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - corner
+     - hand-off files against one corner alone
+   * - ``trk_*``, ``odo_*``
+     - typ
+     - 14.3 ps less setup slack (31.2 ps in shift), 32.0 ps less hold slack
+   * - ``res_*``
+     - typ
+     - 65.7 ps less setup and 66.5 ps less hold slack
+   * - ``reg_*``
+     - fast
+     - 5.3 ps more setup and 5.5 ps more hold slack
+   * - ``scan_out``, shift
+     - slow, typ, fast
+     - 83.5, 55.8 and 37.7 ps more setup slack, 7.5 and 10.6 ps more hold
+       slack at typ and fast
+
+Where the hand-off files give more slack they are optimistic against
+sign-off's reading by that much. We have not traced the cause of any of
+these differences. They come from ``make abstract-check`` on the layout of
+commit 2c535a3, which prints the one-corner reading for information and
+fails only where the hand-off files and the project's differ with all
+corners loaded.
+
+Timing views
+------------
+
+The check puts the views into a top that holds nothing but the block, with
+the budgets' drivers and loads, and times the routed block flat beside it.
+Both count the port budgets from the mean clock arrival as plain numbers,
+since the views have no register to refer to.
+
+The timing views keep the block's 5% derates in their setup and hold values,
+but not in their clock-to-output arcs. The check applies the hand-off derates
+at the top, where they reach the views' arcs as those of any cell. On the
+layout of commit 2c535a3 the views then follow the routed block on every
+port group to within 8.6 ps at the slow corner, 7.0 ps at the typical and
+5.6 ps at the fast one (``make abstract-check``). Without the derates at the
+top, the clock-to-output would read 5% early.
+
+The top's driver sees each port's net as one lumped capacitance, while in
+the block the wire shields part of it. That puts the view's clock a few
+picoseconds late, and every output a few picoseconds later again. At the
+slow corner the views give the inputs up to 6.1 ps more setup slack and
+6.9 ps less hold slack than the block. They give the outputs a latest
+clock-to-output up to 8.5 ps later and an earliest one up to 6.2 ps later.
+A hold check at the top through the views is therefore up to 6.2 ps
+optimistic on paths from the block's outputs, so the top should keep that
+much hold margin there, or time them with the netlist and SPEF.
+
+The largest difference of a single port is 8.6 ps, on ``trk_ready``'s setup
+slack at slow (8.5 ps on its clock-to-output), followed by 8.2 ps on
+``odo_ready`` and 8.1 ps on ``res_data[0]``. The worst slack of a group can
+hide the hold side of one port, so the check lists the ports with the
+largest differences after each group table.
+
+Resets
+------
 
 ``rst_n`` and ``hk_rst_n`` are asynchronous, active low, and released inside
-the block through two-stage synchronizers. The top may assert either one on
-its own. With ``scan_mode`` high the synchronizers are bypassed and the
-tester drives the resets.
+the block through a two-stage synchronizer in their own domain. The top may
+assert and release either one alone, at any time. The interface
+specification, section Resets, says what each does to the other domain.
+The constraints bound each reset port by one period of its domain (7.8125 ns
+and 25 ns) from the port, without the clock latency and without a hold
+check, since the synchronizer takes care of the release. With ``scan_mode``
+high the synchronizers are bypassed and the tester drives the resets. In
+scan shift both are held released, because a reset would clear the chains.
 
-Power
------
+The timing views carry the reset pins as setup checks against their clock,
+with the clock latency inside. The bound leaves the latency out, which a
+view cannot do, so the reset pins were not compared, and the top should time
+them with the netlist and SPEF.
 
-The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. The chip
-grid on TopMetal2 connects to them by vias over the whole block. No wire of
-the block is on TopMetal2.
+Register port
+-------------
 
-The block's own static drop is measured with its supply fed at every
-TopMetal1 strap. The 3% limit of the specification is the block's share, so
-the top's grid must keep its own drop to the block's straps within the
-chip's remaining budget, since the two drops add.
+The register port is a four-phase handshake on ``hk_clk``, and the registers
+live in the core domain. The request level crosses into ``clk`` through a
+two-stage synchronizer. Address, direction and write data are held from the
+request to the acknowledge, so the core reads them stable. The acknowledge
+crosses back through a two-stage synchronizer on ``hk_clk``. An access raises
+``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``, as the interface
+specification gives in section Register port.
+
+``reg_rdata`` comes from a core register that is loaded with the
+acknowledge, on the register unit's gated branch of ``clk``. The top must
+take it only while ``reg_ack`` is high, after its own ``hk_clk`` has seen
+``reg_ack``. The constraints bound the path from ``clk`` to ``reg_rdata`` by
+one housekeeping period (25 ns), less the 10 ns budget outside, and check no
+hold on it. The timing views hold the clock latency inside their arcs, so at
+the top the bound takes the latency in too. That costs about 1.7 ns of the
+25 ns at the slow corner, the insertion delay of ``clk`` in Clocks.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds
-the ``hk_clk`` flops and chains 0 to 14 the core flops, balanced by length.
-Each ``scan_out`` is gated by ``scan_mode``, so it stays low in functional
-use. In shift, ``scan_mode`` and ``scan_en`` are both high.
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each
+``scan_out`` is gated by ``scan_mode`` and buffered, so it stays low in
+functional use. For a shift the tester holds ``scan_mode`` and ``scan_en``
+high and both resets released, and runs both clocks at 25 MHz. The chain
+lengths below are those that the flow stitched on the layout of commit
+2c535a3.
 
-Throughput
-----------
+.. list-table::
+   :header-rows: 1
 
-At one lane a frame of N tracks with H hypotheses and G Gauss-Newton
-iterations takes the cycles of the frame schedule in the specification,
-41,977 cycles (328 us) for N = 512, H = 32 and G = 3. The block accepts the
-next frame's tracks and odometry record while a frame runs.
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 3, 5 to 8, 10 to 13
+     - ``clk``
+     - 1,092
+   * - 4, 9 and 14
+     - ``clk``
+     - 1,093
+   * - 15
+     - ``hk_clk``
+     - 57
+
+That is 16,440 scan flops, all of the block's registers. The longest chain
+needs 1,093 shift cycles, 43.7 us at 25 MHz. In shift the whole sign-off
+of commit 2c535a3 read +24.510 ns of setup slack at the slow corner and
++0.107 ns of hold slack at the fast one. The chains are stitched by
+location, so their order changes with every layout, and patterns are made
+from the final netlist.
+
+Memories
+--------
+
+The block holds eleven of the kit's 512x32 single-port SRAMs
+(``RM_IHPSG13_1P_512x32_c2_bm_bist``). The top must read their LEF, Liberty,
+GDS, Verilog and CDL views from the same copy of the kit as the block. The
+memory set-up script makes that copy. It copies every view of the kit's SRAM
+folder, leaves out every view of the 512x64 macro, which the project may not
+use, and removes any other file from the target folder, so it must get a
+folder of its own::
+
+    python3 sram_setup.py --kit $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram --out FOLDER
+
+The SRAMs' fast Liberty view is characterized at -55 C, the cells' at
+-40 C. Sign-off takes the -55 C view at the fast corner, and so do the
+block's fast timing view and its checks.
+
+What was checked
+----------------
+
+``make abstract-check`` compares the views with the routed block, and
+``make abstract-selftest`` shows each of its parts failing on a bad input.
+Both passed on the views of the layout of commit 2c535a3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the layout of commit 2c535a3
+   * - abstract LEF against the DEF: every pin on its layer and edge, supply
+       pins equal to the 33 straps of each net, obstructions over the rest
+       of Metal1 to TopMetal1, nothing on TopMetal2
+     - passes
+   * - hand-off constraints against the project's, both modes, every port
+       group and the worst slack, all corners loaded
+     - passes, equal to 0.5 ps
+   * - timing views in a small top against the routed block at each corner,
+       worst setup and hold slack of each port group and clock-to-output,
+       10 ps allowed
+     - passes, within 8.6 ps
+
+We also compared once, with short scripts, the views of this layout with
+what the clean checkout built and sign-off read. The netlist holds the same
+lines as the flow's routed netlist in another order. The GDS equals the one
+that sign-off read record for record, apart from the dates in its 221
+library and structure headers.
+
+The whole sign-off of commit 2c535a3 from a clean checkout passed all 29
+checks that had something to judge, and five (``frozen``, ``rebuilt``,
+``levels``, ``faults`` and ``record``) had nothing. Its figures for power, drop and
+clock skew are given under Supply and Clocks, and these are the rest that
+matter to the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, functional mode, slow corner
+     - +0.391 ns
+   * - hold slack, both modes, fast corner
+     - +0.107 ns
+   * - DRC
+     - 590 of the kit's rules, no violation
+   * - LVS
+     - 253,917 instances, 139,730 nets and 364 ports matched
+   * - router's checker and antenna rules
+     - no violation
+
+The project's own checks then ran from the same checkout.
+``make check-xprop`` passed in RTL, in the synthesized netlist and in the
+layout's netlist, each over 5,872 clock edges. ``make check-scan`` shifted
+every chain of the layout's netlist as the stitch report traces it, and
+``make check-idle-power`` passed with the figures given under Supply,
+against its limit of 15%.
+
+Not checked:
+
+* the kit's extra DRC rules, which sign-off is set not to run
+* metal density, which sign-off's DRC leaves out, and fill, which the GDS
+  does not carry
+* the inside of the SRAMs, which DRC and LVS take from the kit as black
+  boxes
+* the views in the scan shift mode, since the timing views are written for
+  the functional mode only
+* the reset pins of the timing views
+* the abstract in a top router, and the GDS's pin shapes against the LEF in a
+  merged top
+* antennas on the nets that cross the block's edge, beyond the antenna data
+  that the abstract carries
+* the chip's grid and its drop

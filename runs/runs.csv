@@ -6,3 +6,4 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-22,lanes1,synthesis at one lane before the lanes shared multipliers,171252,7_final,0.311,0.186,0.00,0.023,126,0,4079028,0.721,runs/2026-12-22-lane-count.rst
 2026-12-22,one-lane,synthesis at one lane (the chosen count),111989,7_final,0.458,0.422,0.00,0.010,156,0,2980356,0.713,runs/2026-12-22-one-lane.rst
 2026-12-22,signoff-1,synthesis at one lane with gated scan outputs (commit 051559c),111989,7_final,0.323,0.269,0.00,0.038,101,0,2977214,0.712,runs/2026-12-22-signoff.rst
+2026-12-22,closure,synthesis at one lane with the frame and register gates (commit 2c535a3),112203,7_final,0.472,0.442,0.00,0.127,85,0,3066493,0.733,runs/2026-12-22-closure.rst

@@ -4,16 +4,16 @@ cherbourg_vo,bench_busy_start_ns,5511.37
 cherbourg_vo,bench_frame_cycles,41977
 cherbourg_vo,bench_idle_end_ns,1.00662e+06
 cherbourg_vo,bench_idle_start_ns,989433
-cherbourg_vo,cell_area_um2,2.11122e+06
+cherbourg_vo,cell_area_um2,2.20048e+06
 cherbourg_vo,core_area_um2,4.18225e+06
 cherbourg_vo,die_area_um2,4.27316e+06
 cherbourg_vo,excepted_endpoints,1082
 cherbourg_vo,exceptions,28
-cherbourg_vo,hold_slack_ns,0.07408
+cherbourg_vo,hold_slack_ns,0.106928
 cherbourg_vo,max_delays_ns,72.8125
 cherbourg_vo,period_ns,7.8125
-cherbourg_vo,power_mw,93.5708
-cherbourg_vo,setup_slack_ns,0.15056
-cherbourg_vo,synth_cells,111978
-cherbourg_vo,timed_endpoints,69153
-cherbourg_vo,wire_length_um,6.26302e+06
+cherbourg_vo,power_mw,94.0067
+cherbourg_vo,setup_slack_ns,0.391096
+cherbourg_vo,synth_cells,112203
+cherbourg_vo,timed_endpoints,69162
+cherbourg_vo,wire_length_um,6.06841e+06
