@@ -10,11 +10,15 @@ and the wheel slip out as eight 32-bit words. It is one flat block,
 
 ![Routed layout](runs/cherbourg_vo.png)
 
-**Status: signed off.** The whole sign-off run, from a clean checkout of
-commit 2c535a3, ends `SIGNOFF PASS cherbourg_vo: 29 passed`, and the
-project's own checks pass on the same layout.
-The figures below come from that run (runs/2026-12-22-closure.rst) unless
-the last column names another.
+**Status: signed off, release 1.0 at commit 8af79e0 (tag `v1.0`).** From a
+clean checkout of 8af79e0, `make signoff` ends `SIGNOFF PASS cherbourg_vo:
+30 passed` with every own check passing, and `signoff run
+signoff/cherbourg_vo.toml --release` ends `SIGNOFF PASS` with nothing open
+(runs/2026-12-22-release.rst). The layout is the one first signed off from
+a clean checkout of commit 2c535a3 (runs/2026-12-22-closure.rst), byte for
+byte.
+The figures below come from those runs on the layout of 2c535a3 and 8af79e0
+unless the last column names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,6 +36,19 @@ the last column names another.
 | size | nearest 105,000 cells over 1 to 5 lanes; own check at most 157,500 logic cells | 107,412 logic cells at one lane | `make synth` |
 | memories | 11 of 512x32, no 512x64 | 11 of 512x32, none of 512x64 | `make no-512x64` |
 | hand-off views | abstract within 10 ps of the routed block | within 8.6 ps (slow), 7.0 (typical), 5.6 (fast) | `make abstract-check` |
+
+## Release 1.0
+
+Release 1.0 holds the RTL, the constraints of the func and shift modes, the
+layout flow and its settings, the sign-off configuration with the locked
+limits, and the specification, interface and integration notes in doc/.
+`make views` on the signed-off database writes the hand-off set: the GDS
+that sign-off read, the abstract LEF (supply pins on the TopMetal1 straps,
+TopMetal2 free), Liberty views at slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C written one corner a session, the netlist, a SPEF for each
+corner, a stand-alone SDC for each mode, and the memory set-up script with
+the command that applies it. `make abstract-check` passed on that set in
+the release checkout. The release leaves open what the list below names.
 
 ## What is closed and what is open
 
