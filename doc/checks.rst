@@ -415,7 +415,8 @@ netlist gave the same figures with both benches.
      - 0.00
      - 99.4%
 
-Idle over busy is 14.8% on the final netlist, just inside the limit, 12.8% on
+The runs in the table came before the frame control and the register unit
+got their own clock gates. Idle over busy was 14.8% on that final netlist, just inside the limit, 12.8% on
 the earlier final netlist and 26.1% on the synthesized one. The synthesized
 netlist has no clock tree and no wire parasitics, so its busy power is far
 lower and its ratio far higher, which is why the check takes the routed
@@ -424,12 +425,24 @@ clock pins of flops that no clock gate stops (the sequential column) or in
 the clock tree itself. More gating of the free-running flops would widen the
 margin.
 
+On the signed-off layout of commit 2c535a3, with both units gated, the check
+read 3.26 mW idle against 93.32 mW busy, 3.5%, and its breakdown by unit and
+clock branch put 2.04 mW in the clock trunk and 1.04 mW in the input unit's
+stream registers (run record Closure of the one-lane block, section Idle
+power). The check now also writes that breakdown
+(``--instances``, ``scripts/idle_power_breakdown.py``), which fails on a
+report that names too few of the netlist's cells
+(``tests/cases/checks/power_instances_short.txt``).
+
 The busy window ran from 5,511 ns to 989,300 ns (three frames of 41,977
 cycles) and the idle window for 17,186 ns. Each window's simulation with
 activity took 5 to 8 minutes and the timer with the parasitics about 2, so
-a whole run takes about 16 minutes. In both final netlists the timer warned
-that ``net343``, which an assign joins to ``scan_out[0]``, did not match its
-parasitics, so that one net was taken without them.
+a whole run takes about 16 minutes. In both final netlists of the table the
+timer warned that ``net343``, which an assign joined to ``scan_out[0]``, did
+not match its parasitics, so that one net was taken without them. The scan
+outputs now end on a buffer and the final netlist has no assign. The check
+fails on any such warning (``tests/cases/checks/power_unmatched_net.txt``),
+and the flow-result check fails on an assign in the final netlist.
 
 What was not run
 ^^^^^^^^^^^^^^^^
