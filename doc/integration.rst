@@ -69,6 +69,14 @@ placed beside it (14,696 tie-high and 982 tie-low cells in the netlist of
 ``make views`` on the layout of commit 2c535a3). No tie cell sits on a port
 net, and no pin of the block is tied inside it.
 
+These 15,678 tie cells take 1.8 points of the block's utilization (71.5%
+without them, 73.3% with them, on the layouts of the closure run). This is
+a known cost of the cell library rather than of the design: every flip-flop
+of the kit has a reset pin, so each register without a reset ties it, and
+one shared tie net had grown chains of weak buffers across the die that
+broke the slew limit. Release 1.1 leaves the ties as they are, and its new
+cells follow the same rule.
+
 Outline and pins
 ----------------
 

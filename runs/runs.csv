@@ -1,5 +1,5 @@
 date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,overflow,drc,cell_and_macro_area_um2,utilization,record
-2026-12-22,standin,layout stand-in (not committed),142147,7_final,0.482,0.645,0.00,0.035,290,0,3161981,0.698,
+2026-12-22,standin,"stand-in netlist from outside the repository, to try the layout stages before the RTL existed; it decided nothing",142147,7_final,0.482,0.645,0.00,0.035,290,0,3161981,0.698,none
 2026-12-22,trial-first,trial synthesis at four lanes,184793,6_1_global_route,-4.402,-8.159,-449.24,0.058,8,,4586714,0.735,runs/2026-12-22-first-full-size.rst
 2026-12-22,trial,trial synthesis at four lanes,184793,7_final,0.499,0.364,0.00,0.045,8,0,4543658,0.728,runs/2026-12-22-first-full-size.rst
 2026-12-22,lanes4,synthesis at four lanes before the lanes shared multipliers,233107,1_floorplan,,,,,,,,,runs/2026-12-22-lane-count.rst
