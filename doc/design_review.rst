@@ -135,3 +135,66 @@ Cherbourg-VO verification lists in its section Runs.
      - Address, direction, write data and read data are held in registers
        without reset, loaded only when an access starts outside reset.
      - ``test=reset_hk``, ``test=reset_core``
+
+Release 1.1, residual window
+----------------------------
+
+The plan for the residual window was reviewed by one reviewer, who got the
+requirements and the plan. The rows below keep each case, the fix that
+release 1.1 carries, and the test or run that covers it. The bench runs are
+those of the 1.1 sources, which ``eco/residual_window.patch`` gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The read clock gate is closed between frames, so a window read in
+       idle would leave the capture register unclocked and return the
+       refinement's last word.
+     - high
+     - The window read opens the read gate's enable in the cycle before its
+       capture edge.
+     - ``test=window`` (reads between frames against the model);
+       four-state check (window read after a final pass, no X on
+       ``reg_rdata`` while ``reg_ack`` is high)
+   * - R2
+     - A 512-word sweep overlaps the next final pass, and a core reset in a
+       final pass leaves words of two frames, with no sign of either.
+     - high
+     - Each residual word carries its frame's number in bits 25:18, and
+       ``WINDOW`` holds N and a count of ended final passes.
+     - ``test=window`` (sweeps across a final pass, seen through the count
+       and the frame numbers); ``test=window_resets`` (core reset in a
+       final pass)
+   * - R3
+     - New capture flops clocked from the root gate would be clocked about
+       1 ns before the memory's clock pin.
+     - medium
+     - The ECO connects every new flop to the clock leaf of an existing
+       flop on the same gated clock, found by query: the new capture bits to
+       the leaf of the existing residual capture bits.
+     - ECO run record, section Timing (setup and hold on the memory to
+       capture paths at both corners); sign-off ``clock_tree`` and timing
+       on the ECO's layout
+   * - R4
+     - A housekeeping reset while a window read waits, then a new write:
+       the core completes the old read at the new address and the write is
+       lost.
+     - medium
+     - A waiting or issued window read is dropped when the synchronized
+       request falls. The interface's section Resets says so.
+     - ``test=window_resets`` (housekeeping reset while a read waits, then
+       a write, read back)
+   * - R5
+     - The acknowledge rises one cycle before the read data register loads,
+       so a core reset in between acknowledges stale data.
+     - low
+     - The acknowledge rises at the edge that loads the window word.
+     - ``test=window`` and ``test=window_resets`` (``reg_rdata`` compared
+       whenever ``reg_ack`` is high); unit bench of the register port

@@ -260,7 +260,9 @@ A new request may be raised once ``reg_ack`` is low.
 The registers live in the core domain. The request crosses into ``clk``
 through a two-stage synchronizer, the access is performed at one core edge,
 and the acknowledge crosses back through a two-stage synchronizer. An access
-raises ``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``. No register has a read side effect.
+raises ``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``. A read of the
+residual window takes longer, as `Residual window`_ gives. No register has a
+read side effect.
 
 .. list-table::
    :header-rows: 1
@@ -338,10 +340,96 @@ raises ``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``. No register h
      - 0
      - 31:0 cycles of the last completed frame, F of the frame schedule
        plus any result back pressure
+   * - 0x0034
+     - ``WINDOW``
+     - read
+     - 0
+     - 9:0 track count N of the latest ended final pass, 31:16 final passes
+       ended since the core reset, other bits 0
+   * - 0x1000 + 4i, i = 0 to 511
+     - ``RESIDUAL[i]``
+     - read
+     - none
+     - residual word of track i, as `Residual window`_ gives
 
 Registers 0x000C to 0x0024 are staging registers. A read returns the staging
-value, clamped as stated. Other addresses read 0 and ignore writes. The
-counters wrap.
+value, clamped as stated. Other addresses read 0 and ignore writes. This
+includes the unaligned addresses between 0x1000 and 0x17FF, since the window
+is decoded from ``reg_addr[15:11]`` = 0b00010 and ``reg_addr[1:0]`` = 0. Writes
+to the window are ignored and acknowledged like any other write. The counters
+wrap.
+
+Residual window
+^^^^^^^^^^^^^^^
+
+Release 1.1 adds the window and ``WINDOW``. In release 1.0 both read 0 like
+any unmapped address, and its residual words carry 0 in bits 25:18.
+
+The 512 words from 0x1000 to 0x17FC are a read-only view of the residual
+memory. In the final pass of every frame lane 0 writes one word for each
+track of the frame, at the track's index, and the window reads the memory
+itself. The processor uses it to find the outlier tracks of a frame and
+return them to the stereo matcher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - residual sum, abs(e_uL) + abs(e_vL) + abs(e_uR) + abs(e_vR) in 1/16
+       pixel, saturated to 65,535
+   * - 17:16
+     - weight, 2, 1 or 0
+   * - 25:18
+     - frame number of the frame whose final pass wrote the word
+       (``trk_frame``)
+   * - 30:26
+     - zero, also for an undefined word
+   * - 31
+     - inlier flag, equal to (weight != 0)
+
+The frame never waits for the register port, so F and every other frame
+figure are the same with or without window reads. A window read is performed
+only in a core cycle in which the frame leaves the memory free, and never
+during a final pass. It therefore returns the word of the latest final pass
+that had ended when it was performed. Words at an index at or above that
+pass's N keep whatever they last held, which is the word of an earlier frame
+(its frame number field tells which) or, after power-up, an undefined value.
+
+``WINDOW`` gives N and the number of final passes ended since the core reset
+for the same pass. It changes in the cycle after the final pass, before any
+window read can return a word of that pass. To read a frame's words
+consistently, read ``WINDOW``, read the words below N, and read ``WINDOW``
+again. When the two counts are equal, every word read in between belongs to
+that final pass. When they differ, the sweep met a final pass and is repeated.
+
+Latency. The core sees a request in its access cycle, the first cycle in
+which the synchronized request is high and the acknowledge low. A register
+access loads the read data and raises the acknowledge at the edge that ends
+that cycle. A window read instead waits for the first later cycle in which
+the memory is free (the issue cycle), and the read data are loaded and the
+acknowledge rises at the edge that ends the second cycle after the issue
+cycle. Counted in core cycles from the access cycle to the first cycle with
+the acknowledge high, a window read takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame phase at the access cycle
+     - core cycles
+   * - idle, triangulation, hypotheses, scoring, best hypothesis, solve,
+       results
+     - 4
+   * - refinement pass
+     - 4 or 5
+   * - final pass, or the last cycle before it
+     - up to 2N + 68 (1,092 at N = 512, 8.53 us)
+
+``reg_ack`` then follows through the synchronizer as for any access, so at
+the block's clocks a window read outside a final pass acknowledges about one
+``hk_clk`` cycle later than a register read. The worst wait is derived in the
+specification, section Residual window.
 
 Requests that meet
 ------------------
@@ -357,6 +445,46 @@ Requests that meet
 * Two writes to one address take effect in their order on the port.
 * ``trk_ready`` and ``odo_ready`` are independent; the order in which the two
   records of a frame arrive is free.
+
+A window read meets the frame on the residual memory. Its outcome in each
+case is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the read reaches the core
+     - outcome
+   * - between frames, or with frames arriving on the streams
+     - performed at once, returns the word of the latest ended final pass
+   * - in triangulation, first hypotheses, scoring or best hypothesis
+     - performed at once, returns the previous frame's word
+   * - in a refinement pass or a solve
+     - performed in a cycle in which the refinement does not read, at most
+       one cycle later, returns the running frame's word. The refinement and
+       its pose are unchanged.
+   * - in the final pass, or in the cycle before it
+     - waits until the final pass has ended and returns the running frame's
+       word
+   * - in the cycle of a frame start
+     - performed as if it came before the start, returns the previous
+       frame's word
+   * - with frames back to back
+     - as above for the phase of the frame that runs. A sweep of the window
+       lasts long enough to meet the next final pass, which ``WINDOW`` and
+       the frame number field show.
+   * - at an index at or above the latest final pass's N
+     - returns whatever that word last held
+   * - in the first cycle after a core reset or a housekeeping reset
+     - performed as in normal operation
+   * - after power-up, before the first final pass has ended
+     - returns an undefined word, since the memory is not initialized
+
+Seen from the ports, a window read returns the word of the final pass that
+had ended last when ``reg_req`` rose, or of a final pass that ended before
+``reg_ack`` rose. The frame number field tells which. Only one access is
+performed at a time, so a window read that waits holds back the next access
+on the port, and ``WINDOW`` read after it includes the pass that the word
+came from.
 
 Resets
 ------
@@ -380,11 +508,26 @@ acknowledge of an access that the core performed just before the reset can
 still rise in the first two ``hk_clk`` cycles of the reset. A request in
 flight when the core reset is asserted can be performed twice.
 
+A core reset alone also drops a window read that waits or is in flight, which
+is then performed again after the release, and it clears ``WINDOW``. It does
+not clear the residual memory. A window read after the release returns the
+words that the memory holds, and a final pass cut by the reset leaves words
+of the cut frame below the track it reached and older words above it, each
+with its own frame number. After power-up the memory holds undefined words
+until the first final pass ends.
+
 A housekeeping reset (``hk_rst_n``) alone clears the port's handshake state
 and lowers ``reg_ack``. The core keeps running. An access whose request had
 already reached the core is completed there; one that had not is not
 performed. The address, direction and data held for an access are not reset,
 so the core never sees them change under a request.
+
+A window read is the exception. One whose request had reached the core is
+dropped when the synchronized request falls, at any point before its
+acknowledge. A waiting
+read is then not performed, and a read already issued to the memory raises
+no acknowledge. The next access after the reset is performed at its own
+address, so a write that follows is never lost to the dropped read.
 
 In the first cycle after either reset is released the block accepts beats
 and requests as in normal operation. After a housekeeping reset the port

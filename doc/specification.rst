@@ -74,8 +74,8 @@ the wrapper ``cvo_sram``. The design has eleven macros.
      - x in bits 19:0, y in 39:20, z in 59:40, valid in bit 60, bits 63:61 zero
    * - residual memory, 512 x 32
      - 1
-     - residual sum in bits 15:0, weight in 17:16, inlier flag in 31, others
-       zero
+     - residual sum in bits 15:0, weight in 17:16, frame number in 25:18,
+       inlier flag in 31, others zero
 
 A track record from the stream is written at the track's index into the fill
 bank. Index i is the i-th record of the frame, counted from 0.
@@ -122,7 +122,9 @@ the start of each phase. Every phase and pass has an even length.
      - the same
      - read by the refinement
 
-The fill bank is written by the input unit in any cycle.
+The fill bank is written by the input unit in any cycle. The register port
+reads the residual memory in cycles that this plan leaves free, as
+`Residual window`_ describes.
 
 Frame schedule
 --------------
@@ -279,22 +281,27 @@ The word is formed from the scoring of that track:
    * - 15:0
      - residual sum
      - abs(e_uL) + abs(e_vL) + abs(e_uR) + abs(e_vR), saturated to 65,535
-     - nothing
+     - the residual window
    * - 17:16
      - weight
      - 2, 1 or 0 as the scoring lanes give
-     - the refinement, in every refinement pass
-   * - 30:18
+     - the refinement, in every refinement pass, and the residual window
+   * - 25:18
+     - frame number
+     - the running frame's number, as ``trk_frame`` gave it
+     - the residual window
+   * - 30:26
      - none
      - 0
      - nothing
    * - 31
      - inlier flag
      - 1 for an inlier, so always equal to (weight != 0)
-     - nothing
+     - the residual window
 
-The inlier test and the weight use the sum before saturation. Only the
-weight is used, as `Limitations`_ explains.
+The inlier test and the weight use the sum before saturation. The lane
+forms bits 31 and 17:0, and the top adds the frame number as the word goes
+to the macro.
 
 Refinement and solver
 ^^^^^^^^^^^^^^^^^^^^^
@@ -326,6 +333,66 @@ translation, taken before refinement, and the wheel translation, saturated to
 16 bits. It uses the images only, so a wheel prior in the refinement cannot
 pull it towards the wheels.
 
+Residual window
+^^^^^^^^^^^^^^^
+
+The register port reads the residual memory at 0x1000 + 4i, as the
+interface specification gives. The frame never waits for it, so F and the
+slot plan above are unchanged. A window read is taken by the register unit
+in its access cycle and then waits for an issue cycle, the first later cycle
+in which both of these hold:
+
+* the frame is not in its final pass, and
+* the refinement does not drive its read enable (``res_rd_en``) to the
+  macro.
+
+In the issue cycle the macro gets the window's index and a read enable. The
+frame's own requests keep their order in front of it: a write of the final
+pass first, then a read of the refinement, then the window. The macro takes
+the address at the edge that ends the issue cycle, the capture register at
+its output takes the word at the next edge, and the register unit loads the
+read data and raises its acknowledge at the edge after that. The memory
+read clock gate is opened for the capture edge, because it is closed between
+frames.
+
+The whole final pass is excluded, although its writes use only every second
+cycle, so that a read returns words of one final pass only, the latest one
+that has ended. The refinement needs only its read cycle excluded. For a
+track that lane 0 hands over in cycle t, ``cvo_refine_rows`` drives the read
+enable in cycle t + 1, the macro output holds the word from cycle t + 2, the
+capture register from cycle t + 3, and the row unit takes the weight at the
+edge that ends cycle t + 3. A window read issued in cycle c changes the
+capture register at the edge that ends cycle c + 1. For c <= t the
+refinement's own read at the end of cycle t + 1 replaces the macro output
+before its capture edge. For c >= t + 2 the change comes no earlier than the
+edge that takes the weight, and that edge still takes the old value. Only
+c = t + 1 would corrupt the weight, and that is the cycle in which the
+refinement reads.
+
+Counted from the access cycle to the first cycle with the acknowledge high,
+a window read takes i - a + 3 cycles for an access in cycle a and an issue
+in cycle i. With the memory free, i = a + 1 and the read takes 4 cycles. In
+a refinement pass the refinement reads in one cycle of four, so the read
+takes 4 or 5 cycles. The longest wait comes with the access in the last
+cycle before the final pass. The pass lasts 2N + ``LANE_DEPTH`` cycles, so
+i = a + 1 + 2N + 64 and the read takes 2N + 68 cycles. At N = 512 that is
+1,092 core cycles, or 8.53 us at 7.8125 ns. The first cycle after the final
+pass is always free, since the refinement's first read comes only after the
+broadcast and lane 0's pipeline, about 40 cycles into its pass.
+
+The handshake adds the crossing both ways, so ``reg_ack`` follows
+``reg_req`` after about four ``hk_clk`` cycles plus the wait beyond the
+register access's one cycle. At the worst that is about 100 ns plus 1,091
+core cycles, about 8.6 us. The testbench prints the worst wait that it
+measured, from the access cycle to the first cycle with the acknowledge high,
+as ``FIGURE window_wait_cycles``. It must not exceed 2N + 68 for the largest
+N of the run.
+
+``WINDOW`` takes N and counts the pass at the edge that ends the first cycle
+after each final pass, which is the earliest issue edge of a read that
+returns words of that pass. A read of ``WINDOW`` performed after a window
+read therefore counts the pass that the word came from.
+
 Lane count
 ----------
 
@@ -348,8 +415,10 @@ memory stands at the east end of the middle band, and data flows west to
 east. Each unit has its own root clock gate, driven by the frame control's
 phase enables. The frame control itself and the register logic have gates
 too, so between frames only the clock trunk, the input unit's stream logic,
-the register port's request synchronizer and acknowledge, the reset
-synchronizers and the macros' clock pins are clocked.
+the register port's request synchronizer, acknowledge and window control,
+the reset synchronizers and the macros' clock pins are clocked. A window
+read between frames opens the register unit's gate for its four cycles and
+the memory read gate for one edge.
 
 Arithmetic of the units
 -----------------------
@@ -372,19 +441,19 @@ front end reads it alike.
 Limitations
 -----------
 
-Nothing in the block reads the residual sum (bits 15:0) or the inlier flag
-(bit 31) of the residual memory. The refinement reads only the weight, the
-flag repeats what a non-zero weight already says, and neither field reaches a
-result word or a register. The macro's BIST port is tied off and the capture
-register at the macro's output drives nothing from those bits, so an
-integrator cannot read them through the register port or the result stream.
-Outside the macro they are held only in lane 0's output register, which a
-scan unload would show for the last track that lane 0 scored. The lane's unit
-bench compares the whole word with the reference model (Scoring lane and
-triangulation pipeline, section Unit benches).
+The residual window shows only the latest final pass that has ended. The
+words of frame k can be read from the end of its final pass until the next
+frame's final pass begins, which with frames back to back is
+F - (2N + 64) cycles, about 319 us on the workload. A sweep of N words takes
+N register reads of about eight ``hk_clk`` cycles each, about 100 us at
+N = 512, so it fits when it starts soon after ``WINDOW`` changes. The
+processor must compare ``WINDOW`` before and after the sweep, or the frame
+number in each word, to see a sweep that met a final pass.
 
-The two fields cost no macro, because the weights alone already need the one
-512x32 macro. They take 17 of the 32 bits of every word (8,704 of the
-macro's 16,384 bits), the lane's output registers for them (17 flops), the
-saturation of the sum, and the writes to those bit columns in every final
-pass.
+A window read that meets a final pass holds the register port for up to
+2N + 68 core cycles, and every access behind it waits as long.
+
+Nothing clears the residual memory. Its words are undefined after power-up
+until the first final pass, and a frame of N tracks leaves the words at
+index N and above as an earlier frame wrote them. Bits 30:26 are written 0
+and read as 0 without being captured.

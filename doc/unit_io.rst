@@ -130,7 +130,7 @@ high, provided the synchronized core reset state is 0. Once ``reg_req``
 falls, ``req_level`` and ``reg_ack`` fall at the next edge. On the core side
 the access is performed at the edge where the synchronized request is high
 and ``ack_level`` is still low, and ``ack_level`` is simply the synchronized
-request delayed by one register.
+request delayed by one register, except for a read of the residual window.
 
 At 128 and 40 MHz the bench sees ``reg_ack`` high 4 ``hk_clk`` cycles after
 ``reg_req`` rises, and the port can start the next access 3 cycles after
@@ -148,11 +148,33 @@ An acknowledge that is already high stays high through a core reset until
 ``reg_req`` falls. The read data register has no reset, so the value under
 it is still the one that was read.
 
-Only the request synchronizer and ``ack_level`` of ``cvo_registers`` run on
-``clk`` itself. Every other register of the unit changes only on an access,
-a frame start or a frame end, and a frame ends while it still runs, so it
-runs on ``gated_clk``, which the top gates with the unit's own
-``gate_enable``.
+Only the request synchronizer, ``ack_level`` and the three window control
+flops of ``cvo_registers`` run on ``clk`` itself. Every other register of the
+unit changes only on an access, a frame start or a frame end, and a frame
+ends while it still runs, so it runs on ``gated_clk``, which the top gates
+with the unit's own ``gate_enable``.
+
+A read of the residual window (``reg_addr[15:11]`` = 0b00010 and
+``reg_addr[1:0]`` = 0) does not load the read data in its access cycle.
+It sets ``window_waiting`` instead, and ``ack_level`` stays low. The unit
+raises ``window_read`` in the first cycle in which the request is still
+there, ``final_pass`` is low and the refinement's ``residual_read`` is low,
+and the top puts ``window_index`` on the residual macro in that cycle.
+``window_capture`` follows one cycle later and opens the memory read gate,
+and ``window_load`` one cycle after that, when the read data take
+``residual_word`` and ``ack_level`` rises at the same edge. Any cycle with
+the synchronized request low clears all three flops, so a request that a
+housekeeping reset withdraws is dropped wherever it stands and raises no
+acknowledge. The access term stays high during the read, which keeps
+``gate_enable`` high, but nothing other than the window control takes a
+window address. Bits 30:26 of the word are loaded as 0, so synthesis leaves
+out their capture flops.
+
+``WINDOW`` is two counters on ``gated_clk``. A flop holds ``final_pass``
+from the cycle before, and where it is high and ``final_pass`` low, the first
+cycle after a final pass, ``window_tracks`` takes N and ``window_passes``
+counts up. That cycle is always inside the running frame, so the gate is
+open.
 
 .. list-table:: Ports added to the agreed interface of ``cvo_registers``
    :header-rows: 1
@@ -168,6 +190,22 @@ runs on ``gated_clk``, which the top gates with the unit's own
      - out
      - high in the cycle that performs an access (synchronized request
        high, ``ack_level`` low), in a start cycle and while a frame runs
+   * - ``final_pass``, ``track_count``
+     - in
+     - the frame control's final pass phase and N, for the window's timing
+       and ``WINDOW``
+   * - ``residual_read``
+     - in
+     - the refinement's read enable of the residual macro
+   * - ``residual_word``
+     - in
+     - the residual macro's capture register
+   * - ``window_read``, ``window_index``
+     - out
+     - read request and index of a window read, in its issue cycle
+   * - ``window_capture``
+     - out
+     - high in the cycle after the issue cycle, for the memory read gate
 
 Writes to ``HYPOTHESES``, ``MIN_INLIERS`` and ``SEED`` are clamped as they are
 written, so the staging set, its reads and the working set hold only legal

@@ -14,10 +14,10 @@ results.
 The triangulation pipeline, the hypothesis unit, each lane, the refinement
 and the result unit run on gated clocks of their own, and so do the memory
 read registers, the frame control with ``cvo_best``, and the register unit's
-registers. Only the register unit's request synchronizer and acknowledge,
-the input unit's registers other than the track record data, the reset
-synchronizers and the macros run on ``clk`` itself. The housekeeping half of
-the register port runs on ``hk_clk``.
+registers. Only the register unit's request synchronizer, acknowledge and
+window control, the input unit's registers other than the track record data,
+the reset synchronizers and the macros run on ``clk`` itself. The
+housekeeping half of the register port runs on ``hk_clk``.
 
 Frame start
 -----------
@@ -146,8 +146,16 @@ when it belongs to the fill bank and read when it belongs to the run bank, so
 no macro sees both in one cycle. The point memory is written by the
 triangulation pipeline during the triangulation phase only. The residual
 memory is written by lane 0 in the final pass and read by the refinement,
-which drives its address directly and gets the data from its capture
-register two cycles after the request.
+which gets the data from its capture register two cycles after the request.
+
+The register port reads the residual memory too, through a multiplexer in
+the top in front of the memory's read request and index. The refinement's
+read goes first and the register unit's ``window_read`` only in cycles
+without one, and ``cvo_memories`` still puts a write of the final pass ahead
+of both. The register unit never raises ``window_read`` in the final pass,
+so the priority never has to drop a window read. The word written by lane 0
+gets the running frame's number in bits 25:18 on its way to the memory, and
+the lane itself is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +242,8 @@ a simulation that sees no reset edge.
      - the start cycle and the whole frame (``read_enable``)
    * - memory read
      - address, capture and broadcast registers
-     - the start cycle and the whole frame (``read_enable``)
+     - the start cycle and the whole frame (``read_enable``), and the cycle
+       after a window read is issued (``window_capture``)
    * - triangulation
      - ``cvo_triangulate``
      - the start cycle and the triangulation phase
@@ -256,10 +265,11 @@ a simulation that sees no reset edge.
      - the last two cycles before the results phase, and the results phase
 
 Between frames only the clock trunk, the input unit's registers on ``clk``,
-the register unit's request synchronizer and acknowledge, the reset
-synchronizers and the macros' clock pins are clocked. The frame control and
-the register unit had no gate up to the layout of commit 051559c, and there
-their registers drew 5.3 mW and 1.6 mW of the block's 13.7 mW idle power at
+the register unit's request synchronizer, acknowledge and window control,
+the reset synchronizers and the macros' clock pins are clocked, besides the
+few edges of a window read. The frame control and the register unit had no
+gate up to the layout of commit 051559c, and there their registers drew
+5.3 mW and 1.6 mW of the block's 13.7 mW idle power at
 the typical corner (run record Closure of the one-lane block, section Idle
 power).
 
@@ -278,6 +288,11 @@ start cycle or while a frame runs:
   Hypotheses and the best one, so nothing is left held after the frame.
   The visual decision is taken at the end of the best hypothesis phase, and
   ``last_visual`` at ``frame_done``, which is high in the results phase.
+
+A window read between frames gives the memory read registers one edge. The
+address and broadcast registers then load whatever their inputs hold, but
+every read flag is 0 between frames, so no valid word reaches a consumer and
+no macro is enabled.
 
 The register unit's gate enable is ``access | frame_start | frame_running``.
 Its staging set and read data change only on an access, its working set and

@@ -35,6 +35,17 @@ follows the specification step by step:
 F, and ``schedule(n, h, g, lanes)`` gives F alone. ``clamp_config`` turns
 staging values into the working set with the clamping of the register map.
 
+The model also gives what the residual window shows. ``run_frame`` puts the
+final pass's words into its trace as ``residual_words``, each with the
+frame's number in bits 25:18. ``ResidualWindow`` holds the 512 words of the
+memory and the ``WINDOW`` register: a final pass of N tracks overwrites
+words 0 to N - 1 and leaves the rest as they were, sets N and counts the
+pass, and a core reset clears the register but not the words. A word that
+no final pass has written since power-up is undefined. ``phase_starts``
+gives the cycle at which each phase of the frame schedule begins, counted
+from the frame start, so that the testbench can aim a read at a phase.
+None of this changes a result word.
+
 ``model/scene.py`` makes the scenes. Points lie 1.5 m to 8 m in front of the
 left camera and project inside a 1200 x 800 pixel image in both frames. The
 rover turns by up to 2 degrees and drives 80 mm to 250 mm between frames,
@@ -60,8 +71,10 @@ by phase), the first LFSR states from seed 1, the clamping of the
 configuration, the rule that only the first 512 records count, the odometry
 pose for frames of 1 to 3 tracks, the best-hypothesis rule, convergence of
 the refinement to within 1 mm and 0.001 of the true motion on a clean scene,
-the slip of a slipping frame, and that the committed cases match their
-generator. They run with ``python3 -m pytest model/test_model.py``, or with
+the slip of a slipping frame, the residual words of a frame (frame number,
+zero bits 30:26, the flag equal to a non-zero weight), the window's memory
+across passes of different N and a core reset, the phase starts of the
+workload, and that the committed cases match their generator. They run with ``python3 -m pytest model/test_model.py``, or with
 ``python3 model/test_model.py`` where pytest is not installed.
 
 Test cases
@@ -99,6 +112,14 @@ of each file names the generator.
    * - ``expected.hex``
      - result word, eight per frame that gives results
      - the word
+   * - ``window.hex``
+     - residual window cases only, 513 lines per frame
+     - ``WINDOW`` once the frame's final pass has ended, then the 512 words
+       that the window then shows, with bit 32 set for a defined word
+   * - ``phases.hex``
+     - residual window cases only, one line per frame
+     - the start of each of the six phases and F, 32 bits each, the
+       triangulation in the lowest bits
 
 Status bit 1 of word 0 is written as set for the first frame of a case and
 clear for the others. The testbench replaces it with its own record of which
@@ -170,6 +191,29 @@ Each ``ranges`` frame reaches one value that the other cases leave out.
      - a climb of 2.3 m, points 5 m to 15 m away
      - t_y of the refined pose below -2.048 m, saturated in word 1
 
+The two residual window cases are written by ``python3 model/make_cases.py
+window window_resets``, which the first line of each of their files repeats.
+They use H = 4, G = 1, a threshold of 240 so that about half of the tracks
+are inliers, and frame numbers that step by 37, so that every bit of the
+frame number field takes both values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+   * - ``window``
+     - 18 frames: two of 512 tracks, one of 40, eight of 9 to 30, six of 1 to
+       100 tracks, and a last one of 512
+   * - ``window_resets``
+     - 512, 24, 512, 512 and 512 tracks. The fourth is cut in its final pass
+       by a core reset and gives no results, and its line in ``window.hex``
+       holds the words its pass would have left. The fifth runs after the
+       reset, so its ``WINDOW`` counts one pass.
+   * - ``window_flipped``
+     - only ``window.hex``, the rows of frame 0 of ``window`` with bit 16 of
+       word 7 inverted. It is the bad input of the window comparison.
+
 Testbench
 ---------
 
@@ -203,8 +247,53 @@ Every run checks the following:
 * A watchdog ends the run at 3 ms of simulated time, and every wait has its
   own cycle limit.
 
+* ``reg_rdata`` stays unchanged for as long as ``reg_ack`` is high after a
+  read.
+
 A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
 frame, the word and both values at the first mismatch.
+
+Residual window
+^^^^^^^^^^^^^^^
+
+The window runs check every word they read against the model. The testbench
+keeps a list of what the window can show, one entry for each final pass and
+each core reset, and works out each entry's edges from the frame starts it
+sees at the ports and the case's phase starts. A final pass occupies the
+last 2N + 64 cycles of its phase, and its words can appear from the first
+cycle after it on, since a window read is issued there at the earliest. For
+a read whose ``reg_req`` rose at edge r and whose ``reg_ack`` was seen at edge
+a, the word must be one that an entry could give: the last entry that had
+surely taken effect by r, or any later one that could have by a. This is the
+outcome that the interface specification states at the ports. A word at or
+above an entry's N is compared with the word that an earlier frame left
+there, and a word not written since power-up is not compared. A core reset
+in a final pass leaves, at each index, either the cut frame's word or the
+older one. ``WINDOW`` is checked the same way, and reads 0 after power-up and
+after a core reset.
+
+Three timing checks go with it. A request that reaches the core (at the
+earliest two edges after ``reg_req`` rises) in a final pass or in the cycle
+before it must not be acknowledged before the pass has ended. A read that
+meets no final pass, core reset or housekeeping reset must be acknowledged
+within 23 core cycles of ``reg_req``, which is the 4 cycles of the
+specification plus the crossing both ways and one cycle of slack. A read
+that meets a final pass must be acknowledged within 2N + 68 cycles plus 18
+cycles for the crossing.
+
+The wait that the specification bounds runs from the access cycle to the
+first cycle with the acknowledge high, and the ports do not show the access
+cycle. We derive it from the request's timing when the port has been quiet
+for four ``hk_clk`` cycles and no housekeeping reset came in the last six:
+the port raises its request level at the next rising edge of ``hk_clk``, and
+the core's two-stage synchronizer gives the access cycle two core edges
+later. Clock edges are taken as simulated, since the 3.90625 ns half period
+is rounded to 1 ps. A read that met a final pass is issued in the first cycle
+after it, so its wait is that cycle plus 3 less the access cycle, and must
+not exceed 2N + 68. We checked the derivation against the release 1.0 RTL,
+whose port and synchronizers are unchanged, with a temporary probe outside
+the repository: it gave the access cycle exactly for every access from a
+quiet port.
 
 Runs
 ----
@@ -232,9 +321,9 @@ those of the design review table.
    * - ``+test=registers``
      - Reset value of every register, writes of all ones and patterns,
        clamping of ``HYPOTHESES``, ``MIN_INLIERS`` and ``SEED``, two writes
-       to one address, writes to read-only registers and to unknown
-       addresses (0x0034, 0x0100, 0x800C, the unaligned 0x000E), and reads
-       of 0xFFFC. Then ``STATUS`` with a commit pending and during a frame,
+       to one address, writes to read-only registers, to ``WINDOW`` (which
+       reads 0 before any final pass) and to unknown addresses (0x0100,
+       0x800C, the unaligned 0x000E), and reads of 0xFFFC. Then ``STATUS`` with a commit pending and during a frame,
        staging writes during a frame without a commit (that frame and the
        next keep the old set), and four commits raised 0 to 3 cycles before
        the last track record of a frame. For each of these, status bit 1 and
@@ -278,6 +367,47 @@ those of the design review table.
        The held write must be performed or not, and the new address and
        data must never reach a register.
      - 5
+   * - ``+test=window``
+     - The ``window`` frames. After power-up ``WINDOW`` reads 0 and three
+       window reads complete (their data are not compared). Reads run while
+       frame 0's tracks arrive and while it runs. In idle all 512 words of
+       frame 0 are read. Writes to four window words, to unaligned window
+       addresses and to ``WINDOW`` must change nothing, and 0x0FFC, 0x1800,
+       0x1001, 0x1002, 0x17FF, 0x9000, 0x3000 and 0x0038 read 0. Frame 1
+       gets one read in each phase: triangulation, first hypotheses and
+       scoring return frame 0's word, and the final pass (with the access
+       cycle aimed at the last cycle before it), the refinement and the
+       results phase, held under back pressure, return frame 1's. Frame 2
+       gets a read in its best hypothesis cycles, performed at once, and
+       reads at and above its N of 40 return frame 1's words. Frames 3 to 10
+       each start from 2 cycles before to 5 cycles after a read's access
+       cycle, one of them in the very cycle, which must be seen; each read
+       returns the previous frame's word, and each frame's words are then
+       swept. Frames 11 to 16 run back to back under random reads and sweeps
+       bracketed by ``WINDOW``, whose counts, when equal, must hold words of
+       one frame only. Frame 17 (N = 512) meets a sweep of all 512 words:
+       ``WINDOW`` must count one pass more after the sweep, and the words
+       must be of earlier frames up to one index and of frame 17 from there
+       on. Every frame's results and length are checked as in the other
+       runs. Prints ``window_wait_cycles``.
+     - R1, R2, R5
+   * - ``+test=window_resets``
+     - The ``window_resets`` frames. A housekeeping reset cuts a read that
+       waits in frame 2's final pass, and the first access after it, a write
+       to ``THRESHOLD``, must be performed at once and read back; a window
+       read of another index then returns that index's word. In frame 3 a
+       second read is cut the same way, the read raised in the first cycle
+       after the release waits in the final pass, and a core reset cuts the
+       pass. The read must complete after the release with a word of frame 3
+       or of the frame before, ``WINDOW`` reads 0, and a sweep must find
+       frame 3's words below one index and older words above it. After
+       frame 4, a read raised during a core reset and one raised in the
+       first cycle after a housekeeping reset complete with the right word.
+       Last, 24 core resets are asserted 0 to 23 core cycles after a read's
+       request, so that some fall between the load of the read data and
+       ``reg_ack``: whenever ``reg_ack`` is high, ``reg_rdata`` must be the
+       word.
+     - R4, R5
 
 Figures
 -------
@@ -299,10 +429,22 @@ The workload run prints these lines for the sign-off reports:
      - 2,200 cycles with the clock running and no frame, starting 16 cycles
        after the busy window
 
+The window run prints ``window_wait_cycles``, the longest wait of a window
+read that met a final pass, from the access cycle to the first cycle with
+the acknowledge high, derived as described above. Frame 1's read in the final
+pass has its access cycle in the last cycle before the pass, so the figure is
+the specification's 2N + 68 at N = 512, 1,092 cycles. At the port that read
+took 1,105 core cycles from ``reg_req`` to ``reg_ack``. We print it from the
+window run rather than the workload run, which has no window reads, so that
+the workload's activity and idle window stay as they were.
+
 Mutation check
 --------------
 
-Three of the mutants that the sign-off check draws change no output of the
+With the sign-off check's own draw, coverage,mutants caught 28 of 30
+mutants over all modules and 20 of 20 in control logic, and coverage
+reached 99.7% of lines and 97.9% of branches, with every line and branch of
+the window logic covered. Two of the drawn mutants change no output of the
 block, so no test of the block can catch them:
 
 * Inverting bit 4 of the best hypothesis number at its register output also
@@ -313,15 +455,106 @@ block, so no test of the block can catch them:
   of cycles apart and word 0 still carries the right number. With more
   lanes the counts of a pass are judged in consecutive cycles and this
   mutant would show.
-* With the residual saturation of a lane forced off, only the residual sum
-  (bits 15:0) of the residual word changes, since the inlier test and the
-  weight use the sum before saturation. Nothing in the block reads that
-  field (Cherbourg-VO specification, section Limitations). The lane's unit
-  bench compares the whole word, but the sign-off mutant run uses only the
-  top-level testbench.
 * When step 67 of the hypothesis program matches no case item, its ALU
   operation code is 0 in place of 6. Both codes select the shifter, and the
   check flag decodes only the code of ``subchk``, so the result is the same.
+
+Before the window, a third one survived: with a lane's residual saturation
+forced off, only the residual sum of the residual word changes, and nothing
+read it. The window now shows it, but only one case frame has saturated sums
+(frame 9 of ``window``, eight of 27 words), and the first window run never
+read them. The run now sweeps each of the frames 3 to 10 after it ends, and
+the window run catches the mutant.
+
+To draw more mutants from the window logic we also ran the mutant check with
+seeds 2, 3 and 4. Counting the default draw, 11 mutants fell on lines that
+the window added to ``cvo_registers`` and the top, and 10 of them were
+caught, by ``window_resets``, ``pairing`` and ``reset_hk``. The one that survived holds the
+window's read request at 1 in the residual memory's read enable, so the
+macro reads at the window's index in every cycle in which neither a final
+pass write nor the refinement uses it. No output uses those reads: the
+refinement's word has left the macro output for the capture register at the
+edge where such a read changes it (Cherbourg-VO specification, section
+Residual window), and a real window read finds the same word at the
+output. Seed 3 failed the bar over all modules, 23 of 30, with its other six
+survivors in logic that release 1.0 already had (solver, saturation, SRAM
+wrapper, port and clock gate). Seeds 2 and 4 passed both bars, with 27 of 30
+and 15 and 16 of 20, and their survivors too lie in logic of release 1.0.
+
+Unit bench and four-state check
+-------------------------------
+
+The unit bench of the input, register port and result units
+(``tb/units/cvo_io_tb.sv``, run by ``scripts/unit_io.sh``) connects the
+register unit's window ports to a model of the residual macro and its
+capture register as the top connects them: a final pass write first, then
+the refinement's read, then the window's, with the capture register clocked
+in frame phases and on the window's capture edge. It checks that a window
+read is never issued in a final pass or in a cycle in which the refinement
+reads, that each read returns the word the memory held when it was issued,
+and that the refinement still takes its own word two edges after its read.
+Between frames the capture register runs only on the window's capture edge,
+which is the case of R1. Reads come at random points of 16 frames of 1 to
+512 tracks at random ``hk_clk`` periods, with ``WINDOW`` read during and
+after each. A housekeeping reset drops a read waiting in a final pass, after
+which the memory must see no read for it and a write to ``THRESHOLD`` must be
+performed at once. A core reset during a waiting read makes it complete after
+the release, and ``WINDOW`` counts from the reset. The run made 784 window
+reads and checked 5,974 refinement words, with no error.
+
+The four-state check's bench (``tb/checks/cvo_xprop_tb.sv``) reads window
+words 0 and 15 after its frame of 16 tracks. ``reg_rdata`` must be known at
+every edge of either clock at which ``reg_ack`` is high, and each word must
+carry the frame's number. ``scripts/check_xprop.py`` fails when fewer than
+two window reads were made or any was bad. In RTL it passed with 6,021
+edges checked and both window reads known.
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad input, as listed below. The RTL
+variants were copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - window runs of the testbench
+     - the release 1.0 RTL, taken from the first commit with ``git archive``
+     - both runs fail at the first ``WINDOW`` read after a final pass:
+       ``WINDOW read 0x00000000, expected one of: 0x00010200``
+   * - window word comparison
+     - ``+window_words=window_flipped`` with the new RTL
+     - ``window word 7 read 0x804100cc (frame 0x10), expected one of:
+       0x804000cc`` in the idle sweep
+   * - waiting in the final pass
+     - the new RTL with ``final_pass`` left out of the issue condition
+     - ``+test=window`` fails with ``read in phase 3 returned frame 0x10``,
+       and ``+test=window_resets`` with ``window read acknowledged at once in
+       the final pass``
+   * - unit bench, final pass
+     - the same variant
+     - 479 errors, first ``window read issued with final_pass 1``, and
+       words that the final pass had already overwritten
+   * - unit bench, refinement read
+     - the new RTL with the refinement's read left out of the issue
+       condition
+     - 262 errors: window reads issued with ``residual_read`` high,
+       words of the wrong index and a refinement word corrupted
+   * - four-state check, window data
+     - ``tests/cases/checks/xprop_window_unknown.v``, a stand-in top whose
+       read data register has no reset and no read loads it
+     - fails with ``reg_rdata unknown`` on eight edges, both window words
+       unknown (besides the missing result frame)
+   * - four-state check, window data
+     - the release 1.0 RTL
+     - fails with ``window word 0 read 00000000, not a word of frame 05``
+
+The old bad input ``xprop_unreset_valid.v`` still fails with ``res_valid``
+unknown. The self-test rule in ``tools/checks.mk`` does not yet run the new
+bad input, so it was run by hand with the same command line.
 
 Not covered
 -----------
@@ -330,3 +563,9 @@ The testbench cannot place a register access at a chosen core cycle across
 the crossing, so the case of a staging write in the same cycle as a frame
 start that copies is not aimed at. Both resets at once are applied only at
 power-up. Scan is not exercised here.
+
+The wrap of the ``WINDOW`` pass count at 65,536 is not reached. A window read
+whose issue cycle falls next to the refinement's read cycle is aimed at only
+in the unit bench; at the top the refinement reads are checked through the
+result words. The access cycle is derived only for reads from a quiet port,
+so the figure covers the aimed read and those like it, not every read.
