@@ -197,6 +197,38 @@ floorplan-check: $(PLACED_DEF)
 no-512x64: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
 
+# release 1.1, a functional ECO on the routed database of 1.0
+# The patched copy of the sources is a project of its own under build/eco/src,
+# whose make synthesizes it and runs its checks. Copying keeps its build
+# folder, so a stage there is redone only when its inputs' content changes.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/residual_window.patch
+ECO_COPIED := Makefile design.json rtl tb model scripts tools flow constraints tests signoff doc
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYN_NETLIST := $(ECO_SRC)/build/syn/$(TOP).v
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) THREADS=$(THREADS) SIM_THREADS=$(SIM_THREADS)
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+$(STAMP_DIR)/eco_src.hash: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(ECO_COPIED)
+
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
+	mkdir -p $(ECO_SRC)/build
+	rsync -a --delete --exclude /build $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_DESIGN): $(ECO_SRC)/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $< -o $@
+
+eco-src: $(ECO_DESIGN)
+
+$(ECO_SYN_NETLIST): $(ECO_SRC)/design.json FORCE
+	$(ECO_MAKE) synth
+
+eco-synth: $(ECO_SYN_NETLIST)
+
 # what .ci/run calls
 ci:
 	bash scripts/ci_steps.sh
@@ -206,4 +238,4 @@ print-%:
 
 FORCE:
 
-.PHONY: flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: eco-src eco-synth flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE

@@ -1,0 +1,77 @@
+# Sign-off settings shared by release 1.0 and its ECO, release 1.1
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cherbourg_vo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cherbourg_vo_shift.sdc"]
+
+# The fast corner needs no extra Liberty, because the SRAM's fast_1p32V_m55C
+# view, the nearest that the kit ships, is taken there by its role.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Scan ports carry no data in functional use, but the chains' first and last
+# flops still time them there. Hold them to the odometry and result budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout replaces the flops with scan flops and stitches sixteen chains"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+reason = "access request level from the housekeeping domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack_level"]
+reason = "access acknowledge level from the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.reset_stage2"]
+reason = "core reset state, seen by the housekeeping side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_hold", "u_reg_port.write_hold", "u_reg_port.wdata_hold"]
+reason = "held with the request and read only once the request is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_registers.rdata"]
+to = ["reg_rdata"]
+reason = "read data, loaded with the acknowledge and read outside only while reg_ack is high"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hk_rst_n"]
+modes = ["func"]
+reason = "housekeeping reset, released through its own synchronizer"
+
+
+[power]
+workload = "test=workload"
+
+# The extra rules of the kit's deck run only on small designs at a release,
+# and this block is far over 10,000 cells.
+[decks]
+extra_rules = false
