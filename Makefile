@@ -110,17 +110,22 @@ views: $(VIEWS_DEF) $(VIEWS_GDS) | sram
 	ls $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) > /dev/null
 
 # The views against the routed block: abstract LEF against the layout,
-# hand-off constraints against the project's, timing views against flat
-# timing at each corner. abstract-selftest shows each part failing.
+# every bound of the hand-off constraints against sign-off's reading of the
+# project's at each corner, timing views against flat timing at each corner.
+# abstract-selftest shows each part failing.
 ABSTRACT_CHECK := python3 scripts/check_abstract.py
 ABSTRACT_WORK := $(VIEWS_DIR)/check
-ABSTRACT_SESSIONS = --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) \
-  --timer '$(call pnr_run,{script},{log})'
+ABSTRACT_VIEWS = --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR)
+ABSTRACT_SESSIONS = $(ABSTRACT_VIEWS) --timer '$(call pnr_run,{script},{log})'
+# The constraints are read in sign-off's own timer, one session a corner and
+# file, $(PNR_THREADS) sessions at once.
+ABSTRACT_READER = $(ABSTRACT_VIEWS) --timer 'openroad -no_splash -no_init -exit -threads 1 -log {log} {script}' \
+  --jobs $(PNR_THREADS) --constraints constraints
 VIEWS_CASES := tests/cases/views
 
 abstract-check: | sram
 	$(ABSTRACT_CHECK) lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_DEF) --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-	$(ABSTRACT_CHECK) sdc $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/sdc --constraints constraints
+	$(ABSTRACT_CHECK) sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/sdc
 	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
 
 # $(call abstract_fails,ARGUMENTS,NAME,TEXT): the check must end with 1 and say TEXT
@@ -136,6 +141,28 @@ abstract-selftest: | sram
 	$(ABSTRACT_CHECK) lef $(VIEWS_CASES)/small_good.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ABSTRACT_WORK)/lef_good.out && tail -1 $(ABSTRACT_WORK)/lef_good.out
 	$(call abstract_fails,lef $(VIEWS_CASES)/small_open.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef,lef_open,no obstruction on Metal4)
 	$(call abstract_fails,timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/selftest --corners fast --liberty $(VIEWS_DIR)/$(TOP)_slow.lib,swapped,corner fast: trk_ outputs clock to output$(abstract_comma) latest)
+	$(call abstract_fails,sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/selftest_sdc --modes shift --corners slow --handoff $(VIEWS_CASES)/shift_before_tree.sdc,before_tree,corner slow: scan_out.7. output hold requirement 0.0500 ns in the hand-off)
+
+# Static drop of the routed block at each corner, the way sign-off reads it:
+# the layout's DEF with the kit's resistances, fed at the TopMetal1 pins,
+# with the activity of sign-off's workload run (DROP_ACTIVITY=default takes
+# the timer's default activity instead)
+DROP_DIR := $(BUILD)/drop
+DROP_CORNERS := slow typ fast
+DROP_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+
+supply-drop: $(VIEWS_DEF) | sram
+	@if [ "$(DROP_ACTIVITY)" != default ] && [ ! -f "$(DROP_ACTIVITY)" ]; then \
+	  echo "supply-drop: FAIL, no activity file $(DROP_ACTIVITY): run sign-off's power check first"; exit 1; fi
+	rm -rf $(DROP_DIR)
+	mkdir -p $(DROP_DIR)
+	pids=; for corner in $(DROP_CORNERS); do \
+	  DROP_CORNER=$$corner DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_DIR=$(DROP_DIR) DROP_DEF=$(VIEWS_DEF) \
+	  DROP_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef DROP_SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  openroad -no_splash -no_init -exit -threads 1 scripts/supply_drop.tcl > $(DROP_DIR)/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(addprefix $(DROP_DIR)/drop_,$(addsuffix .txt,$(DROP_CORNERS))) || status=1; exit $$status
 
 # sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -238,4 +265,4 @@ print-%:
 
 FORCE:
 
-.PHONY: eco-src eco-synth flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: eco-src eco-synth supply-drop flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE

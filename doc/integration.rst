@@ -181,28 +181,112 @@ bumps to the straps, and the two add up against the limit of 3% of the
 supply on each rail (32 mV at 1.08 V), which Floorplan, power grid and clock
 tree gives in section Power grid.
 
+``make supply-drop`` repeats sign-off's analysis at each corner. It runs
+OpenROAD's ``analyze_power_grid`` on the routed DEF with the kit's
+resistances, feeds each net at its TopMetal1 pins and takes the activity of
+every pin from sign-off's workload run. At the typical corner it gives
+sign-off's figures to the microvolt.
+
 .. list-table::
    :header-rows: 1
 
    * - run
-     - power fed in
+     - corner
+     - power
      - worst drop on ``VDD``
      - worst drop on ``VSS``
+   * - ``make supply-drop``
+     - slow, 1.08 V
+     - 76.8 mW
+     - 0.540 mV (0.050%)
+     - 1.018 mV (0.094%)
+   * - ``make supply-drop``
+     - typ, 1.2 V
+     - 93.8 mW
+     - 0.611 mV (0.051%)
+     - 1.151 mV (0.096%)
+   * - ``make supply-drop``
+     - fast, 1.32 V
+     - 115 mW
+     - 0.684 mV (0.052%)
+     - 1.293 mV (0.098%)
    * - sign-off's drop check
-     - 94.0 mW, the workload at the typical corner (1.2 V)
-     - 0.61 mV (0.05%)
-     - 1.15 mV (0.10%)
-   * - the flow's analysis at the final stage
-     - 0.262 W, the flow's default activity at the slow corner (1.08 V)
-     - 24.4 mV (2.26%)
-     - 10.2 mV (0.94%)
+     - typ, 1.2 V
+     - 94.0 mW
+     - 0.611 mV (0.051%)
+     - 1.15 mV (0.096%)
 
-The first row comes from the whole sign-off of commit 2c535a3 from a clean
-checkout, the second from the flow's final stage of the same layout, fed
-from the TopMetal1 pins. We have not traced why the two differ by far more
-than the power fed in. Until the chip has its own activity for the block,
-its grid should be planned against the flow's figure, which leaves the chip
-8 mV (0.74%) on ``VDD``.
+The worst ``VDD`` drop lies at (1992, 930) um, the worst ``VSS`` drop at
+the north-east corner of the core (2511, 1652) um, beyond the easternmost
+``VSS`` strap. The chip's grid must budget the block's share as 0.1% of the
+supply on each rail, which is the worst figure above (0.098% on ``VSS`` at
+the fast corner) rounded up. That leaves 2.9% to the chip's grid, 31.3 mV
+at 1.08 V.
+
+The flow's final stage reads far more, 24.4 mV (2.26%) on ``VDD`` and
+10.2 mV (0.94%) on ``VSS`` at the slow corner with the timer's default
+activity. Two things make the difference. The flow's database holds the
+layer resistances that ``set_layer_rc`` gives for estimating signal wires,
+and the drop analysis reads them from there: 1.37 ohm per square on Metal1
+against the kit's 0.135, three to five times the kit's on Metal2 and
+Metal3, and 2 ohm for a via cut against 20. The worst drop lies on the
+Metal1 rail ends beyond the outermost straps (x 11 um on the west edge),
+which therefore read ten times too resistive. The default activity of 0.1
+transitions a cycle on every net then draws four to five times the
+workload's power and spreads it over datapaths that the workload leaves
+mostly idle. The corner moves the drop as a share of the supply by little,
+and both analyses feed the nets at the same TopMetal1 pin shapes. The runs
+below, all at the slow corner on the layout of commit 2c535a3, separate the
+two causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - resistances
+     - activity
+     - power
+     - ``VDD``
+     - ``VSS``
+   * - the flow's final stage, layout tool
+     - flow database
+     - default
+     - 262 mW
+     - 24.4 mV
+     - 10.2 mV
+   * - layout tool on the DEF
+     - kit
+     - default
+     - 260 mW
+     - 5.64 mV
+     - 2.96 mV
+   * - layout tool on the DEF
+     - kit
+     - workload
+     - 63.3 mW
+     - 0.83 mV
+     - 0.91 mV
+   * - OpenROAD on the DEF
+     - kit
+     - default
+     - 350 mW
+     - 7.89 mV
+     - 3.39 mV
+   * - OpenROAD on the DEF, ``make supply-drop``
+     - kit
+     - workload
+     - 76.8 mW
+     - 0.540 mV
+     - 1.018 mV
+
+The layout tool's power for the same activity is about 18% below OpenSTA's
+(77.3 against 93.8 mW at the typical corner), most of it in the flops'
+internal power, and its solver puts the worst point at the clock trunk
+buffers. We take OpenSTA's figures because sign-off uses them. Even the
+timer's default activity, at 4.6 times the workload's power, keeps the
+block's own drop at 0.73% (7.89 mV on ``VDD`` at the slow corner) with the
+kit's resistances. A chip that wants margin for activity beyond the
+workload can budget that figure instead, which leaves its grid 2.27%.
 
 Of the workload's power in that sign-off run, 25.9 mW is the clock network
 and 3.0 mW the SRAMs. Between frames the block draws far less. With
@@ -349,8 +433,9 @@ registers.
      - 0 to 10 ns
 
 With these budgets the block's side of each port group has this much slack
-left. The figures are read from the hand-off constraints on the routed block
-by ``make abstract-check`` on the layout of commit 2c535a3.
+left. The figures are read from the hand-off constraints on the routed block,
+one corner to a session, in OpenROAD's timer as sign-off uses it, by
+``make abstract-check`` on the layout of commit 2c535a3.
 
 .. list-table::
    :header-rows: 1
@@ -361,29 +446,29 @@ by ``make abstract-check`` on the layout of commit 2c535a3.
      - hold, fast, in
      - hold, fast, out
    * - ``trk_*``
-     - +1.599 ns
-     - +1.493 ns
-     - +0.161 ns
-     - +0.558 ns
+     - +1.598 ns
+     - +1.611 ns
+     - +0.160 ns
+     - +0.616 ns
    * - ``odo_*``
-     - +1.084 ns
-     - +1.211 ns
-     - +0.177 ns
-     - +0.161 ns
+     - +1.083 ns
+     - +1.337 ns
+     - +0.176 ns
+     - +0.220 ns
    * - ``res_*``
-     - +0.823 ns
-     - +2.775 ns
-     - +0.186 ns
-     - +0.098 ns
-   * - ``reg_*``
-     - +12.058 ns
-     - +13.552 ns
-     - +0.125 ns
+     - +0.822 ns
+     - +2.908 ns
      - +0.184 ns
+     - +0.157 ns
+   * - ``reg_*``
+     - +12.057 ns
+     - +13.562 ns
+     - +0.124 ns
+     - +0.188 ns
    * - ``scan_*``
-     - +1.170 ns
+     - +1.167 ns
      - no path
-     - +0.152 ns
+     - +0.150 ns
      - no path
 
 ``scan_out`` has no functional path, because ``scan_mode`` holds it low.
@@ -402,39 +487,68 @@ from the slow netlist and SPEF of ``make views`` on the layout of commit
 2c535a3, and the distances from the pin and cell positions of its DEF.
 
 The constraint files keep each budget as ``set_input_delay`` or
-``set_output_delay`` with ``-reference_pin``, the register whose clock
-arrival is nearest the mean at all three corners, so one file serves every
-corner. Sign-off picks that register at each corner alone. Read that way,
-the project's constraints give the same slack as the hand-off files to
-0.6 ps on every input group at every corner, and on every output group at
-the slow corner apart from ``scan_out``. The differences are on outputs:
+``set_output_delay`` with ``-reference_pin``, so that one file serves every
+corner. The reference is the register whose clock arrival lies nearest the
+mean at all three corners together (``product[23]`` of the triangulation's
+z multiplier for ``clk``, ``addr_hold[12]`` of the register port for
+``hk_clk``). Sign-off picks its own register at each corner alone. On this
+layout that is another register for ``clk`` at every corner, and for
+``hk_clk`` at the slow and fast corners. OpenSTA reads a budget
+against the reference register's late arrival in a setup check and its early
+arrival in a hold check. The two registers' arrivals differ by less than a
+picosecond, which made some hand-off bounds up to 0.75 ps looser than
+sign-off's. The generator now tightens each budget by the largest gap on the
+loose side over the three corners, plus 1 ps for the difference between the
+layout tool's timer, in which the file is written, and sign-off's. The
+header of each file lists the corrections. Each takes its figure from the
+corner where the written register lies furthest on the loose side:
 
 .. list-table::
    :header-rows: 1
 
-   * - outputs
-     - corner
-     - hand-off files against one corner alone
-   * - ``trk_*``, ``odo_*``
-     - typ
-     - 14.3 ps less setup slack (31.2 ps in shift), 32.0 ps less hold slack
-   * - ``res_*``
-     - typ
-     - 65.7 ps less setup and 66.5 ps less hold slack
-   * - ``reg_*``
-     - fast
-     - 5.3 ps more setup and 5.5 ps more hold slack
-   * - ``scan_out``, shift
-     - slow, typ, fast
-     - 83.5, 55.8 and 37.7 ps more setup slack, 7.5 and 10.6 ps more hold
-       slack at typ and fast
+   * - clock
+     - input, latest
+     - input, earliest
+     - output, setup
+     - output, hold
+   * - ``clk``
+     - 1.6 ps, fast
+     - 1.4 ps, typ
+     - 1.5 ps, typ
+     - 1.6 ps, fast
+   * - ``hk_clk``
+     - 1.2 ps, fast
+     - 1.2 ps, slow
+     - 1.2 ps, slow
+     - 1.1 ps, fast
 
-Where the hand-off files give more slack they are optimistic against
-sign-off's reading by that much. We have not traced the cause of any of
-these differences. They come from ``make abstract-check`` on the layout of
-commit 2c535a3, which prints the one-corner reading for information and
-fails only where the hand-off files and the project's differ with all
-corners loaded.
+A later latest input arrival, an earlier earliest one, an earlier output
+setup requirement and a later hold requirement each tighten the block's
+side, so the inputs' ``-max`` and the outputs' ``-max`` budgets grow by the
+correction and the ``-min`` budgets shrink by it (an output's ``-min`` of
+0 becomes -0.0016 ns).
+
+``make abstract-check`` reads every bound of every port from the hand-off
+file and from the project's constraints, each with one corner loaded and in
+sign-off's timer, and fails on any hand-off bound looser than sign-off's by
+more than 0.05 ps, naming the port, bound, corner and both times. On the
+layout of commit 2c535a3 every bound that counts from a register is 0.85 to
+2.3 ps tighter than sign-off's, in both modes at every corner. The resets'
+bounds in the functional mode count from the port and are equal.
+
+Read in the layout tool's timer instead, the hand-off file gave ``scan_out``
+83.5 ps more setup slack at the slow corner than the project's file. That
+timer takes a reference register's early arrival in a setup check, its late
+one in a hold check, and removes the pessimism of the clock path that the
+reference register shares with the launching register. The hand-off register
+hangs below the triangulation's root clock gate, like the last flop of chain
+7, and was credited 124.8 ps there. The register that the layout tool picked
+for the project's file hangs below the refinement's gate and was credited
+40.9 ps. In sign-off's timer both files gave ``scan_out[7]`` +24.509 ns, as
+the whole sign-off did. A timer that removes this pessimism reads every
+budget tighter than sign-off does, by up to 136 ps at the slow corner in the
+layout tool, and never looser, since the credit can't exceed the spread of
+the shared clock path.
 
 Timing views
 ------------
@@ -572,9 +686,10 @@ Both passed on the views of the layout of commit 2c535a3.
        pins equal to the 33 straps of each net, obstructions over the rest
        of Metal1 to TopMetal1, nothing on TopMetal2
      - passes
-   * - hand-off constraints against the project's, both modes, every port
-       group and the worst slack, all corners loaded
-     - passes, equal to 0.5 ps
+   * - hand-off constraints against the project's as sign-off reads them,
+       both modes, each corner alone, every bound of every port and the
+       worst slack of each port group, none looser
+     - passes, 0.85 to 2.3 ps tighter
    * - timing views in a small top against the routed block at each corner,
        worst setup and hold slack of each port group and clock-to-output,
        10 ps allowed

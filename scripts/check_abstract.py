@@ -2,6 +2,7 @@
 """Check the hand-off views against the routed block they were written from."""
 
 import argparse
+import concurrent.futures
 import re
 import shlex
 import subprocess
@@ -28,9 +29,10 @@ SESSION_LIMIT_S = 1800
 # view of the wrong corner, or one written with two corners loaded, moves
 # the clock-to-output by hundreds of picoseconds.
 TIMING_TOLERANCE_NS = 0.010
-# The hand-off constraints hold the same figures as the project's, so only
-# the rounding of the written file may show.
-SDC_TOLERANCE_NS = 0.0005
+# A hand-off bound may be tighter than sign-off's, never looser. The
+# generator rounds its corrections to the file's 0.1 ps in the tight
+# direction, so only the timer's own rounding may show.
+SDC_TOLERANCE_NS = 0.00005
 
 
 class CheckError(Exception):
@@ -143,6 +145,52 @@ proc check_groups {out label corner arrivals} {
   }
   puts $out [format "worst %s setup %.5f hold %.5f" $label $setup $hold]
 }
+
+# The time that each port's budget sets: the latest and earliest arrival at
+# an input, and the setup and hold requirement at an output, from the edge
+proc check_bounds {out label} {
+  sta::worst_slack -max
+  sta::worst_slack -min
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk hk_clk}} {
+      continue
+    }
+    set pin [sta::get_port_pin $port]
+    set late {}
+    set early {}
+    foreach edge {rise fall} {
+      set arrival_max [get_property $pin arrival_max_$edge]
+      set arrival_min [get_property $pin arrival_min_$edge]
+      if {[get_property $port direction] eq "input"} {
+        if {[check_finite $arrival_max]} {
+          lappend late $arrival_max
+        }
+        if {[check_finite $arrival_min]} {
+          lappend early $arrival_min
+        }
+      } else {
+        set slack_max [get_property $pin slack_max_$edge]
+        set slack_min [get_property $pin slack_min_$edge]
+        if {[check_finite $arrival_max] && [check_finite $slack_max]} {
+          lappend late [expr {$arrival_max + $slack_max}]
+        }
+        if {[check_finite $arrival_min] && [check_finite $slack_min]} {
+          lappend early [expr {$arrival_min - $slack_min}]
+        }
+      }
+    }
+    if {[get_property $port direction] eq "input"} {
+      set setup [expr {[llength $late] ? [format %.5f [tcl::mathfunc::max {*}$late]] : "none"}]
+      set hold [expr {[llength $early] ? [format %.5f [tcl::mathfunc::min {*}$early]] : "none"}]
+      puts $out "bound $label $name in setup $setup hold $hold"
+    } else {
+      set setup [expr {[llength $late] ? [format %.5f [tcl::mathfunc::min {*}$late]] : "none"}]
+      set hold [expr {[llength $early] ? [format %.5f [tcl::mathfunc::max {*}$early]] : "none"}]
+      puts $out "bound $label $name out setup $setup hold $hold"
+    }
+  }
+}
 """
 
 
@@ -155,6 +203,7 @@ GROUP_LINE = re.compile(
 PORT_LINE = re.compile(
     rf"port (\S+) (\S+) (in|out) setup {NUMBER} hold {NUMBER}(?: arrival_max {NUMBER} arrival_min {NUMBER})?$")
 WORST_LINE = re.compile(rf"worst (\S+) setup {NUMBER} hold {NUMBER}$")
+BOUND_LINE = re.compile(rf"bound (\S+) (\S+) (in|out) setup {NUMBER} hold {NUMBER}$")
 CLOCK_LINE = re.compile(rf"clock ({'|'.join(CLOCKS)}) {NUMBER}$")
 
 
@@ -187,6 +236,10 @@ def read_figures(path, labels, arrivals):
             for quantity, text in zip(("setup", "hold", "arrival_max", "arrival_min"), numbers):
                 if text is not None:
                     figures[(label, "port " + port, direction, quantity)] = value(text)
+        elif match := BOUND_LINE.match(line):
+            label, port, direction, setup, hold = match.groups()
+            figures[(label, "bound " + port, direction, "bound_setup")] = value(setup)
+            figures[(label, "bound " + port, direction, "bound_hold")] = value(hold)
         elif match := WORST_LINE.match(line):
             label, setup, hold = match.groups()
             figures[(label, "all", "-", "setup")] = value(setup)
@@ -487,47 +540,122 @@ def report_ports(corner, block, abstract):
     print()
 
 
+# A bound is looser for the block where the hand-off figure is on this side
+# of sign-off's: +1 where a later time gives the block more room, -1 where
+# an earlier one does
+BOUNDS = {
+    ("in", "bound_setup"): ("latest input arrival", -1),
+    ("in", "bound_hold"): ("earliest input arrival", +1),
+    ("out", "bound_setup"): ("output setup requirement", +1),
+    ("out", "bound_hold"): ("output hold requirement", -1),
+}
+
+
+def port_group(port):
+    prefix = port.split("_")[0]
+    return prefix if prefix in GROUPS else "resets"
+
+
 def check_sdc(args):
-    """Reads the project's constraints and the hand-off ones on the routed block."""
+    """Reads every bound of the hand-off constraints against sign-off's reading of the project's, at each corner."""
     timer = Timer(args.timer, args.work)
     views = Path(args.views)
-    failures = []
+    if args.handoff and len(args.modes) != 1:
+        raise CheckError("--handoff stands for the file of one mode: give exactly one of --modes")
+    sessions = []
     for mode in args.modes:
-        handoff = views / f"{TOP}_{mode}.sdc"
+        handoff = Path(args.handoff) if args.handoff else views / f"{TOP}_{mode}.sdc"
         project = Path(args.constraints) / f"{TOP}_{mode}.sdc"
         for path in (handoff, project):
             if not path.is_file():
                 raise CheckError(f"{path} is missing")
         for command in sdc_commands(handoff):
-            if command.startswith(("source ", "read_sdc ")) or "at_check_mean_arrival" in command:
+            if command.startswith(("source ", "read_sdc ")) or "at_mean_arrival" in command:
                 raise CheckError(f"{handoff} loads another file or calls at_mean_arrival: {command}")
 
-        # Both read with every corner loaded, as the hand-off file was written
-        figures = {}
-        for name, sdc in (("project", project), ("handoff", handoff)):
-            body = read_block(args, list(CORNERS)) + "set ::clock_tree_built 1\n"
-            body += f"read_sdc {tcl_word(sdc)}\n"
-            body += "".join(f"check_groups $figures {name}_{corner} {corner} 0\n" for corner in CORNERS)
-            found, _ = read_figures(timer.run(f"sdc_{mode}_{name}", body),
-                                    [f"{name}_{corner}" for corner in CORNERS], False)
-            figures.update(found)
+        # Each file with one corner loaded, as sign-off reads the project's
+        # and as a top reads the hand-off file at that corner
+        for corner in args.corners:
+            for name, sdc in (("signoff", project), ("handoff", handoff)):
+                body = read_block(args, [corner]) + "set ::clock_tree_built 1\n"
+                body += f"read_sdc {tcl_word(sdc)}\ncheck_bounds $figures {name}\ncheck_groups $figures {name} {{}} 0\n"
+                sessions.append((mode, corner, name, f"sdc_{mode}_{corner}_{name}", body))
 
-        # The project's constraints with one corner loaded, as sign-off reads them
-        for corner in CORNERS:
-            body = read_block(args, [corner]) + "set ::clock_tree_built 1\n"
-            body += f"read_sdc {tcl_word(project)}\ncheck_groups $figures alone_{corner} {{}} 0\n"
-            found, _ = read_figures(timer.run(f"sdc_{mode}_alone_{corner}", body), [f"alone_{corner}"], False)
-            figures.update(found)
+    def run(session):
+        mode, corner, name, stem, body = session
+        return read_figures(timer.run(stem, body), [name], False)[0]
 
-        for corner in CORNERS:
-            title = (f"mode {mode}, corner {corner}; hand-off constraints against the project's, "
-                     f"all corners loaded; slack in ns; tolerance {SDC_TOLERANCE_NS * 1000:.1f} ps")
-            failures += compare(title, figures, figures, "project", "hand-off", SDC_TOLERANCE_NS,
-                                group_rows(f"project_{corner}", f"handoff_{corner}", arrivals=False, worst=True))
-            title = (f"mode {mode}, corner {corner}; for information: the project's constraints with "
-                     f"this corner alone, as sign-off reads them, against the hand-off ones; slack in ns")
-            compare(title, figures, figures, "one corner", "hand-off", float("inf"),
-                    group_rows(f"alone_{corner}", f"handoff_{corner}", arrivals=False, worst=True))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        found = list(pool.map(run, sessions))
+    figures = {(mode, corner, name): result for (mode, corner, name, _, _), result in zip(sessions, found)}
+
+    failures = []
+    for mode in args.modes:
+        for corner in args.corners:
+            failures += compare_bounds(mode, corner, figures[(mode, corner, "signoff")], figures[(mode, corner, "handoff")])
+    return failures
+
+
+def compare_bounds(mode, corner, signoff, handoff):
+    """One table of bounds and one of slack; a hand-off figure looser than sign-off's fails."""
+    where = f"mode {mode}, corner {corner}"
+    failures = []
+    summary = {}
+    for (label, item, direction, quantity), first in sorted(signoff.items()):
+        if not item.startswith("bound "):
+            continue
+        port = item[6:]
+        name, side = BOUNDS[(direction, quantity)]
+        key = ("handoff", item, direction, quantity)
+        if key not in handoff:
+            raise CheckError(f"{where}: the hand-off session gave no figures for {port}")
+        second = handoff[key]
+        if first is None and second is None:
+            continue
+        if first is None:
+            # a bound that sign-off does not set can only tighten
+            continue
+        if second is None:
+            failures.append(f"{where}: {port} {name} {first:.4f} ns as signed off, none in the hand-off")
+            print(f"check_abstract: FAIL {failures[-1]}")
+            continue
+        looser = side * (second - first)
+        row = summary.setdefault((port_group(port), name), [0, None])
+        row[0] += 1
+        if row[1] is None or looser > row[1][0]:
+            row[1] = (looser, port, first, second)
+        if looser > SDC_TOLERANCE_NS:
+            failures.append(f"{where}: {port} {name} {second:.4f} ns in the hand-off, "
+                            f"{first:.4f} ns as signed off, {looser * 1000:.2f} ps looser")
+            print(f"check_abstract: FAIL {failures[-1]}")
+
+    print(f"{where}; each port's bound, hand-off constraints against the project's as sign-off reads them, "
+          f"both with this corner alone; ns; looser by more than {SDC_TOLERANCE_NS * 1000:.2f} ps fails")
+    print(f"{'port group':<11} {'bound':<25} {'ports':>5} {'loosest port':<15} {'signed off':>11} {'hand-off':>11} {'looser ps':>10}")
+    for (group, name), (count, (looser, port, first, second)) in sorted(summary.items()):
+        verdict = "FAIL" if looser > SDC_TOLERANCE_NS else ""
+        print(f"{group:<11} {name:<25} {count:>5} {port:<15} {first:>11.4f} {second:>11.4f} {looser * 1000:>+10.2f} {verdict}".rstrip())
+    print()
+
+    print(f"{where}; worst slack of each port group with the same readings; ns; more slack in the hand-off fails")
+    print(f"{'port group':<14} {'quantity':<27} {'signed off':>12} {'hand-off':>12} {'diff ps':>8}")
+    for signoff_key, handoff_key in group_rows("signoff", "handoff", arrivals=False, worst=True):
+        _, group, direction, quantity = signoff_key
+        if signoff_key not in signoff or handoff_key not in handoff:
+            raise CheckError(f"{where}: no slack for {group} {direction}")
+        first, second = signoff[signoff_key], handoff[handoff_key]
+        name = "worst of all" if group == "all" else f"{group}_ {'inputs' if direction == 'in' else 'outputs'}"
+        verdict, shown_diff = "", "-"
+        if first is not None and second is None:
+            verdict = "FAIL"
+        elif first is not None:
+            shown_diff = f"{(second - first) * 1000:+.1f}"
+            verdict = "FAIL" if second - first > SDC_TOLERANCE_NS else ""
+        shown = ["none" if item is None else f"{item:.4f}" for item in (first, second)]
+        print(f"{name:<14} {QUANTITIES[quantity]:<27} {shown[0]:>12} {shown[1]:>12} {shown_diff:>8} {verdict}".rstrip())
+        if verdict:
+            failures.append(f"{where}: {name} {QUANTITIES[quantity]} {shown[1]} in the hand-off, {shown[0]} as signed off")
+    print()
     return failures
 
 
@@ -738,6 +866,9 @@ def main():
     session_options(sdc)
     sdc.add_argument("--constraints", required=True, help="folder of the project's constraints")
     sdc.add_argument("--modes", nargs="+", default=["func", "shift"])
+    sdc.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    sdc.add_argument("--handoff", help="hand-off constraints to check in place of the views' own, for one mode")
+    sdc.add_argument("--jobs", type=int, default=1, help="sessions at once")
 
     lef = commands.add_parser("lef", help=check_lef.__doc__)
     lef.add_argument("lef")
