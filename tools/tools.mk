@@ -62,6 +62,16 @@ equivalence-layout: $(SYN_NETLIST) $(EQ_LAYOUT_NETLIST)
 	sed -e 's|@CELL_LIB@|$(realpath $(CELL_LIB_SLOW))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB_SLOW))|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/$(TOP)_layout.yaml.in > $(EQ_LAYOUT_REAL)/job.yaml
 	cd $(EQ_LAYOUT_REAL) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# $(call layout_equivalence,SYNTHESIS,LAYOUT,FOLDER,JOB): the check above on
+# other netlists, in a folder of its own. The ECO's job takes a clock gate
+# of the synthesis for the enable of its flops, since the layout keeps the
+# release's enables where a new synthesis gated them.
+layout_equivalence = rm -rf $(3) && mkdir -p $(3)/in \
+  && python3 scripts/strip_ports.py scan_out $(1) $(3)/in/synthesis.v \
+  && python3 scripts/strip_ports.py scan_out $(2) $(3)/in/layout.v \
+  && sed -e 's|@CELL_LIB@|$(realpath $(CELL_LIB_SLOW))|' -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB_SLOW))|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/$(4).yaml.in > $(3)/job.yaml \
+  || exit 1; (cd $(3) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1); status=$$?; tail -5 $(3)/run.log; exit $$status
+
 # place and route: $(call pnr_run,SCRIPT,LOG) runs one layout script
 pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 
