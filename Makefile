@@ -44,6 +44,7 @@ all: gds
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include tools/checks.mk
 
 # kit set-up
@@ -168,8 +169,10 @@ supply-drop: $(VIEWS_DEF) | sram
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# release 1.0 and then its ECO, release 1.1, each with its own checks
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks clock-report || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks clock-report || status=1; \
+	$(MAKE) eco-signoff || status=1; exit $$status
 
 # skew on the worst setup paths at slow and hold paths at fast, the hold
 # buffers that clock spread costs, and insertion delay by branch
@@ -224,38 +227,6 @@ floorplan-check: $(PLACED_DEF)
 no-512x64: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
 
-# release 1.1, a functional ECO on the routed database of 1.0
-# The patched copy of the sources is a project of its own under build/eco/src,
-# whose make synthesizes it and runs its checks. Copying keeps its build
-# folder, so a stage there is redone only when its inputs' content changes.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/residual_window.patch
-ECO_COPIED := Makefile design.json rtl tb model scripts tools flow constraints tests signoff doc
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SYN_NETLIST := $(ECO_SRC)/build/syn/$(TOP).v
-ECO_MAKE = $(MAKE) -C $(ECO_SRC) THREADS=$(THREADS) SIM_THREADS=$(SIM_THREADS)
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-
-$(STAMP_DIR)/eco_src.hash: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(ECO_COPIED)
-
-$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
-	mkdir -p $(ECO_SRC)/build
-	rsync -a --delete --exclude /build $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-$(ECO_DESIGN): $(ECO_SRC)/design.json scripts/eco_design.py
-	python3 scripts/eco_design.py $< -o $@
-
-eco-src: $(ECO_DESIGN)
-
-$(ECO_SYN_NETLIST): $(ECO_SRC)/design.json FORCE
-	$(ECO_MAKE) synth
-
-eco-synth: $(ECO_SYN_NETLIST)
-
 # what .ci/run calls
 ci:
 	bash scripts/ci_steps.sh
@@ -265,4 +236,4 @@ print-%:
 
 FORCE:
 
-.PHONY: eco-src eco-synth supply-drop flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: supply-drop flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE

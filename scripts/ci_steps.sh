@@ -30,6 +30,14 @@ step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,b
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
 step flow-result make flow-check
+step eco-selftest make eco-selftest
+step eco-checks-selftest make eco-checks-selftest
+step eco-route make eco-route THREADS="$THREADS"
+step eco-function make eco-function
+step eco-early make eco-early
+step eco-flow-result make eco-flow-check
+step eco-scan make eco-check-scan
+step eco-equivalence make eco-equivalence THREADS="$THREADS"
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step no-512x64 make no-512x64

@@ -1,0 +1,180 @@
+# Functional ECO on the signed-off layout, included by the Makefile after flow/flow.mk
+# The patched copy of the sources is synthesized as the release was, the new
+# logic of each changed endpoint is copied into the routed block of the
+# release, and the block is placed, routed and filled again with every other
+# cell held. Each stage restarts by the hash of its inputs, as in flow/flow.mk.
+
+ECO_PATCH := eco/residual_window.patch
+ECO_DIR := $(BUILD)/eco
+ECO_PNR_DIR := $(BUILD)/pnr/eco
+ECO_PATCH_FILE := $(ECO_DIR)/patch.txt
+ECO_START := $(PNR_DIR)/7_final.odb
+ECO_PLACED_DEF := $(ECO_PNR_DIR)/2_place.def
+ECO_ROUTE_RESULT := $(ECO_PNR_DIR)/3_route.odb
+ECO_ROUTED_NETLIST := $(ECO_PNR_DIR)/3_route.v
+ECO_FINAL_DEF := $(ECO_PNR_DIR)/4_final.def
+ECO_FINAL_NETLIST := $(ECO_PNR_DIR)/4_final.v
+ECO_GDS := $(ECO_PNR_DIR)/$(TOP).gds
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+# Patched copy of the sources
+# The copy is a project of its own under build/eco/src, whose make
+# synthesizes it with the release's script and constraints and runs its
+# checks. Copying keeps its build folder, so a stage there is redone only
+# when its inputs' content changes. Sign-off reads build/eco/design.json,
+# whose paths lead into the copy.
+ECO_SRC := $(ECO_DIR)/src
+ECO_COPIED := Makefile design.json rtl tb model scripts tools flow constraints tests signoff doc
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_NETLIST := $(ECO_SRC)/build/syn/$(TOP).v
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) THREADS=$(THREADS) SIM_THREADS=$(SIM_THREADS)
+
+$(STAMP_DIR)/eco_src.hash: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(ECO_COPIED)
+
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
+	mkdir -p $(ECO_SRC)/build
+	rsync -a --delete --exclude /build $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_DESIGN): $(ECO_SRC)/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $< -o $@
+
+$(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
+	$(ECO_MAKE) synth
+
+# Changed endpoints and the patch that brings their logic into the layout
+ECO_LIBERTY := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+$(ECO_DIR)/cones.hash: FORCE | $(ECO_NETLIST) $(FINAL_NETLIST)
+	@$(STAMP) $@ $(SYN_NETLIST) $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_cones.py $(ECO_LIBERTY)
+
+$(ECO_PATCH_FILE): $(ECO_DIR)/cones.hash
+	python3 scripts/eco_cones.py --old $(SYN_NETLIST) --new $(ECO_NETLIST) --layout $(FINAL_NETLIST) \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_DIR)/proof --report $(ECO_DIR)/endpoints.txt --patch $@ \
+	  > $(ECO_DIR)/cones.log 2>&1 || (tail -20 $(ECO_DIR)/cones.log; exit 1)
+	sed -n '/endpoints changed/p; /^[a-z_]* [0-9]*$$/p' $(ECO_DIR)/endpoints.txt
+
+# Layout stages
+ECO_COMMON := $(PNR_COMMON) flow/eco_common.tcl
+eco_env = FLOW_RUN_DIR=$(ECO_PNR_DIR) FLOW_ECO_START=$(ECO_START) FLOW_ECO_PATCH=$(ECO_PATCH_FILE) \
+  FLOW_SDC=$(SDC_FUNC) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS)
+
+# $(call eco_stage,STAGE,PREVIOUS,SCRIPT,INPUTS)
+define eco_stage
+$(ECO_PNR_DIR)/$(1).hash: FORCE | $(2)
+	@$(STAMP) --settings "$(PNR_TOOL) $(TOP)" $$@ $(4) flow/$(3).tcl $(ECO_COMMON)
+
+$(ECO_PNR_DIR)/$(1).odb: $(ECO_PNR_DIR)/$(1).hash | $(2)
+	mkdir -p $(ECO_PNR_DIR)
+	$(eco_env) $$(call pnr_run,flow/$(3).tcl,$(ECO_PNR_DIR)/$(1).log) > /dev/null || (tail -20 $(ECO_PNR_DIR)/$(1).log; exit 1)
+	grep '^eco:' $(ECO_PNR_DIR)/$(1).log | grep -v 'on clock leaf' || true
+endef
+
+$(eval $(call eco_stage,1_patch,$(ECO_PATCH_FILE) $(ECO_START),eco_patch,$(ECO_PATCH_FILE) $(PNR_DIR)/7_final.hash))
+$(eval $(call eco_stage,2_place,$(ECO_PNR_DIR)/1_patch.odb,eco_place,$(ECO_PNR_DIR)/1_patch.hash))
+$(eval $(call eco_stage,3_route,$(ECO_PNR_DIR)/2_place.odb,eco_route,$(ECO_PNR_DIR)/2_place.hash))
+$(eval $(call eco_stage,4_final,$(ECO_PNR_DIR)/3_route.odb,eco_finish,$(ECO_PNR_DIR)/3_route.hash))
+
+$(ECO_PLACED_DEF): $(ECO_PNR_DIR)/2_place.odb ;
+$(ECO_ROUTED_NETLIST): $(ECO_ROUTE_RESULT) ;
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_PNR_DIR)/4_final.odb ;
+
+# GDS, merged as the release's
+$(ECO_GDS): $(ECO_FINAL_DEF) scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(ECO_FINAL_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
+	  --map $(PLATFORM_DIR)/sg13g2.map \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  --gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+	  --top $(TOP) -o $@
+
+eco-sources: $(ECO_DESIGN)
+eco-synth: $(ECO_NETLIST)
+eco-cones: $(ECO_PATCH_FILE)
+eco-place: $(ECO_PNR_DIR)/2_place.odb
+eco-route: $(ECO_ROUTE_RESULT)
+eco: $(ECO_GDS)
+
+# Checks of the ECO's layout: the flow's figures, the placed block early,
+# the scan shift through every chain, and the layout netlist against the
+# synthesized one. Each takes the routed block where the final one is not
+# asked for, so that CI can stop at the route.
+ECO_CHECK_NETLIST ?= $(ECO_ROUTED_NETLIST)
+ECO_CHECK_METRICS ?= $(ECO_PNR_DIR)/3_route.metrics $(wildcard $(ECO_PNR_DIR)/4_final.metrics)
+
+eco-flow-check: $(ECO_CHECK_NETLIST)
+	python3 scripts/check_flow_result.py $(ECO_CHECK_METRICS) --netlist $(ECO_CHECK_NETLIST)
+
+eco-early: $(ECO_PLACED_DEF) $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_PLACED_DEF)
+
+eco-check-scan: $(ECO_CHECK_NETLIST)
+	$(MAKE) check-scan CHECK_FINAL_NETLIST=$(ECO_CHECK_NETLIST) CHECK_STITCH_REPORT=$(ECO_PNR_DIR)/scan_chains.txt
+
+eco-equivalence: $(ECO_NETLIST) $(ECO_CHECK_NETLIST)
+	$(call layout_equivalence,$(ECO_NETLIST),$(ECO_CHECK_NETLIST),$(realpath $(BUILD))/eq_eco,$(TOP)_eco)
+
+# The cone tool on small netlists: the changed endpoints of new.v as
+# expected, and new_gated.v refused, since its new flop needs a clock gate
+# that the layout lacks.
+ECO_CASES := tests/cases/eco
+ECO_SELFTEST_DIR = $(ECO_DIR)/selftest
+eco_cones_case = python3 scripts/eco_cones.py --old $(ECO_CASES)/old.v --new $(ECO_CASES)/$(1) --layout $(ECO_CASES)/layout.v \
+  $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_SELFTEST_DIR)/proof --report $(ECO_SELFTEST_DIR)/$(2).txt --patch $(ECO_SELFTEST_DIR)/$(2).patch
+
+eco-selftest: sram
+	mkdir -p $(ECO_SELFTEST_DIR)
+	$(call eco_cones_case,new.v,good) > $(ECO_SELFTEST_DIR)/good.out
+	sed -n '/^The same/,/^endpoints_changed/p' $(ECO_SELFTEST_DIR)/good.txt | grep -v '^The same\|^proof\|^patch\|^endpoints_changed' | diff - $(ECO_CASES)/expected_endpoints.txt
+	$(call expect_failure,$(call eco_cones_case,new_gated.v,gated),$(ECO_SELFTEST_DIR)/gated.out,a new clock gate)
+
+# The project's own checks on the ECO's final layout. The four-state and
+# idle power checks run in the patched copy, whose benches know the window.
+ECO_FINAL_CHECKS := eco-check-xprop eco-check-scan eco-check-idle-power eco-size eco-no-512x64 eco-floorplan-check eco-flow-check
+
+eco-check-xprop: $(ECO_FINAL_NETLIST)
+	$(ECO_MAKE) check-xprop CHECK_FINAL_NETLIST=$(abspath $(ECO_FINAL_NETLIST))
+
+eco-check-idle-power: $(ECO_FINAL_NETLIST)
+	$(ECO_MAKE) check-idle-power CHECK_FINAL_NETLIST=$(abspath $(ECO_FINAL_NETLIST))
+
+eco-size: $(ECO_NETLIST)
+	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(ECO_NETLIST)
+
+eco-no-512x64: $(ECO_GDS) | sram
+	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(ECO_NETLIST) $(wildcard $(ECO_PNR_DIR)/*.def $(ECO_PNR_DIR)/*.v) $(ECO_GDS)
+
+eco-floorplan-check: $(ECO_PLACED_DEF)
+	python3 scripts/check_floorplan.py $(ECO_PLACED_DEF)
+
+eco-checks: $(ECO_GDS)
+	status=0; for check in $(ECO_FINAL_CHECKS); do \
+	  $(MAKE) $$check ECO_CHECK_NETLIST=$(ECO_FINAL_NETLIST) || { echo "$$check: FAIL"; status=1; }; \
+	done; exit $$status
+
+# The window's four-state case must fail the patched check.
+eco-checks-selftest: $(ECO_SRC)/design.json | sram
+	mkdir -p $(ECO_DIR)/selftest
+	$(call expect_failure,python3 $(ECO_SRC)/scripts/check_xprop.py --simulator "$(CHECK_SIM)" \
+	  --bench $(ECO_SRC)/tb/checks/cvo_xprop_tb.sv $(CHECK_MODEL_ARGS) --label bad --log $(ECO_DIR)/selftest/xprop_window.log \
+	  tests/cases/checks/xprop_window_unknown.v,$(ECO_DIR)/selftest/xprop_window.out,reg_rdata unknown)
+
+# the patched sources' bench, coverage and mutants, as CI runs them
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-function
+
+# hand-off views of release 1.1, from the ECO's database
+ECO_VIEWS = VIEWS_DEF=$(ECO_FINAL_DEF) VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_DIR)/views
+
+eco-views: $(ECO_GDS)
+	$(MAKE) views $(ECO_VIEWS)
+
+eco-abstract-check: | sram
+	$(MAKE) abstract-check $(ECO_VIEWS)
+
+eco-signoff: $(ECO_GDS) $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) eco-checks eco-views eco-abstract-check || status=1; exit $$status
+
+.PHONY: eco-function eco-check-xprop eco-check-idle-power eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-checks-selftest eco-views eco-abstract-check eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-early eco-check-scan eco-equivalence eco-signoff
