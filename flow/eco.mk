@@ -94,17 +94,29 @@ eco-synth: $(ECO_NETLIST)
 eco-cones: $(ECO_PATCH_FILE)
 eco-place: $(ECO_PNR_DIR)/2_place.odb
 eco-route: $(ECO_ROUTE_RESULT)
+eco-final: $(ECO_FINAL_DEF)
 eco: $(ECO_GDS)
+
+# the added and removed cells over the block, and the layout picture
+ECO_PICTURES := $(ECO_PNR_DIR)/$(TOP)_eco_cells.png $(ECO_PNR_DIR)/$(TOP).png
+
+$(ECO_PNR_DIR)/$(TOP)_eco_cells.png: $(ECO_FINAL_DEF) scripts/eco_picture.py | sram
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_DEF) $(ECO_FINAL_DEF) --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef -o $@
+
+$(ECO_PNR_DIR)/$(TOP).png: $(ECO_GDS) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_GDS) --layers $(PLATFORM_DIR)/sg13g2.lyp -o $@
+
+eco-picture: $(ECO_PICTURES)
 
 # Checks of the ECO's layout: the flow's figures, the placed block early,
 # the scan shift through every chain, and the layout netlist against the
-# synthesized one. Each takes the routed block where the final one is not
-# asked for, so that CI can stop at the route.
+# synthesized one. Scan and equivalence take the routed netlist unless
+# ECO_CHECK_NETLIST names the final one.
 ECO_CHECK_NETLIST ?= $(ECO_ROUTED_NETLIST)
-ECO_CHECK_METRICS ?= $(ECO_PNR_DIR)/3_route.metrics $(wildcard $(ECO_PNR_DIR)/4_final.metrics)
 
-eco-flow-check: $(ECO_CHECK_NETLIST)
-	python3 scripts/check_flow_result.py $(ECO_CHECK_METRICS) --netlist $(ECO_CHECK_NETLIST)
+# The unrouted count comes from the final stage, so the flow's check reads it.
+eco-flow-check: $(ECO_FINAL_NETLIST)
+	python3 scripts/check_flow_result.py $(ECO_PNR_DIR)/3_route.metrics $(ECO_PNR_DIR)/4_final.metrics --netlist $(ECO_FINAL_NETLIST)
 
 eco-early: $(ECO_PLACED_DEF) $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_PLACED_DEF)
@@ -177,4 +189,4 @@ eco-signoff: $(ECO_GDS) $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) eco-checks eco-views eco-abstract-check || status=1; exit $$status
 
-.PHONY: eco-function eco-check-xprop eco-check-idle-power eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-checks-selftest eco-views eco-abstract-check eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-early eco-check-scan eco-equivalence eco-signoff
+.PHONY: eco-final eco-picture eco-function eco-check-xprop eco-check-idle-power eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-checks-selftest eco-views eco-abstract-check eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-early eco-check-scan eco-equivalence eco-signoff

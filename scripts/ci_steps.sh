@@ -32,7 +32,7 @@ step layout make final THREADS="$THREADS"
 step flow-result make flow-check
 step eco-selftest make eco-selftest
 step eco-checks-selftest make eco-checks-selftest
-step eco-route make eco-route THREADS="$THREADS"
+step eco-route make eco-final THREADS="$THREADS"
 step eco-function make eco-function
 step eco-early make eco-early
 step eco-flow-result make eco-flow-check
