@@ -176,9 +176,11 @@ those of the 1.1 sources, which ``eco/residual_window.patch`` gives.
      - New capture flops clocked from the root gate would be clocked about
        1 ns before the memory's clock pin.
      - medium
-     - The ECO connects every new flop to the clock leaf of an existing
-       flop on the same gated clock, found by query: the new capture bits to
-       the leaf of the existing residual capture bits.
+     - The ECO connects every new flop to a clock leaf of the tree of the
+       gate that clocks it in the new netlist, found by query: first the leaf
+       of an existing flop of that gate (the residual capture bits for the
+       new capture bits), and after legalization the nearest leaf of the
+       same tree with room, or a copy of its leaf buffer beside the flop.
      - ECO run record, section Timing (setup and hold on the memory to
        capture paths at both corners); sign-off ``clock_tree`` and timing
        on the ECO's layout

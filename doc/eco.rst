@@ -137,6 +137,16 @@ dont_touch, because the repair otherwise shifts neighbours of the buffers
 it inserts by a site. New cells start at the mean place of their placed
 neighbours, where a macro pin counts at its own place and four times over.
 
+The patch stage chooses each new flop's clock leaf before legalization, and
+the placer can take a flop far from it. On the first whole sign-off of the
+ECO this broke the clock slew limit at 19 clock pins (410.58 ps against
+150 ps at typical, ``u_memories.residual_capture[9]``). The placement stage
+therefore looks at each new flop again after legalization. One farther than
+60 um from its leaf buffer joins the nearest leaf of the same tree that has
+room under the fan-out of eight, or a copy of its own leaf buffer, fed from
+the same net and placed beside it. On the residual window patch all 55 new
+flops moved and 31 leaf buffers were copied.
+
 The rows beside the residual memory are full, so the detailed placer took
 some new capture flops up to 490 um from their macro pins. The routed slack
 of such a path read up to 0.55 ns below its estimate at placement, so the
@@ -171,11 +181,21 @@ Checks and sign-off
      - the ECO's layout netlist against its synthesized netlist, register
        by register, with library clock gates taken as enables because the
        layout keeps the enables of 1.0 where the new synthesis gated them
+   * - ``make eco-function``
+     - sign-off's bench, coverage and mutants on the patched sources
+   * - ``make eco-checks``
+     - the project's own checks on the ECO's final layout (Cherbourg-VO
+       project checks)
+   * - ``make eco-views``, ``make eco-abstract-check``
+     - the hand-off views of release 1.1 from the ECO's database, and their
+       check against it
    * - ``make eco-signoff``
-     - sign-off with ``signoff/cherbourg_vo_eco.toml``
+     - sign-off with ``signoff/cherbourg_vo_eco.toml``, then the three
+       targets above
 
-The sign-off configuration has the same locked limits as 1.0, the patched
-copy's ``design.json`` and netlist, and a ``[frozen]`` table on the 1.0 DEF
+The sign-off configuration has the same locked limits and shared settings
+as 1.0 (``signoff/cherbourg_vo.common.toml``), the patched copy's design
+description (``build/eco/design.json``) and netlist, and a ``[frozen]`` table on the 1.0 DEF
 that keeps ports, pins, pin order, outline and placement. The cells that the
 sweep removed are its only exceptions, written by the patch stage into
 ``build/pnr/eco/frozen_except.toml``, which the configuration includes.
