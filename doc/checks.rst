@@ -36,6 +36,18 @@ open. We answer each with a make target of our own. The rules are in
      - each check fails on its bad input, and the scan check passes on a small
        good netlist
 
+Release 1.1 runs the same checks on the ECO's final layout with the rules
+of ``flow/eco.mk``. ``make eco-checks`` takes the four-state and idle power
+checks in the patched copy of the sources under ``build/eco/src``, whose
+benches know the residual window, and the scan, size, 512x64, floorplan
+and flow-result checks on the ECO's netlists and DEFs. The patched X check
+also fails when ``reg_rdata`` is unknown while ``reg_ack`` is high after a
+window read, or when no window read was made, and ``make
+eco-checks-selftest`` shows it failing on
+``tests/cases/checks/xprop_window_unknown.v``. ``make eco-selftest`` tries
+the ECO's cone tool on the small netlists of ``tests/cases/eco``, and
+``make eco-abstract-check`` checks the views of the ECO's database.
+
 Every check fails when it cannot run. A missing file, a simulator or timer
 that crashes or ends with a non-zero status, a run that stops before the
 bench's last line, a report section that is not found, and a run longer than

@@ -142,10 +142,12 @@ the placer can take a flop far from it. On the first whole sign-off of the
 ECO this broke the clock slew limit at 19 clock pins (410.58 ps against
 150 ps at typical, ``u_memories.residual_capture[9]``). The placement stage
 therefore looks at each new flop again after legalization. One farther than
-60 um from its leaf buffer joins the nearest leaf of the same tree that has
+120 um from its leaf buffer joins the nearest leaf of the same tree that has
 room under the fan-out of eight, or a copy of its own leaf buffer, fed from
 the same net and placed beside it. On the residual window patch all 55 new
-flops moved and 31 leaf buffers were copied.
+flops moved and 19 leaf buffers were copied. Each copy is fed from the
+nearest net with room at the level that feeds the leaves, so that its flops
+keep their latency and no clock net goes over the fan-out limit.
 
 The rows beside the residual memory are full, so the detailed placer took
 some new capture flops up to 490 um from their macro pins. The routed slack
@@ -205,71 +207,8 @@ recorded as goals without a bound.
 Run on the residual window patch
 --------------------------------
 
-These figures come from the stage's first runs at four threads, on a patch
-whose RTL equals that of ``eco/residual_window.patch``. ``make eco`` on the
-committed patch at eight threads gave the same cells added, removed and
-resized and the same nets routed again. The run took 2 minutes 18 seconds
-from an empty ECO folder at four threads, with the 1.0 layout built: about
-25 s for the copy and synthesis, 60 s for the cones, 30 s for the layout
-stages and 27 s for the GDS. The sign-off figures of the release are in the
-run record of release 1.1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - endpoints changed
-     - 108: 53 functions (32 read data bits, 9 address, 8 write data, chip
-       and read enables of the residual memory, the read gate's enable, the
-       acknowledge) and 55 new registers
-   * - logic cells copied, layout nets reused
-     - 372, 317
-   * - flops added
-     - 55 (25 capture bits, 16 pass count, 10 track count, 4 control), on
-       existing clock leaves
-   * - cells added, removed, resized, moved
-     - 636, 262, 0, 0
-   * - nets routed again
-     - 1,044 by the stage; sign-off counted 1,547 with the neighbours that
-       the router rewired
-   * - router violations, antenna nets, unrouted nets
-     - 0, 0, 0
-   * - flow's slack after route, setup at slow, hold at fast
-     - 0.442 ns, 0.092 ns (1.0: 0.442 ns, 0.127 ns)
-   * - sign-off slack, setup, hold
-     - 0.391 ns, 0.107 ns (1.0: 0.391 ns, 0.107 ns)
-
-The new paths at the slow corner, with placement estimates at the ECO's
-placement and extracted parasitics after the route:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - at placement
-     - routed
-   * - register port to the memory's address (``set_max_delay``)
-     - 5.475 ns
-     - 5.779 ns
-   * - register unit to the memory's chip enable
-     - 2.322 ns
-     - 2.635 ns
-   * - memory output to the capture register
-     - 0.724 ns
-     - 0.570 ns
-   * - capture register to the read data register
-     - 2.278 ns
-     - 2.790 ns
-   * - memory output to the capture register, hold at fast
-     - 1.648 ns
-     - 1.908 ns
-   * - capture register to the read data register, hold at fast
-     - 0.694 ns
-     - 0.575 ns
-
-The worst path into the memory's address is still the refinement's read
-(1.771 ns routed). The flow's worst hold slack at the fast corner is on a new
-path, from ``u_frame_control.frame_number[4]`` into the memory's spare write
-data bit 22 (0.092 ns, repaired to the 0.08 ns margin with the SRAM's extra
-0.1 ns of hold uncertainty).
+``make eco`` takes about a minute from the 1.0 layout at eight threads once
+the copy is synthesized, and about two and a half from an empty ECO folder.
+The run record of release 1.1 gives its figures: the endpoints and cells
+that changed, the nets routed again, the new paths at placement and after
+the route, and the whole block's timing before and after.

@@ -179,9 +179,12 @@ slow corner, about 0.26 A over some 3 mm2 of cells. A rail segment between
 two via stacks then carries about 50 uA, which drops about 0.15 mV in the
 rail (0.135 ohm per square) and 0.45 mV in a via stack of four 10-cut levels
 (about 9 ohm). What the analysis finds beyond that comes from clusters of busy
-cells. Fed from the TopMetal1 pins, it reads a worst drop of 12.7 mV (1.2%)
-on VDD and 17.8 mV (1.7%) on VSS. The drop at the workload's power is left to
-sign-off.
+cells. The flow's own analysis at an early layout read 12.7 mV (1.2%) on VDD
+and 17.8 mV (1.7%) on VSS, but it used the estimation resistances that the
+flow keeps in its database, three to ten times the kit's on Metal1 to
+Metal3. With the kit's resistances and the workload's activity, ``make
+supply-drop`` reads at most 0.684 mV on VDD and 1.293 mV on VSS (fast
+corner), as the integration notes give in their section Supply.
 
 Clock tree
 ----------

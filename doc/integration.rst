@@ -18,6 +18,14 @@ from ``make views``, ``make abstract-check`` and ``make clock-paths`` on the
 same layout, whose routed DEF is byte for byte the one that sign-off read.
 Each section names the run behind its figures.
 
+Release 1.1 is the same block after a functional ECO on that routed
+database (Functional ECO on the routed block). Ports, pins, outline and the
+place of every unchanged cell are those of 1.0, so this note holds for it
+too, with the residual window added to the register port. Its views come
+from ``make eco-views``, which runs ``make views`` on the ECO's routed DEF
+into ``build/eco/views/``, and ``make eco-abstract-check`` checks them. The
+run record of release 1.1 gives the figures that the ECO moved.
+
 Views
 -----
 
