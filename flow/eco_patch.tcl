@@ -338,13 +338,63 @@ foreach name [lsort [concat [array names flop_peers] [array names moved_peers]]]
   }
 }
 
-# Scan: each new flop takes the scan enable of the nearest scan flop and goes
-# into that flop's chain just ahead of it
+# Scan: each new flop goes into one of the shortest chains of its domain,
+# just ahead of the nearest flop there, and takes that flop's scan enable.
+# Taking the nearest chain instead put the 55 flops of the residual window
+# on a few chains and broke the chains' balance.
 set scan_masters [dict values $scan_flop_map]
-proc nearest_scan_flop {point peers} {
+# A chain traced back from its scan output
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $::scan_masters [[$inst getMaster] getName]] >= 0} {
+      return $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  error "eco: scan net [$net getName] is too deep"
+}
+
+
+set chain_members [dict create]
+set chain_domain [dict create]
+set flop_chain [dict create]
+set old_report [open [file join [file dirname $eco_start_db] scan_chains.txt] r]
+while {[gets $old_report line] >= 0} {
+  lassign $line word chain domain
+  set members {}
+  set flop [chain_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  while {$flop ne ""} {
+    lappend members $flop
+    dict set flop_chain [$flop getName] $chain
+    set flop [chain_driver [[$flop findITerm SCD] getNet]]
+  }
+  dict set chain_members $chain $members
+  dict set chain_domain $chain $domain
+}
+close $old_report
+
+proc shortest_chain_flop {point domain} {
+  set shortest ""
+  dict for {chain members} $::chain_members {
+    if {[dict get $::chain_domain $chain] eq $domain
+        && ($shortest eq "" || [llength $members] < [llength [dict get $::chain_members $shortest]])} {
+      set shortest $chain
+    }
+  }
   set best ""
-  foreach peer $peers {
-    set other [[ord::get_db_block] findInst $peer]
+  foreach other [dict get $::chain_members $shortest] {
     lassign [location $other] x y
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -352,12 +402,17 @@ proc nearest_scan_flop {point peers} {
       set best_distance $distance
     }
   }
-  return $best
+  return [list $shortest $best]
 }
 
 foreach name [lsort [array names flop_peers]] {
   set inst [$block findInst $name]
-  set next [nearest_scan_flop [dict get $placed $inst] $flop_peers($name)]
+  set peer [lindex $flop_peers($name) 0]
+  if {![dict exists $flop_chain $peer]} {
+    error "eco: clock peer $peer of $name is in no scan chain"
+  }
+  set domain [dict get $chain_domain [dict get $flop_chain $peer]]
+  lassign [shortest_chain_flop [dict get $placed $inst] $domain] chain next
   set scan_data [$next findITerm SCD]
   set chain_net [$scan_data getNet]
   [$inst findITerm SCD] connect $chain_net
@@ -366,7 +421,9 @@ foreach name [lsort [array names flop_peers]] {
   $scan_data connect [[$inst findITerm Q] getNet]
   touch $chain_net
   touch [[$next findITerm SCE] getNet]
-  puts "eco: $name on clock leaf $clock_leaf($name), in the scan chain ahead of [$next getName]"
+  dict lappend chain_members $chain $inst
+  dict set flop_chain $name $chain
+  puts "eco: $name on clock leaf $clock_leaf($name), in scan chain $chain ahead of [$next getName]"
 }
 
 # Sweep: logic of the start block that drives nothing, in rounds
@@ -478,29 +535,6 @@ foreach tie [array names tied] {
   $tie setPlacementStatus PLACED
 }
 global_connect
-
-# Scan chains as they now run, traced back from each scan output
-proc chain_driver {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
-      return ""
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "eco: scan net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    if {[lsearch -exact $::scan_masters [[$inst getMaster] getName]] >= 0} {
-      return $inst
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  error "eco: scan net [$net getName] is too deep"
-}
 
 set old_report [open [file join [file dirname $eco_start_db] scan_chains.txt] r]
 set report [open $run_dir/scan_chains.txt w]
