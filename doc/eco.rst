@@ -106,11 +106,12 @@ of the block on the same clock gate, preferring the registers whose names
 share the longest start with the new one (the new capture flops take the
 leaves of ``u_memories.residual_capture*`` first), and never a leaf that
 already drives eight sinks. Where every such leaf is full, the nearest leaf
-buffer is copied with the same input. The scan enable is that of the
-nearest scan flop on the same clock, and the new flop enters that flop's
-chain just ahead of it, so no chain changes its first or last flop. The
-stage writes ``scan_chains.txt`` again, traced from each scan output, for
-the scan check.
+buffer is copied with the same input. Each new flop goes into one of the
+shortest chains of its clock domain, just ahead of the nearest flop of that
+chain, and takes that flop's scan enable, so the chains stay balanced and
+no chain changes its first or last flop. The stage writes
+``scan_chains.txt`` again, traced from each scan output, for the scan
+check.
 
 A register whose next state changed keeps its clock where the new D input
 alone gives the new next state under the clock gates that it already has,

@@ -21,14 +21,15 @@ it off with every own check passing::
 
     SIGNOFF PASS cherbourg_vo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Its ECO then failed one check, clock slew, which the next section gives
-with its fix. The same checkout was brought to b979409, which changes the
-ECO's placement stage and documents only, and ran::
-
-    make eco-signoff SIGNOFF_FLAGS=--record
-
-The ECO stages restarted at the placement, and the sign-off of the ECO,
-its own checks, its views and their check followed::
+Its ECO then failed one check, clock slew. The same checkout was brought to
+b979409, whose placement stage fixes it, and ran ``make eco-signoff
+SIGNOFF_FLAGS=--record``. That ended ``SIGNOFF PASS cherbourg_vo_eco: 30
+passed`` (setup +0.123 ns), but the floorplan check among the own checks
+failed the chains' balance. The next section gives both failures and their
+fixes. Brought to 36225e2, whose patch stage fixes the balance, the same
+checkout ran ``make eco-signoff SIGNOFF_FLAGS=--record`` again. The ECO
+stages restarted at the patch, and the sign-off of the ECO, its own
+checks, its views and their check followed::
 
     PASS  frozen       6 of 6 items passed
             note: placement: frozen.except allows 262 changes
@@ -36,11 +37,11 @@ its own checks, its views and their check followed::
     PASS  clocks       16 of 16 items passed
     PASS  slack        36 of 36 items passed
     PASS  goals        2 of 2 items passed
-            note: cells_added = 640, with no bound
+            note: cells_added = 732, with no bound
             note: cells_removed = 262, with no bound
             note: cells_resized = 0, with no bound
             note: cells_moved = 0, with no bound
-            note: nets_rerouted = 1568, with no bound
+            note: nets_rerouted = 1754, with no bound
     SIGNOFF PASS cherbourg_vo_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
     PASS layout: 6021 clock edges, no unknown control output, 8 result words, 2 window reads with known data
@@ -48,31 +49,20 @@ its own checks, its views and their check followed::
     idle / busy standard-cell power: 3.5% (limit 15%)
     PASS idle power
     check_no_512x64: PASS, 200 files
-    FAIL scan: core chains hold 1092 to 1117 flops, not balanced
-    check_floorplan: 1 failures
+    check_floorplan: all targets held
     PASS flow result
-
-The floorplan check failed its scan balance. The ECO stitches each new flop
-into the chain of its nearest scan flop, ahead of it, so the 55 new flops
-fell on few chains: the core chains hold 1,092 to 1,117 flops, where the
-check allows a spread of 1% of the longest (11). Every chain still shifts
-(the scan check above), and shift setup is +24.45 ns. The miss stands in
-signoff/pending. Because the failing check stopped ``make eco-signoff``
-before the views, ``make eco-views eco-abstract-check`` ran after it in the
-same checkout, on the ECO's database. They passed::
-
     check_abstract: PASS lef
     check_abstract: PASS sdc
     check_abstract: PASS timing
 
-The timing views lie within 8.6 ps (slow), 7.0 ps (typical) and 5.6 ps
-(fast) of flat timing of the routed block, and no bound of the hand-off SDC
-is looser than sign-off's at any corner.
+The timing views of the ECO's database lie within 8.6 ps (slow), 7.0 ps
+(typical) and 5.6 ps (fast) of flat timing of the routed block, and no
+bound of the hand-off SDC is looser than sign-off's at any corner.
 
-The ECO's routed DEF (SHA-256 e03452e3...) was the same as in the
+The ECO's routed DEF (SHA-256 ae3519b4...) was the same as in the
 development checkout. The recorded figures of both configurations are in
 runs/signoff.csv; the record check compares them from the next run on. CI
-(``.ci/run`` from a fresh clone of b979409 with an empty HOME) passed 25
+(``.ci/run`` from a fresh clone of 36225e2 with an empty HOME) passed 25
 steps and failed none in 19 minutes.
 
 The RTL and the benches
@@ -127,14 +117,14 @@ equivalence proofs confirm.
    * - figure
      - value
    * - cells added
-     - 640 (372 logic cells copied from the new netlist, 55 flops, 25 tie
-       cells, 19 clock leaf buffers, repair buffers)
+     - 732 (372 logic cells copied from the new netlist, 55 flops, 25 tie
+       cells, 19 clock leaf buffers, and repair and hold buffers)
    * - cells removed
      - 262, the old logic of the changed endpoints
    * - cells resized, cells moved
      - 0, 0
    * - nets routed again
-     - 1,060 by the stage; sign-off counts 1,568, with the neighbours
+     - 1,219 by the stage; sign-off counts 1,754, with the neighbours
        that the router rewired
    * - router violations, antenna nets, unrouted nets
      - 0, 0, 0
@@ -161,29 +151,27 @@ at the ECO's placement and after its route (``2_place.paths.rpt``,
      - slack routed
    * - register port's held address to the memory's address
        (``set_max_delay`` of the crossing)
-     - 5.713 ns
-     - 5.980 ns
+     - 5.764 ns
+     - 5.957 ns
    * - register unit to the memory's chip enable
-     - 2.667 ns
-     - 2.686 ns
+     - 2.541 ns
+     - 2.695 ns
    * - memory output to the capture register
-     - 0.130 ns
-     - 0.217 ns
+     - 0.287 ns
+     - 0.389 ns
    * - capture register to the read data register
-     - 2.211 ns
-     - 2.845 ns
+     - 2.194 ns
+     - 3.151 ns
    * - memory output to the capture register, hold at fast
-     - 1.804 ns
-     - 1.891 ns
+     - 1.819 ns
+     - 1.892 ns
    * - capture register to the read data register, hold at fast
-     - 0.464 ns
-     - 0.461 ns
+     - 0.463 ns
+     - 0.474 ns
 
 The worst path into the memory's address stays the refinement's read
-(1.553 ns routed). The memory-to-capture path is now the block's worst
-setup path: the capture flops stand up to 490 um from the memory's pins,
-since the rows beside it are full, and they are clocked by leaf copies
-beside them. At placement the block's worst setup slack read -0.061 ns, on
+(1.814 ns routed). The capture flops stand up to 490 um from the memory's pins, since the
+rows beside it are full, and they are clocked by leaf copies beside them. At placement the block's worst setup slack read -0.061 ns, on
 a path that the route then closed. The whole block, before and after:
 
 .. list-table::
@@ -194,26 +182,38 @@ a path that the route then closed. The whole block, before and after:
      - release 1.1
    * - sign-off setup slack at slow
      - +0.391 ns
-     - +0.123 ns
+     - +0.320 ns
    * - sign-off hold slack at fast
      - +0.107 ns
-     - +0.107 ns
+     - +0.100 ns
    * - flow's setup slack after route, slow
      - +0.442 ns
-     - +0.217 ns (4_final)
+     - +0.389 ns (4_final)
    * - flow's hold slack after route, fast
      - +0.127 ns
-     - +0.104 ns (4_final)
+     - +0.071 ns (4_final)
    * - workload power
      - 94.0 mW
-     - 94.8 mW
+     - 95.0 mW
    * - static drop (sign-off, typical)
      - 1.15 mV
-     - 1.117 mV
+     - 1.116 mV
 
 What failed on the way
 ----------------------
 
+- The sign-off of b979409 passed, but the floorplan check failed the
+  chains' balance::
+
+      FAIL scan: core chains hold 1092 to 1117 flops, not balanced
+
+  The patch stage had put each new flop into the chain of its nearest scan
+  flop, so the 55 flops fell on a few chains, where the check allows a
+  spread of 1% of the longest chain (11 flops). Each new flop now goes
+  ahead of the nearest flop of one of the shortest chains of its domain,
+  and the core chains hold 1,095 to 1,096 flops. The longer scan wires took
+  hold buffers (732 cells added, against 640), and sign-off's setup slack
+  rose from +0.123 ns to +0.320 ns, since the placement changed with them.
 - The first whole sign-off of the ECO (clean checkout of c555d38) failed
   one check, clock slew at 19 pins::
 
@@ -351,7 +351,6 @@ the rule and ties each new constant pin by a cell of its own.
 Not checked
 -----------
 
-- The scan balance of the ECO's chains, above.
 - DRC ran without the kit's extra rules, as for 1.0.
 - The block has not been placed in the processor's top.
 - The window's pass count wrapping at 65,536 is not tested, and a window
@@ -360,8 +359,7 @@ Not checked
 - One mutant in the new logic survives in extra draws (the window's read
   request held high at the memory's read enable, adding reads that no
   output uses).
-- The ECO's sign-off setup slack is +0.123 ns, against +0.391 ns in 1.0,
-  on the memory-to-capture path of the new capture flops, which the full
-  rows beside the memory pushed away from it.
+- The ECO's sign-off setup slack is +0.320 ns, against +0.391 ns in 1.0,
+  and its hold slack +0.100 ns against +0.107 ns.
 - The ECO stage's final-stage script repeats most of the main flow's, since
   the 1.0 scripts stay as they are.

@@ -7,4 +7,5 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-22,one-lane,synthesis at one lane (the chosen count),111989,7_final,0.458,0.422,0.00,0.010,156,0,2980356,0.713,runs/2026-12-22-one-lane.rst
 2026-12-22,signoff-1,synthesis at one lane with gated scan outputs (commit 051559c),111989,7_final,0.323,0.269,0.00,0.038,101,0,2977214,0.712,runs/2026-12-22-signoff.rst
 2026-12-22,closure,synthesis at one lane with the frame and register gates (commit 2c535a3),112203,7_final,0.472,0.442,0.00,0.127,85,0,3066493,0.733,runs/2026-12-22-closure.rst
-2026-12-22,eco-1.1,release 1.1 patch on the 1.0 routed block (commit b979409),139477,4_final,-0.061,0.217,0.00,0.104,,0,3073259,0.735,runs/2026-12-22-release-1.1.rst
+2026-12-22,eco-1.1-b,release 1.1 patch on the 1.0 routed block (commit b979409),139477,4_final,-0.061,0.217,0.00,0.104,,0,3073259,0.735,runs/2026-12-22-release-1.1.rst
+2026-12-22,eco-1.1,release 1.1 patch on the 1.0 routed block (commit 36225e2),139569,4_final,-0.061,0.389,0.00,0.071,,0,3074117,0.735,runs/2026-12-22-release-1.1.rst

@@ -11,7 +11,7 @@ and the wheel slip out as eight 32-bit words. It is one flat block,
 ![Routed layout](runs/cherbourg_vo.png)
 
 **Status: release 1.1 is signed off; its design inputs are those of commit
-b979409, and release 1.0 (commit 8af79e0) stays buildable.** Release 1.1
+36225e2, and release 1.0 (commit 8af79e0) stays buildable.** Release 1.1
 adds a read-only window on the residual memory to the register port, so
 that the processor can read each track's residual sum and inlier flag
 (interface specification, section Residual window). It is a functional ECO
@@ -19,17 +19,15 @@ on the routed database of 1.0: `eco/residual_window.patch` holds the change
 to the RTL and the benches, and `make eco` carries it into the 1.0 block
 (doc/eco.rst). In a clean checkout of c555d38, `make signoff
 SIGNOFF_FLAGS=--record` rebuilt 1.0 and ended `SIGNOFF PASS cherbourg_vo:
-29 passed` with every own check passing; its ECO failed one check (clock
-slew). The same checkout, brought to b979409, which changes only the ECO's
-placement stage and documents, then ran `make eco-signoff
-SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS cherbourg_vo_eco: 30
-passed`. Every own check passed on the ECO's layout but one: the floorplan
-check fails its scan balance, because the ECO put its new flops into the
-chains of their nearest flops (core chains of 1,092 to 1,117 flops against
-a 1% spread), which signoff/pending lists
+29 passed` with every own check passing. Its ECO failed clock slew, and the
+next ECO failed the own check of the chains' balance. Brought to 36225e2,
+which changes only the ECO's stages and documents, the same checkout ran
+`make eco-signoff SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
+cherbourg_vo_eco: 30 passed` with every own check passing on the ECO's
+layout and its views passing the abstract check
 (runs/2026-12-22-release-1.1.rst). The ECO's routed DEF (SHA-256
-e03452e3...) was the same in the development checkout. CI passed on
-b979409 from a fresh clone with an empty HOME: 25 steps, none failed, in
+ae3519b4...) was the same in the development checkout. CI passed on
+36225e2 from a fresh clone with an empty HOME: 25 steps, none failed, in
 19 minutes. The figures below come from these runs unless the last column
 names another.
 
@@ -37,21 +35,21 @@ names another.
 
 | target | limit | release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 7.8125 ns, slack >= 0 | +0.123 ns | +0.391 ns | whole sign-off |
-| hold at every corner | slack >= 0 | +0.107 ns (fast) | +0.107 ns (fast) | whole sign-off |
-| scan shift | 40 ns, 16 chains | +24.45 ns setup; 16 chains of 16,495 flops shift | +24.51 ns; 16,440 flops | whole sign-off, `make eco-checks` / `make check-scan` |
+| core clock, setup at slow_1p08V_125C | 7.8125 ns, slack >= 0 | +0.320 ns | +0.391 ns | whole sign-off |
+| hold at every corner | slack >= 0 | +0.100 ns (fast) | +0.107 ns (fast) | whole sign-off |
+| scan shift | 40 ns, 16 chains | +24.46 ns setup; 16 chains of 16,495 flops shift, core chains of 1,095 to 1,096 | +24.51 ns; 16,440 flops | whole sign-off, `make eco-checks` / `make check-scan` |
 | port budgets | 3.1 / 3.9 / 10 ns | met; port skew 0.078 ns | met; 0.086 ns | whole sign-off |
-| static IR drop | 3% per rail | 0.093% (1.117 mV) | 0.10% (1.15 mV) | whole sign-off, supply ideal at the TopMetal1 straps |
+| static IR drop | 3% per rail | 0.093% (1.116 mV) | 0.10% (1.15 mV) | whole sign-off, supply ideal at the TopMetal1 straps |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
-| workload power (typical) | reported | 94.8 mW | 94.0 mW | whole sign-off |
-| standard-cell idle power | at most 15% of the workload's; planned at most 12% | 3.5% (3.32 of 94.22 mW) | 3.5% | `make eco-checks` / `make check-idle-power` |
+| workload power (typical) | reported | 95.0 mW | 94.0 mW | whole sign-off |
+| standard-cell idle power | at most 15% of the workload's; planned at most 12% | 3.5% (3.32 of 94.32 mW) | 3.5% | `make eco-checks` / `make check-idle-power` |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977, equal | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles (1,092 at N = 512) | 1,092 | no window | bench `test=window` |
 | die area | at most 4,273,200 um2 | 4,273,159 um2 (2523.36 x 1693.44 um) | the same | whole sign-off |
 | synthesized cells | at most 210,000 | 112,781 (108,429 logic) | 112,203 (107,412 logic) | whole sign-off |
 | memories | 11 of 512x32, no 512x64 | 11 of 512x32, none of 512x64 | the same | `make eco-checks` / `make no-512x64` |
 | bench quality | mutants 26 of 30 and 14 of 20 in control logic; coverage 90% | mutants 93% and 100%; coverage 99.7% of lines, 97.9% of branches | 90% and 100%; 99.6%, 97.7% | whole sign-off |
-| ECO change | recorded | 640 cells added, 262 removed, 0 resized, 0 moved; 1,568 nets routed again | not an ECO | whole sign-off of the ECO |
+| ECO change | recorded | 732 cells added, 262 removed, 0 resized, 0 moved; 1,754 nets routed again | not an ECO | whole sign-off of the ECO |
 | hand-off views | abstract within 10 ps of the routed block, every bound no looser than signed off | lef, sdc (every bound at every corner) and timing pass; within 8.6 ps (slow), 7.0 (typical), 5.6 (fast) | within 8.6 ps | `make eco-abstract-check` |
 
 ## Releases
@@ -84,8 +82,7 @@ sign-off command in both modes at every corner. The project's own checks
 pass on each layout: no unknown control output after reset (and no unknown
 read data after a window read in 1.1), all 16 scan chains shift, idle power
 within its limit and plan, the flow's final figures, the 512x64, size and
-floorplan checks (on 1.1 but for its scan balance), and the abstract check
-of the hand-off views. Release 1.1
+floorplan checks, and the abstract check of the hand-off views. Release 1.1
 also settles five findings on 1.0: the hand-off SDC's bounds, now checked
 bound by bound at every corner; the flow's drop figure, reconciled with
 sign-off's (the chip grid budgets the block at 0.1% per rail); the run table's
@@ -94,10 +91,6 @@ integration notes.
 
 Open and not checked:
 
-- Release 1.1 misses the floorplan check's scan balance: its core chains
-  hold 1,092 to 1,117 flops, a spread of 25 where the check allows 11
-  (1%), since the ECO stitches each new flop into the chain of its nearest
-  scan flop. Every chain still shifts and shift timing passes.
 
 - DRC ran without the kit's extra rules, which a release of a block over
   10,000 cells leaves out.
@@ -114,7 +107,7 @@ Open and not checked:
 - One mutant in the new logic survives in extra draws: the window's read
   request held high at the memory's read enable, which adds reads that no
   output uses.
-- signoff/pending lists the scan balance of release 1.1 and nothing else.
+- signoff/pending lists nothing.
 
 ## Building and testing
 
