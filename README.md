@@ -21,15 +21,16 @@ to the RTL and the benches, and `make eco` carries it into the 1.0 block
 SIGNOFF_FLAGS=--record` rebuilt 1.0 and ended `SIGNOFF PASS cherbourg_vo:
 29 passed` with every own check passing. Its ECO failed clock slew, and the
 next ECO failed the own check of the chains' balance. Brought to 36225e2,
-which changes only the ECO's stages and documents, the same checkout ran
+which changes only the ECO's stages, CI, a picture script and documents
+since c555d38, the same checkout ran
 `make eco-signoff SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
 cherbourg_vo_eco: 30 passed` with every own check passing on the ECO's
 layout and its views passing the abstract check
 (runs/2026-12-22-release-1.1.rst). The ECO's routed DEF (SHA-256
 ae3519b4...) was the same in the development checkout. CI passed on
 36225e2 from a fresh clone with an empty HOME: 25 steps, none failed, in
-19 minutes. The figures below come from these runs unless the last column
-names another.
+19 minutes. The commits after 36225e2 add records only. The figures below
+come from these runs unless the last column names another.
 
 ![Cells added (red) and removed (blue) by the ECO](runs/cherbourg_vo_eco_cells.png)
 
