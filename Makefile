@@ -169,10 +169,11 @@ supply-drop: $(VIEWS_DEF) | sram
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# release 1.0 and then its ECO, release 1.1, each with its own checks
+# the release, its own checks, its clock report and the hand-off views with
+# their check
 signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks clock-report || status=1; \
-	$(MAKE) eco-signoff || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) checks clock-report views abstract-check || status=1; exit $$status
 
 # skew on the worst setup paths at slow and hold paths at fast, the hold
 # buffers that clock spread costs, and insertion delay by branch
@@ -216,7 +217,7 @@ check: sram
 	signoff validate $(SIGNOFF_CONFIG)
 
 # the flow's last figures: router violations, unrouted nets and negative
-# slack fail unless signoff/pending lists them, and so does an assign in the
+# slack fail unless tb/pending lists them, and so does an assign in the
 # final netlist
 flow-check: $(FINAL_DEF)
 	python3 scripts/check_flow_result.py $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics $(PNR_DIR)/7_final.metrics --netlist $(FINAL_NETLIST)

@@ -77,7 +77,9 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_core",
-      "+test=reset_hk"
+      "+test=reset_hk",
+      "+test=window",
+      "+test=window_resets"
     ]
   },
   "spec": "doc/specification.rst",

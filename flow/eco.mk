@@ -3,8 +3,10 @@
 # logic of each changed endpoint is copied into the routed block of the
 # release, and the block is placed, routed and filled again with every other
 # cell held. Each stage restarts by the hash of its inputs, as in flow/flow.mk.
+# The change is the patches in eco/, applied in name order; with none, the
+# stage runs with no change, which must add and remove nothing.
 
-ECO_PATCH := eco/residual_window.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
 ECO_PNR_DIR := $(BUILD)/pnr/eco
 ECO_PATCH_FILE := $(ECO_DIR)/patch.txt
@@ -15,7 +17,6 @@ ECO_ROUTED_NETLIST := $(ECO_PNR_DIR)/3_route.v
 ECO_FINAL_DEF := $(ECO_PNR_DIR)/4_final.def
 ECO_FINAL_NETLIST := $(ECO_PNR_DIR)/4_final.v
 ECO_GDS := $(ECO_PNR_DIR)/$(TOP).gds
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 # Patched copy of the sources
 # The copy is a project of its own under build/eco/src, whose make
@@ -30,12 +31,12 @@ ECO_NETLIST := $(ECO_SRC)/build/syn/$(TOP).v
 ECO_MAKE = $(MAKE) -C $(ECO_SRC) THREADS=$(THREADS) SIM_THREADS=$(SIM_THREADS)
 
 $(STAMP_DIR)/eco_src.hash: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(ECO_COPIED)
+	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_COPIED)
 
 $(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
 	mkdir -p $(ECO_SRC)/build
 	rsync -a --delete --exclude /build $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$file || exit 1; done
 	touch $@
 
 $(ECO_DESIGN): $(ECO_SRC)/design.json scripts/eco_design.py
@@ -118,9 +119,6 @@ ECO_CHECK_NETLIST ?= $(ECO_ROUTED_NETLIST)
 eco-flow-check: $(ECO_FINAL_NETLIST)
 	python3 scripts/check_flow_result.py $(ECO_PNR_DIR)/3_route.metrics $(ECO_PNR_DIR)/4_final.metrics --netlist $(ECO_FINAL_NETLIST)
 
-eco-early: $(ECO_PLACED_DEF) $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_PLACED_DEF)
-
 eco-check-scan: $(ECO_CHECK_NETLIST)
 	$(MAKE) check-scan CHECK_FINAL_NETLIST=$(ECO_CHECK_NETLIST) CHECK_STITCH_REPORT=$(ECO_PNR_DIR)/scan_chains.txt
 
@@ -129,7 +127,8 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_CHECK_NETLIST)
 
 # The cone tool on small netlists: the changed endpoints of new.v as
 # expected, and new_gated.v refused, since its new flop needs a clock gate
-# that the layout lacks.
+# that the layout lacks. The no-change check fails on a removed and on a
+# moved cell.
 ECO_CASES := tests/cases/eco
 ECO_SELFTEST_DIR = $(ECO_DIR)/selftest
 eco_cones_case = python3 scripts/eco_cones.py --old $(ECO_CASES)/old.v --new $(ECO_CASES)/$(1) --layout $(ECO_CASES)/layout.v \
@@ -140,16 +139,12 @@ eco-selftest: sram
 	$(call eco_cones_case,new.v,good) > $(ECO_SELFTEST_DIR)/good.out
 	sed -n '/^The same/,/^endpoints_changed/p' $(ECO_SELFTEST_DIR)/good.txt | grep -v '^The same\|^proof\|^patch\|^endpoints_changed' | diff - $(ECO_CASES)/expected_endpoints.txt
 	$(call expect_failure,$(call eco_cones_case,new_gated.v,gated),$(ECO_SELFTEST_DIR)/gated.out,a new clock gate)
+	python3 scripts/check_eco_unchanged.py $(ECO_CASES)/unchanged.metrics $(ECO_CASES)/unchanged_start.def $(ECO_CASES)/unchanged_start.def
+	$(call expect_failure,python3 scripts/check_eco_unchanged.py $(ECO_CASES)/unchanged_removed.metrics $(ECO_CASES)/unchanged_start.def $(ECO_CASES)/unchanged_start.def,$(ECO_SELFTEST_DIR)/removed.out,cells_removed 3)
+	$(call expect_failure,python3 scripts/check_eco_unchanged.py $(ECO_CASES)/unchanged.metrics $(ECO_CASES)/unchanged_start.def $(ECO_CASES)/unchanged_moved.def,$(ECO_SELFTEST_DIR)/moved.out,moved or resized$(abstract_comma) such as spare_0_0_dff)
 
-# The project's own checks on the ECO's final layout. The four-state and
-# idle power checks run in the patched copy, whose benches know the window.
-ECO_FINAL_CHECKS := eco-check-xprop eco-check-scan eco-check-idle-power eco-size eco-no-512x64 eco-floorplan-check eco-flow-check
-
-eco-check-xprop: $(ECO_FINAL_NETLIST)
-	$(ECO_MAKE) check-xprop CHECK_FINAL_NETLIST=$(abspath $(ECO_FINAL_NETLIST))
-
-eco-check-idle-power: $(ECO_FINAL_NETLIST)
-	$(ECO_MAKE) check-idle-power CHECK_FINAL_NETLIST=$(abspath $(ECO_FINAL_NETLIST))
+# The project's own checks on the ECO's final layout
+ECO_FINAL_CHECKS := eco-check-scan eco-size eco-no-512x64 eco-floorplan-check eco-flow-check eco-unchanged
 
 eco-size: $(ECO_NETLIST)
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(ECO_NETLIST)
@@ -160,33 +155,15 @@ eco-no-512x64: $(ECO_GDS) | sram
 eco-floorplan-check: $(ECO_PLACED_DEF)
 	python3 scripts/check_floorplan.py $(ECO_PLACED_DEF)
 
+# With no patch in eco/, the stage must add, remove and resize nothing, and
+# leave every cell, spare cells included, where it stood.
+eco-unchanged: $(ECO_FINAL_DEF)
+	@if [ -n "$(ECO_PATCHES)" ]; then echo "eco-unchanged: FAIL, eco/ holds patches: $(ECO_PATCHES)"; exit 1; fi
+	python3 scripts/check_eco_unchanged.py $(ECO_PNR_DIR)/eco.metrics $(FINAL_DEF) $(ECO_FINAL_DEF)
+
 eco-checks: $(ECO_GDS)
 	status=0; for check in $(ECO_FINAL_CHECKS); do \
 	  $(MAKE) $$check ECO_CHECK_NETLIST=$(ECO_FINAL_NETLIST) || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
 
-# The window's four-state case must fail the patched check.
-eco-checks-selftest: $(ECO_SRC)/design.json | sram
-	mkdir -p $(ECO_DIR)/selftest
-	$(call expect_failure,python3 $(ECO_SRC)/scripts/check_xprop.py --simulator "$(CHECK_SIM)" \
-	  --bench $(ECO_SRC)/tb/checks/cvo_xprop_tb.sv $(CHECK_MODEL_ARGS) --label bad --log $(ECO_DIR)/selftest/xprop_window.log \
-	  tests/cases/checks/xprop_window_unknown.v,$(ECO_DIR)/selftest/xprop_window.out,reg_rdata unknown)
-
-# the patched sources' bench, coverage and mutants, as CI runs them
-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-function
-
-# hand-off views of release 1.1, from the ECO's database
-ECO_VIEWS = VIEWS_DEF=$(ECO_FINAL_DEF) VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_DIR)/views
-
-eco-views: $(ECO_GDS)
-	$(MAKE) views $(ECO_VIEWS)
-
-eco-abstract-check: | sram
-	$(MAKE) abstract-check $(ECO_VIEWS)
-
-eco-signoff: $(ECO_GDS) $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) eco-checks eco-views eco-abstract-check || status=1; exit $$status
-
-.PHONY: eco-final eco-picture eco-function eco-check-xprop eco-check-idle-power eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-checks-selftest eco-views eco-abstract-check eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-early eco-check-scan eco-equivalence eco-signoff
+.PHONY: eco-final eco-picture eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-check-scan eco-equivalence eco-unchanged

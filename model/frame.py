@@ -22,6 +22,9 @@ RESULT_CYCLES = 9
 
 MIN_INLIERS_FLOOR = 3
 
+# residual word as the window shows it
+RESIDUAL_FRAME_SHIFT = 18
+
 # staging register reset values
 REGISTER_RESET = {
     'focal': 0x3200,
@@ -67,6 +70,45 @@ def phases(n, h, g, lanes):
 def schedule(n, h, g, lanes):
     """Frame cycles F for track count n, h hypotheses, g iterations and the lane count."""
     return sum(cycles for _, cycles in phases(n, h, g, lanes))
+
+
+def residual_word(word, frame_number):
+    """Residual word of the final pass with the frame number in bits 25:18."""
+    return word | ((frame_number & 0xFF) << RESIDUAL_FRAME_SHIFT)
+
+
+class ResidualWindow:
+    """Residual memory and the WINDOW register as the register port shows them.
+
+    A core reset clears the register but not the memory. A word that no final
+    pass has written since power-up is None.
+    """
+
+    def __init__(self):
+        self.words = [None] * TRACKS
+        self.count = 0
+        self.tracks = 0
+
+    def final_pass(self, words):
+        for index, word in enumerate(words[:TRACKS]):
+            self.words[index] = word
+        self.tracks = min(len(words), TRACKS)
+        self.count = (self.count + 1) & 0xFFFF
+
+    def core_reset(self):
+        self.count = 0
+        self.tracks = 0
+
+    def register(self):
+        return (self.count << 16) | self.tracks
+
+
+def phase_starts(n, h, g, lanes):
+    """Cycle of each phase's start, counted from the frame start, and F last."""
+    starts = [0]
+    for _, cycles in phases(n, h, g, lanes):
+        starts.append(starts[-1] + cycles)
+    return starts
 
 
 def signed16(value):
@@ -156,6 +198,7 @@ def run_frame(records, odo, cfg, lanes=LANES, copied=False, trace=None):
     # final pass fills the residual memory
     final = [score_track(best, p, q, cfg) for p, q in zip(points, pairs)]
     weights = [(out['word'] >> 16) & 0x3 for out in final]
+    residual_words = [residual_word(out['word'], odo['frame']) for out in final]
 
     # refinement, every pass runs even when the update is suppressed
     pose = best
@@ -179,6 +222,7 @@ def run_frame(records, odo, cfg, lanes=LANES, copied=False, trace=None):
             'best': best,
             'visual': visual,
             'weights': weights,
+            'residual_words': residual_words,
             'pose': pose,
         })
     return words, cycles

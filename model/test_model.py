@@ -1,4 +1,4 @@
-"""Checks of the frame model: schedule, LFSR, frame rules, convergence and the committed cases."""
+"""Checks of the frame model: schedule, LFSR, frame rules, convergence, the residual window and the committed cases."""
 
 import os
 import sys
@@ -120,11 +120,49 @@ def test_slip_follows_the_images():
     assert abs(tz - truth['t'][2]) < 160
 
 
+def test_residual_words():
+    cfg, _, records, odo = clean_frame(40, outliers=0.3)
+    odo['frame'] = 0xA5
+    trace = {}
+    frame.run_frame(records, odo, cfg, trace=trace)
+    words = trace['residual_words']
+    assert len(words) == 40
+    for word in words:
+        assert (word >> 18) & 0xFF == 0xA5
+        assert (word >> 26) & 0x1F == 0
+        assert (word >> 31) == int((word >> 16) & 0x3 != 0)
+    assert trace['weights'] == [(word >> 16) & 0x3 for word in words]
+    assert {word >> 31 for word in words} == {0, 1}
+
+
+def test_residual_window_keeps_older_words():
+    window = frame.ResidualWindow()
+    assert window.register() == 0 and window.words[0] is None
+    window.final_pass([0x100 + k for k in range(512)])
+    window.final_pass([0x200 + k for k in range(520)][:3])
+    assert window.register() == (2 << 16) | 3
+    assert window.words[:4] == [0x200, 0x201, 0x202, 0x103]
+    window.core_reset()
+    assert window.register() == 0 and window.words[511] == 0x100 + 511
+    window.count = 0xFFFF
+    window.final_pass([1])
+    assert window.register() == 1
+
+
+def test_phase_starts_workload():
+    starts = frame.phase_starts(512, 32, 3, 1)
+    assert starts == [0, 552, 744, 744 + 32 * 1024 + 64, 744 + 32 * 1024 + 64 + 1096,
+                      744 + 32 * 1024 + 64 + 1096 + 7296, 41977]
+
+
 def test_committed_cases_match_the_generator():
     with tempfile.TemporaryDirectory() as scratch:
         for name, build in make_cases.CASES.items():
             make_cases.write_case(os.path.join(scratch, name), *build())
-            for file_name in ('config.hex', 'tracks.hex', 'odometry.hex', 'frames.hex', 'expected.hex'):
+            files = ['config.hex', 'tracks.hex', 'odometry.hex', 'frames.hex', 'expected.hex']
+            if name in make_cases.WINDOW_CASES:
+                files += ['window.hex', 'phases.hex']
+            for file_name in files:
                 with open(os.path.join(scratch, name, file_name)) as fresh:
                     with open(os.path.join(CASES_DIR, name, file_name)) as committed:
                         assert fresh.read() == committed.read(), (name, file_name)

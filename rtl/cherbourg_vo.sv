@@ -102,6 +102,14 @@ module cherbourg_vo
   logic registers_enable;
   logic registers_clk;
 
+  logic final_pass;
+  logic [COUNT_BITS-1:0] track_count;
+  logic residual_read;
+  residual_t residual_read_data;
+  logic window_read;
+  logic [INDEX_BITS-1:0] window_index;
+  logic window_capture;
+
   cvo_registers u_registers (
     .clk(clk),
     .gated_clk(registers_clk),
@@ -121,7 +129,14 @@ module cherbourg_vo
     .frame_cycles(frame_cycles),
     .dropped_tracks(dropped_tracks),
     .dropped_odometry(dropped_odometry),
-    .gate_enable(registers_enable)
+    .gate_enable(registers_enable),
+    .final_pass(final_pass),
+    .track_count(track_count),
+    .residual_read(residual_read),
+    .residual_word(residual_read_data),
+    .window_read(window_read),
+    .window_index(window_index),
+    .window_capture(window_capture)
   );
 
   // root clock gates
@@ -168,9 +183,10 @@ module cherbourg_vo
     .gated_clk(registers_clk)
   );
 
+  // A window read also needs the capture register's edge between frames.
   cvo_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_enable || core_in_reset),
+    .enable(read_enable || core_in_reset || window_capture),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -252,7 +268,6 @@ module cherbourg_vo
   );
 
   // frame control
-  logic [COUNT_BITS-1:0] track_count;
   logic [7:0] frame_number;
   odometry_t odometry;
   logic previous_read;
@@ -271,7 +286,6 @@ module cherbourg_vo
   pose_t lane_zero_pose;
   logic [LANES-1:0] count_valid;
   logic [LANES-1:0][COUNT_BITS-1:0] count;
-  logic final_pass;
   logic refine_pass;
   logic pass_start;
   logic solve_start;
@@ -362,9 +376,10 @@ module cherbourg_vo
   point_t hyp_point;
   pair_t hyp_pair;
   logic residual_write;
-  logic residual_read;
+  residual_t residual_write_word;
   logic [INDEX_BITS-1:0] residual_read_index;
-  residual_t residual_read_data;
+  logic residual_port_read;
+  logic [INDEX_BITS-1:0] residual_port_index;
 
   logic [LANES-1:0] out_valid;
   logic [LANES-1:0][INDEX_BITS-1:0] out_index;
@@ -375,6 +390,11 @@ module cherbourg_vo
 
   // lane 0's final pass outputs fill the residual memory
   assign residual_write = out_valid[0] && final_pass;
+  assign residual_write_word = {out_residual[0].inlier, 5'd0, frame_number, out_residual[0].weight, out_residual[0].residual};
+
+  // residual reads, the refinement's ahead of the window's
+  assign residual_port_read = residual_read || window_read;
+  assign residual_port_index = residual_read ? residual_read_index : window_index;
 
   cvo_memories #(
     .LANES(LANES)
@@ -413,9 +433,9 @@ module cherbourg_vo
     .hyp_pair(hyp_pair),
     .residual_write(residual_write),
     .residual_write_index(out_index[0]),
-    .residual_write_data(out_residual[0]),
-    .residual_read(residual_read),
-    .residual_read_index(residual_read_index),
+    .residual_write_data(residual_write_word),
+    .residual_read(residual_port_read),
+    .residual_read_index(residual_port_index),
     .residual_read_data(residual_read_data)
   );
 

@@ -3,6 +3,8 @@
 // synchronized request is high and the acknowledge is still low. The
 // acknowledge then follows the synchronized request. Address, direction and
 // write data come unsynchronized and are stable while the request is high.
+// A read of the residual window waits for a cycle in which the frame leaves
+// the residual memory free, and acknowledges when the word is loaded.
 module cvo_registers (
   input  logic clk,
   input  logic gated_clk,
@@ -22,7 +24,14 @@ module cvo_registers (
   input  logic [31:0] frame_cycles,
   input  logic [15:0] dropped_tracks,
   input  logic [15:0] dropped_odometry,
-  output logic gate_enable
+  output logic gate_enable,
+  input  logic final_pass,
+  input  logic [cvo_pkg::COUNT_BITS-1:0] track_count,
+  input  logic residual_read,
+  input  logic [31:0] residual_word,
+  output logic window_read,
+  output logic [cvo_pkg::INDEX_BITS-1:0] window_index,
+  output logic window_capture
 );
 
   import cvo_pkg::*;
@@ -41,6 +50,7 @@ module cvo_registers (
   localparam logic [15:0] ADDR_FRAMES = 16'h0028;
   localparam logic [15:0] ADDR_DROPPED = 16'h002C;
   localparam logic [15:0] ADDR_FRAME_CYCLES = 16'h0030;
+  localparam logic [15:0] ADDR_WINDOW = 16'h0034;
 
   localparam logic [31:0] BLOCK_ID = 32'h4356_4F01;
 
@@ -59,6 +69,12 @@ module cvo_registers (
   logic access;
   logic write_access;
   logic read_access;
+  logic window_hit;
+  logic window_access;
+  logic register_read;
+  logic window_waiting;
+  logic window_load;
+  logic window_busy;
 
   cvo_sync #(
     .RESET_VALUE(1'b0)
@@ -73,16 +89,50 @@ module cvo_registers (
   assign write_access = access & write_async;
   assign read_access = access & ~write_async;
 
-  // Every register but the request synchronizer and the acknowledge changes
-  // only on an access, in a start cycle or while a frame runs, so they run on a clock
-  // that the top gates with this enable.
+  // residual window, 0x1000 to 0x17FC
+  // The access term stays high while a window read waits, but the held
+  // request is then a window read, which no register but the window control
+  // takes, and the window control ignores it until the read is done.
+  assign window_hit = (addr_async[15:11] == 5'b00010) && (addr_async[1:0] == 2'b00);
+  assign window_busy = window_waiting | window_capture | window_load;
+  assign window_access = read_access & window_hit & ~window_busy;
+  assign register_read = read_access & ~window_hit;
+  assign window_index = addr_async[10:2];
+
+  // The frame never waits for a window read. It is issued outside the final
+  // pass and in a cycle where the refinement does not read the macro. The
+  // refinement takes its word from the capture register two edges after its
+  // own read edge, and a later read reaches that register one edge later
+  // still, so only the refinement's read cycle itself is excluded.
+  assign window_read = window_waiting & req_sync & ~final_pass & ~residual_read;
+
+  // A fall of the synchronized request drops the read at any step. The
+  // window control stays on clk so that this happens even where the fall
+  // has closed the register clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_waiting <= 1'b0;
+      window_capture <= 1'b0;
+      window_load <= 1'b0;
+    end else begin
+      window_waiting <= window_access | (window_waiting & req_sync & ~window_read);
+      window_capture <= window_read;
+      window_load <= window_capture & req_sync;
+    end
+  end
+
+  // Every register but the request synchronizer, the acknowledge and the
+  // window control changes only on an access, in a start cycle or while a
+  // frame runs, so they run on a clock that the top gates with this enable.
+  // A window word is loaded while the access term is still high.
   assign gate_enable = access | frame_start | frame_running;
 
+  // A window read acknowledges at the edge that loads its word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_level <= 1'b0;
     end else begin
-      ack_level <= req_sync;
+      ack_level <= req_sync & ~window_access & ~window_waiting & ~window_capture;
     end
   end
 
@@ -187,6 +237,25 @@ module cvo_registers (
     end
   end
 
+  // window status, taken in the cycle after each final pass
+  logic final_pass_previous;
+  logic [cvo_pkg::COUNT_BITS-1:0] window_tracks;
+  logic [15:0] window_passes;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_pass_previous <= 1'b0;
+      window_tracks <= '0;
+      window_passes <= '0;
+    end else begin
+      final_pass_previous <= final_pass;
+      if (final_pass_previous && !final_pass) begin
+        window_tracks <= track_count;
+        window_passes <= window_passes + 16'd1;
+      end
+    end
+  end
+
   // read multiplexer
   logic [31:0] read_value;
 
@@ -204,14 +273,19 @@ module cvo_registers (
       ADDR_FRAMES: read_value = {16'd0, frames};
       ADDR_DROPPED: read_value = {dropped_odometry, dropped_tracks};
       ADDR_FRAME_CYCLES: read_value = last_frame_cycles;
+      ADDR_WINDOW: read_value = {window_passes, 6'd0, window_tracks};
       default: read_value = '0;
     endcase
   end
 
   // Read data has no reset, so a core reset after the acknowledge has gone
   // never changes what the housekeeping side is reading.
+  // Bits 30:26 of a residual word are always written 0, so their capture
+  // flops are left for synthesis to remove.
   always_ff @(posedge gated_clk) begin
-    if (read_access) begin
+    if (window_load) begin
+      rdata <= {residual_word[31], 5'd0, residual_word[25:0]};
+    end else if (register_read) begin
       rdata <= read_value;
     end
   end

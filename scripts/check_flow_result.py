@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack and slew a tenth under its limits, unless signoff/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom)."""
+"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack and slew a tenth under its limits, unless tb/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom)."""
 
 import argparse
 import re
@@ -56,7 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("metrics", nargs="*", help="metrics files of the flow's stages, the last one read last")
     parser.add_argument("--netlist", action="append", default=[], help="netlist that must hold no assign statement")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     figures = {}

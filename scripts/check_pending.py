@@ -6,7 +6,7 @@ from pathlib import Path
 
 
 def main():
-    path = Path(sys.argv[1] if len(sys.argv) > 1 else "signoff/pending")
+    path = Path(sys.argv[1] if len(sys.argv) > 1 else "tb/pending")
     if not path.is_file():
         print(f"FAIL missing file: {path}")
         return 1

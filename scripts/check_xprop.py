@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail when a control output of cherbourg_vo is X or Z after reset in a four-state run (as tests/cases/checks/xprop_unreset_valid.v does)."""
+"""Fail when a control output of cherbourg_vo is X or Z after reset, or when a window read returns unknown data while reg_ack is high, in a four-state run (as tests/cases/checks/xprop_unreset_valid.v and xprop_window_unknown.v do)."""
 
 import argparse
 import re
@@ -33,10 +33,18 @@ def main():
         raise CheckError(f"{args.label}: the bench printed no summary, log in {args.log}")
     if "XPROP FAIL" in output or not re.search(r"^XPROP PASS$", output, re.M):
         raise CheckError(f"{args.label}: unknown control outputs or no traffic, log in {args.log}")
+    window = re.search(r"^XPROP window reads (\d+), bad read data (\d+)", output, re.M)
+    if window is None:
+        raise CheckError(f"{args.label}: the bench printed no window read summary, log in {args.log}")
     edges = int(summary[1])
     if edges < 1000:
         raise CheckError(f"{args.label}: only {edges} clock edges were checked")
-    print(f"PASS {args.label}: {edges} clock edges, no unknown control output, {summary[3]} result words")
+    if int(window[1]) < 2:
+        raise CheckError(f"{args.label}: only {window[1]} window reads were made")
+    if int(window[2]) != 0:
+        raise CheckError(f"{args.label}: {window[2]} window read edges with unknown or wrong data, log in {args.log}")
+    print(f"PASS {args.label}: {edges} clock edges, no unknown control output, {summary[3]} result words, "
+          f"{window[1]} window reads with known data")
     return 0
 
 

@@ -31,12 +31,10 @@ step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
 step flow-result make flow-check
 step eco-selftest make eco-selftest
-step eco-checks-selftest make eco-checks-selftest
 step eco-route make eco-final THREADS="$THREADS"
-step eco-function make eco-function
-step eco-early make eco-early
 step eco-flow-result make eco-flow-check
 step eco-scan make eco-check-scan
+step eco-unchanged make eco-unchanged
 step eco-equivalence make eco-equivalence THREADS="$THREADS"
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check

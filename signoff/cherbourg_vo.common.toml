@@ -1,4 +1,4 @@
-# Sign-off settings shared by release 1.0 and its ECO, release 1.1
+# Sign-off settings of the block, included by signoff/cherbourg_vo.toml
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ output_ns = [0.0, 3.9]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout replaces the flops with scan flops and stitches sixteen chains, and the ECO of release 1.1 adds its new flops to them"
+reason = "the layout replaces the flops with scan flops and stitches sixteen chains; a functional ECO adds its new flops to them"
 
 # register port
 [[crossing]]
@@ -46,7 +46,7 @@ reason = "core reset state, seen by the housekeeping side"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.addr_hold", "u_reg_port.write_hold", "u_reg_port.wdata_hold"]
-reason = "held with the request and read only once the request is synchronized, in release 1.1 as the window's word index too"
+reason = "held with the request and read only once the request is synchronized, as the residual window's word index too"
 
 [[crossing]]
 scheme = "other"

@@ -23,6 +23,8 @@ module cherbourg_vo_tb;
   localparam logic [15:0] ADDR_FRAMES = 16'h0028;
   localparam logic [15:0] ADDR_DROPPED = 16'h002C;
   localparam logic [15:0] ADDR_FRAME_CYCLES = 16'h0030;
+  localparam logic [15:0] ADDR_WINDOW = 16'h0034;
+  localparam logic [15:0] WINDOW_BASE = 16'h1000;
 
   localparam real HK_PERIOD_NS = 25.0;
   localparam real WATCHDOG_NS = 3.0e6;
@@ -124,6 +126,43 @@ module cherbourg_vo_tb;
   expectation_t pending [$];
   bit race_taken;
   bit last_visual;
+
+  // residual window cases: per frame, WINDOW and the 512 words once its final
+  // pass has ended (bit 32 marks a defined word), and its phase starts
+  localparam int WINDOW_WORDS = 512;
+  localparam int WINDOW_ROW = WINDOW_WORDS + 1;
+  localparam int PHASE_FINAL = 3;
+  localparam int PHASE_REFINE = 4;
+  logic [32:0] window_line [MAX_FRAMES * WINDOW_ROW];
+  logic [223:0] phase_line [MAX_FRAMES];
+
+  // frame starts as the ports show them, for the frames queued here
+  int start_queue [$];
+  longint frame_start_edge [MAX_FRAMES];
+  bit frame_active;
+  bit trk_closed [256];
+  bit odo_closed [256];
+
+  // What the window can return: one state for each final pass and each core
+  // reset, with the edges between which the change can be seen at the ports.
+  typedef struct {
+    longint pass_start;
+    longint pass_end;
+    longint earliest;
+    longint latest;
+    int row;
+    int old_row;
+    bit cut;
+    bit cleared;
+    bit is_pass;
+  } window_state_t;
+
+  window_state_t window_states [$];
+  int window_reads;
+  int window_checked;
+  int window_waits_max;
+  int window_quick_max;
+  int window_port_max;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (cycle %0d, %0.3f ns)", reason, cycle, $realtime);
@@ -258,6 +297,13 @@ module cherbourg_vo_tb;
 
   // register port, four-phase handshake on hk_clk
 
+  // core cycles from the rise of reg_req to the first sample of reg_ack high
+  longint access_req_cycle;
+  longint access_ack_cycle;
+  real access_req_ns;
+  real port_quiet_ns = 0.0;
+  real access_quiet_ns;
+
   task automatic reg_access(input bit write, input logic [15:0] address,
                             input logic [31:0] data, output logic [31:0] read_data);
     int waited;
@@ -266,12 +312,16 @@ module cherbourg_vo_tb;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
+    access_req_cycle = cycle;
+    access_req_ns = $realtime;
+    access_quiet_ns = $realtime - port_quiet_ns;
     waited = 0;
     do begin
       @(negedge hk_clk);
       waited++;
       if (waited > 4000) fail($sformatf("no reg_ack for address 0x%04h", address));
     end while (!reg_ack);
+    access_ack_cycle = cycle;
     read_data = reg_rdata;
     reg_req = 1'b0;
     waited = 0;
@@ -279,7 +329,12 @@ module cherbourg_vo_tb;
       @(negedge hk_clk);
       waited++;
       if (waited > 4000) fail($sformatf("reg_ack stays high after address 0x%04h", address));
+      if (!write && reg_ack && reg_rdata !== read_data) begin
+        fail($sformatf("reg_rdata of address 0x%04h changed from 0x%08h to 0x%08h while reg_ack was high",
+                       address, read_data, reg_rdata));
+      end
     end while (reg_ack);
+    port_quiet_ns = $realtime;
   endtask
 
   task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
@@ -410,6 +465,10 @@ module cherbourg_vo_tb;
     held = 1'b0;
     odo_mid_record = 1'b0;
     pending.delete();
+    start_queue.delete();
+    frame_active = 1'b0;
+    foreach (trk_closed[i]) trk_closed[i] = 1'b0;
+    foreach (odo_closed[i]) odo_closed[i] = 1'b0;
   endfunction
 
   function automatic void check_word();
@@ -488,6 +547,7 @@ module cherbourg_vo_tb;
       last_frame_cycles = measured;
       if (measured - stall_cycles > max_frame_cycles) max_frame_cycles = measured - stall_cycles;
       previous_end = cycle;
+      frame_active = 1'b0;
       previous_end_ns = $realtime;
       stall_cycles = 0;
       pending.pop_front();
@@ -532,6 +592,7 @@ module cherbourg_vo_tb;
         if (trk_last) begin
           trk_last_edge[trk_frame] = cycle;
           trk_last_ns[trk_frame] = $realtime;
+          trk_closed[trk_frame] = 1'b1;
         end
       end
       if (odo_taken) begin
@@ -544,6 +605,7 @@ module cherbourg_vo_tb;
           if (odo_last) begin
             odo_last_edge[odo_beat0_frame] = cycle;
             odo_last_ns[odo_beat0_frame] = $realtime;
+            odo_closed[odo_beat0_frame] = 1'b1;
           end
         end
       end
@@ -561,6 +623,7 @@ module cherbourg_vo_tb;
       if (res_valid_q && !res_ready) stall_cycles++;
 
       if (res_valid_q && res_ready) check_word();
+      watch_frame_start();
     end
   end
 
@@ -591,6 +654,7 @@ module cherbourg_vo_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     reset_checked = 1'b1;
+    window_core_reset();
     clear_stream_state();
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.6);
@@ -631,6 +695,13 @@ module cherbourg_vo_tb;
     first_trk_accept = 0;
     first_odo_accept = 0;
     release_cycle = 0;
+    frame_active = 1'b0;
+    window_reads = 0;
+    window_checked = 0;
+    window_waits_max = 0;
+    window_quick_max = 0;
+    window_port_max = 0;
+    reset_window_history();
     repeat (8) @(posedge clk);
     #1.7;
     hk_rst_n = 1'b1;
@@ -828,7 +899,7 @@ module cherbourg_vo_tb;
     reg_write_word(ADDR_FRAMES, 32'hFFFF_FFFF);
     reg_write_word(ADDR_DROPPED, 32'hFFFF_FFFF);
     reg_write_word(ADDR_FRAME_CYCLES, 32'hFFFF_FFFF);
-    reg_write_word(16'h0034, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_WINDOW, 32'hFFFF_FFFF);
     reg_write_word(16'h0100, 32'hFFFF_FFFF);
     reg_write_word(16'h800C, 32'hFFFF_FFFF);
     reg_write_word(16'h000E, 32'hFFFF_FFFF);
@@ -837,7 +908,7 @@ module cherbourg_vo_tb;
     reg_expect(ADDR_FRAMES, 32'h0, "after a write");
     reg_expect(ADDR_DROPPED, 32'h0, "after a write");
     reg_expect(ADDR_FRAME_CYCLES, 32'h0, "after a write");
-    reg_expect(16'h0034, 32'h0, "unknown address");
+    reg_expect(ADDR_WINDOW, 32'h0, "before any final pass");
     reg_expect(16'h0100, 32'h0, "unknown address");
     reg_expect(16'h800C, 32'h0, "unknown address");
     reg_expect(16'h000E, 32'h0, "unknown address");
@@ -1128,6 +1199,666 @@ module cherbourg_vo_tb;
     end
   endtask
 
+  // residual window
+
+  // The final pass is the last 2N + 64 cycles of its phase, after the best
+  // hypothesis. A read that meets it is issued in the first cycle after it and
+  // acknowledged three cycles later, so the pass's words can show from that
+  // cycle on, and surely do for a request raised after it.
+  localparam int BEST_CYCLES = 8;
+  localparam int WINDOW_ACK_CYCLES = 3;
+  localparam int WINDOW_IDLE_CYCLES = 4;
+  localparam int WINDOW_LONGEST_EXTRA = 68;
+
+  // core cycles that the crossing adds both ways at the port, at most
+  localparam int HANDSHAKE_CYCLES = 18;
+
+  // +window_words=CASE takes the words from another case folder, for the check's bad input
+  task automatic load_window(input string name);
+    string words_case;
+    words_case = name;
+    void'($value$plusargs("window_words=%s", words_case));
+    foreach (window_line[i]) window_line[i] = '0;
+    foreach (phase_line[i]) phase_line[i] = '1;
+    $readmemh({"tests/cases/", words_case, "/window.hex"}, window_line);
+    $readmemh({"tests/cases/", name, "/phases.hex"}, phase_line);
+    if (window_line[0][32] !== 1'b1 || phase_line[frame_count - 1] == '1) begin
+      fail({"case ", name, " has no window or phase lines for its frames"});
+    end
+  endtask
+
+  function automatic int phase_start(int f, int phase);
+    return int'(phase_line[f][32 * phase +: 32]);
+  endfunction
+
+  function automatic logic [32:0] image_word(int row, int index);
+    return window_line[row * WINDOW_ROW + 1 + index];
+  endfunction
+
+  function automatic logic [31:0] window_register(int row);
+    return window_line[row * WINDOW_ROW][31:0];
+  endfunction
+
+  function automatic void reset_window_history();
+    window_state_t power_up;
+    window_states.delete();
+    power_up = '{pass_start: 0, pass_end: 0, earliest: 0, latest: 0, row: -1, old_row: -1,
+                 cut: 1'b0, cleared: 1'b1, is_pass: 1'b0};
+    window_states.push_back(power_up);
+    foreach (frame_start_edge[i]) frame_start_edge[i] = -1;
+  endfunction
+
+  // a queued frame starts one edge after the latest of its three events
+  function automatic void watch_frame_start();
+    int f;
+    logic [7:0] number;
+    longint start;
+    window_state_t pass;
+    if (start_queue.size() == 0 || frame_active) return;
+    f = start_queue[0];
+    number = frame_number(f);
+    if (!trk_closed[number] || !odo_closed[number]) return;
+    start = trk_last_edge[number];
+    if (odo_last_edge[number] > start) start = odo_last_edge[number];
+    if (previous_end > start) start = previous_end;
+    start = start + 1;
+    void'(start_queue.pop_front());
+    trk_closed[number] = 1'b0;
+    odo_closed[number] = 1'b0;
+    frame_active = 1'b1;
+    frame_start_edge[f] = start;
+
+    pass.pass_start = start + phase_start(f, PHASE_FINAL) + BEST_CYCLES;
+    pass.pass_end = start + phase_start(f, PHASE_REFINE);
+    pass.earliest = pass.pass_end;
+    pass.latest = pass.pass_end + 1;
+    pass.row = f;
+    pass.old_row = -1;
+    pass.cut = 1'b0;
+    pass.cleared = 1'b0;
+    pass.is_pass = 1'b1;
+    window_states.push_back(pass);
+  endfunction
+
+  function automatic int frame_records_n(int f);
+    return (frame_records(f) > WINDOW_WORDS) ? WINDOW_WORDS : frame_records(f);
+  endfunction
+
+  // A core reset drops a pass that has not begun, leaves a cut pass's words
+  // below the track it reached, and clears WINDOW.
+  function automatic void window_core_reset();
+    window_state_t last;
+    window_state_t after;
+    longint now;
+    if (window_states.size() == 0) return;
+    now = cycle;
+    last = window_states[window_states.size() - 1];
+    if (last.is_pass && now < last.latest) begin
+      void'(window_states.pop_back());
+      after = window_states[window_states.size() - 1];
+      if (now >= last.pass_start) begin
+        after.cut = 1'b1;
+        after.old_row = after.row;
+        after.row = last.row;
+      end
+    end else begin
+      after = last;
+    end
+    after.pass_start = now;
+    after.pass_end = now;
+    after.earliest = now;
+    after.latest = now;
+    after.cleared = 1'b1;
+    after.is_pass = 1'b0;
+    window_states.push_back(after);
+  endfunction
+
+  function automatic string frame_of(logic [31:0] word);
+    return $sformatf("frame 0x%02h", word[25:18]);
+  endfunction
+
+  // States that a read raised at edge req and acknowledged at edge ack can
+  // show: any that may have begun by ack, unless a later one had surely begun by req.
+  function automatic void window_candidates(input longint req, input longint ack, output int first,
+                                            output int last);
+    first = 0;
+    last = -1;
+    for (int k = 0; k < window_states.size(); k++) begin
+      if (window_states[k].earliest <= ack) last = k;
+      if (window_states[k].latest <= req) first = k;
+    end
+  endfunction
+
+  function automatic bit state_gives(int k, int index, logic [31:0] word);
+    logic [32:0] want;
+    if (window_states[k].row < 0) return 1'b1;
+    want = image_word(window_states[k].row, index);
+    if (!want[32] || word === want[31:0]) return 1'b1;
+    if (window_states[k].cut) begin
+      if (window_states[k].old_row < 0) return 1'b1;
+      want = image_word(window_states[k].old_row, index);
+      if (!want[32] || word === want[31:0]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string state_words(int k, int index);
+    logic [32:0] want;
+    if (window_states[k].row < 0) return "undefined";
+    want = image_word(window_states[k].row, index);
+    if (!want[32]) return "undefined";
+    return $sformatf("0x%08h", want[31:0]);
+  endfunction
+
+  // checks one window word and returns the state that gave it
+  function automatic int check_window_word(int index, logic [31:0] word, longint req, longint ack);
+    int first;
+    int last;
+    string options;
+    window_candidates(req, ack, first, last);
+    window_reads++;
+    for (int k = last; k >= first; k--) begin
+      if (state_gives(k, index, word)) begin
+        if (window_states[k].row >= 0) window_checked++;
+        return k;
+      end
+    end
+    options = "";
+    for (int k = first; k <= last; k++) options = {options, " ", state_words(k, index)};
+    fail($sformatf("window word %0d read 0x%08h (%s), expected one of:%s (request at edge %0d, acknowledge at %0d)",
+                   index, word, frame_of(word), options, req, ack));
+    return -1;
+  endfunction
+
+  function automatic void check_window_register(logic [31:0] value, longint req, longint ack);
+    int first;
+    int last;
+    logic [31:0] want;
+    string options;
+    window_candidates(req, ack, first, last);
+    options = "";
+    for (int k = last; k >= first; k--) begin
+      want = (window_states[k].cleared || window_states[k].row < 0) ? 32'h0
+                                                                    : window_register(window_states[k].row);
+      if (value === want) return;
+      options = {options, $sformatf(" 0x%08h", want)};
+    end
+    fail($sformatf("WINDOW read 0x%08h, expected one of:%s (request at edge %0d, acknowledge at %0d)",
+                   value, options, req, ack));
+  endfunction
+
+  // The access cycle of a request raised at a falling edge of hk_clk with the
+  // port quiet: the port raises its request level at the next rising edge, and
+  // the core's two-stage synchronizer gives it two core edges later. Edge times
+  // come from the clock as simulated, whose half period is rounded to 1 ps.
+  real clk_edge_ns = 0.0;
+  real clk_period_seen = 0.0;
+  real hk_release_ns = 0.0;
+
+  always @(posedge hk_rst_n) hk_release_ns = $realtime;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+  end
+
+  function automatic longint access_edge(real raised_ns);
+    real level_ns;
+    level_ns = raised_ns + HK_PERIOD_NS / 2.0;
+    return cycle - 1 + longint'($floor((level_ns - clk_edge_ns) / clk_period_seen)) + 2;
+  endfunction
+
+  // A request raised at edge req reaches the core two edges later at the
+  // earliest, so if that is in a final pass or the cycle before it, the read
+  // must wait for the pass's end. A read that meets no final pass takes the
+  // short path. The wait from the access cycle is measured when the port was
+  // quiet before the request, so that its access cycle is known.
+  function automatic void check_window_wait(int index, longint req, longint ack);
+    int port_cycles;
+    int waited;
+    longint access;
+    bit met;
+    port_cycles = int'(ack - req);
+    access = access_edge(access_req_ns);
+    // a request raised just after a reset waits for the port to see the acknowledge low
+    met = reset_checked && release_cycle >= req || access_req_ns - hk_release_ns < 6 * HK_PERIOD_NS;
+    foreach (window_states[k]) begin
+      if (!window_states[k].is_pass) begin
+        if (window_states[k].earliest > req && window_states[k].earliest <= ack) met = 1'b1;
+        continue;
+      end
+      if (req + 2 >= window_states[k].pass_start - 1 && req + 2 < window_states[k].pass_end
+          && ack < window_states[k].pass_end + WINDOW_ACK_CYCLES) begin
+        fail($sformatf("window word %0d acknowledged at edge %0d, before the final pass of frame 0x%02h ended at edge %0d",
+                       index, ack, frame_number(window_states[k].row), window_states[k].pass_end));
+      end
+      if (ack >= window_states[k].pass_start - 1 && req <= window_states[k].pass_end) begin
+        met = 1'b1;
+        if (port_cycles > 2 * frame_records_n(window_states[k].row) + WINDOW_LONGEST_EXTRA + HANDSHAKE_CYCLES) begin
+          fail($sformatf("window word %0d took %0d cycles at the port on the final pass of frame 0x%02h",
+                         index, port_cycles, frame_number(window_states[k].row)));
+        end
+        if (access_quiet_ns > 4 * HK_PERIOD_NS && access_req_ns - hk_release_ns > 6 * HK_PERIOD_NS
+            && access >= window_states[k].pass_start - 1
+            && access < window_states[k].pass_end) begin
+          waited = int'(window_states[k].pass_end + WINDOW_ACK_CYCLES - access);
+          if (waited > 2 * frame_records_n(window_states[k].row) + WINDOW_LONGEST_EXTRA) begin
+            fail($sformatf("window word %0d waited %0d cycles from its access cycle on the final pass of frame 0x%02h",
+                           index, waited, frame_number(window_states[k].row)));
+          end
+          if (waited > window_waits_max) window_waits_max = waited;
+        end
+      end
+    end
+    if (!met) begin
+      if (port_cycles > WINDOW_IDLE_CYCLES + 1 + HANDSHAKE_CYCLES) begin
+        fail($sformatf("window word %0d took %0d cycles at the port outside any final pass", index, port_cycles));
+      end
+      if (port_cycles > window_quick_max) window_quick_max = port_cycles;
+    end
+    if (port_cycles > window_port_max) window_port_max = port_cycles;
+  endfunction
+
+  // a read whose access cycle is the latest that the port can give at or before edge target
+  task automatic window_read_at(input int index, input longint target, output logic [31:0] word,
+                                output int state);
+    longint first;
+    repeat (5) @(negedge hk_clk);
+    forever begin
+      @(negedge hk_clk);
+      first = access_edge($realtime + HK_PERIOD_NS);
+      if (first > target) fail($sformatf("window read aimed at edge %0d too late", target));
+      if (access_edge($realtime + 2.0 * HK_PERIOD_NS) > target) break;
+    end
+    window_read(index, word, state);
+    $display("window word %0d aimed at access edge %0d, access at %0d, acknowledged %0d cycles after the request",
+             index, target, access_edge(access_req_ns), int'(access_ack_cycle - access_req_cycle));
+  endtask
+
+  task automatic window_read(input int index, output logic [31:0] word, output int state);
+    reg_read_word(WINDOW_BASE + 16'(4 * index), word);
+    state = check_window_word(index, word, access_req_cycle, access_ack_cycle);
+    check_window_wait(index, access_req_cycle, access_ack_cycle);
+  endtask
+
+  task automatic window_check(input int index);
+    logic [31:0] word;
+    int state;
+    window_read(index, word, state);
+  endtask
+
+  task automatic window_register_check(output logic [31:0] value);
+    reg_read_word(ADDR_WINDOW, value);
+    check_window_register(value, access_req_cycle, access_ack_cycle);
+  endtask
+
+  task automatic window_register_expect(input logic [31:0] value, input string what);
+    logic [31:0] data;
+    window_register_check(data);
+    if (data !== value) fail($sformatf("WINDOW %s: read 0x%08h, expected 0x%08h", what, data, value));
+  endtask
+
+  // frames of a window case, results and starts expected, both streams as fast as taken
+  task automatic queue_frames(input int first, input int frames);
+    for (int f = first; f < first + frames; f++) begin
+      if (result_row[f] >= 0) expect_frame(f, 1'b0);
+      start_queue.push_back(f);
+    end
+  endtask
+
+  task automatic send_frames(input int first, input int frames);
+    queue_frames(first, frames);
+    fork
+      send_track_frames(first, frames);
+      send_odo_lines(2 * first, 2 * frames);
+    join_none
+  endtask
+
+  task automatic wait_started(input int f);
+    int waited;
+    waited = 0;
+    while (frame_start_edge[f] < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100000) fail($sformatf("frame 0x%02h never started", frame_number(f)));
+    end
+  endtask
+
+  // The request reaches the core about five cycles after it is raised.
+  localparam int REQUEST_LEAD = 5;
+
+  task automatic wait_edge(input longint edge_index);
+    while (cycle < edge_index) @(posedge clk);
+  endtask
+
+  task automatic wait_phase(input int f, input int phase, input int offset);
+    wait_started(f);
+    wait_edge(frame_start_edge[f] + phase_start(f, phase) + offset - REQUEST_LEAD);
+  endtask
+
+  // every word, in order, with the state each came from
+  int sweep_state [WINDOW_WORDS];
+  logic [31:0] sweep_word [WINDOW_WORDS];
+
+  task automatic window_sweep(input int count);
+    for (int index = 0; index < count; index++) begin
+      window_read(index, sweep_word[index], sweep_state[index]);
+    end
+  endtask
+
+  // A sweep between two reads of WINDOW with equal counts holds words of that pass alone.
+  task automatic consistent_sweep(output bit consistent);
+    logic [31:0] opening;
+    logic [31:0] closing;
+    int tracks;
+    window_register_check(opening);
+    tracks = int'(opening[9:0]);
+    window_sweep(tracks);
+    window_register_check(closing);
+    consistent = (opening[31:16] == closing[31:16]);
+    if (consistent && tracks > 0) begin
+      for (int index = 1; index < tracks; index++) begin
+        if (sweep_word[index][25:18] !== sweep_word[0][25:18]) begin
+          fail($sformatf("WINDOW count %0d held over a sweep, but word %0d is of %s and word 0 of %s",
+                         opening[31:16], index, frame_of(sweep_word[index]), frame_of(sweep_word[0])));
+        end
+      end
+    end
+  endtask
+
+  // window reads in every frame phase, at frame starts, with frames back to back,
+  // above N, a sweep across a final pass, and writes to the window
+  task automatic run_window();
+    int starts_met;
+    logic [31:0] word;
+    logic [31:0] value;
+    int state;
+    int index;
+    bit consistent;
+    load_case("window", 1'b0);
+    load_window("window");
+
+    // after power-up the words are undefined, but the handshake completes
+    window_register_expect(32'h0, "after power-up");
+    window_check(0);
+    window_check(255);
+    window_check(511);
+    configure();
+
+    // frame 0 fills the memory, read while its tracks arrive and while it runs
+    send_frames(0, 1);
+    while (frame_start_edge[0] < 0) window_check(int'(next_random() % WINDOW_WORDS));
+    wait_results(1, 20000);
+
+    // idle: every word of frame 0
+    window_register_expect(window_register(0), "after frame 0");
+    window_sweep(WINDOW_WORDS);
+    foreach (sweep_state[i]) begin
+      if (window_states[sweep_state[i]].row != 0) fail($sformatf("idle read of word %0d not of frame 0", i));
+    end
+    $display("idle sweep: 512 words of frame 0x%02h", frame_number(0));
+
+    // writes to the window and to WINDOW are ignored
+    for (int k = 0; k < 4; k++) begin
+      index = (k == 3) ? 511 : 7 * k;
+      value = ~image_word(0, index);
+      reg_write_word(WINDOW_BASE + 16'(4 * index), value);
+      window_read(index, word, state);
+      reg_write_word(WINDOW_BASE + 16'(4 * index + 2), 32'h0);
+    end
+    reg_write_word(ADDR_WINDOW, 32'hFFFF_FFFF);
+    window_register_expect(window_register(0), "after a write to it");
+
+    // the decode: neighbours of the window, unaligned words and aliases read 0
+    reg_expect(16'h0FFC, 32'h0, "below the window");
+    reg_expect(16'h1800, 32'h0, "above the window");
+    reg_expect(16'h1002, 32'h0, "unaligned in the window");
+    reg_expect(16'h17FF, 32'h0, "unaligned in the window");
+    reg_expect(16'h1001, 32'h0, "unaligned in the window");
+    reg_expect(16'h9000, 32'h0, "window address with bit 15 set");
+    reg_expect(16'h3000, 32'h0, "window address with bit 13 set");
+    reg_expect(16'h0038, 32'h0, "after WINDOW");
+    window_check(0);
+
+    // Frame 1: a read in each phase. The one in the final pass has its access
+    // cycle in the last cycle before the pass, or as close to it as the port allows.
+    send_frames(1, 1);
+    wait_phase(1, 0, 100);
+    window_read(3, word, state);
+    if (window_states[state].row != 0) fail("read in triangulation not of the previous frame");
+    for (int phase = 1; phase < 6; phase++) begin
+      int offset;
+      offset = (phase_start(1, phase + 1) - phase_start(1, phase)) / 2;
+      if (phase == 5) begin
+        hold_results = 1'b1;
+        offset = 2;
+      end
+      index = 40 * phase + 1;
+      if (phase == PHASE_FINAL) begin
+        wait_phase(1, PHASE_FINAL, -60);
+        window_read_at(index, frame_start_edge[1] + phase_start(1, PHASE_FINAL) + BEST_CYCLES - 1, word, state);
+      end else begin
+        wait_phase(1, phase, offset);
+        window_read(index, word, state);
+      end
+      $display("read in phase %0d: word %0d of %s after %0d cycles", phase, index, frame_of(word),
+               int'(access_ack_cycle - access_req_cycle));
+      if (window_states[state].row != (phase < PHASE_FINAL ? 0 : 1)) begin
+        fail($sformatf("read in phase %0d returned %s", phase, frame_of(word)));
+      end
+      if (phase == 5) begin
+        repeat (20) @(posedge clk);
+        hold_results = 1'b0;
+      end
+    end
+    wait_results(2, 20000);
+
+    // frame 2 has 40 tracks; above that the words of frame 1 stay
+    // a read in the best hypothesis cycles is performed at once
+    send_frames(2, 1);
+    wait_phase(2, PHASE_FINAL, -60);
+    window_read_at(45, frame_start_edge[2] + phase_start(2, PHASE_FINAL) + BEST_CYCLES - 4, word, state);
+    if (window_states[state].row != 1) fail($sformatf("read in the best hypothesis returned %s", frame_of(word)));
+    wait_results(3, 10000);
+    for (int k = 0; k < 8; k++) begin
+      index = (k < 4) ? 38 + k : 120 * (k - 3) + 11;
+      window_read(index, word, state);
+      if (word[25:18] !== frame_number(index < 40 ? 2 : 1)) begin
+        fail($sformatf("word %0d is of %s", index, frame_of(word)));
+      end
+    end
+    window_register_expect(window_register(2), "after frame 2");
+
+    // Frames 3 to 10: the last track record is sent so that the frame start cycle
+    // comes 2 cycles before to 5 cycles after the read's access cycle.
+    starts_met = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int f;
+      f = 3 + attempt;
+      queue_frames(f, 1);
+      send_odo_lines(2 * f, 2);
+      send_track_lines(frame_first(f), frame_records(f) - 1);
+      index = (attempt * 5) % 48;
+      fork
+        window_read(index, word, state);
+        begin
+          int steps;
+          @(negedge hk_clk);
+          steps = int'(access_edge($realtime) - cycle) + attempt - 2;
+          repeat (steps) step();
+          drive_track(track_line[frame_first(f) + frame_records(f) - 1]);
+        end
+      join
+      if (window_states[state].row != f - 1) begin
+        fail($sformatf("read at the start of frame 0x%02h returned %s", frame_number(f), frame_of(word)));
+      end
+      $display("window read at the start of frame 0x%02h: %s, access cycle %0d, start cycle %0d",
+               frame_number(f), frame_of(word), access_edge(access_req_ns), frame_start_edge[f] - 1);
+      if (access_edge(access_req_ns) == frame_start_edge[f] - 1) starts_met++;
+      wait_results(f + 1, 10000);
+
+      // every word of the frame, saturated residual sums among them
+      consistent_sweep(consistent);
+      if (!consistent) fail($sformatf("WINDOW changed in idle after frame 0x%02h", frame_number(f)));
+    end
+    if (starts_met == 0) fail("no window read had its access cycle in a frame start cycle");
+
+    // frames 11 to 16 back to back, read all the while
+    send_frames(11, 6);
+    while (results_done < 17) begin
+      if (next_random() % 4 == 0) consistent_sweep(consistent);
+      else window_check(int'(next_random() % WINDOW_WORDS));
+    end
+    window_register_expect(window_register(16), "after frame 16");
+
+    // frame 17 (512 tracks) meets a sweep of the whole window
+    send_frames(17, 1);
+    wait_started(17);
+    window_register_check(value);
+    window_sweep(WINDOW_WORDS);
+    window_register_expect(window_register(17), "after the sweep");
+    if (value[31:16] + 16'd1 != window_register(17) >> 16) begin
+      fail($sformatf("WINDOW 0x%08h before the sweep", value));
+    end
+    index = WINDOW_WORDS;
+    for (int i = 0; i < WINDOW_WORDS; i++) begin
+      if (window_states[sweep_state[i]].row == 17 && index == WINDOW_WORDS) index = i;
+      if (i >= index && window_states[sweep_state[i]].row != 17 || i < index && window_states[sweep_state[i]].row == 17) begin
+        fail($sformatf("sweep across the final pass: word %0d is of %s", i, frame_of(sweep_word[i])));
+      end
+    end
+    if (index == 0 || index == WINDOW_WORDS) fail("the sweep did not meet the final pass");
+    $display("sweep met the final pass at word %0d: words below of the earlier frames, from there of frame 0x%02h",
+             index, frame_number(17));
+    wait_results(18, 20000);
+
+    $display("window reads %0d, compared %0d, longest at the port %0d cycles, outside a final pass %0d cycles",
+             window_reads, window_checked, window_port_max, window_quick_max);
+    if (window_waits_max == 0) fail("no window read waited on a final pass from a known access cycle");
+    $display("FIGURE window_wait_cycles %0d", window_waits_max);
+  endtask
+
+  // A read held through each reset alone, cut by each, and raised in the first cycle after each
+  task automatic run_window_resets();
+    logic [31:0] word;
+    logic [31:0] data;
+    int state;
+    int boundary;
+    load_case("window_resets", 1'b0);
+    load_window("window_resets");
+    configure();
+    send_frames(0, 2);
+    wait_results(2, 30000);
+    window_register_expect(window_register(1), "after frame 1");
+    window_check(23);
+    window_check(24);
+
+    // housekeeping reset while a read waits in the final pass of frame 2, then a write
+    send_frames(2, 1);
+    wait_phase(2, PHASE_FINAL, BEST_CYCLES + 4);
+    @(negedge hk_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = WINDOW_BASE + 16'(4 * 100);
+    repeat (12) @(negedge hk_clk);
+    if (reg_ack) fail("window read acknowledged at once in the final pass");
+    #(HK_PERIOD_NS * 0.2);
+    hk_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(negedge hk_clk);
+    #(HK_PERIOD_NS * 0.3);
+    hk_rst_n = 1'b1;
+    reg_write_word(ADDR_THRESHOLD, 32'h0000_0ACE);
+    if (cycle >= frame_start_edge[2] + phase_start(2, PHASE_REFINE)) begin
+      fail("the write after the cut window read waited for the final pass");
+    end
+    reg_expect(ADDR_THRESHOLD, 32'h0000_0ACE, "written after a housekeeping reset cut a window read");
+    window_read(101, word, state);
+    if (window_states[state].row != 2) fail("read after the cut read not of frame 2");
+    wait_results(3, 20000);
+
+    // Frame 3: a cut read, then a read raised in the first cycle after the housekeeping
+    // reset, which waits in the final pass until a core reset cuts the pass.
+    send_frames(3, 1);
+    wait_phase(3, PHASE_FINAL, BEST_CYCLES + 4);
+    @(negedge hk_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = WINDOW_BASE + 16'(4 * 200);
+    repeat (6) @(negedge hk_clk);
+    #(HK_PERIOD_NS * 0.2);
+    hk_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(negedge hk_clk);
+    #(HK_PERIOD_NS * 0.3);
+    hk_rst_n = 1'b1;
+    fork
+      window_read(5, word, state);
+      begin
+        wait_phase(3, PHASE_FINAL, 400);
+        core_reset(40);
+      end
+    join
+    $display("read cut by the core reset, then performed: %s", frame_of(word));
+    window_register_expect(32'h0, "after the core reset");
+
+    // a cut final pass leaves words of frame 3 below the track it reached
+    window_sweep(WINDOW_WORDS);
+    boundary = WINDOW_WORDS;
+    for (int i = 0; i < WINDOW_WORDS; i++) begin
+      bit new_word;
+      new_word = sweep_word[i][25:18] == frame_number(3);
+      if (new_word && boundary < WINDOW_WORDS) fail($sformatf("word %0d of frame 3 above older word %0d", i, boundary));
+      if (!new_word && boundary == WINDOW_WORDS) boundary = i;
+    end
+    if (boundary == 0 || boundary == WINDOW_WORDS) fail($sformatf("cut final pass left %0d words of frame 3", boundary));
+    $display("final pass cut at word %0d", boundary);
+
+    // the streams discard up to their next last marker, then frame 4
+    results_done = 0;
+    fork
+      send_spare_track_frame(8'hE2, 2);
+      send_spare_odo_record(8'hE2);
+    join
+    configure();
+    send_frames(4, 1);
+    wait_results(1, 20000);
+    window_register_expect(window_register(4), "after frame 4");
+
+    // a read raised during a core reset is performed after it
+    fork
+      core_reset(60);
+      begin
+        repeat (10) @(posedge clk);
+        window_check(300);
+      end
+    join
+    window_register_expect(32'h0, "after a core reset in idle");
+
+    // a read raised in the first cycle after a housekeeping reset
+    @(negedge hk_clk);
+    #(HK_PERIOD_NS * 0.2);
+    hk_rst_n = 1'b0;
+    repeat (2) @(negedge hk_clk);
+    #(HK_PERIOD_NS * 0.3);
+    hk_rst_n = 1'b1;
+    window_check(301);
+
+    // core resets 0 to 23 cycles after the request: reg_rdata is the word whenever reg_ack is high
+    for (int delay = 0; delay < 24; delay++) begin
+      fork
+        window_check(302 + delay);
+        begin
+          @(negedge hk_clk);
+          #(period_ns * 0.1);
+          repeat (delay) @(posedge clk);
+          core_reset(12);
+        end
+      join
+    end
+    $display("window reads %0d, compared %0d", window_reads, window_checked);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     begin
@@ -1144,6 +1875,8 @@ module cherbourg_vo_tb;
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_hk": run_reset_hk();
+      "window": run_window();
+      "window_resets": run_window_resets();
       default: fail({"unknown test ", test_name});
     endcase
     if (pending.size() != 0) fail($sformatf("%0d frames still expected", pending.size()));

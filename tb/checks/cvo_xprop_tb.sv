@@ -8,6 +8,7 @@ module cvo_xprop_tb;
   localparam int RESULT_LIMIT_CYCLES = 20000;
   localparam int REPORT_LIMIT = 20;
   localparam logic [7:0] FRAME_NUMBER = 8'h05;
+  localparam logic [15:0] WINDOW_BASE = 16'h1000;
 
   // ports
   logic clk;
@@ -146,6 +147,8 @@ module cvo_xprop_tb;
   end
 
   // register port, four-phase
+  logic [31:0] read_data;
+
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data);
     @(posedge hk_clk);
     #(HK_PERIOD_NS * 0.2);
@@ -154,10 +157,39 @@ module cvo_xprop_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     wait (reg_ack === 1'b1);
+    #0.1;
+    read_data = reg_rdata;
     @(posedge hk_clk);
     #(HK_PERIOD_NS * 0.2);
     reg_req = 1'b0;
     wait (reg_ack === 1'b0);
+  endtask
+
+  // window reads after the final pass: reg_rdata known at every edge that reg_ack is high
+  bit window_access = 1'b0;
+  int window_reads = 0;
+  int window_unknown = 0;
+
+  always @(hk_clk) begin
+    #0.1;
+    if (window_access && reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
+      window_unknown++;
+      if (window_unknown <= REPORT_LIMIT) begin
+        $display("XPROP FAIL at %0.3f ns: reg_rdata unknown (%h) while reg_ack is high after a window read",
+                 $realtime, reg_rdata);
+      end
+    end
+  end
+
+  task automatic window_read(input int index);
+    window_access = 1'b1;
+    register_access(1'b0, WINDOW_BASE + 16'(4 * index), 32'd0);
+    window_access = 1'b0;
+    window_reads++;
+    if (read_data[25:18] !== FRAME_NUMBER) begin
+      $display("XPROP FAIL window word %0d read %h, not a word of frame %h", index, read_data, FRAME_NUMBER);
+      window_unknown++;
+    end
   endtask
 
   // track stream
@@ -254,6 +286,8 @@ module cvo_xprop_tb;
       end
     end
     register_access(1'b0, 16'h0028, 32'd0);
+    window_read(0);
+    window_read(TRACKS - 1);
     phase = "after traffic";
     repeat (50) @(posedge clk);
 
@@ -264,10 +298,13 @@ module cvo_xprop_tb;
       end
     end
     $display("XPROP edges checked %0d, unknown %0d, result words %0d", edges_checked, unknown_count, words_taken);
+    $display("XPROP window reads %0d, bad read data %0d", window_reads, window_unknown);
     if (!last_taken) begin
       $error("XPROP FAIL no result frame within %0d cycles of the traffic", RESULT_LIMIT_CYCLES);
     end else if (unknown_count != 0) begin
       $error("XPROP FAIL %0d clock edges with an unknown control output", unknown_count);
+    end else if (window_unknown != 0) begin
+      $error("XPROP FAIL %0d window read edges with unknown or wrong read data", window_unknown);
     end else begin
       $display("XPROP PASS");
     end

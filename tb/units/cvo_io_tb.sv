@@ -530,6 +530,13 @@ module cvo_io_tb;
   logic [31:0] frame_cycles = '0;
   logic registers_enable;
   logic registers_clk;
+  logic final_pass = 1'b0;
+  logic [COUNT_BITS-1:0] track_count = '0;
+  logic residual_read = 1'b0;
+  logic [31:0] residual_word;
+  logic window_read;
+  logic [INDEX_BITS-1:0] window_index;
+  logic window_capture;
 
   cvo_reg_port u_reg_port (
     .hk_clk(hk_clk),
@@ -576,8 +583,78 @@ module cvo_io_tb;
     .frame_cycles(frame_cycles),
     .dropped_tracks(dropped_tracks),
     .dropped_odometry(dropped_odometry),
-    .gate_enable(registers_enable)
+    .gate_enable(registers_enable),
+    .final_pass(final_pass),
+    .track_count(track_count),
+    .residual_read(residual_read),
+    .residual_word(residual_word),
+    .window_read(window_read),
+    .window_index(window_index),
+    .window_capture(window_capture)
   );
+
+  // Residual memory and its capture register, as the top connects them: a
+  // final pass write first, then the refinement's read, then the window's.
+  // The capture register runs in frame phases and for a window read's capture edge.
+  logic [31:0] residual_memory [512];
+  logic [31:0] macro_out;
+  logic [31:0] residual_capture;
+  logic memory_read_open = 1'b0;
+  logic residual_write = 1'b0;
+  logic [INDEX_BITS-1:0] write_index = '0;
+  logic [31:0] write_word = '0;
+  logic [INDEX_BITS-1:0] refine_index = '0;
+
+  always @(posedge clk) begin
+    if (residual_write) begin
+      residual_memory[write_index] <= write_word;
+    end else if (residual_read) begin
+      macro_out <= residual_memory[refine_index];
+    end else if (window_read) begin
+      macro_out <= residual_memory[window_index];
+    end
+    if (memory_read_open || window_capture) begin
+      residual_capture <= macro_out;
+    end
+  end
+
+  assign residual_word = residual_capture;
+
+  // window issues, and the word each must return
+  int window_issues = 0;
+  logic [31:0] window_issued_word;
+
+  always @(posedge clk) begin
+    if (window_read) begin
+      window_issues++;
+      window_issued_word = residual_memory[window_index];
+      if (final_pass || residual_read || residual_write) begin
+        fail($sformatf("window read issued with final_pass %b, residual_read %b", final_pass, residual_read));
+      end
+    end
+  end
+
+  // The refinement takes its word two edges after the edge that takes its read.
+  logic [31:0] refine_word [$];
+  longint refine_edge [$];
+  longint core_edges = 0;
+  int refine_checked = 0;
+
+  always @(posedge clk) begin
+    core_edges++;
+    if (refine_edge.size() != 0 && refine_edge[0] == core_edges) begin
+      refine_checked++;
+      if (residual_capture !== refine_word[0]) begin
+        fail($sformatf("refinement word %h, expected %h", residual_capture, refine_word[0]));
+      end
+      void'(refine_edge.pop_front());
+      void'(refine_word.pop_front());
+    end
+    if (residual_read && !residual_write) begin
+      refine_word.push_back(residual_memory[refine_index]);
+      refine_edge.push_back(core_edges + 2);
+    end
+  end
 
   // accesses performed by the core since the last request rose
   int performed = 0;
@@ -926,6 +1003,184 @@ module cvo_io_tb;
     hk_half = 12500;
   endtask
 
+
+  // ------------------------------------------------------------------
+  // residual window
+  // ------------------------------------------------------------------
+
+  localparam logic [15:0] ADDR_WINDOW = 16'h0034;
+  localparam logic [15:0] WINDOW_BASE = 16'h1000;
+
+  // final passes ended since the core reset, and the N of the latest
+  int window_passes = 0;
+  int window_tracks = 0;
+  logic [7:0] pass_tag = 8'h00;
+  bit traffic_running = 1'b0;
+  int window_reads = 0;
+
+  always @(negedge rst_n) begin
+    window_passes = 0;
+    window_tracks = 0;
+  end
+
+  // residual words keep bits 30:26 at 0
+  function automatic logic [31:0] residual_value(input int tag, input int index);
+    return mix(tag, index, 9) & 32'h83FF_FFFF;
+  endfunction
+
+  // One frame's use of the memory: a final pass of 2N + 64 cycles with a write
+  // every second cycle, then a refinement pass reading every fourth cycle.
+  task automatic residual_frame(input int tracks);
+    traffic_running = 1'b1;
+    @(negedge clk);
+    frame_running = 1'b1;
+    memory_read_open = 1'b1;
+    repeat (random_range(4, 40)) @(negedge clk);
+    pass_tag++;
+    track_count = COUNT_BITS'(tracks);
+    final_pass = 1'b1;
+    for (int step = 0; step < 2 * tracks + 64; step++) begin
+      residual_write = (step % 2 == 0) && (step < 2 * tracks);
+      write_index = INDEX_BITS'(step / 2);
+      write_word = residual_value(pass_tag, step / 2);
+      @(negedge clk);
+    end
+    residual_write = 1'b0;
+    final_pass = 1'b0;
+    window_passes = (window_passes + 1) % 65536;
+    window_tracks = tracks;
+    for (int track = 0; track < tracks; track++) begin
+      repeat (3) @(negedge clk);
+      residual_read = 1'b1;
+      refine_index = INDEX_BITS'(track);
+      @(negedge clk);
+      residual_read = 1'b0;
+    end
+    repeat (random_range(2, 20)) @(negedge clk);
+    frame_running = 1'b0;
+    memory_read_open = 1'b0;
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic window_read_check(input int index);
+    logic [31:0] rdata;
+    logic completed;
+    window_issues = 0;
+    register_access(1'b0, WINDOW_BASE + 16'(4 * index), '0, rdata, completed);
+    window_reads++;
+    check(completed, "window read cut");
+    check(window_issues >= 1, $sformatf("window word %0d acknowledged without a memory read", index));
+    check(rdata == window_issued_word,
+          $sformatf("window word %0d read %h, the memory held %h at the read", index, rdata, window_issued_word));
+  endtask
+
+  function automatic logic [31:0] window_expected();
+    return {16'(window_passes), 6'd0, 10'(window_tracks)};
+  endfunction
+
+  task automatic window_tests();
+    logic [31:0] rdata;
+    logic [31:0] scratch;
+    logic completed;
+    int index;
+    int passes;
+
+    // reset value, then reads between frames with the memory read gate closed
+    expect_register(ADDR_WINDOW, 32'd0);
+    foreach (residual_memory[i]) residual_memory[i] = residual_value(0, i);
+    for (int read = 0; read < 20; read++) begin
+      window_read_check((read == 0) ? 511 : random_range(0, 511));
+    end
+
+    // writes to the window and to WINDOW are ignored, other addresses read 0
+    register_write(WINDOW_BASE + 16'd20, 32'hFFFF_FFFF);
+    register_write(ADDR_WINDOW, 32'hFFFF_FFFF);
+    check(residual_memory[5] == residual_value(0, 5), "a write reached the residual memory");
+    window_read_check(5);
+    expect_register(ADDR_WINDOW, 32'd0);
+    expect_register(16'h1002, 32'd0);
+    expect_register(16'h0FFC, 32'd0);
+    expect_register(16'h1800, 32'd0);
+    expect_register(16'h9000, 32'd0);
+
+    // frames with reads at random points and random clock ratios
+    for (int frame = 0; frame < 16; frame++) begin
+      int tracks;
+      tracks = (frame < 2) ? 512 - frame : random_range(1, 512);
+      random_hk_clock();
+      traffic_running = 1'b1;
+      passes = window_passes;
+      fork
+        residual_frame(tracks);
+        while (traffic_running) begin
+          if (random_range(0, 5) == 0) begin
+            register_read(ADDR_WINDOW, rdata);
+            check(rdata[31:16] == 16'(passes) || rdata[31:16] == 16'(passes + 1),
+                  $sformatf("WINDOW %h during a frame after %0d passes", rdata, passes));
+          end else begin
+            window_read_check(random_range(0, 511));
+          end
+        end
+      join
+      expect_register(ADDR_WINDOW, window_expected());
+    end
+    hk_half = 12500;
+
+    // A housekeeping reset drops a read that waits in the final pass. The write
+    // that follows is performed at its own address.
+    fork
+      residual_frame(300);
+      begin
+        wait (final_pass);
+        repeat (20) @(negedge clk);
+        window_issues = 0;
+        fork
+          register_access(1'b0, WINDOW_BASE + 16'd400, '0, scratch, completed);
+          begin
+            repeat (6) @(negedge hk_clk);
+            check(final_pass, "the cut read no longer waits in the final pass");
+            hk_rst_n_raw = 1'b0;
+            reg_req = 1'b0;
+            access_cut = 1'b1;
+            repeat (2) @(negedge hk_clk);
+            hk_rst_n_raw = 1'b1;
+          end
+        join
+        check(!completed, "window read completed across a housekeeping reset");
+        @(posedge hk_rst_n);
+        register_write(ADDR_THRESHOLD, 32'h0BAD);
+        check(final_pass, "the write came after the final pass");
+        expect_register(ADDR_THRESHOLD, 32'h0BAD);
+        window_read_check(401);
+        check(window_issues == 1, $sformatf("%0d memory reads after a dropped window read", window_issues));
+      end
+    join
+    expect_register(ADDR_WINDOW, window_expected());
+
+    // A core reset while a read waits: the read is performed after the release,
+    // and WINDOW counts from the reset.
+    fork
+      residual_frame(400);
+      begin
+        wait (final_pass);
+        repeat (20) @(negedge clk);
+        fork
+          window_read_check(402);
+          begin
+            repeat (30) @(negedge clk);
+            pulse_core_reset(random_range(5000, 20000));
+          end
+        join
+      end
+    join
+    expect_register(ADDR_WINDOW, window_expected());
+    check(window_passes == 1, "WINDOW not counted from the core reset");
+    residual_frame(7);
+    expect_register(ADDR_WINDOW, window_expected());
+    window_read_check(6);
+    window_read_check(7);
+  endtask
+
   // ------------------------------------------------------------------
   // result unit
   // ------------------------------------------------------------------
@@ -1167,6 +1422,9 @@ module cvo_io_tb;
              repeated_accesses, cut_performed, cut_dropped);
     $display("register port at 40 MHz: reg_ack %0d to %0d cycles after reg_req, idle %0d to %0d cycles after reg_ack",
              ack_cycles_min, ack_cycles_max, idle_cycles_min, idle_cycles_max);
+
+    window_tests();
+    $display("residual window: %0d window reads, %0d refinement words checked", window_reads, refine_checked);
 
     result_tests(result_cases);
     $display("result unit: %0d cases", result_cases);
