@@ -53,7 +53,7 @@ check-idle-power: sram
 
 # open items of the project's own
 check-pending:
-	@python3 scripts/check_pending.py signoff/pending
+	@python3 scripts/check_pending.py tb/pending
 
 # each check on its bad input must fail for the expected reason, and the scan
 # check pass on its small good netlist
@@ -65,6 +65,7 @@ SCAN_CASES = $(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt
 checks-selftest: sram
 	mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,$(XPROP) --label bad --log $(SELFTEST_DIR)/xprop.log $(CHECK_CASES)/xprop_unreset_valid.v,$(SELFTEST_DIR)/xprop.out,res_valid unknown)
+	$(call expect_failure,$(XPROP) --label bad --log $(SELFTEST_DIR)/xprop_window.log $(CHECK_CASES)/xprop_window_unknown.v,$(SELFTEST_DIR)/xprop_window.out,reg_rdata unknown)
 	$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_good.log $(CHECK_CASES)/scan_small_good.v
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v,$(SELFTEST_DIR)/scan_mixed.out,scan_out\[4\] repeats scan_in\[5\])
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_broken.log $(CHECK_CASES)/scan_small_broken.v,$(SELFTEST_DIR)/scan_broken.out,chain 12: broken at tie_low)
