@@ -165,6 +165,33 @@ supply-drop: $(VIEWS_DEF) | sram
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(addprefix $(DROP_DIR)/drop_,$(addsuffix .txt,$(DROP_CORNERS))) || status=1; exit $$status
 
+# The flow's own drop figure, from the final database at the typical corner
+# with the kit's resistances and the busy window's activity that
+# check-idle-power leaves. supply-drop stays the reconciled figure. The rule
+# has no prerequisite so that it never wakes the layout stages, and it fails
+# when an input is missing.
+FLOW_DROP_DB ?= $(PNR_DIR)/7_final.odb
+FLOW_DROP_ACTIVITY ?= $(BUILD)/checks/power/layout/busy.saif
+FLOW_DROP_DIR ?= $(PNR_DIR)/drop
+flow_drop_env = FLOW_RUN_DIR=$(PNR_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_THREADS=$(PNR_THREADS) FLOW_DROP_DB=$(FLOW_DROP_DB) FLOW_DROP_ACTIVITY=$(FLOW_DROP_ACTIVITY)
+
+flow-drop: | sram
+	mkdir -p $(FLOW_DROP_DIR)
+	$(flow_drop_env) FLOW_DROP_DIR=$(FLOW_DROP_DIR) $(call pnr_run,flow/final_drop.tcl,$(FLOW_DROP_DIR)/drop.log) > /dev/null; \
+	status=$$?; grep -h '^final_drop:' $(FLOW_DROP_DIR)/drop.log; test $$status -eq 0 && grep -q '^final_drop: typ VSS' $(FLOW_DROP_DIR)/drop.log \
+	  || { tail -5 $(FLOW_DROP_DIR)/drop.log; exit 1; }
+
+# flow-drop must refuse a missing activity file and one that annotates few pins
+flow-drop-selftest: | sram
+	mkdir -p $(FLOW_DROP_DIR)/selftest
+	$(flow_drop_env) FLOW_DROP_ACTIVITY=$(FLOW_DROP_DIR)/selftest/none.saif FLOW_DROP_DIR=$(FLOW_DROP_DIR)/selftest \
+	  $(call pnr_run,flow/final_drop.tcl,$(FLOW_DROP_DIR)/selftest/missing.log) > /dev/null; status=$$?; \
+	  grep '^final_drop:' $(FLOW_DROP_DIR)/selftest/missing.log; test $$status -ne 0 && grep -q 'FAIL, no activity file' $(FLOW_DROP_DIR)/selftest/missing.log
+	$(flow_drop_env) FLOW_DROP_ACTIVITY=$(FLOW_CASES)/activity_few_pins.saif FLOW_DROP_DIR=$(FLOW_DROP_DIR)/selftest \
+	  $(call pnr_run,flow/final_drop.tcl,$(FLOW_DROP_DIR)/selftest/few_pins.log) > /dev/null; status=$$?; \
+	  grep '^final_drop:' $(FLOW_DROP_DIR)/selftest/few_pins.log; test $$status -ne 0 && grep -q 'FAIL, .* annotates [0-9]* of [0-9]* pins' $(FLOW_DROP_DIR)/selftest/few_pins.log
+
 # sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -237,4 +264,4 @@ print-%:
 
 FORCE:
 
-.PHONY: supply-drop flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE

@@ -231,21 +231,136 @@ supply on each rail, which is the worst figure above (0.098% on ``VSS`` at
 the fast corner) rounded up. That leaves 2.9% to the chip's grid, 31.3 mV
 at 1.08 V.
 
-The flow's final stage reads far more, 24.4 mV (2.26%) on ``VDD`` and
-10.2 mV (0.94%) on ``VSS`` at the slow corner with the timer's default
-activity. Two things make the difference. The flow's database holds the
-layer resistances that ``set_layer_rc`` gives for estimating signal wires,
-and the drop analysis reads them from there: 1.37 ohm per square on Metal1
-against the kit's 0.135, three to five times the kit's on Metal2 and
-Metal3, and 2 ohm for a via cut against 20. The worst drop lies on the
-Metal1 rail ends beyond the outermost straps (x 11 um on the west edge),
-which therefore read ten times too resistive. The default activity of 0.1
-transitions a cycle on every net then draws four to five times the
-workload's power and spreads it over datapaths that the workload leaves
-mostly idle. The corner moves the drop as a share of the supply by little,
-and both analyses feed the nets at the same TopMetal1 pin shapes. The runs
-below, all at the slow corner on the layout of commit 2c535a3, separate the
-two causes.
+The flow's own figure comes from ``make flow-drop``, which runs after the
+final stage and ``make check-idle-power``. It opens the final database in
+the layout tool at the typical corner, sets every routing and via layer to
+its resistance in the kit's technology LEF, reads the workload's activity of
+the final netlist from the power check's busy window and runs
+``analyze_power_grid`` on each rail. It stops with a failure when the
+activity file is missing or annotates fewer than 95% of the pins, because
+the timer's default activity would then set the figure, and when a layer
+does not hold the kit's value after it is set. ``make flow-drop-selftest``
+shows both activity failures (``tests/cases/flow/activity_few_pins.saif``
+annotates 5 of 469,841 pins). On the layout of commit 2c535a3 (routed DEF
+SHA-256 572ef846...) the two figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``make flow-drop``
+     - ``make supply-drop``
+   * - tool
+     - the layout tool
+     - OpenROAD
+   * - layout read
+     - the final database, with the flow's own SPEF
+     - the routed DEF with the technology LEF, with the SPEF of the
+       typical views
+   * - corner
+     - typical, 1.2 V
+     - slow, typical and fast, typical quoted here
+   * - activity
+     - SAIF of the final netlist in the bench's busy window, 467,521 of
+       469,841 pins
+     - sign-off's activity of its whole workload run
+   * - resistances
+     - the kit's, set in the database's layers
+     - the kit's, read with the technology LEF
+   * - supply sources
+     - the block's TopMetal1 pins, held ideal
+     - the block's TopMetal1 pins, held ideal
+   * - power
+     - 79.5 mW
+     - 93.8 mW
+   * - worst drop on ``VDD``
+     - 0.905 mV (0.075%), at a clock tree buffer at (2302, 696) um
+     - 0.611 mV (0.051%), at (1992, 930) um
+   * - worst drop on ``VSS``
+     - 1.007 mV (0.084%), at a flop at (2051, 934) um
+     - 1.151 mV (0.096%), at (2511, 1652) um
+
+The two do not agree, and ``make supply-drop`` stays the reconciled figure
+because it matches sign-off. The gap comes from the tool, not from the
+inputs. We ran each input of one side on the other, on the same layout and
+at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tool
+     - activity
+     - power
+     - ``VDD``
+     - ``VSS``
+   * - ``make flow-drop``
+     - layout tool
+     - busy window
+     - 79.5 mW
+     - 0.905 mV
+     - 1.007 mV
+   * - the same with sign-off's activity
+     - layout tool
+     - whole run
+     - 77.8 mW
+     - 0.895 mV
+     - 1.00 mV
+   * - the same with the typical views' SPEF
+     - layout tool
+     - busy window
+     - 79.0 mW
+     - 0.900 mV
+     - 1.01 mV
+   * - ``scripts/supply_drop.tcl`` with the busy window's SAIF
+     - OpenROAD
+     - busy window
+     - 96.0 mW
+     - 0.626 mV
+     - 1.155 mV
+   * - ``make supply-drop``
+     - OpenROAD
+     - whole run
+     - 93.8 mW
+     - 0.611 mV
+     - 1.151 mV
+
+The activity and the parasitics move either tool's figure by less than 3%.
+With the same activity the layout tool draws 17% less power than OpenSTA
+(79.5 against 96.0 mW), nearly all of it in the flops' internal power (31.7
+against 48.5 mW). It still reads 48% more drop on ``VDD``, with the worst
+point at a clock tree buffer, and 13% less on ``VSS``. We did not take the
+two solvers further apart. Both analyses feed the rails at the same pins.
+The layout tool gave the same figures with ``-source_type`` set to
+``BUMPS``, ``FULL`` and ``STRAPS``, so it takes the block's pins whenever
+the net has them. Either figure keeps the block's
+share within the 0.1% that the chip's grid budgets at the typical corner.
+``make flow-drop`` was not run at the slow and fast corners.
+
+Note that the final database keeps in its layers the estimation
+resistances that the flow gives ``set_layer_rc`` (Metal1 1.37 ohm per
+square against the kit's 0.135, a via cut 2 ohm against 20), and the
+layout tool's grid analysis reads the layers, not values given to
+``set_layer_rc`` for one corner. Left so, the same run reads 3.96 mV on
+``VDD`` and 5.50 mV on ``VSS``. The script therefore calls ``set_layer_rc``
+without a corner, which rewrites the layers in the session, and reads each
+layer back.
+
+The final stage still runs its own analysis on the database as it stands,
+at the slow corner with the estimation resistances and the timer's default
+activity, and reads 24.4 mV (2.26%) on ``VDD`` and 10.2 mV (0.94%) on
+``VSS``. That figure is kept in the stage's log only as a sign of a broken
+grid and is not the block's drop. We left the stage as it was, because a
+change to its script runs the final stage again in every build. Two things
+make it far higher than sign-off's. The estimation resistances, three to
+five times the kit's on Metal2 and Metal3, make the Metal1 rail ends beyond
+the outermost straps (x 11 um on the west edge), where the worst drop lies,
+ten times too resistive. The default activity of 0.1 transitions a cycle on
+every net draws four to five times the workload's power and spreads it over
+datapaths that the workload leaves mostly idle. The corner moves the drop
+as a share of the supply by little, and both analyses feed the nets at the
+same TopMetal1 pin shapes. The runs below, all at the slow corner on the
+layout of commit 2c535a3, separate the two causes.
 
 .. list-table::
    :header-rows: 1

@@ -351,6 +351,18 @@ after each reset. Every acknowledge must follow at least one access performed
 by the core. An access that is not cut is performed exactly once, and one cut
 by a housekeeping reset at most once.
 
+The window part is described in Cherbourg-VO verification, section Unit
+bench and four-state check. It ends with the wrap of the pass count in
+``WINDOW``. Whole frames would take far too long to reach it, so the bench
+drives final passes of one cycle, each followed by one cycle without, while
+``frame_running`` holds the unit's clock open. The count then moves by one
+every two cycles and nothing is written to the memory. ``WINDOW`` must read
+32,767, 32,768 and 65,535 passes on the way, 0 after the 65,536th pass, 1
+after a whole frame and 5 after four more short passes, each time with the N
+of the last pass. The bench writes these words out instead of taking them
+from its own count. The wrap adds about 131,000 core cycles, 1 ms of
+simulated time.
+
 The result part runs the model's cases with random back pressure, and every
 third case with ``res_ready`` held high, where it checks the acceptance edge
 of each word.

@@ -346,4 +346,7 @@ schedule, and checks ``FRAMES`` and ``STATUS``. The first case has its best
 hypothesis (5) in the last pass, which is the sixth at one lane and the
 second at four, and the second case a tie between hypotheses 0 and 1. Both
 have a visual estimate, so the refined pose after two iterations is compared
-too. The kit cells come from the behavioural models in tb/units/.
+too. Every read of the residual macro must be a refinement read or a
+window read, since extra reads change no result word and would only cost
+power. The run prints the count, 24 reads in each case at one and at four
+lanes. The kit cells come from the behavioural models in tb/units/.

@@ -481,6 +481,21 @@ survivors in logic that release 1.0 already had (solver, saturation, SRAM
 wrapper, port and clock gate). Seeds 2 and 4 passed both bars, with 27 of 30
 and 15 and 16 of 20, and their survivors too lie in logic of release 1.0.
 
+Neither the top-level testbench nor the register unit's bench can catch
+this mutant. It sits in the top's read enable of the residual macro
+(``residual_port_read``), which the unit bench replaces with its own model
+of that wiring, and
+the top-level testbench sees only the ports, where the extra reads change
+nothing. The smoke bench of the top (``tb/units/cvo_top_smoke_tb.sv``)
+can, because it sees the macro. It now counts the residual macro's reads
+and fails unless each is a refinement read or a window read. On a copy of
+the RTL with the window's read request held at 1 in the macro's read
+enable, both smoke cases still returned the model's eight words and both
+failed on the count, with 2,731 macro reads for 24 requests. The record
+of the draw that found the mutant was not at hand, so the copy follows the
+description above. Sign-off's mutant check runs the top-level testbench, so
+it would still report this mutant as a survivor.
+
 Unit bench and four-state check
 -------------------------------
 
@@ -501,6 +516,12 @@ which the memory must see no read for it and a write to ``THRESHOLD`` must be
 performed at once. A core reset during a waiting read makes it complete after
 the release, and ``WINDOW`` counts from the reset. The run made 784 window
 reads and checked 5,974 refinement words, with no error.
+
+The bench then takes the pass count through its wrap at 65,536 with final
+passes of one cycle, as Input, register port and results describes in its
+section Unit testbench. ``WINDOW`` must read 32,767, 32,768 and 65,535
+passes, then 0, then 1 after a whole frame and 5 after four more passes.
+With the wrap the run made 88,995 checks with no error.
 
 The four-state check's bench (``tb/checks/cvo_xprop_tb.sv``) reads window
 words 0 and 15 after its frame of 16 tracks. ``reg_rdata`` must be known at
@@ -551,6 +572,19 @@ variants were copies outside the repository.
    * - four-state check, window data
      - the release 1.0 RTL
      - fails with ``window word 0 read 00000000, not a word of frame 05``
+   * - unit bench, ``WINDOW`` wrap
+     - the new RTL with a 15-bit pass counter
+     - 2 errors, ``register 0034 read 0000012d, expected 8000012d`` at
+       32,768 passes and ``7fff012e`` for ``ffff012e`` at 65,535
+   * - unit bench, ``WINDOW`` wrap
+     - the new RTL with the pass count held at 65,535
+     - 3 errors, first ``register 0034 read ffff012f, expected 0000012f``
+       after the 65,536th pass
+   * - smoke bench, residual macro reads
+     - the new RTL with the window's read request held at 1 in
+       ``residual_port_read``
+     - both cases ``BENCH FAIL residual macro read 2731 times for 24
+       requests``, with every result word right
 
 The old bad input ``xprop_unreset_valid.v`` still fails with ``res_valid``
 unknown. The self-test rule in ``tools/checks.mk`` does not yet run the new
@@ -564,7 +598,8 @@ the crossing, so the case of a staging write in the same cycle as a frame
 start that copies is not aimed at. Both resets at once are applied only at
 power-up. Scan is not exercised here.
 
-The wrap of the ``WINDOW`` pass count at 65,536 is not reached. A window read
+The wrap of the ``WINDOW`` pass count at 65,536 is reached only in the unit
+bench, with final passes of one cycle. A window read
 whose issue cycle falls next to the refinement's read cycle is aimed at only
 in the unit bench; at the top the refinement reads are checked through the
 result words. The access cycle is derived only for reads from a quiet port,

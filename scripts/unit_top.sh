@@ -58,7 +58,7 @@ for scene_seed in 502 526; do
   log="$out/smoke_$scene_seed.log"
   "$out/obj_smoke/cvo_top_smoke_tb" "+case=$out/smoke_$scene_seed" > "$log" 2>&1 || true
   echo "scene $scene_seed, $lanes lanes"
-  grep -E '^(word|FRAME_CYCLES|last input|STATUS|BENCH)' "$log"
+  grep -E '^(word|FRAME_CYCLES|last input|STATUS|residual macro|BENCH)' "$log"
   if ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
     status=1
   fi

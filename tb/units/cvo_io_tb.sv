@@ -1181,6 +1181,47 @@ module cvo_io_tb;
     window_read_check(7);
   endtask
 
+  // Final passes of one cycle, each followed by one cycle without, in a
+  // frame that holds the register clock open. Nothing is written to the
+  // memory, so this reaches the 16-bit wrap of the pass count in about
+  // 131,000 cycles instead of 65,536 whole frames.
+  task automatic final_pass_burst(input int passes, input int tracks);
+    @(negedge clk);
+    frame_running = 1'b1;
+    track_count = COUNT_BITS'(tracks);
+    repeat (passes) begin
+      final_pass = 1'b1;
+      @(negedge clk);
+      final_pass = 1'b0;
+      @(negedge clk);
+    end
+    frame_running = 1'b0;
+    window_passes = (window_passes + passes) % 65536;
+    window_tracks = tracks;
+  endtask
+
+  // The expected values are written out, not taken from the bench's own count.
+  task automatic window_wrap_tests();
+    final_pass_burst(32767 - window_passes, 300);
+    expect_register(ADDR_WINDOW, {16'd32767, 6'd0, 10'd300});
+    final_pass_burst(1, 301);
+    expect_register(ADDR_WINDOW, {16'd32768, 6'd0, 10'd301});
+    final_pass_burst(32767, 302);
+    expect_register(ADDR_WINDOW, {16'd65535, 6'd0, 10'd302});
+
+    // the 65,536th pass wraps the count to 0
+    final_pass_burst(1, 303);
+    expect_register(ADDR_WINDOW, {16'd0, 6'd0, 10'd303});
+
+    // counting goes on after the wrap, by whole frames and by short passes
+    residual_frame(12);
+    expect_register(ADDR_WINDOW, {16'd1, 6'd0, 10'd12});
+    window_read_check(11);
+    final_pass_burst(4, 512);
+    expect_register(ADDR_WINDOW, {16'd5, 6'd0, 10'd512});
+    check(window_expected() == {16'd5, 6'd0, 10'd512}, "the bench's own pass count lost the wrap");
+  endtask
+
   // ------------------------------------------------------------------
   // result unit
   // ------------------------------------------------------------------
@@ -1425,6 +1466,9 @@ module cvo_io_tb;
 
     window_tests();
     $display("residual window: %0d window reads, %0d refinement words checked", window_reads, refine_checked);
+
+    window_wrap_tests();
+    $display("residual window: WINDOW pass count wrapped at 65,536 and counted on to %0d", window_passes);
 
     result_tests(result_cases);
     $display("result unit: %0d cases", result_cases);

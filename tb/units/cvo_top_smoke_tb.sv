@@ -92,6 +92,24 @@ module cvo_top_smoke_tb #(
     cycle <= cycle + 1;
   end
 
+  // Residual macro reads
+  // Every read must be the refinement's or a window read's. A read request
+  // held at the macro's read enable changes no output, since nothing takes
+  // the extra words, so only this count shows it.
+  int residual_reads = 0;
+  int residual_reads_served = 0;
+
+  always @(posedge clk) begin
+    if (!dut.u_memories.u_residual.write) begin
+      if (dut.u_memories.u_residual.enable) begin
+        residual_reads++;
+      end
+      if (dut.residual_read || dut.window_read) begin
+        residual_reads_served++;
+      end
+    end
+  end
+
   // case files written by the reference model
   logic [47:0] config_line [7];
   logic [136:0] track_line [MAX_TRACKS];
@@ -291,6 +309,13 @@ module cvo_top_smoke_tb #(
     end
     if (result_count != 8) begin
       $display("BENCH FAIL %0d result words", result_count);
+      failures++;
+    end
+
+    $display("residual macro: %0d reads, %0d for the refinement or a window read", residual_reads,
+             residual_reads_served);
+    if (residual_reads != residual_reads_served || residual_reads_served == 0) begin
+      $display("BENCH FAIL residual macro read %0d times for %0d requests", residual_reads, residual_reads_served);
       failures++;
     end
 
