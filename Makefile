@@ -110,10 +110,11 @@ views: $(VIEWS_DEF) $(VIEWS_GDS) | sram
 	  > $(VIEWS_DIR)/sram_setup.txt
 	ls $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) > /dev/null
 
-# The views against the routed block: abstract LEF against the layout,
-# every bound of the hand-off constraints against sign-off's reading of the
-# project's at each corner, timing views against flat timing at each corner.
-# abstract-selftest shows each part failing.
+# The views against the routed block: abstract LEF against the layout and
+# its pins against release 1.1's, every bound of the hand-off constraints
+# against sign-off's reading of the project's at each corner, timing views
+# against flat timing at each corner. abstract-selftest shows each part
+# failing.
 ABSTRACT_CHECK := python3 scripts/check_abstract.py
 ABSTRACT_WORK := $(VIEWS_DIR)/check
 ABSTRACT_VIEWS = --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR)
@@ -123,9 +124,11 @@ ABSTRACT_SESSIONS = $(ABSTRACT_VIEWS) --timer '$(call pnr_run,{script},{log})'
 ABSTRACT_READER = $(ABSTRACT_VIEWS) --timer 'openroad -no_splash -no_init -exit -threads 1 -log {log} {script}' \
   --jobs $(PNR_THREADS) --constraints constraints
 VIEWS_CASES := tests/cases/views
+ABSTRACT_PINS := flow/abstract_pins_release_1.1.txt
 
 abstract-check: | sram
 	$(ABSTRACT_CHECK) lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_DEF) --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+	$(ABSTRACT_CHECK) pins $(VIEWS_DIR)/$(TOP).lef --release $(ABSTRACT_PINS)
 	$(ABSTRACT_CHECK) sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/sdc
 	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
 
@@ -141,6 +144,8 @@ abstract-selftest: | sram
 	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_cut.txt,cut,does not end with 'done')
 	$(ABSTRACT_CHECK) lef $(VIEWS_CASES)/small_good.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ABSTRACT_WORK)/lef_good.out && tail -1 $(ABSTRACT_WORK)/lef_good.out
 	$(call abstract_fails,lef $(VIEWS_CASES)/small_open.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef,lef_open,no obstruction on Metal4)
+	$(ABSTRACT_CHECK) pins $(VIEWS_CASES)/small_good.lef --release $(VIEWS_CASES)/small_pins.txt > $(ABSTRACT_WORK)/pins_good.out && tail -1 $(ABSTRACT_WORK)/pins_good.out
+	$(call abstract_fails,pins $(VIEWS_CASES)/small_pin_moved.lef --release $(VIEWS_CASES)/small_pins.txt,pins_moved,rect b_out Metal2 20.380 0.000 20.580 0.720: only in the abstract)
 	$(call abstract_fails,timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/selftest --corners fast --liberty $(VIEWS_DIR)/$(TOP)_slow.lib,swapped,corner fast: trk_ outputs clock to output$(abstract_comma) latest)
 	$(call abstract_fails,sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/selftest_sdc --modes shift --corners slow --handoff $(VIEWS_CASES)/shift_before_tree.sdc,before_tree,corner slow: scan_out.7. output hold requirement 0.0500 ns in the hand-off)
 
@@ -237,6 +242,8 @@ check: sram
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_within_limit.txt
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_over_limit.txt; test $$? -eq 1
 	python3 scripts/check_floorplan.py tests/cases/floorplan/bad_floorplan.def; test $$? -eq 1
+	python3 scripts/check_edge.py tests/cases/floorplan/edge_small.def tests/cases/floorplan/edge_small.txt
+	python3 scripts/check_edge.py tests/cases/floorplan/edge_pin_moved.def tests/cases/floorplan/edge_small.txt > $(BUILD)/edge_case.log; status=$$?; cat $(BUILD)/edge_case.log; test $$status -eq 1 && grep -q 'place odo_data\[0\] 1: 2523000 1210020 N in the summary, 2523000 1210440 N in the DEF' $(BUILD)/edge_case.log
 	python3 model/test_model.py
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_route.metrics $(FLOW_CASES)/bad_final.metrics; test $$? -eq 1
 	python3 scripts/check_flow_result.py --netlist $(FLOW_CASES)/final_with_assign.v > $(BUILD)/assign_case.log; status=$$?; cat $(BUILD)/assign_case.log; test $$status -eq 1 && grep -q 'assign statements' $(BUILD)/assign_case.log
@@ -252,6 +259,15 @@ flow-check: $(FINAL_DEF)
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+# The block's edge against release 1.1's: outline, row origin, ports with
+# their shapes, places and order along each side, and macro places. EDGE_DEF
+# names another layout without waking the layout stages.
+EDGE_DEF ?= $(FINAL_DEF)
+EDGE_SUMMARY := flow/edge_release_1.1.txt
+
+edge-check: $(EDGE_DEF)
+	python3 scripts/check_edge.py $(EDGE_DEF) $(EDGE_SUMMARY)
+
 no-512x64: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
 
@@ -264,4 +280,4 @@ print-%:
 
 FORCE:
 
-.PHONY: supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check no-512x64 ci FORCE
+.PHONY: supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE

@@ -36,17 +36,19 @@ open. We answer each with a make target of our own. The rules are in
      - each check fails on its bad input, and the scan check passes on a small
        good netlist
 
-Release 1.1 runs the same checks on the ECO's final layout with the rules
-of ``flow/eco.mk``. ``make eco-checks`` takes the four-state and idle power
-checks in the patched copy of the sources under ``build/eco/src``, whose
-benches know the residual window, and the scan, size, 512x64, floorplan
-and flow-result checks on the ECO's netlists and DEFs. The patched X check
-also fails when ``reg_rdata`` is unknown while ``reg_ack`` is high after a
-window read, or when no window read was made, and ``make
-eco-checks-selftest`` shows it failing on
-``tests/cases/checks/xprop_window_unknown.v``. ``make eco-selftest`` tries
-the ECO's cone tool on the small netlists of ``tests/cases/eco``, and
-``make eco-abstract-check`` checks the views of the ECO's database.
+The X check also fails when ``reg_rdata`` is unknown while ``reg_ack`` is
+high after a window read, or when no window read was made, and ``make
+checks-selftest`` shows it failing on
+``tests/cases/checks/xprop_window_unknown.v``. The functional-ECO stage
+has its own rules in ``flow/eco.mk`` (Functional ECO on the routed block).
+``make eco-checks`` runs the scan, size, 512x64, floorplan, flow-result and
+no-change checks on the ECO's netlists and DEFs, and ``make eco-selftest``
+tries the cone tool and the sweep on the small netlists of
+``tests/cases/eco``, two of which hold a group of spare cells.
+
+Two more checks hold the layout and its abstract to the edge of release
+1.1. Their rules are in the Makefile, and they are described under Edge
+against release 1.1 below.
 
 Every check fails when it cannot run. A missing file, a simulator or timer
 that crashes or ends with a non-zero status, a run that stops before the
@@ -175,6 +177,135 @@ Open items
 ``check-pending`` prints the rows of ``signoff/pending`` whose key has no
 colon, which are our own items rather than sign-off checks, with their text.
 It fails only when the list is missing or a row has no text.
+
+Edge against release 1.1
+------------------------
+
+Release 2.0 keeps the edge of release 1.1, so that the processor top can
+take it in place of 1.1 with new timing views alone (the architecture,
+section Release 2.0). Two checks compare the block with a summary of 1.1's
+edge that their own script wrote from the release's files. The files
+themselves stay outside the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - input
+     - summary of release 1.1
+   * - ``edge-check``
+     - ``check_edge.py``
+     - the final DEF, or the one that ``EDGE_DEF`` names
+     - ``flow/edge_release_1.1.txt``
+   * - ``abstract-check``, part ``pins``
+     - ``check_abstract.py pins``
+     - the hand-off LEF in ``build/views``
+     - ``flow/abstract_pins_release_1.1.txt``
+
+The edge summary holds the die area, the lower left corner of the rows of
+each site, every macro with its master, place and orientation, and every
+port with its direction and use. For each port it holds the shapes as the
+DEF gives them (layer and rectangle around the pin's origin), the pin's
+place and orientation, and the pin's position in the order along its side.
+A pin's side is the die edge that its shape touches, and the order is
+counted from the west or south end. The straps of the supply pins touch no
+side, so they have shapes but no place in the order. A macro is any
+component whose master is not one of the kit's standard cells
+(``sg13g2_*``), so spare cells and tap cells are not macros.
+
+Lines are matched by what they name. A pin's place is matched by pin and
+port, a position in the order by side and number, and a macro by its
+instance. A pin moved by one track therefore reads as one difference::
+
+    FAIL edge: 1 difference (place 1)
+      place odo_data[0] 1: 2523000 1210020 N in the summary, 2523000 1210440 N in the DEF
+
+The check counts the differences by kind and lists the first six. It also
+fails when the DEF is missing, lacks its die area, rows, pins or
+components, holds another number of pins or components than its section
+announces, or when the summary was not written by the script or lacks a
+kind of line.
+
+The ``pins`` part of the abstract check reads the macro's name and size and
+every pin's direction, use, layers and rectangles, to 1 nm, from the
+hand-off LEF and compares them with its summary in the same way. A
+rectangle is matched whole, so a moved one shows as one rectangle only in
+the release and one only in the abstract.
+
+Each summary begins with a line that names the script, the source file,
+its commit and the start of its SHA-256, and is not to be edited by hand.
+Both were written from release 1.1's files::
+
+    python3 scripts/check_edge.py DEF --write flow/edge_release_1.1.txt --commit 36225e2
+    python3 scripts/check_abstract.py pins LEF --write flow/abstract_pins_release_1.1.txt --commit 36225e2
+
+The DEF is the routed DEF of 1.1, the ECO's result at commit 36225e2
+(SHA-256 ae3519b4...). The LEF is 1.1's hand-off abstract, written at the
+same commit from that DEF (SHA-256 e54b0f57...). A release that moves its
+edge on purpose needs a new summary written from its own files.
+
+``make check`` runs the edge check on a small DEF cut from 1.1's and on a
+copy with one pin moved, and ``make abstract-selftest`` runs the pins part
+on the small abstract of ``tests/cases/views`` and on a copy with one pin
+moved. Each bad input must end with status 1 and name the moved pin. These
+runs were made on 2026-12-23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - edge
+     - release 1.1's routed DEF
+     - passes, 364 ports (139 on the west side, 102 east, 36 south, 85
+       north, and the two supply pins) and 11 macros
+   * - edge
+     - release 1.0's routed DEF (SHA-256 572ef846...)
+     - passes, since 1.1 kept the edge of 1.0
+   * - edge
+     - the ECO's final DEF of a run with no change on 1.1's database
+       (Functional ECO on the routed block, section Runs)
+     - passes
+   * - edge
+     - the final DEF of the main flow at eb67b78, built in a build folder of
+       our own
+     - fails with 696 differences, 354 pin places and 342 positions in the
+       order. The die, rows, macros, ports and pin shapes are equal.
+   * - edge
+     - ``tests/cases/floorplan/edge_small.def``, nine pins, two macros and
+       three rows of 1.1's DEF
+     - passes against ``edge_small.txt``
+   * - edge
+     - ``tests/cases/floorplan/edge_pin_moved.def``, the same with
+       ``odo_data[0]`` one Metal3 track (0.42 um) higher
+     - fails with the one difference above
+   * - pins
+     - release 1.1's hand-off LEF
+     - passes, 364 pins and 428 rectangles
+   * - pins
+     - the hand-off LEF that ``make views`` wrote from the final DEF of the
+       main flow at eb67b78
+     - fails with 708 findings, a rectangle only in the release and one
+       only in the abstract for each of the 354 moved pins
+   * - pins
+     - ``tests/cases/views/small_good.lef``
+     - passes against ``small_pins.txt``
+   * - pins
+     - ``tests/cases/views/small_pin_moved.lef``, the same with ``b_out``
+       one Metal2 track (0.48 um) east
+     - fails with the rectangle of ``b_out`` at x = 19.900 um only in the
+       release and at 20.380 um only in the abstract
+
+The main flow places the pins anew from the netlist (``place_pins`` within
+each side's region), and the netlist of 2.0 is not that of 1.0, whose pins
+1.1 kept. Most pins therefore land elsewhere on their own side, and the
+floorplan must place 1.1's pins before the layout can pass. Until it does,
+``make edge-check`` is not a CI step. ``make abstract-selftest`` passed
+whole. ``make abstract-check`` on the views of the main flow passed its
+``lef`` part and stopped at the ``pins`` part, so its ``sdc`` and
+``timing`` parts did not run there.
 
 Bad inputs
 ----------

@@ -55,7 +55,7 @@ $(ECO_PATCH_FILE): $(ECO_DIR)/cones.hash
 	python3 scripts/eco_cones.py --old $(SYN_NETLIST) --new $(ECO_NETLIST) --layout $(FINAL_NETLIST) \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_DIR)/proof --report $(ECO_DIR)/endpoints.txt --patch $@ \
 	  > $(ECO_DIR)/cones.log 2>&1 || (tail -20 $(ECO_DIR)/cones.log; exit 1)
-	sed -n '/endpoints changed/p; /^[a-z_]* [0-9]*$$/p' $(ECO_DIR)/endpoints.txt
+	sed -n '/^layout:/p; /endpoints changed/p; /^[a-z_]* [0-9]*$$/p' $(ECO_DIR)/endpoints.txt
 
 # Layout stages
 ECO_COMMON := $(PNR_COMMON) flow/eco_common.tcl
@@ -126,19 +126,37 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_CHECK_NETLIST)
 	$(call layout_equivalence,$(ECO_NETLIST),$(ECO_CHECK_NETLIST),$(realpath $(BUILD))/eq_eco,$(TOP)_eco)
 
 # The cone tool on small netlists: the changed endpoints of new.v as
-# expected, and new_gated.v refused, since its new flop needs a clock gate
-# that the layout lacks. The no-change check fails on a removed and on a
-# moved cell.
+# expected, against layout.v and against layout_spares.v, whose spare group
+# shows up in neither the endpoints nor the patch. new_gated.v is refused,
+# since its new flop needs a clock gate that the layout lacks, and
+# new_spare.v, since a synthesized cell there is named like a spare. In
+# sweep_spares.v, once r1/D is off its net, the sweep removes the three
+# gates before it, and neither the spare cells that share their tie cell
+# nor a tie cell that drove nothing from the start. The no-change check
+# fails on a removed and on a moved cell.
 ECO_CASES := tests/cases/eco
 ECO_SELFTEST_DIR = $(ECO_DIR)/selftest
-eco_cones_case = python3 scripts/eco_cones.py --old $(ECO_CASES)/old.v --new $(ECO_CASES)/$(1) --layout $(ECO_CASES)/layout.v \
+eco_cones_case = python3 scripts/eco_cones.py --old $(ECO_CASES)/old.v --new $(ECO_CASES)/$(1) --layout $(ECO_CASES)/$(or $(3),layout.v) \
   $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_SELFTEST_DIR)/proof --report $(ECO_SELFTEST_DIR)/$(2).txt --patch $(ECO_SELFTEST_DIR)/$(2).patch
+eco_endpoints = sed -n '/^The same/,/^endpoints_changed/p' $(1) | grep -v '^The same\|^proof\|^patch\|^endpoints_changed'
+eco_sweep_env = FLOW_RUN_DIR=$(ECO_SELFTEST_DIR) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) \
+  ECO_SWEEP_NETLIST=$(ECO_CASES)/sweep_spares.v ECO_SWEEP_TOP=sweep ECO_SWEEP_DISCONNECT="r1 D"
 
 eco-selftest: sram
 	mkdir -p $(ECO_SELFTEST_DIR)
 	$(call eco_cones_case,new.v,good) > $(ECO_SELFTEST_DIR)/good.out
-	sed -n '/^The same/,/^endpoints_changed/p' $(ECO_SELFTEST_DIR)/good.txt | grep -v '^The same\|^proof\|^patch\|^endpoints_changed' | diff - $(ECO_CASES)/expected_endpoints.txt
+	$(call eco_endpoints,$(ECO_SELFTEST_DIR)/good.txt) | diff - $(ECO_CASES)/expected_endpoints.txt
+	$(call eco_cones_case,new.v,spares,layout_spares.v) > $(ECO_SELFTEST_DIR)/spares.out
+	$(call eco_endpoints,$(ECO_SELFTEST_DIR)/spares.txt) | diff - $(ECO_CASES)/expected_endpoints.txt
+	grep '^layout: 6 spare cells left alone, 1 of them flops' $(ECO_SELFTEST_DIR)/spares.txt
+	test -s $(ECO_SELFTEST_DIR)/spares.patch && ! grep -n 'spare_' $(ECO_SELFTEST_DIR)/spares.txt $(ECO_SELFTEST_DIR)/spares.patch
+	rm -f $(ECO_SELFTEST_DIR)/sweep_swept.txt
+	$(eco_sweep_env) $(call pnr_run,scripts/eco_sweep_case.tcl,$(ECO_SELFTEST_DIR)/sweep.log) > /dev/null \
+	  || (tail -20 $(ECO_SELFTEST_DIR)/sweep.log; exit 1)
+	tail -1 $(ECO_SELFTEST_DIR)/sweep.log
+	diff $(ECO_SELFTEST_DIR)/sweep_swept.txt $(ECO_CASES)/expected_swept.txt
 	$(call expect_failure,$(call eco_cones_case,new_gated.v,gated),$(ECO_SELFTEST_DIR)/gated.out,a new clock gate)
+	$(call expect_failure,$(call eco_cones_case,new_spare.v,named_spare),$(ECO_SELFTEST_DIR)/named_spare.out,prefix spare_ is kept for the layout)
 	python3 scripts/check_eco_unchanged.py $(ECO_CASES)/unchanged.metrics $(ECO_CASES)/unchanged_start.def $(ECO_CASES)/unchanged_start.def
 	$(call expect_failure,python3 scripts/check_eco_unchanged.py $(ECO_CASES)/unchanged_removed.metrics $(ECO_CASES)/unchanged_start.def $(ECO_CASES)/unchanged_start.def,$(ECO_SELFTEST_DIR)/removed.out,cells_removed 3)
 	$(call expect_failure,python3 scripts/check_eco_unchanged.py $(ECO_CASES)/unchanged.metrics $(ECO_CASES)/unchanged_start.def $(ECO_CASES)/unchanged_moved.def,$(ECO_SELFTEST_DIR)/moved.out,moved or resized$(abstract_comma) such as spare_0_0_dff)

@@ -12,6 +12,20 @@ set eco_patch_file [setting_from_env FLOW_ECO_PATCH build/eco/patch.txt]
 # 0.8 ns in hand.
 set eco_setup_margin 0.8
 
+# Spare cells
+# Cells named spare_* are the stock of the metal-only ECO. They drive
+# nothing by design, so the sweep would remove them, and this stage leaves
+# them out of every change that it makes.
+set eco_spare_pattern spare_*
+
+proc eco_is_spare {name} {
+  return [string match $::eco_spare_pattern $name]
+}
+
+proc eco_without_spares {names} {
+  return [lsearch -all -inline -not -glob $names $::eco_spare_pattern]
+}
+
 # Placement of the start block, a line per instance, for the later stages
 proc eco_write_cells {path} {
   set out [open $path w]
@@ -126,4 +140,82 @@ proc eco_report_paths {paths} {
     close $out
     report_checks -path_delay $delay -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 3 {*}$arguments >> $paths
   }
+}
+
+# Sweep of start cells that drive nothing but diodes, in rounds
+# The first round takes the cells on the nets that the patch touched, so a
+# run with no change removes nothing, and logic that drove nothing already
+# in the start block stays as signed off. Returns the removed cells and the
+# input nets that they leave.
+proc eco_keeps_driving {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_sweep {start_cells touched_nets} {
+  set block [ord::get_db_block]
+  set start [eco_read_cells $start_cells]
+  set swept {}
+  set left_nets {}
+  set candidates {}
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lappend candidates [[$iterm getInst] getName]
+      }
+    }
+  }
+  set candidates [lsort -unique $candidates]
+  while {[llength $candidates] > 0} {
+    set next_round {}
+    foreach name $candidates {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [eco_is_spare [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$master isSequential] || [$master isBlock]
+          || ![dict exists $start [$inst getName]] || [lsearch -exact $::clock_gate_cells [$master getName]] >= 0} {
+        continue
+      }
+      if {[eco_keeps_driving $inst]} {
+        continue
+      }
+      set inputs {}
+      foreach net [eco_signal_nets $inst] {
+        if {[$net getSigType] eq "CLOCK"} {
+          set inputs {}
+          break
+        }
+        lappend left_nets [$net getName]
+        lappend inputs $net
+      }
+      lappend swept [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach net $inputs {
+        foreach iterm [$net getITerms] {
+          lappend next_round [[$iterm getInst] getName]
+        }
+      }
+    }
+    set candidates [lsort -unique $next_round]
+  }
+  return [list $swept $left_nets]
 }

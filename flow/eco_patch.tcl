@@ -48,6 +48,9 @@ proc new_inst {master_name name} {
 }
 
 proc find_inst {name} {
+  if {[eco_is_spare $name]} {
+    error "eco: the patch reconnects the spare cell $name, and only a metal-only ECO maps a change onto spares"
+  }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     error "eco: no instance $name in the start block"
@@ -67,6 +70,9 @@ set pending {}
 set tie_count 0
 set in [open $eco_patch_file r]
 while {[gets $in line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
   set kind [lindex $line 0]
   switch -- $kind {
     class {
@@ -99,14 +105,14 @@ while {[gets $in line] >= 0} {
       foreach {pin ref} $pins {
         lappend pending [list $inst $pin $ref]
       }
-      set flop_peers($name) $peers
+      set flop_peers($name) [eco_without_spares $peers]
     }
     clock {
       lassign $line kind name peers
       set iterm [[find_inst $name] findITerm CLK]
       touch [$iterm getNet]
       $iterm disconnect
-      set moved_peers($name) $peers
+      set moved_peers($name) [eco_without_spares $peers]
     }
     connect {
       lassign $line kind name pin ref
@@ -395,6 +401,9 @@ proc shortest_chain_flop {point domain} {
   }
   set best ""
   foreach other [dict get $::chain_members $shortest] {
+    if {[eco_is_spare [$other getName]]} {
+      continue
+    }
     lassign [location $other] x y
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -426,64 +435,10 @@ foreach name [lsort [array names flop_peers]] {
   puts "eco: $name on clock leaf $clock_leaf($name), in scan chain $chain ahead of [$next getName]"
 }
 
-# Sweep: logic of the start block that drives nothing, in rounds
-proc keeps_driving {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-set swept {}
-set start [eco_read_cells $run_dir/start_cells.txt]
-set candidates [dict keys $start]
-while {[llength $candidates] > 0} {
-  set next_round {}
-  foreach name $candidates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential] || [$master isBlock]
-        || ![dict exists $start [$inst getName]] || [lsearch -exact $clock_gate_cells [$master getName]] >= 0} {
-      continue
-    }
-    if {[keeps_driving $inst]} {
-      continue
-    }
-    set inputs {}
-    foreach net [eco_signal_nets $inst] {
-      if {[$net getSigType] eq "CLOCK"} {
-        set inputs {}
-        break
-      }
-      touch $net
-      lappend inputs $net
-    }
-    lappend swept [$inst getName]
-    odb::dbInst_destroy $inst
-    foreach net $inputs {
-      foreach iterm [$net getITerms] {
-        lappend next_round [[$iterm getInst] getName]
-      }
-    }
-  }
-  set candidates [lsort -unique $next_round]
+# Sweep: logic that the patch left driving nothing, spare cells aside
+lassign [eco_sweep $run_dir/start_cells.txt $touched] swept swept_inputs
+foreach name $swept_inputs {
+  lappend touched $name
 }
 
 # Touched nets left without a driver or a load lose their diodes and are removed

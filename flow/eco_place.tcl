@@ -46,7 +46,7 @@ set tree_trunks [dict create]
 set releafed 0
 set leaf_copies 0
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] || ![[$inst getMaster] isSequential]} {
+  if {[dict exists $start [$inst getName]] || [eco_is_spare [$inst getName]] || ![[$inst getMaster] isSequential]} {
     continue
   }
   set clock [$inst findITerm CLK]

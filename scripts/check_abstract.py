@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import abstract_lef  # noqa: E402
+import check_edge  # noqa: E402
 
 TOP = "cherbourg_vo"
 CORNERS = ("slow", "typ", "fast")
@@ -837,6 +838,48 @@ def def_pin(statement, units):
     return name, pin
 
 
+# Pins against a release's abstract, through a summary of its pins that
+# this script writes
+
+SCRIPT = "scripts/check_abstract.py"
+
+
+def pin_lines(macro):
+    lines = [f"macro {macro['name']}", "size " + " ".join(f"{value:.3f}" for value in macro["size"])]
+    for name in sorted(macro["pins"]):
+        pin = macro["pins"][name]
+        lines.append(f"pin {name} {pin['direction']} {pin['use']}")
+        for layer, rect in sorted(pin["shapes"]):
+            lines.append(f"rect {name} {layer} " + " ".join(f"{value:.3f}" for value in rect))
+    return lines
+
+
+def check_pins(args):
+    """The abstract's pins (name, direction, use, layer and rectangles) against a release's."""
+    try:
+        macro = abstract_lef.read_macro(args.lef)
+    except (abstract_lef.LefError, OSError, ValueError, IndexError) as error:
+        raise CheckError(str(error)) from None
+    lines = pin_lines(macro)
+    if args.write:
+        check_edge.write_summary(args.write, check_edge.header(f"{SCRIPT} pins", args.lef, args.commit), lines)
+        print(f"check_abstract: wrote {args.write}, {len(macro['pins'])} pins")
+        return []
+    try:
+        first, expected = check_edge.read_summary(args.release, SCRIPT, ("macro", "size", "pin", "rect"))
+    except check_edge.EdgeError as error:
+        raise CheckError(str(error)) from None
+    print(f"check_abstract: {args.lef} against {args.release}")
+    print(f"check_abstract: {first[2:]}")
+    found = check_edge.differences(expected, lines, "the release", "the abstract")
+    for _, text in found[:check_edge.SHOWN]:
+        print(f"check_abstract: {text}")
+    if not found:
+        rects = sum(1 for line in lines if line.startswith("rect "))
+        print(f"check_abstract: {len(macro['pins'])} pins and {rects} rectangles as in the release")
+    return [text for _, text in found]
+
+
 def check_figures(args):
     """Compares two files of figures, as the timing check does."""
     reference, _ = read_figures(args.block, ["block"], True)
@@ -875,12 +918,22 @@ def main():
     lef.add_argument("--def", dest="def_file", required=True, help="the routed layout")
     lef.add_argument("--tech", required=True, help="technology LEF")
 
+    pins = commands.add_parser("pins", help=check_pins.__doc__)
+    pins.add_argument("lef")
+    summary = pins.add_mutually_exclusive_group(required=True)
+    summary.add_argument("--release", help="summary of the release's pins to compare with")
+    summary.add_argument("--write", help="write the summary of the abstract's pins to this file instead")
+    pins.add_argument("--commit", help="commit that the abstract was made from, with --write")
+
     figures = commands.add_parser("compare", help=check_figures.__doc__)
     figures.add_argument("block")
     figures.add_argument("abstract")
 
     args = parser.parse_args()
-    action = {"timing": check_timing, "sdc": check_sdc, "lef": check_lef, "compare": check_figures}[args.command]
+    if args.command == "pins" and args.write and not args.commit:
+        parser.error("--write needs --commit")
+    action = {"timing": check_timing, "sdc": check_sdc, "lef": check_lef, "pins": check_pins,
+              "compare": check_figures}[args.command]
     try:
         failures = action(args)
     except CheckError as error:
@@ -889,6 +942,8 @@ def main():
     if failures:
         print(f"check_abstract: FAIL {args.command}, {len(failures)} findings: " + "; ".join(failures[:8]))
         sys.exit(1)
+    if args.command == "pins" and args.write:
+        return
     print(f"check_abstract: PASS {args.command}")
 
 

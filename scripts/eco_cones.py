@@ -11,6 +11,7 @@ from pathlib import Path
 WIDTH = 2048
 PROOF_SECONDS = 600
 SCAN_PORTS = ("scan_out", "scan_in", "scan_en", "scan_mode")
+SPARE_PREFIX = "spare_"
 
 
 class EcoError(Exception):
@@ -271,6 +272,10 @@ def register_base(name):
     return name.split("$")[0]
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 # Logic model: every net of a netlist becomes a node of a shared graph, whose
 # leaves are named (register outputs, ports, macro outputs, constants), so
 # that two netlists can be simulated and compared on the same leaves.
@@ -333,9 +338,15 @@ class Design:
         self.registers = {}
         self.gates = {}
         self.macros = {}
+        self.spares = []
         self.building = set()
         for name, (master, pins) in netlist.instances.items():
             kind = self.cells[master].kind
+            # Spare cells are the metal-only ECO's stock. Their tied clocks
+            # cannot be traced, and they have no partner in a synthesized netlist.
+            if is_spare(name):
+                self.spares.append(name)
+                continue
             if kind == "sequential" and "D" in pins:
                 base = register_base(name)
                 if base in self.registers:
@@ -770,6 +781,9 @@ class Patch:
         self.layout_nets = {}
         netlist = self.layout.netlist
         for net in list(netlist.drivers) + netlist.inputs:
+            driver = netlist.drivers.get(net)
+            if driver and is_spare(driver[0]):
+                continue
             node = self.layout.net(net)
             key = self.model.nodes[node]
             if key[0] == "leaf" and key[1] in ("const0", "const1"):
@@ -955,10 +969,20 @@ def main():
 
     cells = read_liberty(args.liberty)
     model = Model(cells)
-    old = Endpoints(Design("old", Netlist(args.old, cells), model))
-    new = Endpoints(Design("new", Netlist(args.new, cells), model))
+    designs = {}
+    for label, path in (("old", args.old), ("new", args.new)):
+        designs[label] = Design(label, Netlist(path, cells), model)
+        if designs[label].spares:
+            raise EcoError(f"{path} is a synthesized netlist, but it holds {designs[label].spares[0]}, "
+                           f"and the prefix {SPARE_PREFIX} is kept for the layout's spare cells")
+    old = Endpoints(designs["old"])
+    new = Endpoints(designs["new"])
     layout_netlist = Netlist(args.layout, cells)
-    layout = Endpoints(Design("layout", layout_netlist, model))
+    layout_design = Design("layout", layout_netlist, model)
+    layout = Endpoints(layout_design)
+    spare_flops = sum(1 for name in layout_design.spares
+                      if cells[layout_netlist.instances[name][0]].kind == "sequential")
+    log(f"layout: {len(layout_design.spares)} spare cells left alone, {spare_flops} of them flops")
 
     print(f"Synthesis of the changed sources against the first synthesis, {len(new.points)} endpoints", file=report)
     against_old = Plan(old, new, work, log)
@@ -973,7 +997,7 @@ def main():
 
     patch = Patch(plan, lambda name: odb_name(name, layout_netlist.bus_bits))
     lines = patch.build()
-    Path(args.patch).write_text("\n".join(lines) + "\n")
+    Path(args.patch).write_text("".join(line + "\n" for line in lines))
     figures = {
         "endpoints_changed": len(plan.changed),
         "registers_added": sum(1 for line in lines if line.startswith("flop ")),

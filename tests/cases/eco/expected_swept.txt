@@ -1,0 +1,3 @@
+g1
+g2
+g3
