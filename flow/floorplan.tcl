@@ -170,37 +170,50 @@ foreach role [array names macro_box] {
 }
 
 # Pins
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# The edge is release 1.1's, so every signal pin takes its shape and place
+# from the summary of that release's DEF (flow/edge_release_1.1.txt, written
+# by scripts/check_edge.py). A port of the netlist that the summary lacks,
+# or one that it holds and the netlist lacks, stops the stage.
+set edge_summary [file join [file dirname [info script]] edge_release_1.1.txt]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set source [open $edge_summary]
+array set edge_use {}
+array set edge_shape {}
+array set edge_place {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^port (\S+) \S+ (\S+)$} $line -> name use]} {
+    set edge_use($name) $use
+  } elseif {[regexp {^shape (\S+) 1 LAYER (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name layer x1 y1 x2 y2]} {
+    set edge_shape($name) [list $layer $x1 $y1 $x2 $y2]
+  } elseif {[regexp {^place (\S+) 1 (-?\d+) (-?\d+) N$} $line -> name x y]} {
+    set edge_place($name) [list $x $y]
   }
-  return $names
 }
+close $source
 
-set row_end [expr {[lindex $macro_box([lindex $macro_north_row end]) 2] + $macro_halo}]
-set west_low [expr {[lindex $macro_box([lindex $macro_south_row 0]) 3] + $macro_halo}]
-set west_high [expr {[lindex $macro_box([lindex $macro_north_row 0]) 1] - $macro_halo}]
-set residual_low [expr {[lindex $macro_box(residual) 1] - $macro_halo}]
-set residual_high [expr {[lindex $macro_box(residual) 3] + $macro_halo}]
-set gap_low [lindex $macro_box([lindex $macro_south_row $clock_port_gap]) 2]
-set gap_high [lindex $macro_box([lindex $macro_south_row [expr {$clock_port_gap + 1}]]) 0]
-
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:[format %.2f-%.2f $west_low $west_high]
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
-set_io_pin_constraint -pin_names [port_names $pins_north] -region top:[format %.2f-%.2f $row_end $core_urx]
-set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:[format %.2f-%.2f $row_end $core_urx]
-set_io_pin_constraint -pin_names [port_names $clock_port] -region bottom:[format %.2f-%.2f $gap_low $gap_high]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude right:[format %.2f-%.2f $residual_low $residual_high] \
-  -exclude left:0-[format %.2f $west_low] \
-  -exclude left:[format %.2f $west_high]-$die_height \
-  -exclude top:0-[format %.2f $row_end] \
-  -exclude bottom:0-[format %.2f $gap_low] \
-  -exclude bottom:[format %.2f-%.2f $gap_high $row_end]
+set placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![info exists edge_shape($name)] || ![info exists edge_place($name)]} {
+    error "floorplan: port $name has no pin in $edge_summary"
+  }
+  lassign $edge_shape($name) layer x1 y1 x2 y2
+  lassign $edge_place($name) x y
+  # The summary's shape is drawn about the pin's place.
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+    -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+  incr placed
+}
+foreach name [array names edge_use] {
+  if {$edge_use($name) ni {POWER GROUND} && [$block findBTerm $name] eq "NULL"} {
+    error "floorplan: $edge_summary holds port $name, which the netlist lacks"
+  }
+}
+puts "floorplan: $placed pins placed as in release 1.1"
 
 report_design_area
 flow_save 1_floorplan 1
