@@ -396,6 +396,48 @@ R sits in registers 0 to 8 and t in 9 to 11. The present program ends in step
 The divider and the square root unit work side by side. With one unit for
 both, or with one bit a cycle, the program does not fit in 192 cycles.
 
+Clock gating
+------------
+
+The unit's root gate is open from the frame start to the end of the scoring
+passes, but the program runs for at most 192 cycles of each hypothesis
+period, and at one lane a scoring pass is 2N cycles long. So the parts that
+wait between hypotheses take leaf gates, each a ``cvo_clock_gate`` in the
+RTL. Their test enables are tied low in the RTL and joined to ``scan_en`` by
+the scan step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_datapath_gate``
+     - all of ``cvo_hyp_datapath``: operands, multiplier, accumulator,
+       divider, square root and register file
+     - ``running``, from the start to the last step
+   * - ``lfsr.u_draw_gate``
+     - all of ``cvo_hyp_lfsr``: state, track count, draw counter, scaling
+       multiplier and indices
+     - ``frame_start``, ``start``, or a draw in progress, or reset
+   * - ``u_read_gate``
+     - read data and point valid flags
+     - ``rd_valid``
+   * - ``u_pose_gate``
+     - pose output register
+     - the last step while running, or reset
+
+The program table stays on the unit's clock, since it steps the idle word
+until the next start. That word writes nothing, so the register file and the
+accumulator hold whether or not the datapath gets edges between hypotheses,
+and ``check_failed`` stays 0 there because it needs an ALU write. The first
+control word of a program comes from the table after the start, when
+``running`` is already set, and the last write of a program is in the cycle
+of ``finish``, when it is still set. Only the operand registers and the
+multiplier's pipeline keep the last hypothesis's values where edges would
+have flushed zeros into them, and the program loads both before it reads
+them.
+
 Verification
 ------------
 

@@ -313,6 +313,53 @@ the divisor from the q delay line. Every value that waits for a later step
 registers that load only when the track's valid bit reaches them, one register
 per two cycles.
 
+Clock gating
+^^^^^^^^^^^^
+
+The lane runs below its own root gate, and inside it a register that holds
+between tracks gets a clock edge only in the cycles that load it. Synthesis
+turns each load condition of eight bits or more into a leaf clock gate
+(``sg13g2_slgcp_1``), and the hypothesis buffers take a gate that the RTL
+instantiates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gate enable
+     - edges for each track
+   * - index, flags, current pair and point operands at the input
+     - ``in_valid``
+     - 1
+   * - stage k of the tag, pair, q and inv_z delay lines
+     - the valid bit of the stage, one bit of ``live``
+     - 1
+   * - sums, divider stages, focal and baseline digits, gain, predictions,
+       errors, absolute sum and outputs
+     - the bits of ``live`` of their cycles
+     - 1 or 2
+   * - hypothesis buffers (rotation and translation, both buffers)
+     - ``hyp_load``
+     - none, one load a pass
+
+The valid chain ``live`` is cleared at a clock edge in reset, not
+asynchronously. Synthesis keeps the multiplexer of every enable read from a
+register whose asynchronous clear passes through the reset synchronizer's
+test bypass, and these bits enable nearly every register of the lane. The
+lane's root gate is open in reset, so the chain is cleared at the first edge.
+The broadcast's ``cast_valid``, which drives ``in_valid``, is cleared the same
+way. The enables of the inferred gates are register outputs or the OR of
+two, and ``hyp_load`` comes a few gates after the frame control's registers,
+so every enable reaches its gate's latch early in the cycle.
+
+The multipliers work in both cycles of a track, so in a scoring pass, with a
+track every second cycle, each of them forms a product in every cycle, and
+their partial, sum and product registers have no enable. Their operands load
+only with a track or in the cycle after it, and the rotation operands read
+the active buffer, which does not change between tracks, so no multiplier
+input moves while the lane has no track. No operand is held apart for that
+reason.
+
 Ports
 ^^^^^
 

@@ -74,7 +74,8 @@ Ports
    * - ``pass_start``
      - in
      - 1
-     - clears the sums, one cycle before the first track of a pass
+     - clears the sums at the second edge after it, and comes at least one
+       cycle before the first track of a pass
    * - ``in_valid``, ``in_index``
      - in
      - 1, 9
@@ -387,6 +388,44 @@ starting from a remainder of all ones below the leading one of D.
 With ``update_enable`` low the step terms of the update are multiplied by
 zero, so the rounded update returns ``pose_in`` unchanged and ``pose_out``
 is loaded from the register file in either case.
+
+Clock gating
+------------
+
+The unit's root gate is open through every refinement pass and solve, but
+the sums change only with a weighted row, which needs an inlier, the
+solver's register file only during a solve, and the updated pose once a
+solve. Each takes a leaf gate, a ``cvo_clock_gate`` in the RTL, whose test
+enable the RTL ties low and the scan step joins to ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_sum_gate``
+     - the 26 sums
+     - a weighted row (``valid``), the clear, or reset
+   * - ``u_solver.u_registers_gate``
+     - the register file
+     - the write enable of its one write port
+   * - ``u_solver.u_pose_gate``
+     - ``pose_out``
+     - the end of the drain (``finished``), or reset
+
+The sums are cleared one cycle after ``pass_start``, from a register of the
+unit. The gate's enable then comes from local registers alone. The delay
+also keeps the clear in the unit bench, which drives ``pass_start`` at a
+rising edge: Verilator runs a flop on a gated clock after the assignments
+that a bench makes at the same edge, so a clear taken straight from the port
+was missed there. The first row of a pass is summed in cycle 9 of its track,
+so the later clear loses nothing. The gate of the sums is open in reset, as
+the root gates are, because the sums have an asynchronous reset, and so is that of the pose.
+
+The multipliers and the row unit's stages have no gate. In a pass the row
+unit forms a row in every cycle, four rows a track, so their operands change
+in every cycle of a track and none is held apart.
 
 Results
 -------

@@ -178,9 +178,11 @@ Data is at a consumer's input port in cycle c + 4. The request flags, the
 index and the bank bit travel beside the data, so every consumer gets its
 valid, first, last and index with its word. Each lane has its own copy of the
 broadcast registers, and the hypothesis unit and the triangulation pipeline
-have one each. The broadcast registers load every cycle and only their valid
-bits say whose read it was. No logic other than the bank select lies between
-a capture register and a broadcast register.
+have one each. A capture register loads only at edge 2 of a read of its own
+macro, and each copy of the broadcast registers only at edge 3 of a read for
+its consumer, so between reads they hold their last word. No logic other
+than the bank select lies between a capture register and a broadcast
+register.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +219,8 @@ slot discipline is the hypothesis unit's to keep.
 Clock gates
 -----------
 
-Every gate is a ``cvo_clock_gate`` with its test enable on ``scan_en``. Each
-enable rises at least one cycle before the first edge its unit needs and
+Every root gate is a ``cvo_clock_gate`` in the top with its test enable on
+``scan_en``. Each enable rises at least one cycle before the first edge its unit needs and
 falls only after its pipeline has drained. Every gate is also held open
 while the core is in reset, so that each unit takes its reset values even in
 a simulation that sees no reset edge.
@@ -290,9 +292,11 @@ start cycle or while a frame runs:
   ``last_visual`` at ``frame_done``, which is high in the results phase.
 
 A window read between frames gives the memory read registers one edge. The
-address and broadcast registers then load whatever their inputs hold, but
-every read flag is 0 between frames, so no valid word reaches a consumer and
-no macro is enabled.
+address registers then load whatever their inputs hold and the residual
+capture register takes the word, while the other capture and broadcast
+registers stay behind their closed leaf gates, because every read flag is 0
+between frames. No valid word reaches a consumer and no track or point macro
+is enabled.
 
 The register unit's gate enable is ``access | frame_start | frame_running``.
 Its staging set and read data change only on an access, its working set and
@@ -302,7 +306,77 @@ the frame still runs. The enable takes the running frame rather than
 ``frame_done`` because ``frame_done`` follows ``res_ready`` within the cycle,
 and an input with a 3.9 ns budget should not reach a clock gate. The request
 synchronizer and the acknowledge must see every cycle, so they stay on
-``clk``.
+``clk``. Below the unit's gate the staging set, the working set with the
+commit state and the read data register each have a leaf gate on their own
+load condition, as the next section lists.
+
+Leaf gates
+^^^^^^^^^^
+
+Below the root gates, every group of eight or more registers that holds in
+most cycles of its unit takes a leaf gate, so that it gets an edge only in a
+cycle that can load it. Synthesis infers the gate where the enable does not
+come from a register cleared through the reset synchronizer's test bypass.
+In the core that holds for the lane's valid chain and the broadcast's
+``cast_valid`` only, which are cleared at a clock edge for this reason (see
+the lane's page). Every other group has a ``cvo_clock_gate`` in the RTL,
+listed below for the top's units and on the pages of the hypothesis unit and
+the refinement for theirs. Each enable comes from a register or from a few
+gates after one. The RTL ties each leaf gate's test enable low, and the scan
+step joins it to ``scan_en`` with every other gate. A leaf gate whose
+registers have an asynchronous reset also opens while the core is in reset,
+as the root gates do. The registers keep their own load conditions, so a
+gate that opens in a cycle without a load changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_frame_control.u_best.u_copy_gate``
+     - the copies of the lanes' hypotheses in ``cvo_best``
+     - a hypothesis is loaded into a lane (``load``)
+   * - ``u_frame_control.u_pose_gate``
+     - the pose and the best translation of the frame control
+     - a count is judged, or the solve ends (``judging``, or ``solve_done``
+       in the solve phase)
+   * - ``u_frame_control.u_odometry_gate``
+     - the frame's odometry record
+     - ``frame_start``
+   * - ``u_memories.g_capture_gate[b].u_previous_gate``
+     - capture registers of track slices 0 and 1, bank b
+     - ``previous_stage[1]`` and ``bank_stage[1]`` equal to b
+   * - ``u_memories.g_capture_gate[b].u_pair_gate``
+     - capture registers of track slices 2 and 3, bank b
+     - ``cast_stage[1]`` or ``hyp_stage[1]``, and ``bank_stage[1]`` equal
+       to b
+   * - ``u_memories.u_point_capture_gate``
+     - capture registers of the point memory
+     - ``cast_stage[1]`` or ``hyp_stage[1]``
+   * - ``u_memories.u_previous_cast_gate``
+     - the triangulation's broadcast registers
+     - ``previous_stage[2]``
+   * - ``u_memories.u_hyp_cast_gate``
+     - the hypothesis unit's broadcast registers
+     - ``hyp_stage[2]``
+   * - ``u_memories.u_lane_cast_gate``
+     - the lanes' broadcast registers, ``cast_valid`` aside
+     - ``cast_stage[2]``
+   * - ``u_registers.u_staging_gate``
+     - staging set
+     - ``write_access``, or reset
+   * - ``u_registers.u_working_gate``
+     - working set and commit state
+     - ``frame_start`` or ``commit_write``, or reset
+   * - ``u_registers.u_rdata_gate``
+     - read data register
+     - ``window_load`` or ``register_read``
+
+The pose gate takes ``judging`` from ``cvo_best``, which is true for every
+judged count, rather than ``best_take``, so that the count comparison stays
+off the path to the gate's latch. The residual capture register keeps the
+memory read gate alone, because a window read needs its edge between frames.
 
 Timing that the units must keep
 -------------------------------

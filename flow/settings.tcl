@@ -104,7 +104,9 @@ set scan_flop_map {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set clock_gate_cells {sg13g2_slgcp_1}
-set root_clock_gate_pattern {\.u_gate$}
+# Root gates are the top's own (u_*_gate, and one a lane); leaf gates in the
+# units' wrappers and those that synthesis infers do not match.
+set root_clock_gate_pattern {^(u_[a-z_]+_gate|g_lane_gate\[[0-9]+\]\.u_gate)\.u_gate$}
 set sync_first_stage_pattern {(sync|reset)_stage1}
 
 # Placement

@@ -23,6 +23,7 @@ module cvo_best
   input  logic [LANES-1:0] count_valid,
   input  logic [LANES-1:0][COUNT_BITS-1:0] count,
 
+  output logic judging,
   output logic best_take,
   output pose_t judged_pose,
   output logic [COUNT_BITS-1:0] best_count,
@@ -75,9 +76,19 @@ module cvo_best
   end
 
   // copies of each lane's hypotheses, by pass parity
+  // They load once a hypothesis, so their clock is gated by the load. The
+  // scan step joins the test enable of every gate to scan_en.
   pose_t copy [LANES][2];
+  logic copy_clk;
 
-  always_ff @(posedge clk) begin
+  cvo_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(1'b0),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int parity = 0; parity < 2; parity++) begin
         if (lane_load[l] && load_parity == 1'(parity)) begin
@@ -114,6 +125,7 @@ module cvo_best
 
   assign better = (judge_number == '0) || (judged_count > best_count);
   assign best_take = judge && better;
+  assign judging = judge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -239,7 +239,18 @@ module cvo_frame_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The odometry record loads only at a frame start, on a gate of its own.
+  // The scan step joins the test enable of every gate to scan_en.
+  logic odometry_clk;
+
+  cvo_clock_gate u_odometry_gate (
+    .clk(clk),
+    .enable(frame_start),
+    .test_enable(1'b0),
+    .gated_clk(odometry_clk)
+  );
+
+  always_ff @(posedge odometry_clk) begin
     if (frame_start) begin
       odometry <= ready_odo;
     end
@@ -334,6 +345,7 @@ module cvo_frame_control
   logic [LANES-1:0] hyp_load;
   pose_t hyp_pose;
   logic pose_load;
+  logic judging;
   logic best_take;
   pose_t judged_pose;
 
@@ -352,6 +364,7 @@ module cvo_frame_control
     .counting((phase == SCORE) || (phase == DRAIN)),
     .count_valid(count_valid),
     .count(count),
+    .judging(judging),
     .best_take(best_take),
     .judged_pose(judged_pose),
     .best_count(best_count),
@@ -374,7 +387,19 @@ module cvo_frame_control
 
   // The pose register holds the best hypothesis until the first solve, and
   // only the best translation is kept apart for the slip.
-  always_ff @(posedge clk) begin
+  // Their gate opens for every judged count and at the end of each solve. It
+  // takes the judging flag rather than best_take, whose count comparison
+  // would lengthen the path to the gate's latch.
+  logic pose_clk;
+
+  cvo_clock_gate u_pose_gate (
+    .clk(clk),
+    .enable(judging || (phase == SOLVE && solve_done)),
+    .test_enable(1'b0),
+    .gated_clk(pose_clk)
+  );
+
+  always_ff @(posedge pose_clk) begin
     if (best_take) begin
       pose <= judged_pose;
       best_translation <= judged_pose.t;

@@ -19,8 +19,21 @@ module cvo_hyp_lfsr (
   logic [3:0] cycle;
   logic signed [27:0] product;
 
+  // The generator is clocked only from a pulse to the end of its draw
+  // sequence. The gate also stays open in reset, as the root gates do, so
+  // that a simulation that sees no reset edge still clears the sequence. The
+  // scan step joins the test enable of every gate to scan_en.
+  logic draw_clk;
+
+  cvo_clock_gate u_draw_gate (
+    .clk(clk),
+    .enable(frame_start || draw || (cycle != 4'd0) || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(draw_clk)
+  );
+
   // draw sequence: steps in cycles 1 to 3, products back in cycles 5 to 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge draw_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle <= '0;
     end else if (frame_start || draw) begin
@@ -32,7 +45,7 @@ module cvo_hyp_lfsr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge draw_clk) begin
     if (frame_start) begin
       state <= (seed == '0) ? 32'd1 : seed;
       count <= track_count;
@@ -45,13 +58,13 @@ module cvo_hyp_lfsr (
     .WIDTH_A(17),
     .WIDTH_B(11)
   ) scale (
-    .clk(clk),
+    .clk(draw_clk),
     .a({1'b0, state[31:16]}),
     .b({1'b0, count}),
     .product(product)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge draw_clk) begin
     if (cycle >= 4'd5 && cycle <= 4'd7) begin
       indices[cycle - 4'd5] <= product[24:16];
     end

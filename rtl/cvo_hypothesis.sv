@@ -112,7 +112,18 @@ module cvo_hypothesis (
   end
 
   // read data: x, y, z and uL, vL, uR of each track in turn
-  always_ff @(posedge clk) begin
+  // Three reads a hypothesis load these words, so their clock is gated by the
+  // read valid. The scan step joins the test enable of every gate to scan_en.
+  logic read_clk;
+
+  cvo_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(rd_valid),
+    .test_enable(1'b0),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rd_valid) begin
       point_valid[received] <= rd_point.valid;
       read_points[3 * received] <= rd_point.x;
@@ -170,8 +181,20 @@ module cvo_hypothesis (
     .finish(finish)
   );
 
-  cvo_hyp_datapath datapath (
+  // The datapath is used only while the program runs, so its clock is gated
+  // by the running flag. The program table stays on the unit's clock, and
+  // its idle word writes nothing.
+  logic datapath_clk;
+
+  cvo_clock_gate u_datapath_gate (
     .clk(clk),
+    .enable(running),
+    .test_enable(1'b0),
+    .gated_clk(datapath_clk)
+  );
+
+  cvo_hyp_datapath datapath (
+    .clk(datapath_clk),
     .focal(cfg.focal),
     .baseline(cfg.baseline),
     .read_points(read_points),
@@ -218,12 +241,30 @@ module cvo_hypothesis (
     assign translation[k] = results[9 + k][19:0];
   end
 
+  // The pose is written once a hypothesis, on a gate that the last step opens.
+  // The gate also stays open in reset, as the root gates do, so that a
+  // simulation that sees no reset edge still clears the pose.
+  logic pose_clk;
+
+  cvo_clock_gate u_pose_gate (
+    .clk(clk),
+    .enable((finish && running) || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(pose_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hyp_valid <= 1'b0;
-      hyp_out <= '0;
     end else begin
       hyp_valid <= finish && running;
+    end
+  end
+
+  always_ff @(posedge pose_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hyp_out <= '0;
+    end else begin
       if (finish && running) begin
         if (distinct && (&point_valid) && !failed) begin
           hyp_out.valid <= 1'b1;

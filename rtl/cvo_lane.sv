@@ -168,7 +168,12 @@ module cvo_lane (
   endfunction
 
   // valid chain
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The chain is cleared at a clock edge, not asynchronously. Synthesis turns
+  // a register's enable into a clock gate only when the enable does not come
+  // from a register cleared through the reset synchronizer's test bypass, and
+  // these bits enable nearly every register below. The lane's root gate is
+  // open in reset, so the chain is cleared at the first edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       live <= '0;
     end else begin
@@ -191,7 +196,18 @@ module cvo_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The buffers load once a pass, so their clock is gated by the load. The
+  // scan step joins the test enable of every gate to scan_en.
+  logic buffer_clk;
+
+  cvo_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(hyp_load),
+    .test_enable(1'b0),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (hyp_load) begin
       translation[!active] <= hyp_in.t;
       rotation[!active] <= hyp_in.r;

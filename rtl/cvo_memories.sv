@@ -118,6 +118,37 @@ module cvo_memories
     pair_index_stage[2] <= pair_index_stage[1];
   end
 
+  // Capture registers load only at the edge after their macro was read, and
+  // broadcast registers only with their request flag, each group on a gate
+  // of its own below the read gate. The scan step joins the test enable of
+  // every gate to scan_en.
+  logic [1:0] previous_capture_clk;
+  logic [1:0] pair_capture_clk;
+  logic point_capture_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_capture_gate
+    cvo_clock_gate u_previous_gate (
+      .clk(read_clk),
+      .enable(previous_stage[1] && (bank_stage[1] == 1'(b))),
+      .test_enable(1'b0),
+      .gated_clk(previous_capture_clk[b])
+    );
+
+    cvo_clock_gate u_pair_gate (
+      .clk(read_clk),
+      .enable((cast_stage[1] || hyp_stage[1]) && (bank_stage[1] == 1'(b))),
+      .test_enable(1'b0),
+      .gated_clk(pair_capture_clk[b])
+    );
+  end
+
+  cvo_clock_gate u_point_capture_gate (
+    .clk(read_clk),
+    .enable(cast_stage[1] || hyp_stage[1]),
+    .test_enable(1'b0),
+    .gated_clk(point_capture_clk)
+  );
+
   // track macros, bank b slice s
   logic [31:0] track_read_data [2][4];
   logic [31:0] track_capture [2][4];
@@ -127,15 +158,18 @@ module cvo_memories
       logic write_here;
       logic read_here;
       logic [INDEX_BITS-1:0] address;
+      logic capture_clk;
 
       assign write_here = track_write && (track_write_bank == 1'(b));
 
       if (s < 2) begin : g_previous
         assign read_here = previous_bank_read[b];
         assign address = write_here ? track_write_index : previous_address;
+        assign capture_clk = previous_capture_clk[b];
       end else begin : g_current
         assign read_here = pair_bank_read[b];
         assign address = write_here ? track_write_index : pair_address;
+        assign capture_clk = pair_capture_clk[b];
       end
 
       cvo_sram u_sram (
@@ -147,7 +181,7 @@ module cvo_memories
         .rdata(track_read_data[b][s])
       );
 
-      always_ff @(posedge read_clk) begin
+      always_ff @(posedge capture_clk) begin
         track_capture[b][s] <= track_read_data[b][s];
       end
     end
@@ -170,7 +204,7 @@ module cvo_memories
       .rdata(point_read_data[s])
     );
 
-    always_ff @(posedge read_clk) begin
+    always_ff @(posedge point_capture_clk) begin
       point_capture[s] <= point_read_data[s];
     end
   end
@@ -215,21 +249,60 @@ module cvo_memories
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
-      cast_valid <= '0;
       hyp_valid <= 1'b0;
     end else begin
       previous_valid <= previous_stage[2];
-      cast_valid <= {LANES{cast_stage[2]}};
       hyp_valid <= hyp_stage[2];
     end
   end
 
+  // The lanes' track valid is cleared at an edge, as their valid chain is, so
+  // that synthesis can gate the lanes' input registers with it.
   always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      cast_valid <= '0;
+    end else begin
+      cast_valid <= {LANES{cast_stage[2]}};
+    end
+  end
+
+  logic previous_cast_clk;
+  logic hyp_cast_clk;
+  logic lane_cast_clk;
+
+  cvo_clock_gate u_previous_cast_gate (
+    .clk(read_clk),
+    .enable(previous_stage[2]),
+    .test_enable(1'b0),
+    .gated_clk(previous_cast_clk)
+  );
+
+  cvo_clock_gate u_hyp_cast_gate (
+    .clk(read_clk),
+    .enable(hyp_stage[2]),
+    .test_enable(1'b0),
+    .gated_clk(hyp_cast_clk)
+  );
+
+  cvo_clock_gate u_lane_cast_gate (
+    .clk(read_clk),
+    .enable(cast_stage[2]),
+    .test_enable(1'b0),
+    .gated_clk(lane_cast_clk)
+  );
+
+  always_ff @(posedge previous_cast_clk) begin
     previous_index <= previous_index_stage[2];
     previous_left <= selected[0];
     previous_right <= selected[1];
+  end
+
+  always_ff @(posedge hyp_cast_clk) begin
     hyp_point <= point_word;
     hyp_pair <= pair_word;
+  end
+
+  always_ff @(posedge lane_cast_clk) begin
     for (int l = 0; l < LANES; l++) begin
       cast_first[l] <= first_stage[2];
       cast_last[l] <= last_stage[2];

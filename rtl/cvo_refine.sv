@@ -86,6 +86,32 @@ module cvo_refine (
   logic signed [23:0] depth_square;
   logic signed [27:0] depth_error;
 
+  // The sums change only with a weighted row or when a pass starts, so they
+  // are clocked through a gate of their own. They are cleared a cycle after
+  // the pass start, from a register, because Verilator runs a flop on a gated
+  // clock after the assignments that a bench makes at the same edge, and a
+  // clear taken from the port was missed in the unit bench. The first row of
+  // a pass comes many cycles later. The gate also stays open in reset, as the
+  // root gates do, so that a simulation that sees no reset edge still clears
+  // the sums. The scan step joins the test enable of every gate to scan_en.
+  logic clear;
+  logic sum_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= pass_start;
+    end
+  end
+
+  cvo_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(clear || valid || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(sum_clk)
+  );
+
   // Columns 3 and 4 hold the depth term on the u rows and the v rows only,
   // so one product of the depth term serves both and their cross sum stays 0.
   logic [26:0][47:0] sums;
@@ -101,21 +127,21 @@ module cvo_refine (
           .clk(clk), .a(row_entry[i]), .b(row_entry[j]), .product(product)
         );
         cvo_accumulator #(.PRODUCT_BITS(24), .SUM_BITS(36)) u_sum (
-          .clk(clk), .rst_n(rst_n), .clear(pass_start), .valid(valid), .double(double),
+          .clk(sum_clk), .rst_n(rst_n), .clear(clear), .valid(valid), .double(double),
           .negate(negative[i] ^ negative[j]), .product(product), .sum(sums[INDEX])
         );
       end else if (I_DEPTH && J_DEPTH && i != j) begin : g_zero
         assign sums[INDEX] = '0;
       end else if (I_DEPTH && J_DEPTH) begin : g_square
         cvo_accumulator #(.PRODUCT_BITS(24), .SUM_BITS(36)) u_sum (
-          .clk(clk), .rst_n(rst_n), .clear(pass_start), .valid(valid && (even == (i == 3))),
+          .clk(sum_clk), .rst_n(rst_n), .clear(clear), .valid(valid && (even == (i == 3))),
           .double(double), .negate(1'b0), .product(depth_square), .sum(sums[INDEX])
         );
       end else begin : g_depth
         localparam int OTHER = I_DEPTH ? j : i;
         localparam int DEPTH = I_DEPTH ? i : j;
         cvo_accumulator #(.PRODUCT_BITS(24), .SUM_BITS(36)) u_sum (
-          .clk(clk), .rst_n(rst_n), .clear(pass_start), .valid(valid && (even == (DEPTH == 3))),
+          .clk(sum_clk), .rst_n(rst_n), .clear(clear), .valid(valid && (even == (DEPTH == 3))),
           .double(double), .negate(negative[OTHER]), .product(depth_product[OTHER]), .sum(sums[INDEX])
         );
       end
@@ -145,7 +171,7 @@ module cvo_refine (
   for (genvar i = 0; i < 6; i++) begin : g_rhs
     if (i == 3 || i == 4) begin : g_depth
       cvo_accumulator #(.PRODUCT_BITS(28), .SUM_BITS(40)) u_sum (
-        .clk(clk), .rst_n(rst_n), .clear(pass_start), .valid(valid && (even == (i == 3))),
+        .clk(sum_clk), .rst_n(rst_n), .clear(clear), .valid(valid && (even == (i == 3))),
         .double(double), .negate(1'b0), .product(depth_error), .sum(sums[21 + i])
       );
     end else begin : g_entry
@@ -154,7 +180,7 @@ module cvo_refine (
         .clk(clk), .a(row_entry[i]), .b(row_error), .product(product)
       );
       cvo_accumulator #(.PRODUCT_BITS(28), .SUM_BITS(40)) u_sum (
-        .clk(clk), .rst_n(rst_n), .clear(pass_start), .valid(valid),
+        .clk(sum_clk), .rst_n(rst_n), .clear(clear), .valid(valid),
         .double(double), .negate(negative[i]), .product(product), .sum(sums[21 + i])
       );
     end

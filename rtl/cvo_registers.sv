@@ -169,7 +169,21 @@ module cvo_registers (
 
   assign commit_write = write_access & (addr_async == ADDR_COMMIT);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // The staging set, the working set and the read data are clocked only in
+  // the cycles that can change them, through gates below the unit's own.
+  // Gates of registers with a reset also stay open in reset, as the root
+  // gates do, so that a simulation that sees no reset edge still resets them.
+  // The scan step joins the test enable of every gate to scan_en.
+  logic staging_clk;
+
+  cvo_clock_gate u_staging_gate (
+    .clk(gated_clk),
+    .enable(write_access | ~rst_n),
+    .test_enable(1'b0),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       staging <= CONFIG_RESET;
     end else if (write_access) begin
@@ -194,7 +208,16 @@ module cvo_registers (
   // A commit written in the cycle of a frame start is taken by that start.
   assign copy = frame_start & (commit_pending | commit_write);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic working_clk;
+
+  cvo_clock_gate u_working_gate (
+    .clk(gated_clk),
+    .enable(frame_start | commit_write | ~rst_n),
+    .test_enable(1'b0),
+    .gated_clk(working_clk)
+  );
+
+  always_ff @(posedge working_clk or negedge rst_n) begin
     if (!rst_n) begin
       working <= CONFIG_RESET;
       commit_pending <= 1'b0;
@@ -282,7 +305,16 @@ module cvo_registers (
   // never changes what the housekeeping side is reading.
   // Bits 30:26 of a residual word are always written 0, so their capture
   // flops are left for synthesis to remove.
-  always_ff @(posedge gated_clk) begin
+  logic rdata_clk;
+
+  cvo_clock_gate u_rdata_gate (
+    .clk(gated_clk),
+    .enable(window_load | register_read),
+    .test_enable(1'b0),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (window_load) begin
       rdata <= {residual_word[31], 5'd0, residual_word[25:0]};
     end else if (register_read) begin

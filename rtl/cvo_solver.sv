@@ -907,7 +907,19 @@ module cvo_solver (
     assert (!(walk_stage_valid && write_register));
   end
 
-  always_ff @(posedge clk) begin
+  // The register file is written only during a solve, so its clock is gated
+  // by the write enable. The scan step joins the test enable of every gate to
+  // scan_en.
+  logic registers_clk;
+
+  cvo_clock_gate u_registers_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(1'b0),
+    .gated_clk(registers_clk)
+  );
+
+  always_ff @(posedge registers_clk) begin
     for (int n = 0; n < REGISTERS; n++) begin
       if (write_enable && write_address == 6'(n)) begin
         registers[n] <= write_data;
@@ -943,17 +955,37 @@ module cvo_solver (
   assign pipeline_empty = !issue_control.valid && !control_delay[0].valid && !control_delay[1].valid
                           && !control_delay[2].valid && !post_control.valid;
 
-  // With update_enable low every step term is multiplied by zero, so the
-  // update rounds back to pose_in itself. update_enable is therefore read
-  // during the update and must be held through the solve.
+  // The pose is written once a solve, on a gate that the end of the drain
+  // opens. The gate also stays open in reset, as the root gates do, so that a
+  // simulation that sees no reset edge still clears the pose.
+  logic finished;
+  logic pose_clk;
+
+  assign finished = (engine == E_DRAIN) && pipeline_empty;
+
+  cvo_clock_gate u_pose_gate (
+    .clk(clk),
+    .enable(finished || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(pose_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
+    end else begin
+      done <= finished;
+    end
+  end
+
+  // With update_enable low every step term is multiplied by zero, so the
+  // update rounds back to pose_in itself. update_enable is therefore read
+  // during the update and must be held through the solve.
+  always_ff @(posedge pose_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pose_out <= '0;
     end else begin
-      done <= 1'b0;
-      if (engine == E_DRAIN && pipeline_empty) begin
-        done <= 1'b1;
+      if (finished) begin
         pose_out.valid <= pose_in.valid;
         for (int i = 0; i < 9; i++) begin
           pose_out.r[i] <= registers[i][15:0];

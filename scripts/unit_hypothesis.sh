@@ -209,6 +209,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/cvo_pkg.sv" "$root/rtl/cvo_mult.sv" "$root/rtl/cvo_hyp_saturate.sv" \
   "$root/rtl/cvo_hyp_divider.sv" "$root/rtl/cvo_hyp_sqrt.sv" "$root/rtl/cvo_hyp_lfsr.sv" \
   "$root/rtl/cvo_hyp_program.sv" "$root/rtl/cvo_hyp_datapath.sv" "$root/rtl/cvo_hypothesis.sv" \
+  "$root/rtl/cvo_clock_gate.sv" "$root/tb/units/sg13g2_slgcp_1.sv" \
   "$root/tb/units/cvo_hypothesis_tb.sv" > "$out/build.log"
 
 # run

@@ -325,6 +325,7 @@ for unit in triangulate lane; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module "cvo_${unit}_tb" -Mdir "$out/obj_$unit" -o "cvo_${unit}_tb" \
     "$root/rtl/cvo_pkg.sv" "$root/rtl/cvo_mult.sv" "$root/rtl/cvo_divider.sv" \
+    "$root/rtl/cvo_clock_gate.sv" "$root/tb/units/sg13g2_slgcp_1.sv" \
     "$root/rtl/cvo_$unit.sv" "$root/tb/units/cvo_${unit}_tb.sv" > "$out/build_$unit.log"
 done
 

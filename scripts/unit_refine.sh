@@ -296,6 +296,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/cvo_pkg.sv" "$root/rtl/cvo_mult.sv" "$root/rtl/cvo_refine_saturate.sv" \
   "$root/rtl/cvo_accumulator.sv" "$root/rtl/cvo_refine_rows.sv" \
   "$root/rtl/cvo_solver_divider.sv" "$root/rtl/cvo_solver.sv" "$root/rtl/cvo_refine.sv" \
+  "$root/rtl/cvo_clock_gate.sv" "$root/tb/units/sg13g2_slgcp_1.sv" \
   "$root/tb/units/cvo_refine_tb.sv" > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"
   exit 1
