@@ -48,7 +48,9 @@ read_rtl -top $top {*}$parameters {*}$files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1
+# Enables shared by fewer than eight bits keep their multiplexer, since a gate
+# costs about as much clock power as eight held flops.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 if {$arg(keep_units)} {
   set_keep_hierarchy -all
 }
