@@ -192,47 +192,134 @@ Clock tree
 Each unit has a root clock gate (the ``cvo_clock_gate`` instances). The
 placement script moves every root gate to the clock pin, 10 um north of the
 south row's halo, so the trunk that stays ungated between frames is short
-and each unit's subtree is built below its own gate.
+and each unit's subtree is built below its own gate. The tree builder pulls
+every clock gate toward its registers, and in release 1.1 it had taken the
+root gates up to 1,300 um away, so the ungated trunk crossed the die. The
+tree script now holds the root gates in place while the tree is built. It
+also moves each leaf gate that synthesis inferred to the centre of the
+registers it drives before the tree is built.
 
-The cells' fanout limit of 8 holds on clock nets too, so the tree builder
-clusters at most 8 sinks within 100 um and uses only ``sg13g2_buf_8`` and
-``sg13g2_buf_16``. It chooses its own buffer spacing. With a fixed spacing of
-100 um it repeated every trunk about every 150 um and built a tree of 37
-levels, as the run record First full-size layout shows.
+The cells' fanout limit of 8 holds on clock nets too, so the builder
+clusters at most 8 sinks, here within 160 um. It may use ``sg13g2_buf_2``,
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with a
+``sg13g2_buf_16`` at the root, and its leaves aim at a slew of 120 ps at the
+slow corner. Sign-off allows 150 ps at the registers at the typical corner,
+and this aim gives at most 81 ps there on the routed block. Most leaves are
+then ``sg13g2_buf_2``, where release 1.1 used ``sg13g2_buf_8``. The builder
+repeats long trunks no closer than every 800 um. At 100 um it repeated every
+trunk about every 150 um and built a tree of 37 levels, as the run record
+First full-size layout shows.
+
+The table compares the tree of the 2.0 netlist built with the settings of
+release 1.1 and with those above, on the same placement. Levels count the
+buffers and gates between the clock pin and each register. Power is the
+flow's own figure at the typical corner with the timer's default activity,
+which compares trees but is not the workload's power.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - sinks
-     - buffers
-     - depth
-     - latency at the slow corner
-     - skew
-   * - ``clk``
-     - 16,393
-     - 2,868
-     - 6 to 11
-     - 1.03 to 1.85 ns
-     - 0.82 ns
-   * - ``hk_clk``
-     - 57
-     - 11
-     - 3
-     - 0.38 ns
-     - 2 ps
+   * - routed block
+     - settings of 1.1
+     - settings of 2.0
+   * - buffers in the ``clk`` tree
+     - 2,888 (313 ``buf_16``, 2,575 ``buf_8``)
+     - 3,297 (103 ``buf_16``, 316 ``buf_8``, 467 ``buf_4``, 2,411 ``buf_2``)
+   * - levels, least, mean and most
+     - 8, 11.0, 13
+     - 5, 9.4, 10
+   * - clock power, typical, default activity
+     - 43.4 mW
+     - 28.4 mW
+   * - mean latency at the registers, slow
+     - 1.770 ns
+     - 1.610 ns
+   * - skew of the register means, slow and fast
+     - 197 ps, 87 ps
+     - 223 ps, 99 ps
+   * - largest slew at a register, typical
+     - 38 ps
+     - 81 ps
+   * - setup slack at slow, hold slack at fast (flow)
+     - +0.275 ns, +0.118 ns
+     - +0.205 ns, +0.131 ns
 
-Most of the skew lies between gated and free branches, which the builder
-balances only coarsely. Each SRAM's read data goes straight into its capture
-registers, which sit below the capture gate. The tree script reports each
-macro's clock pin against its capture registers. On every macro the clock
-pin arrives 0.08 to 0.80 ns before its capture registers, so the read paths
-gain rather than lose, and after the tree their slack at the slow corner is
-0.42 ns or more.
+Fewer levels make the tree earlier, but the processor top is balanced to the
+mean ``clk`` arrival of release 1.1 at the registers on port paths (the
+architecture, section Release 2.0). The hand-off views must hold it within
+20 ps at each corner (the design review, row R9), as the integration notes
+give in their section Clocks. With the root gates at the source, the long
+trunks to the units at the die's edges run below the gates, and their
+arrival scales between corners more steeply than 1.1's did, where the wire
+of the ungated trunk set much of it. A buffer on the trunk adds 1.5 times as
+much delay at slow as at typical and 0.7 times at fast, so no buffer pad held
+all three corners of the first tree within 20 ps (28, 34 and 36 ps early).
+Moving the root buffer 175 um east padded the trunk with wire instead and
+moved the arrival by 24, 18 and 14 ps, but it lengthened the clock pin's
+net. The timing views lump that net into one pin capacitance, and they moved
+about 2.5 ps further from the routed block, where 1.7 ps had been left under
+the abstract check's 10 ps. Repeating the long trunks every 800 um leaves more of their
+delay in wire, which scales less between corners, and that tree needs no
+pad. ``hk_clk`` keeps its tree of 11 buffers in three levels, 0.50 ns of
+latency at the slow corner and 4 ps of skew.
+
+Each SRAM's read data goes straight into its capture registers, which sit
+below the capture gate. The tree script reports each macro's clock pin
+against its capture registers. On every macro the clock pin arrives 0.07 to
+0.78 ns before its capture registers, so the read paths gain rather than
+lose, and after the tree their slack at the slow corner is 0.40 ns or more.
 
 The SRAMs need more hold margin at their inputs than the registers do, so
 the flow adds 0.1 ns of hold uncertainty at their clock pins before it
 repairs hold at the fast corner.
+
+Sizing after route
+------------------
+
+After the routed repair (``6_3_eco``), the sizing stage (``6_4_size``) gives
+the setup slack that paths do not need to smaller cells. It times setup at
+the slow corner on the parasitics as sign-off extracts them, with 12% more
+capacitance than typical, and stops at 0.16 ns of slack. On the flow's own
+extraction the first trial recovered down to 0.16 ns and left weak cells
+driving long wires, which sign-off read at -0.243 ns while the flow read
++0.146 ns. Hold at the fast corner stays on the flow's own extraction, for
+which the hold margin was set.
+
+The cells between a port and its first register keep their sizes, because
+the timing views lump each port's net into one pin capacitance and a weak
+driver there moves the views away from the routed block. After the slew and
+load repair and the hold repair, the stage routes the touched nets again as
+the routed repair does. The rerouted nets took 26 to 74 ps of setup slack in
+trials, so when the first round ends under 0.1 ns at slow on the flow's own
+extraction, a second round repairs setup on the extracted wires and routes
+again. The stage stops the flow if the block still holds less than 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed repair
+     - after sizing
+   * - setup slack at slow, flow and sign-off
+     - +0.316 ns, +0.186 ns
+     - +0.205 ns, +0.090 ns
+   * - hold slack at fast, flow and sign-off
+     - +0.131 ns, +0.112 ns
+     - +0.131 ns, +0.117 ns
+   * - cells resized, cells added
+     -
+     - 1,249, 57 in one round
+   * - hold buffers
+     - 1,203
+     - 1,256
+   * - combinational power, typical, default activity
+     - 117.98 mW
+     - 117.38 mW
+
+Sign-off read 130 ps less setup slack than the flow before sizing, and
+115 ps less after it, more than the 50 to 70 ps of releases 1.0 and 1.1.
+The gain is small because most cells are already the smallest of their
+kind.
 
 Scan
 ----

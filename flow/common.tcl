@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Options that only the layout tool in use takes, from a file that the make
+# include names
+set tree_options {}
+if {[setting_from_env FLOW_HOOKS ""] ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 set_thread_count $thread_count
 
 proc flow_read_libraries {} {
@@ -64,6 +71,42 @@ proc flow_save {stage {with_def 0}} {
   if {$with_def} {
     write_def $::run_dir/$stage.def
   }
+}
+
+# Place and master of every cell, to find what a repair on the routed block
+# touched
+proc flow_cell_record {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $record
+}
+
+# Every net on a new, moved or resized cell loses its wires, so that the
+# router takes it again. Returns the count of such cells and of their nets.
+proc flow_unroute_changed {before} {
+  set touched [dict create]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list $changed [dict size $touched]]
 }
 
 # Markers of a router report: their count and the tracks over capacity

@@ -4,7 +4,53 @@ source [file join [file dirname [info script]] common.tcl]
 
 flow_open 4_3_place_detail
 
+set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock gates
+set root_gates {}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  if {[regexp -- $root_clock_gate_pattern [$inst getName]]} {
+    lappend root_gates $inst
+  } else {
+    lappend leaf_gates $inst
+  }
+}
+
+# The tree builder pulls every clock gate toward its registers, which took
+# the root gates of release 1.1 up to 1,300 um from the clock pin and left
+# the trunk ungated across the die. The root gates are held where placement
+# put them while the tree is built.
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+}
+
+# Leaf gates at the centre of their registers
+set moved 0
+foreach inst $leaf_gates {
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "clock: $moved leaf gates moved to the centre of their registers, [llength $root_gates] root gates held"
+detailed_placement
 
 # Tree
 # The cells' fanout limit of 8 holds on clock nets too, so no cluster is larger.
@@ -13,7 +59,12 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -distance_between_buffers $cts_buffer_distance \
+  {*}$tree_options
+foreach inst $root_gates {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again once it exists

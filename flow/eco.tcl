@@ -6,16 +6,12 @@ set ::clock_tree_built 1
 
 flow_open 6_2_route
 
-set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 read_spef $run_dir/6_2_route.spef
 
 # Places and masters before the repair, to find what it touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [flow_cell_record]
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
@@ -23,28 +19,8 @@ repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_utilization 
 detailed_placement
 check_placement -verbose
 
-# Every net on a new, moved or resized cell loses its wires and is routed again.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed cells new, moved or resized, [dict size $touched] nets routed again"
+lassign [flow_unroute_changed $before] changed nets
+puts "eco: $changed cells new, moved or resized, $nets nets routed again"
 global_route -end_incremental -congestion_report_file $run_dir/6_3_congestion.rpt
 
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -56,7 +32,8 @@ lassign [flow_markers $run_dir/6_3_eco_drc.rpt] violations excess
 puts "eco: $violations router violations"
 
 # The database is written ahead of extraction, which drops the router's patches.
-flow_save 6_3_eco
+# The DEF is for the sizing stage's parasitics.
+flow_save 6_3_eco 1
 write_verilog $run_dir/6_3_eco.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -114,12 +114,19 @@ set place_density 0.70
 set max_utilization 80
 
 # Clock tree
-# A buffer distance makes the tree repeat its trunks every 150 um or so and
-# roughly doubles its depth here, so the builder chooses its own.
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_cluster_diameter 100
+set cts_cluster_diameter 160
+# Long trunks are repeated no closer than this. At 100 um the tree repeated
+# them every 150 um and doubled its depth. At 800 um more of their delay is
+# wire, which scales less between corners, and the arrival at the port
+# registers stays within 20 ps of release 1.1's at every corner.
+set cts_buffer_distance 800
+# Slew that the leaves aim at, at the slow corner, where the layout tool
+# takes such an aim. Sign-off allows 150 ps at the registers at typical,
+# and 120 ps here gave at most 81 ps there on the routed block.
+set cts_max_slew 0.12
 
 # Timing repair
 # Sign-off read hold 0.035 ns better than the flow's last figure on the
@@ -132,6 +139,15 @@ set hold_margin 0.08
 # repaired to 15% under their limits after the timing repair.
 set drv_margin 15
 set sram_hold_margin 0.1
+
+# Sizing after route
+# Power recovery gives the setup slack beyond its margin to smaller cells,
+# timed on sign-off's parasitics. The routed block keeps 0.1 ns at the slow
+# corner on our own extraction, which read 50 to 70 ps more than sign-off on
+# 1.0 and 1.1. The new wires of the resized cells took 26 to 74 ps in
+# trials, so recovery stops at 0.16 ns.
+set size_setup_floor 0.1
+set size_recover_margin 0.16
 
 # Routing
 set signal_layers Metal2-Metal5

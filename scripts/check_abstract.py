@@ -34,6 +34,11 @@ TIMING_TOLERANCE_NS = 0.010
 # generator rounds its corrections to the file's 0.1 ps in the tight
 # direction, so only the timer's own rounding may show.
 SDC_TOLERANCE_NS = 0.00005
+# The processor top is balanced to release 1.1's mean arrival of clk at the
+# registers on port paths. The design review, row R9, bounds the drift to
+# 20 ps at each corner.
+ARRIVAL_TOLERANCE_NS = 0.020
+ARRIVAL_CLOCKS = ("clk",)
 
 
 class CheckError(Exception):
@@ -880,6 +885,52 @@ def check_pins(args):
     return [text for _, text in found]
 
 
+CLOCKS_ROW = re.compile(r"(\S+)\s+(\S+)\s+(all|ports)\s+([0-9]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$")
+
+
+def read_clocks_table(path):
+    """Rows of a clocks table: {(corner, clock, group): (sinks, earliest, mean, latest)}."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    rows = {}
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or not lines[0].startswith("corner clock"):
+        raise CheckError(f"{path} has no clocks table")
+    for number, line in enumerate(lines[1:], 2):
+        match = CLOCKS_ROW.match(line.strip())
+        if not match:
+            raise CheckError(f"{path}: row not understood: {line!r}")
+        corner, clock, group, sinks, *times = match.groups()
+        rows[(corner, clock, group)] = (int(sinks), *(float(time) for time in times))
+    return rows
+
+
+def check_arrival(args):
+    """Mean clock arrival at the port registers against the reference release, at each corner."""
+    reference = read_clocks_table(args.reference)
+    candidate = read_clocks_table(args.clocks)
+    failures = []
+    print(f"mean clock arrival at the port registers, {args.clocks} against {args.reference}; "
+          f"ns; tolerance {ARRIVAL_TOLERANCE_NS * 1000:.0f} ps")
+    print(f"{'corner':<7} {'clock':<7} {'sinks':>6} {'reference':>10} {'views':>8} {'diff ps':>8}")
+    for corner in CORNERS:
+        for clock in ARRIVAL_CLOCKS:
+            key = (corner, clock, "ports")
+            if key not in reference:
+                raise CheckError(f"{args.reference} has no port registers of {clock} at corner {corner}")
+            if key not in candidate:
+                raise CheckError(f"{args.clocks} has no port registers of {clock} at corner {corner}")
+            first, second = reference[key][2], candidate[key][2]
+            difference = second - first
+            verdict = "FAIL" if abs(difference) > ARRIVAL_TOLERANCE_NS + 1e-9 else ""
+            print(f"{corner:<7} {clock:<7} {candidate[key][0]:>6} {first:>10.3f} {second:>8.3f} "
+                  f"{difference * 1000:>+8.1f} {verdict}".rstrip())
+            if verdict:
+                failures.append(f"corner {corner}: {clock} port registers {difference * 1000:+.0f} ps from the reference")
+    return failures
+
+
 def check_figures(args):
     """Compares two files of figures, as the timing check does."""
     reference, _ = read_figures(args.block, ["block"], True)
@@ -929,11 +980,15 @@ def main():
     figures.add_argument("block")
     figures.add_argument("abstract")
 
+    arrival = commands.add_parser("arrival", help=check_arrival.__doc__)
+    arrival.add_argument("clocks", help="clocks table of the views")
+    arrival.add_argument("--reference", required=True, help="clocks table of the reference release")
+
     args = parser.parse_args()
     if args.command == "pins" and args.write and not args.commit:
         parser.error("--write needs --commit")
     action = {"timing": check_timing, "sdc": check_sdc, "lef": check_lef, "pins": check_pins,
-              "compare": check_figures}[args.command]
+              "compare": check_figures, "arrival": check_arrival}[args.command]
     try:
         failures = action(args)
     except CheckError as error:

@@ -127,7 +127,9 @@ releases from a clean checkout and runs the whole sign-off of each, each
 followed by its own checks (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). Other targets: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make route`, `make gds`, `make views`, `make
-abstract-check`, `make clock-paths`, `make checks`, `make supply-drop`
+abstract-check`, `make clock-paths`, `make clock-tree` (tree figures of one
+layout stage), `make arrival-reference` (release 1.1's clock arrivals, given
+its DEF and views), `make checks`, `make supply-drop`
 (static drop at three corners on the workload's activity), and for the ECO
 `make eco`, `make eco-route`, `make eco-checks`, `make eco-views`, `make
 eco-abstract-check`, `make eco-signoff`, `make eco-picture`. Every build
