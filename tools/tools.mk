@@ -5,6 +5,9 @@ PNR_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# the layout tool's own options to the layout stages
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
