@@ -281,6 +281,7 @@ early: $(EARLY_INPUT)
 
 # the project's own checks, each seen to fail on its bad input
 FLOW_CASES := tests/cases/flow
+SPARE_CASES := tests/cases/floorplan
 
 check: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR)
@@ -291,6 +292,12 @@ check: sram
 	python3 scripts/check_floorplan.py tests/cases/floorplan/bad_floorplan.def; test $$? -eq 1
 	python3 scripts/check_edge.py tests/cases/floorplan/edge_small.def tests/cases/floorplan/edge_small.txt
 	python3 scripts/check_edge.py tests/cases/floorplan/edge_pin_moved.def tests/cases/floorplan/edge_small.txt > $(BUILD)/edge_case.log; status=$$?; cat $(BUILD)/edge_case.log; test $$status -eq 1 && grep -q 'place odo_data\[0\] 1: 2523000 1210020 N in the summary, 2523000 1210440 N in the DEF' $(BUILD)/edge_case.log
+	python3 scripts/check_floorplan.py $(SPARE_CASES)/spare_loose_pin.def > $(BUILD)/spare_floorplan_case.log; status=$$?; grep spare $(BUILD)/spare_floorplan_case.log; test $$status -eq 1 && grep -q 'FAIL spare: spare_0_0_sdfrbpq_1_0: input SCE is on no net' $(BUILD)/spare_floorplan_case.log
+	python3 scripts/check_spares.py $(SPARE_CASES)/spare_good.def
+	python3 scripts/check_spares.py $(SPARE_CASES)/spare_loose_pin.def > $(BUILD)/spare_loose_case.log; status=$$?; cat $(BUILD)/spare_loose_case.log; test $$status -eq 1 && grep -q 'FAIL pins: spare_0_0_sdfrbpq_1_0: input SCE is on no net' $(BUILD)/spare_loose_case.log
+	python3 scripts/check_spares.py $(SPARE_CASES)/spare_groups_bad.def > $(BUILD)/spare_groups_case.log; status=$$?; cat $(BUILD)/spare_groups_case.log; test $$status -eq 1 \
+	  && grep -q 'FAIL group 0,1: incomplete' $(BUILD)/spare_groups_case.log && grep -q 'FAIL group 1,0: .* which is free' $(BUILD)/spare_groups_case.log \
+	  && grep -q 'FAIL reach: logic_3' $(BUILD)/spare_groups_case.log && grep -q 'FAIL ties: tie_low_0_0_0_net has 9 loads' $(BUILD)/spare_groups_case.log
 	python3 model/test_model.py
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_route.metrics $(FLOW_CASES)/bad_final.metrics; test $$? -eq 1
 	python3 scripts/check_flow_result.py --netlist $(FLOW_CASES)/final_with_assign.v > $(BUILD)/assign_case.log; status=$$?; cat $(BUILD)/assign_case.log; test $$status -eq 1 && grep -q 'assign statements' $(BUILD)/assign_case.log
@@ -315,6 +322,12 @@ EDGE_SUMMARY := flow/edge_release_1.1.txt
 edge-check: $(EDGE_DEF)
 	python3 scripts/check_edge.py $(EDGE_DEF) $(EDGE_SUMMARY)
 
+# spare groups and shared tie cells; SPARE_DEF=$(FINAL_DEF) takes the routed block
+SPARE_DEF ?= $(PLACED_DEF)
+
+spare-check: $(SPARE_DEF)
+	python3 scripts/check_spares.py $(SPARE_DEF) --report $(basename $(SPARE_DEF))_spares.txt
+
 no-512x64: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
 
@@ -327,4 +340,4 @@ print-%:
 
 FORCE:
 
-.PHONY: clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE

@@ -117,7 +117,10 @@ input port. It then compares the result with the stitch report
 
 Two further rules cover the whole netlist. Every scan flop must be on a
 chain, and the scan enable of every scan flop and clock gate must come from
-``scan_en`` through buffers and an even number of inverters.
+``scan_en`` through buffers and an even number of inverters. Spare cells
+(named ``spare_*``) are left out of both rules. Each of their inputs must
+instead be on a net that a tie cell drives, low for every pin but
+``RESET_B``, and each output must be open.
 
 The bench ``cvo_scan_tb`` then holds ``scan_mode`` and ``scan_en`` high and
 both resets inactive, and runs both clocks in phase at the 40 ns shift
@@ -338,8 +341,13 @@ seen to fail.
      - fails at the tie cell, with three flops on no chain and nothing
        simulated
    * - scan
+     - ``scan_small_spare_loose.v``, the good netlist with the spare flop's
+       ``SCE`` left unconnected
+     - fails on that pin after a clean shift of every chain
+   * - scan
      - ``scan_small_good.v``, the same 48 flops stitched correctly, with a
-       clock buffer, a delay cell and an inverter pair on the chains
+       clock buffer, a delay cell and an inverter pair on the chains, and
+       one spare group with its pins tied
      - passes
    * - idle power
      - ``power_idle_high.txt``, a timer report with idle at 32.4% of busy,

@@ -128,6 +128,64 @@ The core clock enters through the channel in the middle of the south row, so
 that its source lies near the middle of the die's width. No pin stands in
 front of a macro.
 
+Spare cells
+-----------
+
+Release 2.0 carries groups of spare cells for metal-only fixes. Each group
+holds eleven cells in two rows, which take 21.6 x 7.56 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells, west to east
+     - width
+   * - lower
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``
+     - 21.6 um
+   * - upper
+     - two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``
+     - 19.2 um
+
+The groups stand on a grid of 312 sites by 40 rows (149.76 x 151.2 um). Its
+points lie half a pitch in from the core's lower left corner, so the core
+holds 17 columns and 11 rows of them. A cell halfway between four groups is
+then 74.9 - 10.8 = 64.1 um from the nearest group in x and 75.6 - 3.8 =
+71.8 um in y, 96.2 um in all, which keeps every cell within the 100 um that
+the architecture asks for.
+
+A grid point whose group would lie in a halo or off the rows moves to the
+nearest free place along its row or column, by at most 75 um, half a pitch.
+Of the 187 points, 124 lie on free rows, 30 move out of a halo (mostly the
+rows just inside the band's edges, and around the residual memory), and 33
+under the macro rows have no free place within reach and are left out. That
+gives 154 groups and 1,694 cells, 23,700 um2 or 0.57% of the core. The plan's
+estimate of about 120 groups counted only the free points. Dropping the 30
+blocked ones left cells at the halo edges up to about 160 um from a group in
+a model of the grid over the free rows, so they are moved rather than
+dropped. On the placed layout the farthest cell is 98.9 um from a group.
+
+The floorplan script places the groups as its last step and fixes them, so
+the scan swap, the power grid and every placement step after it find them in
+place. A cell is named ``spare_<column>_<row>_<kind>_<n>``, for example
+``spare_3_5_nand2_1_1`` for the second NAND2 of the group at column 3, row 5,
+counted from the south-west. Every input is tied low and the flop's
+``RESET_B`` high, and every output is left open. The cells are marked
+dont_touch, because buffer removal and repair would otherwise take away cells
+whose outputs drive nothing. The scan swap and the stitch leave them out, so
+no spare flop stands on a chain.
+
+``make spare-check`` reads the placed DEF and reports the groups, the cells
+by master, each cell's tied pins (in ``4_3_place_detail_spares.txt`` beside
+the DEF) and the distance from the farthest cell to its nearest group. It
+fails on a group that is incomplete, spread out or off its grid point while
+that point is free, on a loose spare pin, on a cell more than 100 um from
+every group, and on a tie net over the limits below.
+``tests/cases/floorplan/spare_groups_bad.def`` and ``spare_loose_pin.def``
+show it failing, and ``make picture`` marks the groups in blue on the
+picture of the placed block.
+
 Power grid
 ----------
 
@@ -331,4 +389,88 @@ are cut into 15 stripes of equal count by x (1,092 or 1,093 flops), each
 walked in bands of 20 um from south to north. No chain ends on a
 synchronizer's first stage. Every clock gate's test enable is tied to
 ``scan_en``, which the repair then drives through a tree of 2,818 buffers
-with a fanout of 8 at most.
+with a fanout of 8 at most. The 154 spare flops are left out of the swap and
+the stitch, since their clock comes from a tie cell, and the floorplan and
+scan checks hold them to their tied pins instead.
+
+Tie cells
+---------
+
+Synthesis ties every constant pin to one of two tie cells, and the
+constant-high net of the logic has 14,358 loads, all but two of them
+register resets. In release 1.0 the repair
+strung weak buffers along that net until a branch broke the slew limit at
+sign-off, so each load got a tie cell of its own (15,678 of them, 1.8 points
+of utilization). Release 2.0 shares them again, with limits that keep every
+tie net short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+   * - loads on one tie cell
+     - at most 8
+   * - distance from a load pin to its tie cell
+     - at most 40 um, or 80 um for an SRAM pin, whose tie must stand beyond
+       the 40 um halo
+   * - length of a tie net, half perimeter of its pins
+     - at most 80 um
+
+The detailed placement script first gives each load its own tie cell, as
+1.0 did, and runs the timing-driven placement with them. The spare cells,
+which are fixed and dont_touch, keep the two synthesized ties until then. A tie net that
+joined the resets of eight registers would otherwise pull those registers
+together. The loads are then clustered by place. Each cluster grows from
+the westmost free load and takes its nearest free neighbours while every
+pin stays within three quarters of the limits (30 um from the cluster's
+centre, 60 um of half perimeter), which leaves room for the moves of repair
+and legalization. Each cluster gets one tie cell at its centre. SRAM pins
+cluster along 20 um of the macro's edge only, because their tie stands at
+the halo's edge. Spare cells share tie cells only among themselves, so that
+a metal-only fix that takes a spare never rewires a net of the working logic.
+Every tie net is marked dont_touch, so that no repair buffers or merges it.
+After the setup repair and legalization the script measures every tie net
+again and clusters anew the loads of any net over a limit, up to three
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant pins
+     - tie cells
+     - loads
+     - mean loads a tie
+   * - logic tied high
+     - 2,004
+     - 14,358
+     - 7.2
+   * - logic tied low
+     - 44
+     - 111
+     - 2.5
+   * - SRAM pins, high and low
+     - 385
+     - 1,226
+     - 3.2
+   * - spare inputs, low
+     - 462
+     - 3,542
+     - 7.7
+   * - spare resets, high
+     - 154
+     - 154
+     - 1
+
+These 3,049 tie cells replace 19,391 that one for each pin would take, and
+16,146 on the layout of the same netlist with the 1.0 rule. On the placed
+block, as ``make spare-check`` reads it, every tie net meets the limits. A
+tie has at most 8 loads, the farthest load is 34.8 um from its tie (an SRAM
+pin 49.4 um), and the longest net is 70.8 um. The router's wire is longer
+than the half perimeter. The longest routed tie net has 132 um of wire with
+its antenna diodes, the longest without diodes 118 um, and 918 of the 3,049
+tie nets have more than 80 um. The
+diodes that the routing stage puts beside each SRAM input join the SRAMs'
+tie nets, and ``make spare-check`` leaves them out of the loads. The run
+record Spare cells and shared tie cells, release 2.0 compares the layout
+with the one that had a tie for each pin.

@@ -85,6 +85,72 @@ one shared tie net had grown chains of weak buffers across the die that
 broke the slew limit. Release 1.1 leaves the ties as they are, and its new
 cells follow the same rule.
 
+Release 2.0 shares each tie cell among at most eight pins within 40 um, and
+keeps every tie net out of the repair, as Floorplan, power grid and clock
+tree derives in its section Tie cells. On the first 2.0 layout 3,049 tie
+cells (2,345 tie-high, 704 tie-low) take the place of 16,146, and the routed
+block stands at 71.8% against 73.5% for the same netlist with one tie a pin
+and no spare cells.
+The top sees no difference at the pins, since no tie net reaches a port.
+
+Spare cells
+-----------
+
+Release 2.0 holds 154 groups of spare cells for metal-only fixes, 1,694
+cells in all, on a grid of about 150 um over the standard-cell rows, so that
+every cell of the block has a group within 100 um. They are in the routed
+netlist and the GDS like any other cell, but they drive nothing, and the top
+never connects to them. Each group holds these cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - kind
+     - inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``inv_1``
+     - ``A`` low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``nand2_1``
+     - ``A``, ``B`` low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``nor2_1``
+     - ``A``, ``B`` low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``a21oi_1``
+     - ``A1``, ``A2``, ``B1`` low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``mux2_1``
+     - ``A0``, ``A1``, ``S`` low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``xor2_1``
+     - ``A``, ``B`` low
+   * - ``sg13g2_buf_2``
+     - 1
+     - ``buf_2``
+     - ``A`` low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``sdfrbpq_1``
+     - ``CLK``, ``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high
+
+A spare cell is named ``spare_<column>_<row>_<kind>_<n>``, with the grid
+column and row counted from the south-west corner and n counting cells of
+one kind in the group from 0. Every output is open. The inputs go to tie
+cells that only spare cells share, so a fix that takes a spare rewires that
+spare's tie net and no net of the working logic. The spare flops are on no
+scan chain, and their clock is tied low, so they start and end no timed
+path. The list of every spare cell with its pins is written by ``make
+spare-check``.
+
 Outline and pins
 ----------------
 

@@ -1,6 +1,7 @@
 # Timing-driven placement, design repair and legalization
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 flow_open 4_2_scan_stitch
 
@@ -34,14 +35,28 @@ foreach port [get_ports -filter "direction == input"] {
 
 # Tie cells
 # Synthesis ties the reset pin of every register without a reset to one
-# cell, 14,344 loads over the whole die, and setup repair then strung weak
-# buffers along that constant net until one branch broke the slew limit at
-# sign-off. Each load gets a tie cell of its own beside it, ahead of the
-# timing-driven placement, whose repair would otherwise buffer the net.
+# cell, 14,344 loads over the whole die, and setup repair in release 1.0
+# strung weak buffers along that constant net until one branch broke the
+# slew limit at sign-off. The timing-driven placement runs with a tie cell
+# beside each load, as in 1.0, because a net that joined the resets of eight
+# registers would pull them together. The spare cells are dont_touch and keep
+# the synthesized ties until then. The loads then share tie cells in
+# clusters, and every tie net is marked dont_touch so that no repair buffers
+# or merges it.
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+set own_ties 0
+set constant_pins 0
+foreach net [constant_nets] {
+  $net setDoNotTouch 1
+  incr own_ties
+  incr constant_pins [expr {[llength [$net getITerms]] - 1}]
+}
 
 global_placement -incremental -timing_driven -density $place_density
+
+set shared [share_ties [constant_nets] $tie_cluster_share]
+puts "ties: $constant_pins constant pins on $own_ties tie cells, replaced by $shared shared ones"
 
 # Port buffers beside their pins
 # The placer pulls a port's buffer toward its loads, up to 800 um from the
@@ -104,8 +119,27 @@ optimize_mirroring
 
 # Setup repair ahead of the clock tree
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
 detailed_placement
+
+# Tie nets that placement stretched
+# Placement moves loads after their ties were shared, and legalization moves
+# the ties, so the clusters of a net now over a limit are made again from
+# the loads' new places, up to three times, each time to a smaller share of
+# the limits.
+set pass 0
+set share $tie_cluster_share
+while 1 {
+  lassign [tie_figures] ties most_loads farthest farthest_macro longest failing
+  puts "ties: $ties tie cells, at most $most_loads loads, farthest load $farthest um (SRAM pins $farthest_macro um), longest net $longest um, [llength $failing] nets over a limit"
+  if {[llength $failing] == 0 || [incr pass] > 3} {
+    break
+  }
+  share_ties $failing $share
+  set share [expr {$share * 0.8}]
+  detailed_placement
+}
 check_placement -verbose
 
-flow_record 4_3_place_detail
+flow_record 4_3_place_detail placement [dict create tie_cells $ties]
 flow_save 4_3_place_detail 1

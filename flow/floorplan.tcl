@@ -215,5 +215,153 @@ foreach name [array names edge_use] {
 }
 puts "floorplan: $placed pins placed as in release 1.1"
 
+# Spare cells
+# Groups stand on a grid over the rows and are named by their column and
+# row. They are placed here, ahead of the scan swap, so that every later step
+# finds them by name, and the power grid's global connection reaches their
+# supply pins as it does every other cell's. A grid point whose group would
+# lie in a halo or off the rows moves to the nearest free place along its row
+# or column, up to half a pitch, because dropping it would leave cells at the
+# halo edges 160 um from a group. One with no place within that is left out.
+proc constant_net {master_name pin} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        return $net
+      }
+    }
+  }
+  set net [odb::dbNet_create $block "spare_constant_$pin"]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "tie_for_spares_$pin"]
+  [$tie findITerm $pin] connect $net
+  return $net
+}
+
+set low_net [constant_net sg13g2_tielo L_LO]
+set high_net [constant_net sg13g2_tiehi L_HI]
+
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+set group_width 0
+foreach cells $spare_rows {
+  set width 0
+  foreach master_name $cells {
+    incr width [[[ord::get_db] findMaster $master_name] getWidth]
+  }
+  set group_width [expr {max($group_width, $width)}]
+}
+
+proc group_fits {x y} {
+  global row_spans spare_rows row_dbu group_width
+  for {set index 0} {$index < [llength $spare_rows]} {incr index} {
+    set row_y [expr {$y + $index * $row_dbu}]
+    set covered 0
+    if {[dict exists $row_spans $row_y]} {
+      foreach span [dict get $row_spans $row_y] {
+        lassign $span x1 x2
+        if {$x >= $x1 && $x + $group_width <= $x2} {
+          set covered 1
+        }
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc row_orient {x y} {
+  foreach span [dict get $::row_spans $y] {
+    lassign $span x1 x2 orient
+    if {$x >= $x1 && $x < $x2} {
+      return $orient
+    }
+  }
+  error "spare: no row at ($x, $y)"
+}
+
+set shift_limit [expr {round($spare_shift_limit * $dbu)}]
+set shifts {{0 0 0}}
+for {set step $row_dbu} {$step <= $shift_limit} {incr step $row_dbu} {
+  lappend shifts [list $step 0 $step] [list $step 0 -$step]
+}
+for {set step $site_dbu} {$step <= $shift_limit} {incr step $site_dbu} {
+  lappend shifts [list $step $step 0] [list $step -$step 0]
+}
+set shifts [lsort -integer -index 0 $shifts]
+
+set llx_dbu [$core xMin]
+set lly_dbu [$core yMin]
+set pitch_x_dbu [expr {round($spare_pitch_x * $dbu)}]
+set pitch_y_dbu [expr {round($spare_pitch_y * $dbu)}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch_x_dbu - 0.5))}]
+set rows [expr {int(ceil(double([$core dy]) / $pitch_y_dbu - 0.5))}]
+set groups 0
+set moved 0
+set left_out {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set grid_x [expr {$llx_dbu + ($column * 2 + 1) * $pitch_x_dbu / 2}]
+    set grid_y [expr {$lly_dbu + ($row * 2 + 1) * $pitch_y_dbu / 2}]
+    set x0 [expr {$llx_dbu + round(double($grid_x - $group_width / 2 - $llx_dbu) / $site_dbu) * $site_dbu}]
+    set y0 [expr {$lly_dbu + round(double($grid_y - [llength $spare_rows] * $row_dbu / 2 - $lly_dbu) / $row_dbu) * $row_dbu}]
+    set found 0
+    foreach shift $shifts {
+      lassign $shift distance dx dy
+      if {[group_fits [expr {$x0 + $dx}] [expr {$y0 + $dy}]]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend left_out "$column,$row"
+      continue
+    }
+    if {$distance > 0} {
+      incr moved
+    }
+    set y [expr {$y0 + $dy}]
+    set counts [dict create]
+    foreach cells $spare_rows {
+      set x [expr {$x0 + $dx}]
+      set orient [row_orient $x $y]
+      foreach master_name $cells {
+        set master [[ord::get_db] findMaster $master_name]
+        set kind [regsub {^sg13g2_} $master_name {}]
+        dict incr counts $kind
+        set inst [odb::dbInst_create $block $master "${spare_prefix}${column}_${row}_${kind}_[expr {[dict get $counts $kind] - 1}]"]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+            continue
+          }
+          if {[[$iterm getMTerm] getName] in $spare_high_pins} {
+            $iterm connect $high_net
+          } else {
+            $iterm connect $low_net
+          }
+        }
+        # Repair and buffer removal would take cells with open outputs away.
+        $inst setDoNotTouch 1
+        incr x [$master getWidth]
+      }
+      incr y $row_dbu
+    }
+    incr groups
+  }
+}
+puts "spare: $groups groups on a grid of $columns by $rows, $moved moved off a halo, [llength $left_out] left out ($left_out)"
+
 report_design_area
 flow_save 1_floorplan 1

@@ -41,7 +41,7 @@ $(eval $(call pnr_stage,2_scan_swap,$(PNR_DIR)/1_floorplan.odb,scan_swap,$(PNR_D
 $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_scan_swap.odb,pdn,$(PNR_DIR)/2_scan_swap.hash))
 $(eval $(call pnr_stage,4_1_place_global,$(PNR_DIR)/3_pdn.odb,place,$(PNR_DIR)/3_pdn.hash))
 $(eval $(call pnr_stage,4_2_scan_stitch,$(PNR_DIR)/4_1_place_global.odb,scan_stitch,$(PNR_DIR)/4_1_place_global.hash))
-$(eval $(call pnr_stage,4_3_place_detail,$(PNR_DIR)/4_2_scan_stitch.odb,detail_place,$(PNR_DIR)/4_2_scan_stitch.hash))
+$(eval $(call pnr_stage,4_3_place_detail,$(PNR_DIR)/4_2_scan_stitch.odb,detail_place,$(PNR_DIR)/4_2_scan_stitch.hash flow/ties.tcl))
 $(eval $(call pnr_stage,5_cts,$(PNR_DIR)/4_3_place_detail.odb,cts,$(PNR_DIR)/4_3_place_detail.hash))
 $(eval $(call pnr_stage,6_1_global_route,$(PNR_DIR)/5_cts.odb,global_route,$(PNR_DIR)/5_cts.hash))
 $(eval $(call pnr_stage,6_2_route,$(PNR_DIR)/6_1_global_route.odb,route,$(PNR_DIR)/6_1_global_route.hash))
@@ -81,7 +81,7 @@ $(LAYOUT_PICTURE): $(FINAL_GDS) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) --layers $(PLATFORM_DIR)/sg13g2.lyp -o $@
 
 $(PLACED_PICTURE): $(PLACED_DEF) scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $(PLACED_DEF) $(addprefix --lef ,$(PNR_LEFS)) -o $@
+	$(PYTHON_EXE) scripts/layout_picture.py $(PLACED_DEF) $(addprefix --lef ,$(PNR_LEFS)) --mark spare_ -o $@
 
 picture: $(LAYOUT_PICTURE) $(PLACED_PICTURE)
 

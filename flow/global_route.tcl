@@ -35,6 +35,9 @@ foreach sram [flow_sram_instances] {
         }
       }
     }
+    # Tie nets are dont_touch and take their diodes with the mark lifted.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach target $targets {
       set inst [odb::dbInst_create $block $diode "antenna_[incr diodes]"]
       lassign [$target getAvgXY] found x y
@@ -42,6 +45,7 @@ foreach sram [flow_sram_instances] {
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
     }
+    $net setDoNotTouch $kept
   }
 }
 puts "antenna: $diodes diodes beside the SRAM pins"

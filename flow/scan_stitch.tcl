@@ -56,10 +56,16 @@ proc clock_domain {net} {
 }
 
 # Flops by domain
+# Spare flops stand on no chain: their clock comes from a tie cell.
 set core_flops {}
 set hk_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
@@ -71,6 +77,8 @@ foreach inst [$block getInsts] {
     default {error "scan: [$inst getName] is clocked from '$domain', not from clk or hk_clk"}
   }
 }
+
+puts "scan: [llength $core_flops] clk flops, [llength $hk_flops] hk_clk flops, $spare_flops spare flops left out"
 
 # Order a list of flops in bands along y, alternating the direction in x
 proc band_order {flops band_height} {

@@ -12,10 +12,11 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 array set scan_twin $scan_flop_map
 
 # Flops
+# Spare cells keep every input tied until a metal-only fix takes them.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![info exists scan_twin($master_name)]} {
+  if {![info exists scan_twin($master_name)] || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set name [$inst getName]
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
 set left_over 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ${spare_prefix}* [$inst getName]]
       && [lsearch -exact [dict values $scan_flop_map] [$master getName]] < 0
       && [lsearch -exact $clock_gate_cells [$master getName]] < 0} {
     puts "scan: no scan twin for [$inst getName] ([$master getName])"

@@ -65,6 +65,20 @@ set macro_pattern(point_s0) {{point\D*0(\D|$)}}
 set macro_pattern(point_s1) {{point\D*1(\D|$)}}
 set macro_pattern(residual) {resid}
 
+# Spare cells
+# A group takes two rows, listed from the lower one, west to east. The pitch
+# is 312 sites by 40 rows, and a group that meets a halo moves by at most
+# half of it.
+set spare_prefix spare_
+set spare_rows {
+  {sg13g2_sdfrbpq_1 sg13g2_mux2_1}
+  {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_buf_2}
+}
+set spare_pitch_x 149.76
+set spare_pitch_y 151.2
+set spare_shift_limit 75.0
+set spare_high_pins {RESET_B}
+
 # Pins, by edge
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -112,6 +126,15 @@ set sync_first_stage_pattern {(sync|reset)_stage1}
 # Placement
 set place_density 0.70
 set max_utilization 80
+
+# Shared tie cells
+# Loads are clustered to three quarters of the limits on distance and net
+# length, which leaves room for the moves of timing-driven placement.
+set tie_cells {low {sg13g2_tielo L_LO} high {sg13g2_tiehi L_HI}}
+set tie_max_loads 8
+set tie_max_distance 40.0
+set tie_max_length 80.0
+set tie_cluster_share 0.75
 
 # Clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

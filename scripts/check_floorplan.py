@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the layout flow's settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the layout flow's settings to the floorplan and scan targets, and the spare cells to their tied pins (tests/cases/floorplan/spare_loose_pin.def has a loose one)."""
 
 import argparse
 import os
@@ -8,6 +8,8 @@ import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+from spare_cells import TIE_CELLS, is_spare, read_lef_cells, tied_pin_problems
 
 SETTINGS = [
     "core_utilization", "core_aspect", "die_area_limit", "macro_halo", "macro_spacing",
@@ -23,9 +25,9 @@ UTILIZATION_CEILING = 0.80
 CHAIN_SPREAD = 0.01
 
 
-def read_settings(path):
+def read_settings(path, names=SETTINGS):
     """Source the flow's settings in tclsh and return the values this check needs."""
-    script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+    script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in names)
     env = dict(os.environ)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
@@ -77,11 +79,13 @@ class Design:
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu))
 
         self.components = {}
+        self.status = {}
         for statement in statements(text, "COMPONENTS", "COMPONENTS"):
             match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
             if match:
-                name, master, _, x, y, orient = match.groups()
+                name, master, status, x, y, orient = match.groups()
                 self.components[unescape(name)] = (master, int(x) / self.dbu, int(y) / self.dbu, orient)
+                self.status[unescape(name)] = status
 
         self.pins = {}
         for statement in statements(text, "PINS", "PINS"):
@@ -294,7 +298,8 @@ def main():
             fail(f"scan: clock gate {name} has its test enable on {net}, not on scan_en")
 
     # Scan chains
-    scan_flops = {name for name, value in design.components.items() if re.match(r"sg13g2_sdf", value[0])}
+    # Spare flops stand on no chain and are held to their tied pins below.
+    scan_flops = {name for name, value in design.components.items() if re.match(r"sg13g2_sdf", value[0]) and not is_spare(name)}
     chain_count = int(settings["scan_chain_count"])
     hk_chain = int(settings["scan_hk_chain"])
     sync_pattern = re.compile(settings["sync_first_stage_pattern"])
@@ -364,9 +369,27 @@ def main():
     if core_lengths and max(core_lengths) - min(core_lengths) > max(1, CHAIN_SPREAD * max(core_lengths)):
         fail(f"scan: core chains hold {min(core_lengths)} to {max(core_lengths)} flops, not balanced")
 
+    # Spare cells
+    spares = {name: value[0] for name, value in design.components.items() if is_spare(name)}
+
+    def tie_value(net):
+        for inst, pin in design.nets.get(net, []):
+            master_name = design.components.get(inst, ("",))[0]
+            if master_name in TIE_CELLS and TIE_CELLS[master_name][0] == pin:
+                return TIE_CELLS[master_name][1]
+        return None
+
+    problems, _ = tied_pin_problems(spares, read_lef_cells([settings["cell_lef"]]),
+                                    lambda name, pin: design.net_of.get((name, pin)), tie_value)
+    for problem in problems[:10]:
+        fail(f"spare: {problem}")
+    if len(problems) > 10:
+        fail(f"spare: {len(problems)} problems with spare pins in all")
+
     print(f"die {die_x2 - die_x1:.1f} x {die_y2 - die_y1:.1f} um, core {core_width:.1f} x {core_height:.1f} um, "
           f"utilization {utilization:.3f}, {len(macros)} macros, {len(design.pins)} pins, "
-          f"{len(gates)} clock gates, chains {[lengths.get(chain) for chain in range(chain_count)]}")
+          f"{len(gates)} clock gates, chains {[lengths.get(chain) for chain in range(chain_count)]}, "
+          f"{len(spares)} spare cells")
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
         sys.exit(1)

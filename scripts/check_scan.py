@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Fail when a scan chain of a stitched netlist is broken, short, long or mixed, by trace and by shift simulation (as tests/cases/checks/scan_small_mixed.v is)."""
+"""Fail when a scan chain of a stitched netlist is broken, short, long or mixed, by trace and by shift simulation (as tests/cases/checks/scan_small_mixed.v is), or a spare cell has a loose pin (scan_small_spare_loose.v)."""
 
 import argparse
 import re
 from pathlib import Path
 
+from check_floorplan import read_settings
 from check_sim import CheckError, main_guard, simulate
+from spare_cells import TIE_CELLS, is_spare, read_lef_cells, tied_pin_problems
 
 BENCH_TOP = "cvo_scan_tb"
 CHAINS = 16
@@ -159,7 +161,7 @@ def read_stitch_report(path):
     return chains
 
 
-def structure(netlist, report):
+def structure(netlist, report, cells):
     """Trace every chain; return {chain: (length, inversion)} and the problems found."""
     problems = []
     chains = {}
@@ -187,15 +189,27 @@ def structure(netlist, report):
                     problems.append(f"chain {chain}: {key} is {value} in the netlist, {expected[key]} in the stitch report")
         print(f"chain {chain:2d}: {len(flops)} flops" + (", inverting" if inverted else ""))
 
-    scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name)]
+    # Spare flops stand on no chain; their pins are held to their ties instead.
+    scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name) and not is_spare(name)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         problems.append(f"{len(off_chain)} of {len(scan_flops)} scan flops lie on no chain, such as {off_chain[0]}")
-    enables = [name for name in netlist.cells if "SCE" in netlist.pins[name]]
+    enables = [name for name in netlist.cells if "SCE" in netlist.pins[name] and not is_spare(name)]
     loose = [name for name in enables if not netlist.reaches_port(netlist.pins[name]["SCE"], SCAN_ENABLE)]
     if loose:
         problems.append(f"{len(loose)} of {len(enables)} scan enables are not driven from {SCAN_ENABLE}, such as {loose[0]}")
     print(f"{len(scan_flops)} scan flops, {len(on_chain)} on chains, {len(enables) - len(loose)} of {len(enables)} scan enables on {SCAN_ENABLE}")
+
+    def tie_value(net):
+        driver = netlist.drivers.get(netlist.source(net))
+        if driver and netlist.cells[driver[0]] in TIE_CELLS and TIE_CELLS[netlist.cells[driver[0]]][0] == driver[1]:
+            return TIE_CELLS[netlist.cells[driver[0]]][1]
+        return None
+
+    spares = {name: cell for name, cell in netlist.cells.items() if is_spare(name)}
+    spare_problems, _ = tied_pin_problems(spares, cells, lambda name, pin: netlist.pins[name].get(pin), tie_value)
+    problems += spare_problems
+    print(f"{len(spares)} spare cells, {len(spares) - len({problem.split(':')[0] for problem in spare_problems})} with every pin tied or open as required")
     return chains, problems
 
 
@@ -266,6 +280,7 @@ def main():
     parser.add_argument("--stitch-report", help="chain report of the stitch, if the layout wrote one")
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings, for the cell LEF")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
@@ -279,9 +294,10 @@ def main():
     else:
         print("no stitch report given: lengths come from the netlist alone")
 
+    cell_lef = read_settings(args.settings, ["cell_lef"])["cell_lef"]
     netlist = Netlist(args.netlist)
     netlist.build_drivers()
-    chains, problems = structure(netlist, report)
+    chains, problems = structure(netlist, report, read_lef_cells([cell_lef]))
     if len(chains) != CHAINS:
         for problem in problems:
             print("FAIL " + problem)

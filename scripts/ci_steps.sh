@@ -39,6 +39,7 @@ step eco-equivalence make eco-equivalence THREADS="$THREADS"
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step edge make edge-check
+step spare-check make spare-check
 step no-512x64 make no-512x64
 step checks-selftest make checks-selftest
 step check-xprop make check-xprop

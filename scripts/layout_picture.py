@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -25,6 +26,24 @@ def load_def(layout, def_file, lef_files, map_file):
     layout.read(def_file, options)
 
 
+def mark_groups(layout, def_file, prefix, margin):
+    """Boxes on a layer of their own around the instances named prefix<column>_<row>_..., one a group."""
+    text = open(def_file).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    scale = layout.dbu * (float(units.group(1)) if units else 1000.0)
+    corners = {}
+    for name, x, y in re.findall(rf"^\s*-\s+({re.escape(prefix)}\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        key = tuple(name[len(prefix):].split("_")[:2])
+        x, y = int(x) / scale, int(y) / scale
+        low_x, low_y, high_x, high_y = corners.get(key, (x, y, x, y))
+        corners[key] = (min(low_x, x), min(low_y, y), max(high_x, x), max(high_y, y))
+    layer = layout.layer(db.LayerInfo(1000, 0, "marked"))
+    grow = int(margin / layout.dbu)
+    for low_x, low_y, high_x, high_y in corners.values():
+        layout.top_cell().shapes(layer).insert(db.Box(int(low_x) - grow, int(low_y) - grow, int(high_x) + grow, int(high_y) + grow))
+    return len(corners)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF or GDS file")
@@ -33,6 +52,8 @@ def main():
     parser.add_argument("--layers", help="layer properties (.lyp)")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--hide", action="append", default=[], help="layer name to leave out, such as Metal1")
+    parser.add_argument("--mark", help="name prefix of instance groups to draw as solid boxes, such as spare_ (DEF input)")
+    parser.add_argument("--mark-margin", type=float, default=12.0, help="microns added around each marked group")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -43,6 +64,8 @@ def main():
         load_def(layout, args.layout, args.lef, args.map)
     else:
         layout.read(args.layout)
+
+    marked = mark_groups(layout, args.layout, args.mark, args.mark_margin) if args.mark and args.layout.lower().endswith(".def") else 0
 
     top = layout.top_cell()
     box = top.dbbox()
@@ -68,9 +91,20 @@ def main():
             if any(name in props.source or name == props.name for name in args.hide):
                 props.visible = False
             node.next()
+    if marked:
+        node = view.begin_layers()
+        while not node.at_end():
+            props = node.current()
+            if props.source_layer == 1000:
+                props.fill_color = 0x0060ff
+                props.frame_color = 0x0060ff
+                props.dither_pattern = 0
+                props.width = 2
+            node.next()
     view.zoom_fit()
     view.save_image(args.output, args.width, height)
-    print(f"{args.output}: {args.width} x {height} pixels, {box.width():.1f} x {box.height():.1f} um")
+    print(f"{args.output}: {args.width} x {height} pixels, {box.width():.1f} x {box.height():.1f} um"
+          + (f", {marked} groups of {args.mark}* marked" if marked else ""))
 
 
 if __name__ == "__main__":

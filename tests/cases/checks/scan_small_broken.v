@@ -156,6 +156,17 @@ module cherbourg_vo(clk, rst_n, hk_clk, hk_rst_n, trk_valid, trk_ready, trk_data
   sg13g2_dlygate4sd3_1 hold_buffer (.A(chain2_flop1_q), .X(chain2_delayed));
   sg13g2_inv_1 chain3_inverter_a (.A(chain3_flop0_q), .Y(chain3_inverted));
   sg13g2_inv_1 chain3_inverter_b (.A(chain3_inverted), .Y(chain3_restored));
+  sg13g2_sdfrbpq_1 spare_0_0_sdfrbpq_1_0 (.CLK(low), .D(low), .SCD(low), .SCE(low), .RESET_B(high), .Q());
+  sg13g2_mux2_1 spare_0_0_mux2_1_0 (.A0(low), .A1(low), .S(low), .X());
+  sg13g2_inv_1 spare_0_0_inv_1_0 (.A(low), .Y());
+  sg13g2_inv_1 spare_0_0_inv_1_1 (.A(low), .Y());
+  sg13g2_nand2_1 spare_0_0_nand2_1_0 (.A(low), .B(low), .Y());
+  sg13g2_nand2_1 spare_0_0_nand2_1_1 (.A(low), .B(low), .Y());
+  sg13g2_nor2_1 spare_0_0_nor2_1_0 (.A(low), .B(low), .Y());
+  sg13g2_nor2_1 spare_0_0_nor2_1_1 (.A(low), .B(low), .Y());
+  sg13g2_a21oi_1 spare_0_0_a21oi_1_0 (.A1(low), .A2(low), .B1(low), .Y());
+  sg13g2_xor2_1 spare_0_0_xor2_1_0 (.A(low), .B(low), .X());
+  sg13g2_buf_2 spare_0_0_buf_2_0 (.A(low), .X());
   assign trk_ready = low;
   assign odo_ready = low;
   assign res_valid = low;

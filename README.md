@@ -120,8 +120,8 @@ It runs the project's own checks and their self-tests, `signoff run
 signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the layout of 1.0 at full size, the ECO of 1.1 through its
 final stage with its own bench, coverage and mutants, early, flow-result,
-scan and equivalence checks, the flow-result, early, floorplan, scan,
-512x64 and four-state checks of 1.0, the hand-off views with the abstract
+scan and equivalence checks, the flow-result, early, floorplan, spare-cell,
+scan, 512x64 and four-state checks of 1.0, the hand-off views with the abstract
 check, and the two equivalence proofs of 1.0. `make signoff` rebuilds both
 releases from a clean checkout and runs the whole sign-off of each, each
 followed by its own checks (`SIGNOFF_FLAGS=--record` renews
