@@ -69,6 +69,7 @@ checks-selftest: sram
 	$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_good.log $(CHECK_CASES)/scan_small_good.v
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v,$(SELFTEST_DIR)/scan_mixed.out,scan_out\[4\] repeats scan_in\[5\])
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_broken.log $(CHECK_CASES)/scan_small_broken.v,$(SELFTEST_DIR)/scan_broken.out,chain 12: broken at tie_low)
+	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_spare.log $(CHECK_CASES)/scan_small_spare_loose.v,$(SELFTEST_DIR)/scan_spare.out,spare_0_0_sdfrbpq_1_0: input SCE is on no net)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_unmatched_net.txt --out $(SELFTEST_DIR)/power_nets $(SYN_NETLIST),$(SELFTEST_DIR)/power_nets.out,not join to that net)
 	$(call expect_failure,python3 scripts/idle_power_breakdown.py $(CHECK_CASES)/scan_small_good.v $(CHECK_CASES)/power_instances_short.txt,$(SELFTEST_DIR)/power_breakdown.out,names 0.0%)
