@@ -141,8 +141,9 @@ Release 1.1, residual window
 
 The plan for the residual window was reviewed by one reviewer, who got the
 requirements and the plan. The rows below keep each case, the fix that
-release 1.1 carries, and the test or run that covers it. The bench runs are
-those of the 1.1 sources, which ``eco/residual_window.patch`` gives.
+release 1.1 carries, and the test or run that covers it. The window is in
+the sources from release 2.0 on, so the bench runs are those of the
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,75 @@ those of the 1.1 sources, which ``eco/residual_window.patch`` gives.
      - The acknowledge rises at the edge that loads the window word.
      - ``test=window`` and ``test=window_resets`` (``reg_rdata`` compared
        whenever ``reg_ack`` is high); unit bench of the register port
+
+Release 2.0, next base layer
+----------------------------
+
+The plan for release 2.0 (workload power, shared tie cells, spare cells)
+was reviewed by one reviewer, who got the requirements and the plan. The
+rows below keep each case, the fix in release 2.0, and the test or run that
+covers it; the run records under ``runs/`` give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6
+     - The functional-ECO stage, kept for the next change, traces a spare
+       flop's clock to a tie cell and stops, counts the spare flops as
+       registers gone from the new netlist, and sweeps every spare gate as
+       driving nothing.
+     - high
+     - Register pairing, cone copying, chaining, leaf moves and the sweep
+       leave cells named ``spare_*`` alone; the sweep starts from the nets
+       that a patch touches. Mapping a change onto spares is the first
+       metal-only ECO's work.
+     - ``make eco-selftest`` (a layout with a spare group, and the sweep
+       case); ``make eco-unchanged``: the stage with no patch on the 2.0
+       database adds, removes, resizes and moves nothing
+   * - R7
+     - Spare scan flops placed before stitching stop the stitch on a flop
+       clocked from a tie cell, and if skipped, the floorplan and scan checks
+       fail on flops in no chain with scan enables off ``scan_en``.
+     - medium
+     - Scan swap and stitch leave ``spare_*`` out; the scan and floorplan
+       checks check their tied pins instead.
+     - scan flush (``make check-scan``) and ``make floorplan-check`` on the
+       2.0 layout; each fails on a spare flop with a loose scan enable
+       (``scan_small_spare_loose.v``, ``spare_loose_pin.def``)
+   * - R8
+     - Downsizing after route to the flow's zero slack: sign-off reads less
+       setup slack than the flow, so paths fail at slow.
+     - medium
+     - Stage ``6_4_size`` times setup at slow on parasitics extracted as
+       sign-off extracts them, keeps 0.1 ns there and the flow's slew
+       headroom, leaves the port paths' cells alone, and stops the flow
+       below 0.1 ns.
+     - sign-off's timing on the sized layout, slack before and after
+       sizing in the release record
+   * - R9
+     - A tree with fewer levels moves the mean ``clk`` arrival about
+       0.16 ns earlier at slow; the processor top, balanced to 1.1's
+       arrival, loses track budget and hold margin on the result stream.
+     - medium
+     - The views give the mean arrival at the port registers per corner,
+       held within 20 ps of release 1.1's by the tree's buffer repeat
+       distance.
+     - ``make abstract-check`` (arrival part, against the committed 1.1
+       figures); ``make abstract-selftest`` fails a tree 160 ps early
+   * - R10
+     - The flow's drop with the kit's resistances and default activity at
+       slow reads nine times sign-off's figure at typical, so the two cannot
+       be said to agree.
+     - low
+     - ``make flow-drop`` takes the kit's resistances and the workload's
+       activity at typical; its figure stands beside ``make supply-drop``'s,
+       which stays the reconciled one, with the gap explained in the
+       integration notes.
+     - ``make flow-drop`` and ``make supply-drop`` on the 2.0 layout;
+       ``make flow-drop-selftest``
