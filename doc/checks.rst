@@ -28,6 +28,11 @@ open. We answer each with a make target of our own. The rules are in
      - ``check_idle_power.py``
      - the standard cells draw at most 15% of their workload power in the
        bench's idle window
+   * - ``power-breakdown``
+     - ``check_idle_power.py``, ``power_breakdown.py``
+     - both windows of a routed netlist are broken down by class, unit and
+       clock branch, and the registers' clock-pin and data parts add up to
+       their total within 1%
    * - ``check-pending``
      - ``check_pending.py``
      - the pending list can be read, and it prints our own open items
@@ -173,6 +178,78 @@ clocks are propagated, and the parasitics are the layout's ``7_final.spef``.
 Without a final netlist the rule takes the synthesized netlist with wire
 loads only and says so, which is good for trends and not for the figure.
 Glitches are not counted, as the simulation has no delays.
+
+Power breakdown
+---------------
+
+``make power-breakdown BREAKDOWN_NETLIST=...`` runs the idle power check on
+any routed netlist whose SPEF lies beside it, and breaks the busy and the
+idle window down the way we choose power changes. The check itself asks for
+the idle window alone. For each window the timer writes three reports by
+instance after reading the window's activity.
+
+#. The full pass, over every cell.
+#. A clock-only pass over the registers, with every pin but the clock pin
+   at a zero toggle rate.
+#. A data-only pass over the registers, with the clock pins at a millionth
+   of their toggle rate.
+
+Every pin keeps its annotated duty in both extra passes, because the
+Liberty's power of one pin depends on the state of the others. The data-only
+pass cannot set the clock pins to zero, since the timer weighs a flop's
+output energy by the toggle rate of its clock pin and would drop it. For
+most registers the two extra passes add up to the full pass within 0.01%,
+and ``power_breakdown.py`` fails when they are more than 1% apart. The timer
+holds the clock pins of the ungated trunk at the clock's own rate whatever
+the annotation says, so for those few registers the data part is the full
+pass less the clock-only pass, and the script says how many there are.
+
+The script then reads the netlist and the typical Liberty and gives the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - what it holds
+   * - timer's groups
+     - the report's groups against the instance rows summed by the timer's
+       own rule, which must agree
+   * - by class
+     - clock buffers, clock gates, register clock pins, register data (with
+       the registers' leakage), combinational logic and SRAMs
+   * - clock buffers by level and cell
+     - leaf buffers, which drive registers, gates or memories, and those
+       above them
+   * - by unit
+     - each class by unit. A register, memory or named cell belongs to the
+       unit in front of the first dot of its name. A clock cell belongs to
+       the unit of every sink below it, or to the clock trunk. Any other
+       cell takes the unit of the nearest register, memory or gate that it
+       feeds
+   * - by clock branch
+     - for each gate, root or leaf, and for each port's ungated trunk: its
+       registers, their clock-pin and data power, and the buffers below it
+       down to the next gate
+   * - gating candidates
+     - registers grouped by their RTL name (the bit index and the synthesis
+       suffix taken off), with the branch above them, whether a leaf gate of
+       their own sits there, their clock-pin power and the share of their
+       window's cycles in which their Q holds
+   * - data activity
+     - combinational power by unit, the 30 data nets of most switching
+       power with their toggles per cycle, and the data path by drive
+       strength
+
+The hold figures come from the toggle counts of each Q against the cycles
+of the register's own clock. The share for the bits is one less the mean
+toggles per cycle. Whether all bits of a group hold in the same cycles is
+not in the counts, so that share is given as bounds: at least one less the
+summed toggles per cycle, at most one less the busiest bit's. The
+candidates are sorted with the groups of at least eight bits that have no
+leaf gate of their own and whose bits hold in at least half the cycles
+first, each part by clock-pin power. ``BREAKDOWN_DIR`` takes the reports,
+each window's breakdown as text and as JSON with every group and branch.
 
 Open items
 ----------
@@ -353,6 +430,18 @@ seen to fail.
      - ``power_idle_high.txt``, a timer report with idle at 32.4% of busy,
        judged without the runs (``--tables``)
      - fails on the limit
+   * - power breakdown
+     - ``power_instances_short.txt``, a report by instance that names three
+       cells
+     - fails on the cells named
+   * - power breakdown
+     - ``power_split.v`` with ``power_split_bad.txt``, a data-only pass made
+       with the clock pins at a zero toggle rate, which loses the flops'
+       output energy
+     - fails, the parts 16.3% under the registers' total
+   * - power breakdown
+     - ``power_split.v`` with ``power_split_good.txt``
+     - passes
    * - open items
      - ``pending_no_text.txt``, an open item without its text
      - fails
@@ -580,9 +669,9 @@ On the signed-off layout of commit 2c535a3, with both units gated, the check
 read 3.26 mW idle against 93.32 mW busy, 3.5%, and its breakdown by unit and
 clock branch put 2.04 mW in the clock trunk and 1.04 mW in the input unit's
 stream registers (run record Closure of the one-lane block, section Idle
-power). The check now also writes that breakdown
-(``--instances``, ``scripts/idle_power_breakdown.py``), which fails on a
-report that names too few of the netlist's cells
+power). The check now also writes the idle window's breakdown (``--breakdown
+idle``, ``scripts/power_breakdown.py``, see Power breakdown), which fails on
+a report that names too few of the netlist's cells
 (``tests/cases/checks/power_instances_short.txt``).
 
 The busy window ran from 5,511 ns to 989,300 ns (three frames of 41,977

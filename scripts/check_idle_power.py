@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail when the standard cells draw more than 15% of their workload power with the clock running and no frame (tests/cases/checks/power_idle_high.txt fails the limit)."""
+"""Fail when the standard cells draw more than 15% of their workload power with the clock running and no frame (tests/cases/checks/power_idle_high.txt fails the limit); break a window's power down on request."""
 
 import argparse
 import re
@@ -10,6 +10,7 @@ from pathlib import Path
 
 from check_scan import Netlist
 from check_sim import CheckError, main_guard, simulate
+from power_breakdown import read_liberty, timer_groups
 
 BENCH_TOP = "cherbourg_vo_tb"
 WINDOW_TOP = "cvo_power_window"
@@ -17,7 +18,9 @@ DUT_SCOPE = "cvo_power_window.bench.dut"
 WINDOWS = (("busy", "busy_start_ns", "busy_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
 MIN_ANNOTATED = 0.95
 NET_ACTIVITY = re.compile(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)$", re.M)
-POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+# The data-only pass keeps a trace of clock activity, because the timer
+# weighs a flop's output energy by the toggle rate of its related clock pin.
+DATA_ONLY_CLOCK = 1e-6
 
 
 def figures_of(output):
@@ -69,7 +72,7 @@ def pin_activity(net_saif, netlist, window_ns, out_path):
     return pins, missing
 
 
-def timer_script(args, saifs, instances=None):
+def timer_script(args, saifs, out=None):
     lines = [f"read_liberty {lib}" for lib in args.liberty]
     lines += [
         f"read_verilog {args.netlist}",
@@ -79,6 +82,14 @@ def timer_script(args, saifs, instances=None):
     ]
     if args.spef:
         lines.append(f"read_spef {args.spef}")
+    if args.breakdown:
+        masters = read_liberty(args.liberty)
+        flops = sorted(name for name, master in masters.items() if master.is_register)
+        clock_pins = sorted({masters[name].clock_pin for name in flops})
+        lines += [
+            f"source {Path(__file__).with_name('register_power.tcl')}",
+            f"set registers [register_cells {{{' '.join(flops)}}}]",
+        ]
     for window, saif in saifs:
         lines += [
             f'puts "POWER WINDOW {window}"',
@@ -86,23 +97,18 @@ def timer_script(args, saifs, instances=None):
             "report_activity_annotation",
             "report_power",
         ]
-    if instances:
-        lines.append(f"report_power -instances [get_cells *] -digits 9 > {instances}")
+        if window in args.breakdown:
+            lines += [
+                f"report_power -instances [get_cells *] -digits 9 > {out / (window + '_instances.txt')}",
+                f"set settings [register_activity $registers {{{' '.join(clock_pins)}}}]",
+                f"write_clock_origins $settings {out / (window + '_clock_origins.txt')}",
+                "scale_register_activity $settings 1 0",
+                f"report_power -instances $registers -digits 9 > {out / (window + '_clock_pins.txt')}",
+                f"read_saif -scope cherbourg_vo {saif}",
+                f"scale_register_activity $settings {DATA_ONLY_CLOCK} 1",
+                f"report_power -instances $registers -digits 9 > {out / (window + '_register_data.txt')}",
+            ]
     return "\n".join(lines) + "\n"
-
-
-def power_tables(output):
-    tables = {}
-    for section in re.split(r"^POWER WINDOW ", output, flags=re.M)[1:]:
-        window = section.split()[0]
-        rows = {name: float(total) for name, _, _, _, total in POWER_ROW.findall(section)}
-        annotated = re.search(r"^saif\s+(\d+)", section, re.M)
-        unannotated = re.search(r"^unannotated\s+(\d+)", section, re.M)
-        if set(rows) != {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"} or not annotated or not unannotated:
-            raise CheckError(f"the timer's report for the {window} window lacks a power group or the annotation count")
-        rows["annotated"] = int(annotated[1]) / (int(annotated[1]) + int(unannotated[1]))
-        tables[window] = rows
-    return tables
 
 
 def main():
@@ -121,8 +127,8 @@ def main():
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
-    parser.add_argument("--instances", action="store_true",
-                        help="also report the idle window's power by instance, unit and clock branch")
+    parser.add_argument("--breakdown", action="append", default=[], choices=[window for window, _, _ in WINDOWS],
+                        help="also break this window's power down by class, unit and clock branch")
     parser.add_argument("--tables", help="skip the runs and judge a saved timer report (for the bad case)")
     parser.add_argument("netlist")
     args = parser.parse_args()
@@ -165,10 +171,10 @@ def main():
             saifs.append((window, pin_saif))
 
         script = out / "power.tcl"
-        instances = out / "idle_instances.txt" if args.instances else None
-        if instances:
-            instances.unlink(missing_ok=True)
-        script.write_text(timer_script(args, saifs, instances))
+        for window in args.breakdown:
+            for part in ("instances", "clock_origins", "clock_pins", "register_data"):
+                (out / f"{window}_{part}.txt").unlink(missing_ok=True)
+        script.write_text(timer_script(args, saifs, out))
         print(f"timer running {script}", flush=True)
         try:
             result = subprocess.run(shlex.split(args.timer) + [str(script)], capture_output=True, text=True,
@@ -185,7 +191,7 @@ def main():
         raise CheckError(f"{len(unmatched)} parasitic records name a pin that the netlist does not join "
                          f"to that net, such as: {unmatched[0]}")
 
-    tables = power_tables(timer_output)
+    tables = timer_groups(timer_output)
     if set(tables) != {"busy", "idle"}:
         raise CheckError(f"the timer reported windows {sorted(tables)}, not busy and idle")
 
@@ -200,6 +206,10 @@ def main():
         cells[window] = rows["Total"] - rows["Macro"] - rows["Pad"]
         print(f"{window:8} {cells[window] * 1e3:9.2f} {rows['Sequential'] * 1e3:11.2f} {rows['Combinational'] * 1e3:14.2f} "
               f"{rows['Clock'] * 1e3:8.2f} {rows['Macro'] * 1e3:10.2f} {rows['annotated'] * 100:9.1f}%")
+    if not args.tables:
+        for window in args.breakdown:
+            start_key = next(key for name, key, _ in WINDOWS if name == window)
+            breakdown(args, out, window, figures[start_key])
     for window in ("busy", "idle"):
         if tables[window]["annotated"] < MIN_ANNOTATED:
             raise CheckError(f"only {tables[window]['annotated'] * 100:.1f}% of the pins have activity in the {window} window")
@@ -209,15 +219,24 @@ def main():
     print(f"idle / busy standard-cell power: {ratio * 100:.1f}% (limit {args.limit * 100:.0f}%)")
     if ratio > args.limit:
         raise CheckError(f"idle standard-cell power is {ratio * 100:.1f}% of the workload's, above {args.limit * 100:.0f}%")
-    if not args.tables and args.instances:
-        breakdown = subprocess.run([sys.executable, str(Path(__file__).with_name("idle_power_breakdown.py")),
-                                    args.netlist, str(out / "idle_instances.txt")], capture_output=True, text=True)
-        (out / "idle_breakdown.txt").write_text(breakdown.stdout)
-        print(breakdown.stdout, end="")
-        if breakdown.returncode != 0:
-            raise CheckError("the idle window's breakdown by unit and clock branch failed")
     print("PASS idle power")
     return 0
+
+
+def breakdown(args, out, window, start_ns):
+    command = [sys.executable, str(Path(__file__).with_name("power_breakdown.py")), args.netlist,
+               str(out / f"{window}_instances.txt"), "--window", window,
+               "--clock-only", str(out / f"{window}_clock_pins.txt"),
+               "--data-only", str(out / f"{window}_register_data.txt"),
+               "--clock-origins", str(out / f"{window}_clock_origins.txt"),
+               "--saif", str(out / f"{window}.saif"), "--groups", str(out / "power.log"),
+               "--json", str(out / f"{window}_breakdown.json"), "--start-ns", f"{start_ns:.3f}"]
+    command += [word for lib in args.liberty for word in ("--liberty", lib)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (out / f"{window}_breakdown.txt").write_text(result.stdout + result.stderr)
+    print(result.stdout + result.stderr, end="")
+    if result.returncode != 0:
+        raise CheckError(f"the {window} window's breakdown failed, see {out / (window + '_breakdown.txt')}")
 
 
 if __name__ == "__main__":
