@@ -37,7 +37,7 @@ check-scan: sram
 	$(SCAN) $$report --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
 
 # idle against workload power of the standard cells, at the typical corner
-CHECK_TIMER ?= sta -no_splash -exit
+CHECK_TIMER ?= sta -no_splash -threads 1 -exit
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECK_POWER_BENCH ?= $(BENCH_FILES)
 POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activity "$(CHECK_SIM_ACTIVITY)" \
@@ -46,9 +46,22 @@ POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activit
 
 check-idle-power: sram
 	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
-	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --instances --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
+	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --breakdown idle --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
 	else \
 	  echo "check-idle-power: FAIL, no final netlist $(CHECK_FINAL_NETLIST) with its parasitics"; exit 1; \
+	fi
+
+# both windows by class, unit and clock branch, with the gating candidates,
+# on any routed netlist whose parasitics lie beside it
+BREAKDOWN_NETLIST ?= $(CHECK_FINAL_NETLIST)
+BREAKDOWN_SPEF ?= $(basename $(BREAKDOWN_NETLIST)).spef
+BREAKDOWN_DIR ?= $(CHECKS_DIR)/power/breakdown
+
+power-breakdown: sram
+	if [ -f "$(BREAKDOWN_NETLIST)" ]; then \
+	  $(POWER) --spef $(BREAKDOWN_SPEF) --clock-tree --breakdown busy --breakdown idle --out $(BREAKDOWN_DIR) $(BREAKDOWN_NETLIST); \
+	else \
+	  echo "power-breakdown: FAIL, no routed netlist $(BREAKDOWN_NETLIST)"; exit 1; \
 	fi
 
 # open items of the project's own
@@ -61,6 +74,9 @@ check-pending:
 expect_failure = $(1) > $(2) 2>&1; status=$$?; tail -4 $(2); test $$status -eq 1 && grep -q "$(3)" $(2)
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 SCAN_CASES = $(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt
+BREAKDOWN = python3 scripts/power_breakdown.py $(addprefix --liberty ,$(TYP_LIBS))
+BREAKDOWN_SPLIT = $(BREAKDOWN) $(CHECK_CASES)/power_split.v $(CHECK_CASES)/power_split_instances.txt \
+  --clock-only $(CHECK_CASES)/power_split_clock_pins.txt
 
 checks-selftest: sram
 	mkdir -p $(SELFTEST_DIR)
@@ -72,9 +88,11 @@ checks-selftest: sram
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_spare.log $(CHECK_CASES)/scan_small_spare_loose.v,$(SELFTEST_DIR)/scan_spare.out,spare_0_0_sdfrbpq_1_0: input SCE is on no net)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_unmatched_net.txt --out $(SELFTEST_DIR)/power_nets $(SYN_NETLIST),$(SELFTEST_DIR)/power_nets.out,not join to that net)
-	$(call expect_failure,python3 scripts/idle_power_breakdown.py $(CHECK_CASES)/scan_small_good.v $(CHECK_CASES)/power_instances_short.txt,$(SELFTEST_DIR)/power_breakdown.out,names 0.0%)
+	$(call expect_failure,$(BREAKDOWN) $(CHECK_CASES)/scan_small_good.v $(CHECK_CASES)/power_instances_short.txt,$(SELFTEST_DIR)/power_breakdown.out,names 0.0%)
+	$(BREAKDOWN_SPLIT) --data-only $(CHECK_CASES)/power_split_good.txt > $(SELFTEST_DIR)/power_split_good.out
+	$(call expect_failure,$(BREAKDOWN_SPLIT) --data-only $(CHECK_CASES)/power_split_bad.txt,$(SELFTEST_DIR)/power_split_bad.out,16.3% apart)
 	$(call expect_failure,python3 scripts/check_pending.py $(CHECK_CASES)/pending_no_text.txt,$(SELFTEST_DIR)/pending.out,row limit-cells gives no reason)
 
 checks: check-xprop check-scan check-idle-power check-pending
 
-.PHONY: check-xprop check-scan check-idle-power check-pending checks-selftest checks
+.PHONY: check-xprop check-scan check-idle-power power-breakdown check-pending checks-selftest checks
