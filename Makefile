@@ -230,11 +230,19 @@ flow-drop-selftest: | sram
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# the release, its own checks, its clock report and the hand-off views with
-# their check
+# the release, then each of the project's own checks on its layout, every
+# one run even when one before it fails
+RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-check edge-check spare-check \
+  views abstract-check supply-drop flow-drop eco-unchanged
+
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) checks clock-report views abstract-check || status=1; exit $$status
+	for check in $(RELEASE_CHECKS); do \
+	  $(MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; exit $$status
+
+size-check: $(SYN_NETLIST)
+	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(SYN_NETLIST)
 
 # skew on the worst setup paths at slow and hold paths at fast, the hold
 # buffers that clock spread costs, and insertion delay by branch
@@ -340,4 +348,4 @@ print-%:
 
 FORCE:
 
-.PHONY: spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
