@@ -23,7 +23,8 @@ open. We answer each with a make target of our own. The rules are in
    * - ``check-scan``
      - ``check_scan.py``
      - all 16 chains of the final netlist trace cleanly from ``scan_in[k]``
-       to ``scan_out[k]`` and shift a pattern through in exactly their length
+       to ``scan_out[k]`` and shift a pattern through in exactly their
+       length, and every spare cell has its inputs tied and its outputs open
    * - ``check-idle-power``
      - ``check_idle_power.py``
      - the standard cells draw at most 15% of their workload power in the
@@ -48,21 +49,21 @@ checks-selftest`` shows it failing on
 has its own rules in ``flow/eco.mk`` (Functional ECO on the routed block).
 ``make eco-checks`` runs the scan, size, 512x64, floorplan, flow-result and
 no-change checks on the ECO's netlists and DEFs, and ``make eco-selftest``
-tries the cone tool and the sweep on the small netlists of
-``tests/cases/eco``, two of which hold a group of spare cells.
+tries the cone tool, the sweep and the no-change check on the small cases
+of ``tests/cases/eco``, several of which hold spare cells.
 
-Two more checks hold the layout and its abstract to the edge of release
-1.1. Their rules are in the Makefile, and they are described under Edge
-against release 1.1 below.
+The checks of the layout, its edge and its views have their rules in the
+Makefile. Release checks below lists every check that ``make signoff`` runs
+after sign-off. The sections after it describe the checks that no other
+document describes.
 
 Every check fails when it cannot run. A missing file, a simulator or timer
 that crashes or ends with a non-zero status, a run that stops before the
 bench's last line, a report section that is not found, and a run longer than
 its time-out (15 minutes for the X check, 20 for the others) are all
-failures. Nothing is skipped silently.
-Without a final netlist, ``check-xprop`` prints that the layout was not
-checked and ``check-idle-power`` prints that it measures the synthesized
-netlist instead. Without a stitch report, ``check-scan`` prints that the
+failures. Nothing is skipped silently. Without a final netlist,
+``check-xprop``, ``check-idle-power`` and ``power-breakdown`` fail and name
+the missing file. Without a stitch report, ``check-scan`` prints that the
 lengths come from the netlist alone.
 
 The simulations use the four-state simulator that ``tools/tools.mk`` names,
@@ -72,6 +73,91 @@ timescale would otherwise take the cells' 10 ps precision and the 7.8125 ns
 clock would run at 7.82 ns. The final netlist defaults to the layout's
 ``7_final.v``, and ``CHECK_FINAL_NETLIST=PATH`` points the checks at another
 one.
+
+Release checks
+--------------
+
+``make signoff`` runs the sign-off command on the release's configuration
+and then each of the project's own checks below on the release's layout, in
+this order. Every check runs even when one before it has failed, and the
+target fails when sign-off or any check fails. The list is
+``RELEASE_CHECKS`` in the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - passes when
+     - bad input, and the rule that runs it
+   * - ``size-check``
+     - the synthesized netlist has at most 157,500 logic cells, 1.5 times
+       the planned 105,000
+     - ``tests/cases/flow/size_over_limit.txt``, ``make check``
+   * - ``checks``
+     - ``check-xprop``, ``check-scan``, ``check-idle-power`` and
+       ``check-pending`` pass, as the sections below describe
+     - the inputs under Bad inputs, ``make checks-selftest``
+   * - ``clock-report``
+     - the insertion delay and skew of every sink of the final layout at
+       the typical corner, SRAM clock pins included, can be reported
+     - ``tests/cases/flow/no_clock.sdc``, which no rule runs
+   * - ``no-512x64``
+     - no view, netlist, DEF or GDS of the build holds the 512x64 SRAM
+     - ``tests/cases/flow/sram_512x64_netlist.v`` and
+       ``sram_512x64_placed.def``, ``make check``
+   * - ``floorplan-check``
+     - the placed DEF meets the floorplan and scan targets, and every spare
+       cell has its inputs tied and its outputs open
+     - ``tests/cases/floorplan/bad_floorplan.def`` and
+       ``spare_loose_pin.def``, ``make check``
+   * - ``flow-check``
+     - the route, routed repair, sizing and final stages report no router
+       violation, no unrouted net, no negative slack and slew at least a
+       tenth under its limits, unless ``tb/pending`` lists the item, and
+       the final netlist holds no assign
+     - ``tests/cases/flow/bad_route.metrics``, ``bad_final.metrics``,
+       ``bad_slew.metrics`` and ``final_with_assign.v``, ``make check``
+   * - ``edge-check``
+     - the final DEF has release 1.1's edge (Edge against release 1.1)
+     - ``tests/cases/floorplan/edge_pin_moved.def``, ``make check``
+   * - ``spare-check``
+     - the spare groups are complete and on their grid, every spare pin is
+       tied, every cell has a group within 100 um and every tie net meets
+       its limits (Floorplan, power grid and clock tree, section Spare
+       cells)
+     - ``tests/cases/floorplan/spare_loose_pin.def`` and
+       ``spare_groups_bad.def``, ``make check``
+   * - ``views``
+     - every hand-off view is written (Integration notes, section Views)
+     - none, since it writes rather than judges
+   * - ``abstract-check``
+     - the abstract matches the layout and release 1.1's pins, the hand-off
+       constraints are no looser than sign-off's, the timing views follow
+       the routed block, and the mean ``clk`` arrival at the port registers
+       stays within 20 ps of release 1.1's
+     - the cases of ``tests/cases/views``, ``make abstract-selftest``
+   * - ``supply-drop``
+     - the static drop at each corner with sign-off's workload activity is
+       reported, as the integration notes give in their section Supply
+     - none. It fails without sign-off's activity file.
+   * - ``flow-drop``
+     - the flow's own drop at typical, with the kit's resistances and the
+       busy window's activity, is reported
+     - a missing activity file and ``tests/cases/flow/activity_few_pins.saif``,
+       ``make flow-drop-selftest``
+   * - ``eco-unchanged``
+     - the functional-ECO stage with no patch adds, removes, resizes and
+       moves nothing (Functional ECO on the routed block, section No
+       change)
+     - ``tests/cases/eco/unchanged_removed.metrics`` and
+       ``unchanged_moved.def``, ``make eco-selftest``
+
+``flow-drop`` reads the busy window's activity that ``check-idle-power``
+leaves, and ``supply-drop`` the activity of sign-off's workload run, so both
+depend on the steps before them. ``power-breakdown`` is not a release check.
+It serves the choice of power changes. CI runs ``make check``, ``make
+checks-selftest``, ``make abstract-selftest`` and ``make eco-selftest``, but
+not ``make flow-drop-selftest``.
 
 Unknown control outputs
 -----------------------
@@ -175,9 +261,10 @@ it, with the clock running and no frame. The script does the following.
 
 On the final netlist the SDC is read with the clock tree marked as built, so
 clocks are propagated, and the parasitics are the layout's ``7_final.spef``.
-Without a final netlist the rule takes the synthesized netlist with wire
-loads only and says so, which is good for trends and not for the figure.
-Glitches are not counted, as the simulation has no delays.
+The rule fails without a final netlist. The script itself still takes a
+synthesized netlist with wire loads only and says so, which is good for
+trends and not for the figure. Glitches are not counted, as the simulation
+has no delays.
 
 Power breakdown
 ---------------
@@ -250,13 +337,16 @@ candidates are sorted with the groups of at least eight bits that have no
 leaf gate of their own and whose bits hold in at least half the cycles
 first, each part by clock-pin power. ``BREAKDOWN_DIR`` takes the reports,
 each window's breakdown as text and as JSON with every group and branch.
+The run record Power breakdown of the release 1.1 layout gives these tables
+for release 1.1, from which the power changes of release 2.0 were chosen.
 
 Open items
 ----------
 
-``check-pending`` prints the rows of ``signoff/pending`` whose key has no
-colon, which are our own items rather than sign-off checks, with their text.
-It fails only when the list is missing or a row has no text.
+``check-pending`` prints the rows of ``tb/pending`` whose key has no colon,
+which are our own items rather than sign-off checks, with their text. It
+fails only when the list is missing or a row has no text. The flow-result
+check reads the same list.
 
 Edge against release 1.1
 ------------------------
@@ -378,14 +468,45 @@ runs were made on 2026-12-23.
      - fails with the rectangle of ``b_out`` at x = 19.900 um only in the
        release and at 20.380 um only in the abstract
 
-The main flow places the pins anew from the netlist (``place_pins`` within
-each side's region), and the netlist of 2.0 is not that of 1.0, whose pins
-1.1 kept. Most pins therefore land elsewhere on their own side, and the
-floorplan must place 1.1's pins before the layout can pass. Until it does,
-``make edge-check`` is not a CI step. ``make abstract-selftest`` passed
-whole. ``make abstract-check`` on the views of the main flow passed its
-``lef`` part and stopped at the ``pins`` part, so its ``sdc`` and
-``timing`` parts did not run there.
+At eb67b78 the main flow placed the pins anew from the netlist
+(``place_pins`` within each side's region), and the netlist of 2.0 is not
+that of 1.0, whose pins 1.1 kept. Most pins therefore landed elsewhere on
+their own side, as the failing rows show. ``make abstract-selftest`` passed
+whole on that day, before it had its arrival cases. ``make abstract-check``
+on the views of that layout passed its ``lef`` part and stopped at the
+``pins`` part, so its ``sdc`` and ``timing`` parts did not run there.
+
+The floorplan now takes every signal pin's layer, shape and place from the
+edge summary (commit b44fb11). On the floorplan of the 2.0 netlist at that
+commit the edge check found only the supply pins missing, which the power
+grid stage adds. ``make edge-check`` is a CI step and a release check.
+
+Clock arrival against release 1.1
+---------------------------------
+
+The processor top is balanced to release 1.1's mean ``clk`` arrival at the
+registers on port paths, so the ``arrival`` part of ``make abstract-check``
+holds the views' figure within 20 ps of 1.1's at each corner. It reads the
+rows of the port registers in ``cherbourg_vo_clocks.txt`` of the views and
+compares them with ``flow/clock_arrival_release_1.1.txt``, which ``make
+arrival-reference`` wrote from release 1.1's routed DEF and views. It fails
+on a corner more than 20 ps off and on a table without port rows. The
+integration notes say which registers count, in their section Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input in ``tests/cases/views``
+     - result
+   * - ``clocks_padded.txt``, within the tolerance
+     - passes, +12.0, -8.0 and +5.0 ps
+   * - ``clocks_fewer_levels.txt``, a tree with fewer levels
+     - fails, -160, -96 and -70 ps at slow, typical and fast
+   * - ``clocks_all_only.txt``, the rows of all registers only
+     - fails, no port registers of ``clk`` at the slow corner
+
+Run alone on each file, the check gives the results above, and ``make
+abstract-selftest`` runs all three.
 
 Bad inputs
 ----------
@@ -406,6 +527,10 @@ seen to fail.
        has no reset
      - fails with ``res_valid`` and ``res_last`` unknown from the first edge,
        and with no result frame
+   * - X
+     - ``xprop_window_unknown.v``, a stand-in top whose read data register
+       has no reset and no read loads it
+     - fails with ``reg_rdata unknown``
    * - scan
      - ``scan_small_mixed.v``, chains 4 and 5 crossed after their second
        flop and chain 9 skipping a flop
@@ -430,6 +555,10 @@ seen to fail.
      - ``power_idle_high.txt``, a timer report with idle at 32.4% of busy,
        judged without the runs (``--tables``)
      - fails on the limit
+   * - idle power
+     - ``power_unmatched_net.txt``, a timer report that warns of a net
+       without its parasitics
+     - fails on the warning
    * - power breakdown
      - ``power_instances_short.txt``, a report by instance that names three
        cells
@@ -445,6 +574,54 @@ seen to fail.
    * - open items
      - ``pending_no_text.txt``, an open item without its text
      - fails
+
+The bad inputs of the layout checks are run by ``make check``, ``make
+eco-selftest`` and ``make flow-drop-selftest``, which also expect exit
+status 1 and the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - expected failure
+   * - floorplan
+     - ``tests/cases/floorplan/spare_loose_pin.def``, four spare groups with
+       the ``SCE`` pin of one spare flop on no net
+     - ``FAIL spare: spare_0_0_sdfrbpq_1_0: input SCE is on no net``
+   * - spare cells
+     - ``spare_loose_pin.def``
+     - ``FAIL pins: spare_0_0_sdfrbpq_1_0: input SCE is on no net``
+   * - spare cells
+     - ``spare_groups_bad.def``, a group without its XOR2, a group off its
+       free grid point, a cell 224 um from every group and a tie net of
+       nine loads
+     - ``FAIL group 0,1: incomplete``, ``FAIL group 1,0``, ``FAIL reach:
+       logic_3`` and ``FAIL ties: tie_low_0_0_0_net has 9 loads``
+   * - spare cells
+     - ``spare_good.def``
+     - passes
+   * - edge
+     - ``tests/cases/floorplan/edge_pin_moved.def``
+     - the moved pin, as Edge against release 1.1 shows
+   * - flow drop
+     - an activity file that does not exist
+     - ``FAIL, no activity file``
+   * - flow drop
+     - ``tests/cases/flow/activity_few_pins.saif``, which annotates 5 of
+       469,841 pins
+     - fails on the share of annotated pins
+   * - ECO no change
+     - ``tests/cases/eco/unchanged_removed.metrics``, an ECO that removed
+       three cells
+     - ``FAIL cells_removed 3, not 0``
+   * - ECO no change
+     - ``tests/cases/eco/unchanged_moved.def``, the start DEF with a spare
+       flop moved
+     - ``FAIL 1 cells moved or resized, such as spare_0_0_dff``
+   * - ECO no change
+     - ``unchanged.metrics`` with the start DEF at both ends
+     - passes
 
 The small scan netlists and their stitch report are written by
 ``scripts/make_scan_cases.py``. The power limit also failed in a whole run,
@@ -560,7 +737,7 @@ Results of the checks
      - the workload run fails (frame 0x20 takes 41,977 cycles, where the
        cases then gave 17,977 for four lanes)
    * - open items
-     - ``signoff/pending``
+     - the pending list, then ``signoff/pending``
      - pass
      - at 03:25 one item of our own (``limit-cells``) beside two sign-off
        rows (``lanes-default``, listed at 02:36, was gone by then)
@@ -660,19 +837,19 @@ got their own clock gates. Idle over busy was 14.8% on that final netlist, just 
 the earlier final netlist and 26.1% on the synthesized one. The synthesized
 netlist has no clock tree and no wire parasitics, so its busy power is far
 lower and its ratio far higher, which is why the check takes the routed
-netlist whenever there is one. Idle power is almost all clock, either at the
-clock pins of flops that no clock gate stops (the sequential column) or in
-the clock tree itself. More gating of the free-running flops would widen the
+netlist. Idle power is almost all clock, either at the clock pins of flops
+that no clock gate stops (the sequential column) or in the clock tree
+itself. More gating of the free-running flops would widen the
 margin.
 
-On the signed-off layout of commit 2c535a3, with both units gated, the check
-read 3.26 mW idle against 93.32 mW busy, 3.5%, and its breakdown by unit and
-clock branch put 2.04 mW in the clock trunk and 1.04 mW in the input unit's
-stream registers (run record Closure of the one-lane block, section Idle
-power). The check now also writes the idle window's breakdown (``--breakdown
-idle``, ``scripts/power_breakdown.py``, see Power breakdown), which fails on
-a report that names too few of the netlist's cells
-(``tests/cases/checks/power_instances_short.txt``).
+On the signed-off layout of release 1.0 (commit 2c535a3), with both units
+gated, the check read 3.26 mW idle against 93.32 mW busy, 3.5%, and its
+breakdown by unit and clock branch put 2.04 mW in the clock trunk and
+1.04 mW in the input unit's stream registers (run record Closure of the
+one-lane block, section Idle power). The check now also writes the idle
+window's breakdown (``--breakdown idle``, ``scripts/power_breakdown.py``,
+see Power breakdown), which fails on a report that names too few of the
+netlist's cells (``tests/cases/checks/power_instances_short.txt``).
 
 The busy window ran from 5,511 ns to 989,300 ns (three frames of 41,977
 cycles) and the idle window for 17,186 ns. Each window's simulation with

@@ -43,7 +43,7 @@ built first if it is missing.
      - ``build/eco/src``
    * - synthesis
      - the copy's own ``make synth``: the release's synthesis script and
-       constraints on the patched sources
+       constraints on the copied sources
      - ``build/eco/src/build/syn/cherbourg_vo.v``
    * - cones
      - finds the changed endpoints and writes the patch of the routed block
@@ -322,10 +322,15 @@ swept the 451 idle tie cells and ``make eco-unchanged`` failed with
 ``cells_removed 451``. Before the blank-line fix the patch stage had
 stopped on the empty patch (``eco: cannot apply '' lines``).
 
-The stage has not yet run on a database with spare cells. The sweep's
-spare rule is shown on the small case only, and the other spare rules of
-the patch and placement stages (no reconnection, no clock peer, no place in
-a scan chain, no leaf move) have not run on a spare cell at all. ``make
-eco-unchanged`` on the 2.0 database is still to be run. The
+The stage with its spare rules has not yet run on a database with spare
+cells. The sweep's spare rule is shown on the small case only, and the
+other spare rules of the patch and placement stages (no reconnection, no
+clock peer, no place in a scan chain, no leaf move) have not run on a spare
+cell at all. On the first 2.0 layout with spare cells, ``make
+eco-unchanged`` ran with a stage that did not yet leave them alone, and the
+cone tool stopped on a spare flop's tied clock (run record Spare cells and
+shared tie cells, release 2.0). ``make eco-unchanged`` is a CI step and a
+release check (Cherbourg-VO project checks, section Release checks). The
 figures of the residual window patch itself (732 cells added, 262 removed,
-1,754 nets routed again) are in the run record of release 1.1.
+1,754 nets routed again) are in the run record Release 1.1: the residual
+window as a functional ECO.

@@ -6,18 +6,24 @@ two rows along the north and south edges and the residual memory at the east
 end. The track stream enters on the west edge, the data crosses the middle
 band through the triangulation, the hypothesis unit and the lanes, and the
 results leave on the east edge. This note gives the floorplan as the scripts
-in ``flow/`` build it and derives its sizes. The figures are those of the run
-record Layout of the one-lane netlist (111,989 cells).
+in ``flow/`` build it and derives its sizes. The outline, macro, pin and
+power grid figures are those of the run record Layout of the one-lane
+netlist (111,989 cells), where the outline was derived. The spare cells, tie
+cells, clock tree and sizing of release 2.0 come from trial layouts of the
+2.0 flow, and each of those sections names its run.
 
 Outline
 -------
 
-The core is sized from the synthesized netlist at 62% utilization by cells
-and macros, with a width to height ratio of 3:2. The floorplan script adds up
-the cell area and the macro area, divides by 0.62, and rounds the width up to
-whole sites (0.48 um) and the height up to whole rows (3.78 um). A margin of
-about 10 um between the core and the die lets the router reach the pins
-beside macros that stand flush with the core edge.
+The core was sized from the synthesized netlist at 62% utilization by
+cells and macros, with a width to height ratio of 3:2. The floorplan script
+adds up the cell area and the macro area, divides by 0.62, and rounds the
+width up to whole sites (0.48 um) and the height up to whole rows (3.78 um).
+A margin of about 10 um between the core and the die lets the router reach
+the pins beside macros that stand flush with the core edge. The outline was
+fixed at RTL freeze of release 1.0 (``frozen_core_width`` and
+``frozen_core_height`` in ``flow/settings.tcl``). Releases 1.1 and 2.0
+keep it, and ``make edge-check`` holds every layout to it.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +49,9 @@ beside macros that stand flush with the core edge.
 
 The floorplan script stops when the die would exceed 7 mm2. At four lanes the
 netlist needed 7.45 mm2 and was stopped there. Scan flops, the clock tree and
-the repairs add cells after the outline is fixed, so the placed design stands
-at 69% and the routed one at 71%.
+the repairs add cells after the outline is fixed, so on the one-lane layout
+of that run record the placed design stood at 69% and the routed one at
+71%.
 
 Macro rows
 ----------
@@ -95,6 +102,12 @@ would take it past the core edge.
 
 Pins
 ----
+
+Every signal pin stands where release 1.1 has it. The floorplan reads each
+pin's layer, shape and place from ``flow/edge_release_1.1.txt``, the summary
+of release 1.1's routed DEF, and stops on a port that the netlist or the
+summary lacks. Release 1.1 kept the pins of release 1.0, which the floorplan
+of that release placed within these spans.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +177,8 @@ gives 154 groups and 1,694 cells, 23,700 um2 or 0.57% of the core. The plan's
 estimate of about 120 groups counted only the free points. Dropping the 30
 blocked ones left cells at the halo edges up to about 160 um from a group in
 a model of the grid over the free rows, so they are moved rather than
-dropped. On the placed layout the farthest cell is 98.9 um from a group.
+dropped. On the placed layout of the run record Spare cells and shared tie
+cells, release 2.0, the farthest cell is 98.9 um from a group.
 
 The floorplan script places the groups as its last step and fixes them, so
 the scan swap, the power grid and every placement step after it find them in
@@ -240,22 +254,27 @@ rail (0.135 ohm per square) and 0.45 mV in a via stack of four 10-cut levels
 cells. The flow's own analysis at an early layout read 12.7 mV (1.2%) on VDD
 and 17.8 mV (1.7%) on VSS, but it used the estimation resistances that the
 flow keeps in its database, three to ten times the kit's on Metal1 to
-Metal3. With the kit's resistances and the workload's activity, ``make
-supply-drop`` reads at most 0.684 mV on VDD and 1.293 mV on VSS (fast
-corner), as the integration notes give in their section Supply.
+Metal3. On the layout of release 1.0, with the kit's resistances and the
+workload's activity, ``make supply-drop`` read at most 0.684 mV on VDD and
+1.293 mV on VSS (fast corner). The integration notes give these figures in
+their section Supply, beside those of ``make flow-drop``, which sets the
+kit's resistances in the flow's own database.
 
 Clock tree
 ----------
 
-Each unit has a root clock gate (the ``cvo_clock_gate`` instances). The
-placement script moves every root gate to the clock pin, 10 um north of the
-south row's halo, so the trunk that stays ungated between frames is short
-and each unit's subtree is built below its own gate. The tree builder pulls
-every clock gate toward its registers, and in release 1.1 it had taken the
-root gates up to 1,300 um away, so the ungated trunk crossed the die. The
-tree script now holds the root gates in place while the tree is built. It
-also moves each leaf gate that synthesis inferred to the centre of the
-registers it drives before the tree is built.
+Each unit has a root clock gate, a ``cvo_clock_gate`` of the top
+(``u_<unit>_gate``, and ``g_lane_gate[k]`` for each lane). The layout finds
+them by ``root_clock_gate_pattern`` in ``flow/settings.tcl``, which matches
+only the top's own gates. The leaf gates in the units' RTL and those that
+synthesis infers do not match it. The placement script moves every root gate
+to the clock pin, 10 um north of the south row's halo, so the trunk that
+stays ungated between frames is short and each unit's subtree is built below
+its own gate. The tree builder pulls every clock gate toward its registers,
+and in release 1.1 it had taken the root gates up to 1,300 um away, so the
+ungated trunk crossed the die. The tree script now holds the root gates in
+place while the tree is built. It also moves every leaf gate to the centre
+of the registers it drives before the tree is built.
 
 The cells' fanout limit of 8 holds on clock nets too, so the builder
 clusters at most 8 sinks, here within 160 um. It may use ``sg13g2_buf_2``,
@@ -268,9 +287,10 @@ repeats long trunks no closer than every 800 um. At 100 um it repeated every
 trunk about every 150 um and built a tree of 37 levels, as the run record
 First full-size layout shows.
 
-The table compares the tree of the 2.0 netlist built with the settings of
-release 1.1 and with those above, on the same placement. Levels count the
-buffers and gates between the clock pin and each register. Power is the
+The table compares the tree of a 2.0 trial netlist built with the settings
+of release 1.1 and with those above, on the same placement (commit
+67e6544). Levels count the buffers and gates between the clock pin and each
+register. Power is the
 flow's own figure at the typical corner with the timer's default activity,
 which compares trees but is not the workload's power.
 
@@ -351,6 +371,8 @@ the routed repair does. The rerouted nets took 26 to 74 ps of setup slack in
 trials, so when the first round ends under 0.1 ns at slow on the flow's own
 extraction, a second round repairs setup on the extracted wires and routes
 again. The stage stops the flow if the block still holds less than 0.1 ns.
+The table gives the trial layout of commit 67e6544 before and after the
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -384,14 +406,16 @@ Scan
 
 The scan flops replace the plain flops after the floorplan and before the
 power grid. After the first global placement the chains are stitched by
-location. The ``hk_clk`` flops form chain 15 (57 flops), and the core flops
-are cut into 15 stripes of equal count by x (1,092 or 1,093 flops), each
-walked in bands of 20 um from south to north. No chain ends on a
-synchronizer's first stage. Every clock gate's test enable is tied to
-``scan_en``, which the repair then drives through a tree of 2,818 buffers
-with a fanout of 8 at most. The 154 spare flops are left out of the swap and
-the stitch, since their clock comes from a tie cell, and the floorplan and
-scan checks hold them to their tied pins instead.
+location. The ``hk_clk`` flops form chain 15, and the core flops are cut
+into 15 stripes of equal count by x, each walked in bands of 20 um from
+south to north. No chain ends on a synchronizer's first stage. Every clock
+gate's test enable is tied to ``scan_en``, which the repair then drives
+through a tree of buffers with a fanout of 8 at most. On the layout of the
+run record Layout of the one-lane netlist, chain 15 held 57 flops, the core
+chains 1,092 or 1,093, and the ``scan_en`` tree 2,818 buffers. The 154 spare
+flops are left out of the swap and the stitch, since their clock comes from
+a tie cell, and the floorplan and scan checks hold them to their tied pins
+instead.
 
 Tie cells
 ---------

@@ -11,20 +11,26 @@ script. This note says what the top needs from each of them and what it must
 give the block in return. The ports and their protocols are in the interface
 specification.
 
-Every figure here was taken on the layout of commit 2c535a3. The whole
-sign-off of that commit from a clean checkout (``make signoff`` with
-``--record``) built this layout and passed. The views and their checks come
-from ``make views``, ``make abstract-check`` and ``make clock-paths`` on the
-same layout, whose routed DEF is byte for byte the one that sign-off read.
-Each section names the run behind its figures.
+Unless a section says otherwise, the figures here were taken on the layout
+of release 1.0, whose design inputs are those of commit 2c535a3 (routed DEF
+SHA-256 572ef846...). The whole sign-off of that commit from a clean
+checkout (``make signoff`` with ``--record``) built this layout and passed.
+The views and their checks come from ``make views``, ``make abstract-check``
+and ``make clock-paths`` on the same layout, whose routed DEF is byte for
+byte the one that sign-off read. Each section names the run behind its
+figures.
 
-Release 1.1 is the same block after a functional ECO on that routed
-database (Functional ECO on the routed block). Ports, pins, outline and the
-place of every unchanged cell are those of 1.0, so this note holds for it
-too, with the residual window added to the register port. Its views come
-from ``make eco-views``, which runs ``make views`` on the ECO's routed DEF
-into ``build/eco/views/``, and ``make eco-abstract-check`` checks them. The
-run record of release 1.1 gives the figures that the ECO moved.
+Release 1.1 added the residual window to the register port as a functional
+ECO on that routed database, and kept the ports, pins, outline and the place
+of every unchanged cell of 1.0. The run record Release 1.1: the residual
+window as a functional ECO gives the figures that the ECO moved. From
+release 2.0 the window is in the sources. Release 2.0 is a new base layer
+that keeps the edge of release 1.1 (the architecture, section Release 2.0),
+so that the processor top can take its views in place of 1.1's. The outline,
+pins and supply pins below are therefore those that every 2.0 layout must
+keep, and ``make edge-check`` holds each layout to them. Its views come from
+``make views`` on its own layout, as those of 1.0 do. Its tie cells, spare
+cells and clock arrivals are given in their sections.
 
 Views
 -----
@@ -72,25 +78,27 @@ clock-to-output.
      - ``sram_setup.py``, ``sram_setup.txt``
      - the script and the command that applies it, see Memories
 
-Every constant input of a cell or SRAM is driven by a tie cell of its own,
-placed beside it (14,696 tie-high and 982 tie-low cells in the netlist of
-``make views`` on the layout of commit 2c535a3). No tie cell sits on a port
-net, and no pin of the block is tied inside it.
+No tie cell sits on a port net, and no pin of the block is tied inside
+it. In releases 1.0 and 1.1 every constant input of a cell or SRAM was
+driven by a tie cell of its own, placed beside it (14,696 tie-high and 982
+tie-low cells in the netlist of ``make views`` on the layout of release
+1.0).
 
-These 15,678 tie cells take 1.8 points of the block's utilization (71.5%
-without them, 73.3% with them, on the layouts of the closure run). This is
-a known cost of the cell library rather than of the design: every flip-flop
-of the kit has a reset pin, so each register without a reset ties it, and
-one shared tie net had grown chains of weak buffers across the die that
-broke the slew limit. Release 1.1 leaves the ties as they are, and its new
-cells follow the same rule.
+These 15,678 tie cells took 1.8 points of the block's utilization in 1.0
+(71.5% without them, 73.3% with them, on the layouts of the closure run).
+This is a known cost of the cell library rather than of the design: every
+flip-flop of the kit has a reset pin, so each register without a reset ties
+it, and one shared tie net had grown chains of weak buffers across the die
+that broke the slew limit. Release 1.1 left the ties as they were, and its
+new cells followed the same rule.
 
 Release 2.0 shares each tie cell among at most eight pins within 40 um, and
 keeps every tie net out of the repair, as Floorplan, power grid and clock
-tree derives in its section Tie cells. On the first 2.0 layout 3,049 tie
-cells (2,345 tie-high, 704 tie-low) take the place of 16,146, and the routed
-block stands at 71.8% against 73.5% for the same netlist with one tie a pin
-and no spare cells.
+tree derives in its section Tie cells. On the first 2.0 layout (run record
+Spare cells and shared tie cells, release 2.0) 3,049 tie cells (2,345
+tie-high, 704 tie-low) take the place of 16,146, and the routed block
+stands at 71.8% against 73.5% for the same netlist with one tie a pin and
+no spare cells.
 The top sees no difference at the pins, since no tie net reaches a port.
 
 Spare cells
@@ -547,13 +555,15 @@ layout's ``make abstract-check``, which counts from the input of the
 that the whole sign-off of commit 2c535a3 read agree with it to 0.4 ps at
 every corner. The SRAMs' clock pins are not in these figures.
 
-The core tree has nine root clock gates, one each for the input unit, the
-frame control, the memory read registers, the triangulation, the hypothesis
-unit, the lane, the refinement, the results and the register unit, and
-193 registers hang from it with no root gate. ``make clock-paths`` on the
-same layout gives the insertion delay of each sink as the mean of its early
-and late arrival. It times the functional constraints with the flow's own
-parasitics, so its figures show the spread between the branches rather
+In release 1.0 the core tree had nine root clock gates, one each for the
+input unit, the frame control, the memory read registers, the triangulation,
+the hypothesis unit, the lane, the refinement, the results and the register
+unit, and 193 registers hung from it with no root gate. Release 2.0 keeps
+these root gates and adds leaf gates below them, as Top level, frame control
+and memories lists in its section Leaf gates. ``make clock-paths`` on the
+layout of 1.0 gives the insertion delay of each sink as the mean of its
+early and late arrival. It times the functional constraints with the flow's
+own parasitics, so its figures show the spread between the branches rather
 than the figure to balance against, which is the mean above.
 
 .. list-table::
@@ -621,16 +631,16 @@ registers equal 1.1's own views.
      - 1.032 ns
      - 0.704 ns
 
-The 2.0 figures come from ``make views`` on the layout of the 2.0 flow, and
-``make abstract-check`` compares them with 1.1's. The port budgets count from
-the mean over all registers, which the hand-off constraints carry, so the
-top needs no change for the 40 to 62 ps by which that mean moved. The
-``hk_clk`` arrival is not held to 1.1's. It is 0.369, 0.240 and 0.171 ns at
-the three corners, 43, 29 and 21 ps later than in 1.1, against the register
-port's 10 ns budget. A new layout moves these arrivals by tens of
-picoseconds, so ``make abstract-check`` compares them on every layout, and
-the floorplan notes give in their section Clock tree how the tree was set to
-meet them.
+The 2.0 figures come from ``make views`` on a trial layout of the 2.0 flow
+with the tree settings of commit 67e6544, and ``make abstract-check``
+compares them with 1.1's. The port budgets count from the mean over all
+registers, which the hand-off constraints carry, so the top needs no change
+for the 40 to 62 ps by which that mean moved. The ``hk_clk`` arrival is not
+held to 1.1's. It is 0.369, 0.240 and 0.171 ns at the three corners, 43, 29
+and 21 ps later than in 1.1, against the register port's 10 ns budget. A new
+layout moves these arrivals by tens of picoseconds, so ``make
+abstract-check`` compares them on every layout, and the floorplan notes give
+in their section Clock tree how the tree was set to meet them.
 
 Port budgets
 ------------
@@ -882,8 +892,10 @@ lengths below are those that the flow stitched on the layout of commit
      - ``hk_clk``
      - 57
 
-That is 16,440 scan flops, all of the block's registers. The longest chain
-needs 1,093 shift cycles, 43.7 us at 25 MHz. In shift the whole sign-off
+That is 16,440 scan flops, all of the registers of release 1.0. The
+longest chain needs 1,093 shift cycles, 43.7 us at 25 MHz. In release 2.0
+every register is on a chain as before, and only the spare flops are left
+off, as Spare cells says. In shift the whole sign-off
 of commit 2c535a3 read +24.510 ns of setup slack at the slow corner and
 +0.107 ns of hold slack at the fast one. The chains are stitched by
 location, so their order changes with every layout, and patterns are made

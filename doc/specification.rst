@@ -412,13 +412,75 @@ derived, are in Floorplan, power grid and clock tree. In short, the outline
 is a 3:2 rectangle at 62% utilization, ten SRAMs stand in two rows along the
 north and south edges with both banks of a slice side by side, the residual
 memory stands at the east end of the middle band, and data flows west to
-east. Each unit has its own root clock gate, driven by the frame control's
-phase enables. The frame control itself and the register logic have gates
-too, so between frames only the clock trunk, the input unit's stream logic,
-the register port's request synchronizer, acknowledge and window control,
-the reset synchronizers and the macros' clock pins are clocked. A window
-read between frames opens the register unit's gate for its four cycles and
-the memory read gate for one edge.
+east.
+
+The block's edge is that of release 1.1, which kept the edge of release 1.0,
+so that the processor top can take a new release in place of 1.1 with new
+timing views alone. The edge is the ports, the pin shapes and places, the
+outline, and the macro places and orientations. ``flow/edge_release_1.1.txt``
+holds it as read from release 1.1's routed DEF. The floorplan takes every
+signal pin's layer, shape and place from that summary and stops on a port
+that the netlist or the summary lacks, and ``make edge-check`` compares each
+layout with it. A release that moves its edge on purpose needs a new summary.
+
+Each unit has its own root clock gate in the top, driven by the frame
+control's phase enables. The frame control itself and the register logic
+have gates too, so between frames only the clock trunk, the input unit's
+stream logic, the register port's request synchronizer, acknowledge and
+window control, the reset synchronizers and the macros' clock pins are
+clocked. A window read between frames opens the register unit's gate for
+its four cycles and the memory read gate for one edge.
+
+Below the root gates, every group of eight or more registers that holds in
+most cycles of its unit has a leaf gate, as Top level, frame control and
+memories lists in its section Leaf gates. The layout takes only the top's
+own gates as root gates and keeps them near the clock pin, and it places
+each leaf gate at the centre of its registers.
+
+Spare cells
+^^^^^^^^^^^
+
+Groups of spare cells stand on a regular grid over the standard-cell rows,
+so that a later fix can be made in the metal layers alone. The grid pitch is
+312 sites by 40 rows (149.76 x 151.2 um), and its points lie half a pitch in
+from the core's lower left corner. A group whose place falls in a macro halo
+or off the rows moves along its row or column by at most 75 um, half a
+pitch, and a point with no free place within that gets no group. Every cell
+of the block must have a group within 100 um, as Floorplan, power grid and
+clock tree derives in its section Spare cells.
+
+Each group holds eleven cells in two rows, listed from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+   * - lower
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_mux2_1``
+   * - upper
+     - two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``
+
+A spare cell is named ``spare_<column>_<row>_<kind>_<n>``. The column and
+row count grid points from the south-west corner, the kind is the cell's
+name without ``sg13g2_``, and n counts the cells of one kind in the group
+from 0. For example, ``spare_3_5_nand2_1_1`` is the second NAND2 of the
+group at column 3, row 5. The flow and the checks find the spare cells by
+the prefix ``spare_``, which no other instance may carry.
+
+Every input of a spare cell is tied low, the flop's clock, data, scan data
+and scan enable included, and the flop's ``RESET_B`` is tied high. The tie
+cells of the spare inputs are shared among spare cells only, so a fix that
+takes a spare never rewires a net of the working logic. Every output is
+left open.
+
+The floorplan stage places the groups and fixes them, before the scan swap
+and global placement, and marks them dont_touch so that no repair removes a
+cell with an open output. The scan swap and the stitch leave the spare flops
+out, so no spare flop stands on a scan chain. The scan and floorplan checks
+hold the spare cells to their tied pins instead, and the functional-ECO
+stage leaves them alone.
 
 Arithmetic of the units
 -----------------------

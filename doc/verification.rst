@@ -253,6 +253,12 @@ Every run checks the following:
 A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
 frame, the word and both values at the first mismatch.
 
+For release 2.0 the testbench and the cases that it reads are locked at
+their release 1.1 content, so the RTL of 2.0 is judged by the same bench as
+1.1 (the architecture, section Release 2.0). Sign-off's lock check holds
+them byte for byte, and the unit benches may still grow. The open items of
+the bench and of the project are listed in ``tb/pending``.
+
 Residual window
 ^^^^^^^^^^^^^^^
 
@@ -433,19 +439,22 @@ The window run prints ``window_wait_cycles``, the longest wait of a window
 read that met a final pass, from the access cycle to the first cycle with
 the acknowledge high, derived as described above. Frame 1's read in the final
 pass has its access cycle in the last cycle before the pass, so the figure is
-the specification's 2N + 68 at N = 512, 1,092 cycles. At the port that read
-took 1,105 core cycles from ``reg_req`` to ``reg_ack``. We print it from the
-window run rather than the workload run, which has no window reads, so that
-the workload's activity and idle window stay as they were.
+the specification's 2N + 68 at N = 512, 1,092 cycles. In release 1.1 that
+read took 1,105 core cycles at the port, from ``reg_req`` to ``reg_ack``. We
+print the figure from the window run rather than the workload run, which has
+no window reads, so that the workload's activity and idle window stay as
+they were.
 
 Mutation check
 --------------
 
-With the sign-off check's own draw, coverage,mutants caught 28 of 30
-mutants over all modules and 20 of 20 in control logic, and coverage
-reached 99.7% of lines and 97.9% of branches, with every line and branch of
-the window logic covered. Two of the drawn mutants change no output of the
-block, so no test of the block can catch them:
+The draws and coverage figures below are those of release 1.1 (run record
+Release 1.1: the residual window as a functional ECO). With the sign-off
+check's own draw, coverage,mutants caught 28 of 30 mutants over all modules
+and 20 of 20 in control logic, and coverage reached 99.7% of lines and 97.9%
+of branches, with every line and branch of the window logic covered. Two of
+the drawn mutants change no output of the block, so no test of the block can
+catch them:
 
 * Inverting bit 4 of the best hypothesis number at its register output also
   inverts the value that the register holds between updates, so the bit
@@ -514,8 +523,8 @@ which is the case of R1. Reads come at random points of 16 frames of 1 to
 after each. A housekeeping reset drops a read waiting in a final pass, after
 which the memory must see no read for it and a write to ``THRESHOLD`` must be
 performed at once. A core reset during a waiting read makes it complete after
-the release, and ``WINDOW`` counts from the reset. The run made 784 window
-reads and checked 5,974 refinement words, with no error.
+the release, and ``WINDOW`` counts from the reset. In release 1.1 the run
+made 784 window reads and checked 5,974 refinement words, with no error.
 
 The bench then takes the pass count through its wrap at 65,536 with final
 passes of one cycle, as Input, register port and results describes in its
@@ -527,13 +536,15 @@ The four-state check's bench (``tb/checks/cvo_xprop_tb.sv``) reads window
 words 0 and 15 after its frame of 16 tracks. ``reg_rdata`` must be known at
 every edge of either clock at which ``reg_ack`` is high, and each word must
 carry the frame's number. ``scripts/check_xprop.py`` fails when fewer than
-two window reads were made or any was bad. In RTL it passed with 6,021
-edges checked and both window reads known.
+two window reads were made or any was bad. In the RTL of release 1.1 it
+passed with 6,021 edges checked and both window reads known.
 
 Checks seen to fail
 -------------------
 
-Each new check was run once on a bad input, as listed below. The RTL
+The checks of the residual window, added in release 1.1, and the wrap and
+macro read checks added in release 2.0 were each run once on a bad input, as
+listed below. The window RTL is the RTL with the residual window, and its
 variants were copies outside the repository.
 
 .. list-table::
@@ -547,11 +558,11 @@ variants were copies outside the repository.
      - both runs fail at the first ``WINDOW`` read after a final pass:
        ``WINDOW read 0x00000000, expected one of: 0x00010200``
    * - window word comparison
-     - ``+window_words=window_flipped`` with the new RTL
+     - ``+window_words=window_flipped`` with the window RTL
      - ``window word 7 read 0x804100cc (frame 0x10), expected one of:
        0x804000cc`` in the idle sweep
    * - waiting in the final pass
-     - the new RTL with ``final_pass`` left out of the issue condition
+     - the window RTL with ``final_pass`` left out of the issue condition
      - ``+test=window`` fails with ``read in phase 3 returned frame 0x10``,
        and ``+test=window_resets`` with ``window read acknowledged at once in
        the final pass``
@@ -560,7 +571,7 @@ variants were copies outside the repository.
      - 479 errors, first ``window read issued with final_pass 1``, and
        words that the final pass had already overwritten
    * - unit bench, refinement read
-     - the new RTL with the refinement's read left out of the issue
+     - the window RTL with the refinement's read left out of the issue
        condition
      - 262 errors: window reads issued with ``residual_read`` high,
        words of the wrong index and a refinement word corrupted
@@ -573,22 +584,72 @@ variants were copies outside the repository.
      - the release 1.0 RTL
      - fails with ``window word 0 read 00000000, not a word of frame 05``
    * - unit bench, ``WINDOW`` wrap
-     - the new RTL with a 15-bit pass counter
+     - the window RTL with a 15-bit pass counter
      - 2 errors, ``register 0034 read 0000012d, expected 8000012d`` at
        32,768 passes and ``7fff012e`` for ``ffff012e`` at 65,535
    * - unit bench, ``WINDOW`` wrap
-     - the new RTL with the pass count held at 65,535
+     - the window RTL with the pass count held at 65,535
      - 3 errors, first ``register 0034 read ffff012f, expected 0000012f``
        after the 65,536th pass
    * - smoke bench, residual macro reads
-     - the new RTL with the window's read request held at 1 in
+     - the window RTL with the window's read request held at 1 in
        ``residual_port_read``
      - both cases ``BENCH FAIL residual macro read 2731 times for 24
        requests``, with every result word right
 
-The old bad input ``xprop_unreset_valid.v`` still fails with ``res_valid``
-unknown. The self-test rule in ``tools/checks.mk`` does not yet run the new
-bad input, so it was run by hand with the same command line.
+The bad input ``xprop_unreset_valid.v`` still fails with ``res_valid``
+unknown. ``make checks-selftest`` runs both four-state bad inputs.
+
+Release checks
+--------------
+
+``make signoff`` runs the sign-off command and then the project's own
+checks on the release's layout, every one even when one before it fails.
+Cherbourg-VO project checks lists them in its section Release checks, with
+the bad input of each and the rule that runs it. These checks came with
+release 2.0, each with the bad input that it must fail on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - rule
+   * - edge against release 1.1 (``make edge-check``)
+     - ``tests/cases/floorplan/edge_pin_moved.def``, one pin a track higher
+     - ``make check``
+   * - spare groups and tie nets (``make spare-check``)
+     - ``tests/cases/floorplan/spare_loose_pin.def`` and
+       ``spare_groups_bad.def``
+     - ``make check``
+   * - spare cells in the floorplan check
+     - ``tests/cases/floorplan/spare_loose_pin.def``, a spare flop's ``SCE``
+       on no net
+     - ``make check``
+   * - spare cells in the scan check
+     - ``tests/cases/checks/scan_small_spare_loose.v``, the same fault
+     - ``make checks-selftest``
+   * - abstract pins against release 1.1 (``make abstract-check``)
+     - ``tests/cases/views/small_pin_moved.lef``, one pin a track east
+     - ``make abstract-selftest``
+   * - clock arrival against release 1.1 (``make abstract-check``)
+     - ``tests/cases/views/clocks_fewer_levels.txt``, 160 ps early at slow,
+       and ``clocks_all_only.txt``, without port rows
+     - ``make abstract-selftest``
+   * - flow's own drop (``make flow-drop``)
+     - a missing activity file and ``tests/cases/flow/activity_few_pins.saif``
+     - ``make flow-drop-selftest``
+   * - ECO with no change (``make eco-unchanged``)
+     - ``tests/cases/eco/unchanged_removed.metrics`` and
+       ``unchanged_moved.def``
+     - ``make eco-selftest``
+   * - power breakdown (``make power-breakdown``)
+     - ``tests/cases/checks/power_split_bad.txt`` and
+       ``power_instances_short.txt``
+     - ``make checks-selftest``
+
+``make power-breakdown`` is not one of the release checks. It breaks down
+the power of any routed netlist for the choice of power changes.
 
 Not covered
 -----------
