@@ -278,11 +278,17 @@ clock-tree:
 
 # clock insertion delay and skew over every sink, SRAM clock pins included;
 # tests/cases/flow/no_clock.sdc makes it fail
+clock_report = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=typ FINAL_DEF=$(FINAL_DEF) \
+	FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(1) \
+	openroad -no_splash -exit scripts/clock_report.tcl > $(2) 2>&1
+
 clock-report: $(FINAL_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=typ FINAL_DEF=$(FINAL_DEF) \
-	FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(SDC_FUNC) \
-	openroad -no_splash -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report.log 2>&1; status=$$?; \
+	$(call clock_report,$(SDC_FUNC),$(PNR_DIR)/clock_report.log); status=$$?; \
 	sed -n '/^corner/,$$p' $(PNR_DIR)/clock_report.log; exit $$status
+
+clock-report-selftest: $(FINAL_DEF)
+	$(call clock_report,$(FLOW_CASES)/no_clock.sdc,$(PNR_DIR)/clock_report_no_clock.log); status=$$?; \
+	tail -2 $(PNR_DIR)/clock_report_no_clock.log; test $$status -ne 0 && grep -q 'no clock clk' $(PNR_DIR)/clock_report_no_clock.log
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -348,4 +354,4 @@ print-%:
 
 FORCE:
 
-.PHONY: size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE

@@ -189,7 +189,7 @@ entry of -(-2048) never has to be formed.
 Twelve bits are enough for a Jacobian. With 16-bit entries the refined
 poses of the convergence check below differed from these by 0.002 degree
 and 0.03 mm on average (0.004 degree and 0.11 mm at most), at 12,000 more
-cells. Two limits follow from the width. A ratio clips at |X/Z| = 2, which a
+cells. Two limits follow from the width. A ratio clips at ``|X/Z| = 2``, which a
 field of view under 126 degrees never reaches. The depth term clips for
 points nearer than 256 mm, whose translation rows are then too small.
 
@@ -294,7 +294,7 @@ With [W]x the cross-product matrix of W, the pose is updated to
   >> 30).
 
 The update is first order, so R is not made orthonormal again. Each
-iteration scales it by about 1 + |w|^2 / 2, which stays below one Q1.14 step
+iteration scales it by about ``1 + |w|^2 / 2``, which stays below one Q1.14 step
 for rotations under 0.01 rad.
 
 Solver sequence

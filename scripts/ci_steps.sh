@@ -30,6 +30,8 @@ step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,b
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
 step flow-result make flow-check
+step clock-report-selftest make clock-report-selftest
+step flow-drop-selftest make flow-drop-selftest
 step eco-selftest make eco-selftest
 step eco-route make eco-final THREADS="$THREADS"
 step eco-flow-result make eco-flow-check
