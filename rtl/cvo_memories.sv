@@ -181,9 +181,16 @@ module cvo_memories
         .rdata(track_read_data[b][s])
       );
 
+      // Each slice's capture register is its own, since the four slices of a
+      // bank are clocked by two gates and an array written on several
+      // clocks would read as one memory.
+      logic [31:0] capture;
+
       always_ff @(posedge capture_clk) begin
-        track_capture[b][s] <= track_read_data[b][s];
+        capture <= track_read_data[b][s];
       end
+
+      assign track_capture[b][s] = capture;
     end
   end
 
