@@ -65,6 +65,30 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 foreach inst $root_gates {
   $inst setPlacementStatus PLACED
 }
+
+# Root buffers beside the clock pins
+# The builder puts a clock's root buffer at the middle of its loads, up to
+# 430 um from the pin, and the timing views lump that wire into the pin, up
+# to 15 ps off the routed block. Each root buffer moves to within 60 um of
+# its pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {60 * $dbu}]
+foreach port [list $clock_port $hk_clock_port] {
+  set clock_pin [$block findBTerm $port]
+  set root_buffer [[lindex [[$clock_pin getNet] getITerms] 0] getInst]
+  set box [[lindex [$clock_pin getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$root_buffer getLocation] buffer_x buffer_y
+  set distance [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]
+  if {$distance > $reach} {
+    set share [expr {double($reach) / $distance}]
+    $root_buffer setLocation [expr {int($pin_x + ($buffer_x - $pin_x) * $share)}] \
+      [expr {int($pin_y + ($buffer_y - $pin_y) * $share)}]
+  }
+  puts [format "clock: root buffer %s %.1f um from pin %s, moved to %.1f um" [$root_buffer getName] \
+    [expr {double($distance) / $dbu}] $port [expr {double(min($distance, $reach)) / $dbu}]]
+}
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again once it exists

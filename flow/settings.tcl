@@ -89,6 +89,7 @@ set pins_south {rst_n scan_*}
 # The core clock enters through the channel between the third and fourth
 # macros of the south row, which lies at the middle of the die.
 set clock_port clk
+set hk_clock_port hk_clk
 
 # Routing tracks
 # The cells' pins lie on a grid of 0.48 by 0.42 um, which every layer up to
