@@ -187,3 +187,44 @@ proc flow_record {stage {parasitics placement} {extra {}}} {
   report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $::run_dir/$stage.setup.rpt
   report_checks -path_delay min -corner fast -digits 3 > $::run_dir/$stage.hold.rpt
 }
+
+# SRAM inputs with little slew headroom
+# A weak driver far from an SRAM input, on a net that repair_design leaves
+# as it is, left the residual memory's A_ADDR[7] at 0.553 of 0.595 ns at
+# slow, under the flow's tenth of headroom. Each SRAM input pin with less
+# headroom than the repair margin gets a buffer beside it.
+proc flow_buffer_macro_inputs {corner margin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set added 0
+  # The worst slew check is read again after each buffer, up to a bound.
+  for {set round 0} {$round < 20} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner $corner -digits 4
+    set text [sta::redirect_string_end]
+    set found 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin_name limit slew slack]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found || $slack / $limit >= $margin / 100.0} {
+      break
+    }
+    set parts [split $pin_name /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      break
+    }
+    set iterm [$inst findITerm [lindex $parts end]]
+    lassign [$iterm getAvgXY] ok x y
+    set name [regsub -all {[^A-Za-z0-9_]} $pin_name _]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_input_$name -net_name macro_input_$name
+    puts [format "flow: %s at %.3f of %.3f ns slew at %s, buffered beside the pin" $pin_name $slew $limit $corner]
+    incr added
+  }
+  return $added
+}

@@ -16,6 +16,7 @@ set before [flow_cell_record]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_utilization $max_utilization
+flow_buffer_macro_inputs slow $drv_margin
 detailed_placement
 check_placement -verbose
 

@@ -103,6 +103,7 @@ while {1} {
     # Smaller drivers give slower edges, and the sharper edges that
     # repair_design then restores at the SRAM inputs cost hold there.
     repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_utilization $max_utilization
+    flow_buffer_macro_inputs slow $drv_margin
   } else {
     repair_timing -setup -setup_margin [expr {$size_setup_floor + 0.02}] -max_utilization $max_utilization
   }

@@ -589,6 +589,9 @@ def breakdown(args):
     if toggles:
         groups = collections.defaultdict(list)
         for name in registers:
+            # Spare flops have their clock tied low and their output open.
+            if name.startswith("spare_"):
+                continue
             groups[register_group(name)].append(name)
         clock_total = sum(clock_part.values()) or 1.0
         candidates = []
