@@ -341,6 +341,16 @@ delay in wire, which scales less between corners, and that tree needs no
 pad. ``hk_clk`` keeps its tree of 11 buffers in three levels, 0.50 ns of
 latency at the slow corner and 4 ps of skew.
 
+That held for the 2.0 netlist before the leaf gates. With them, the tree
+is deeper, not shorter: most registers sit behind two gates and the
+hypothesis datapath's behind three, and the builder balances every branch
+to the deepest, so the release's port registers are 246, 141 and 82 ps
+later than 1.1's (open item ``clock-arrival``; the release record, section
+Clock arrival, gives what was tried). The builder also put the root buffers
+343 um from the ``clk`` pin and 634 um from the ``hk_clk`` pin; each is
+moved to within 60 um of its pin after the tree is built, which brought the
+timing views to within 12.1 ps of the routed block.
+
 Each SRAM's read data goes straight into its capture registers, which sit
 below the capture gate. The tree script reports each macro's clock pin
 against its capture registers. On every macro the clock pin arrives 0.07 to

@@ -595,17 +595,20 @@ registers on port paths may lie from the mean (0.5 ns on ``clk``, 0.75 ns on
 86 ps from the mean on ``clk`` and 2 ps on ``hk_clk``, both at the slow
 corner.
 
-Release 2.0 is a new base layer, and the processor top takes its views in
-place of 1.1's, with its own clock tree unchanged. The top was balanced to
-1.1's mean ``clk`` arrival at the registers on port paths, so 2.0 holds that
-mean within 20 ps of 1.1's at each corner. These port registers are the
-registers that a functional input (``trk_*``, ``odo_*``, ``res_ready`` and
-``reg_*``) reaches, or that reach an output, with no register between. The
-scan ports, resets and clocks are left out. ``cherbourg_vo_clocks.txt`` has a
-row of them for each clock and corner beside the row of all registers, and
-``flow/clock_arrival_release_1.1.txt`` holds 1.1's rows, measured by the same
-code on the routed DEF and hand-off views of commit 36225e2. Its rows of all
-registers equal 1.1's own views.
+Release 2.0 is a new base layer, and the plan has the processor top take
+its views in place of 1.1's with its own clock tree unchanged. The top was
+balanced to 1.1's mean ``clk`` arrival at the registers on port paths, so
+the plan holds that mean within 20 ps of 1.1's at each corner. Release 2.0
+does not meet this yet: its port registers are 246, 141 and 82 ps later
+than 1.1's at slow, typical and fast, and the top has to be balanced again
+for 2.0 (open item ``clock-arrival`` in tb/pending). These port registers
+are the registers that a functional input (``trk_*``, ``odo_*``,
+``res_ready`` and ``reg_*``) reaches, or that reach an output, with no
+register between. The scan ports, resets and clocks are left out.
+``cherbourg_vo_clocks.txt`` has a row of them for each clock and corner
+beside the row of all registers, and ``flow/clock_arrival_release_1.1.txt``
+holds 1.1's rows, measured by the same code on the routed DEF and hand-off
+views of commit 36225e2. Its rows of all registers equal 1.1's own views.
 
 .. list-table::
    :header-rows: 1
@@ -618,29 +621,27 @@ registers equal 1.1's own views.
      - 1.651 ns
      - 1.068 ns
      - 0.736 ns
-   * - port registers, release 2.0
-     - 1.649 ns
-     - 1.062 ns
-     - 0.723 ns
+   * - port registers, release 2.0 (564 registers)
+     - 1.897 ns
+     - 1.209 ns
+     - 0.818 ns
    * - all registers, release 1.1
      - 1.665 ns
      - 1.082 ns
      - 0.744 ns
    * - all registers, release 2.0
-     - 1.603 ns
-     - 1.032 ns
-     - 0.704 ns
+     - 1.863 ns
+     - 1.194 ns
+     - 0.810 ns
 
-The 2.0 figures come from ``make views`` on a trial layout of the 2.0 flow
-with the tree settings of commit 67e6544, and ``make abstract-check``
-compares them with 1.1's. The port budgets count from the mean over all
-registers, which the hand-off constraints carry, so the top needs no change
-for the 40 to 62 ps by which that mean moved. The ``hk_clk`` arrival is not
-held to 1.1's. It is 0.369, 0.240 and 0.171 ns at the three corners, 43, 29
-and 21 ps later than in 1.1, against the register port's 10 ns budget. A new
-layout moves these arrivals by tens of picoseconds, so ``make
-abstract-check`` compares them on every layout, and the floorplan notes give
-in their section Clock tree how the tree was set to meet them.
+The 2.0 figures come from ``make views`` on the release layout (DEF SHA-256
+4aafef41...), and ``make abstract-check`` compares them with 1.1's. The
+leaf gates of 2.0 put a second gate on most registers' clock paths and a
+third on the hypothesis datapath's, and the tree builder balances every
+branch to the deepest; the release record, section Clock arrival, gives
+what was tried. The ``hk_clk`` arrival is not held to 1.1's: it is 0.435,
+0.292 and 0.213 ns at the three corners, against the register port's 10 ns
+budget.
 
 Port budgets
 ------------
@@ -944,7 +945,7 @@ Both passed on the views of the layout of commit 2c535a3.
      - passes, within 8.6 ps
    * - mean ``clk`` arrival at the port registers against release 1.1's at
        each corner, 20 ps allowed (release 2.0)
-     - not part of 1.0, see Clocks for 2.0
+     - not part of 1.0; open in 2.0, see Clocks
 
 We also compared once, with short scripts, the views of this layout with
 what the clean checkout built and sign-off read. The netlist holds the same
