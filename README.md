@@ -113,15 +113,21 @@ no-change run. Review rows R6, R7, R8 and R10 are met with their runs
 Open:
 
 - **Clock arrival (R9).** The mean `clk` arrival at the port registers is
-  +246, +141 and +82 ps (slow, typical, fast) from release 1.1's, against 20 ps. The leaf gates add a gate and
-  tree levels to most branches, and the tree builder balances every branch
+  +246, +141 and +82 ps (slow, typical, fast) from release 1.1's, against
+  20 ps. The leaf gates add a gate and tree levels to most branches, and the tree builder balances every branch
   to the deepest, which are the hypothesis datapath's 923 registers behind
   three gates. A processor top balanced to 1.1 needs new balancing for 2.0,
   so 2.0 does not yet drop in with new timing views alone. Buffer sizes and
   slew aims, a one-buffer trunk and fewer inferred gates were tried
   (run record, section Clock arrival).
-- **Slow timing view.** 4 findings at slow: clock to output 10.4 ps (trk_ outputs) and 12.1 ps (odo_ outputs) later than the routed block, against a 10 ps bound. Moving the root
-  buffers beside the clock pins cut the findings from 48 to 4.
+- **Slow timing view.** 4 findings at slow: clock to output 10.4 ps
+  (`trk_` outputs) and 12.1 ps (`odo_` outputs) later than the routed
+  block, against a 10 ps bound. Moving the root buffers beside the clock
+  pins cut the findings from 48 to 4. CI fails on this step until it is
+  closed.
+- Hold buffers: 2,282 on the release layout, against 1,203 on a trial
+  layout of the same flow before the leaf gates; the leaf gates' skew cost
+  them, and they were counted, not cut.
 - DRC ran without the kit's extra rules, which a block over 10,000 cells
   leaves out. The block has not been placed in the processor's top, so the
   antennas across its edge and the chip grid's own drop are not checked.
