@@ -258,12 +258,13 @@ covers it; the run records under ``runs/`` give the figures.
        arrival, loses track budget and hold margin on the result stream.
      - medium
      - The views give the mean arrival at the port registers per corner,
-       and the abstract check holds it within 20 ps of release 1.1's. Not
-       met in release 2.0: the leaf gates make the tree deeper, not
-       shorter, and the release is 246, 141 and 82 ps late (open item
-       ``clock-arrival``).
+       and the abstract check holds it within 20 ps of release 1.1's. The
+       leaf gates made the tree deeper, not shorter, and the builder padded
+       the port registers' branch to the deepest branch (+246, +141 and
+       +82 ps); the tree script takes that padding out, and the release
+       is +12, -4 and -13 ps from 1.1's at slow, typical and fast.
      - ``make abstract-check`` (arrival part, against the committed 1.1
-       figures), failing on the release; ``make abstract-selftest`` fails a
+       figures), passing on the release; ``make abstract-selftest`` fails a
        tree 160 ps early
    * - R10
      - The flow's drop with the kit's resistances and default activity at

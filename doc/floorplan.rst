@@ -344,12 +344,34 @@ latency at the slow corner and 4 ps of skew.
 That held for the 2.0 netlist before the leaf gates. With them, the tree
 is deeper, not shorter: most registers sit behind two gates and the
 hypothesis datapath's behind three, and the builder balances every branch
-to the deepest, so the release's port registers are 246, 141 and 82 ps
-later than 1.1's (open item ``clock-arrival``; the release record, section
-Clock arrival, gives what was tried). The builder also put the root buffers
-343 um from the ``clk`` pin and 634 um from the ``hk_clk`` pin; each is
-moved to within 60 um of its pin after the tree is built, which brought the
-timing views to within 12.1 ps of the routed block.
+to the deepest. It balanced the branch that holds the port registers (560
+of the 564, among 964 sinks) with two ``sg13g2_buf_2`` side by side under
+the root buffer, each with one load, which only delay it, and the port
+registers came out 246, 141 and 82 ps later than 1.1's. The tree script
+now finds that branch, the lowest clock buffer above 95% of the port
+registers, and takes out the single-load buffers straight above it, at
+most ``port_branch_padding`` (2) of them. At the tree stage the port
+registers' mean late arrival went from 2.073 to 1.826 ns and their early
+one from 0.859 to 0.767 ns; on the routed layout they are 12, -4 and -13 ps
+from 1.1's at slow, typical and fast, inside the 20 ps of the plan. The
+removed delay scales between corners about as a buffer's does (2.4 times
+as much at slow as at fast), while the offset was three times as much, so
+slow and fast cannot both come closer than about 12 ps with buffers alone.
+The rest of the tree keeps its balance, so the 964 registers of that
+branch are early against the others, by about 0.25 ns at slow and 0.1 ns
+at fast: hold repair added buffers on the paths out of them (2,515 hold
+buffers on the routed layout, against 2,282 before).
+
+The builder also put the root buffers 343 um from the ``clk`` pin and 634
+um from the ``hk_clk`` pin; each is moved to within 60 um of its pin after
+the tree is built. The timing views lump the pin's net into one pin
+capacitance, and the move brought them from 15.6 to 12.1 ps of the routed
+block. The rest was one slow edge: ``trk_ready``'s last ``buf_2`` drove
+0.19 pF with a 0.60 ns edge at slow, and with an ideal clock edge its view
+was 4.9 ps later than the block, against 1.4 ps with a ``buf_8`` there. The
+sizing stage now sizes up drivers in the outputs' cones until no edge at
+their loads is slower than 0.3 ns at slow (60 drivers on the routed
+layout), and every port group of the views is within 7.5 ps of the block.
 
 Each SRAM's read data goes straight into its capture registers, which sit
 below the capture gate. The tree script reports each macro's clock pin
@@ -375,7 +397,9 @@ which the hold margin was set.
 
 The cells between a port and its first register keep their sizes, because
 the timing views lump each port's net into one pin capacitance and a weak
-driver there moves the views away from the routed block. After the slew and
+driver there moves the views away from the routed block. Before that, the
+drivers in the outputs' cones whose loads see an edge slower than 0.3 ns at
+slow are sized up, as the section on the clock tree says. After the slew and
 load repair and the hold repair, the stage routes the touched nets again as
 the routed repair does. The rerouted nets took 26 to 74 ps of setup slack in
 trials, so when the first round ends under 0.1 ns at slow on the flow's own

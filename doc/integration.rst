@@ -599,9 +599,7 @@ Release 2.0 is a new base layer, and the plan has the processor top take
 its views in place of 1.1's with its own clock tree unchanged. The top was
 balanced to 1.1's mean ``clk`` arrival at the registers on port paths, so
 the plan holds that mean within 20 ps of 1.1's at each corner. Release 2.0
-does not meet this yet: its port registers are 246, 141 and 82 ps later
-than 1.1's at slow, typical and fast, and the top has to be balanced again
-for 2.0 (open item ``clock-arrival`` in tb/pending). These port registers
+is 12, -4 and -13 ps from it at slow, typical and fast. These port registers
 are the registers that a functional input (``trk_*``, ``odo_*``,
 ``res_ready`` and ``reg_*``) reaches, or that reach an output, with no
 register between. The scan ports, resets and clocks are left out.
@@ -622,26 +620,27 @@ views of commit 36225e2. Its rows of all registers equal 1.1's own views.
      - 1.068 ns
      - 0.736 ns
    * - port registers, release 2.0 (564 registers)
-     - 1.897 ns
-     - 1.209 ns
-     - 0.818 ns
+     - 1.663 ns
+     - 1.064 ns
+     - 0.723 ns
    * - all registers, release 1.1
      - 1.665 ns
      - 1.082 ns
      - 0.744 ns
    * - all registers, release 2.0
-     - 1.863 ns
-     - 1.194 ns
-     - 0.810 ns
+     - 1.862 ns
+     - 1.193 ns
+     - 0.809 ns
 
-The 2.0 figures come from ``make views`` on the release layout (DEF SHA-256
-4aafef41...), and ``make abstract-check`` compares them with 1.1's. The
-leaf gates of 2.0 put a second gate on most registers' clock paths and a
-third on the hypothesis datapath's, and the tree builder balances every
-branch to the deepest; the release record, section Clock arrival, gives
-what was tried. The ``hk_clk`` arrival is not held to 1.1's: it is 0.435,
-0.292 and 0.213 ns at the three corners, against the register port's 10 ns
-budget.
+The 2.0 figures come from ``make views`` on the release layout, and
+``make abstract-check`` compares them with 1.1's. The leaf gates of 2.0 put
+a second gate on most registers' clock paths and a third on the hypothesis
+datapath's, and the tree builder balances every branch to the deepest; it
+had padded the port registers' branch with two buffers that only delay it,
+and the tree script takes them out (floorplan notes, section Clock tree).
+That branch is therefore early against the rest of the block, whose
+registers keep the balanced tree's arrival. The ``hk_clk`` arrival is not
+held to 1.1's: it is 0.435, 0.293 and 0.213 ns at the three corners, against the register port's 10 ns budget.
 
 Port budgets
 ------------

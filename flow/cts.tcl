@@ -97,6 +97,124 @@ flow_read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# Padding above the port registers' branch
+# The processor top is balanced to release 1.1's mean clk arrival at the
+# registers on port paths (R9). The lowest clock buffer above nearly all of
+# them is found, and the single-load buffers straight above it, which only
+# delay it, are taken out, up to port_branch_padding of them.
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+set port_cells [dict create]
+foreach name [port_register_cells] {
+  dict set port_cells $name 1
+}
+
+proc clock_cell_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $::clock_gate_cells $master] >= 0} {
+    return gate
+  }
+  if {$master eq $::cts_root_buffer || [lsearch -exact $::cts_buffers $master] >= 0} {
+    return buffer
+  }
+  return sink
+}
+
+# Sinks and port registers below each clock cell, into ::clock_subtree
+proc clock_subtree_count {net} {
+  set sinks 0
+  set ports 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [clock_cell_kind $inst]
+    if {$kind eq "sink"} {
+      incr sinks
+      if {[dict exists $::port_cells [string map {\\ {}} [$inst getName]]]} {
+        incr ports
+      }
+      continue
+    }
+    set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "X"}]]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [clock_subtree_count [$output getNet]] below_sinks below_ports
+    set ::clock_subtree([$inst getName]) [list $below_sinks $below_ports]
+    incr sinks $below_sinks
+    incr ports $below_ports
+  }
+  return [list $sinks $ports]
+}
+
+# Mean late arrival (slow) and early arrival (fast) at the port registers of clk
+proc port_arrival_means {} {
+  estimate_parasitics -placement
+  set late {}
+  set early {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[dict exists $::port_cells [get_full_name [$pin instance]]]} {
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+  }
+  format "late %.3f ns, early %.3f ns, %d registers" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+    [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]
+}
+
+array unset clock_subtree
+lassign [clock_subtree_count [[$block findBTerm $clock_port] getNet]] clock_sinks clock_ports
+# Down from the clock pin, into the buffer that holds 95% of them, while one does
+set port_branch ""
+set net [[$block findBTerm $clock_port] getNet]
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [clock_cell_kind $inst] eq "buffer"
+        && [lindex $clock_subtree([$inst getName]) 1] >= 0.95 * $clock_ports} {
+      set next $inst
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  set port_branch $next
+  set net [[$next findITerm X] getNet]
+}
+if {$port_branch eq ""} {
+  puts "clock: FAIL no clock buffer above 95% of the $clock_ports port registers"
+  exit 1
+}
+puts "clock: port registers' branch [$port_branch getName], [lindex $clock_subtree([$port_branch getName]) 1] of $clock_ports port registers among [lindex $clock_subtree([$port_branch getName]) 0] sinks"
+puts "clock: port registers before: [port_arrival_means]"
+set padding {}
+while {[llength $padding] < $port_branch_padding} {
+  set input [$port_branch findITerm A]
+  set input_net [$input getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [clock_cell_kind $driver] ne "buffer"} {
+    break
+  }
+  set above [[$driver findITerm A] getNet]
+  lappend padding "[$driver getName] ([[$driver getMaster] getName])"
+  $input disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $input_net
+  $input connect $above
+}
+puts "clock: [llength $padding] padding buffers taken out above the branch: [join $padding {, }]"
+puts "clock: port registers after: [port_arrival_means]"
+
 # SRAM read paths
 # Read data goes straight from each macro into its capture registers, so the
 # macro's clock pin must not be late against theirs. Each macro's arrivals

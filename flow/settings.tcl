@@ -144,9 +144,14 @@ set cts_cluster_size 8
 set cts_cluster_diameter 160
 # Long trunks are repeated no closer than this. At 100 um the tree repeated
 # them every 150 um and doubled its depth. At 800 um more of their delay is
-# wire, which scales less between corners, and the arrival at the port
-# registers stays within 20 ps of release 1.1's at every corner.
+# wire, which scales less between corners.
 set cts_buffer_distance 800
+# Single-load buffers taken out above the port registers' branch, at most.
+# The builder balances every branch to the hypothesis datapath's, behind
+# three gates, and padded the port registers' branch with two buf_2 side by
+# side: 0.24 ns at slow and 0.10 ns at fast at the tree stage, which put
+# their mean arrival that much after release 1.1's (R9).
+set port_branch_padding 2
 # Slew that the leaves aim at, at the slow corner, where the layout tool
 # takes such an aim. Sign-off allows 150 ps at the registers at typical,
 # and 120 ps here gave at most 81 ps there on the routed block.
@@ -172,6 +177,12 @@ set sram_hold_margin 0.1
 # trials, so recovery stops at 0.16 ns.
 set size_setup_floor 0.1
 set size_recover_margin 0.16
+# The timing views part from the routed block where a path to an output
+# carries a slow edge: trk_ready's last buf_2 drove 0.19 pF with a 0.60 ns
+# edge, and its view was 4.9 ps later than the block with an ideal clock
+# edge, against 1.4 ps with a buf_8 there. Drivers in the outputs' cones are
+# sized up until no edge at their loads is slower than this at slow.
+set port_output_max_slew 0.3
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -28,13 +28,15 @@ proc hold_buffer_count {} {
   return $count
 }
 
-# Cells between a port and its first register, clock ports aside
-proc port_cone_cells {} {
+# Cells between a port and its first register, clock ports aside, from
+# ports of the given directions
+proc port_cone_cells {{directions {INPUT OUTPUT}}} {
   set block [ord::get_db_block]
   set nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [get_clocks -quiet [$bterm getName]]] == 0} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [get_clocks -quiet [$bterm getName]]] == 0
+        && [lsearch -exact $directions [$bterm getIoType]] >= 0} {
       lappend nets [list $net [$bterm getIoType]]
     }
   }
@@ -73,6 +75,68 @@ proc port_cone_cells {} {
   return [dict values $cone]
 }
 
+# A driver sized up, one size at a time in its family, until the slowest
+# edge at the given load pins is at most limit at slow. Returns 1 if it
+# changed.
+proc size_up_driver {driver pins limit} {
+  if {[$driver isDoNotTouch] || ![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [[$driver getMaster] getName] -> family size]} {
+    return 0
+  }
+  set from [[$driver getMaster] getName]
+  while {1} {
+    set slowest 0
+    foreach pin $pins {
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    if {$slowest <= $limit} {
+      break
+    }
+    set larger ""
+    foreach candidate {2 4 8 16} {
+      set master [[ord::get_db] findMaster $family$candidate]
+      if {$candidate > $size && $master ne "NULL" && [lsearch -exact $::dont_use_cells $family$candidate] < 0} {
+        set larger $master
+        set size $candidate
+        break
+      }
+    }
+    if {$larger eq ""} {
+      break
+    }
+    $driver swapMaster $larger
+  }
+  expr {[[$driver getMaster] getName] ne $from}
+}
+
+proc size_sta_pin {iterm} {
+  get_pins [get_full_name [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+# Drivers in the cones of the outputs, sized up where an edge at one of
+# their loads is slower than port_output_max_slew at slow
+proc size_output_cones {} {
+  set sized {}
+  foreach inst [port_cone_cells OUTPUT] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [size_sta_pin $load]
+        }
+      }
+      set from [[$inst getMaster] getName]
+      if {[llength $loads] > 0 && [size_up_driver $inst $loads $::port_output_max_slew]} {
+        lappend sized "[$inst getName] $from to [[$inst getMaster] getName]"
+      }
+    }
+  }
+  return $sized
+}
+
 set routed [flow_cell_record]
 set hold_before [hold_buffer_count]
 set setup_before [sta::worst_slack -max -corner slow]
@@ -88,6 +152,8 @@ while {1} {
     # The port cones keep their sizes, because the timing views lump each
     # port's net into one pin capacitance and a weak driver there moves the
     # views away from the routed block.
+    set sized [size_output_cones]
+    puts "size: [llength $sized] drivers in the outputs' cones sized up: [join $sized {; }]"
     set held {}
     foreach inst [port_cone_cells] {
       if {![$inst isDoNotTouch]} {
