@@ -593,7 +593,9 @@ shrinks by the difference. Sign-off's clock check bounds how far the
 registers on port paths may lie from the mean (0.5 ns on ``clk``, 0.75 ns on
 ``hk_clk``). In the whole sign-off of commit 2c535a3 the farthest of them lay
 86 ps from the mean on ``clk`` and 2 ps on ``hk_clk``, both at the slow
-corner.
+corner. In release 2.0 the port registers' branch is early against the
+rest of the tree, and the release run's sign-off read a port skew of
+0.280 ns on ``clk``.
 
 Release 2.0 is a new base layer, and the plan has the processor top take
 its views in place of 1.1's with its own clock tree unchanged. The top was

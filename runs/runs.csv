@@ -11,4 +11,5 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-22,eco-1.1,release 1.1 patch on the 1.0 routed block (commit 36225e2),139569,4_final,-0.061,0.389,0.00,0.071,,0,3074117,0.735,runs/2026-12-22-release-1.1.rst
 2026-12-23,ties-before,2.0 sources at eb67b78 with a tie cell for each constant pin and no spare cells,112781,7_final,0.344,0.275,0.00,0.118,135,0,3072025,0.735,runs/2026-12-23-spare-cells-and-ties.rst
 2026-12-23,spares-ties,2.0 sources at eb67b78 with 154 spare groups and shared tie cells,112781,7_final,0.346,0.270,0.00,0.131,34,0,3003125,0.718,runs/2026-12-23-spare-cells-and-ties.rst
-2026-12-23,release-2.0,"release 2.0 sources at df9324c from a clean checkout: leaf gates, clock tree, sizing, shared ties, spare cells",105595,7_final,0.302,0.200,0.00,0.121,152,0,2932972,0.701,runs/2026-12-23-release-2.0.rst
+2026-12-23,release-2.0-df9324c,"first release run of the 2.0 sources, at df9324c from a clean checkout: leaf gates, clock tree, sizing, shared ties, spare cells; the abstract check failed",105595,7_final,0.302,0.200,0.00,0.121,152,0,2932972,0.701,runs/2026-12-23-release-2.0.rst
+2026-12-23,release-2.0,"release 2.0 sources at dd18ad8 from a clean checkout: as df9324c, with the port registers' branch unpadded and slow edges in the outputs' cones sized up",105595,7_final,0.302,0.183,0.00,0.119,196,0,2940803,0.703,runs/2026-12-23-release-2.0.rst

@@ -14,40 +14,36 @@ Residual window). It is one flat block, `cherbourg_vo`, on IHP SG13G2 at
 
 ![Placed cells of release 2.0, with the 154 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
-**Status: release 2.0 is signed off, with two own checks open; its design
-inputs are those of commit df9324c.** Release 2.0 is a new base layer of
-the same block: the function of release 1.1 (its residual window now in the
-sources), the same edge (ports, pin shapes and places, outline, macro
-places), workload power down from 95.0 to 60.15 mW, tie cells shared, and
-154 spare-cell groups for metal-only fixes. A clean checkout of df9324c ran
-`make signoff SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
-cherbourg_vo: 29 passed` and then ran every own check of the release
-(runs/2026-12-23-release-2.0.rst). One own check failed there, the
-abstract check of the hand-off views: its timing part (the slow view's
-clock to output on two port groups), and its clock-arrival part, which
-runs after it and was run on CI's views of the same layout. Both are open
-in tb/pending and under What is open.
-CI ran on df9324c from a fresh clone with an empty HOME: 26 steps passed
-and one failed, abstract-check, on the open timing view (17 minutes), so CI
-fails until that item is closed. The commits after df9324c add records
-only. The figures below come from these runs unless the last column names
-another.
+**Status: release 2.0 is signed off, and every own check passes on its
+layout; its design inputs are those of commit dd18ad8.** Release 2.0 is a
+new base layer of the same block: the function of release 1.1 (its
+residual window now in the sources), the same edge (ports, pin shapes and
+places, outline, macro places), workload power down from 95.0 to 60.18 mW,
+tie cells shared, 154 spare-cell groups for metal-only fixes, and the mean
+`clk` arrival at the port registers held within 20 ps of 1.1's, so that
+the processor top takes it with new timing views alone. A clean checkout
+of dd18ad8 ran `make signoff SIGNOFF_FLAGS=--record`, which ended `SIGNOFF
+PASS cherbourg_vo: 29 passed` and then ran every own check of the release
+on its layout, all passing (runs/2026-12-23-release-2.0.rst).
+CI ran on dd18ad8 from a fresh clone with an empty HOME, and all 27 steps
+passed (14 minutes). The commits after dd18ad8 add records only. The figures
+below come from these runs unless the last column names another.
 
 | target | limit | release 2.0 | release 1.1 | run |
 |---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 7.8125 ns, slack >= 0 | +0.127 ns | +0.320 ns | whole sign-off |
-| hold at every corner | slack >= 0 | +0.112 ns (fast) | +0.100 ns (fast) | whole sign-off |
-| workload power (typical) | goal at most 85.5 mW | 60.15 mW | 95.0 mW | whole sign-off |
-| standard-cell idle power | at most 15% of the workload's | 4.3% (2.50 of 58.52 mW) | 3.5% | `make check-idle-power` |
-| static IR drop | 3% per rail | 0.058% (0.69 mV) | 0.093% (1.116 mV) | whole sign-off; `make supply-drop`, `make flow-drop` |
+| core clock, setup at slow_1p08V_125C | 7.8125 ns, slack >= 0 | +0.080 ns | +0.320 ns | whole sign-off |
+| hold at every corner | slack >= 0 | +0.109 ns (fast) | +0.100 ns (fast) | whole sign-off |
+| workload power (typical) | goal at most 85.5 mW | 60.18 mW | 95.0 mW | whole sign-off |
+| standard-cell idle power | at most 15% of the workload's | 4.3% (2.50 of 58.62 mW) | 3.5% | `make check-idle-power` |
+| static IR drop | 3% per rail | 0.060% (0.718 mV) | 0.093% (1.116 mV) | whole sign-off; `make supply-drop`, `make flow-drop` |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977 | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles | 1,092 | 1,092 | bench `test=window` |
 | edge | that of release 1.1 | equal: outline, rows, 364 ports with shapes, places and order, 11 macros | - | `make edge-check`, abstract pins |
 | spare cells | groups on a grid, every cell within about 100 um | 154 groups, 1,694 cells, farthest cell 96.4 um | none | `make spare-check` |
 | tie cells | at most eight pins within 40 um | 3,070 shared (15,733 before sharing) | 16,146 | layout log, `make spare-check` |
-| clock arrival at the port registers | within 20 ps of 1.1's at each corner | **open**: +246, +141 and +82 ps (slow, typical, fast) | - | `make abstract-check` |
-| hand-off views | abstract within 10 ps of the routed block | lef, pins and sdc pass; **timing open**: 4 findings at slow: clock to output 10.4 ps (trk_ outputs) and 12.1 ps (odo_ outputs) later than the routed block | within 8.6 ps | `make abstract-check` |
+| clock arrival at the port registers | within 20 ps of 1.1's at each corner | +12, -4 and -13 ps (slow, typical, fast) | - | `make abstract-check` |
+| hand-off views | abstract within 10 ps of the routed block | lef, pins, sdc and timing pass; every port group within 7.5 ps | within 8.6 ps | `make abstract-check` |
 | synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 105,595 (101,864 logic) | 112,781 (108,429 logic) | whole sign-off, `make size-check` |
 | memories | 11 of 512x32, no 512x64 | the same | the same | `make no-512x64` |
 | bench quality | mutants and coverage as the limits give | mutants 93.3% and 100%; coverage 99.7% of lines, 97.1% of branches | 93% and 100%; 99.7%, 97.9% | whole sign-off |
@@ -62,7 +58,8 @@ Each release is rebuilt from its own commit, in a checkout of its own, with
 - Release 1.1: commit 36225e2, `make signoff`, which rebuilds 1.0 and then
   runs the functional ECO of 1.1 on it with its own sign-off (ECO DEF
   SHA-256 ae3519b4...).
-- Release 2.0: commit df9324c, `make signoff`.
+- Release 2.0: commit dd18ad8, `make signoff` (routed DEF SHA-256
+  de0f5751...).
 
 Release 2.0 keeps the functional-ECO stage (`make eco`, doc/eco.rst) for
 the next change: it applies the patches that `eco/` holds (the folder is
@@ -102,32 +99,30 @@ Closed: the specification, the bit-exact model, the RTL at full size (one
 lane), the locked bench against the model (15 runs, passing in both
 simulators), equivalence of the synthesized and routed netlists, and a
 routed, extracted layout that passes every check of the sign-off command in
-both modes at every corner with the power goal met. These own checks pass
-on the 2.0 layout: four-state, scan flush (16 chains, spare flops left out
-and their tied pins checked), idle power, 512x64, size, floorplan, flow
-result, the edge against 1.1, spare cells, the abstract's LEF, pins and
-constraints, the clock report, both drop figures, and the ECO stage's
-no-change run. Review rows R6, R7, R8 and R10 are met with their runs
-(doc/design_review.rst).
+both modes at every corner with the power goal met. Every own check of the
+release passes on the 2.0 layout: four-state, scan flush (16 chains, spare
+flops left out and their tied pins checked), idle power, 512x64, size,
+floorplan, flow result, the edge against 1.1, spare cells, the clock
+report, the abstract check (its LEF, its pins against 1.1's, its
+constraints, its timing views within 10 ps of the routed block, and the
+clock arrival at the port registers within 20 ps of 1.1's), both drop
+figures, and the ECO stage's no-change run. Review rows R6 to R10 are met
+with their runs (doc/design_review.rst). tb/pending lists no open item.
 
-Open:
+Open and weak points:
 
-- **Clock arrival (R9).** The mean `clk` arrival at the port registers is
-  +246, +141 and +82 ps (slow, typical, fast) from release 1.1's, against
-  20 ps. The leaf gates add a gate and tree levels to most branches, and the tree builder balances every branch
-  to the deepest, which are the hypothesis datapath's 923 registers behind
-  three gates. A processor top balanced to 1.1 needs new balancing for 2.0,
-  so 2.0 does not yet drop in with new timing views alone. Buffer sizes and
-  slew aims, a one-buffer trunk and fewer inferred gates were tried
-  (run record, section Clock arrival).
-- **Slow timing view.** 4 findings at slow: clock to output 10.4 ps
-  (`trk_` outputs) and 12.1 ps (`odo_` outputs) later than the routed
-  block, against a 10 ps bound. Moving the root buffers beside the clock
-  pins cut the findings from 48 to 4. CI fails on this step until it is
-  closed.
-- Hold buffers: 2,282 on the release layout, against 1,203 on a trial
-  layout of the same flow before the leaf gates; the leaf gates' skew cost
-  them, and they were counted, not cut.
+- The port registers' clock branch is early on purpose: the tree builder
+  balances every branch to the hypothesis datapath's, behind three gates,
+  and the tree script takes the padding out of the branch above the port
+  registers to hold 1.1's arrival (floorplan notes, section Clock tree).
+  Sign-off's clock skew is 0.421 ns and its port skew 0.280 ns (0.233 and
+  0.110 ns before), within the clock check's bounds. The arrival is +12 ps
+  at slow and -13 ps at fast: the removed buffers scale 2.4 times between
+  slow and fast and the offset three times, so both ends stand about 7 ps
+  inside the 20 ps, and a change to the tree can move them out.
+- Hold buffers: 2,515 on the release layout, against 1,203 on a trial
+  layout of the same flow before the leaf gates; the leaf gates' skew and
+  the early port branch cost them, and they were counted, not cut.
 - DRC ran without the kit's extra rules, which a block over 10,000 cells
   leaves out. The block has not been placed in the processor's top, so the
   antennas across its edge and the chip grid's own drop are not checked.
@@ -137,8 +132,8 @@ Open:
   enable is set aside by sign-off's rule (unused reads). The locked top
   bench cannot see it; the top smoke bench counts the memory's reads and
   catches it.
-- Sign-off's setup slack at slow is +0.127 ns where the flow reads
-  +0.200 ns: sign-off reads less than the flow, as row R8 expects.
+- Sign-off's setup slack at slow is +0.080 ns where the flow reads
+  +0.183 ns: sign-off reads less than the flow, as row R8 expects.
 
 ## Building and testing
 
