@@ -222,9 +222,9 @@ Each change and its gain, in the order they were made:
 Operand holding was not forced: the lane's multipliers work in both cycles
 of a track and the lane holds a track in 88% of the cycles its gate is
 open, and the refinement's rows run in every cycle of a pass. The gates
-added clock-gate power (0.43 to 2.98 mW) and hold buffers (2,282 on the
-release layout after sizing), which the review asked to keep few; they were
-counted, not cut.
+added clock-gate power (0.43 to 2.98 mW) and hold buffers (2,282 at
+df9324c after sizing, 2,515 on the release with its early port branch),
+which the review asked to keep few; they were counted, not cut.
 
 Downsizing and sign-off's slack (R8)
 ------------------------------------
