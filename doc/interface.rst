@@ -275,14 +275,15 @@ read side effect.
    * - 0x0000
      - ``ID``
      - read
-     - 0x4356_4F01
-     - block identifier
+     - 0x4356_4F02
+     - 31:8 block identifier 0x4356_4F, 7:0 interface revision 0x02
    * - 0x0004
      - ``STATUS``
      - read
      - 0
      - 0 commit pending, 1 frame running, 2 last frame had a visual
-       estimate, 3 configuration taken since the last commit write
+       estimate, 3 configuration taken since the last commit write, 4 drop
+       seen since the last ``DROPPED`` write
    * - 0x0008
      - ``COMMIT``
      - write
@@ -331,9 +332,11 @@ read side effect.
      - 15:0 frames completed
    * - 0x002C
      - ``DROPPED``
-     - read
+     - read, write
      - 0
-     - 15:0 track frames dropped, 31:16 odometry records dropped
+     - 15:0 track frames dropped, 31:16 odometry records dropped, each
+       stopping at 0xFFFF. A write of any data clears ``STATUS`` bit 4 and
+       leaves both fields as they are.
    * - 0x0030
      - ``FRAME_CYCLES``
      - read
@@ -356,8 +359,96 @@ Registers 0x000C to 0x0024 are staging registers. A read returns the staging
 value, clamped as stated. Other addresses read 0 and ignore writes. This
 includes the unaligned addresses between 0x1000 and 0x17FF, since the window
 is decoded from ``reg_addr[15:11]`` = 0b00010 and ``reg_addr[1:0]`` = 0. Writes
-to the window are ignored and acknowledged like any other write. The counters
-wrap.
+to the window are ignored and acknowledged like any other write. ``FRAMES``
+and the pass count in ``WINDOW`` wrap from 65,535 to 0, while the fields of
+``DROPPED`` stop at 0xFFFF, as `Drop counters`_ gives.
+
+Drop counters
+^^^^^^^^^^^^^
+
+The input unit drops a record in three cases, which the specification gives
+in its sections Input unit and Pairing by frame number. Each drop is counted
+in one field of ``DROPPED``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - field
+   * - track frame older than the odometry record that it meets
+     - 15:0
+   * - odometry record older than the track frame that it meets
+     - 31:16
+   * - malformed odometry record, with ``odo_last`` on a beat other than
+       beat 1, counted once at its last beat
+     - 31:16
+
+A drop adds 1 to its field at the edge that ends the drop's cycle, so a
+read performed in that cycle returns the count without it, and a read in any
+later cycle includes it. A field that holds 0xFFFF stays at 0xFFFF. Each
+field counts at most one drop a cycle, because an odometry record can be
+older only while the odometry buffer is full and malformed only while it is
+not. A track frame drop and a malformed odometry record can come in one
+cycle, and then both fields count.
+
+``STATUS`` bit 4 (drop seen) is set at the edge that ends the cycle of any
+drop of the three kinds, also of a drop that finds its field at 0xFFFF. It
+stays set until a write to ``DROPPED`` or a core reset clears it. The write
+clears it at the edge that ends its access cycle, whatever its data, unless
+a drop comes in that same cycle. The fields never change on a write, and the
+write is acknowledged like any other.
+
+The processor can therefore poll ``STATUS`` and read ``DROPPED`` only when
+bit 4 is set. To avoid losing a drop between a read and a clear, it writes
+``DROPPED`` first and then reads it. A drop after the write sets bit 4 again,
+and it is in the fields read when it came before the read. For example, with
+the track field at 0xFFFE and two track frames dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``DROPPED`` 15:0
+     - ``STATUS`` bit 4
+   * - first drop
+     - 0xFFFF
+     - 1
+   * - write to ``DROPPED``
+     - 0xFFFF
+     - 0
+   * - second drop
+     - 0xFFFF
+     - 1
+
+Revision
+^^^^^^^^
+
+The low byte of ``ID`` is the interface revision. Release 2.1 moves it to
+0x02 for the changes of `Drop counters`_. Release 1.1 added the residual
+window without moving it, so ``ID`` does not tell 1.0 from 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - change at the register port
+   * - 1.0
+     - 0x4356_4F01
+     - first release
+   * - 1.1
+     - 0x4356_4F01
+     - ``WINDOW`` and the residual window added
+   * - 2.0
+     - 0x4356_4F01
+     - none
+   * - 2.1
+     - 0x4356_4F02
+     - ``DROPPED`` fields stop at 0xFFFF, ``STATUS`` bit 4, and a write to
+       ``DROPPED`` clears that bit
+
+In releases 1.0 to 2.0 each field of ``DROPPED`` wraps from 0xFFFF to 0,
+``STATUS`` bit 4 reads 0, and a write to ``DROPPED`` is ignored.
 
 Residual window
 ^^^^^^^^^^^^^^^
@@ -446,6 +537,45 @@ Requests that meet
 * ``trk_ready`` and ``odo_ready`` are independent; the order in which the two
   records of a frame arrive is free.
 
+A write to ``DROPPED`` meets the drops of the input unit on ``STATUS``
+bit 4. Cycles are core cycles, and the write's cycle is its access cycle.
+Its outcome in each case is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a drop in the same cycle as the write
+     - the drop comes after the write, so bit 4 stays set and the field
+       counts the drop
+   * - a drop in the cycle before the write
+     - bit 4 is set by the drop and cleared by the write, and the field keeps
+       the count
+   * - a drop in the cycle after the write
+     - bit 4 is set again
+   * - a write while bit 4 is clear
+     - no change
+   * - a drop that finds its field at 0xFFFF
+     - the field stays at 0xFFFF and bit 4 is set, also in the cycle of a
+       write
+   * - a track frame drop and a malformed odometry record in one cycle
+     - each field counts one, and bit 4 is set
+   * - a read of ``DROPPED`` or ``STATUS`` performed in the cycle of a drop
+     - returns the fields and bit 4 without that drop
+   * - a drop in the cycle in which a core reset is asserted
+     - lost, since the reset clears the fields and bit 4
+   * - a drop in the first cycle after a core reset ends
+     - cannot happen, because each stream then discards up to its next last
+       marker. The earliest drop is a one-beat odometry record accepted in
+       the second cycle, after a marker beat in the first, and it counts and
+       sets bit 4 as usual.
+
+Seen from the ports, the write clears bit 4 for every drop counted before
+its ``reg_req`` rose, and a drop counted after its ``reg_ack`` rose sets bit 4
+again. For a drop between the two the order is free, so bit 4 can be set or
+clear, and the field counts the drop either way.
+
 A window read meets the frame on the residual memory. Its outcome in each
 case is:
 
@@ -508,6 +638,13 @@ acknowledge of an access that the core performed just before the reset can
 still rise in the first two ``hk_clk`` cycles of the reset. A request in
 flight when the core reset is asserted can be performed twice.
 
+With the other counters, a core reset clears both fields of ``DROPPED``, and
+it clears ``STATUS`` bit 4. The first access after the release reads them as
+0 unless a drop has come since the release. A ``DROPPED``
+write cut by the core reset can be performed again after the release. It
+then clears bit 4 once more, also after a drop between the release and its
+access, which the field still counts.
+
 A core reset alone also drops a window read that waits or is in flight, which
 is then performed again after the release, and it clears ``WINDOW``. It does
 not clear the residual memory. A window read after the release returns the
@@ -528,6 +665,12 @@ acknowledge. A waiting
 read is then not performed, and a read already issued to the memory raises
 no acknowledge. The next access after the reset is performed at its own
 address, so a write that follows is never lost to the dropped read.
+
+A housekeeping reset alone leaves ``DROPPED`` and ``STATUS`` bit 4 as they
+are, and the input unit goes on counting and setting the bit. A ``DROPPED``
+write whose request had reached the core clears the bit, and one whose
+request had not is not performed, so the bit stays as the drops left it. The
+first access after the reset reads the fields and the bit as they stand.
 
 In the first cycle after either reset is released the block accepts beats
 and requests as in normal operation. After a housekeeping reset the port

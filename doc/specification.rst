@@ -207,6 +207,12 @@ with number fo, the input unit compares them in the next cycle:
 While the fill bank holds a closed frame, ``trk_ready`` is low. While the
 fill-side odometry buffer holds a whole record, ``odo_ready`` is low.
 
+Every drop, of a track frame, an older odometry record or a malformed one,
+is counted in its field of ``DROPPED``, and ``STATUS`` bit 4 is set from the
+next cycle on. The fields stop at 0xFFFF, and a write to ``DROPPED`` clears
+the bit, as the interface specification gives in its section Drop counters.
+Releases before 2.1 let the fields wrap and have no such bit.
+
 Triangulation pipeline
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -514,6 +520,10 @@ number in each word, to see a sweep that met a final pass.
 
 A window read that meets a final pass holds the register port for up to
 2N + 68 core cycles, and every access behind it waits as long.
+
+Each field of ``DROPPED`` counts at most 65,535 drops since the core reset.
+Beyond that it stays at 0xFFFF, and only ``STATUS`` bit 4 shows that more
+drops came.
 
 Nothing clears the residual memory. Its words are undefined after power-up
 until the first final pass, and a frame of N tracks leaves the words at

@@ -62,7 +62,7 @@ because they are loaded from other ``clk`` registers, and a register on a
 derived clock that samples a register of the root clock races in the
 simulator.
 
-.. list-table:: Port added to the agreed interface
+.. list-table:: Ports added to the agreed interface
    :header-rows: 1
 
    * - port
@@ -72,9 +72,19 @@ simulator.
      - in
      - gated ``clk`` from the write path's root gate, enabled by
        ``write_clock_enable``; may be tied to ``clk``
+   * - ``drop``
+     - out
+     - high in the cycle of any drop, from release 2.1
 
 An assertion in the unit checks that ``frame_start`` comes only while
 ``frame_ready`` is high.
+
+Release 2.1 stops each drop counter at 0xFFFF with one more term on its
+increment enable (``dropped_tracks != 16'hFFFF``), and brings out ``drop``,
+the OR of ``drop_tracks_older``, ``drop_odometry_older`` and
+``odo_malformed`` in the same cycle. A drop with a full field still raises
+``drop``. The change is small on purpose, because it is made on the spare
+cells of 2.0.
 
 Register port
 -------------
@@ -148,8 +158,12 @@ An acknowledge that is already high stays high through a core reset until
 ``reg_req`` falls. The read data register has no reset, so the value under
 it is still the one that was read.
 
-Only the request synchronizer, ``ack_level`` and the three window control
-flops of ``cvo_registers`` run on ``clk`` itself. Every other register of the
+Only the request synchronizer, ``ack_level``, the three window control
+flops and, from release 2.1, ``drop_seen`` of ``cvo_registers`` run on
+``clk`` itself. Drops come between frames, while ``gated_clk`` is closed,
+so ``drop_seen`` cannot go on the gated branch. It takes ``drop`` at every
+edge and is otherwise held unless the access is a write to ``DROPPED``, so
+a drop in the cycle of that write leaves it set. Every other register of the
 unit changes only on an access, a frame start or a frame end, and a frame
 ends while it still runs, so it runs on ``gated_clk``, which the top gates
 with the unit's own ``gate_enable``.
@@ -206,6 +220,9 @@ open.
    * - ``window_capture``
      - out
      - high in the cycle after the issue cycle, for the memory read gate
+   * - ``drop``
+     - in
+     - the input unit's drop pulse, for ``STATUS`` bit 4, from release 2.1
 
 Writes to ``HYPOTHESES``, ``MIN_INLIERS`` and ``SEED`` are clamped as they are
 written, so the staging set, its reads and the working set hold only legal
