@@ -385,11 +385,10 @@ in one field of ``DROPPED``.
 
 A drop adds 1 to its field at the edge that ends the drop's cycle, so a
 read performed in that cycle returns the count without it, and a read in any
-later cycle includes it. A field that holds 0xFFFF stays at 0xFFFF. Each
-field counts at most one drop a cycle, because an odometry record can be
-older only while the odometry buffer is full and malformed only while it is
-not. A track frame drop and a malformed odometry record can come in one
-cycle, and then both fields count.
+later cycle includes it. A field that holds 0xFFFF stays at 0xFFFF. At
+most one drop comes in a cycle. Either drop of a pairing needs a whole
+odometry record in the buffer, and then ``odo_ready`` is low, so no beat
+can be accepted and no record can be malformed in that cycle.
 
 ``STATUS`` bit 4 (drop seen) is set at the edge that ends the cycle of any
 drop of the three kinds, also of a drop that finds its field at 0xFFFF. It
@@ -559,8 +558,6 @@ Its outcome in each case is:
    * - a drop that finds its field at 0xFFFF
      - the field stays at 0xFFFF and bit 4 is set, also in the cycle of a
        write
-   * - a track frame drop and a malformed odometry record in one cycle
-     - each field counts one, and bit 4 is set
    * - a read of ``DROPPED`` or ``STATUS`` performed in the cycle of a drop
      - returns the fields and bit 4 without that drop
    * - a drop in the cycle in which a core reset is asserted

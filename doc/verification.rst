@@ -301,6 +301,36 @@ whose port and synchronizers are unchanged, with a temporary probe outside
 the repository: it gave the access cycle exactly for every access from a
 quiet port.
 
+Drop counters
+^^^^^^^^^^^^^
+
+Release 2.1 makes the fields of ``DROPPED`` stop at 0xFFFF and adds
+``STATUS`` bit 4, which a drop sets and a write to ``DROPPED`` clears
+(interface specification, section Drop counters). The ``drops`` run places
+each kind of drop at a chosen core cycle against a register access. A
+one-beat odometry record is a drop in the cycle in which it is accepted, and
+an older track frame or odometry record is one in the cycle after its last
+beat, when the input unit compares the two frame numbers. The access cycle
+is derived as for the window reads, from a quiet port. For example, a
+``STATUS`` read whose access cycle is the drop's cycle must return bit 4
+clear, and one a cycle later must return it set. A write to ``DROPPED`` in
+the same cycle as the drop must leave the bit set, since the drop comes
+after the write. The reads of ``DROPPED`` at the same two offsets show that
+the derived access cycle is exact, because the field changes at that edge.
+
+The drop-seen flop sits on an ungated leaf of the port registers' clock
+branch in the layout, next to the odometry state registers (design review,
+R12). An assertion in the testbench, ``drop_seen_clock``, shows on the RTL
+that the flop's clock rises at every core edge that counts a drop or
+performs a ``DROPPED`` write. It samples the register unit's ``clk`` while
+``clk`` is high after each such edge, so a flop on a gated branch, such as the
+register unit's own, fails it on the first drop between accesses and frames.
+The assertion names the RTL's hierarchy, which a netlist does not keep and
+which sign-off's bench rules do not allow, so it is built only when
+``CVO_RTL_HIERARCHY`` is defined. ``make simulate`` defines it, and sign-off's
+runs on the RTL and on netlists leave it out. The ``drops`` run prints how
+many edges the assertion checked and fails if it checked none.
+
 Runs
 ----
 
@@ -325,7 +355,8 @@ those of the design review table.
        the ``wide`` frames.
      - 4, 8
    * - ``+test=registers``
-     - Reset value of every register, writes of all ones and patterns,
+     - Reset value of every register (``ID`` 0x4356_4F02 from release
+       2.1), writes of all ones and patterns,
        clamping of ``HYPOTHESES``, ``MIN_INLIERS`` and ``SEED``, two writes
        to one address, writes to read-only registers, to ``WINDOW`` (which
        reads 0 before any final pass) and to unknown addresses (0x0100,
@@ -340,6 +371,8 @@ those of the design review table.
      - The ``pairing`` frames with both streams running freely. The frames
        without a partner and the malformed records must be dropped, and
        ``DROPPED`` must read one track frame and three odometry records.
+       From release 2.1 ``STATUS`` bit 4 must then be set, and a write to
+       ``DROPPED`` must clear it and leave both fields.
      - 6
    * - ``+test=ranges``
      - The ``ranges`` frames back to back.
@@ -414,6 +447,39 @@ those of the design review table.
        ``reg_ack``: whenever ``reg_ack`` is high, ``reg_rdata`` must be the
        word.
      - R4, R5
+   * - ``+test=drops``
+     - Release 2.1. ``ID`` reads 0x4356_4F02, and a write to ``DROPPED``
+       with bit 4 clear changes nothing. A one-beat and a four-beat odometry
+       record each set bit 4 and count in the odometry field, and writes of
+       0, 0xA5A5_5A5A and all ones clear the bit and leave the fields.
+       Writes to the 16 addresses one bit away from 0x002C (``FOCAL`` and
+       ``SEED`` with the values they hold) and a read of ``DROPPED`` leave
+       the bit set. For each kind of drop (one-beat
+       record, track frame older than a held odometry record, odometry
+       record older than frame 0), reads of ``STATUS`` and ``DROPPED`` with
+       the drop in their access cycle and in the cycle before, and writes to
+       ``DROPPED`` with the drop in the cycle before, the same cycle and the
+       cycle after. Frame 0 then pairs and runs, and frame 1 runs with drops
+       and a clear during it. Three housekeeping resets cut ``STATUS`` reads
+       while one-beat records arrive: the read raised in the first cycle
+       after each release must find bit 4 set and the odometry field still
+       counting, and the field must count every record. A ``DROPPED`` write
+       is cut at the three points of ``reset_hk``, and must be performed in
+       the last. The odometry field is filled with 65,535 one-beat records
+       at one a cycle and the track field with 65,535 older track frames at
+       one every two cycles, each read at 0x7FFF, 0x8000, 0xFFFE and 0xFFFF.
+       Further drops of every kind must leave 0xFFFF and set the bit, also in
+       the cycle of a ``DROPPED`` write, and frame 2 runs with both fields
+       full. A core reset while one-beat records arrive every cycle and frame
+       3 is half sent clears both fields and the bit, and after the release
+       the first one-beat record and the rest of frame 3 are discarded, not
+       dropped. A read raised during a core reset and one raised in the first
+       cycle after the release read 0. One-beat records from the first cycle
+       after a release count from the second. A ``DROPPED`` write held
+       through a core reset, with drops before and after its access, leaves
+       the bit set and the field counting every drop. Frames 4 and 5 run
+       after a new configuration.
+     - R12
 
 Figures
 -------
@@ -526,6 +592,12 @@ performed at once. A core reset during a waiting read makes it complete after
 the release, and ``WINDOW`` counts from the reset. In release 1.1 the run
 made 784 window reads and checked 5,974 refinement words, with no error.
 
+From release 2.1 the unit bench connects the input unit's drop output to
+the register unit. The last segment sends a one-beat odometry record after
+the last core reset, and the register tests begin by reading ``STATUS`` bit 4,
+which must then be set, and clearing it with a write to ``DROPPED``. With this
+the run made 86,170 checks with no error.
+
 The bench then takes the pass count through its wrap at 65,536 with final
 passes of one cycle, as Input, register port and results describes in its
 section Unit testbench. ``WINDOW`` must read 32,767, 32,768 and 65,535
@@ -597,6 +669,55 @@ variants were copies outside the repository.
      - both cases ``BENCH FAIL residual macro read 2731 times for 24
        requests``, with every result word right
 
+The checks of release 2.1 were run on the release 2.0 RTL, and on copies of
+a stand-in 2.1 RTL, each with one fault. We wrote the stand-in outside the
+repository to try the bench before the design's RTL was ready, and it passed
+every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``registers``, ``pairing`` and ``drops``
+     - the release 2.0 RTL
+     - ``register 0x0000 reset value: read 0x43564f01, expected
+       0x43564f02``, and for ``pairing`` ``register 0x0004 after the drops of
+       the case: read 0x00000008, expected 0x00000018``
+   * - ``drops``, priority
+     - the clear of bit 4 taking precedence over a drop in its cycle
+     - fails at the write in the cycle of a one-beat record
+   * - ``drops``, saturation
+     - either field wrapping, and the odometry field stopping at 0xFFFE
+     - fails at the read after a drop into the full field, or at 0xFFFF
+   * - ``drops``, set terms
+     - each kind of drop left out of the set term, and drops into a full
+       field left out
+     - fails at the first drop of that kind, or into the full field
+   * - ``drops``, clear term
+     - the clear taken on a read of ``DROPPED``, and on a write to any
+       address with the low byte 0x2C
+     - fails at the first read of ``STATUS`` after the wrong access
+   * - ``drops``, clear term
+     - the mutant that survived sign-off's draw on the 2.1 RTL, bit 4 of the
+       address stuck at 0 in the ``DROPPED`` decode, so that a write to
+       0x003C clears the bit
+     - caught once the run wrote every address one bit away from 0x002C
+   * - ``drops``, reset
+     - bit 4 without a reset
+     - fails at the first ``STATUS`` read, unknown in the simulator's four
+       states
+   * - ``drops``, flop on a gated clock
+     - bit 4 clocked by the register unit's gated clock
+     - fails at the first ``STATUS`` read after an idle drop
+   * - ``drop_seen_clock`` (``make drop-clock-selftest``, in the ECO's copy)
+     - ``tests/cases/checks/drop_seen_gated_clock.patch``, which gates the
+       register unit's clock off between accesses and frames while the port
+       still works
+     - ``the drop-seen flop's clock did not run at an edge that counts a drop
+       or a DROPPED write`` at the first idle drop
+
 The bad input ``xprop_unreset_valid.v`` still fails with ``res_valid``
 unknown. ``make checks-selftest`` runs both four-state bad inputs.
 
@@ -658,6 +779,10 @@ The testbench cannot place a register access at a chosen core cycle across
 the crossing, so the case of a staging write in the same cycle as a frame
 start that copies is not aimed at. Both resets at once are applied only at
 power-up. Scan is not exercised here.
+
+A drop in the very cycle in which a core reset is asserted is not aimed
+at. The drop-seen clock
+assertion runs only in ``make simulate``, not in sign-off's runs.
 
 The wrap of the ``WINDOW`` pass count at 65,536 is reached only in the unit
 bench, with final passes of one cycle. A window read
