@@ -93,6 +93,18 @@ checks-selftest: sram
 	$(call expect_failure,$(BREAKDOWN_SPLIT) --data-only $(CHECK_CASES)/power_split_bad.txt,$(SELFTEST_DIR)/power_split_bad.out,16.3% apart)
 	$(call expect_failure,python3 scripts/check_pending.py $(CHECK_CASES)/pending_no_text.txt,$(SELFTEST_DIR)/pending.out,row limit-cells gives no reason)
 
+# The bench's drop-seen clock assertion on a copy of the RTL whose register
+# unit is clocked only in accesses and frames. It needs the bench and RTL of
+# release 2.1, so it runs in the ECO's patched copy of the sources.
+DROP_CLOCK_DIR = $(SELFTEST_DIR)/drop_seen_clock
+
+drop-clock-selftest: sram
+	rm -rf $(DROP_CLOCK_DIR)
+	mkdir -p $(DROP_CLOCK_DIR)
+	cp -r rtl $(DROP_CLOCK_DIR)/rtl
+	patch -p1 -s -d $(DROP_CLOCK_DIR) < $(CHECK_CASES)/drop_seen_gated_clock.patch
+	$(call expect_failure,$(call sim_bench,$(addprefix $(DROP_CLOCK_DIR)/,$(RTL_FILES)),+test=drops),$(DROP_CLOCK_DIR)/run.log,clock did not run at an edge that counts a drop)
+
 checks: check-xprop check-scan check-idle-power check-pending
 
-.PHONY: check-xprop check-scan check-idle-power power-breakdown check-pending checks-selftest checks
+.PHONY: check-xprop check-scan check-idle-power power-breakdown check-pending checks-selftest drop-clock-selftest checks

@@ -79,12 +79,17 @@ layout_equivalence = rm -rf $(3) && mkdir -p $(3)/in \
 pnr_run = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 
 # simulation of the design's bench
+# The RTL's hierarchy is there to be named, so the bench's checks on it are built.
 SIM_PLUSARGS ?= +test=workload
+SIM_DEFINES := -DCVO_RTL_HIERARCHY
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# $(call sim_bench,RTL,PLUSARGS): the design's bench on the RTL files given
+sim_bench = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(1) $(BENCH_FILES) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix -v ,$(CELL_MODELS)) --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed 1 $(SIM_DEFINES) $(2)
 
 simulate: sram
 	mkdir -p $(BUILD)/sim
-	$(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix -v ,$(CELL_MODELS)) --top $(BENCH_TOP) --threads $(SIM_THREADS) --seed 1 $(SIM_PLUSARGS) > $(BUILD)/sim/run.log 2>&1; status=$$?; tail -5 $(BUILD)/sim/run.log; exit $$status
+	$(call sim_bench,$(RTL_FILES),$(SIM_PLUSARGS)) > $(BUILD)/sim/run.log 2>&1; status=$$?; tail -5 $(BUILD)/sim/run.log; exit $$status
 
 tool-versions:
 	@$(SYNTH_TOOL) --version
