@@ -22,6 +22,7 @@ SRAM_DIR := $(BUILD)/kit/sram
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
@@ -45,6 +46,9 @@ all: gds
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco_metal_map.mk
+include flow/eco_metal.mk
+include flow/eco_metal_route.mk
 include tools/checks.mk
 
 # kit set-up
@@ -235,11 +239,73 @@ SIGNOFF_FLAGS ?=
 RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-check edge-check spare-check \
   views abstract-check supply-drop flow-drop eco-unchanged
 
+# After release 2.0 and its checks, the metal-only ECO of release 2.1 is
+# built on that layout and signed off, and the same checks run on its
+# layout. Without the ECO's layout neither its sign-off nor its checks can
+# run, so both are skipped and the target fails.
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	if $(MAKE) eco-metal; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || { echo "$(ECO_SIGNOFF_CONFIG): FAIL"; status=1; }; \
+	  $(MAKE) eco-metal-checks || status=1; \
+	else \
+	  echo "eco-metal: FAIL, so neither $(ECO_SIGNOFF_CONFIG) nor eco-metal-checks ran"; status=1; \
+	fi; exit $$status
+
+# Checks of the metal-only ECO's layout, each run even when one before it
+# fails. The layout stages of flow/eco_metal.mk leave their results in
+# ECO_METAL_DIR. The four-state and idle power checks run in the patched
+# copy, with its RTL, synthesis and bench, on the ECO's netlist. The views
+# are written from the ECO's layout into a folder of their own.
+ECO_METAL_DIR := $(BUILD)/pnr/metal
+ECO_METAL_DEF := $(ECO_METAL_DIR)/4_final.def
+ECO_METAL_NETLIST := $(ECO_METAL_DIR)/4_final.v
+ECO_METAL_SPEF ?= $(ECO_METAL_DIR)/4_final.spef
+ECO_METAL_GDS := $(ECO_METAL_DIR)/$(TOP).gds
+ECO_METAL_USED := $(ECO_METAL_DIR)/spares_used.txt
+ECO_METAL_CHAINS := $(ECO_METAL_DIR)/scan_chains.txt
+ECO_VIEWS_DIR := $(BUILD)/views_eco
+ECO_METAL_CHECKS := eco-metal-scan eco-metal-xprop eco-metal-idle-power eco-metal-no-512x64 eco-metal-flow-check \
+  eco-metal-edge eco-metal-spares eco-metal-floorplan eco-metal-views eco-metal-abstract
+
+eco-metal-checks:
+	status=0; for check in $(ECO_METAL_CHECKS); do \
+	  $(MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
+
+eco-metal-scan: $(ECO_METAL_NETLIST) $(ECO_METAL_CHAINS) $(ECO_METAL_USED)
+	$(MAKE) check-scan CHECK_FINAL_NETLIST=$(ECO_METAL_NETLIST) CHECK_STITCH_REPORT=$(ECO_METAL_CHAINS) \
+	  SPARES_USED=$(ECO_METAL_USED) CHECK_START_REPORT=$(PNR_DIR)/scan_chains.txt
+
+eco-metal-xprop: $(ECO_METAL_NETLIST) $(ECO_NETLIST)
+	$(ECO_MAKE) check-xprop CHECK_FINAL_NETLIST=$(abspath $(ECO_METAL_NETLIST))
+
+eco-metal-idle-power: $(ECO_METAL_NETLIST) $(ECO_METAL_SPEF) $(ECO_DESIGN)
+	$(ECO_MAKE) check-idle-power CHECK_FINAL_NETLIST=$(abspath $(ECO_METAL_NETLIST)) CHECK_SPEF=$(abspath $(ECO_METAL_SPEF))
+
+eco-metal-no-512x64: $(ECO_METAL_GDS) $(ECO_NETLIST) | sram
+	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(ECO_NETLIST) $(wildcard $(ECO_METAL_DIR)/*.def $(ECO_METAL_DIR)/*.v) $(ECO_METAL_GDS)
+
+eco-metal-flow-check: $(ECO_METAL_NETLIST)
+	python3 scripts/check_flow_result.py $(ECO_METAL_DIR)/3_route.metrics $(ECO_METAL_DIR)/4_final.metrics --netlist $(ECO_METAL_NETLIST)
+
+eco-metal-edge: $(ECO_METAL_DEF)
+	$(MAKE) edge-check EDGE_DEF=$(ECO_METAL_DEF)
+
+eco-metal-spares: $(ECO_METAL_DEF) $(ECO_METAL_USED)
+	$(MAKE) spare-check SPARE_DEF=$(ECO_METAL_DEF) SPARES_USED=$(ECO_METAL_USED) SPARE_START=$(FINAL_DEF)
+
+eco-metal-floorplan: $(ECO_METAL_DEF) $(ECO_METAL_USED)
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(ECO_METAL_DEF) SPARES_USED=$(ECO_METAL_USED)
+
+eco-metal-views: $(ECO_METAL_DEF) $(ECO_METAL_GDS)
+	$(MAKE) views VIEWS_DEF=$(ECO_METAL_DEF) VIEWS_GDS=$(ECO_METAL_GDS) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-metal-abstract: $(ECO_METAL_DEF)
+	$(MAKE) abstract-check VIEWS_DEF=$(ECO_METAL_DEF) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 size-check: $(SYN_NETLIST)
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(SYN_NETLIST)
@@ -312,11 +378,21 @@ check: sram
 	python3 scripts/check_spares.py $(SPARE_CASES)/spare_groups_bad.def > $(BUILD)/spare_groups_case.log; status=$$?; cat $(BUILD)/spare_groups_case.log; test $$status -eq 1 \
 	  && grep -q 'FAIL group 0,1: incomplete' $(BUILD)/spare_groups_case.log && grep -q 'FAIL group 1,0: .* which is free' $(BUILD)/spare_groups_case.log \
 	  && grep -q 'FAIL reach: logic_3' $(BUILD)/spare_groups_case.log && grep -q 'FAIL ties: tie_low_0_0_0_net has 9 loads' $(BUILD)/spare_groups_case.log
+	python3 scripts/check_spares.py $(SPARE_CASES)/spare_used.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def
+	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used_far_tie.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def,$(BUILD)/spare_used_far_tie_case.log,FAIL ties: tie_low_0_0_0_net reaches a load 113.9 um)
+	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_good.def --used $(SPARE_CASES)/spare_used.txt,$(BUILD)/spare_used_tied_case.log,FAIL pins: spare_0_0_nand2_1_0: listed as used$(abstract_comma) but its output Y is open)
+	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used_stray.def --used $(SPARE_CASES)/spare_used.txt,$(BUILD)/spare_used_stray_case.log,FAIL pins: spare_0_0_inv_1_0: input A is on odo_a)
+	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used.def --used $(SPARE_CASES)/spare_used_unreadable.txt,$(BUILD)/spare_used_unreadable_case.log,line 3: expected a spare instance and its kind)
+	python3 scripts/check_floorplan.py $(SPARE_CASES)/spare_used_stray.def --used $(SPARE_CASES)/spare_used.txt > $(BUILD)/spare_floorplan_used_case.log; status=$$?; grep spare $(BUILD)/spare_floorplan_used_case.log; test $$status -eq 1 \
+	  && grep -q 'FAIL spare: spare_0_0_inv_1_0: input A is on odo_a' $(BUILD)/spare_floorplan_used_case.log && ! grep -q 'FAIL spare: spare_0_0_nand2_1_0' $(BUILD)/spare_floorplan_used_case.log
+	python3 scripts/check_floorplan.py $(SPARE_CASES)/spare_good.def --used $(SPARE_CASES)/spare_used.txt > $(BUILD)/spare_floorplan_tied_case.log; status=$$?; grep spare $(BUILD)/spare_floorplan_tied_case.log; test $$status -eq 1 \
+	  && grep -q 'FAIL spare: spare_0_0_sdfrbpq_1_0: listed as used, but its output Q is open' $(BUILD)/spare_floorplan_tied_case.log
 	python3 model/test_model.py
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_route.metrics $(FLOW_CASES)/bad_final.metrics; test $$? -eq 1
 	python3 scripts/check_flow_result.py --netlist $(FLOW_CASES)/final_with_assign.v > $(BUILD)/assign_case.log; status=$$?; cat $(BUILD)/assign_case.log; test $$status -eq 1 && grep -q 'assign statements' $(BUILD)/assign_case.log
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_slew.metrics > $(BUILD)/slew_case.log; status=$$?; cat $(BUILD)/slew_case.log; test $$status -eq 1 && grep -q 'FAIL max_slew_headroom' $(BUILD)/slew_case.log
 	signoff validate $(SIGNOFF_CONFIG)
+	signoff validate $(ECO_SIGNOFF_CONFIG)
 
 # the flow's last figures: router violations, unrouted nets and negative
 # slack fail unless tb/pending lists them, and so does an assign in the
@@ -324,8 +400,14 @@ check: sram
 flow-check: $(FINAL_DEF)
 	python3 scripts/check_flow_result.py $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics $(PNR_DIR)/6_4_size.metrics $(PNR_DIR)/7_final.metrics --netlist $(FINAL_NETLIST)
 
-floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+# FLOORPLAN_DEF names another layout, and SPARES_USED the list of used
+# spares of a metal-only ECO's layout
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+SPARES_USED ?=
+spares_used_option = $(if $(SPARES_USED),--used $(SPARES_USED))
+
+floorplan-check: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(spares_used_option)
 
 # The block's edge against release 1.1's: outline, row origin, ports with
 # their shapes, places and order along each side, and macro places. EDGE_DEF
@@ -336,11 +418,14 @@ EDGE_SUMMARY := flow/edge_release_1.1.txt
 edge-check: $(EDGE_DEF)
 	python3 scripts/check_edge.py $(EDGE_DEF) $(EDGE_SUMMARY)
 
-# spare groups and shared tie cells; SPARE_DEF=$(FINAL_DEF) takes the routed block
+# spare groups and shared tie cells; SPARE_DEF=$(FINAL_DEF) takes the routed
+# block, and SPARE_START names the layout that a metal-only ECO started from
 SPARE_DEF ?= $(PLACED_DEF)
+SPARE_START ?=
 
 spare-check: $(SPARE_DEF)
-	python3 scripts/check_spares.py $(SPARE_DEF) --report $(basename $(SPARE_DEF))_spares.txt
+	python3 scripts/check_spares.py $(SPARE_DEF) --report $(basename $(SPARE_DEF))_spares.txt $(spares_used_option) \
+	  $(if $(SPARE_START),--start $(SPARE_START))
 
 no-512x64: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
@@ -354,4 +439,4 @@ print-%:
 
 FORCE:
 
-.PHONY: clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: eco-metal-checks $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE

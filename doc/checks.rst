@@ -54,8 +54,9 @@ of ``tests/cases/eco``, several of which hold spare cells.
 
 The checks of the layout, its edge and its views have their rules in the
 Makefile. Release checks below lists every check that ``make signoff`` runs
-after sign-off. The sections after it describe the checks that no other
-document describes.
+after sign-off, and Checks of the metal-only ECO the same checks on the
+layout of release 2.1. The sections after them describe the checks that no
+other document describes.
 
 Every check fails when it cannot run. A missing file, a simulator or timer
 that crashes or ends with a non-zero status, a run that stops before the
@@ -146,18 +147,204 @@ target fails when sign-off or any check fails. The list is
      - a missing activity file and ``tests/cases/flow/activity_few_pins.saif``,
        ``make flow-drop-selftest``
    * - ``eco-unchanged``
-     - the functional-ECO stage with no patch adds, removes, resizes and
-       moves nothing (Functional ECO on the routed block, section No
-       change)
+     - the functional-ECO stage, run with no patch in folders of its own
+       whatever ``eco/`` holds, adds, removes, resizes and moves nothing
+       (Functional ECO on the routed block, section No change)
      - ``tests/cases/eco/unchanged_removed.metrics`` and
        ``unchanged_moved.def``, ``make eco-selftest``
+   * - ``eco-metal-route``
+     - the metal-only ECO's DEF differs from the release's only in the
+       changed nets and the neighbours moved to reach their pins, and keeps
+       the release's cells, pins and supply wiring (Metal-only ECO: routing,
+       final views and masks, section Checks of the routed database)
+     - ``tests/cases/metal/eco_neighbour.def``, ``eco_moved.def`` and
+       ``eco_grid.def``, ``make eco-metal-route-selftest``
+   * - ``eco-metal-masks``
+     - only Metal1 to Metal5 and Via1 to Via4 differ between the release's
+       GDS and the metal-only ECO's (the same note, section Masks)
+     - the GatPoly and TopMetal1 cases of ``tests/cases/masks/make_masks.py``,
+       ``make masks-selftest``
 
 ``flow-drop`` reads the busy window's activity that ``check-idle-power``
 leaves, and ``supply-drop`` the activity of sign-off's workload run, so both
 depend on the steps before them. ``power-breakdown`` is not a release check.
 It serves the choice of power changes. CI runs ``make check``, ``make
-checks-selftest``, ``make abstract-selftest`` and ``make eco-selftest``, but
-not ``make flow-drop-selftest``.
+checks-selftest``, ``make abstract-selftest``, ``make eco-selftest``, ``make
+eco-metal-route-selftest`` and ``make masks-selftest``, but not ``make
+flow-drop-selftest``.
+
+After these checks ``make signoff`` builds the metal-only ECO of release
+2.1 on the same layout (``make eco-metal``), signs it off with
+``signoff/cherbourg_vo_eco.toml`` and runs ``make eco-metal-checks``. Release
+2.0's part is unchanged. When the ECO's layout cannot be built, its sign-off
+and checks are not run, the target says so, and it fails. It fails as well
+when either sign-off or any check fails.
+
+Checks of the metal-only ECO
+----------------------------
+
+The metal-only ECO leaves its layout in ``build/pnr/metal``: ``4_final.def``,
+``4_final.v`` with its parasitics ``4_final.spef``, the GDS, the stitch
+report ``scan_chains.txt`` and the list of used spares ``spares_used.txt``.
+``make eco-metal-checks`` runs the release checks on that layout in the
+order below, each even when one before it has failed (``ECO_METAL_CHECKS``
+in the Makefile). A missing result fails the check that needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - passes when
+   * - ``eco-metal-scan``
+     - ``check-scan`` on ``4_final.v`` with its stitch report, the used
+       spares and release 2.0's stitch report
+     - every chain shifts as traced, the used spares are connected and the
+       unused ones tied, and each chain holds 2.0's flops plus one for each
+       used spare flop on it (chain 0 goes from 1,095 to 1,096)
+   * - ``eco-metal-xprop``
+     - ``check-xprop`` in the patched copy, so on its RTL and synthesized
+       netlist, and on ``4_final.v``
+     - no control output is unknown in any of the three
+   * - ``eco-metal-idle-power``
+     - ``check-idle-power`` in the patched copy, with its bench, on
+       ``4_final.v`` and ``ECO_METAL_SPEF`` (by default ``4_final.spef``)
+     - idle is at most 15% of busy
+   * - ``eco-metal-no-512x64``
+     - ``check_no_512x64.py`` on the kit's views, the copy's synthesis and
+       the folder's DEFs, netlists and GDS
+     - none holds the 512x64 SRAM
+   * - ``eco-metal-flow-check``
+     - ``check_flow_result.py`` on ``3_route.metrics``, ``4_final.metrics``
+       and ``4_final.v``
+     - as ``flow-check``: no router violation, no unrouted net, no negative
+       slack, slew headroom and no assign
+   * - ``eco-metal-edge``
+     - ``edge-check`` with ``EDGE_DEF`` the ECO's DEF
+     - the edge is release 1.1's
+   * - ``eco-metal-spares``
+     - ``spare-check`` on the ECO's DEF with the used spares and release
+       2.0's final DEF as the start
+     - as ``spare-check``, with only the unused spares held to their ties
+       and only the tie nets that the ECO changed held to the tie limits
+   * - ``eco-metal-floorplan``
+     - ``floorplan-check`` with ``FLOORPLAN_DEF`` the ECO's DEF and the used
+       spares
+     - as ``floorplan-check``, and the used spare flop is on a chain
+   * - ``eco-metal-views``
+     - ``views`` from the ECO's DEF and GDS into ``build/views_eco``
+     - every view is written
+   * - ``eco-metal-abstract``
+     - ``abstract-check`` on those views
+     - as ``abstract-check``, the clock arrival against release 1.1's
+       included
+
+The four-state and idle power checks run in the patched copy
+(``build/eco/src``) because the bench there is the one that the ECO's
+netlist must pass. The head's bench still expects the 2.0 ``ID``.
+
+When ``eco/`` holds a patch, CI builds the ECO's layout up to
+``4_final.def`` and runs ``eco-metal-flow-check``, ``eco-metal-scan``, the
+equivalence of ``4_final.v`` with the patched copy's synthesis (``make
+eco-equivalence ECO_CHECK_NETLIST=build/pnr/metal/4_final.v``) and the
+ECO's configuration with ``--only lock,design,bench``. These take the place
+of the no-change run's flow, scan and equivalence steps, which CI runs only
+while ``eco/`` is empty. ``make eco-unchanged`` and ``make eco-selftest``
+run in either case.
+
+Used spares
+^^^^^^^^^^^
+
+The list of used spares has one line for each spare that the ECO
+connected: the instance, its kind and what it serves, for example::
+
+    spare_11_7_sdfrbpq_1_0 sg13g2_sdfrbpq_1 {flop u_registers.drop_seen}
+
+Blank lines and lines that begin with ``#`` are skipped. Further words,
+such as a distance, are kept as part of what the spare serves. A line that
+does not begin with a spare instance and a spare kind, or a spare listed
+twice, fails the check that reads the list.
+
+``check_scan.py``, ``check_floorplan.py`` and ``check_spares.py`` take the
+list with ``--used FILE`` (``SPARES_USED=FILE`` on their make targets).
+Without it they behave as for release 2.0. With it, only the unused spares
+are held to their ties, and each used spare must
+
+* be a spare cell of the layout, of the listed kind,
+* drive a net from its output,
+* have at least one input off the tie nets, and for the flop the clock pin.
+
+In the scan and floorplan checks a used spare flop is a scan flop like any
+other, so it must stand on a chain, in the clock domain of that chain, with
+its scan enable from ``scan_en``. The scan check prints the flop's place in
+its chain. With ``--start-report FILE`` (``CHECK_START_REPORT``), it also
+compares each chain's length with the start layout's stitch report, plus
+one for each used spare flop on that chain. The spare check counts the used
+spares by kind and the unused ones, writes a line for each used spare into
+its report, and accepts a tie cell that drives nothing once the ECO has
+used all of its loads, since no cell may be removed. It counts those tie
+cells too.
+
+The spare check also takes ``--start DEF`` (``SPARE_START``), the layout
+that the ECO started from. A tie net whose loads are those of the start is
+then reported with its figures but not failed, because a metal-only ECO
+moves no cell and cannot mend it. Every tie net that the ECO changed, by a
+used spare that left it or by an input that the ECO tied to it, must meet
+the limits (8 loads, 40 um to a load, 80 um by half perimeter). This matters
+on the 2.0 layout, whose final DEF fails the tie limits on one net
+although its placed DEF, on which ``spare-check`` runs for release 2.0,
+passes::
+
+    ties: over a limit as in the start layout, tie_high_2288_net reaches a load 42.3 um from its tie cell
+    ties: over a limit as in the start layout, tie_high_2288_net is 82.7 um long by half perimeter, over 80 um
+
+After placement ``u_refine.u_solver.issue_b[6]`` moved by 24.6 um and
+``issue_b[3]`` was downsized, so the net grew from 36.4 um and 72.6 um.
+
+Runs on a stand-in
+^^^^^^^^^^^^^^^^^^
+
+The ECO's own layout stages did not exist when these checks were written,
+so on 2026-12-23 they ran on a stand-in made by hand in the build folder
+from release 2.0's final database. It connects ``spare_11_7_sdfrbpq_1_0``
+to ``clknet_leaf_47_clk``, the odometry state registers' leaf, and between
+two flops of chain 0, with its data from ``spare_11_7_nand2_1_0``. The
+router's incremental route took the 11 changed nets with no violation. Its
+stitch report has chain 0 one flop longer and its list names both spares.
+Its metrics files are copies of release 2.0's, so the flow-result row shows
+only that the check reads them. A one-line bench patch stood in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result on the stand-in
+     - time at 8 threads
+   * - ``eco-metal-scan``
+     - pass, chain 0 of 1,096 flops with the used flop as its 1,019th, 2
+       used spares connected and 1,692 unused ones tied
+     - 9 s
+   * - ``eco-metal-xprop``
+     - pass on the copy's RTL and synthesis and on ``4_final.v``
+     - 12 s
+   * - ``eco-metal-idle-power``
+     - pass, 4.3% (2.51 of 58.62 mW)
+     - 16 min
+   * - ``eco-metal-no-512x64``, ``eco-metal-flow-check``,
+       ``eco-metal-edge``
+     - pass
+     - 8 s together
+   * - ``eco-metal-spares``
+     - pass, with the tie net above reported as the start's. Without the
+       start layout it failed on that net.
+     - 25 s
+   * - ``eco-metal-floorplan``
+     - pass, core chains of 1,096 flops and the housekeeping chain of 57
+     - 12 s
+   * - ``eco-metal-views``, ``eco-metal-abstract``
+     - pass, arrival +12.0, -4.0 and -13.0 ps from release 1.1's at slow,
+       typical and fast
+     - 5 min
 
 Unknown control outputs
 -----------------------
@@ -551,6 +738,24 @@ seen to fail.
        clock buffer, a delay cell and an inverter pair on the chains, and
        one spare group with its pins tied
      - passes
+   * - scan, used spares
+     - ``scan_small_spare_used.v``, the good netlist with the spare flop
+       after the first flop of chain 0 and its data from a used NAND2, with
+       ``scan_small_chains_used.txt`` and ``scan_small_spares_used.txt``
+     - passes, chain 0 four flops long
+   * - scan, used spares
+     - ``scan_small_spare_stray.v``, the same with an unused inverter's
+       input on a chain net
+     - fails, ``spare_0_0_inv_1_1: input A is on chain0_flop2_q``
+   * - scan, used spares
+     - ``scan_small_good.v`` with the list of used spares, whose spares
+       are all still tied
+     - fails, the spare flop on no chain and both spares still tied
+   * - scan, start report
+     - ``scan_small_spare_used.v`` against a start report in which chain 0
+       is already four flops long
+     - fails, chain 0 holds four flops where the start's four and the used
+       flop make five
    * - idle power
      - ``power_idle_high.txt``, a timer report with idle at 32.4% of busy,
        judged without the runs (``--tables``)
@@ -601,6 +806,35 @@ status 1 and the expected reason.
    * - spare cells
      - ``spare_good.def``
      - passes
+   * - spare cells, used spares
+     - ``spare_used.def``, the good DEF with the flop and a NAND2 of group
+       0,0 connected, and ``spare_used.txt``
+     - passes, 2 used and 42 unused
+   * - spare cells, used spares
+     - ``spare_good.def`` with ``spare_used.txt``
+     - ``FAIL pins: spare_0_0_nand2_1_0: listed as used, but its output Y
+       is open``
+   * - spare cells, used spares
+     - ``spare_used_stray.def``, the used DEF with an unused inverter's
+       input on a signal net
+     - ``FAIL pins: spare_0_0_inv_1_0: input A is on odo_a``
+   * - spare cells, start layout
+     - ``spare_used_far_tie.def``, the used DEF with the input of a corner
+       cell on a tie net of group 0,0, against ``spare_good.def``
+     - ``FAIL ties: tie_low_0_0_0_net reaches a load 113.9 um``, while
+       ``spare_used.def`` against the same start passes
+   * - spare cells, used spares
+     - ``spare_used.def`` with ``spare_used_unreadable.txt``, whose last
+       line has no kind
+     - ``line 3: expected a spare instance and its kind``
+   * - floorplan, used spares
+     - ``spare_used_stray.def`` with ``spare_used.txt``
+     - ``FAIL spare: spare_0_0_inv_1_0: input A is on odo_a``, and nothing
+       on the used NAND2
+   * - floorplan, used spares
+     - ``spare_good.def`` with ``spare_used.txt``
+     - ``FAIL spare: spare_0_0_sdfrbpq_1_0: listed as used, but its output
+       Q is open``
    * - edge
      - ``tests/cases/floorplan/edge_pin_moved.def``
      - the moved pin, as Edge against release 1.1 shows
@@ -623,8 +857,10 @@ status 1 and the expected reason.
      - ``unchanged.metrics`` with the start DEF at both ends
      - passes
 
-The small scan netlists and their stitch report are written by
-``scripts/make_scan_cases.py``. The power limit also failed in a whole run,
+The small scan netlists, their stitch reports and list of used spares are
+written by ``scripts/make_scan_cases.py``, and the spare DEFs with their
+list by ``scripts/make_spare_cases.py``. ``spare_used_unreadable.txt`` is
+written by hand. The power limit also failed in a whole run,
 on the synthesized netlist below, and the scan check
 failed on a copy of the earlier final netlist with two chains crossed.
 

@@ -233,14 +233,23 @@ follow where ``check_antennas`` finds a net, up to three times.
 No change
 ---------
 
-With no patch in ``eco/`` the stage must leave the block as it found it.
-``make eco-unchanged`` runs ``scripts/check_eco_unchanged.py`` on the
-final stage's ``eco.metrics`` and on the components of the main layout's
-``7_final.def`` and the ECO's ``4_final.def``. It fails when a cell was
+With no patch the stage must leave the block as it found it. ``make
+eco-unchanged`` runs the stage with ``ECO_RUN=unchanged``, which takes no
+patch whatever ``eco/`` holds and works in folders of its own,
+``build/eco_unchanged`` for the cones and ``build/pnr/eco_unchanged`` for
+the layout. Its new netlist is the head's ``build/syn/cherbourg_vo.v``,
+because a copy without a patch holds the head's sources and is synthesized
+by the same script. The run therefore stands beside a patch in ``eco/``,
+such as the one of release 2.1, and leaves ``build/pnr/eco`` to it.
+
+The target then runs ``scripts/check_eco_unchanged.py`` on the final
+stage's ``eco.metrics`` and on the components of the main layout's
+``7_final.def`` and the run's ``4_final.def``. It fails when a cell was
 added, removed or resized, or when a placed cell, spare cells included,
 stands elsewhere or in another orientation. Fill is left out, because the
-last stage takes it out and puts it back. The target fails at once when
-``eco/`` holds a patch, since a change is then expected.
+last stage takes it out and puts it back. The other ECO targets take
+``ECO_RUN=unchanged`` as well, for example ``make eco-flow-check
+ECO_RUN=unchanged``, and then read the no-change run's folders.
 
 Checks
 ------
@@ -263,7 +272,8 @@ Checks
        check passes on equal layouts and fails on a removed and on a moved
        spare flop.
    * - ``make eco-unchanged``
-     - the no-change check above
+     - the stage with no patch in its own folders, and the no-change check
+       above
    * - ``make eco-flow-check``
      - the main flow's result check on the ECO's metrics and netlist
    * - ``make eco-check-scan``
@@ -316,6 +326,14 @@ failed on that list.
      - 372 logic cells and 55 flops added and 262 cells swept. The swept
        list, the frozen exceptions, the touched nets and the stitch report
        are byte for byte those of the 1.1 ECO.
+   * - release 2.0's routed database (final DEF SHA-256 de0f5751...),
+       ``make eco-unchanged THREADS=8`` with a one-line bench patch in
+       ``eco/``
+     - none, by ``ECO_RUN=unchanged``
+     - 0 endpoints changed, 1,694 spare cells left alone, nothing added,
+       removed, resized or moved among 126,349 placed cells, in 1 min 35 s.
+       Run again with the patch still there, the target found every stage
+       up to date and passed in 11 s.
 
 Before the sweep was started from the patch's nets, the first of these runs
 swept the 451 idle tie cells and ``make eco-unchanged`` failed with
@@ -334,3 +352,235 @@ release check (Cherbourg-VO project checks, section Release checks). The
 figures of the residual window patch itself (732 cells added, 262 removed,
 1,754 nets routed again) are in the run record Release 1.1: the residual
 window as a functional ECO.
+
+Metal-only mapping
+------------------
+
+Release 2.1 is made on the 2.0 routed database with the base layers frozen
+(the architecture, section Release 2.1), so its new logic must be built
+from the spare cells that 2.0 carries. The first step of the metal-only
+mode maps the changed cones onto the spare kinds and writes a logical
+patch. The layout stage then assigns each gate of that patch to a spare
+instance. ``make eco-metal-map`` runs ``scripts/eco_metal_map.py`` on the
+synthesized netlist of the patched sources and on the routed netlist
+``build/pnr/main/7_final.v``. It writes ``build/eco/metal_patch.txt``, the
+report ``build/eco/metal_map.txt`` and the patched layout netlist
+``build/eco/metal_patched.v``, which its final proof reads.
+``ECO_METAL_NEW`` names another synthesized netlist for a trial.
+
+Copying each changed cone, as the functional stage does, does not fit the
+spares. On the trial change below the cone tool copies 119 logic cells of
+any kind in the library, while a spare group holds ten gates of seven kinds
+and one flop. We therefore rectify the old logic at as few nets as we can
+and keep the rest of it.
+
+Rectification points
+~~~~~~~~~~~~~~~~~~~~
+
+The changed endpoints come from the functional stage's comparison (section
+Changed endpoints above). A candidate point is a net of the layout in the
+fan-in of an endpoint that is still wrong, with a set of its sinks: all of
+them, or only those whose fan-out reaches nothing but changed endpoints. A
+net and the copies that buffers make of it count as one net, so that a
+rebuffered enable is rectified as a whole. The fan-out of the sinks is
+simulated with the net forced to 0 and to 1. On each pattern the
+rectified value r' must make every endpoint of that fan-out equal to the
+new netlist's function, which for an unchanged endpoint is its old one. The
+candidate is valid when 0 or 1 does so on every pattern. r' is then known
+on a care set and free elsewhere.
+
+The points are chosen one at a time. A valid candidate scores the
+endpoints that it puts right, divided by the cost of its cheapest
+implementation plus a tenth for each sink and two for the point itself.
+One point for sixteen counter bits therefore wins over several cheaper
+points for a few bits each. Between equal scores the point with the
+smaller fan-out wins, because it leaves more of the old logic intact for
+later points to reuse.
+
+Implementations
+~~~~~~~~~~~~~~~
+
+r' is built over a pool of nets whose leaves all belong to the point's
+fan-out. The nets of that fan-out itself are left out, since they would
+close a loop, and the gates of earlier points are in the pool. A kind that
+a spare group holds twice (inverter, NAND2, NOR2) costs 1, and a kind that
+it holds once (AOI21, MUX2, XOR2, buffer) costs 1.5. The tool tries, in
+this order:
+
+- a constant (a tie net), a net of the pool, or its complement through one
+  inverter
+- one gate over pool nets, found by signatures masked to the care set
+- two gates: one gate with an inverter on its output or inputs, or a
+  2-input gate over a net and a one-gate implementation of its other input
+- an AND and OR decomposition over pool nets, mapped onto the kinds by
+  ABC. Each step of the decomposition takes the nets that the wanted value
+  implies and that rule out most of the remaining patterns.
+- the node of the new netlist that gives r' on the care set, cut at nodes
+  that ABC proves equal to pool nets, and mapped onto the kinds by ABC
+
+An inverter of an inverted signal is folded away, and every implementation
+is simulated against r' once more before it is used.
+
+Patterns
+~~~~~~~~
+
+The tool simulates 4,096 random patterns in eight slices, two at a
+density of ones of 1/2 and one each at 1/8, 7/8, 1/32, 31/32, 1/128 and
+127/128. Random patterns alone miss two cases that matter here. A read of
+``STATUS`` needs all sixteen address bits to match, together with a
+request and an open clock gate, and none of the random patterns gives one,
+so ``u_registers.rdata[4]`` looked unchanged. A full-field detect that
+leaves out one counter bit also passes every random pattern, since a
+counter one short of full with a drop in the same cycle is as rare. The
+tool therefore adds up to 6,144 patterns from ABC's SAT solver:
+
+- for each changed endpoint that fewer than 16 patterns tell apart from its
+  new function, a counterexample and its neighbours at a distance of one
+  leaf
+- for each set of changed endpoints with the same leaves, and for the new
+  register, one pattern for each leaf in which that leaf decides the value,
+  and the same pattern with the leaf flipped
+- for each endpoint that the final proof refutes, the counterexample and
+  its neighbours, after which the mapping starts again, up to five times
+
+The new register
+~~~~~~~~~~~~~~~~
+
+A register of the new netlist that the layout lacks becomes a ``flop``
+line. Its D input implements the register's next state, clock gates
+included, so the flop can take an ungated leaf of its clock. Its reset is
+the reset net of the ungated layout register on the same clock whose name
+shares most with it, where the two are the same function. For the drop-seen
+flag this is the reset of ``u_registers.ack_level``. Its Q is a new net,
+which the other points may read.
+
+Final proof
+~~~~~~~~~~~
+
+The patched layout netlist is written as Verilog, with the gates and the
+flop as new instances, and read back. Every changed endpoint and every
+endpoint in the fan-out of a rewired pin is compared with the new netlist,
+register by register with the new flop matched by name, and ABC proves
+the pairs as in the functional stage. An endpoint that is not proved equal,
+whether unequal or undecided, stops the tool with exit status 1 once the
+repeats are used up. The tool also stops on a change that no implementation
+over the allowed kinds computes, on a new register where no spare flop kind
+is allowed, and on more gates of a kind than the layout holds. Whether
+enough spares lie within reach of each gate is left to the layout stage,
+which knows their places.
+
+The patch
+~~~~~~~~~
+
+The patch is a text of Tcl lists, one a line, with names as the database
+spells them. ``#`` starts a comment line. A net is ``{old:NAME}`` for a
+net of the layout, ``{new:N}`` for a new net, or ``{tie:0}`` and
+``{tie:1}`` for a constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``net N``
+     - a new net
+   * - ``gate G KIND {PIN NET ...} {OUTPIN N}``
+     - a gate of a spare kind, its output on new net N
+   * - ``flop F REGISTER {D NET RESET_B NET} {Q N}``
+     - a new register, named as in the new netlist, for a spare flop
+   * - ``rewire {INSTANCE} PIN NET``
+     - an input pin of a layout cell moves to NET
+   * - ``free {INSTANCE}``
+     - a layout cell whose outputs drive nothing once the patch is in; the
+       layout stage ties its inputs
+
+Check
+~~~~~
+
+``make eco-metal-map-selftest`` runs the tool on the small netlists of
+``tests/cases/eco_metal``. The layout there holds a 4-bit counter that
+wraps, a read multiplexer over a 2-bit address and three spare groups. The
+new netlist's counter stops at full, a new flag is set by a drop and
+cleared by a write to address 0, bit 3 reads the flag at address 0, and
+the constant bits 0 and 1 of address 0 swap. The patch must equal
+``expected_patch.txt`` and its final proof must pass. The same case must
+then fail twice: with ``--kinds sg13g2_buf_2,sg13g2_sdfrbpq_1`` no
+implementation exists (``needs a cell kind that no spare has``), and
+without the flop kind the new register cannot be mapped.
+
+Runs
+~~~~
+
+These runs were made on 2026-12-23. ``make eco-metal-map-selftest``
+passed: the counter takes one point of four gates, the constant bit a
+rewire to an existing net with its old OR gate freed, and the flag four
+gates that reuse the old address decode. The case gives 10 gates, one flop
+and six rewired pins in all, and the same patch under four hash seeds.
+
+On the full block, ``eco/`` did not yet hold the release 2.1 patch. The run
+therefore used a trial change of ``cvo_input.sv``, ``cvo_registers.sv`` and
+the top, written only to drive the tool: saturating counters, a drop
+output from the input unit, the flag on ``clk`` with the core reset, set by
+a drop and cleared by a ``DROPPED`` write, ``STATUS`` bit 4 and ``ID``
+0x4356_4F02. It was synthesized with the release's script (105,649 cells).
+``make eco-metal-map ECO_METAL_NEW=...`` against the 2.0 layout netlist
+found the 35 changed endpoints and the new register that the change
+implies and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - sinks
+     - endpoints
+     - r'
+     - gates
+   * - the odometry counter's enable (``net22059``)
+     - 5
+     - 16
+     - the enable and not full, over three old terms that cover bits 0 to
+       12
+     - 7
+   * - the track counter's enable (``_039826_`` with its buffered copy)
+     - 6
+     - 16
+     - the enable and not full, over the old term of bits 0 to 10
+     - 7
+   * - a read term of ``rdata[1]``
+     - 1
+     - 1
+     - an existing address decode term
+     - 0
+   * - a read term of ``rdata[0]``
+     - 1
+     - 1
+     - tie high, which removes the ``ID`` term
+     - 0
+   * - a read term of ``rdata[4]``
+     - 1
+     - 1
+     - the old term, or the flag at the ``STATUS`` decode outside a window
+       load
+     - 3
+   * - the flag's D input
+     - 
+     - 
+     - a drop of either kind, or the flag outside a ``DROPPED`` write
+     - 5
+   * - the flag's reset
+     - 
+     - 
+     - ``net32068``, the reset of ``u_registers.ack_level``
+     - 0
+
+That is 22 gates (8 NAND2, 7 NOR2, 5 inverters and 2 AOI21), one spare
+flop, 14 rewired pins and 3 freed cells, against the 60 gates that the
+architecture expects. The final proof passed on all 37 endpoints at the
+first attempt. The run took 192 s: 17 s to read the netlists, 40 s to
+compare them, 40 s for the SAT patterns, and the rest for the points and
+the final proof. Before the
+SAT patterns were added, the same run stopped with ``rdata[4]`` alike on
+every pattern, and one with counterexamples alone needed three attempts
+and still left ``rdata[4]`` unproved. The layout stage has not yet applied
+this patch, so neither the spares' places nor the timing of the new paths
+is known.

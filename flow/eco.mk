@@ -8,8 +8,19 @@
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR := $(BUILD)/eco
+
+# Run with ECO_RUN=unchanged, the stage takes no patch whatever eco/ holds,
+# and works in folders of its own. The copy without a patch would be the
+# head's sources synthesized by the same script, so the head's synthesized
+# netlist stands in for the copy's.
+ifeq ($(ECO_RUN),unchanged)
+ECO_WORK_DIR := $(BUILD)/eco_unchanged
+ECO_PNR_DIR := $(BUILD)/pnr/eco_unchanged
+else
+ECO_WORK_DIR := $(ECO_DIR)
 ECO_PNR_DIR := $(BUILD)/pnr/eco
-ECO_PATCH_FILE := $(ECO_DIR)/patch.txt
+endif
+ECO_PATCH_FILE := $(ECO_WORK_DIR)/patch.txt
 ECO_START := $(PNR_DIR)/7_final.odb
 ECO_PLACED_DEF := $(ECO_PNR_DIR)/2_place.def
 ECO_ROUTE_RESULT := $(ECO_PNR_DIR)/3_route.odb
@@ -29,6 +40,11 @@ ECO_COPIED := Makefile design.json rtl tb model scripts tools flow constraints t
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_NETLIST := $(ECO_SRC)/build/syn/$(TOP).v
 ECO_MAKE = $(MAKE) -C $(ECO_SRC) THREADS=$(THREADS) SIM_THREADS=$(SIM_THREADS)
+ifeq ($(ECO_RUN),unchanged)
+ECO_NEW_NETLIST := $(SYN_NETLIST)
+else
+ECO_NEW_NETLIST := $(ECO_NETLIST)
+endif
 
 $(STAMP_DIR)/eco_src.hash: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_COPIED)
@@ -48,14 +64,14 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json FORCE
 # Changed endpoints and the patch that brings their logic into the layout
 ECO_LIBERTY := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 
-$(ECO_DIR)/cones.hash: FORCE | $(ECO_NETLIST) $(FINAL_NETLIST)
-	@$(STAMP) $@ $(SYN_NETLIST) $(ECO_NETLIST) $(FINAL_NETLIST) scripts/eco_cones.py $(ECO_LIBERTY)
+$(ECO_WORK_DIR)/cones.hash: FORCE | $(ECO_NEW_NETLIST) $(FINAL_NETLIST)
+	@$(STAMP) $@ $(SYN_NETLIST) $(ECO_NEW_NETLIST) $(FINAL_NETLIST) scripts/eco_cones.py $(ECO_LIBERTY)
 
-$(ECO_PATCH_FILE): $(ECO_DIR)/cones.hash
-	python3 scripts/eco_cones.py --old $(SYN_NETLIST) --new $(ECO_NETLIST) --layout $(FINAL_NETLIST) \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_DIR)/proof --report $(ECO_DIR)/endpoints.txt --patch $@ \
-	  > $(ECO_DIR)/cones.log 2>&1 || (tail -20 $(ECO_DIR)/cones.log; exit 1)
-	sed -n '/^layout:/p; /endpoints changed/p; /^[a-z_]* [0-9]*$$/p' $(ECO_DIR)/endpoints.txt
+$(ECO_PATCH_FILE): $(ECO_WORK_DIR)/cones.hash
+	python3 scripts/eco_cones.py --old $(SYN_NETLIST) --new $(ECO_NEW_NETLIST) --layout $(FINAL_NETLIST) \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --work $(ECO_WORK_DIR)/proof --report $(ECO_WORK_DIR)/endpoints.txt --patch $@ \
+	  > $(ECO_WORK_DIR)/cones.log 2>&1 || (tail -20 $(ECO_WORK_DIR)/cones.log; exit 1)
+	sed -n '/^layout:/p; /endpoints changed/p; /^[a-z_]* [0-9]*$$/p' $(ECO_WORK_DIR)/endpoints.txt
 
 # Layout stages
 ECO_COMMON := $(PNR_COMMON) flow/eco_common.tcl
@@ -122,8 +138,8 @@ eco-flow-check: $(ECO_FINAL_NETLIST)
 eco-check-scan: $(ECO_CHECK_NETLIST)
 	$(MAKE) check-scan CHECK_FINAL_NETLIST=$(ECO_CHECK_NETLIST) CHECK_STITCH_REPORT=$(ECO_PNR_DIR)/scan_chains.txt
 
-eco-equivalence: $(ECO_NETLIST) $(ECO_CHECK_NETLIST)
-	$(call layout_equivalence,$(ECO_NETLIST),$(ECO_CHECK_NETLIST),$(realpath $(BUILD))/eq_eco,$(TOP)_eco)
+eco-equivalence: $(ECO_NEW_NETLIST) $(ECO_CHECK_NETLIST)
+	$(call layout_equivalence,$(ECO_NEW_NETLIST),$(ECO_CHECK_NETLIST),$(realpath $(BUILD))/eq_$(notdir $(patsubst %/,%,$(dir $(ECO_CHECK_NETLIST)))),$(TOP)_eco)
 
 # The cone tool on small netlists: the changed endpoints of new.v as
 # expected, against layout.v and against layout_spares.v, whose spare group
@@ -164,19 +180,23 @@ eco-selftest: sram
 # The project's own checks on the ECO's final layout
 ECO_FINAL_CHECKS := eco-check-scan eco-size eco-no-512x64 eco-floorplan-check eco-flow-check eco-unchanged
 
-eco-size: $(ECO_NETLIST)
-	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(ECO_NETLIST)
+eco-size: $(ECO_NEW_NETLIST)
+	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(ECO_NEW_NETLIST)
 
 eco-no-512x64: $(ECO_GDS) | sram
-	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(ECO_NETLIST) $(wildcard $(ECO_PNR_DIR)/*.def $(ECO_PNR_DIR)/*.v) $(ECO_GDS)
+	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(ECO_NEW_NETLIST) $(wildcard $(ECO_PNR_DIR)/*.def $(ECO_PNR_DIR)/*.v) $(ECO_GDS)
 
 eco-floorplan-check: $(ECO_PLACED_DEF)
 	python3 scripts/check_floorplan.py $(ECO_PLACED_DEF)
 
-# With no patch in eco/, the stage must add, remove and resize nothing, and
-# leave every cell, spare cells included, where it stood.
-eco-unchanged: $(ECO_FINAL_DEF)
-	@if [ -n "$(ECO_PATCHES)" ]; then echo "eco-unchanged: FAIL, eco/ holds patches: $(ECO_PATCHES)"; exit 1; fi
+# The no-change run must add, remove and resize nothing, and leave every
+# cell, spare cells included, where it stood. It runs the stage with
+# ECO_RUN=unchanged, so eco/ may hold a patch meanwhile.
+eco-unchanged:
+	$(MAKE) ECO_RUN=unchanged eco-unchanged-result
+
+eco-unchanged-result: $(ECO_FINAL_DEF)
+	@if [ "$(ECO_RUN)" != unchanged ]; then echo "eco-unchanged-result: FAIL, $(ECO_PNR_DIR) is not the no-change run's folder"; exit 1; fi
 	python3 scripts/check_eco_unchanged.py $(ECO_PNR_DIR)/eco.metrics $(FINAL_DEF) $(ECO_FINAL_DEF)
 
 eco-checks: $(ECO_GDS)
@@ -184,4 +204,4 @@ eco-checks: $(ECO_GDS)
 	  $(MAKE) $$check ECO_CHECK_NETLIST=$(ECO_FINAL_NETLIST) || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
 
-.PHONY: eco-final eco-picture eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-check-scan eco-equivalence eco-unchanged
+.PHONY: eco-final eco-picture eco-size eco-no-512x64 eco-floorplan-check eco-checks eco-selftest eco eco-sources eco-synth eco-cones eco-place eco-route eco-flow-check eco-check-scan eco-equivalence eco-unchanged eco-unchanged-result

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the layout flow's settings to the floorplan and scan targets, and the spare cells to their tied pins (tests/cases/floorplan/spare_loose_pin.def has a loose one)."""
+"""Hold a placed DEF and the layout flow's settings to the floorplan and scan targets, and the spare cells to their tied pins (tests/cases/floorplan/spare_loose_pin.def has a loose one). With --used, the spares that a metal-only ECO used are held to their new connections, and a used spare flop to its place on a chain."""
 
 import argparse
 import os
@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from spare_cells import TIE_CELLS, is_spare, read_lef_cells, tied_pin_problems
+from spare_cells import TIE_CELLS, is_spare, read_lef_cells, read_used, tied_pin_problems, used_spare_problems
 
 SETTINGS = [
     "core_utilization", "core_aspect", "die_area_limit", "macro_halo", "macro_spacing",
@@ -120,10 +120,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed (or routed) DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", help="the metal-only ECO's list of used spares")
     args = parser.parse_args()
 
     if not Path(args.def_file).is_file():
         sys.exit(f"check_floorplan: {args.def_file} does not exist")
+    used = {}
+    if args.used:
+        try:
+            used = read_used(args.used)
+        except (OSError, ValueError) as error:
+            sys.exit(f"check_floorplan: FAIL used spares: {error}")
     settings = read_settings(args.settings)
     sizes = read_lef_sizes([settings["cell_lef"], settings["sram_lef"]])
     design = Design(args.def_file)
@@ -298,8 +305,10 @@ def main():
             fail(f"scan: clock gate {name} has its test enable on {net}, not on scan_en")
 
     # Scan chains
-    # Spare flops stand on no chain and are held to their tied pins below.
-    scan_flops = {name for name, value in design.components.items() if re.match(r"sg13g2_sdf", value[0]) and not is_spare(name)}
+    # Spare flops stand on no chain and are held to their tied pins below,
+    # but a spare flop that the ECO used must stand on one.
+    scan_flops = {name for name, value in design.components.items()
+                  if re.match(r"sg13g2_sdf", value[0]) and (not is_spare(name) or name in used)}
     chain_count = int(settings["scan_chain_count"])
     hk_chain = int(settings["scan_hk_chain"])
     sync_pattern = re.compile(settings["sync_first_stage_pattern"])
@@ -379,8 +388,14 @@ def main():
                 return TIE_CELLS[master_name][1]
         return None
 
-    problems, _ = tied_pin_problems(spares, read_lef_cells([settings["cell_lef"]]),
-                                    lambda name, pin: design.net_of.get((name, pin)), tie_value)
+    def joined_net(name, pin):
+        net = design.net_of.get((name, pin))
+        return net if net is not None and len(design.nets.get(net, [])) > 1 else None
+
+    cells = read_lef_cells([settings["cell_lef"]])
+    unused = {name: master for name, master in spares.items() if name not in used}
+    problems, _ = tied_pin_problems(unused, cells, lambda name, pin: design.net_of.get((name, pin)), tie_value)
+    problems += used_spare_problems(used, spares, cells, joined_net, tie_value)
     for problem in problems[:10]:
         fail(f"spare: {problem}")
     if len(problems) > 10:
@@ -389,7 +404,7 @@ def main():
     print(f"die {die_x2 - die_x1:.1f} x {die_y2 - die_y1:.1f} um, core {core_width:.1f} x {core_height:.1f} um, "
           f"utilization {utilization:.3f}, {len(macros)} macros, {len(design.pins)} pins, "
           f"{len(gates)} clock gates, chains {[lengths.get(chain) for chain in range(chain_count)]}, "
-          f"{len(spares)} spare cells")
+          f"{len(spares)} spare cells ({len(used)} used, {len(unused)} unused)")
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
         sys.exit(1)

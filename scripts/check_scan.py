@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail when a scan chain of a stitched netlist is broken, short, long or mixed, by trace and by shift simulation (as tests/cases/checks/scan_small_mixed.v is), or a spare cell has a loose pin (scan_small_spare_loose.v)."""
+"""Fail when a scan chain of a stitched netlist is broken, short, long or mixed, by trace and by shift simulation (as tests/cases/checks/scan_small_mixed.v is), or a spare cell has a loose pin (scan_small_spare_loose.v). With --used, the spares that a metal-only ECO used are held to their new connections, and a used spare flop to its place on a chain (scan_small_spare_stray.v has an unused spare off its tie)."""
 
 import argparse
 import re
@@ -7,7 +7,7 @@ from pathlib import Path
 
 from check_floorplan import read_settings
 from check_sim import CheckError, main_guard, simulate
-from spare_cells import TIE_CELLS, is_spare, read_lef_cells, tied_pin_problems
+from spare_cells import TIE_CELLS, is_spare, read_lef_cells, read_used, tied_pin_problems, used_spare_problems
 
 BENCH_TOP = "cvo_scan_tb"
 CHAINS = 16
@@ -161,7 +161,7 @@ def read_stitch_report(path):
     return chains
 
 
-def structure(netlist, report, cells):
+def structure(netlist, report, cells, used):
     """Trace every chain; return {chain: (length, inversion)} and the problems found."""
     problems = []
     chains = {}
@@ -189,12 +189,18 @@ def structure(netlist, report, cells):
                     problems.append(f"chain {chain}: {key} is {value} in the netlist, {expected[key]} in the stitch report")
         print(f"chain {chain:2d}: {len(flops)} flops" + (", inverting" if inverted else ""))
 
-    # Spare flops stand on no chain; their pins are held to their ties instead.
-    scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name) and not is_spare(name)]
+    # Spare flops stand on no chain, and their pins are held to their ties
+    # instead, but a spare flop that the ECO used is a scan flop like any other.
+    scan_flops = [name for name in netlist.cells if netlist.is_scan_flop(name) and (not is_spare(name) or name in used)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         problems.append(f"{len(off_chain)} of {len(scan_flops)} scan flops lie on no chain, such as {off_chain[0]}")
-    enables = [name for name in netlist.cells if "SCE" in netlist.pins[name] and not is_spare(name)]
+    for name in sorted(used):
+        if name in on_chain:
+            print(f"used spare {name} is flop {flops_before(netlist, on_chain[name], name) + 1} of chain {on_chain[name]}")
+        elif name in netlist.cells and "SCD" in netlist.pins[name]:
+            problems.append(f"{name}: listed as a used spare flop, but it is on no chain")
+    enables = [name for name in netlist.cells if "SCE" in netlist.pins[name] and (not is_spare(name) or name in used)]
     loose = [name for name in enables if not netlist.reaches_port(netlist.pins[name]["SCE"], SCAN_ENABLE)]
     if loose:
         problems.append(f"{len(loose)} of {len(enables)} scan enables are not driven from {SCAN_ENABLE}, such as {loose[0]}")
@@ -207,10 +213,39 @@ def structure(netlist, report, cells):
         return None
 
     spares = {name: cell for name, cell in netlist.cells.items() if is_spare(name)}
-    spare_problems, _ = tied_pin_problems(spares, cells, lambda name, pin: netlist.pins[name].get(pin), tie_value)
-    problems += spare_problems
-    print(f"{len(spares)} spare cells, {len(spares) - len({problem.split(':')[0] for problem in spare_problems})} with every pin tied or open as required")
+    unused = {name: cell for name, cell in spares.items() if name not in used}
+    spare_problems, _ = tied_pin_problems(unused, cells, lambda name, pin: netlist.pins[name].get(pin), tie_value)
+    used_problems = used_spare_problems(used, spares, cells, lambda name, pin: netlist.pins[name].get(pin), tie_value)
+    problems += spare_problems + used_problems
+    print(f"{len(spares)} spare cells, {len(unused)} unused, "
+          f"{len(unused) - len({problem.split(':')[0] for problem in spare_problems})} of them with every pin tied or open as required")
+    if used:
+        print(f"{len(used)} used spares, {len(used) - len({problem.split(':')[0] for problem in used_problems})} of them connected as used")
     return chains, problems
+
+
+def longer_chains(netlist, chains, start, used):
+    """Each chain must hold the start layout's flops and one more for each used spare flop on it."""
+    problems = []
+    added = {}
+    for name in used:
+        if name in netlist.cells and netlist.is_scan_flop(name):
+            for chain in chains:
+                if name in netlist.trace_chain(chain)[0]:
+                    added[chain] = added.get(chain, 0) + 1
+    for chain, (length, _) in sorted(chains.items()):
+        expected = start[chain]["length"] + added.get(chain, 0)
+        if length != expected:
+            problems.append(f"chain {chain}: {length} flops, where the start layout's {start[chain]['length']} "
+                            f"and {added.get(chain, 0)} used spare flops make {expected}")
+        elif added.get(chain):
+            print(f"chain {chain:2d}: {length} flops, the start layout's {start[chain]['length']} and {added[chain]} used spare flop")
+    return problems
+
+
+def flops_before(netlist, chain, name):
+    flops, _, _ = netlist.trace_chain(chain)
+    return flops.index(name)
 
 
 def shift_results(output):
@@ -281,6 +316,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings, for the cell LEF")
+    parser.add_argument("--used", help="the metal-only ECO's list of used spares")
+    parser.add_argument("--start-report", help="stitch report of the layout that the ECO started from")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
@@ -294,10 +331,18 @@ def main():
     else:
         print("no stitch report given: lengths come from the netlist alone")
 
+    used = {}
+    if args.used:
+        try:
+            used = read_used(args.used)
+        except (OSError, ValueError) as error:
+            raise CheckError(f"used spares: {error}")
     cell_lef = read_settings(args.settings, ["cell_lef"])["cell_lef"]
     netlist = Netlist(args.netlist)
     netlist.build_drivers()
-    chains, problems = structure(netlist, report, read_lef_cells([cell_lef]))
+    chains, problems = structure(netlist, report, read_lef_cells([cell_lef]), used)
+    if args.start_report:
+        problems += longer_chains(netlist, chains, read_stitch_report(args.start_report), used)
     if len(chains) != CHAINS:
         for problem in problems:
             print("FAIL " + problem)

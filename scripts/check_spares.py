@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Report the spare-cell groups and shared tie cells of a placed or routed DEF, and fail on an incomplete or moved group, a loose spare pin, a cell too far from every group or a tie net over its limits (as tests/cases/floorplan/spare_groups_bad.def does)."""
+"""Report the spare-cell groups and shared tie cells of a placed or routed DEF, and fail on an incomplete or moved group, a loose spare pin, a cell too far from every group or a tie net over its limits (as tests/cases/floorplan/spare_groups_bad.def does). With --used, the spares that a metal-only ECO used are held to their new connections instead of their ties (spare_used_stray.def has an unused one off its tie), and with --start only the tie nets that the ECO changed are held to the tie limits (spare_used_far_tie.def breaks one)."""
 
 import argparse
 import math
@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from check_floorplan import Design, read_settings
-from spare_cells import GROUP, NAME, TIE_CELLS, is_spare, pin_place, read_lef_cells, tied_pin_problems
+from spare_cells import GROUP, NAME, TIE_CELLS, is_spare, pin_place, read_lef_cells, read_used, tied_pin_problems, used_spare_problems
 
 SETTINGS = ["cell_lef", "sram_lef", "macro_halo", "spare_pitch_x", "spare_pitch_y", "spare_shift_limit",
             "tie_max_loads", "tie_max_distance", "tie_max_length"]
@@ -46,10 +46,18 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--report", help="file for one line on each spare cell and its pins")
+    parser.add_argument("--used", help="the metal-only ECO's list of used spares")
+    parser.add_argument("--start", help="DEF that a metal-only ECO started from: tie nets with the same loads there keep its figures")
     args = parser.parse_args()
 
     if not Path(args.def_file).is_file():
         sys.exit(f"check_spares: {args.def_file} does not exist")
+    used = {}
+    if args.used:
+        try:
+            used = read_used(args.used)
+        except (OSError, ValueError) as error:
+            sys.exit(f"check_spares: FAIL used spares: {error}")
     settings = read_settings(args.settings, SETTINGS)
     cells = read_lef_cells([settings["cell_lef"], settings["sram_lef"]])
     design = Design(args.def_file)
@@ -152,15 +160,26 @@ def main():
                 return TIE_CELLS[master_name][1]
         return None
 
-    problems, lines = tied_pin_problems(spares, cells, lambda name, pin: design.net_of.get((name, pin)), tie_value)
+    def joined_net(name, pin):
+        """The pin's net, or None where the net joins nothing else."""
+        net = design.net_of.get((name, pin))
+        return net if net is not None and len(design.nets.get(net, [])) > 1 else None
+
+    unused = {name: master for name, master in spares.items() if name not in used}
+    problems, lines = tied_pin_problems(unused, cells, lambda name, pin: design.net_of.get((name, pin)), tie_value)
+    problems += used_spare_problems(used, spares, cells, joined_net, tie_value)
     for problem in problems[:10]:
         fail(f"pins: {problem}")
     if len(problems) > 10:
         fail(f"pins: {len(problems)} problems in all")
+    for name, (kind, served) in sorted(used.items()):
+        if name in spares and kind in cells:
+            pins = " ".join(f"{pin}={design.net_of.get((name, pin)) or 'open'}" for pin in sorted(cells[kind]["pins"]))
+            lines.append(f"{name} {kind} used for {served or 'an unnamed purpose'} {pins}")
     if args.report:
         Path(args.report).write_text("\n".join(lines) + "\n")
-    inputs = sum(1 for name in spares for direction, _ in cells[spares[name]]["pins"].values() if direction != "OUTPUT")
-    outputs = sum(1 for name in spares for direction, _ in cells[spares[name]]["pins"].values() if direction == "OUTPUT")
+    inputs = sum(1 for name in unused for direction, _ in cells[unused[name]]["pins"].values() if direction != "OUTPUT")
+    outputs = sum(1 for name in unused for direction, _ in cells[unused[name]]["pins"].values() if direction == "OUTPUT")
 
     # Reach: every other cell's centre to the nearest group's box
     buckets = defaultdict(list)
@@ -189,10 +208,34 @@ def main():
     ties = {name: value[0] for name, value in design.components.items() if value[0] in TIE_CELLS}
     worst = {"loads": 0, "distance": 0.0, "macro": 0.0, "length": 0.0}
     tie_failures = []
+
+    # A metal-only ECO moves no cell, so it cannot mend a tie net that it
+    # left as the start layout has it. Such a net's excess is reported as
+    # the start's, and only the nets whose loads the ECO changed are held to
+    # the limits.
+    start_loads = {}
+    if args.start:
+        if not Path(args.start).is_file():
+            sys.exit(f"check_spares: {args.start} does not exist")
+        start = Design(args.start)
+        for name in ties:
+            master = start.components.get(name, ("",))[0]
+            if master in TIE_CELLS:
+                net = start.net_of.get((name, TIE_CELLS[master][0]))
+                start_loads[name] = {load for load in start.nets.get(net, []) if load[0] != name
+                                     and start.components.get(load[0], ("",))[0] != ANTENNA_CELL}
+    inherited = []
+    changed_ties = 0
     tie_nets = {}
+    emptied = 0
     for name, master in ties.items():
         pin = TIE_CELLS[master][0]
         net = design.net_of.get((name, pin))
+        # A tie cell whose every load was a spare that the ECO used stays in
+        # place and drives nothing, since no cell may be removed.
+        if used and (net is None or len(design.nets.get(net, [])) < 2):
+            emptied += 1
+            continue
         if net is None:
             tie_failures.append(f"{name} drives nothing")
             continue
@@ -222,12 +265,16 @@ def main():
         length = max(xs) - min(xs) + max(ys) - min(ys)
         worst = {"loads": max(worst["loads"], len(loads)), "distance": max(worst["distance"], distance),
                  "macro": max(worst["macro"], macro_distance), "length": max(worst["length"], length)}
+        as_started = args.start and start_loads.get(name) == set(loads)
+        if args.start and not as_started:
+            changed_ties += 1
+        found = inherited if as_started else tie_failures
         if len(loads) > max_loads:
-            tie_failures.append(f"{net} has {len(loads)} loads, over {max_loads}")
+            found.append(f"{net} has {len(loads)} loads, over {max_loads}")
         if distance > max_distance or macro_distance > max_distance + halo:
-            tie_failures.append(f"{net} reaches a load {max(distance, macro_distance):.1f} um from its tie cell")
+            found.append(f"{net} reaches a load {max(distance, macro_distance):.1f} um from its tie cell")
         if length > max_length:
-            tie_failures.append(f"{net} is {length:.1f} um long by half perimeter, over {max_length:.0f} um")
+            found.append(f"{net} is {length:.1f} um long by half perimeter, over {max_length:.0f} um")
     for problem in tie_failures[:10]:
         fail(f"ties: {problem}")
     if len(tie_failures) > 10:
@@ -235,10 +282,20 @@ def main():
 
     print(f"spare groups: {len(groups)}, {moved} of them moved off a halo; cells: {sum(masters.values())} "
           f"({', '.join(f'{count} {master}' for master, count in sorted(masters.items()))})")
-    print(f"spare pins: {inputs} inputs, {len(problems)} problems; {outputs} outputs; list in {args.report or '(not written)'}")
+    used_kinds = Counter(kind for kind, _ in used.values())
+    print(f"spare cells: {len(used)} used ({', '.join(f'{count} {kind}' for kind, count in sorted(used_kinds.items())) or 'none'}), "
+          f"{len(unused)} unused")
+    print(f"spare pins of the unused cells: {inputs} inputs, {outputs} outputs; {len(problems)} problems; "
+          f"list in {args.report or '(not written)'}")
     print(f"reach: farthest cell {farthest[1]} at {farthest[0]:.1f} um from a group (limit {GROUP_REACH:.0f} um)")
     print(f"ties: {len(ties)} tie cells, at most {worst['loads']} loads, farthest load {worst['distance']:.1f} um "
           f"(SRAM pins {worst['macro']:.1f} um), longest net {worst['length']:.1f} um by half perimeter")
+    if used:
+        print(f"ties: {emptied} tie cells drive nothing since the ECO used all their loads")
+    if args.start:
+        print(f"ties: {changed_ties} tie nets changed from {args.start} and held to the limits, the others as there")
+        for problem in inherited:
+            print(f"ties: over a limit as in the start layout, {problem}")
     routed = routed_lengths(args.def_file, set(tie_nets))
     if routed and any(routed.values()):
         longest = max(routed, key=routed.get)

@@ -33,11 +33,25 @@ step flow-result make flow-check
 step clock-report-selftest make clock-report-selftest
 step flow-drop-selftest make flow-drop-selftest
 step eco-selftest make eco-selftest
-step eco-route make eco-final THREADS="$THREADS"
-step eco-flow-result make eco-flow-check
-step eco-scan make eco-check-scan
-step eco-unchanged make eco-unchanged
-step eco-equivalence make eco-equivalence THREADS="$THREADS"
+step eco-metal-map-selftest make eco-metal-map-selftest
+step eco-metal-selftest make eco-metal-selftest
+step eco-metal-route-selftest make eco-metal-route-selftest
+step masks-selftest make masks-selftest
+step eco-unchanged make eco-unchanged THREADS="$THREADS"
+
+# With a patch in eco/, the metal-only ECO is checked in place of the
+# no-change run of the functional-ECO stage.
+if compgen -G "eco/*.patch" > /dev/null; then
+  step eco-metal-route make "$(make -s print-ECO_METAL_DEF)" THREADS="$THREADS"
+  step eco-metal-flow-result make eco-metal-flow-check
+  step eco-metal-scan make eco-metal-scan
+  step eco-metal-equivalence make eco-equivalence ECO_CHECK_NETLIST="$(make -s print-ECO_METAL_NETLIST)" THREADS="$THREADS"
+  step signoff-eco-function signoff run signoff/cherbourg_vo_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
+else
+  step eco-flow-result make eco-flow-check ECO_RUN=unchanged
+  step eco-scan make eco-check-scan ECO_RUN=unchanged
+  step eco-equivalence make eco-equivalence ECO_RUN=unchanged THREADS="$THREADS"
+fi
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step edge make edge-check

@@ -75,6 +75,63 @@ def pin_place(cells, master, x, y, orient, pin):
     return x + px, y + py
 
 
+def read_used(path):
+    """The metal-only ECO's list of used spares: {instance: (kind, what it serves)}.
+
+    Each line gives the instance and its kind, then what the spare serves.
+    Blank lines and lines that begin with '#' are skipped. A line that cannot
+    be read raises ValueError, so that a damaged list never passes.
+    """
+    used = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split()
+        name = words[0].strip("{}").replace("\\", "")
+        kind = words[1].strip("{}") if len(words) > 1 else ""
+        if not kind.startswith("sg13g2_"):
+            kind = f"sg13g2_{kind}"
+        if not is_spare(name) or kind not in GROUP:
+            raise ValueError(f"{path} line {number}: expected a spare instance and its kind, read '{text[:80]}'")
+        if name in used:
+            raise ValueError(f"{path} line {number}: {name} is listed twice")
+        used[name] = (kind, " ".join(words[2:]))
+    return used
+
+
+def used_spare_problems(used, spares, cells, net_of, value_of):
+    """Problems with the spares that the ECO lists as used.
+
+    Each must be a spare cell of the layout, of the kind listed, drive a net
+    from an output, and have at least one input off the tie nets. A used
+    flop must also have its clock pin off the ties.
+    """
+    problems = []
+    for name, (kind, served) in sorted(used.items()):
+        master = spares.get(name)
+        if master is None:
+            problems.append(f"{name}: listed as used, but the layout has no such spare cell")
+            continue
+        if master != kind:
+            problems.append(f"{name}: listed as used as {kind}, but it is {master}")
+            continue
+        if master not in cells:
+            problems.append(f"{name}: {master} is in no LEF")
+            continue
+        pins = cells[master]["pins"]
+        outputs = [pin for pin, (direction, _) in pins.items() if direction == "OUTPUT"]
+        inputs = [pin for pin, (direction, _) in pins.items() if direction != "OUTPUT"]
+        if not any(net_of(name, pin) is not None for pin in outputs):
+            problems.append(f"{name}: listed as used, but its output {'/'.join(outputs)} is open")
+        tied = [pin for pin in inputs if net_of(name, pin) is None or value_of(net_of(name, pin)) is not None]
+        if len(tied) == len(inputs):
+            problems.append(f"{name}: listed as used, but every input is still tied or loose")
+        elif "CLK" in tied:
+            problems.append(f"{name}: listed as used, but its clock pin CLK is still tied or loose")
+    return problems
+
+
 def tied_pin_problems(spares, cells, net_of, value_of):
     """Problems with the spare cells' pins, and one line a cell for the report.
 
