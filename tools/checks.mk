@@ -30,11 +30,15 @@ check-xprop: sram
 	fi
 
 # scan shift through all chains of the stitched netlist
+# On a metal-only ECO's layout, SPARES_USED names its list of used spares
+# and CHECK_START_REPORT the stitch report of the layout it started from.
 SCAN = python3 scripts/check_scan.py --simulator "$(CHECK_SIM)" --bench tb/checks/cvo_scan_tb.sv $(CHECK_MODEL_ARGS)
+CHECK_START_REPORT ?=
+SCAN_ECO = $(if $(SPARES_USED),--used $(SPARES_USED)) $(if $(CHECK_START_REPORT),--start-report $(CHECK_START_REPORT))
 
 check-scan: sram
 	if [ -f "$(CHECK_STITCH_REPORT)" ]; then report="--stitch-report $(CHECK_STITCH_REPORT)"; else report=""; fi; \
-	$(SCAN) $$report --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
+	$(SCAN) $$report $(SCAN_ECO) --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
 
 # idle against workload power of the standard cells, at the typical corner
 CHECK_TIMER ?= sta -no_splash -threads 1 -exit
@@ -74,6 +78,7 @@ check-pending:
 expect_failure = $(1) > $(2) 2>&1; status=$$?; tail -4 $(2); test $$status -eq 1 && grep -q "$(3)" $(2)
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 SCAN_CASES = $(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains.txt
+SCAN_USED = $(SCAN) --stitch-report $(CHECK_CASES)/scan_small_chains_used.txt --used $(CHECK_CASES)/scan_small_spares_used.txt
 BREAKDOWN = python3 scripts/power_breakdown.py $(addprefix --liberty ,$(TYP_LIBS))
 BREAKDOWN_SPLIT = $(BREAKDOWN) $(CHECK_CASES)/power_split.v $(CHECK_CASES)/power_split_instances.txt \
   --clock-only $(CHECK_CASES)/power_split_clock_pins.txt
@@ -86,6 +91,10 @@ checks-selftest: sram
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_mixed.log $(CHECK_CASES)/scan_small_mixed.v,$(SELFTEST_DIR)/scan_mixed.out,scan_out\[4\] repeats scan_in\[5\])
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_broken.log $(CHECK_CASES)/scan_small_broken.v,$(SELFTEST_DIR)/scan_broken.out,chain 12: broken at tie_low)
 	$(call expect_failure,$(SCAN_CASES) --log $(SELFTEST_DIR)/scan_spare.log $(CHECK_CASES)/scan_small_spare_loose.v,$(SELFTEST_DIR)/scan_spare.out,spare_0_0_sdfrbpq_1_0: input SCE is on no net)
+	$(SCAN_USED) --log $(SELFTEST_DIR)/scan_used.log $(CHECK_CASES)/scan_small_spare_used.v > $(SELFTEST_DIR)/scan_used.out && tail -1 $(SELFTEST_DIR)/scan_used.out
+	$(call expect_failure,$(SCAN_USED) --log $(SELFTEST_DIR)/scan_stray.log $(CHECK_CASES)/scan_small_spare_stray.v,$(SELFTEST_DIR)/scan_stray.out,spare_0_0_inv_1_1: input A is on chain0_flop2_q)
+	$(call expect_failure,$(SCAN_CASES) --used $(CHECK_CASES)/scan_small_spares_used.txt --log $(SELFTEST_DIR)/scan_used_tied.log $(CHECK_CASES)/scan_small_good.v,$(SELFTEST_DIR)/scan_used_tied.out,spare_0_0_sdfrbpq_1_0: listed as a used spare flop$(abstract_comma) but it is on no chain)
+	$(call expect_failure,$(SCAN_USED) --start-report $(CHECK_CASES)/scan_small_chains_used.txt --log $(SELFTEST_DIR)/scan_not_longer.log $(CHECK_CASES)/scan_small_spare_used.v,$(SELFTEST_DIR)/scan_not_longer.out,chain 0: 4 flops$(abstract_comma) where the start layout's 4 and 1 used spare flops make 5)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
 	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_unmatched_net.txt --out $(SELFTEST_DIR)/power_nets $(SYN_NETLIST),$(SELFTEST_DIR)/power_nets.out,not join to that net)
 	$(call expect_failure,$(BREAKDOWN) $(CHECK_CASES)/scan_small_good.v $(CHECK_CASES)/power_instances_short.txt,$(SELFTEST_DIR)/power_breakdown.out,names 0.0%)
