@@ -290,7 +290,7 @@ eco-metal-no-512x64: $(ECO_METAL_GDS) $(ECO_NETLIST) | sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(ECO_NETLIST) $(wildcard $(ECO_METAL_DIR)/*.def $(ECO_METAL_DIR)/*.v) $(ECO_METAL_GDS)
 
 eco-metal-flow-check: $(ECO_METAL_NETLIST)
-	python3 scripts/check_flow_result.py $(ECO_METAL_DIR)/3_route.metrics $(ECO_METAL_DIR)/4_final.metrics --netlist $(ECO_METAL_NETLIST)
+	python3 scripts/check_flow_result.py --level cherbourg_vo_eco $(ECO_METAL_DIR)/3_route.metrics $(ECO_METAL_DIR)/4_final.metrics --netlist $(ECO_METAL_NETLIST)
 
 eco-metal-edge: $(ECO_METAL_DEF)
 	$(MAKE) edge-check EDGE_DEF=$(ECO_METAL_DEF)

@@ -48,8 +48,8 @@ def assigns(path):
         return [line.strip() for line in handle if ASSIGN.match(line)]
 
 
-def listed(keys, check):
-    return any(key.startswith(f"cherbourg_vo:{check}") or key == "cherbourg_vo:*" for key in keys)
+def listed(keys, check, level="cherbourg_vo"):
+    return any(key.startswith(f"{level}:{check}") or key == f"{level}:*" for key in keys)
 
 
 def main():
@@ -57,6 +57,7 @@ def main():
     parser.add_argument("metrics", nargs="*", help="metrics files of the flow's stages, the last one read last")
     parser.add_argument("--netlist", action="append", default=[], help="netlist that must hold no assign statement")
     parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--level", default="cherbourg_vo", help="sign-off configuration whose pending rows cover the figures")
     args = parser.parse_args()
 
     figures = {}
@@ -92,7 +93,7 @@ def main():
             continue
         if good(value):
             print(f"pass {name} {figures[name]}")
-        elif listed(keys, check):
+        elif listed(keys, check, args.level):
             print(f"open {name} {figures[name]}, listed in {args.pending}")
         else:
             print(f"FAIL {name} {figures[name]}, not listed in {args.pending}")
