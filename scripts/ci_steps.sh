@@ -46,6 +46,7 @@ if compgen -G "eco/*.patch" > /dev/null; then
   step eco-metal-flow-result make eco-metal-flow-check
   step eco-metal-scan make eco-metal-scan
   step eco-metal-equivalence make eco-equivalence ECO_CHECK_NETLIST="$(make -s print-ECO_METAL_NETLIST)" THREADS="$THREADS"
+  step eco-sources make eco-sources
   step signoff-eco-function signoff run signoff/cherbourg_vo_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
 else
   step eco-flow-result make eco-flow-check ECO_RUN=unchanged
