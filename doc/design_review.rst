@@ -277,3 +277,61 @@ covers it; the run records under ``runs/`` give the figures.
        integration notes.
      - ``make flow-drop`` and ``make supply-drop`` on the 2.0 layout;
        ``make flow-drop-selftest``
+
+Release 2.1, metal-only ECO on the spare cells
+----------------------------------------------
+
+The plan for release 2.1 (saturating drop counters, the drop-seen flag and
+the revision, made on the 2.0 spare cells with the base layers frozen) was
+reviewed by one reviewer, who got the requirements and the plan. The
+release record gives the figures; the last column says what has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The 2.0 scripts meet a patch in ``eco/``: the no-change run refuses
+       it, the functional-ECO stage refuses a reconnected spare and adds
+       cells, its antenna repair places diodes, and the scan and floorplan
+       checks fail on used spares, whose inputs left their ties.
+     - medium
+     - A metal-only mode (``make eco-metal``) that adds no cell, maps onto
+       spare kinds only, cures antennas by metal bridges, and writes the
+       list of used spares, which the scan, floorplan and spare checks read.
+       The no-change run takes the head's own synthesis in a folder of its
+       own, whatever ``eco/`` holds.
+     - the ECO layout: 0 cells added, removed, moved or resized, 0 antenna
+       violations (sign-off frozen 9 of 9); the patch stage stops on a kind
+       and a count that no spare provides (``make eco-metal-selftest``); the
+       checks on the ECO layout and ``make signoff`` at 2.1 not yet run
+   * - R12
+     - The drop-seen flop is a port register. On a leaf off the port branch
+       with 120 um of added clock route it lands about 0.31 ns from the
+       port registers' mean, and a leaf of eight sinks breaks the fan-out
+       limit.
+     - medium
+     - The flop takes an ungated leaf of the port registers' branch with
+       fewer than eight sinks and the spare flop nearest its buffer, within
+       60 um; a bench assertion shows the leaf runs whenever a drop or a
+       ``DROPPED`` write can happen.
+     - ``clknet_leaf_39_clk``, six sinks, 48.5 um; late arrival within
+       0.1 ps of the port registers' mean on 2.0's parasitics; the
+       assertion fails on its bad case (``make drop-clock-selftest``);
+       sign-off's clock check on the ECO layout and the per-corner arrival
+       not yet reported
+   * - R13
+     - A rebuild of 2.0 that differs from the released layout by one cell
+       passes the mask XOR and sign-off, but its metal masks do not fit the
+       2.0 wafers.
+     - medium
+     - The metal-only stage starts only from a final DEF with the released
+       SHA-256, committed in full, and the mask XOR takes that build as 2.0.
+     - a fresh ``make gds`` of dd18ad8 reproduced the SHA-256; the stage
+       stops on a copy with one byte changed (``make eco-metal-selftest``)
+

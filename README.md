@@ -15,19 +15,19 @@ Residual window). It is one flat block, `cherbourg_vo`, on IHP SG13G2 at
 ![Placed cells of release 2.0, with the 154 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
 **Status: release 2.0 is signed off, and every own check passes on its
-layout; its design inputs are those of commit dd18ad8.** Release 2.0 is a
-new base layer of the same block: the function of release 1.1 (its
-residual window now in the sources), the same edge (ports, pin shapes and
-places, outline, macro places), workload power down from 95.0 to 60.18 mW,
-tie cells shared, 154 spare-cell groups for metal-only fixes, and the mean
-`clk` arrival at the port registers held within 20 ps of 1.1's, so that
-the processor top takes it with new timing views alone. A clean checkout
-of dd18ad8 ran `make signoff SIGNOFF_FLAGS=--record`, which ended `SIGNOFF
-PASS cherbourg_vo: 29 passed` and then ran every own check of the release
-on its layout, all passing (runs/2026-12-23-release-2.0.rst).
-CI ran on dd18ad8 from a fresh clone with an empty HOME, and all 27 steps
-passed (14 minutes). The commits after dd18ad8 add records only. The figures
-below come from these runs unless the last column names another.
+layout; its design inputs are those of commit dd18ad8. Release 2.1 is not
+signed off.** Its function (saturating `DROPPED` fields, the drop-seen flag
+in `STATUS` bit 4, `ID` 0x4356_4F02; interface specification, section Drop
+counters) is a patch in `eco/`, and its first metal-only layout on the 2.0
+spare cells misses setup at slow by 0.472 ns in sign-off on one port path
+(below, and runs/2026-12-23-release-2.1.rst). The 2.0 figures below come
+from the 2.0 release runs (runs/2026-12-23-release-2.0.rst): a clean
+checkout of dd18ad8 ran `make signoff SIGNOFF_FLAGS=--record`, which ended
+`SIGNOFF PASS cherbourg_vo: 29 passed`, with every own check passing. A
+fresh `make gds` of dd18ad8 reproduced its final DEF (SHA-256
+de0f5751...), which the metal-only stage takes as its start. The 2.1
+figures come from the ECO runs at commit 26e8739 and later, as the record
+says.
 
 | target | limit | release 2.0 | release 1.1 | run |
 |---|---|---|---|---|
@@ -60,6 +60,9 @@ Each release is rebuilt from its own commit, in a checkout of its own, with
   SHA-256 ae3519b4...).
 - Release 2.0: commit dd18ad8, `make signoff` (routed DEF SHA-256
   de0f5751...).
+- Release 2.1 (not signed off): the head, `make eco-metal` after `make
+  gds`, and `make signoff`, which signs off 2.0 and then runs the ECO, its
+  sign-off (`signoff/cherbourg_vo_eco.toml`) and its checks.
 
 Release 2.0 keeps the functional-ECO stage (`make eco`, doc/eco.rst) for
 the next change: it applies the patches that `eco/` holds (the folder is
@@ -73,6 +76,27 @@ onto the spare cells is the work of the first metal-only ECO.
 three corners written one corner a session, the netlist, a SPEF for each
 corner, a stand-alone SDC for each mode, the clock arrivals and the memory
 set-up script.
+
+## Release 2.1, metal-only ECO
+
+The change is made on the routed 2.0 database with its base layers frozen,
+using only its spare cells (doc/eco_metal.rst, doc/eco_metal_route.rst):
+`make eco-metal` checks the 2.0 DEF's SHA-256, synthesizes the patched copy
+of the sources, maps the changed logic onto the spare kinds by rectifying
+the 2.0 netlist with proofs, assigns spares, routes only the changed nets
+against the held wiring of every other net, and writes the GDS.
+
+| figure | goal or limit | release 2.1 layout | release 2.0 | run |
+|---|---|---|---|---|
+| changed logic | spare kinds only | 22 gates (8 NAND2, 7 NOR2, 5 INV, 2 AOI21) and 1 flop, proved on 37 endpoints | - | mapping |
+| cells added, removed, moved, resized | 0 | 0 | - | sign-off frozen (9 of 9) |
+| nets rerouted | at most 500 | 74 | - | routing stage |
+| masks changed | no base layer, TopMetal1 or TopVia1 | Metal2 to Metal5, Via1 to Via4 | - | `make eco-metal-masks` |
+| router DRC, antennas | 0, no diode | 0, 0 | 0, 0 | routing stage |
+| setup at slow | goal +0.050 ns | -0.472 ns (open) | +0.080 ns | sign-off slack |
+| hold at fast | goal +0.080 ns | +0.119 ns (flow's timer) | +0.109 ns | ECO timing stage |
+| scan chain 0 | the shorter chain, one longer | 1,096 flops | 1,095 | patch stage |
+| power, idle, views, abstract | goals of the ECO configuration | not run | 60.18 mW | - |
 
 ## What changed for power
 
@@ -107,9 +131,34 @@ report, the abstract check (its LEF, its pins against 1.1's, its
 constraints, its timing views within 10 ps of the routed block, and the
 clock arrival at the port registers within 20 ps of 1.1's), both drop
 figures, and the ECO stage's no-change run. Review rows R6 to R10 are met
-with their runs (doc/design_review.rst). tb/pending lists no open item.
+with their runs (doc/design_review.rst). For release 2.1: the
+specification, model, RTL and bench as a patch (12 runs pass, 20 of 20
+control mutants caught), the mapping with its final proof, the start
+check, the patch, routing and mask stages, and sign-off's frozen check on
+the ECO layout.
 
 Open and weak points:
+
+- Release 2.1 misses setup at slow: -0.472 ns in sign-off on `odo_last`
+  into the odometry drop counter, where the full-field detect's AOI21, a
+  drive-1 spare, stands in series with the counter's enable on the 3.9 ns
+  port path and drives its five sinks over about 300 um. Two assignments
+  were tried; a spare buffer after it, or a rectification off the port
+  path, has not been (tb/pending, release 2.1 record).
+- Not run for 2.1: a whole ECO sign-off, `make signoff` at the 2.1
+  commit, the own checks on the ECO layout (scan flush, four-state, idle
+  power, views, abstract check, clock arrival), the ECO picture of used
+  spares and rerouted nets, and the worst-path table on 2.1. Review rows
+  R11 to R13 have their runs in part (doc/design_review.rst).
+- The drop-seen flag's scan links run about 1.2 mm each to chain 0, the
+  westmost stripe, through two spare buffers; a link on chain 9 lies 34 um
+  from the flop but would make that chain the longest.
+- The 2.0 final DEF breaks the tie rule on one net (`tie_high_2288_net`, a
+  load 42.3 um away against 40) after post-route sizing moved a cell; the
+  2.0 release check ran on the placed DEF, where it passes. The ECO's
+  spare check holds only the nets that the ECO changes.
+- The drop-seen clock assertion runs in `make simulate`, not in sign-off's
+  own bench runs, which allow no hierarchical names.
 
 - The port registers' clock branch is early on purpose: the tree builder
   balances every branch to the hypothesis datapath's, behind three gates,
@@ -132,8 +181,11 @@ Open and weak points:
   enable is set aside by sign-off's rule (unused reads). The locked top
   bench cannot see it; the top smoke bench counts the memory's reads and
   catches it.
-- Sign-off's setup slack at slow is +0.080 ns where the flow reads
-  +0.183 ns: sign-off reads less than the flow, as row R8 expects.
+- Sign-off's setup slack at slow on 2.0 is +0.080 ns where the flow reads
+  +0.183 ns. Timed again on the same ten worst paths, both timers agree
+  within 1 ps on either extraction; the gap is sign-off's extraction (the
+  kit's rules and via resistances, 12% more capacitance at slow) against
+  the flow's nominal one (release 2.1 record).
 
 ## Building and testing
 
@@ -144,9 +196,10 @@ The test command, which CI runs, is:
 It runs the project's own checks and their self-tests, `signoff run
 signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the layout at full size to the final stage, the flow result,
-clock report and flow drop self-tests, the ECO stage with no change through
-its final stage with its flow-result, scan, no-change and equivalence
-checks, the early, floorplan, edge, spare-cell, 512x64, four-state and scan
+clock report and flow drop self-tests, the ECO stage's no-change run, the
+metal-only ECO of `eco/` to its final DEF with its flow-result, scan and
+equivalence checks and the ECO configuration's lock, design and bench
+checks, the self-tests of the metal-only stages, the early, floorplan, edge, spare-cell, 512x64, four-state and scan
 checks, the hand-off views with the abstract check, and the two equivalence
 proofs. `make signoff` runs the whole sign-off and then every own check of
 the release on its layout (`SIGNOFF_FLAGS=--record` renews
