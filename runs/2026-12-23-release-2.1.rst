@@ -192,6 +192,8 @@ HOME. Every step passed but ``signoff-eco-function``, which found no
 A step ``eco-sources`` now makes it; run by hand in the same clone, the
 ECO configuration's lock, design and bench checks then passed (bench 16 of
 16 items, the 12 runs of the patched bench, F = 41,977, window wait 1,092).
+CI then ran on a fresh clone of 5ba6369 with an empty HOME, and all 33
+steps passed (about 35 minutes with another run beside it).
 
 Not run
 -------

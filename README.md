@@ -27,7 +27,8 @@ checkout of dd18ad8 ran `make signoff SIGNOFF_FLAGS=--record`, which ended
 fresh `make gds` of dd18ad8 reproduced its final DEF (SHA-256
 de0f5751...), which the metal-only stage takes as its start. The 2.1
 figures come from the ECO runs at commit 26e8739 and later, as the record
-says.
+says. CI passed all 33 steps on a fresh clone of 5ba6369 with an empty
+HOME; the commits after it add records only.
 
 | target | limit | release 2.0 | release 1.1 | run |
 |---|---|---|---|---|
