@@ -397,6 +397,18 @@ points for a few bits each. Between equal scores the point with the
 smaller fan-out wins, because it leaves more of the old logic intact for
 later points to reuse.
 
+A point whose sinks all move frees the cell that drove them. Where that
+cell is stronger than the strongest spare (``buf_2``), the new gate, of
+drive 1, would take over wiring that was sized for it. Such a point is
+charged the spare buffers that would restore the drive, one ``buf_2``
+(1.5) for each doubling above drive 2, added to its cost. The charge
+entered after the first 2.1 layout: the odometry enable ``net22059`` was
+driven by a repair inverter ``rebuffer22059`` (``inv_4``, five sinks,
+0.070 pF), and the point there put an AOI21 of drive 1 on that net, 0.84 ns
+on a port path that had 0.76 ns to spare (release 2.1 record). With the
+charge the point moves to the inverter's input ``_053796_``, whose single
+sink is the inverter, and the inverter stays as the net's driver.
+
 Implementations
 ~~~~~~~~~~~~~~~
 

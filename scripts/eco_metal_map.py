@@ -137,6 +137,20 @@ def kind_cost(kind):
     return 3.0 / (spare_cells.GROUP.get(kind, 1) + 1)
 
 
+def drive_strength(master):
+    """The drive of a library cell from its name's last field (sg13g2_inv_4: 4), 1 if it has none."""
+    match = re.search(r"_(\d+)$", master)
+    return int(match.group(1)) if match else 1
+
+
+# The strongest spare kind (buf_2). A point that takes a net away from a
+# stronger driver leaves a drive-1 spare gate on wiring sized for that
+# driver; it is charged the spare buffers that would restore the drive, one
+# for each doubling above this.
+SPARE_DRIVE = 2
+DRIVE_BUFFER = "sg13g2_buf_2"
+
+
 def words(value):
     return numpy.frombuffer(value.to_bytes(WIDTH // 8, "little"), dtype="<u8")
 
@@ -1222,7 +1236,29 @@ class Mapper:
     def score(point, implementation):
         # A point counts as two gates, so that one point for many endpoints
         # wins over several cheaper ones that cover the same endpoints.
-        return len(point.covered) / (implementation.cost + 0.1 * len(point.sinks) + 2.0)
+        return len(point.covered) / (implementation.cost + point.drive_charge + 0.1 * len(point.sinks) + 2.0)
+
+    def drive_charge(self, point):
+        """Spare buffers (as cost) that the sinks of a point would need to keep the drive of the layout cells that the point frees."""
+        layout = self.layout
+        _, copies = self.buffered(point.net)
+        sinks = set(point.sinks)
+        gone = set()
+        charge = 0.0
+        # deepest copies first, so that a buffer whose loads all move counts as gone for the net above it
+        for net in reversed(copies):
+            if not all(load in sinks or load[0] in gone for load in layout.loads(net)):
+                continue
+            driver = layout.driver(net)
+            if driver is None or driver[0] in layout.added or layout.kind(driver[0]) != "logic":
+                continue
+            gone.add(driver[0])
+            strength = drive_strength(layout.master(driver[0]))
+            doublings = 0
+            while strength > SPARE_DRIVE << doublings:
+                doublings += 1
+            charge += doublings * kind_cost(DRIVE_BUFFER)
+        return charge
 
     def choose(self, wrong):
         options, _ = self.candidates(wrong)
@@ -1240,6 +1276,7 @@ class Mapper:
         scored = []
         for rank, point in enumerate(points[:IMPLEMENTED_CANDIDATES]):
             point.pool = self.point_pool(point)
+            point.drive_charge = self.drive_charge(point)
             point.roots = [self.layout.targets[name] for name in point.covered]
             if rank < ABC_CANDIDATES:
                 options = self.implementations(point.target, point.care, point.pool, point.roots, point.covered[0], False)
@@ -1368,7 +1405,7 @@ class Mapper:
             point.output = net
             layout.points.append(point)
             self.log(f"point {len(layout.points)}: {point.net}, {len(point.sinks)} sinks, {len(point.covered)} endpoints, "
-                     f"r' = {point.implementation.text}")
+                     f"drive charge {point.drive_charge:.1f}, r' = {point.implementation.text}")
             remaining = layout.wrong()
             if set(remaining) & set(point.covered):
                 raise MapError(f"point {point.net} left {sorted(set(remaining) & set(point.covered))[0]} wrong")
@@ -1684,6 +1721,7 @@ class Point:
         self.output = output
         self.pool = None
         self.roots = None
+        self.drive_charge = 0.0
         self.gates = []
         self.nets = [net]
 

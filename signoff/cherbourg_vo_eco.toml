@@ -18,10 +18,10 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
   # the drop-seen flag, the spare flop nearest the buffer of
-  # clknet_leaf_39_clk, which it joins as a new clock sink
-  "spare_10_7_sdfrbpq_1_0",
+  # clknet_leaf_42_clk, which it joins as a new clock sink
+  "spare_10_8_sdfrbpq_1_0",
 ]
-reason = "spare_10_7_sdfrbpq_1_0 holds the drop-seen flag, a port register, so its clock pin leaves the tie and joins clknet_leaf_39_clk, an ungated leaf of the port registers' branch with six sinks, 48.5 um from its buffer"
+reason = "spare_10_8_sdfrbpq_1_0 holds the drop-seen flag, a port register, so its clock pin leaves the tie and joins clknet_leaf_42_clk, an ungated leaf of the port registers' branch with six sinks, 14.9 um from its buffer"
 
 # what the ECO may change
 [[goal]]
