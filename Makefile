@@ -251,6 +251,7 @@ signoff: $(FINAL_GDS)
 	if $(MAKE) eco-metal; then \
 	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || { echo "$(ECO_SIGNOFF_CONFIG): FAIL"; status=1; }; \
 	  $(MAKE) eco-metal-checks || status=1; \
+	  $(MAKE) eco-metal-flop-clock || { echo "eco-metal-flop-clock: FAIL"; status=1; }; \
 	else \
 	  echo "eco-metal: FAIL, so neither $(ECO_SIGNOFF_CONFIG) nor eco-metal-checks ran"; status=1; \
 	fi; exit $$status
@@ -306,6 +307,62 @@ eco-metal-views: $(ECO_METAL_DEF) $(ECO_METAL_GDS)
 
 eco-metal-abstract: $(ECO_METAL_DEF)
 	$(MAKE) abstract-check VIEWS_DEF=$(ECO_METAL_DEF) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# Sign-off's ten worst setup endpoints at slow on its own parasitics, with
+# launch and capture clock arrivals, then the same paths on the flow's
+# parasitics, for a layout (WORST_DEF) whose sign-off has run
+WORST_DEF ?= $(FINAL_DEF)
+WORST_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+WORST_FLOW_SPEF ?= $(basename $(WORST_DEF)).spef
+WORST_DIR ?= $(BUILD)/worst_paths/main
+worst_env = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=slow FINAL_DEF=$(WORST_DEF) CLOCK_SDC=$(SDC_FUNC)
+
+worst-paths: $(WORST_DEF)
+	mkdir -p $(WORST_DIR)
+	test -f $(WORST_SIGNOFF_SPEF) || { echo "worst-paths: FAIL, no $(WORST_SIGNOFF_SPEF) (run sign-off first)"; exit 1; }
+	$(worst_env) FINAL_SPEF=$(WORST_SIGNOFF_SPEF) WORST_LABEL=signoff-extraction \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/signoff.log 2>&1 \
+	  || { tail -5 $(WORST_DIR)/signoff.log; exit 1; }
+	sed -n '/^worst_paths/,$$p' $(WORST_DIR)/signoff.log > $(WORST_DIR)/signoff.txt
+	awk 'NR > 2 { print $$5 }' $(WORST_DIR)/signoff.txt > $(WORST_DIR)/endpoints.txt
+	$(worst_env) FINAL_SPEF=$(WORST_FLOW_SPEF) WORST_LABEL=flow-extraction WORST_ENDPOINTS=$(WORST_DIR)/endpoints.txt \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/flow.log 2>&1 \
+	  || { tail -5 $(WORST_DIR)/flow.log; exit 1; }
+	sed -n '/^worst_paths/,$$p' $(WORST_DIR)/flow.log > $(WORST_DIR)/flow.txt
+	cat $(WORST_DIR)/signoff.txt $(WORST_DIR)/flow.txt
+
+eco-metal-worst-paths: $(ECO_METAL_DEF)
+	$(MAKE) worst-paths WORST_DEF=$(ECO_METAL_DEF) WORST_SIGNOFF_SPEF=$(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	  WORST_DIR=$(BUILD)/worst_paths/eco_metal
+
+# The used spares and the rerouted nets' wiring over the cells: the whole
+# block, and a zoom on the spare groups that the patch uses
+ECO_METAL_PICTURE := $(ECO_METAL_DIR)/$(TOP)_eco_metal.png
+
+eco-metal-picture: $(ECO_METAL_PICTURE)
+
+$(ECO_METAL_PICTURE): $(ECO_METAL_DEF) $(ECO_METAL_USED) scripts/eco_metal_picture.py | sram
+	$(PYTHON_EXE) scripts/eco_metal_picture.py $(ECO_METAL_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef --used $(ECO_METAL_USED) \
+	  --rerouted $(ECO_METAL_DIR)/rerouted_nets.txt -o $@
+
+# The new flop's leaf, arrival and slew against the port registers' clock
+# pins at each corner, on sign-off's parasitics of the ECO's layout (its
+# sign-off must have run; a missing file fails)
+ECO_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)_eco/parasitics
+ECO_FLOP_CLOCK_DIR := $(BUILD)/eco_flop_clock
+
+eco-metal-flop-clock: $(ECO_METAL_DEF)
+	mkdir -p $(ECO_FLOP_CLOCK_DIR)
+	for corner in slow typ fast; do \
+	  spef=$(ECO_SIGNOFF_PARASITICS)/$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; *) echo fast_1p32V_m40C;; esac).spef; \
+	  test -f $$spef || { echo "eco-metal-flop-clock: FAIL, no $$spef (run the ECO's sign-off first)"; exit 1; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$$corner FINAL_DEF=$(ECO_METAL_DEF) FINAL_SPEF=$$spef \
+	  CLOCK_SDC=$(SDC_FUNC) ECO_CONNECTIONS=$(ECO_METAL_DIR)/connections.txt \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/eco_flop_clock.tcl > $(ECO_FLOP_CLOCK_DIR)/$$corner.log 2>&1 \
+	  || { tail -5 $(ECO_FLOP_CLOCK_DIR)/$$corner.log; exit 1; }; \
+	  grep '^corner' $(ECO_FLOP_CLOCK_DIR)/$$corner.log; \
+	done
 
 size-check: $(SYN_NETLIST)
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(SYN_NETLIST)
@@ -439,4 +496,4 @@ print-%:
 
 FORCE:
 
-.PHONY: eco-metal-checks $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
