@@ -241,19 +241,20 @@ RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-
 
 # After release 2.0 and its checks, the metal-only ECO of release 2.1 is
 # built on that layout and signed off, and the same checks run on its
-# layout. Without the ECO's layout neither its sign-off nor its checks can
+# layout. The ECO's sign-off reads the design description of the patched
+# copy (eco-sources), which the layout stages do not need. Without the ECO's layout neither its sign-off nor its checks can
 # run, so both are skipped and the target fails.
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	if $(MAKE) eco-metal; then \
+	if $(MAKE) eco-metal && $(MAKE) eco-sources; then \
 	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || { echo "$(ECO_SIGNOFF_CONFIG): FAIL"; status=1; }; \
 	  $(MAKE) eco-metal-checks || status=1; \
 	  $(MAKE) eco-metal-flop-clock || { echo "eco-metal-flop-clock: FAIL"; status=1; }; \
 	else \
-	  echo "eco-metal: FAIL, so neither $(ECO_SIGNOFF_CONFIG) nor eco-metal-checks ran"; status=1; \
+	  echo "eco-metal or eco-sources: FAIL, so neither $(ECO_SIGNOFF_CONFIG) nor eco-metal-checks ran"; status=1; \
 	fi; exit $$status
 
 # Checks of the metal-only ECO's layout, each run even when one before it
