@@ -306,10 +306,12 @@ release record gives the figures; the last column says what has run.
        list of used spares, which the scan, floorplan and spare checks read.
        The no-change run takes the head's own synthesis in a folder of its
        own, whatever ``eco/`` holds.
-     - the ECO layout: 0 cells added, removed, moved or resized, 0 antenna
-       violations (sign-off frozen 9 of 9); the patch stage stops on a kind
-       and a count that no spare provides (``make eco-metal-selftest``); the
-       checks on the ECO layout and ``make signoff`` at 2.1 not yet run
+     - the 2.1 release run (``make signoff`` at 5539f97): 0 cells added,
+       removed, moved or resized and 74 nets rerouted (sign-off goals,
+       frozen 9 of 9), 0 antenna violations with no diode, and the scan,
+       floorplan and spare checks pass on the ECO layout with the used
+       spares listed; the patch stage stops on a kind and a count that no
+       spare provides (``make eco-metal-selftest``)
    * - R12
      - The drop-seen flop is a port register. On a leaf off the port branch
        with 120 um of added clock route it lands about 0.31 ns from the
@@ -320,11 +322,12 @@ release record gives the figures; the last column says what has run.
        fewer than eight sinks and the spare flop nearest its buffer, within
        60 um; a bench assertion shows the leaf runs whenever a drop or a
        ``DROPPED`` write can happen.
-     - ``clknet_leaf_39_clk``, six sinks, 48.5 um; late arrival within
-       0.1 ps of the port registers' mean on 2.0's parasitics; the
-       assertion fails on its bad case (``make drop-clock-selftest``);
-       sign-off's clock check on the ECO layout and the per-corner arrival
-       not yet reported
+     - ``clknet_leaf_42_clk``, six sinks before, 14.9 um; on sign-off's
+       parasitics of the ECO layout +49, +19 and +6 ps against the port
+       registers' mean at slow, typical and fast, inside their spread
+       (``make eco-metal-flop-clock``); sign-off's clock check 16 of 16 on
+       the ECO layout; the assertion fails on its bad case (``make
+       drop-clock-selftest``)
    * - R13
      - A rebuild of 2.0 that differs from the released layout by one cell
        passes the mask XOR and sign-off, but its metal masks do not fit the
@@ -332,6 +335,7 @@ release record gives the figures; the last column says what has run.
      - medium
      - The metal-only stage starts only from a final DEF with the released
        SHA-256, committed in full, and the mask XOR takes that build as 2.0.
-     - a fresh ``make gds`` of dd18ad8 reproduced the SHA-256; the stage
-       stops on a copy with one byte changed (``make eco-metal-selftest``)
+     - a fresh ``make gds`` of dd18ad8 and the 2.1 release run's rebuild
+       reproduced the SHA-256; the stage stops on a copy with one byte
+       changed (``make eco-metal-selftest``)
 

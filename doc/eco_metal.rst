@@ -284,5 +284,7 @@ others. The choice stays with the plan until it is decided otherwise.
 The mapping, the routing stage and the final stage did not exist when
 these runs were made. Their make rules were run with stand-in scripts that
 only copy the database, which showed the chain down to the GDS and
-nothing about routing. No timing, antenna or sign-off figure of a patched
-layout exists yet.
+nothing about routing. The figures of the real 2.1 layout, which came
+later, are in the release 2.1 record: there the flop took
+``clknet_leaf_42_clk``, 14.9 um from its buffer, since the mapped logic
+lies nearer that leaf than the stand-in's.

@@ -24,16 +24,16 @@ cherbourg_vo_eco,bench_frame_cycles,41977
 cherbourg_vo_eco,bench_idle_end_ns,1.00662e+06
 cherbourg_vo_eco,bench_idle_start_ns,989433
 cherbourg_vo_eco,bench_window_wait_cycles,1092
-cherbourg_vo_eco,cell_area_um2,2.2081e+06
+cherbourg_vo_eco,cell_area_um2,2.07492e+06
 cherbourg_vo_eco,core_area_um2,4.18225e+06
 cherbourg_vo_eco,die_area_um2,4.27316e+06
-cherbourg_vo_eco,excepted_endpoints,1126
+cherbourg_vo_eco,excepted_endpoints,1142
 cherbourg_vo_eco,exceptions,28
-cherbourg_vo_eco,hold_slack_ns,0.100355
+cherbourg_vo_eco,hold_slack_ns,0.109177
 cherbourg_vo_eco,max_delays_ns,72.8125
 cherbourg_vo_eco,period_ns,7.8125
-cherbourg_vo_eco,power_mw,94.9639
-cherbourg_vo_eco,setup_slack_ns,0.319737
-cherbourg_vo_eco,synth_cells,112781
-cherbourg_vo_eco,timed_endpoints,69428
-cherbourg_vo_eco,wire_length_um,6.33031e+06
+cherbourg_vo_eco,power_mw,60.1914
+cherbourg_vo_eco,setup_slack_ns,0.079758
+cherbourg_vo_eco,synth_cells,105649
+cherbourg_vo_eco,timed_endpoints,70017
+cherbourg_vo_eco,wire_length_um,6.39879e+06

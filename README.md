@@ -14,21 +14,20 @@ Residual window). It is one flat block, `cherbourg_vo`, on IHP SG13G2 at
 
 ![Placed cells of release 2.0, with the 154 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
-**Status: release 2.0 is signed off, and every own check passes on its
-layout; its design inputs are those of commit dd18ad8. Release 2.1 is not
-signed off.** Its function (saturating `DROPPED` fields, the drop-seen flag
-in `STATUS` bit 4, `ID` 0x4356_4F02; interface specification, section Drop
-counters) is a patch in `eco/`, and its first metal-only layout on the 2.0
-spare cells misses setup at slow by 0.472 ns in sign-off on one port path
-(below, and runs/2026-12-23-release-2.1.rst). The 2.0 figures below come
-from the 2.0 release runs (runs/2026-12-23-release-2.0.rst): a clean
-checkout of dd18ad8 ran `make signoff SIGNOFF_FLAGS=--record`, which ended
-`SIGNOFF PASS cherbourg_vo: 29 passed`, with every own check passing. A
-fresh `make gds` of dd18ad8 reproduced its final DEF (SHA-256
-de0f5751...), which the metal-only stage takes as its start. The 2.1
-figures come from the ECO runs at commit 26e8739 and later, as the record
-says. CI passed all 33 steps on a fresh clone of 5ba6369 with an empty
-HOME; the commits after it add records only.
+**Status: release 2.1 is signed off; its design inputs are those of
+commit 5539f97.** A clean checkout of 5539f97 ran `make signoff
+SIGNOFF_FLAGS=--record`, which rebuilt release 2.0 with its released DEF
+(SHA-256 de0f5751...) and ended `SIGNOFF PASS cherbourg_vo`, then built
+the metal-only ECO of 2.1 on it and ended `SIGNOFF PASS cherbourg_vo_eco`,
+with every own check passing on both layouts (runs/2026-12-23-release-2.1.rst,
+section Release run). Release 2.1 adds saturating `DROPPED` fields, the
+drop-seen flag in `STATUS` bit 4 and `ID` 0x4356_4F02 (interface
+specification, section Drop counters) as 23 spare gates and one spare flop
+on the 2.0 database, with no cell added, removed, moved or resized. The 2.0
+column below comes from the 2.0 release runs
+(runs/2026-12-23-release-2.0.rst); the 2.1 figures from the 2.1 release
+run and the ECO runs before it, as the 2.1 record says. CI passed all 33 steps on a fresh clone of 5539f97 with an empty HOME;
+the commits after it add records and notes only.
 
 | target | limit | release 2.0 | release 1.1 | run |
 |---|---|---|---|---|
@@ -61,9 +60,10 @@ Each release is rebuilt from its own commit, in a checkout of its own, with
   SHA-256 ae3519b4...).
 - Release 2.0: commit dd18ad8, `make signoff` (routed DEF SHA-256
   de0f5751...).
-- Release 2.1 (not signed off): the head, `make eco-metal` after `make
-  gds`, and `make signoff`, which signs off 2.0 and then runs the ECO, its
-  sign-off (`signoff/cherbourg_vo_eco.toml`) and its checks.
+- Release 2.1: commit 5539f97, `make signoff`, which rebuilds 2.0 and
+  signs it off, then runs the metal-only ECO on its database (`make
+  eco-metal`), its sign-off (`signoff/cherbourg_vo_eco.toml`) and its
+  checks (ECO DEF SHA-256 4534a4b1...).
 
 Release 2.0 keeps the functional-ECO stage (`make eco`, doc/eco.rst) for
 the next change: it applies the patches that `eco/` holds (the folder is
@@ -87,17 +87,23 @@ of the sources, maps the changed logic onto the spare kinds by rectifying
 the 2.0 netlist with proofs, assigns spares, routes only the changed nets
 against the held wiring of every other net, and writes the GDS.
 
-| figure | goal or limit | release 2.1 layout | release 2.0 | run |
+| figure | goal or limit | release 2.1 | release 2.0 | run |
 |---|---|---|---|---|
-| changed logic | spare kinds only | 22 gates (8 NAND2, 7 NOR2, 5 INV, 2 AOI21) and 1 flop, proved on 37 endpoints | - | mapping |
-| cells added, removed, moved, resized | 0 | 0 | - | sign-off frozen (9 of 9) |
-| nets rerouted | at most 500 | 74 | - | routing stage |
+| changed logic | spare kinds only | 23 gates (10 NAND2, 7 NOR2, 5 INV, 1 AOI21) and 1 flop, proved on 37 endpoints | - | mapping |
+| cells added, removed, moved, resized | 0 | 0 | - | sign-off goals, frozen (9 of 9) |
+| nets rerouted | at most 500 | 74 | - | sign-off goals |
 | masks changed | no base layer, TopMetal1 or TopVia1 | Metal2 to Metal5, Via1 to Via4 | - | `make eco-metal-masks` |
 | router DRC, antennas | 0, no diode | 0, 0 | 0, 0 | routing stage |
-| setup at slow | goal +0.050 ns | -0.472 ns (open) | +0.080 ns | sign-off slack |
-| hold at fast | goal +0.080 ns | +0.119 ns (flow's timer) | +0.109 ns | ECO timing stage |
-| scan chain 0 | the shorter chain, one longer | 1,096 flops | 1,095 | patch stage |
-| power, idle, views, abstract | goals of the ECO configuration | not run | 60.18 mW | - |
+| setup at slow | goal +0.050 ns | +0.080 ns (new port path +0.152 ns) | +0.080 ns | whole sign-off |
+| hold at fast | goal +0.080 ns | +0.109 ns | +0.109 ns | whole sign-off |
+| workload power | goal at most 60.8 mW | 60.19 mW | 60.18 mW | whole sign-off |
+| idle power | at most 15% | 4.3% (2.51 of 58.62 mW) | 4.3% | `make eco-metal-idle-power` |
+| drop-seen flop's clock | ungated port leaf, under 8 sinks, about 60 um | `clknet_leaf_42_clk`, 7 sinks with it, 14.9 um; +49, +19, +6 ps against the port registers' mean (slow, typical, fast) | - | `make eco-metal-flop-clock` |
+| clock arrival at the port registers | within 20 ps of 1.1's | +13, -3, -12 ps | +12, -4, -13 ps | `make eco-metal-abstract` |
+| scan chain 0 | the shorter chain, one longer | 1,096 flops, flush passes | 1,095 | `make eco-metal-scan` |
+| DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
+
+![Used spares (red) and rerouted wiring of release 2.1 over the cells; cells on the rerouted nets in green](runs/cherbourg_vo_eco_metal_zoom.png)
 
 ## What changed for power
 
@@ -132,28 +138,23 @@ report, the abstract check (its LEF, its pins against 1.1's, its
 constraints, its timing views within 10 ps of the routed block, and the
 clock arrival at the port registers within 20 ps of 1.1's), both drop
 figures, and the ECO stage's no-change run. Review rows R6 to R10 are met
-with their runs (doc/design_review.rst). For release 2.1: the
-specification, model, RTL and bench as a patch (12 runs pass, 20 of 20
-control mutants caught), the mapping with its final proof, the start
-check, the patch, routing and mask stages, and sign-off's frozen check on
-the ECO layout.
+with their runs (doc/design_review.rst). Release 2.1 is closed
+the same way: the specification, model, RTL and bench as a patch (12 runs
+pass, 20 of 20 control mutants caught), the mapping with its final proof,
+the start check, the patch, routing and mask stages, the whole sign-off of
+the ECO configuration with every goal met, and every own check on the ECO
+layout (scan flush with chain 0 one longer, four-state, idle power, 512x64,
+flow result, edge, spare cells used and unused, floorplan, views and the
+abstract check). Review rows R11 to R13 are met with their runs.
 
 Open and weak points:
 
-- Release 2.1 misses setup at slow: -0.472 ns in sign-off on `odo_last`
-  into the odometry drop counter, where the full-field detect's AOI21, a
-  drive-1 spare, stands in series with the counter's enable on the 3.9 ns
-  port path and drives its five sinks over about 300 um. Two assignments
-  were tried; a spare buffer after it, or a rectification off the port
-  path, has not been (tb/pending, release 2.1 record).
-- Not run for 2.1: a whole ECO sign-off, `make signoff` at the 2.1
-  commit, the own checks on the ECO layout (scan flush, four-state, idle
-  power, views, abstract check, clock arrival), the ECO picture of used
-  spares and rerouted nets, and the worst-path table on 2.1. Review rows
-  R11 to R13 have their runs in part (doc/design_review.rst).
-- The drop-seen flag's scan links run about 1.2 mm each to chain 0, the
-  westmost stripe, through two spare buffers; a link on chain 9 lies 34 um
+- The drop-seen flag's scan links run about 1.1 and 1.5 mm to chain 0, the
+  westmost stripe, through two spare buffers; a link on chain 9 lies 19 um
   from the flop but would make that chain the longest.
+- The mapping's charge for a freed strong driver (doc/eco.rst, section
+  Rectification points) has no small test case of its own; the 2.1 mapping
+  log shows its effect.
 - The 2.0 final DEF breaks the tie rule on one net (`tie_high_2288_net`, a
   load 42.3 um away against 40) after post-route sizing moved a cell; the
   2.0 release check ran on the placed DEF, where it passes. The ECO's
