@@ -13,21 +13,22 @@ SRAM_LIB_SLOW := $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C
 
 # synthesis
 SYNTH_SETTINGS := top=$(TOP) lanes=$(LANES) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR) sram=$(SRAM_DIR)
+SYNTH_STAMP_SETTINGS := $(SYNTH_SETTINGS) $(FLOW_CLOCK_VARS)
 
 $(STAMP_DIR)/synth.hash: FORCE | sram
-	@$(STAMP) $@ --settings "$(SYNTH_SETTINGS) $(SYNTH_TOOL) $$($(SYNTH_TOOL) --version)" design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_DIR)/lib $(SRAM_DIR)/lef
+	@$(STAMP) $@ --settings "$(SYNTH_STAMP_SETTINGS) $(SYNTH_TOOL) $$($(SYNTH_TOOL) --version)" design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_DIR)/lib $(SRAM_DIR)/lef
 
 $(SYN_NETLIST): $(STAMP_DIR)/synth.hash
 	mkdir -p $(SYN_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYN_DIR)/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_SETTINGS) files=$(SYN_DIR)/files.txt out=$(SYN_DIR) threads=$(SYNTH_THREADS) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	$(FLOW_CLOCK_VARS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_SETTINGS) files=$(SYN_DIR)/files.txt out=$(SYN_DIR) threads=$(SYNTH_THREADS) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
 	grep -E '^(Warning|Note): \[(FLOW-04|SEQ-011|OUT-012)' $(SYN_DIR)/synth.log || true
 
 # The same synthesis with every module kept, for cell counts by unit.
 $(SYN_UNITS_DIR)/$(TOP).flat.v: $(STAMP_DIR)/synth.hash
 	mkdir -p $(SYN_UNITS_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYN_UNITS_DIR)/files.txt
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_SETTINGS) files=$(SYN_UNITS_DIR)/files.txt out=$(SYN_UNITS_DIR) threads=$(SYNTH_THREADS) keep_units=1 > $(SYN_UNITS_DIR)/synth.log 2>&1 || (tail -20 $(SYN_UNITS_DIR)/synth.log; exit 1)
+	$(FLOW_CLOCK_VARS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_SETTINGS) files=$(SYN_UNITS_DIR)/files.txt out=$(SYN_UNITS_DIR) threads=$(SYNTH_THREADS) keep_units=1 > $(SYN_UNITS_DIR)/synth.log 2>&1 || (tail -20 $(SYN_UNITS_DIR)/synth.log; exit 1)
 
 # reference of the RTL for the equivalence check, without the scan outputs
 # that only the layout drives
