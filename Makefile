@@ -20,6 +20,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(BUILD)/kit/sram
 
 SDC_FUNC := constraints/$(TOP)_func.sdc
+# Synthesis and layout time against func_144, the faster of the two
+# functional modes that read SDC_FUNC (signoff/cherbourg_vo.common.toml).
+FLOW_CLOCK_VARS := CVO_CLK_PERIOD=6.944444 CVO_CLK_SETUP_UNCERTAINTY=0.208333
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml

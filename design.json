@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_hk",
       "+test=window",
-      "+test=window_resets"
+      "+test=window_resets",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

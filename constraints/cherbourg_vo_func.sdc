@@ -1,8 +1,20 @@
-# Cherbourg-VO functional mode
+# Cherbourg-VO functional modes: func (128 MHz) and func_144 (144 MHz)
+#
+# Both modes read this file. The core clock's period and setup uncertainty
+# come from the mode's variables CVO_CLK_PERIOD and CVO_CLK_SETUP_UNCERTAINTY,
+# as Tcl or environment variables; without them the file gives func's values.
+
+proc cvo_mode_value {name default} {
+  if {[info exists ::$name]} { return [set ::$name] }
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+set clk_period [cvo_mode_value CVO_CLK_PERIOD 7.8125]
+set clk_setup_uncertainty [cvo_mode_value CVO_CLK_SETUP_UNCERTAINTY 0.234375]
 
 # core clock
-create_clock -name clk -period 7.8125 [get_ports clk]
-set_clock_uncertainty -setup 0.234375 [get_clocks clk]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # housekeeping clock
@@ -77,9 +89,10 @@ set_output_delay {*}$outside_hk -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
 # Each reset is asynchronous and reaches only its own synchronizer while test
-# mode is off. Bound it to one period of its domain and drop the hold check,
-# since the synchronizer takes care of the release.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_ports rst_n]
+# mode is off. Bound it to one period of its domain in the mode that reads
+# this file and drop the hold check, since the synchronizer takes care of the
+# release.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports hk_rst_n]
 set_false_path -hold -from [get_ports hk_rst_n]
@@ -90,26 +103,29 @@ set acknowledge_sync [get_cells *u_ack_sync.sync_stage1*]
 set core_reset_sync [get_cells *u_core_reset_sync.sync_stage1*]
 set payload_hold [get_cells {*addr_hold* *write_hold* *wdata_hold*}]
 
+# Every bound below that stands for one core period takes the period of the
+# mode that reads this file.
+
 # The request level enters a two-stage synchronizer on clk. Bound it to one
 # core period, as the payload that it announces.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks hk_clk] -to $request_sync
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hk_clk] -to $request_sync
 set_false_path -hold -from [get_clocks hk_clk] -to $request_sync
 
 # The acknowledge level enters a two-stage synchronizer on hk_clk. The bound
 # only keeps the handshake short.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # The core reset state enters a two-stage synchronizer on hk_clk. The bound
 # only keeps the handshake short.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
 set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 
 # Address, direction and write data are loaded with the request and held
 # until the acknowledge. The core samples them no earlier than the second
 # core edge after the request reaches its synchronizer, so one core period
 # bounds them.
-set_max_delay 7.8125 -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
 set_false_path -hold -from $payload_hold -to [get_clocks clk]
 
 # Read data is loaded with the acknowledge and read only after reg_ack has

@@ -23,13 +23,13 @@ SRAM_VIEWS := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-pnr_env = FLOW_RUN_DIR=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(SDC_FUNC) \
+pnr_env = $(FLOW_CLOCK_VARS) FLOW_RUN_DIR=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(SDC_FUNC) \
   FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
 
 # $(call pnr_stage,STAGE,PREVIOUS,SCRIPT,INPUTS)
 define pnr_stage
 $(PNR_DIR)/$(1).hash: FORCE | $(2)
-	@$(STAMP) --settings "$(PNR_TOOL) $(TOP)" $$@ $(4) flow/$(3).tcl $(PNR_COMMON)
+	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(FLOW_CLOCK_VARS)" $$@ $(4) flow/$(3).tcl $(PNR_COMMON)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).hash | $(2)
 	mkdir -p $(PNR_DIR)

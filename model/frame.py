@@ -103,6 +103,46 @@ class ResidualWindow:
         return (self.count << 16) | self.tracks
 
 
+# ID register, interface revision in the low byte
+BLOCK_ID = 0x43564F02
+
+# STATUS bit of the drop flag
+STATUS_DROP_SEEN = 1 << 4
+
+
+class DropCounters:
+    """DROPPED and the drop flag of STATUS as the register port shows them.
+
+    Each field stops at 0xFFFF. In one core cycle a DROPPED write is taken
+    before the drops of that cycle, so a drop in the cycle of the write
+    leaves the flag set.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def cycle(self, track_drop=False, odometry_drop=False, dropped_write=False):
+        if dropped_write:
+            self.drop_seen = False
+        if track_drop:
+            self.tracks = min(self.tracks + 1, 0xFFFF)
+        if odometry_drop:
+            self.odometry = min(self.odometry + 1, 0xFFFF)
+        if track_drop or odometry_drop:
+            self.drop_seen = True
+
+    def core_reset(self):
+        self.tracks = 0
+        self.odometry = 0
+        self.drop_seen = False
+
+    def register(self):
+        return (self.odometry << 16) | self.tracks
+
+    def status_bits(self):
+        return STATUS_DROP_SEEN if self.drop_seen else 0
+
+
 def phase_starts(n, h, g, lanes):
     """Cycle of each phase's start, counted from the frame start, and F last."""
     starts = [0]

@@ -1,4 +1,4 @@
-"""Checks of the frame model: schedule, LFSR, frame rules, convergence, the residual window and the committed cases."""
+"""Checks of the frame model: schedule, LFSR, frame rules, convergence, the residual window, the drop counters and the committed cases."""
 
 import os
 import sys
@@ -147,6 +147,47 @@ def test_residual_window_keeps_older_words():
     window.count = 0xFFFF
     window.final_pass([1])
     assert window.register() == 1
+
+
+def test_block_id_revision():
+    assert frame.BLOCK_ID == 0x43564F02
+    assert frame.BLOCK_ID & 0xFF == 0x02
+
+
+def test_dropped_fields_stop_at_full():
+    drops = frame.DropCounters()
+    for _ in range(0x10000 + 3):
+        drops.cycle(track_drop=True)
+    assert drops.register() == 0x0000FFFF
+    for _ in range(0x10000 + 3):
+        drops.cycle(odometry_drop=True)
+    assert drops.register() == 0xFFFFFFFF
+    drops.cycle(track_drop=True, odometry_drop=True)
+    assert drops.register() == 0xFFFFFFFF
+
+
+def test_drop_seen_flag():
+    drops = frame.DropCounters()
+    assert drops.status_bits() == 0
+    drops.cycle(dropped_write=True)
+    assert (drops.register(), drops.status_bits()) == (0, 0)
+    drops.cycle(odometry_drop=True)
+    assert drops.status_bits() == frame.STATUS_DROP_SEEN
+    drops.cycle(dropped_write=True)
+    assert (drops.register(), drops.status_bits()) == (1 << 16, 0)
+
+    # a drop in the cycle of the write comes after it
+    drops.cycle(track_drop=True, dropped_write=True)
+    assert (drops.register(), drops.status_bits()) == ((1 << 16) | 1, frame.STATUS_DROP_SEEN)
+
+    # a drop with its field full still sets the flag
+    drops.tracks = 0xFFFF
+    drops.cycle(dropped_write=True)
+    drops.cycle(track_drop=True)
+    assert (drops.register() & 0xFFFF, drops.status_bits()) == (0xFFFF, frame.STATUS_DROP_SEEN)
+
+    drops.core_reset()
+    assert (drops.register(), drops.status_bits()) == (0, 0)
 
 
 def test_phase_starts_workload():

@@ -98,6 +98,7 @@ module cherbourg_vo
   logic [31:0] frame_cycles;
   logic [15:0] dropped_tracks;
   logic [15:0] dropped_odometry;
+  logic drop;
 
   logic registers_enable;
   logic registers_clk;
@@ -129,6 +130,7 @@ module cherbourg_vo
     .frame_cycles(frame_cycles),
     .dropped_tracks(dropped_tracks),
     .dropped_odometry(dropped_odometry),
+    .drop(drop),
     .gate_enable(registers_enable),
     .final_pass(final_pass),
     .track_count(track_count),
@@ -264,6 +266,7 @@ module cherbourg_vo
     .ready_odo(ready_odo),
     .dropped_tracks(dropped_tracks),
     .dropped_odometry(dropped_odometry),
+    .drop(drop),
     .write_clock_enable(input_enable)
   );
 

@@ -28,6 +28,7 @@ module cvo_input (
   output cvo_pkg::odometry_t ready_odo,
   output logic [15:0] dropped_tracks,
   output logic [15:0] dropped_odometry,
+  output logic drop,
   output logic write_clock_enable
 );
 
@@ -206,15 +207,18 @@ module cvo_input (
         paired <= 1'b1;
       end
 
-      if (drop_tracks_older) begin
+      if (drop_tracks_older && dropped_tracks != 16'hFFFF) begin
         dropped_tracks <= dropped_tracks + 16'd1;
       end
 
-      if (drop_odometry_older || odo_malformed) begin
+      if ((drop_odometry_older || odo_malformed) && dropped_odometry != 16'hFFFF) begin
         dropped_odometry <= dropped_odometry + 16'd1;
       end
     end
   end
+
+  // any drop, counted or not
+  assign drop = drop_tracks_older | drop_odometry_older | odo_malformed;
 
   // a match counts in its own cycle, so a frame starts one cycle after its
   // last beat

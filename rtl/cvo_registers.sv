@@ -24,6 +24,7 @@ module cvo_registers (
   input  logic [31:0] frame_cycles,
   input  logic [15:0] dropped_tracks,
   input  logic [15:0] dropped_odometry,
+  input  logic drop,
   output logic gate_enable,
   input  logic final_pass,
   input  logic [cvo_pkg::COUNT_BITS-1:0] track_count,
@@ -52,7 +53,7 @@ module cvo_registers (
   localparam logic [15:0] ADDR_FRAME_CYCLES = 16'h0030;
   localparam logic [15:0] ADDR_WINDOW = 16'h0034;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4356_4F01;
+  localparam logic [31:0] BLOCK_ID = 32'h4356_4F02;
 
   localparam config_t CONFIG_RESET = '{
     focal: 16'h3200,
@@ -121,9 +122,10 @@ module cvo_registers (
     end
   end
 
-  // Every register but the request synchronizer, the acknowledge and the
-  // window control changes only on an access, in a start cycle or while a
-  // frame runs, so they run on a clock that the top gates with this enable.
+  // Every register but the request synchronizer, the acknowledge, the window
+  // control and the drop flag changes only on an access, in a start cycle or
+  // while a frame runs, so they run on a clock that the top gates with this
+  // enable.
   // A window word is loaded while the access term is still high.
   assign gate_enable = access | frame_start | frame_running;
 
@@ -133,6 +135,18 @@ module cvo_registers (
       ack_level <= 1'b0;
     end else begin
       ack_level <= req_sync & ~window_access & ~window_waiting & ~window_capture;
+    end
+  end
+
+  // Drops come between frames too, while gated_clk is closed, so the flag
+  // runs on clk. A drop in the cycle of a DROPPED write keeps it set.
+  logic drop_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
+    end else begin
+      drop_seen <= drop | (drop_seen & ~(write_access & (addr_async == ADDR_DROPPED)));
     end
   end
 
@@ -285,7 +299,7 @@ module cvo_registers (
   always_comb begin
     case (addr_async)
       ADDR_ID: read_value = BLOCK_ID;
-      ADDR_STATUS: read_value = {28'd0, config_taken, last_visual, frame_running, commit_pending};
+      ADDR_STATUS: read_value = {27'd0, drop_seen, config_taken, last_visual, frame_running, commit_pending};
       ADDR_FOCAL: read_value = {16'd0, staging.focal};
       ADDR_BASELINE: read_value = {16'd0, staging.baseline};
       ADDR_HYPOTHESES: read_value = {25'd0, staging.hypotheses};

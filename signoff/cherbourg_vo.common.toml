@@ -1,8 +1,17 @@
 # Sign-off settings of the block, included by signoff/cherbourg_vo.toml
 
+# Both functional modes read one SDC, which takes the core clock's period and
+# setup uncertainty from the mode's variables. func, at 128 MHz, is the main
+# mode, from which sign-off takes power.
 [[mode]]
 name = "func"
 sdc = ["constraints/cherbourg_vo_func.sdc"]
+vars = { CVO_CLK_PERIOD = "7.8125", CVO_CLK_SETUP_UNCERTAINTY = "0.234375" }
+
+[[mode]]
+name = "func_144"
+sdc = ["constraints/cherbourg_vo_func.sdc"]
+vars = { CVO_CLK_PERIOD = "6.944444", CVO_CLK_SETUP_UNCERTAINTY = "0.208333" }
 
 [[mode]]
 name = "shift"
@@ -14,10 +23,11 @@ sdc = ["constraints/cherbourg_vo_shift.sdc"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Scan ports carry no data in functional use, but the chains' first and last
-# flops still time them there. Hold them to the odometry and result budget.
+# flops still time them there. Hold them to the odometry and result budget in
+# both functional modes.
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
+modes = ["func", "func_144"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
@@ -58,13 +68,13 @@ reason = "read data, loaded with the acknowledge and read outside only while reg
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "func_144"]
 reason = "core reset, released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["hk_rst_n"]
-modes = ["func"]
+modes = ["func", "func_144"]
 reason = "housekeeping reset, released through its own synchronizer"
 
 

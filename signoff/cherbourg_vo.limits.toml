@@ -27,7 +27,7 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
-# clocks, functional mode
+# clocks, functional mode at 128 MHz and the 144 MHz grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -35,8 +35,14 @@ period_ns = 7.8125
 uncertainty_ns = [0.05, 0.234375]
 
 [[timing.clock]]
+name = "clk"
+modes = ["func_144"]
+period_ns = 6.944444
+uncertainty_ns = [0.05, 0.208333]
+
+[[timing.clock]]
 name = "hk_clk"
-modes = ["func"]
+modes = ["func", "func_144"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.75]
 
@@ -47,28 +53,28 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# port budgets, functional mode
+# port budgets, both functional modes
 [[timing.port]]
 name = "trk_*"
-modes = ["func"]
+modes = ["func", "func_144"]
 input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.1]
 
 [[timing.port]]
 name = "odo_*"
-modes = ["func"]
+modes = ["func", "func_144"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
+modes = ["func", "func_144"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "reg_*"
-modes = ["func"]
+modes = ["func", "func_144"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 

@@ -1,5 +1,6 @@
-# Cherbourg-VO sign-off configuration, release 2.0: the next base layer,
-# with the residual window of release 1.1 in the sources
+# Cherbourg-VO sign-off configuration, release 3.0: the 144 MHz speed grade
+# on a new base layer, with the residual window of release 1.1 and the drop
+# counters of release 2.1 in the sources
 
 include = ["signoff/cherbourg_vo.limits.toml", "signoff/cherbourg_vo.common.toml"]
 design = "design.json"
@@ -9,8 +10,16 @@ synth = "build/syn/cherbourg_vo.v"
 def = "build/pnr/main/7_final.def"
 gds = "build/pnr/main/cherbourg_vo.gds"
 
-# Workload power at typical, measured as release 1.1 measured it (95.0 mW
-# there): the release's goal is 10% below it.
+# Workload power at typical in func (128 MHz), measured as release 2.0
+# measured it (60.18 mW there): the release's goal is 5% over it, for the
+# sizing that 144 MHz needs.
 [[goal]]
 figure = "power_mw"
-max = 85.5
+max = 63.2
+
+# Clock skew at slow, sign-off's figure over the modes it times (the clock
+# tree is the same in func and func_144): the release's goal for a tree
+# rebuilt for balance.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.25

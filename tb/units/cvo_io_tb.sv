@@ -95,6 +95,7 @@ module cvo_io_tb;
   odometry_t ready_odo;
   logic [15:0] dropped_tracks;
   logic [15:0] dropped_odometry;
+  logic drop;
   logic write_clock_enable;
   logic write_clk;
 
@@ -130,6 +131,7 @@ module cvo_io_tb;
     .ready_odo(ready_odo),
     .dropped_tracks(dropped_tracks),
     .dropped_odometry(dropped_odometry),
+    .drop(drop),
     .write_clock_enable(write_clock_enable)
   );
 
@@ -583,6 +585,7 @@ module cvo_io_tb;
     .frame_cycles(frame_cycles),
     .dropped_tracks(dropped_tracks),
     .dropped_odometry(dropped_odometry),
+    .drop(drop),
     .gate_enable(registers_enable),
     .final_pass(final_pass),
     .track_count(track_count),
@@ -771,7 +774,7 @@ module cvo_io_tb;
   localparam logic [15:0] ADDR_FRAME_CYCLES = 16'h0030;
 
   task automatic expect_reset_registers();
-    expect_register(16'h0000, 32'h4356_4F01);
+    expect_register(16'h0000, 32'h4356_4F02);
     expect_register(ADDR_STATUS, 32'd0);
     expect_register(ADDR_COMMIT, 32'd0);
     expect_register(ADDR_FOCAL, 32'h3200);
@@ -804,6 +807,13 @@ module cvo_io_tb;
     logic [31:0] value;
     int delay;
 
+    // The segments above leave STATUS bit 4 set when any drop came after
+    // their last core reset, until a write to DROPPED clears it.
+    expect_register(ADDR_STATUS, {27'd0, expected_dropped_tracks + expected_dropped_odometry != 0, 4'd0});
+    $display("register port: STATUS bit 4 %0d after %0d drops since the last core reset",
+             expected_dropped_tracks + expected_dropped_odometry != 0, expected_dropped_tracks + expected_dropped_odometry);
+    register_write(ADDR_DROPPED, 32'h0);
+
     // reset values, clamping and unused addresses
     expect_reset_registers();
     check(working.focal == 16'h3200 && working.seed == 32'hACE1_2468, "working set reset value");
@@ -829,7 +839,7 @@ module cvo_io_tb;
     expect_register(16'h000D, 32'd0);
     expect_register(ADDR_FOCAL, 32'h1234);
     register_write(16'h0000, 32'h0);
-    expect_register(16'h0000, 32'h4356_4F01);
+    expect_register(16'h0000, 32'h4356_4F02);
     check(working.focal == 16'h3200, "staging write changed the working set");
 
     // commit, then a frame start copies
@@ -1454,6 +1464,15 @@ module cvo_io_tb;
       rst_n_raw = 1'b1;
       wait_segment_end();
     end
+
+    // a one-beat record after the last core reset, which sets STATUS bit 4
+    new_segment();
+    add_track_frame(next_number, 6);
+    add_odometry(next_number, 1);
+    add_odometry(next_number, 0);
+    next_number = (next_number + 1) & 255;
+    expect_pairs(0, 0);
+    wait_segment_end();
 
     frame_control_enable = 1'b0;
     $display("input unit: %0d frames started", frames_started);

@@ -245,7 +245,7 @@ module cvo_top_smoke_tb #(
 
     // configuration through the register port
     register_access(1'b0, ADDR_ID, '0, value);
-    if (value != 32'h4356_4F01) begin
+    if (value != 32'h4356_4F02) begin
       $display("BENCH FAIL ID reads %08x", value);
       failures++;
     end
