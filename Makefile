@@ -375,6 +375,21 @@ size-check: $(SYN_NETLIST)
 # buffers that clock spread costs, and insertion delay by branch
 CLOCK_PATHS_DIR := $(BUILD)/clock_paths
 
+# Setup endpoints of one layout stage at slow, by unit and register stage,
+# with the stages before and after and the cut each needs after skew.
+# TRIAL_SPEF times the stage on other parasitics, such as sign-off's.
+TRIAL_STAGE ?= 5_cts
+TRIAL_BOUND ?= 0.3
+TRIAL_DIR := $(BUILD)/trial
+trial-table:
+	@test -f $(PNR_DIR)/$(TRIAL_STAGE).odb || { echo "trial-table: FAIL, no $(PNR_DIR)/$(TRIAL_STAGE).odb"; exit 1; }
+	mkdir -p $(TRIAL_DIR)
+	$(pnr_env) TRIAL_STAGE=$(TRIAL_STAGE) TRIAL_BOUND=$(TRIAL_BOUND) $(if $(TRIAL_SPEF),TRIAL_SPEF=$(TRIAL_SPEF)) \
+	  TRIAL_TABLE=$(TRIAL_DIR)/$(TRIAL_STAGE).txt \
+	  $(call pnr_run,scripts/trial_table.tcl,$(TRIAL_DIR)/$(TRIAL_STAGE).log) > /dev/null \
+	  || { tail -5 $(TRIAL_DIR)/$(TRIAL_STAGE).log; exit 1; }
+	cat $(TRIAL_DIR)/$(TRIAL_STAGE).txt.summary
+
 clock-paths: $(FINAL_DEF)
 	mkdir -p $(CLOCK_PATHS_DIR)
 	for run in slow:setup fast:hold; do \
@@ -500,4 +515,4 @@ print-%:
 
 FORCE:
 
-.PHONY: eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
