@@ -163,7 +163,17 @@ abstract-check: | sram
 	$(ABSTRACT_CHECK) pins $(VIEWS_DIR)/$(TOP).lef --release $(ABSTRACT_PINS)
 	$(ABSTRACT_CHECK) sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/sdc
 	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
-	$(ABSTRACT_CHECK) arrival $(VIEWS_DIR)/$(TOP)_clocks.txt --reference $(ARRIVAL_REFERENCE)
+
+# Mean clock arrival at the port registers beside release 1.1's at each
+# corner, for the integration notes. Releases 2.0 and 2.1 held it within
+# 20 ps of 1.1's; release 3.0 is a new chip revision whose top is timed anew
+# with its views, so the comparison is a report and no longer a check.
+ARRIVAL_TABLE := $(VIEWS_DIR)/arrival_against_1.1.txt
+arrival-table:
+	mkdir -p $(VIEWS_DIR)
+	$(ABSTRACT_CHECK) arrival $(VIEWS_DIR)/$(TOP)_clocks.txt --reference $(ARRIVAL_REFERENCE) > $(ARRIVAL_TABLE) \
+	  || { cat $(ARRIVAL_TABLE); exit 1; }
+	cat $(ARRIVAL_TABLE)
 
 # $(call abstract_fails,ARGUMENTS,NAME,TEXT): the check must end with 1 and say TEXT
 abstract_comma := ,
@@ -180,8 +190,9 @@ abstract-selftest: | sram
 	$(ABSTRACT_CHECK) pins $(VIEWS_CASES)/small_good.lef --release $(VIEWS_CASES)/small_pins.txt > $(ABSTRACT_WORK)/pins_good.out && tail -1 $(ABSTRACT_WORK)/pins_good.out
 	$(call abstract_fails,pins $(VIEWS_CASES)/small_pin_moved.lef --release $(VIEWS_CASES)/small_pins.txt,pins_moved,rect b_out Metal2 20.380 0.000 20.580 0.720: only in the abstract)
 	$(call abstract_fails,timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/selftest --corners fast --liberty $(VIEWS_DIR)/$(TOP)_slow.lib,swapped,corner fast: trk_ outputs clock to output$(abstract_comma) latest)
-	$(ABSTRACT_CHECK) arrival $(VIEWS_CASES)/clocks_padded.txt --reference $(ARRIVAL_REFERENCE) > $(ABSTRACT_WORK)/arrival_good.out && tail -1 $(ABSTRACT_WORK)/arrival_good.out
-	$(call abstract_fails,arrival $(VIEWS_CASES)/clocks_fewer_levels.txt --reference $(ARRIVAL_REFERENCE),arrival_early,corner slow: clk port registers -160 ps)
+	$(ABSTRACT_CHECK) arrival $(VIEWS_CASES)/clocks_padded.txt --reference $(ARRIVAL_REFERENCE) --tolerance-ps 20 > $(ABSTRACT_WORK)/arrival_good.out && tail -1 $(ABSTRACT_WORK)/arrival_good.out
+	$(ABSTRACT_CHECK) arrival $(VIEWS_CASES)/clocks_fewer_levels.txt --reference $(ARRIVAL_REFERENCE) > $(ABSTRACT_WORK)/arrival_report.out && grep -q 'a report, no tolerance' $(ABSTRACT_WORK)/arrival_report.out
+	$(call abstract_fails,arrival $(VIEWS_CASES)/clocks_fewer_levels.txt --reference $(ARRIVAL_REFERENCE) --tolerance-ps 20,arrival_early,corner slow: clk port registers -160 ps)
 	$(call abstract_fails,arrival $(VIEWS_CASES)/clocks_all_only.txt --reference $(ARRIVAL_REFERENCE),arrival_all_only,has no port registers of clk at corner slow)
 	$(call abstract_fails,sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/selftest_sdc --modes shift --corners slow --handoff $(VIEWS_CASES)/shift_before_tree.sdc,before_tree,corner slow: scan_out.7. output hold requirement 0.0500 ns in the hand-off)
 
@@ -515,4 +526,4 @@ print-%:
 
 FORCE:
 
-.PHONY: trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE

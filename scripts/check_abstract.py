@@ -34,10 +34,11 @@ TIMING_TOLERANCE_NS = 0.010
 # generator rounds its corrections to the file's 0.1 ps in the tight
 # direction, so only the timer's own rounding may show.
 SDC_TOLERANCE_NS = 0.00005
-# The processor top is balanced to release 1.1's mean arrival of clk at the
-# registers on port paths. The design review, row R9, bounds the drift to
-# 20 ps at each corner.
-ARRIVAL_TOLERANCE_NS = 0.020
+# Releases 2.0 and 2.1 held the mean arrival of clk at the registers on port
+# paths within 20 ps of release 1.1's at each corner (design review, row R9),
+# so that the 128 MHz top took them with new views alone. Release 3.0 is a new
+# chip revision whose top is timed anew (row R16): the comparison is then a
+# report, and a tolerance makes it a check again.
 ARRIVAL_CLOCKS = ("clk",)
 
 
@@ -911,8 +912,9 @@ def check_arrival(args):
     reference = read_clocks_table(args.reference)
     candidate = read_clocks_table(args.clocks)
     failures = []
-    print(f"mean clock arrival at the port registers, {args.clocks} against {args.reference}; "
-          f"ns; tolerance {ARRIVAL_TOLERANCE_NS * 1000:.0f} ps")
+    tolerance = None if args.tolerance_ps is None else args.tolerance_ps / 1000.0
+    bound = "a report, no tolerance" if tolerance is None else f"tolerance {args.tolerance_ps:.0f} ps"
+    print(f"mean clock arrival at the port registers, {args.clocks} against {args.reference}; ns; {bound}")
     print(f"{'corner':<7} {'clock':<7} {'sinks':>6} {'reference':>10} {'views':>8} {'diff ps':>8}")
     for corner in CORNERS:
         for clock in ARRIVAL_CLOCKS:
@@ -923,7 +925,7 @@ def check_arrival(args):
                 raise CheckError(f"{args.clocks} has no port registers of {clock} at corner {corner}")
             first, second = reference[key][2], candidate[key][2]
             difference = second - first
-            verdict = "FAIL" if abs(difference) > ARRIVAL_TOLERANCE_NS + 1e-9 else ""
+            verdict = "FAIL" if tolerance is not None and abs(difference) > tolerance + 1e-9 else ""
             print(f"{corner:<7} {clock:<7} {candidate[key][0]:>6} {first:>10.3f} {second:>8.3f} "
                   f"{difference * 1000:>+8.1f} {verdict}".rstrip())
             if verdict:
@@ -983,6 +985,7 @@ def main():
     arrival = commands.add_parser("arrival", help=check_arrival.__doc__)
     arrival.add_argument("clocks", help="clocks table of the views")
     arrival.add_argument("--reference", required=True, help="clocks table of the reference release")
+    arrival.add_argument("--tolerance-ps", type=float, help="fail beyond this difference at any corner")
 
     args = parser.parse_args()
     if args.command == "pins" and args.write and not args.commit:
