@@ -25,7 +25,6 @@ SDC_FUNC := constraints/$(TOP)_func.sdc
 FLOW_CLOCK_VARS := CVO_CLK_PERIOD=6.944444 CVO_CLK_SETUP_UNCERTAINTY=0.208333
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
@@ -251,32 +250,20 @@ SIGNOFF_FLAGS ?=
 # the release, then each of the project's own checks on its layout, every
 # one run even when one before it fails
 RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-check edge-check spare-check \
-  views abstract-check supply-drop flow-drop eco-unchanged
+  spare-check-final views abstract-check arrival-table supply-drop flow-drop eco-unchanged eco-metal-unchanged
 
-# After release 2.0 and its checks, the metal-only ECO of release 2.1 is
-# built on that layout and signed off, and the same checks run on its
-# layout. The ECO's sign-off reads the design description of the patched
-# copy (eco-sources), which the layout stages do not need. Without the ECO's layout neither its sign-off nor its checks can
-# run, so both are skipped and the target fails.
 signoff: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$check || { echo "$$check: FAIL"; status=1; }; \
-	done; \
-	if $(MAKE) eco-metal && $(MAKE) eco-sources; then \
-	  signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || { echo "$(ECO_SIGNOFF_CONFIG): FAIL"; status=1; }; \
-	  $(MAKE) eco-metal-checks || status=1; \
-	  $(MAKE) eco-metal-flop-clock || { echo "eco-metal-flop-clock: FAIL"; status=1; }; \
-	else \
-	  echo "eco-metal or eco-sources: FAIL, so neither $(ECO_SIGNOFF_CONFIG) nor eco-metal-checks ran"; status=1; \
-	fi; exit $$status
+	done; exit $$status
 
 # Checks of the metal-only ECO's layout, each run even when one before it
 # fails. The layout stages of flow/eco_metal.mk leave their results in
 # ECO_METAL_DIR. The four-state and idle power checks run in the patched
 # copy, with its RTL, synthesis and bench, on the ECO's netlist. The views
 # are written from the ECO's layout into a folder of their own.
-ECO_METAL_DIR := $(BUILD)/pnr/metal
+ECO_METAL_DIR ?= $(BUILD)/pnr/metal
 ECO_METAL_DEF := $(ECO_METAL_DIR)/4_final.def
 ECO_METAL_NETLIST := $(ECO_METAL_DIR)/4_final.v
 ECO_METAL_SPEF ?= $(ECO_METAL_DIR)/4_final.spef
@@ -362,8 +349,9 @@ $(ECO_METAL_PICTURE): $(ECO_METAL_DEF) $(ECO_METAL_USED) scripts/eco_metal_pictu
 	  --rerouted $(ECO_METAL_DIR)/rerouted_nets.txt -o $@
 
 # The new flop's leaf, arrival and slew against the port registers' clock
-# pins at each corner, on sign-off's parasitics of the ECO's layout (its
-# sign-off must have run; a missing file fails)
+# pins at each corner, on sign-off's parasitics of the ECO's layout from the
+# ECO's own configuration, which comes with its patch (that sign-off must
+# have run; a missing file fails)
 ECO_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)_eco/parasitics
 ECO_FLOP_CLOCK_DIR := $(BUILD)/eco_flop_clock
 
@@ -465,6 +453,7 @@ check: sram
 	python3 scripts/check_spares.py $(SPARE_CASES)/spare_groups_bad.def > $(BUILD)/spare_groups_case.log; status=$$?; cat $(BUILD)/spare_groups_case.log; test $$status -eq 1 \
 	  && grep -q 'FAIL group 0,1: incomplete' $(BUILD)/spare_groups_case.log && grep -q 'FAIL group 1,0: .* which is free' $(BUILD)/spare_groups_case.log \
 	  && grep -q 'FAIL reach: logic_3' $(BUILD)/spare_groups_case.log && grep -q 'FAIL ties: tie_low_0_0_0_net has 9 loads' $(BUILD)/spare_groups_case.log
+	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_tie_far.def,$(BUILD)/spare_tie_far_case.log,FAIL ties: tie_high_0_0_3_net reaches a load 62.5 um from its tie cell)
 	python3 scripts/check_spares.py $(SPARE_CASES)/spare_used.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def
 	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used_far_tie.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def,$(BUILD)/spare_used_far_tie_case.log,FAIL ties: tie_low_0_0_0_net reaches a load 113.9 um)
 	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_good.def --used $(SPARE_CASES)/spare_used.txt,$(BUILD)/spare_used_tied_case.log,FAIL pins: spare_0_0_nand2_1_0: listed as used$(abstract_comma) but its output Y is open)
@@ -479,7 +468,6 @@ check: sram
 	python3 scripts/check_flow_result.py --netlist $(FLOW_CASES)/final_with_assign.v > $(BUILD)/assign_case.log; status=$$?; cat $(BUILD)/assign_case.log; test $$status -eq 1 && grep -q 'assign statements' $(BUILD)/assign_case.log
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_slew.metrics > $(BUILD)/slew_case.log; status=$$?; cat $(BUILD)/slew_case.log; test $$status -eq 1 && grep -q 'FAIL max_slew_headroom' $(BUILD)/slew_case.log
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff validate $(ECO_SIGNOFF_CONFIG)
 
 # the flow's last figures: router violations, unrouted nets and negative
 # slack fail unless tb/pending lists them, and so does an assign in the
@@ -514,6 +502,11 @@ spare-check: $(SPARE_DEF)
 	python3 scripts/check_spares.py $(SPARE_DEF) --report $(basename $(SPARE_DEF))_spares.txt $(spares_used_option) \
 	  $(if $(SPARE_START),--start $(SPARE_START))
 
+# The same on the final routed DEF, where the tie rule must still hold after
+# post-route repair and sizing have moved and resized cells
+spare-check-final: $(FINAL_DEF)
+	$(MAKE) spare-check SPARE_DEF=$(FINAL_DEF)
+
 no-512x64: sram
 	python3 scripts/check_no_512x64.py $(SRAM_DIR) $(wildcard $(SYN_NETLIST) $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(FINAL_GDS))
 
@@ -526,4 +519,4 @@ print-%:
 
 FORCE:
 
-.PHONY: arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: spare-check-final arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE

@@ -55,7 +55,7 @@ of ``tests/cases/eco``, several of which hold spare cells.
 The checks of the layout, its edge and its views have their rules in the
 Makefile. Release checks below lists every check that ``make signoff`` runs
 after sign-off, and Checks of the metal-only ECO the same checks on the
-layout of release 2.1. The sections after them describe the checks that no
+layout of a metal-only change, as they ran on release 2.1. The sections after them describe the checks that no
 other document describes.
 
 Every check fails when it cannot run. A missing file, a simulator or timer
@@ -128,6 +128,11 @@ target fails when sign-off or any check fails. The list is
        cells)
      - ``tests/cases/floorplan/spare_loose_pin.def`` and
        ``spare_groups_bad.def``, ``make check``
+   * - ``spare-check-final``
+     - ``spare-check`` passes on the final routed DEF, so the tie rule holds
+       after the routed repair and sizing have moved and resized cells
+     - as ``spare-check``, and ``tests/cases/floorplan/spare_tie_far.def``,
+       whose tie cell stands 62.5 um from its load, ``make check``
    * - ``views``
      - every hand-off view is written (Integration notes, section Views)
      - none, since it writes rather than judges
@@ -152,33 +157,23 @@ target fails when sign-off or any check fails. The list is
        (Functional ECO on the routed block, section No change)
      - ``tests/cases/eco/unchanged_removed.metrics`` and
        ``unchanged_moved.def``, ``make eco-selftest``
-   * - ``eco-metal-route``
-     - the metal-only ECO's DEF differs from the release's only in the
-       changed nets and the neighbours moved to reach their pins, and keeps
-       the release's cells, pins and supply wiring (Metal-only ECO: routing,
-       final views and masks, section Checks of the routed database)
-     - ``tests/cases/metal/eco_neighbour.def``, ``eco_moved.def`` and
-       ``eco_grid.def``, ``make eco-metal-route-selftest``
-   * - ``eco-metal-masks``
-     - only Metal1 to Metal5 and Via1 to Via4 differ between the release's
-       GDS and the metal-only ECO's (the same note, section Masks)
-     - the GatPoly and TopMetal1 cases of ``tests/cases/masks/make_masks.py``,
-       ``make masks-selftest``
+   * - ``eco-metal-unchanged``
+     - the metal-only stages, run with no change on the current build in
+       folders of their own, map nothing, use no spare and leave the final
+       DEF's cells, places and wiring as they are (Metal-only ECO on the
+       spare cells, section No change)
+     - the cases of ``tests/cases/metal_unchanged`` on the DEFs of
+       ``tests/cases/metal``, ``make eco-metal-unchanged-selftest``
 
 ``flow-drop`` reads the busy window's activity that ``check-idle-power``
 leaves, and ``supply-drop`` the activity of sign-off's workload run, so both
 depend on the steps before them. ``power-breakdown`` is not a release check.
-It serves the choice of power changes. CI runs ``make check``, ``make
-checks-selftest``, ``make abstract-selftest``, ``make eco-selftest``, ``make
-eco-metal-route-selftest`` and ``make masks-selftest``, but not ``make
-flow-drop-selftest``.
+It serves the choice of power changes. CI runs every self-test named in
+the table.
 
-After these checks ``make signoff`` builds the metal-only ECO of release
-2.1 on the same layout (``make eco-metal``), signs it off with
-``signoff/cherbourg_vo_eco.toml`` and runs ``make eco-metal-checks``. Release
-2.0's part is unchanged. When the ECO's layout cannot be built, its sign-off
-and checks are not run, the target says so, and it fails. It fails as well
-when either sign-off or any check fails.
+``make signoff`` builds no ECO. The layout of a metal-only change is
+judged by its own configuration, which comes with the change, and by
+``make eco-metal-checks`` below.
 
 Checks of the metal-only ECO
 ----------------------------
@@ -246,11 +241,12 @@ netlist must pass. The head's bench still expects the 2.0 ``ID``.
 When ``eco/`` holds a patch, CI builds the ECO's layout up to
 ``4_final.def`` and runs ``eco-metal-flow-check``, ``eco-metal-scan``, the
 equivalence of ``4_final.v`` with the patched copy's synthesis (``make
-eco-equivalence ECO_CHECK_NETLIST=build/pnr/metal/4_final.v``) and the
-ECO's configuration with ``--only lock,design,bench``. These take the place
-of the no-change run's flow, scan and equivalence steps, which CI runs only
-while ``eco/`` is empty. ``make eco-unchanged`` and ``make eco-selftest``
-run in either case.
+eco-equivalence ECO_CHECK_NETLIST=build/pnr/metal/4_final.v``). These take
+the place of the functional no-change run's flow, scan and equivalence
+steps, which CI runs only while ``eco/`` is empty. The ECO's layout can be
+built only from the released DEF, so these steps fail until the release's
+SHA-256 is written. ``make eco-unchanged``, ``make eco-metal-unchanged`` and
+the self-tests run in either case.
 
 Used spares
 ^^^^^^^^^^^

@@ -520,6 +520,19 @@ then fail twice: with ``--kinds sg13g2_buf_2,sg13g2_sdfrbpq_1`` no
 implementation exists (``needs a cell kind that no spare has``), and
 without the flop kind the new register cannot be mapped.
 
+``make eco-metal-drive-selftest`` checks the charge for a freed strong
+driver on ``tests/cases/eco_metal_drive``. There an ``inv_4``
+(``rebuffer_en``) drives the enable of five registers from ``en_q``, and the
+new netlist clears the enable while ``hold_q`` is set. Two points are valid.
+The enable itself takes one NOR2 (cost 1) over its five sinks and frees the
+inverter, which scores 5 / (1 + 0.5 + 2) = 1.43 without the charge and
+5 / (1 + 1.5 + 0.5 + 2) = 1.00 with it. The inverter's input takes one MUX2
+(cost 1.5) over its single sink and scores 5 / (1.5 + 0.1 + 2) = 1.39. With
+the charge the patch must equal ``expected_patch.txt``, in which the
+inverter is rewired and stays. The target then maps the case again with
+``--no-drive-charge``, which scores points without the charge, and the
+patch must differ, with ``free {rebuffer_en}`` among the differences.
+
 Runs
 ~~~~
 

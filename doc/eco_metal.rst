@@ -1,10 +1,12 @@
 Metal-only ECO on the spare cells
 =================================
 
-Release 2.0 carries 154 groups of spare cells so that a later fix can be
-made with new metal masks alone (the architecture, section Release 2.1).
-The metal-only ECO maps a change onto unused spares of the routed 2.0
-block. No cell is added, removed, moved or resized, the fill, decap and tap
+Since release 2.0 the block carries 154 groups of spare cells so that a
+later fix can be made with new metal masks alone (the architecture,
+sections Release 2.1 and Release 3.0). The metal-only ECO maps a change onto
+unused spares of the routed block of a release, 3.0 at present
+(``METAL_RELEASE`` in ``flow/eco_metal.mk``). Release 2.1 was made this way
+on 2.0. No cell is added, removed, moved or resized, the fill, decap and tap
 cells stay, and only signal wiring on Metal1 to Metal5 and Via1 to Via4
 changes. The functional-ECO stage of ``flow/eco.mk`` (see Functional ECO on
 the routed block) stays as it is beside it.
@@ -23,7 +25,8 @@ settings and inputs, as the other layout stages do.
    * - start
      - ``make eco-metal-check``
      - compares the SHA-256 of ``build/pnr/main/7_final.def`` with the
-       released one in ``flow/release_2.0_final_def.sha256``
+       released one in ``flow/release_3.0_final_def.sha256``, which is
+       written at release
      - ``start.sha256``
    * - mapping
      - ``make eco-metal-map``
@@ -58,13 +61,24 @@ name other scripts for the last two stages.
 Start check
 -----------
 
-Masks drawn on any other database would not fit the wafers of 2.0, so the
-ECO starts only from a rebuild whose final DEF has exactly the released
-SHA-256 (de0f5751...). The check runs on every call of a metal-only
-target. On a mismatch it prints both sums, removes ``start.sha256`` and
-stops make before the mapping. A DEF rebuilt with another tool version or
-thread count that differs by one cell is refused in the same way, although
-it would pass sign-off.
+Masks drawn on any other database would not fit the wafers of the release,
+so the ECO starts only from a rebuild whose final DEF has exactly the
+released SHA-256, which ``flow/release_METAL_RELEASE_final_def.sha256``
+holds. The check runs on every call of a metal-only target. On a mismatch
+it prints both sums, removes ``start.sha256`` and stops make before the
+mapping. A DEF rebuilt with another tool version or thread count that
+differs by one cell is refused in the same way, although it would pass
+sign-off.
+
+The SHA-256 of the 3.0 DEF is known only once 3.0 is signed off, and the
+file is written at release. Until then the check stops every run with a
+patch and names the missing file::
+
+    eco_metal: FAIL, no flow/release_3.0_final_def.sha256, which holds the SHA-256 of the final DEF of release 3.0.
+    eco_metal: the metal-only ECO stops until release 3.0 is signed off and that file is written.
+
+``flow/release_2.0_final_def.sha256`` stays as the record of the database
+that release 2.1 was made on (de0f5751...).
 
 Logical patch
 -------------
@@ -225,8 +239,10 @@ placement estimate.
 Checks
 ------
 
-``make eco-metal-selftest`` copies the released DEF with one byte changed
-and expects the start check to stop. It then runs the patch stage on the
+``make eco-metal-selftest`` first runs the start check against a SHA-256
+file that does not exist and expects it to stop. It then writes the current
+build's SHA-256 into a file of its own, where the build's DEF passes and a
+copy with one byte changed stops. It then runs the patch stage on the
 hand-written block of ``tests/cases/eco_metal_place/small.def``, two spare
 groups 320 um apart with logic cells, ties and fill. ``small_patch.txt``
 must give the used spares and changed nets of the expected files there,
@@ -234,11 +250,55 @@ and the wire of ``n_c`` must be gone. ``few_spares_patch.txt`` needs a third
 NAND2 where reach holds two, and ``missing_kind_patch.txt`` an AND2. Both
 must stop with their message.
 
+No change
+---------
+
+``make eco-metal-unchanged`` runs every stage with ``METAL_RUN=unchanged``,
+in ``build/eco_metal_unchanged`` and ``build/pnr/metal_unchanged``, whatever
+``eco/`` holds. The mapping takes the head's synthesized netlist in place of
+the patched copy's, as ``make eco-unchanged`` does, and the start check
+records the current build's SHA-256 without holding it to a release. With
+no changed net the routing stage routes nothing. It hands the patched DEF to
+the checks of the routed database, which allow no net to differ from the
+build, and the final stage times no mode. The target then runs
+``scripts/check_metal_unchanged.py``, which fails unless the patch holds no
+line, the list of used spares is empty, no net changed, and every part of
+the final DEF equals the build's, section by section and net by net.
+``make eco-metal-unchanged-selftest`` shows it failing on a patch with a
+gate, a used spare, a changed net, changed wiring and a moved cell, on the
+small DEFs of ``tests/cases/metal``.
+
+It ran at four threads on a build of the 3.0 sources that was timed against
+``func`` (7.8125 ns), because the head's build at 144 MHz stopped in the
+sizing stage at -0.345 ns of setup slack. Its final DEF has the SHA-256
+ccc25801...
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - mapping
+     - 0 endpoints changed, 9,692 pairs proved equal, an empty patch, 29 s
+   * - 2_patch
+     - 1,694 spare cells, all unused; 3,056 tie nets and 16 chains read;
+       0 nets changed, no cell added, removed, moved or resized
+   * - 3_route
+     - nothing routed; 0 router violations, 0 unrouted nets, 0 nets over
+       the antenna rule; 0 nets differ from the build
+   * - 4_final and the check
+     - ``PASS metal unchanged``; ``4_final.def`` and ``2_patch.def`` equal
+       ``build/pnr/main/7_final.def`` byte for byte
+
+The whole target took 59 s, and 10 s when called again with nothing
+changed. Without ``METAL_RUN=unchanged`` the same build stops at the start
+check, since ``flow/release_3.0_final_def.sha256`` is not yet written.
+
 Runs
 ----
 
-These runs were made at 8 threads with the scripts of this note.
-``make eco-metal-selftest`` passed in 7 to 9 s, and each of its three
+These runs were made on the 2.0 build at 8 threads, before the start check
+named its release. ``make eco-metal-selftest`` passed in 7 to 9 s, and each of its three
 failures ended with the message it looks for. The patch stage ran on the
 2.0 build in 15 to 20 s (21 to 27 s for the make call with the start
 check), with the

@@ -29,9 +29,9 @@ hash of its inputs changes, as in the functional-ECO stage.
        ``3_route_moved_nets.txt``, ``rerouted_nets.txt``
    * - ``make eco-metal-final``
      - final views, extraction, and the timing of the rerouted nets in the
-       functional and shift modes
-     - ``4_final.def``, ``4_final.v``, ``4_final.spef``,
-       ``4_final_func.paths.txt``, ``4_final_shift.paths.txt``
+       modes ``func``, ``func_144`` and ``shift``
+     - ``4_final.def``, ``4_final.v``, ``4_final.spef``, and
+       ``4_final_MODE.paths.txt`` for each mode
    * - ``make eco-metal-gds``
      - the GDS, merged as the release's
      - ``cherbourg_vo.gds``
@@ -140,7 +140,14 @@ reports the worst setup slack at the slow corner and the worst hold slack
 at the fast corner of the paths through each rerouted net. A hold slack
 under the flow's margin of 0.08 ns is listed with the net. It is mended by
 the patch stage with a spare buffer or by a longer route, and this stage
-adds nothing.
+adds nothing. The ``func_144`` run reads the functional constraints with
+the flow's clock variables (``FLOW_CLOCK_VARS`` in the Makefile), as
+synthesis and layout do. The script was run by hand in the three modes on a
+copy of a no-change run's final database (a build of the 3.0 sources timed
+against ``func``), with three data nets listed as rerouted. Their worst
+setup slack at slow went from 0.851 ns in ``func`` to 0.009 ns in
+``func_144``, the 0.842 ns that the shorter period takes, and the hold
+slack at fast stayed 0.424 ns.
 
 Masks
 -----

@@ -532,3 +532,57 @@ diodes that the routing stage puts beside each SRAM input join the SRAMs'
 tie nets, and ``make spare-check`` leaves them out of the loads. The run
 record Spare cells and shared tie cells, release 2.0 compares the layout
 with the one that had a tie for each pin.
+
+The routed repair and the sizing stage still move and resize loads of tie
+nets after the ties were shared. On 2.0 this left one net over the rule in
+the final DEF (``tie_high_2288_net``, a load 42.3 um from its tie cell and
+82.7 um of half perimeter), although the placed DEF passed. A stage of its
+own after sizing, ``6_5_ties`` (``flow/ties_final.tcl``), therefore
+measures every tie net again. Each net over a limit gets new tie cells from
+its loads' places, as at placement, up to three times with a smaller share
+of the limits each time. The legalizer places the new tie cells, and only
+the nets of the cells that are new or moved are routed again. The antenna
+diodes that routing put beside the SRAM inputs are not loads. A diode stands
+straight across the halo from its pin, so it follows the SRAM pin nearest
+to it in x onto that pin's new net. The stage stops when a net is still
+over a limit, or when the split leaves more nets over the antenna rule than
+there were before it. ``make spare-check-final`` holds the final DEF to the
+rule, as a release check.
+
+On a build of the 3.0 sources timed against ``func`` (7.8125 ns), at four
+threads, one net was over a limit after sizing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final tie figures, ``check_spares.py``
+     - after sizing (``6_4_size``)
+     - final DEF
+   * - tie cells
+     - 3,055
+     - 3,056
+   * - most loads on a tie
+     - 8
+     - 8
+   * - farthest load, logic (SRAM pins)
+     - 35.8 um (58.4 um)
+     - 35.8 um (58.4 um)
+   * - longest net by half perimeter
+     - 85.6 um (``tie_high_1852_net``)
+     - 74.5 um
+   * - nets over a limit
+     - 1
+     - 0
+
+The split replaced the tie cell of that net by two, moved no other cell,
+routed 2 nets again, and left no router violation and no net over the
+antenna rule. The first version of the
+stage counted the diodes as loads and found 28 SRAM tie nets over a limit,
+with up to 16 loads and a diode 71.4 um from its tie.
+
+To exercise the split on SRAM tie nets, the stage also ran by hand on the
+same sizing result with a copy of the flow's settings in which the length
+limit was 70 um. Nine nets were over it, seven of them with SRAM pins and
+their diodes. One pass split them into 18, moved or added 113 cells, routed
+88 nets again, and left no router violation, no net over the antenna rule
+and no tie net over the 70 um limit.

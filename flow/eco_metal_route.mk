@@ -8,13 +8,31 @@ ECO_METAL_ROUTE_RESULT := $(ECO_METAL_DIR)/3_route.odb
 ECO_METAL_FINAL_DEF := $(ECO_METAL_DIR)/4_final.def
 ECO_METAL_FINAL_NETLIST := $(ECO_METAL_DIR)/4_final.v
 ECO_METAL_GDS := $(ECO_METAL_DIR)/$(TOP).gds
-ECO_METAL_MODES := func shift
+# func_144 reads the func constraints with the flow's clock variables.
+ECO_METAL_MODES := func func_144 shift
+ifeq ($(METAL_RUN),unchanged)
+ECO_METAL_MODES :=
+endif
 # the ECO's sign-off goal on nets routed again
 ECO_METAL_NET_LIMIT := 500
 
 eco_metal_env = FLOW_RUN_DIR=$(ECO_METAL_DIR) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS) FLOW_ECO_METAL_HOOKS=$(ECO_METAL_HOOKS) FLOW_SDC=$(SDC_FUNC)
 eco_metal_fail = (tail -20 $(1); exit 1)
+
+# $(call eco_metal_route_check,LIMIT): the routed database from the spliced
+# DEF with its checks, and the nets that differ from the release, at most LIMIT
+define eco_metal_route_check
+$(eco_metal_env) FLOW_METAL_RUN=$(METAL_RUN) $(call pnr_run,flow/eco_metal_route_check.tcl,$(ECO_METAL_DIR)/3_route.log) > /dev/null \
+	  || $(call eco_metal_fail,$(ECO_METAL_DIR)/3_route.log)
+	grep '^eco:' $(ECO_METAL_DIR)/3_route.log
+	cat $(ECO_METAL_DIR)/changed_nets.txt $(ECO_METAL_DIR)/3_route_moved_nets.txt > $(ECO_METAL_DIR)/3_route_allowed.txt
+	python3 scripts/check_rerouted.py $(FINAL_DEF) $(ECO_METAL_DIR)/3_route.def --nets $(ECO_METAL_DIR)/3_route_allowed.txt \
+	  --list $(ECO_METAL_DIR)/rerouted_nets.txt --limit $(1) > $(ECO_METAL_DIR)/rerouted.txt \
+	  || { cat $(ECO_METAL_DIR)/rerouted.txt; rm -f $@; exit 1; }
+	cat $(ECO_METAL_DIR)/rerouted.txt
+	grep '^nets_rerouted ' $(ECO_METAL_DIR)/rerouted.txt >> $(ECO_METAL_DIR)/3_route.metrics
+endef
 
 # Routing of the changed nets
 # The scratch session routes them against the held wiring of every other
@@ -29,6 +47,7 @@ ECO_METAL_ROUTE_INPUTS := $(ECO_METAL_DIR)/2_patch.def $(ECO_METAL_DIR)/changed_
 $(ECO_METAL_DIR)/3_route.hash: FORCE | $(ECO_METAL_DIR)/2_patch.def $(ECO_METAL_DIR)/changed_nets.txt
 	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(ECO_METAL_NET_LIMIT)" $@ $(ECO_METAL_ROUTE_INPUTS)
 
+ifneq ($(METAL_RUN),unchanged)
 $(ECO_METAL_ROUTE_RESULT): $(ECO_METAL_DIR)/3_route.hash
 	rm -f $@
 	$(eco_metal_env) $(call pnr_run,flow/eco_metal_route.tcl,$(ECO_METAL_DIR)/3_route_scratch.log) > /dev/null \
@@ -37,21 +56,24 @@ $(ECO_METAL_ROUTE_RESULT): $(ECO_METAL_DIR)/3_route.hash
 	python3 scripts/eco_metal_splice.py $(ECO_METAL_DIR)/2_patch.def $(ECO_METAL_DIR)/3_route_scratch.def \
 	  --nets $(ECO_METAL_DIR)/changed_nets.txt --free $(ECO_METAL_DIR)/3_route_free_nets.txt \
 	  --moved $(ECO_METAL_DIR)/3_route_moved_nets.txt -o $(ECO_METAL_DIR)/3_route_spliced.def
-	$(eco_metal_env) $(call pnr_run,flow/eco_metal_route_check.tcl,$(ECO_METAL_DIR)/3_route.log) > /dev/null \
-	  || $(call eco_metal_fail,$(ECO_METAL_DIR)/3_route.log)
-	grep '^eco:' $(ECO_METAL_DIR)/3_route.log
-	cat $(ECO_METAL_DIR)/changed_nets.txt $(ECO_METAL_DIR)/3_route_moved_nets.txt > $(ECO_METAL_DIR)/3_route_allowed.txt
-	python3 scripts/check_rerouted.py $(FINAL_DEF) $(ECO_METAL_DIR)/3_route.def --nets $(ECO_METAL_DIR)/3_route_allowed.txt \
-	  --list $(ECO_METAL_DIR)/rerouted_nets.txt --limit $(ECO_METAL_NET_LIMIT) > $(ECO_METAL_DIR)/rerouted.txt \
-	  || { cat $(ECO_METAL_DIR)/rerouted.txt; rm -f $@; exit 1; }
-	cat $(ECO_METAL_DIR)/rerouted.txt
-	grep '^nets_rerouted ' $(ECO_METAL_DIR)/rerouted.txt >> $(ECO_METAL_DIR)/3_route.metrics
+	$(call eco_metal_route_check,$(ECO_METAL_NET_LIMIT))
+else
+# With no change there is nothing to route, so the patched DEF goes to the
+# checks as it is and no net may differ from the release.
+$(ECO_METAL_ROUTE_RESULT): $(ECO_METAL_DIR)/3_route.hash
+	rm -f $@
+	test -f $(ECO_METAL_DIR)/changed_nets.txt && test ! -s $(ECO_METAL_DIR)/changed_nets.txt \
+	  || { echo "eco: FAIL, the no-change run changed nets ($(ECO_METAL_DIR)/changed_nets.txt)"; exit 1; }
+	cp $(ECO_METAL_DIR)/2_patch.def $(ECO_METAL_DIR)/3_route_spliced.def
+	: > $(ECO_METAL_DIR)/3_route_moved_nets.txt
+	$(call eco_metal_route_check,0)
+endif
 
 # Final views and the timing of the rerouted nets in each mode
 # No cell moves, so the final DEF must equal the routed one.
 $(ECO_METAL_DIR)/4_final.hash: FORCE | $(ECO_METAL_ROUTE_RESULT)
-	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(ECO_METAL_MODES)" $@ $(ECO_METAL_DIR)/3_route.hash \
-	  flow/eco_metal_finish.tcl flow/eco_metal_timing.tcl $(ECO_COMMON) $(foreach mode,$(ECO_METAL_MODES),constraints/$(TOP)_$(mode).sdc)
+	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(ECO_METAL_MODES) $(FLOW_CLOCK_VARS)" $@ $(ECO_METAL_DIR)/3_route.hash \
+	  flow/eco_metal_finish.tcl flow/eco_metal_timing.tcl $(ECO_COMMON) $(sort $(foreach mode,$(ECO_METAL_MODES),constraints/$(TOP)_$(mode:_144=).sdc))
 
 $(ECO_METAL_DIR)/4_final.odb: $(ECO_METAL_DIR)/4_final.hash | $(ECO_METAL_ROUTE_RESULT)
 	rm -f $@
@@ -60,7 +82,8 @@ $(ECO_METAL_DIR)/4_final.odb: $(ECO_METAL_DIR)/4_final.hash | $(ECO_METAL_ROUTE_
 	cmp -s $(ECO_METAL_DIR)/3_route.def $(ECO_METAL_FINAL_DEF) \
 	  || { echo "eco: FAIL, $(ECO_METAL_FINAL_DEF) differs from $(ECO_METAL_DIR)/3_route.def"; rm -f $@; exit 1; }
 	for mode in $(ECO_METAL_MODES); do \
-	  $(eco_metal_env) FLOW_ECO_MODE=$$mode FLOW_SDC=constraints/$(TOP)_$$mode.sdc \
+	  case $$mode in func_144) clock_vars="$(FLOW_CLOCK_VARS)";; *) clock_vars=;; esac; \
+	  env $$clock_vars $(eco_metal_env) FLOW_ECO_MODE=$$mode FLOW_SDC=constraints/$(TOP)_$${mode%_144}.sdc \
 	  $(call pnr_run,flow/eco_metal_timing.tcl,$(ECO_METAL_DIR)/4_final_$$mode.log) > /dev/null \
 	  || { tail -20 $(ECO_METAL_DIR)/4_final_$$mode.log; rm -f $@; exit 1; }; \
 	  grep '^eco:' $(ECO_METAL_DIR)/4_final_$$mode.log; \

@@ -14,8 +14,9 @@ read_def $run_dir/3_route_spliced.def
 set block [ord::get_db_block]
 write_def $run_dir/3_route.def
 
+# Only the no-change run may come here with no changed net.
 set changed [eco_read_names $run_dir/changed_nets.txt]
-if {[llength $changed] == 0} {
+if {[llength $changed] == 0 && [setting_from_env FLOW_METAL_RUN ""] ne "unchanged"} {
   error "eco: $run_dir/changed_nets.txt lists no net"
 }
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 
-flow_open 6_4_size
+flow_open 6_5_ties
 
 # Fill
 # Decap cells break the kit's Metal1 rule M1.b next to some cells, so only plain

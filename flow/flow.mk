@@ -47,7 +47,8 @@ $(eval $(call pnr_stage,6_1_global_route,$(PNR_DIR)/5_cts.odb,global_route,$(PNR
 $(eval $(call pnr_stage,6_2_route,$(PNR_DIR)/6_1_global_route.odb,route,$(PNR_DIR)/6_1_global_route.hash))
 $(eval $(call pnr_stage,6_3_eco,$(PNR_DIR)/6_2_route.odb,eco,$(PNR_DIR)/6_2_route.hash))
 $(eval $(call pnr_stage,6_4_size,$(PNR_DIR)/6_3_eco.odb,size,$(PNR_DIR)/6_3_eco.hash))
-$(eval $(call pnr_stage,7_final,$(PNR_DIR)/6_4_size.odb,finish,$(PNR_DIR)/6_4_size.hash))
+$(eval $(call pnr_stage,6_5_ties,$(PNR_DIR)/6_4_size.odb,ties_final,$(PNR_DIR)/6_4_size.hash flow/ties.tcl))
+$(eval $(call pnr_stage,7_final,$(PNR_DIR)/6_5_ties.odb,finish,$(PNR_DIR)/6_5_ties.hash))
 
 # Parasitics of the routed repair as sign-off extracts them, which the
 # sizing stage times its changes on

@@ -38,6 +38,34 @@ proc pin_place {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# The load that an antenna diode of a tie net guards. The routing stage puts
+# a diode beside each SRAM input, and legalization pushes it straight out of
+# the halo, so it keeps the pin's x but not its y.
+proc guarded_load {diode loads} {
+  lassign [pin_place $diode] x y
+  set macro_loads {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_loads $iterm
+    }
+  }
+  set guarded ""
+  set gap 1e9
+  foreach iterm [expr {[llength $macro_loads] > 0 ? $macro_loads : $loads}] {
+    lassign [pin_place $iterm] load_x load_y
+    set distance [expr {[llength $macro_loads] > 0 ? abs($load_x - $x) : hypot($load_x - $x, $load_y - $y)}]
+    if {$distance < $gap} {
+      set gap $distance
+      set guarded $iterm
+    }
+  }
+  return $guarded
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -139,6 +167,8 @@ proc tie_clusters {loads distance length} {
 # apart too, along a stretch of the macro's edge shorter by the halo,
 # because their tie stands beyond the halo and that gap counts in the net's
 # length. The old ties and nets go, and the new nets are kept from repair.
+# An antenna diode that routing put on a tie net is no load. It follows the
+# pin that it guards onto that pin's new net.
 proc share_ties {nets share} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -150,6 +180,7 @@ proc share_ties {nets share} {
   set length(macro) [expr {$::tie_max_length * $share - $::macro_halo}]
 
   set loads [dict create]
+  set diodes {}
   set old_ties {}
   foreach net $nets {
     if {[llength [$net getBTerms]] > 0} {
@@ -159,11 +190,18 @@ proc share_ties {nets share} {
     lappend old_ties $tie
     set value [tie_value $tie]
     $net setDoNotTouch 0
+    set net_loads {}
+    set net_diodes {}
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $tie} {
         continue
       }
       set inst [$iterm getInst]
+      if {[is_diode $inst]} {
+        lappend net_diodes $iterm
+        continue
+      }
+      lappend net_loads $iterm
       if {[string match ${::spare_prefix}* [$inst getName]]} {
         set group spare
       } elseif {[[$inst getMaster] isBlock]} {
@@ -172,6 +210,9 @@ proc share_ties {nets share} {
         set group logic
       }
       dict lappend loads "$value $group" [list $iterm {*}[pin_place $iterm]]
+    }
+    foreach diode $net_diodes {
+      lappend diodes [list $diode [guarded_load $diode $net_loads]]
     }
   }
 
@@ -207,6 +248,18 @@ proc share_ties {nets share} {
     }
   }
 
+  foreach entry $diodes {
+    lassign $entry diode guarded
+    if {$guarded eq ""} {
+      continue
+    }
+    set net [$guarded getNet]
+    $net setDoNotTouch 0
+    $diode disconnect
+    $diode connect $net
+    $net setDoNotTouch 1
+  }
+
   foreach tie $old_ties {
     set net [[$tie findITerm [lindex [dict get $::tie_cells [tie_value $tie]] 1]] getNet]
     odb::dbInst_destroy $tie
@@ -237,7 +290,7 @@ proc tie_figures {} {
     set net_farthest 0.0
     set net_farthest_macro 0.0
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $tie} {
+      if {[$iterm getInst] eq $tie || [is_diode [$iterm getInst]]} {
         continue
       }
       incr loads

@@ -844,9 +844,10 @@ class Fanout:
 # Mapping
 
 class Mapper:
-    def __init__(self, plan, kinds, work, log):
+    def __init__(self, plan, kinds, work, log, drive_charge=True):
         self.plan = plan
         self.kinds = kinds
+        self.charge_drive = drive_charge
         self.work = work
         self.log = log
         self.cells = plan.base.design.cells
@@ -1241,6 +1242,8 @@ class Mapper:
     def drive_charge(self, point):
         """Spare buffers (as cost) that the sinks of a point would need to keep the drive of the layout cells that the point frees."""
         layout = self.layout
+        if not self.charge_drive:
+            return 0.0
         _, copies = self.buffered(point.net)
         sinks = set(point.sinks)
         gone = set()
@@ -1900,6 +1903,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", required=True, help="the layout netlist with the patch in it, for the proof")
     parser.add_argument("--work", required=True, help="folder for the proofs and the mapping runs")
+    parser.add_argument("--no-drive-charge", action="store_true",
+                        help="score points without the charge for a freed strong driver, for comparison")
     args = parser.parse_args()
 
     started = time.time()
@@ -1948,7 +1953,7 @@ def main():
         log("no endpoint changed")
 
     odb = lambda name: cones.odb_name(name, layout_netlist.bus_bits)
-    mapper = Mapper(plan, kinds, work, log)
+    mapper = Mapper(plan, kinds, work, log, drive_charge=not args.no_drive_charge)
     mapper.start()
     for point in sorted(mapper.layout.targets):
         if mapper.layout.current(point) is None:

@@ -1,0 +1,20 @@
+module enable_hold(clk, rst_n, en_in, hold_in, busy, q);
+  input clk;
+  input rst_n;
+  input en_in;
+  input hold_in;
+  output busy;
+  output [4:0] q;
+  wire en_q;
+  wire hold_q;
+  wire d;
+  sg13g2_dfrbpq_1 \u_src.en_reg$_DFF_PN0_  (.CLK(clk), .D(en_in), .RESET_B(rst_n), .Q(en_q));
+  sg13g2_dfrbpq_1 \u_src.hold_reg$_DFF_PN0_  (.CLK(clk), .D(hold_in), .RESET_B(rst_n), .Q(hold_q));
+  sg13g2_buf_1 h_busy (.A(hold_q), .X(busy));
+  sg13g2_nor2_1 h_d (.A(en_q), .B(hold_q), .Y(d));
+  sg13g2_dfrbpq_1 \u_dst.q[0]$_DFF_PN0_  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(q[0]));
+  sg13g2_dfrbpq_1 \u_dst.q[1]$_DFF_PN0_  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(q[1]));
+  sg13g2_dfrbpq_1 \u_dst.q[2]$_DFF_PN0_  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(q[2]));
+  sg13g2_dfrbpq_1 \u_dst.q[3]$_DFF_PN0_  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(q[3]));
+  sg13g2_dfrbpq_1 \u_dst.q[4]$_DFF_PN0_  (.CLK(clk), .D(d), .RESET_B(rst_n), .Q(q[4]));
+endmodule
