@@ -41,10 +41,11 @@ check-scan: sram
 	$(SCAN) $$report $(SCAN_ECO) --log $(CHECKS_DIR)/scan/shift.log $(CHECK_FINAL_NETLIST)
 
 # idle against workload power of the standard cells, at the typical corner
+# in func, the mode that sign-off takes power from
 CHECK_TIMER ?= sta -no_splash -threads 1 -exit
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECK_POWER_BENCH ?= $(BENCH_FILES)
-POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activity "$(CHECK_SIM_ACTIVITY)" \
+POWER = $(MODE_VARS_func) python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activity "$(CHECK_SIM_ACTIVITY)" \
   --timer "$(CHECK_TIMER)" --bench $(CHECK_POWER_BENCH) --window-bench tb/checks/cvo_power_window.sv \
   $(CHECK_MODEL_ARGS) $(addprefix --liberty ,$(TYP_LIBS)) --sdc $(SDC_FUNC)
 
