@@ -20,10 +20,20 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(BUILD)/kit/sram
 
 SDC_FUNC := constraints/$(TOP)_func.sdc
-# Synthesis and layout time against func_144, the faster of the two
-# functional modes that read SDC_FUNC (signoff/cherbourg_vo.common.toml).
-FLOW_CLOCK_VARS := CVO_CLK_PERIOD=6.944444 CVO_CLK_SETUP_UNCERTAINTY=0.208333
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+# Each mode's SDC and the variables that it reads, as in
+# signoff/cherbourg_vo.common.toml. Both functional modes read SDC_FUNC.
+MODE_SDC_func := $(SDC_FUNC)
+MODE_VARS_func := CVO_CLK_PERIOD=7.8125 CVO_CLK_SETUP_UNCERTAINTY=0.234375
+MODE_SDC_func_144 := $(SDC_FUNC)
+MODE_VARS_func_144 := CVO_CLK_PERIOD=6.944444 CVO_CLK_SETUP_UNCERTAINTY=0.208333
+MODE_SDC_shift := $(SDC_SHIFT)
+MODE_VARS_shift :=
+
+# Synthesis and layout time against func_144, the faster functional mode.
+FLOW_MODE := func_144
+FLOW_CLOCK_VARS := $(MODE_VARS_$(FLOW_MODE))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
@@ -52,6 +62,7 @@ include flow/eco_metal_map.mk
 include flow/eco_metal.mk
 include flow/eco_metal_route.mk
 include tools/checks.mk
+include flow/correlation.mk
 
 # kit set-up
 sram:
@@ -78,7 +89,7 @@ gds: $(FINAL_GDS)
 # to a copy of it times that copy without waking the layout stages, which
 # FINAL_DEF on the command line would do.
 VIEWS_CORNERS := slow typ fast
-VIEWS_MODES := func shift
+VIEWS_MODES := func func_144 shift
 VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_clocks.txt sram_setup.py sram_setup.txt \
@@ -94,12 +105,10 @@ views: $(VIEWS_DEF) $(VIEWS_GDS) | sram
 	$(views_env) openroad -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/views_parasitics.tcl \
 	  > $(VIEWS_DIR)/logs/parasitics.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/parasitics.log; exit 1)
 	commit=$$(git describe --always --dirty --abbrev=7); sha=$$(sha256sum $(VIEWS_DEF) | cut -d' ' -f1); \
-	for mode in $(VIEWS_MODES); do \
-	  $(views_env) VIEWS_MODE=$$mode VIEWS_CONSTRAINTS=constraints/$(TOP)_$$mode.sdc VIEWS_COMMIT=$$commit \
-	  VIEWS_DEF_NAME=$(VIEWS_DEF) VIEWS_DEF_SHA=$$sha \
-	  $(call pnr_run,scripts/write_views_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$$mode.log) > /dev/null \
-	  || (tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1) || exit 1; \
-	done
+	$(foreach mode,$(VIEWS_MODES),$(views_env) $(MODE_VARS_$(mode)) VIEWS_MODE=$(mode) VIEWS_CONSTRAINTS=$(MODE_SDC_$(mode)) \
+	  VIEWS_COMMIT=$$commit VIEWS_DEF_NAME=$(VIEWS_DEF) VIEWS_DEF_SHA=$$sha \
+	  $(call pnr_run,scripts/write_views_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$(mode).log) > /dev/null \
+	  || { tail -20 $(VIEWS_DIR)/logs/sdc_$(mode).log; exit 1; };) true
 	for corner in $(VIEWS_CORNERS); do \
 	  $(views_env) VIEWS_CORNER=$$corner \
 	  $(call pnr_run,scripts/write_views.tcl,$(VIEWS_DIR)/logs/views_$$corner.log) > /dev/null \
@@ -197,8 +206,8 @@ abstract-selftest: | sram
 
 # Static drop of the routed block at each corner, the way sign-off reads it:
 # the layout's DEF with the kit's resistances, fed at the TopMetal1 pins,
-# with the activity of sign-off's workload run (DROP_ACTIVITY=default takes
-# the timer's default activity instead)
+# with the activity of sign-off's workload run in func (DROP_ACTIVITY=default
+# takes the timer's default activity instead)
 DROP_DIR := $(BUILD)/drop
 DROP_CORNERS := slow typ fast
 DROP_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
@@ -210,7 +219,7 @@ supply-drop: $(VIEWS_DEF) | sram
 	mkdir -p $(DROP_DIR)
 	pids=; for corner in $(DROP_CORNERS); do \
 	  DROP_CORNER=$$corner DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_DIR=$(DROP_DIR) DROP_DEF=$(VIEWS_DEF) \
-	  DROP_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef DROP_SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  DROP_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef DROP_SDC=$(SDC_FUNC) $(MODE_VARS_func) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	  openroad -no_splash -no_init -exit -threads 1 scripts/supply_drop.tcl > $(DROP_DIR)/$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -224,7 +233,7 @@ supply-drop: $(VIEWS_DEF) | sram
 FLOW_DROP_DB ?= $(PNR_DIR)/7_final.odb
 FLOW_DROP_ACTIVITY ?= $(BUILD)/checks/power/layout/busy.saif
 FLOW_DROP_DIR ?= $(PNR_DIR)/drop
-flow_drop_env = FLOW_RUN_DIR=$(PNR_DIR) FLOW_SDC=$(SDC_FUNC) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+flow_drop_env = FLOW_RUN_DIR=$(PNR_DIR) FLOW_SDC=$(SDC_FUNC) $(MODE_VARS_func) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_THREADS=$(PNR_THREADS) FLOW_DROP_DB=$(FLOW_DROP_DB) FLOW_DROP_ACTIVITY=$(FLOW_DROP_ACTIVITY)
 
 flow-drop: | sram
@@ -249,7 +258,7 @@ SIGNOFF_FLAGS ?=
 
 # the release, then each of the project's own checks on its layout, every
 # one run even when one before it fails
-RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-check edge-check spare-check \
+RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-check correlation edge-check spare-check \
   spare-check-final views abstract-check arrival-table supply-drop flow-drop eco-unchanged eco-metal-unchanged
 
 signoff: $(FINAL_GDS)
@@ -310,24 +319,26 @@ eco-metal-views: $(ECO_METAL_DEF) $(ECO_METAL_GDS)
 eco-metal-abstract: $(ECO_METAL_DEF)
 	$(MAKE) abstract-check VIEWS_DEF=$(ECO_METAL_DEF) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
-# Sign-off's ten worst setup endpoints at slow on its own parasitics, with
-# launch and capture clock arrivals, then the same paths on the flow's
-# parasitics, for a layout (WORST_DEF) whose sign-off has run
+# Sign-off's ten worst setup endpoints at slow in one mode on its own
+# parasitics, with launch and capture clock arrivals, then the same paths on
+# the flow's parasitics, for a layout (WORST_DEF) whose sign-off has run
 WORST_DEF ?= $(FINAL_DEF)
+WORST_MODE ?= $(FLOW_MODE)
 WORST_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
-WORST_FLOW_SPEF ?= $(basename $(WORST_DEF)).spef
+WORST_FLOW_SPEF ?= $(basename $(WORST_DEF))_signoff/$(TOP)_slow.spef
 WORST_DIR ?= $(BUILD)/worst_paths/main
-worst_env = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=slow FINAL_DEF=$(WORST_DEF) CLOCK_SDC=$(SDC_FUNC)
+worst_env = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=slow FINAL_DEF=$(WORST_DEF) \
+  CLOCK_SDC=$(MODE_SDC_$(WORST_MODE)) $(MODE_VARS_$(WORST_MODE))
 
 worst-paths: $(WORST_DEF)
 	mkdir -p $(WORST_DIR)
 	test -f $(WORST_SIGNOFF_SPEF) || { echo "worst-paths: FAIL, no $(WORST_SIGNOFF_SPEF) (run sign-off first)"; exit 1; }
-	$(worst_env) FINAL_SPEF=$(WORST_SIGNOFF_SPEF) WORST_LABEL=signoff-extraction \
+	$(worst_env) FINAL_SPEF=$(WORST_SIGNOFF_SPEF) WORST_LABEL="$(WORST_MODE) signoff-extraction" \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/signoff.log 2>&1 \
 	  || { tail -5 $(WORST_DIR)/signoff.log; exit 1; }
 	sed -n '/^worst_paths/,$$p' $(WORST_DIR)/signoff.log > $(WORST_DIR)/signoff.txt
 	awk 'NR > 2 { print $$5 }' $(WORST_DIR)/signoff.txt > $(WORST_DIR)/endpoints.txt
-	$(worst_env) FINAL_SPEF=$(WORST_FLOW_SPEF) WORST_LABEL=flow-extraction WORST_ENDPOINTS=$(WORST_DIR)/endpoints.txt \
+	$(worst_env) FINAL_SPEF=$(WORST_FLOW_SPEF) WORST_LABEL="$(WORST_MODE) flow-extraction" WORST_ENDPOINTS=$(WORST_DIR)/endpoints.txt \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/flow.log 2>&1 \
 	  || { tail -5 $(WORST_DIR)/flow.log; exit 1; }
 	sed -n '/^worst_paths/,$$p' $(WORST_DIR)/flow.log > $(WORST_DIR)/flow.txt
@@ -335,7 +346,7 @@ worst-paths: $(WORST_DEF)
 
 eco-metal-worst-paths: $(ECO_METAL_DEF)
 	$(MAKE) worst-paths WORST_DEF=$(ECO_METAL_DEF) WORST_SIGNOFF_SPEF=$(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
-	  WORST_DIR=$(BUILD)/worst_paths/eco_metal
+	  WORST_FLOW_SPEF=$(ECO_METAL_SPEF) WORST_MODE=func WORST_DIR=$(BUILD)/worst_paths/eco_metal
 
 # The used spares and the rerouted nets' wiring over the cells: the whole
 # block, and a zoom on the spare groups that the patch uses
@@ -361,7 +372,7 @@ eco-metal-flop-clock: $(ECO_METAL_DEF)
 	  spef=$(ECO_SIGNOFF_PARASITICS)/$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; *) echo fast_1p32V_m40C;; esac).spef; \
 	  test -f $$spef || { echo "eco-metal-flop-clock: FAIL, no $$spef (run the ECO's sign-off first)"; exit 1; }; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$$corner FINAL_DEF=$(ECO_METAL_DEF) FINAL_SPEF=$$spef \
-	  CLOCK_SDC=$(SDC_FUNC) ECO_CONNECTIONS=$(ECO_METAL_DIR)/connections.txt \
+	  CLOCK_SDC=$(SDC_FUNC) $(MODE_VARS_func) ECO_CONNECTIONS=$(ECO_METAL_DIR)/connections.txt \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/eco_flop_clock.tcl > $(ECO_FLOP_CLOCK_DIR)/$$corner.log 2>&1 \
 	  || { tail -5 $(ECO_FLOP_CLOCK_DIR)/$$corner.log; exit 1; }; \
 	  grep '^corner' $(ECO_FLOP_CLOCK_DIR)/$$corner.log; \
@@ -370,8 +381,8 @@ eco-metal-flop-clock: $(ECO_METAL_DEF)
 size-check: $(SYN_NETLIST)
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(SYN_NETLIST)
 
-# skew on the worst setup paths at slow and hold paths at fast, the hold
-# buffers that clock spread costs, and insertion delay by branch
+# skew on the worst setup paths at slow and hold paths at fast in the flow's
+# mode, the hold buffers that clock spread costs, and insertion delay by branch
 CLOCK_PATHS_DIR := $(BUILD)/clock_paths
 
 # Setup endpoints of one layout stage at slow, by unit and register stage,
@@ -393,7 +404,7 @@ clock-paths: $(FINAL_DEF)
 	mkdir -p $(CLOCK_PATHS_DIR)
 	for run in slow:setup fast:hold; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$${run%:*} CLOCK_CHECK=$${run#*:} \
-	  FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(SDC_FUNC) \
+	  FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(SDC_FUNC) $(FLOW_CLOCK_VARS) \
 	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/clock_paths.tcl > $(CLOCK_PATHS_DIR)/$${run#*:}.log 2>&1 \
 	  || { tail -5 $(CLOCK_PATHS_DIR)/$${run#*:}.log; exit 1; }; \
 	  sed -n '/^corner/,$$p' $(CLOCK_PATHS_DIR)/$${run#*:}.log; \
@@ -417,9 +428,9 @@ clock-tree:
 	paste $(foreach corner,slow typ fast,$(CLOCK_TREE_DIR)/$(CLOCK_STAGE)_$(corner).txt) \
 	  | awk 'BEGIN { print "$(CLOCK_STAGE)               slow      typ     fast" } { printf "%-24s %8s %8s %8s\n", $$1, $$2, $$4, $$6 }'
 
-# clock insertion delay and skew over every sink, SRAM clock pins included;
-# tests/cases/flow/no_clock.sdc makes it fail
-clock_report = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=typ FINAL_DEF=$(FINAL_DEF) \
+# clock insertion delay and skew over every sink, SRAM clock pins included,
+# in func; tests/cases/flow/no_clock.sdc makes it fail
+clock_report = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=typ FINAL_DEF=$(FINAL_DEF) $(MODE_VARS_func) \
 	FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(1) \
 	openroad -no_splash -exit scripts/clock_report.tcl > $(2) 2>&1
 
@@ -467,13 +478,16 @@ check: sram
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_route.metrics $(FLOW_CASES)/bad_final.metrics; test $$? -eq 1
 	python3 scripts/check_flow_result.py --netlist $(FLOW_CASES)/final_with_assign.v > $(BUILD)/assign_case.log; status=$$?; cat $(BUILD)/assign_case.log; test $$status -eq 1 && grep -q 'assign statements' $(BUILD)/assign_case.log
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_slew.metrics > $(BUILD)/slew_case.log; status=$$?; cat $(BUILD)/slew_case.log; test $$status -eq 1 && grep -q 'FAIL max_slew_headroom' $(BUILD)/slew_case.log
+	python3 scripts/check_flow_result.py --mode func --mode func_144 $(FLOW_CASES)/good_mode_func_144.metrics --pending /dev/null > $(BUILD)/mode_missing_case.log; status=$$?; cat $(BUILD)/mode_missing_case.log; test $$status -eq 1 && grep -q 'no figure setup_wns_slow in mode func of' $(BUILD)/mode_missing_case.log
+	python3 scripts/check_flow_result.py --mode func --mode func_144 $(FLOW_CASES)/good_mode_func_144.metrics $(FLOW_CASES)/bad_mode_func.metrics --pending /dev/null > $(BUILD)/mode_func_case.log; status=$$?; cat $(BUILD)/mode_func_case.log; test $$status -eq 1 && grep -q 'FAIL func setup_wns_slow -0.015' $(BUILD)/mode_func_case.log && grep -q 'pass func_144 setup_wns_slow 0.012' $(BUILD)/mode_func_case.log
 	signoff validate $(SIGNOFF_CONFIG)
 
 # the flow's last figures: router violations, unrouted nets and negative
-# slack fail unless tb/pending lists them, and so does an assign in the
-# final netlist
-flow-check: $(FINAL_DEF)
-	python3 scripts/check_flow_result.py $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics $(PNR_DIR)/6_4_size.metrics $(PNR_DIR)/7_final.metrics --netlist $(FINAL_NETLIST)
+# slack in either functional mode fail unless tb/pending lists them, and so
+# does an assign in the final netlist
+flow-check: $(FINAL_DEF) $(FINAL_FUNC_METRICS)
+	python3 scripts/check_flow_result.py --mode func --mode func_144 $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics \
+	  $(PNR_DIR)/6_4_size.metrics $(PNR_DIR)/7_final.metrics $(FINAL_FUNC_METRICS) --netlist $(FINAL_NETLIST)
 
 # FLOORPLAN_DEF names another layout, and SPARES_USED the list of used
 # spares of a metal-only ECO's layout

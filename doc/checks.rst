@@ -113,11 +113,20 @@ target fails when sign-off or any check fails. The list is
        ``spare_loose_pin.def``, ``make check``
    * - ``flow-check``
      - the route, routed repair, sizing and final stages report no router
-       violation, no unrouted net, no negative slack and slew at least a
-       tenth under its limits, unless ``tb/pending`` lists the item, and
-       the final netlist holds no assign
+       violation, no unrouted net, no negative slack in ``func_144`` and
+       in ``func`` (the final block timed again at 7.8125 ns) and slew at
+       least a tenth under its limits, unless ``tb/pending`` lists the item,
+       and the final netlist holds no assign
      - ``tests/cases/flow/bad_route.metrics``, ``bad_final.metrics``,
-       ``bad_slew.metrics`` and ``final_with_assign.v``, ``make check``
+       ``bad_slew.metrics``, ``bad_mode_func.metrics``,
+       ``good_mode_func_144.metrics`` alone (no ``func`` figures) and
+       ``final_with_assign.v``, ``make check``
+   * - ``correlation``
+     - on sign-off's ten worst setup endpoints at slow and ten worst hold
+       endpoints at fast in ``func_144``, the flow's timer on the final
+       block and the flow's parasitics reads within 20 ps of sign-off; the
+       sign-off run must have timed the final DEF as it stands
+     - ``tests/cases/correlation``, ``make correlation-selftest``
    * - ``edge-check``
      - the final DEF has release 1.1's edge (Edge against release 1.1)
      - ``tests/cases/floorplan/edge_pin_moved.def``, ``make check``

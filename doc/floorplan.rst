@@ -387,13 +387,18 @@ Sizing after route
 ------------------
 
 After the routed repair (``6_3_eco``), the sizing stage (``6_4_size``) gives
-the setup slack that paths do not need to smaller cells. It times setup at
-the slow corner on the parasitics as sign-off extracts them, with 12% more
-capacitance than typical, and stops at 0.16 ns of slack. On the flow's own
-extraction the first trial recovered down to 0.16 ns and left weak cells
-driving long wires, which sign-off read at -0.243 ns while the flow read
-+0.146 ns. Hold at the fast corner stays on the flow's own extraction, for
-which the hold margin was set.
+the setup slack that paths do not need to smaller cells. Like every routed
+stage from ``6_2_route`` on, it times on sign-off's own extraction, setup
+at slow and hold at fast (section Extraction after route below). Recovery
+stops at 0.08 ns of setup slack at slow, and the block must keep 0.02 ns.
+Until release 2.1 the stage kept 0.1 ns, because the flow's nominal
+extraction read 50 to 70 ps more slack than sign-off. On both layouts of
+the run record "Flow to sign-off correlation" the flow now reads within
+2.7 ps of sign-off on sign-off's 200 worst setup endpoints at slow, so the
+floor is the 20 ps that ``make correlation`` allows. On the old nominal
+extraction the first trial of release 2.0 recovered down to 0.16 ns and
+left weak cells driving long wires, which sign-off read at -0.243 ns while
+the flow read +0.146 ns.
 
 The cells between a port and its first register keep their sizes, because
 the timing views lump each port's net into one pin capacitance and a weak
@@ -402,11 +407,11 @@ drivers in the outputs' cones whose loads see an edge slower than 0.3 ns at
 slow are sized up, as the section on the clock tree says. After the slew and
 load repair and the hold repair, the stage routes the touched nets again as
 the routed repair does. The rerouted nets took 26 to 74 ps of setup slack in
-trials, so when the first round ends under 0.1 ns at slow on the flow's own
-extraction, a second round repairs setup on the extracted wires and routes
-again. The stage stops the flow if the block still holds less than 0.1 ns.
-The table gives the trial layout of commit 67e6544 before and after the
-stage.
+trials, so when the first round ends under the floor, a second round
+repairs setup on the extracted wires and routes again. The stage stops the
+flow if the block still holds less than the floor. The table gives the
+trial layout of commit 67e6544 before and after the stage, with the floor
+of 0.1 ns and the nominal extraction of that time.
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +439,39 @@ Sign-off read 130 ps less setup slack than the flow before sizing, and
 115 ps less after it, more than the 50 to 70 ps of releases 1.0 and 1.1.
 The gain is small because most cells are already the smallest of their
 kind.
+
+Extraction after route
+----------------------
+
+Sign-off extracts the routed DEF with OpenROAD's extractor and the kit's
+rules (``IHP_rcx_patterns.rules``, to which the platform's
+``rcx_patterns.rules`` links), after it sets the kit's resistance on every
+cut layer (22 ohm on ``Cont``, 20 on ``Via1`` to ``Via4``, 4.0 on
+``TopVia1`` and 2.2 on ``TopVia2``). The rules are nominal only, so the slow
+corner's SPEF carries the same values with a capacitance unit of 1.12 pF and
+the fast corner's with 0.88 pF, and resistance stays as extracted. We found
+this in the script and command lines that a sign-off run leaves in its
+``parasitics`` folder.
+
+Up to release 2.1 the routed stages used the layout tool's own extraction at
+nominal, for both corners. It reads about 3% more wire capacitance than
+sign-off's nominal one (958.2 against 928.8 pF on layout A of the run record
+"Flow to sign-off correlation"), has no corner scaling, and runs on a
+database whose cut layers hold the 2 ohm estimation values of the platform's
+``setRC.tcl``. Each routed stage (``6_2_route``, ``6_3_eco``, ``6_4_size``
+in each of its rounds, and ``7_final``) now writes its DEF and runs
+``scripts/views_parasitics.tcl``, the hand-off views' extraction, in a
+session of its own. That script reads the LEF and DEF afresh, so the cut
+layers keep the kit's values, and scales the capacitance as sign-off does.
+The stage then reads the slow file for the slow corner and the fast file for
+the fast one, and the nominal file becomes the stage's own SPEF
+(``7_final.spef``) for the reports at the typical corner. On both layouts of
+that record the three files equal sign-off's in every net's capacitance and
+resistance. The extraction takes about a minute a stage.
+
+``make correlation`` then compares the flow's timer with sign-off's on the
+same endpoints, as "Cherbourg-VO project checks", section Release checks,
+describes.
 
 Scan
 ----

@@ -69,8 +69,11 @@ clock-to-output.
      - ``cherbourg_vo_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - for flat timing of the top, one corner with its own SPEF
    * - constraints
-     - ``cherbourg_vo_func.sdc``, ``cherbourg_vo_shift.sdc``
-     - every figure resolved, sources no other file
+     - ``cherbourg_vo_func.sdc``, ``cherbourg_vo_func_144.sdc``,
+       ``cherbourg_vo_shift.sdc``
+     - one file a mode, every figure resolved, sources no other file;
+       both functional files come from the one project SDC, with the
+       mode's period and setup uncertainty
    * - clock arrivals
      - ``cherbourg_vo_clocks.txt``
      - insertion delay at each corner, see Clocks
@@ -783,6 +786,14 @@ more than 0.05 ps, naming the port, bound, corner and both times. On the
 layout of commit 2c535a3 every bound that counts from a register is 0.85 to
 2.3 ps tighter than sign-off's, in both modes at every corner. The resets'
 bounds in the functional mode count from the port and are equal.
+
+From release 3.0 the check reads the three modes that sign-off times
+(``func``, ``func_144`` and ``shift``). Both functional modes read the one
+project SDC, so each session first sets the mode's period and setup
+uncertainty from the sign-off settings, as sign-off does. On the layout of
+the run record "Flow to sign-off correlation" the constraints part passed
+in all three modes at every corner. The other parts of ``make
+abstract-check`` were not run on that layout.
 
 Read in the layout tool's timer instead, the hand-off file gave ``scan_out``
 83.5 ps more setup slack at the slow corner than the project's file. That

@@ -73,6 +73,35 @@ proc flow_save {stage {with_def 0}} {
   }
 }
 
+# Parasitics as sign-off extracts them
+# The layout tool's own extractor reads about 3% more wire capacitance than
+# sign-off's, cannot scale it by corner, and takes the via resistances that
+# setRC.tcl wrote into the database (2 ohm a cut against the kit's 20). A
+# routed stage therefore hands its DEF to sign-off's extractor in a session
+# of its own and times on the slow and fast files that come back. The
+# nominal file stands in for the stage's SPEF, for the reports at typical.
+proc flow_signoff_parasitics {stage def} {
+  set folder $::run_dir/${stage}_signoff
+  file delete -force $folder
+  file mkdir $folder
+  set ::env(VIEWS_DIR) $folder
+  set ::env(VIEWS_DEF) $def
+  set ::env(PLATFORM_DIR) $::platform_dir
+  set ::env(SRAM_DIR) $::sram_dir
+  set started [clock seconds]
+  exec {*}$::signoff_extractor -threads $::thread_count $::signoff_extraction_script \
+    > $folder/parasitics.log 2>@1
+  foreach corner {typ slow fast} {
+    if {![file exists $folder/${::design_top}_$corner.spef]} {
+      error "sign-off's extraction of $def wrote no $corner parasitics, see $folder/parasitics.log"
+    }
+  }
+  file copy -force $folder/${::design_top}_typ.spef $::run_dir/$stage.spef
+  read_spef -corner slow $folder/${::design_top}_slow.spef
+  read_spef -corner fast $folder/${::design_top}_fast.spef
+  puts "flow: $stage timed on sign-off's extraction at slow and fast, [expr {[clock seconds] - $started}] s"
+}
+
 # Place and master of every cell, to find what a repair on the routed block
 # touched
 proc flow_cell_record {} {
@@ -176,6 +205,9 @@ proc flow_record {stage {parasitics placement} {extra {}}} {
     cells $cell_count \
     area_um2 [format %.0f $cell_area] \
     utilization [format %.3f [expr {$cell_area / $core_area}]]]
+  if {$::flow_mode ne ""} {
+    dict set figures mode $::flow_mode
+  }
   set figures [dict merge $figures $extra]
   set out [open $::run_dir/$stage.metrics w]
   dict for {name value} $figures {

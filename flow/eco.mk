@@ -75,13 +75,13 @@ $(ECO_PATCH_FILE): $(ECO_WORK_DIR)/cones.hash
 
 # Layout stages
 ECO_COMMON := $(PNR_COMMON) flow/eco_common.tcl
-eco_env = FLOW_RUN_DIR=$(ECO_PNR_DIR) FLOW_ECO_START=$(ECO_START) FLOW_ECO_PATCH=$(ECO_PATCH_FILE) \
+eco_env = $(FLOW_CLOCK_VARS) FLOW_MODE=$(FLOW_MODE) FLOW_RUN_DIR=$(ECO_PNR_DIR) FLOW_ECO_START=$(ECO_START) FLOW_ECO_PATCH=$(ECO_PATCH_FILE) \
   FLOW_SDC=$(SDC_FUNC) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS)
 
 # $(call eco_stage,STAGE,PREVIOUS,SCRIPT,INPUTS)
 define eco_stage
 $(ECO_PNR_DIR)/$(1).hash: FORCE | $(2)
-	@$(STAMP) --settings "$(PNR_TOOL) $(TOP)" $$@ $(4) flow/$(3).tcl $(ECO_COMMON)
+	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(FLOW_CLOCK_VARS)" $$@ $(4) flow/$(3).tcl $(ECO_COMMON)
 
 $(ECO_PNR_DIR)/$(1).odb: $(ECO_PNR_DIR)/$(1).hash | $(2)
 	mkdir -p $(ECO_PNR_DIR)

@@ -8,7 +8,8 @@ flow_open 6_2_route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-read_spef $run_dir/6_2_route.spef
+read_spef -corner slow $run_dir/6_2_route_signoff/${design_top}_slow.spef
+read_spef -corner fast $run_dir/6_2_route_signoff/${design_top}_fast.spef
 
 # Places and masters before the repair, to find what it touched
 set before [flow_cell_record]
@@ -32,12 +33,8 @@ check_antennas -report_file $run_dir/6_3_eco_antenna.rpt
 lassign [flow_markers $run_dir/6_3_eco_drc.rpt] violations excess
 puts "eco: $violations router violations"
 
-# The database is written ahead of extraction, which drops the router's patches.
-# The DEF is for the sizing stage's parasitics.
 flow_save 6_3_eco 1
 write_verilog $run_dir/6_3_eco.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/6_3_eco.spef
-read_spef $run_dir/6_3_eco.spef
+flow_signoff_parasitics 6_3_eco $run_dir/6_3_eco.def
 flow_record 6_3_eco none [dict create drc $violations]

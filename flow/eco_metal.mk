@@ -65,14 +65,14 @@ endif
 
 # Layout stages
 METAL_COMMON := $(ECO_COMMON) flow/eco_metal_settings.tcl
-metal_env = FLOW_RUN_DIR=$(METAL_DIR) FLOW_METAL_START=$(METAL_START) FLOW_METAL_PATCH=$(METAL_PATCH) \
+metal_env = $(FLOW_CLOCK_VARS) FLOW_MODE=$(FLOW_MODE) FLOW_RUN_DIR=$(METAL_DIR) FLOW_METAL_START=$(METAL_START) FLOW_METAL_PATCH=$(METAL_PATCH) \
   FLOW_METAL_CHAINS=$(PNR_DIR)/scan_chains.txt FLOW_METAL_SPEF=$(PNR_DIR)/7_final.spef \
   FLOW_SDC=$(SDC_FUNC) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS)
 
 # $(call metal_stage,STAGE,PREVIOUS,SCRIPT,INPUTS)
 define metal_stage
 $(METAL_DIR)/$(1).hash: FORCE | $(2)
-	@$(STAMP) --settings "$(PNR_TOOL) $(TOP)" $$@ $(4) $(3) $(METAL_COMMON)
+	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(FLOW_CLOCK_VARS)" $$@ $(4) $(3) $(METAL_COMMON)
 
 $(METAL_DIR)/$(1).odb: $(METAL_DIR)/$(1).hash | $(2)
 	mkdir -p $(METAL_DIR)

@@ -16,7 +16,7 @@ endif
 # the ECO's sign-off goal on nets routed again
 ECO_METAL_NET_LIMIT := 500
 
-eco_metal_env = FLOW_RUN_DIR=$(ECO_METAL_DIR) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+eco_metal_env = $(FLOW_CLOCK_VARS) FLOW_MODE=$(FLOW_MODE) FLOW_RUN_DIR=$(ECO_METAL_DIR) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS) FLOW_ECO_METAL_HOOKS=$(ECO_METAL_HOOKS) FLOW_SDC=$(SDC_FUNC)
 eco_metal_fail = (tail -20 $(1); exit 1)
 
@@ -73,7 +73,7 @@ endif
 # No cell moves, so the final DEF must equal the routed one.
 $(ECO_METAL_DIR)/4_final.hash: FORCE | $(ECO_METAL_ROUTE_RESULT)
 	@$(STAMP) --settings "$(PNR_TOOL) $(TOP) $(ECO_METAL_MODES) $(FLOW_CLOCK_VARS)" $@ $(ECO_METAL_DIR)/3_route.hash \
-	  flow/eco_metal_finish.tcl flow/eco_metal_timing.tcl $(ECO_COMMON) $(sort $(foreach mode,$(ECO_METAL_MODES),constraints/$(TOP)_$(mode:_144=).sdc))
+	  flow/eco_metal_finish.tcl flow/eco_metal_timing.tcl $(ECO_COMMON) $(sort $(foreach mode,$(ECO_METAL_MODES),$(MODE_SDC_$(mode))))
 
 $(ECO_METAL_DIR)/4_final.odb: $(ECO_METAL_DIR)/4_final.hash | $(ECO_METAL_ROUTE_RESULT)
 	rm -f $@
@@ -81,13 +81,10 @@ $(ECO_METAL_DIR)/4_final.odb: $(ECO_METAL_DIR)/4_final.hash | $(ECO_METAL_ROUTE_
 	  || $(call eco_metal_fail,$(ECO_METAL_DIR)/4_final.log)
 	cmp -s $(ECO_METAL_DIR)/3_route.def $(ECO_METAL_FINAL_DEF) \
 	  || { echo "eco: FAIL, $(ECO_METAL_FINAL_DEF) differs from $(ECO_METAL_DIR)/3_route.def"; rm -f $@; exit 1; }
-	for mode in $(ECO_METAL_MODES); do \
-	  case $$mode in func_144) clock_vars="$(FLOW_CLOCK_VARS)";; *) clock_vars=;; esac; \
-	  env $$clock_vars $(eco_metal_env) FLOW_ECO_MODE=$$mode FLOW_SDC=constraints/$(TOP)_$${mode%_144}.sdc \
-	  $(call pnr_run,flow/eco_metal_timing.tcl,$(ECO_METAL_DIR)/4_final_$$mode.log) > /dev/null \
-	  || { tail -20 $(ECO_METAL_DIR)/4_final_$$mode.log; rm -f $@; exit 1; }; \
-	  grep '^eco:' $(ECO_METAL_DIR)/4_final_$$mode.log; \
-	done
+	$(foreach mode,$(ECO_METAL_MODES),$(eco_metal_env) $(MODE_VARS_$(mode)) FLOW_ECO_MODE=$(mode) FLOW_SDC=$(MODE_SDC_$(mode)) \
+	  $(call pnr_run,flow/eco_metal_timing.tcl,$(ECO_METAL_DIR)/4_final_$(mode).log) > /dev/null \
+	  || { tail -20 $(ECO_METAL_DIR)/4_final_$(mode).log; rm -f $@; exit 1; }; \
+	  grep '^eco:' $(ECO_METAL_DIR)/4_final_$(mode).log;) true
 
 $(ECO_METAL_FINAL_DEF) $(ECO_METAL_FINAL_NETLIST): $(ECO_METAL_DIR)/4_final.odb ;
 

@@ -14,14 +14,11 @@ global_connect
 check_placement -verbose
 
 # Final views
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
 flow_save 7_final 1
 write_verilog -remove_cells $fill_cells $run_dir/7_final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $run_dir/7_final_power.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/7_final.spef
-read_spef $run_dir/7_final.spef
+flow_signoff_parasitics 7_final $run_dir/7_final.def
 
 # Static drop on each supply, fed from the TopMetal1 straps
 foreach net {VDD VSS} {

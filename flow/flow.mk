@@ -19,11 +19,13 @@ LAYOUT_PICTURE = $(PNR_DIR)/$(TOP).png
 PLACED_PICTURE = $(PNR_DIR)/$(TOP)_placed.png
 
 PNR_COMMON := flow/common.tcl flow/settings.tcl $(PNR_HOOKS)
+# sign-off's extraction, which the routed stages run on their DEF
+SIGNOFF_EXTRACTION := scripts/views_parasitics.tcl
 SRAM_VIEWS := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-pnr_env = $(FLOW_CLOCK_VARS) FLOW_RUN_DIR=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(SDC_FUNC) \
+pnr_env = $(FLOW_CLOCK_VARS) FLOW_MODE=$(FLOW_MODE) FLOW_RUN_DIR=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(SDC_FUNC) \
   FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
 
 # $(call pnr_stage,STAGE,PREVIOUS,SCRIPT,INPUTS)
@@ -44,23 +46,11 @@ $(eval $(call pnr_stage,4_2_scan_stitch,$(PNR_DIR)/4_1_place_global.odb,scan_sti
 $(eval $(call pnr_stage,4_3_place_detail,$(PNR_DIR)/4_2_scan_stitch.odb,detail_place,$(PNR_DIR)/4_2_scan_stitch.hash flow/ties.tcl))
 $(eval $(call pnr_stage,5_cts,$(PNR_DIR)/4_3_place_detail.odb,cts,$(PNR_DIR)/4_3_place_detail.hash))
 $(eval $(call pnr_stage,6_1_global_route,$(PNR_DIR)/5_cts.odb,global_route,$(PNR_DIR)/5_cts.hash))
-$(eval $(call pnr_stage,6_2_route,$(PNR_DIR)/6_1_global_route.odb,route,$(PNR_DIR)/6_1_global_route.hash))
-$(eval $(call pnr_stage,6_3_eco,$(PNR_DIR)/6_2_route.odb,eco,$(PNR_DIR)/6_2_route.hash))
-$(eval $(call pnr_stage,6_4_size,$(PNR_DIR)/6_3_eco.odb,size,$(PNR_DIR)/6_3_eco.hash))
+$(eval $(call pnr_stage,6_2_route,$(PNR_DIR)/6_1_global_route.odb,route,$(PNR_DIR)/6_1_global_route.hash $(SIGNOFF_EXTRACTION)))
+$(eval $(call pnr_stage,6_3_eco,$(PNR_DIR)/6_2_route.odb,eco,$(PNR_DIR)/6_2_route.hash $(SIGNOFF_EXTRACTION)))
+$(eval $(call pnr_stage,6_4_size,$(PNR_DIR)/6_3_eco.odb,size,$(PNR_DIR)/6_3_eco.hash $(SIGNOFF_EXTRACTION)))
 $(eval $(call pnr_stage,6_5_ties,$(PNR_DIR)/6_4_size.odb,ties_final,$(PNR_DIR)/6_4_size.hash flow/ties.tcl))
-$(eval $(call pnr_stage,7_final,$(PNR_DIR)/6_5_ties.odb,finish,$(PNR_DIR)/6_5_ties.hash))
-
-# Parasitics of the routed repair as sign-off extracts them, which the
-# sizing stage times its changes on
-SIZE_PARASITICS := $(PNR_DIR)/6_3_eco_signoff
-
-$(SIZE_PARASITICS)/$(TOP)_slow.spef: $(PNR_DIR)/6_3_eco.odb
-	mkdir -p $(@D)
-	VIEWS_DIR=$(@D) VIEWS_DEF=$(PNR_DIR)/6_3_eco.def PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/views_parasitics.tcl \
-	  > $(@D)/parasitics.log 2>&1 || (tail -20 $(@D)/parasitics.log; exit 1)
-
-$(PNR_DIR)/6_4_size.odb: $(SIZE_PARASITICS)/$(TOP)_slow.spef
+$(eval $(call pnr_stage,7_final,$(PNR_DIR)/6_5_ties.odb,finish,$(PNR_DIR)/6_5_ties.hash $(SIGNOFF_EXTRACTION)))
 
 # Files written beside a stage's database
 $(PLACED_DEF) $(PNR_DIR)/4_3_place_detail.metrics: $(PLACE_RESULT) ;

@@ -17,11 +17,8 @@ check_antennas -report_file $run_dir/6_2_route_antenna.rpt
 lassign [flow_markers $run_dir/6_2_route_drc.rpt] violations excess
 puts "route: $violations violations"
 
-# The database is written ahead of extraction, which drops the router's patches.
-flow_save 6_2_route
+flow_save 6_2_route 1
 write_verilog $run_dir/6_2_route.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/6_2_route.spef
-read_spef $run_dir/6_2_route.spef
+flow_signoff_parasitics 6_2_route $run_dir/6_2_route.def
 flow_record 6_2_route none [dict create drc $violations]

@@ -18,6 +18,8 @@ set sdc_func [setting_from_env FLOW_SDC constraints/cherbourg_vo_func.sdc]
 set sram_dir [setting_from_env FLOW_SRAM_DIR build/kit/sram]
 set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set thread_count [setting_from_env FLOW_THREADS 8]
+# the mode that the clock variables stand for, named in each stage's figures
+set flow_mode [setting_from_env FLOW_MODE ""]
 
 # Libraries
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -160,7 +162,8 @@ set cts_max_slew 0.12
 # Timing repair
 # Sign-off read hold 0.035 ns better than the flow's last figure on the
 # layout of 051559c, and a margin of 0.03 ns left 0.074 ns there, so the
-# flow repairs hold to 0.08 ns to leave room for an ECO.
+# flow repairs hold to 0.08 ns to leave room for an ECO. The routed stages
+# now read hold at fast as sign-off does, so the margin is that room alone.
 set setup_margin 0.0
 set hold_margin 0.08
 # A buffer_1 that setup repair left on a reset branch read 2.568 ns of slew
@@ -170,13 +173,16 @@ set drv_margin 15
 set sram_hold_margin 0.1
 
 # Sizing after route
-# Power recovery gives the setup slack beyond its margin to smaller cells,
-# timed on sign-off's parasitics. The routed block keeps 0.1 ns at the slow
-# corner on our own extraction, which read 50 to 70 ps more than sign-off on
-# 1.0 and 1.1. The new wires of the resized cells took 26 to 74 ps in
-# trials, so recovery stops at 0.16 ns.
-set size_setup_floor 0.1
-set size_recover_margin 0.16
+# Power recovery gives the setup slack beyond its margin to smaller cells.
+# Release 2.0 kept 0.1 ns at slow because its nominal extraction read 50 to
+# 70 ps more than sign-off. The routed stages now time on sign-off's own
+# extraction, and on sign-off's 200 worst setup endpoints at slow the flow
+# read from 2.7 ps less to 0.5 ps more than sign-off (run record "Flow to
+# sign-off correlation"). The floor is the 20 ps that the correlation report
+# allows. The new wires of the resized cells took 26 to 74 ps in trials, so
+# recovery stops 60 ps above the floor.
+set size_setup_floor 0.02
+set size_recover_margin 0.08
 # The timing views part from the routed block where a path to an output
 # carries a slow edge: trk_ready's last buf_2 drove 0.19 pF with a 0.60 ns
 # edge, and its view was 4.9 ps later than the block with an ideal clock
@@ -194,6 +200,11 @@ set layer_adjustment(Metal4) 0.15
 set layer_adjustment(Metal5) 0.15
 set antenna_cell sg13g2_antennanp
 set route_setup_limit -0.39
+
+# Extraction after route
+# Sign-off's extractor, run on each routed stage's DEF
+set signoff_extractor [setting_from_env FLOW_EXTRACTOR "openroad -no_splash -no_init -exit"]
+set signoff_extraction_script [file join [file dirname [info script]] .. scripts views_parasitics.tcl]
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -9,13 +9,8 @@ flow_open 6_3_eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
-# The first round times setup at slow on the parasitics as sign-off
-# extracts them, with 12% more capacitance than typical. On our own
-# extraction, recovery to 0.16 ns left weak cells driving long wires that
-# sign-off read at -0.243 ns. Hold at fast stays on our own extraction, for
-# which the hold margin was set; on sign-off's, it took 383 more buffers.
-read_spef $run_dir/6_3_eco.spef
 read_spef -corner slow $run_dir/6_3_eco_signoff/${design_top}_slow.spef
+read_spef -corner fast $run_dir/6_3_eco_signoff/${design_top}_fast.spef
 
 # Hold buffers, by the names that hold repair gives them
 proc hold_buffer_count {} {
@@ -185,12 +180,9 @@ while {1} {
     -verbose 1
   check_antennas -report_file $run_dir/6_4_size_antenna.rpt
 
-  # The database is written ahead of extraction, as in the other routed stages.
-  flow_save 6_4_size
+  flow_save 6_4_size 1
   write_verilog $run_dir/6_4_size.v
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $run_dir/6_4_size.spef
-  read_spef $run_dir/6_4_size.spef
+  flow_signoff_parasitics 6_4_size $run_dir/6_4_size.def
 
   set setup_slack [sta::worst_slack -max -corner slow]
   puts [format "size: round %d ends with %.3f ns of setup slack at slow" $round $setup_slack]
@@ -212,7 +204,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set hold_after [hold_buffer_count]
-puts [format "size: %d cells resized and %d added in %d rounds, hold buffers %d before and %d after, setup slack at slow %.3f ns before on sign-off's parasitics and %.3f ns after on our own" \
+puts [format "size: %d cells resized and %d added in %d rounds, hold buffers %d before and %d after, setup slack at slow %.3f ns before and %.3f ns after" \
   $resized $added $round $hold_before $hold_after $setup_before $setup_slack]
 
 lassign [flow_markers $run_dir/6_4_size_drc.rpt] violations excess

@@ -8,6 +8,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -563,16 +564,37 @@ def port_group(port):
     return prefix if prefix in GROUPS else "resets"
 
 
+def signoff_modes(path):
+    """Each mode of the sign-off settings: its one SDC and the variables it reads."""
+    try:
+        settings = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"cannot read the modes of {path}: {error}")
+    modes = {}
+    for entry in settings.get("mode", []):
+        if len(entry.get("sdc", [])) != 1:
+            raise CheckError(f"mode {entry.get('name')} of {path} does not name exactly one SDC")
+        modes[entry["name"]] = (Path(entry["sdc"][0]), entry.get("vars", {}))
+    return modes
+
+
 def check_sdc(args):
     """Reads every bound of the hand-off constraints against sign-off's reading of the project's, at each corner."""
     timer = Timer(args.timer, args.work)
     views = Path(args.views)
     if args.handoff and len(args.modes) != 1:
         raise CheckError("--handoff stands for the file of one mode: give exactly one of --modes")
+    modes = signoff_modes(args.mode_settings)
     sessions = []
     for mode in args.modes:
+        if mode not in modes:
+            raise CheckError(f"{args.mode_settings} has no mode {mode}")
         handoff = Path(args.handoff) if args.handoff else views / f"{TOP}_{mode}.sdc"
-        project = Path(args.constraints) / f"{TOP}_{mode}.sdc"
+        project, variables = modes[mode]
+        project = Path(args.constraints) / project.name
+        # Both functional modes read one file, so the mode's variables are
+        # set before it is read, as sign-off sets them.
+        settings = "".join(f"set ::{name} {tcl_word(str(value))}\n" for name, value in sorted(variables.items()))
         for path in (handoff, project):
             if not path.is_file():
                 raise CheckError(f"{path} is missing")
@@ -585,6 +607,7 @@ def check_sdc(args):
         for corner in args.corners:
             for name, sdc in (("signoff", project), ("handoff", handoff)):
                 body = read_block(args, [corner]) + "set ::clock_tree_built 1\n"
+                body += settings if name == "signoff" else ""
                 body += f"read_sdc {tcl_word(sdc)}\ncheck_bounds $figures {name}\ncheck_groups $figures {name} {{}} 0\n"
                 sessions.append((mode, corner, name, f"sdc_{mode}_{corner}_{name}", body))
 
@@ -961,7 +984,9 @@ def main():
     sdc = commands.add_parser("sdc", help=check_sdc.__doc__)
     session_options(sdc)
     sdc.add_argument("--constraints", required=True, help="folder of the project's constraints")
-    sdc.add_argument("--modes", nargs="+", default=["func", "shift"])
+    sdc.add_argument("--modes", nargs="+", default=["func", "func_144", "shift"])
+    sdc.add_argument("--mode-settings", default="signoff/cherbourg_vo.common.toml",
+                     help="sign-off settings that give each mode's SDC and variables")
     sdc.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     sdc.add_argument("--handoff", help="hand-off constraints to check in place of the views' own, for one mode")
     sdc.add_argument("--jobs", type=int, default=1, help="sessions at once")

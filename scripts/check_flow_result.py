@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack and slew a tenth under its limits, unless tb/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom)."""
+"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack in each timed mode and slew a tenth under its limits, unless tb/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom, tests/cases/flow/bad_mode_func.metrics negative slack in func alone)."""
 
 import argparse
 import re
 import sys
 
 # figure, bound, sign-off key whose pending row may cover it
+SLACK = ("setup_wns_slow", "hold_wns_slow", "hold_wns_fast")
 RULES = [
     ("setup_wns_slow", "slack", lambda value: value >= 0.0),
     ("hold_wns_slow", "slack", lambda value: value >= 0.0),
@@ -28,6 +29,16 @@ def read_metrics(path):
             if len(words) == 2:
                 figures[words[0]] = words[1]
     return figures
+
+
+def mode_figures(paths):
+    """Figures by the mode that each file names in its 'mode' line; the last file of a mode wins."""
+    modes = {}
+    for path in paths:
+        figures = read_metrics(path)
+        if "mode" in figures:
+            modes.setdefault(figures["mode"], {}).update(figures)
+    return modes
 
 
 def pending_keys(path):
@@ -58,12 +69,15 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="netlist that must hold no assign statement")
     parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--level", default="cherbourg_vo", help="sign-off configuration whose pending rows cover the figures")
+    parser.add_argument("--mode", dest="modes", action="append", default=[],
+                        help="a mode whose slack must be held, from the metrics files that name it; once a mode")
     args = parser.parse_args()
 
     figures = {}
     try:
         for path in args.metrics:
             figures.update(read_metrics(path))
+        modes = mode_figures(args.metrics)
         keys = pending_keys(args.pending)
         netlist_assigns = {path: assigns(path) for path in args.netlist}
     except OSError as error:
@@ -80,23 +94,30 @@ def main():
             failures += 1
         else:
             print(f"pass {path} has no assign statement")
+    checks = []
     for name, check, good in RULES if args.metrics else []:
-        if name not in figures:
-            print(f"FAIL flow result: no figure {name} in {' '.join(args.metrics)}")
+        if args.modes and name in SLACK:
+            checks += [(f"{mode} ", modes.get(mode, {}), name, check, good) for mode in args.modes]
+        else:
+            checks.append(("", figures, name, check, good))
+    for label, found, name, check, good in checks:
+        if name not in found:
+            where = f"mode {label.strip()} of " if label else ""
+            print(f"FAIL flow result: no figure {name} in {where}{' '.join(args.metrics)}")
             failures += 1
             continue
         try:
-            value = float(figures[name])
+            value = float(found[name])
         except ValueError:
-            print(f"FAIL flow result: {name} reads '{figures[name]}'")
+            print(f"FAIL flow result: {label}{name} reads '{found[name]}'")
             failures += 1
             continue
         if good(value):
-            print(f"pass {name} {figures[name]}")
+            print(f"pass {label}{name} {found[name]}")
         elif listed(keys, check, args.level):
-            print(f"open {name} {figures[name]}, listed in {args.pending}")
+            print(f"open {label}{name} {found[name]}, listed in {args.pending}")
         else:
-            print(f"FAIL {name} {figures[name]}, not listed in {args.pending}")
+            print(f"FAIL {label}{name} {found[name]}, not listed in {args.pending}")
             failures += 1
     print("PASS flow result" if failures == 0 else f"FAIL flow result: {failures} items")
     return 1 if failures else 0

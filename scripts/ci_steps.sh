@@ -30,6 +30,7 @@ step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,b
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
 step flow-result make flow-check
+step correlation-selftest make correlation-selftest
 step clock-report-selftest make clock-report-selftest
 step flow-drop-selftest make flow-drop-selftest
 step eco-selftest make eco-selftest

@@ -1,4 +1,5 @@
-# Parasitics of the routed block at each corner, for the hand-off views
+# Parasitics of a routed DEF at each corner, for the routed stages and the
+# hand-off views
 
 set top cherbourg_vo
 set out $::env(VIEWS_DIR)
@@ -11,7 +12,10 @@ read_def $::env(VIEWS_DEF)
 
 # This is the extractor and rules file that sign-off uses, so the views see
 # the wires as sign-off judged them. The router's own extraction reads about
-# 3% more wire capacitance on this block and cannot scale it by corner.
+# 3% more wire capacitance on this block and cannot scale it by corner. The
+# LEF is read afresh, so the cut layers keep the kit's resistances, which
+# sign-off sets too, and not the estimation values of setRC.tcl that a
+# flow database holds.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/${top}_typ.spef

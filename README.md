@@ -187,7 +187,10 @@ Open and weak points:
   +0.183 ns. Timed again on the same ten worst paths, both timers agree
   within 1 ps on either extraction; the gap is sign-off's extraction (the
   kit's rules and via resistances, 12% more capacitance at slow) against
-  the flow's nominal one (release 2.1 record).
+  the flow's nominal one (release 2.1 record). For 3.0 the routed stages
+  time on sign-off's own extraction at slow and fast, and `make
+  correlation` holds the flow within 20 ps of sign-off on sign-off's worst
+  endpoints (floorplan notes, section Extraction after route).
 
 ## Building and testing
 
@@ -197,9 +200,9 @@ The test command, which CI runs, is:
 
 It runs the project's own checks and their self-tests, `signoff run
 signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants`,
-synthesis and the layout at full size to the final stage, the flow result,
-clock report and flow drop self-tests, the ECO stage's no-change run, the
-metal-only ECO of `eco/` to its final DEF with its flow-result, scan and
+synthesis and the layout at full size to the final stage, the flow result
+in both functional modes, the clock report, flow drop and correlation
+self-tests, the ECO stage's no-change run, the metal-only ECO of `eco/` to its final DEF with its flow-result, scan and
 equivalence checks and the ECO configuration's lock, design and bench
 checks, the self-tests of the metal-only stages, the early, floorplan, edge, spare-cell, 512x64, four-state and scan
 checks, the hand-off views with the abstract check, and the two equivalence
@@ -207,12 +210,13 @@ proofs. `make signoff` runs the whole sign-off and then every own check of
 the release on its layout (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). Other targets: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make route`, `make gds`, `make picture`, `make views`,
-`make abstract-check`, `make clock-paths`, `make clock-tree`, `make
-arrival-reference`, `make checks`, `make power-breakdown`, `make
-supply-drop`, `make flow-drop`, `make edge-check`, `make spare-check`, and
-for the ECO stage `make eco`, `make eco-checks`, `make eco-unchanged`,
-`make eco-picture`. Every build runs at eight threads unless told, and a
-layout repeats exactly at a fixed thread count.
+`make abstract-check`, `make correlation` (after sign-off), `make
+clock-paths`, `make clock-tree`, `make arrival-reference`, `make checks`,
+`make power-breakdown`, `make supply-drop`, `make flow-drop`, `make
+edge-check`, `make spare-check`, and for the ECO stage `make eco`, `make
+eco-checks`, `make eco-unchanged`, `make eco-picture`. Every build runs at
+eight threads unless told, and a layout repeats exactly at a fixed thread
+count.
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the block off. It also needs synthesis, place and route,
