@@ -57,6 +57,7 @@ all: gds
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/clock.mk
 include flow/eco.mk
 include flow/eco_metal_map.mk
 include flow/eco_metal.mk

@@ -532,6 +532,53 @@ each window's breakdown as text and as JSON with every group and branch.
 The run record Power breakdown of the release 1.1 layout gives these tables
 for release 1.1, from which the power changes of release 2.0 were chosen.
 
+Clock tree reports
+------------------
+
+The rules of ``flow/clock.mk`` read the routed block, one timer session a
+corner, and time it in ``func_144``. They take the final DEF and its
+``7_final.spef`` unless ``CLOCK_DEF`` names another routed DEF (its SPEF
+beside it), and ``CLOCK_SPEF_DIR`` can point at sign-off's extraction of each
+corner (``cherbourg_vo_slow.spef`` and so on, as the views write them).
+Every arrival is the mean of the early and the late arrival at a clock pin,
+which leaves the derates out. Sign-off's clock skew is the spread of that
+figure over the registers of ``clk``, SRAM clock pins aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reports
+     - fails when
+   * - ``clock-lead``
+     - each SRAM's clock pin, the mean arrival of its capture registers
+       and the lead, at slow, typical and fast
+     - a macro leads by less than ``macro_clock_lead_min`` (0.45 ns) at
+       slow, or has no capture register
+   * - ``clock-skew``
+     - arrival and skew of the registers, the port registers, the SRAM
+       clock pins and the capture registers at each corner
+     - a group has no sinks or a clock is missing
+   * - ``clock-setup-skew``
+     - the skew that each of the 100 worst setup paths at slow loses,
+       with its launch and capture branch
+     - a path loses more than 0.10 ns, unless it starts or ends at an SRAM
+       clock pin, whose lead is built on purpose
+   * - ``hold-branches``
+     - the hold buffers (cells named ``hold<N>``, as the flow counts them),
+       each charged to the worst hold path through it at fast, by the root
+       branch and by the root and leaf gate that launch and capture it
+     - a hold buffer lies on no timed path
+
+A branch is named by the root gate above a clock pin and the nearest leaf
+gate below it, ``trunk`` where no gate stands above the pin and ``SRAM`` for
+a macro. Every rule also fails when the DEF, the SPEF or the SDC is
+missing. ``make clock-reports`` runs all four, and ``make
+clock-reports-selftest`` runs each script on a bad input and expects it to
+fail with its reason: a missing SPEF and a required lead of 2.0 ns for the
+lead, ``tests/cases/flow/no_clock.sdc`` for the skew and hold reports, and a
+limit of -1 ns for the setup paths.
+
 Open items
 ----------
 

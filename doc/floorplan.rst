@@ -344,23 +344,18 @@ latency at the slow corner and 4 ps of skew.
 That held for the 2.0 netlist before the leaf gates. With them, the tree
 is deeper, not shorter: most registers sit behind two gates and the
 hypothesis datapath's behind three, and the builder balances every branch
-to the deepest. It balanced the branch that holds the port registers (560
-of the 564, among 964 sinks) with two ``sg13g2_buf_2`` side by side under
-the root buffer, each with one load, which only delay it, and the port
-registers came out 246, 141 and 82 ps later than 1.1's. The tree script
-now finds that branch, the lowest clock buffer above 95% of the port
-registers, and takes out the single-load buffers straight above it, at
-most ``port_branch_padding`` (2) of them. At the tree stage the port
-registers' mean late arrival went from 2.073 to 1.826 ns and their early
-one from 0.859 to 0.767 ns; on the routed layout they are 12, -4 and -13 ps
-from 1.1's at slow, typical and fast, inside the 20 ps of the plan. The
-removed delay scales between corners about as a buffer's does (2.4 times
-as much at slow as at fast), while the offset was three times as much, so
-slow and fast cannot both come closer than about 12 ps with buffers alone.
-The rest of the tree keeps its balance, so the 964 registers of that
-branch are early against the others, by about 0.25 ns at slow and 0.1 ns
-at fast: hold repair added buffers on the paths out of them (2,515 hold
-buffers on the routed layout, against 2,282 before).
+to the deepest. Release 2.0 took two padding buffers out above the branch
+that holds the port registers, to keep their arrival at 1.1's, and left
+that branch about 0.25 ns early at slow. Sign-off read 0.421 ns of clock
+skew and hold repair added 2,515 buffers, against 2,282 on the balanced
+tree before.
+
+Release 3.0 is timed anew by every processor that takes it, so the port
+registers now hang on the tree like every other register, and the tree
+script only reports their mean arrival. On the routed 3.0 layout it is
+within 5 ps of the mean over all registers at each corner, and sign-off's
+clock skew fell from 0.241 to 0.214 ns at slow (run record Clock tree for
+144 MHz, section Figures).
 
 The builder also put the root buffers 343 um from the ``clk`` pin and 634
 um from the ``hk_clk`` pin; each is moved to within 60 um of its pin after
@@ -374,10 +369,22 @@ their loads is slower than 0.3 ns at slow (60 drivers on the routed
 layout), and every port group of the views is within 7.5 ps of the block.
 
 Each SRAM's read data goes straight into its capture registers, which sit
-below the capture gate. The tree script reports each macro's clock pin
-against its capture registers. On every macro the clock pin arrives 0.07 to
-0.78 ns before its capture registers, so the read paths gain rather than
-lose, and after the tree their slack at the slow corner is 0.40 ns or more.
+below a capture gate. At 144 MHz a read misses by about 0.34 ns at slow
+before any wire, since the period less the setup uncertainty leaves
+6.736 ns for 6.78 ns of clock-to-output with the derate and about 0.30 ns
+of setup. Each macro's
+clock pin is therefore built ahead of its capture registers on purpose. The
+tree script sets a clock latency of -``macro_clock_lead`` (0.7 ns) on every
+SRAM clock pin before the tree is built, the builder builds that latency as
+skew and then drops it, and the script reports each macro's lead over the
+mean arrival of its capture registers and stops below
+``macro_clock_lead_min`` (0.45 ns). The macro's inputs give that time up.
+Their address and data pins have negative setup at slow, so the input
+registers stay beside the macro, and on the routed 3.0 layout every macro
+input still had 0.687 ns or more of setup slack at slow. At the tree stage a
+lead of 0.6 ns left the reads 0.04 to 0.12 ns of slack, and 0.8 ns made the
+whole tree 0.2 ns later, because the macros, at the die's edges, were
+clocked no earlier than 1.5 ns at slow.
 
 The SRAMs need more hold margin at their inputs than the registers do, so
 the flow adds 0.1 ns of hold uncertainty at their clock pins before it

@@ -52,6 +52,19 @@ foreach inst $leaf_gates {
 puts "clock: $moved leaf gates moved to the centre of their registers, [llength $root_gates] root gates held"
 detailed_placement
 
+# Memory clocks
+# A read at 144 MHz misses by about 0.34 ns at slow before any wire, because
+# the macro's clock-to-output takes most of the period. Each macro's clock
+# pin is therefore built macro_clock_lead ahead of the tree, as skew on
+# purpose. The latency is a target for the builder, which takes it out once
+# the tree stands. The macro inputs give that time up, since the address
+# and data pins have negative setup at slow.
+set sram_clock_pins {}
+foreach sram [flow_sram_instances] {
+  lappend sram_clock_pins [get_pins [$sram getName]/A_CLK]
+}
+set_clock_latency [expr {-$macro_clock_lead}] $sram_clock_pins
+
 # Tree
 # The cells' fanout limit of 8 holds on clock nets too, so no cluster is larger.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -62,6 +75,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -repair_clock_nets \
   -distance_between_buffers $cts_buffer_distance \
   {*}$tree_options
+unset_clock_latency $sram_clock_pins
 foreach inst $root_gates {
   $inst setPlacementStatus PLACED
 }
@@ -97,128 +111,30 @@ flow_read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
-# Padding above the port registers' branch
-# The processor top is balanced to release 1.1's mean clk arrival at the
-# registers on port paths (R9). The lowest clock buffer above nearly all of
-# them is found, and the single-load buffers straight above it, which only
-# delay it, are taken out, up to port_branch_padding of them.
+# Port registers
+# They hang on the tree like every other register, and their mean arrival
+# at each corner goes into the integration notes.
 source [file join [file dirname [info script]] .. scripts port_registers.tcl]
 set port_cells [dict create]
 foreach name [port_register_cells] {
   dict set port_cells $name 1
 }
+set late {}
+set early {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+}
+puts [format "clock: port registers late %.3f ns at slow, early %.3f ns at fast, %d registers" \
+  [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]]
 
-proc clock_cell_kind {inst} {
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $::clock_gate_cells $master] >= 0} {
-    return gate
-  }
-  if {$master eq $::cts_root_buffer || [lsearch -exact $::cts_buffers $master] >= 0} {
-    return buffer
-  }
-  return sink
-}
-
-# Sinks and port registers below each clock cell, into ::clock_subtree
-proc clock_subtree_count {net} {
-  set sinks 0
-  set ports 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set kind [clock_cell_kind $inst]
-    if {$kind eq "sink"} {
-      incr sinks
-      if {[dict exists $::port_cells [string map {\\ {}} [$inst getName]]]} {
-        incr ports
-      }
-      continue
-    }
-    set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "X"}]]
-    if {[$output getNet] eq "NULL"} {
-      continue
-    }
-    lassign [clock_subtree_count [$output getNet]] below_sinks below_ports
-    set ::clock_subtree([$inst getName]) [list $below_sinks $below_ports]
-    incr sinks $below_sinks
-    incr ports $below_ports
-  }
-  return [list $sinks $ports]
-}
-
-# Mean late arrival (slow) and early arrival (fast) at the port registers of clk
-proc port_arrival_means {} {
-  estimate_parasitics -placement
-  set late {}
-  set early {}
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[dict exists $::port_cells [get_full_name [$pin instance]]]} {
-      lappend late [get_property $pin arrival_max_rise]
-      lappend early [get_property $pin arrival_min_rise]
-    }
-  }
-  format "late %.3f ns, early %.3f ns, %d registers" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
-    [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]
-}
-
-array unset clock_subtree
-lassign [clock_subtree_count [[$block findBTerm $clock_port] getNet]] clock_sinks clock_ports
-# Down from the clock pin, into the buffer that holds 95% of them, while one does
-set port_branch ""
-set net [[$block findBTerm $clock_port] getNet]
-while {1} {
-  set next ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [clock_cell_kind $inst] eq "buffer"
-        && [lindex $clock_subtree([$inst getName]) 1] >= 0.95 * $clock_ports} {
-      set next $inst
-    }
-  }
-  if {$next eq ""} {
-    break
-  }
-  set port_branch $next
-  set net [[$next findITerm X] getNet]
-}
-if {$port_branch eq ""} {
-  puts "clock: FAIL no clock buffer above 95% of the $clock_ports port registers"
-  exit 1
-}
-puts "clock: port registers' branch [$port_branch getName], [lindex $clock_subtree([$port_branch getName]) 1] of $clock_ports port registers among [lindex $clock_subtree([$port_branch getName]) 0] sinks"
-puts "clock: port registers before: [port_arrival_means]"
-set padding {}
-while {[llength $padding] < $port_branch_padding} {
-  set input [$port_branch findITerm A]
-  set input_net [$input getNet]
-  set driver ""
-  set loads 0
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$driver eq "" || $loads != 1 || [clock_cell_kind $driver] ne "buffer"} {
-    break
-  }
-  set above [[$driver findITerm A] getNet]
-  lappend padding "[$driver getName] ([[$driver getMaster] getName])"
-  $input disconnect
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $input_net
-  $input connect $above
-}
-puts "clock: [llength $padding] padding buffers taken out above the branch: [join $padding {, }]"
-puts "clock: port registers after: [port_arrival_means]"
-
-# SRAM read paths
-# Read data goes straight from each macro into its capture registers, so the
-# macro's clock pin must not be late against theirs. Each macro's arrivals
-# and its worst read path are reported here.
+# Memory read paths
+# Each macro's lead is taken against the mean late arrival of the registers
+# at its read data outputs, and the stage stops on a lead under
+# macro_clock_lead_min.
+set short_leads 0
 foreach sram [flow_sram_instances] {
   set name [$sram getName]
   set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
@@ -235,18 +151,26 @@ foreach sram [flow_sram_instances] {
       }
     }
   }
+  if {[llength $capture_arrivals] == 0} {
+    puts "clock: FAIL $name has no register at its read data outputs"
+    exit 1
+  }
   set read_paths [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -corner slow]
   set slack none
   if {[llength $read_paths] > 0} {
     set slack [format %.3f [expr {[[lindex $read_paths 0] slack] * 1e9}]]
   }
-  if {[llength $capture_arrivals] > 0} {
-    set capture_mean [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
-    puts [format "clock: %s at %.3f ns, its %d capture registers at %.3f ns, read slack %s ns" \
-      $name $clock_arrival [llength $capture_arrivals] $capture_mean $slack]
-  } else {
-    puts [format "clock: %s at %.3f ns, no register right at its outputs, read slack %s ns" $name $clock_arrival $slack]
+  set capture_mean [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
+  set lead [expr {$capture_mean - $clock_arrival}]
+  puts [format "clock: %s at %.3f ns, its %d capture registers at %.3f ns, lead %.3f ns, read slack %s ns" \
+    $name $clock_arrival [llength $capture_arrivals] $capture_mean $lead $slack]
+  if {$lead < $macro_clock_lead_min} {
+    incr short_leads
   }
+}
+if {$short_leads > 0} {
+  puts "clock: FAIL $short_leads macros lead their capture registers by less than $macro_clock_lead_min ns"
+  exit 1
 }
 
 # Repair

@@ -148,12 +148,12 @@ set cts_cluster_diameter 160
 # them every 150 um and doubled its depth. At 800 um more of their delay is
 # wire, which scales less between corners.
 set cts_buffer_distance 800
-# Single-load buffers taken out above the port registers' branch, at most.
-# The builder balances every branch to the hypothesis datapath's, behind
-# three gates, and padded the port registers' branch with two buf_2 side by
-# side: 0.24 ns at slow and 0.10 ns at fast at the tree stage, which put
-# their mean arrival that much after release 1.1's (R9).
-set port_branch_padding 2
+# Lead of each SRAM's clock pin over its capture registers at slow, built on
+# purpose, and the least that the tree stage accepts. In trials of the tree
+# stage a lead of 0.6 ns left the reads 0.04 to 0.12 ns of slack, and one
+# of 0.8 ns made the whole tree 0.2 ns later.
+set macro_clock_lead 0.7
+set macro_clock_lead_min 0.45
 # Slew that the leaves aim at, at the slow corner, where the layout tool
 # takes such an aim. Sign-off allows 150 ps at the registers at typical,
 # and 120 ps here gave at most 81 ps there on the routed block.

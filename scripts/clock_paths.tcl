@@ -1,8 +1,10 @@
 # Skew on the worst paths and the hold buffers that clock spread costs, at one corner
 
-source [file join [file dirname [info script]] open_routed.tcl]
+source [file join [file dirname [info script]] clock_open.tcl]
 set check $::env(CLOCK_CHECK)
 set path_count [expr {[info exists ::env(CLOCK_PATHS)] ? $::env(CLOCK_PATHS) : 20}]
+# Skew that a path may lose before it is flagged; none when not given
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : ""}]
 
 if {$check ni {setup hold}} {
   fail "CLOCK_CHECK is '$check', not setup or hold"
@@ -47,7 +49,7 @@ proc clock_pin {pin} {
 }
 
 set delay [expr {$check eq "setup" ? "max" : "min"}]
-set paths [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+set paths [lrange [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] 0 [expr {$path_count - 1}]]
 if {[llength $paths] == 0} {
   fail "no $check paths"
 }
@@ -61,28 +63,22 @@ foreach path $paths {
     [expr {$launch_pin eq "" ? "" : [get_full_name $launch_pin]}] [clock_pin $pin]]
 }
 
-# Skew is taken between the mean of early and late arrival at each clock pin.
-# The rest of the clock term is the early and late derate, less the common
-# path credit, which no balancing removes.
-proc mean_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    fail "no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-puts "corner $corner, $check: the worst $path_count paths of each group; times in ns"
-puts [format "%8s %8s %8s %8s  %-20s %-20s %s" slack launch capture skew "launch branch" "capture branch" endpoint]
+# Skew is taken between the mean of early and late arrival at each clock pin
+# (mean_arrival). The rest of the clock term is the early and late derate,
+# less the common path credit, which no balancing removes. Skew at an SRAM
+# clock pin is built on purpose, for the macro's read.
+puts "corner $corner, $check: the worst $path_count paths over all groups; times in ns"
+puts [format "%8s %8s %8s %8s %-6s  %-20s %-20s %s" slack launch capture skew flag "launch branch" "capture branch" endpoint]
 set skew_sum 0.0
+set over {}
+set on_purpose 0
 set skew_worst 0.0
 set counted 0
 set crossing 0
 foreach row $rows {
   lassign $row slack endpoint launch_name capture_pin
   if {$launch_name eq "" || $capture_pin eq ""} {
-    puts [format "%8.3f %8s %8s %8s  %-20s %-20s %s" $slack - - - port - $endpoint]
+    puts [format "%8.3f %8s %8s %8s %-6s  %-20s %-20s %s" $slack - - - "" port - $endpoint]
     continue
   }
   set launch_pin [get_pins $launch_name]
@@ -91,20 +87,34 @@ foreach row $rows {
   # skew that works against the check: late capture for setup is a gain
   set skew [expr {$capture - $launch}]
   set cost [expr {$check eq "setup" ? -$skew : $skew}]
-  set skew_sum [expr {$skew_sum + $cost}]
-  set skew_worst [expr {max($skew_worst, $cost)}]
-  incr counted
+  set flag ""
+  if {[is_sram [get_cells -of_objects $launch_pin]] || [is_sram [get_cells -of_objects $capture_pin]]} {
+    set flag SRAM
+    incr on_purpose
+  } else {
+    if {$skew_limit ne "" && $cost > $skew_limit} {
+      set flag OVER
+      lappend over $endpoint
+    }
+    set skew_sum [expr {$skew_sum + $cost}]
+    set skew_worst [expr {max($skew_worst, $cost)}]
+    incr counted
+  }
   set launch_branch [branch_label [branch_of $launch_pin]]
   set capture_branch [branch_label [branch_of $capture_pin]]
   if {$launch_branch ne $capture_branch} {
     incr crossing
   }
-  puts [format "%8.3f %8.3f %8.3f %8.3f  %-20s %-20s %s" $slack $launch $capture $skew \
+  puts [format "%8.3f %8.3f %8.3f %8.3f %-6s  %-20s %-20s %s" $slack $launch $capture $skew $flag \
     $launch_branch $capture_branch $endpoint]
 }
 if {$counted > 0} {
-  puts [format "%d register paths, %d between branches; skew against the %s check: mean %.3f ns, worst %.3f ns" \
+  puts [format "%d register paths off the SRAMs, %d between branches; skew against the %s check: mean %.3f ns, worst %.3f ns" \
     $counted $crossing $check [expr {$skew_sum / $counted}] $skew_worst]
+}
+puts "$on_purpose paths start or end at an SRAM clock pin (flag SRAM), whose lead is built on purpose"
+if {$skew_limit ne ""} {
+  puts [format "%d paths lose more than %.3f ns to skew not built on purpose (flag OVER)" [llength $over] $skew_limit]
 }
 
 # Hold buffers: the delay cells and buffers that hold repair put ahead of a
@@ -160,10 +170,14 @@ if {$check eq "hold"} {
   }
 }
 
-# Insertion delay by branch over every register clock pin
+# Insertion delay by branch over every register clock pin that a clock
+# reaches in this mode
 set branch_pins [dict create]
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match "RM_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+  if {abs([get_property $pin arrival_max_rise]) > 1e3 || abs([get_property $pin arrival_min_rise]) > 1e3} {
+    lappend unclocked [get_full_name $pin]
+  } elseif {[string match "RM_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
     dict lappend branch_pins "SRAM clock pins" $pin
   } else {
     dict lappend branch_pins [branch_label [branch_of $pin]] $pin
@@ -196,3 +210,10 @@ foreach label [lsort [dict keys $branch_pins]] {
 puts [format "clk registers over all branches: %.3f to %.3f ns, a spread of %.3f ns" $spread_low $spread_high [expr {$spread_high - $spread_low}]]
 puts "earliest: $earliest"
 puts "latest: $latest"
+if {[llength $unclocked] > 0} {
+  puts "[llength $unclocked] register clock pins have no clock arrival in this mode, such as [lindex $unclocked 0]"
+}
+
+if {[llength $over] > 0} {
+  fail "[llength $over] of the $path_count worst $check paths lose more than $skew_limit ns to skew, such as [lindex $over 0]"
+}

@@ -1,22 +1,13 @@
 # Clock insertion delay and skew over every sink, SRAM clock pins included
 
-source [file join [file dirname [info script]] open_routed.tcl]
-
-# mean of early and late arrival at a sink, in ns
-proc sink_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    fail "no arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
+source [file join [file dirname [info script]] clock_open.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 proc summary {label pins} {
   if {[llength $pins] == 0} {
     fail "no sinks in group $label"
   }
-  set values [lmap pin $pins {sink_arrival $pin}]
+  set values [lmap pin $pins {mean_arrival $pin}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -45,6 +36,14 @@ foreach clock {clk hk_clk} {
     }
   }
   summary "$clock registers" $flops
+  if {$clock eq "clk"} {
+    set ports [dict create]
+    foreach name [port_register_cells] {
+      dict set ports $name 1
+    }
+    set port_flops [lmap pin $flops {expr {[dict exists $ports [get_full_name [$pin instance]]] ? $pin : [continue]}}]
+    summary "$clock port registers" $port_flops
+  }
   if {[llength $macros] > 0} {
     summary "$clock SRAM clock pins" $macros
     set capture [lsearch -all -inline -glob [lmap pin $flops {get_full_name $pin}] *capture*]

@@ -211,12 +211,13 @@ the release on its layout (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). Other targets: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make route`, `make gds`, `make picture`, `make views`,
 `make abstract-check`, `make correlation` (after sign-off), `make
-clock-paths`, `make clock-tree`, `make arrival-reference`, `make checks`,
-`make power-breakdown`, `make supply-drop`, `make flow-drop`, `make
-edge-check`, `make spare-check`, and for the ECO stage `make eco`, `make
-eco-checks`, `make eco-unchanged`, `make eco-picture`. Every build runs at
-eight threads unless told, and a layout repeats exactly at a fixed thread
-count.
+clock-paths`, `make clock-tree`, `make clock-reports` (SRAM clock lead,
+skew, skew on the worst setup paths and hold buffers by branch), `make
+arrival-reference`, `make checks`, `make power-breakdown`, `make
+supply-drop`, `make flow-drop`, `make edge-check`, `make spare-check`, and
+for the ECO stage `make eco`, `make eco-checks`, `make eco-unchanged`,
+`make eco-picture`. Every build runs at eight threads unless told, and a
+layout repeats exactly at a fixed thread count.
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS signs the block off. It also needs synthesis, place and route,
