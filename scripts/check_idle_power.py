@@ -1,26 +1,77 @@
 #!/usr/bin/env python3
-"""Fail when the standard cells draw more than 15% of their workload power with the clock running and no frame (tests/cases/checks/power_idle_high.txt fails the limit); break a window's power down on request."""
+"""Fail when the standard cells draw more than 15% of their workload power with the clock running and no frame, at one functional mode's core clock (tests/cases/checks/power_idle_high.txt fails the limit); break a window's power down on request; `summary DIR...` tabulates the modes' results."""
 
 import argparse
+import json
 import re
 import shlex
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 from check_scan import Netlist
 from check_sim import CheckError, main_guard, simulate
 from power_breakdown import read_liberty, timer_groups
 
-BENCH_TOP = "cherbourg_vo_tb"
 WINDOW_TOP = "cvo_power_window"
 DUT_SCOPE = "cvo_power_window.bench.dut"
 WINDOWS = (("busy", "busy_start_ns", "busy_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
 MIN_ANNOTATED = 0.95
 NET_ACTIVITY = re.compile(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)$", re.M)
+CORE_CLOCK = "clk"
+PERIOD_VARIABLE = "CVO_CLK_PERIOD"
+# The simulator rounds each half period to 1 ps.
+SIMULATED_PERIOD_TOLERANCE_NS = 0.0021
+RESULT_FILE = "result.json"
 # The data-only pass keeps a trace of clock activity, because the timer
 # weighs a flop's output energy by the toggle rate of its related clock pin.
 DATA_ONLY_CLOCK = 1e-6
+
+
+def mode_settings(modes_path, name, sdc):
+    """The variables that a functional mode sets for the SDC, from the sign-off configuration's modes."""
+    try:
+        modes = tomllib.loads(Path(modes_path).read_text()).get("mode", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"cannot read the modes in {modes_path}: {error}")
+    found = [mode for mode in modes if mode.get("name") == name]
+    if not found:
+        known = ", ".join(mode.get("name", "?") for mode in modes)
+        raise CheckError(f"no mode {name} in {modes_path} (modes: {known})")
+    mode = found[0]
+    if [str(Path(path)) for path in mode.get("sdc", [])] != [str(Path(sdc))]:
+        raise CheckError(f"mode {name} reads {mode.get('sdc', [])}, not {sdc}")
+    variables = {key: str(value) for key, value in mode.get("vars", {}).items()}
+    if PERIOD_VARIABLE not in variables:
+        raise CheckError(f"mode {name} sets no {PERIOD_VARIABLE}")
+    try:
+        period = float(variables[PERIOD_VARIABLE])
+    except ValueError:
+        raise CheckError(f"mode {name} sets {PERIOD_VARIABLE} to {variables[PERIOD_VARIABLE]!r}, not a number")
+    if period <= 0:
+        raise CheckError(f"mode {name} sets {PERIOD_VARIABLE} to {period}")
+    return variables, period
+
+
+def simulated_period(output, run, period_ns):
+    found = re.findall(r"^CLOCK PERIOD ([\d.]+)", output, re.M)
+    if len(found) != 1:
+        raise CheckError(f"the {run} run printed {len(found)} CLOCK PERIOD lines, not one")
+    seen = float(found[0])
+    if abs(seen - period_ns) > SIMULATED_PERIOD_TOLERANCE_NS:
+        raise CheckError(f"the {run} run clocked the core at {seen} ns, the mode at {period_ns} ns")
+    return seen
+
+
+def timer_period(output, mode, period_ns):
+    found = re.findall(rf"^CLOCK PERIOD {CORE_CLOCK} ([\d.]+)\s*$", output, re.M)
+    if len(found) != 1:
+        raise CheckError(f"the timer printed {len(found)} periods of {CORE_CLOCK}, not one")
+    seen = float(found[0])
+    if abs(seen - period_ns) > 1e-5:
+        raise CheckError(f"the timer read a {CORE_CLOCK} period of {seen} ns, where mode {mode} sets {period_ns} ns")
+    return seen
 
 
 def figures_of(output):
@@ -72,13 +123,17 @@ def pin_activity(net_saif, netlist, window_ns, out_path):
     return pins, missing
 
 
-def timer_script(args, saifs, out=None):
+def timer_script(args, variables, saifs, out=None):
     lines = [f"read_liberty {lib}" for lib in args.liberty]
     lines += [
         f"read_verilog {args.netlist}",
         "link_design cherbourg_vo",
         f"set ::clock_tree_built {1 if args.clock_tree else 0}",
+    ]
+    lines += [f"set ::{name} {value}" for name, value in sorted(variables.items())]
+    lines += [
         f"read_sdc {args.sdc}",
+        f'puts "CLOCK PERIOD {CORE_CLOCK} [get_property [get_clocks {CORE_CLOCK}] period]"',
     ]
     if args.spef:
         lines.append(f"read_spef {args.spef}")
@@ -121,6 +176,9 @@ def main():
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--liberty", action="append", required=True, help="typical Liberty, cells first")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--modes", required=True, help="TOML file whose [[mode]] tables give each mode's SDC variables")
+    parser.add_argument("--mode", required=True, help="functional mode, which sets the bench's and the SDC's core period")
+    parser.add_argument("--design", default="design.json", help="design description, whose clocks the breakdown reads")
     parser.add_argument("--spef", help="parasitics of the routed netlist")
     parser.add_argument("--clock-tree", action="store_true", help="the netlist holds its clock tree")
     parser.add_argument("--plusargs", default="+test=workload")
@@ -133,8 +191,12 @@ def main():
     parser.add_argument("netlist")
     args = parser.parse_args()
 
+    variables, period_ns = mode_settings(args.modes, args.mode, args.sdc)
+    print(f"mode {args.mode}: {CORE_CLOCK} period {period_ns} ns")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    (out / RESULT_FILE).unlink(missing_ok=True)
+    simulated = None
 
     if args.tables:
         timer_output = Path(args.tables).read_text()
@@ -144,10 +206,12 @@ def main():
         files = [args.bench, args.netlist] + args.model
         if args.spef and not Path(args.spef).is_file():
             raise CheckError(f"missing file: {args.spef}")
-        plusargs = shlex.split(args.plusargs)
+        plusargs = shlex.split(args.plusargs) + [f"+period_ns={variables[PERIOD_VARIABLE]}"]
 
         # windows from a whole run
-        output = simulate(args.simulator, BENCH_TOP, files, plusargs, out / "workload.log", args.timeout)
+        output = simulate(args.simulator, WINDOW_TOP, [args.window_bench] + files, plusargs,
+                          out / "workload.log", args.timeout)
+        simulated = simulated_period(output, "workload", period_ns)
         figures = figures_of(output)
 
         # activity of each window, in a run that ends with it
@@ -163,6 +227,7 @@ def main():
                                      out / f"{window}.log", args.timeout, extra=activity)
             if not re.search(r"^WINDOW END", window_output, re.M) or "BENCH FAIL" in window_output:
                 raise CheckError(f"the {window} run did not reach the end of its window, log in {out / (window + '.log')}")
+            simulated_period(window_output, window, period_ns)
             if not net_saif.is_file():
                 raise CheckError(f"the {window} run wrote no activity file {net_saif}")
             pin_saif = out / f"{window}.saif"
@@ -174,7 +239,7 @@ def main():
         for window in args.breakdown:
             for part in ("instances", "clock_origins", "clock_pins", "register_data"):
                 (out / f"{window}_{part}.txt").unlink(missing_ok=True)
-        script.write_text(timer_script(args, saifs, out))
+        script.write_text(timer_script(args, variables, saifs, out))
         print(f"timer running {script}", flush=True)
         try:
             result = subprocess.run(shlex.split(args.timer) + [str(script)], capture_output=True, text=True,
@@ -191,6 +256,7 @@ def main():
         raise CheckError(f"{len(unmatched)} parasitic records name a pin that the netlist does not join "
                          f"to that net, such as: {unmatched[0]}")
 
+    timer_period(timer_output, args.mode, period_ns)
     tables = timer_groups(timer_output)
     if set(tables) != {"busy", "idle"}:
         raise CheckError(f"the timer reported windows {sorted(tables)}, not busy and idle")
@@ -209,7 +275,7 @@ def main():
     if not args.tables:
         for window in args.breakdown:
             start_key = next(key for name, key, _ in WINDOWS if name == window)
-            breakdown(args, out, window, figures[start_key])
+            breakdown(args, out, window, figures[start_key], period_ns)
     for window in ("busy", "idle"):
         if tables[window]["annotated"] < MIN_ANNOTATED:
             raise CheckError(f"only {tables[window]['annotated'] * 100:.1f}% of the pins have activity in the {window} window")
@@ -217,20 +283,82 @@ def main():
         raise CheckError("no standard-cell power in the busy window")
     ratio = cells["idle"] / cells["busy"]
     print(f"idle / busy standard-cell power: {ratio * 100:.1f}% (limit {args.limit * 100:.0f}%)")
+    result = {
+        "mode": args.mode,
+        "period_ns": period_ns,
+        "simulated_period_ns": simulated,
+        "netlist": args.netlist,
+        "spef": args.spef,
+        "source": args.tables,
+        "busy_total_mw": tables["busy"]["Total"] * 1e3,
+        "busy_cells_mw": cells["busy"] * 1e3,
+        "busy_macros_mw": tables["busy"]["Macro"] * 1e3,
+        "idle_total_mw": tables["idle"]["Total"] * 1e3,
+        "idle_cells_mw": cells["idle"] * 1e3,
+        "idle_share": ratio,
+        "limit": args.limit,
+    }
+    (out / RESULT_FILE).write_text(json.dumps(result, indent=2) + "\n")
     if ratio > args.limit:
         raise CheckError(f"idle standard-cell power is {ratio * 100:.1f}% of the workload's, above {args.limit * 100:.0f}%")
     print("PASS idle power")
     return 0
 
 
-def breakdown(args, out, window, start_ns):
+def summary(folders):
+    """Table of the workload and idle power of each mode's run, failing on a missing run or a share over its limit."""
+    if not folders:
+        raise CheckError("summary needs the result folder of each mode")
+    print(f"{'mode':10} {'clk ns':>9} {'workload mW':>12} {'cells mW':>9} {'idle cells mW':>14} {'idle share':>11}  result")
+    failed = []
+    rows = {}
+    for folder in folders:
+        path = Path(folder) / RESULT_FILE
+        try:
+            row = json.loads(path.read_text())
+            mode = row["mode"]
+            figures = [row[key] for key in ("period_ns", "busy_total_mw", "busy_cells_mw", "idle_cells_mw",
+                                            "idle_share", "limit")]
+        except (OSError, ValueError, KeyError) as error:
+            print(f"{'?':10} {folder}: no result ({error.__class__.__name__}), the run failed or did not run")
+            failed.append(str(folder))
+            continue
+        period, busy_total, busy_cells, idle_cells, share, limit = figures
+        verdict = "pass" if share <= limit else f"FAIL, above {limit * 100:.0f}%"
+        if share > limit:
+            failed.append(mode)
+        rows[mode] = row
+        print(f"{mode:10} {period:9.6g} {busy_total:12.2f} {busy_cells:9.2f} {idle_cells:14.2f} "
+              f"{share * 100:10.1f}%  {verdict}")
+    for mode, row in rows.items():
+        if row.get("source"):
+            print(f"{mode}: judged from the saved report {row['source']}")
+        else:
+            print(f"{mode}: {row['netlist']}, parasitics {row['spef'] or 'none'}")
+    if failed:
+        print(f"FAIL idle power at {', '.join(failed)}")
+        return 1
+    print("PASS idle power at every mode")
+    return 0
+
+
+def breakdown(args, out, window, start_ns, period_ns):
+    # The breakdown counts cycles by the periods in the design description,
+    # which are func's, so it reads a copy with the mode's core period.
+    design = json.loads(Path(args.design).read_text())
+    for clock in design["clocks"]:
+        if clock["port"] == CORE_CLOCK:
+            clock["period_ns"] = period_ns
+    clocks = out / "clocks.json"
+    clocks.write_text(json.dumps({"clocks": design["clocks"]}, indent=2) + "\n")
     command = [sys.executable, str(Path(__file__).with_name("power_breakdown.py")), args.netlist,
                str(out / f"{window}_instances.txt"), "--window", window,
                "--clock-only", str(out / f"{window}_clock_pins.txt"),
                "--data-only", str(out / f"{window}_register_data.txt"),
                "--clock-origins", str(out / f"{window}_clock_origins.txt"),
                "--saif", str(out / f"{window}.saif"), "--groups", str(out / "power.log"),
-               "--json", str(out / f"{window}_breakdown.json"), "--start-ns", f"{start_ns:.3f}"]
+               "--json", str(out / f"{window}_breakdown.json"), "--start-ns", f"{start_ns:.3f}",
+               "--design", str(clocks)]
     command += [word for lib in args.liberty for word in ("--liberty", lib)]
     result = subprocess.run(command, capture_output=True, text=True)
     (out / f"{window}_breakdown.txt").write_text(result.stdout + result.stderr)
@@ -240,4 +368,7 @@ def breakdown(args, out, window, start_ns):
 
 
 if __name__ == "__main__":
-    main_guard(main)
+    if sys.argv[1:2] == ["summary"]:
+        main_guard(lambda: summary(sys.argv[2:]))
+    else:
+        main_guard(main)
