@@ -45,16 +45,38 @@ check-scan: sram
 CHECK_TIMER ?= sta -no_splash -threads 1 -exit
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECK_POWER_BENCH ?= $(BENCH_FILES)
-POWER = $(MODE_VARS_func) python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activity "$(CHECK_SIM_ACTIVITY)" \
+POWER_MODES_FILE := signoff/$(TOP).common.toml
+POWER = python3 scripts/check_idle_power.py --simulator "$(CHECK_SIM)" --activity "$(CHECK_SIM_ACTIVITY)" \
   --timer "$(CHECK_TIMER)" --bench $(CHECK_POWER_BENCH) --window-bench tb/checks/cvo_power_window.sv \
-  $(CHECK_MODEL_ARGS) $(addprefix --liberty ,$(TYP_LIBS)) --sdc $(SDC_FUNC)
+  $(CHECK_MODEL_ARGS) $(addprefix --liberty ,$(TYP_LIBS)) --sdc $(SDC_FUNC) --modes $(POWER_MODES_FILE)
+
+# POWER_MODE picks the functional mode, whose variables in POWER_MODES_FILE
+# set both the bench's clock and the SDC's. func keeps the folder that
+# flow-drop reads its activity from.
+POWER_MODE ?= func
+POWER_MODES := func func_144
+power_dir = $(CHECKS_DIR)/power/layout$(if $(filter-out func,$(1)),_$(1))
+POWER_RESULTS = $(foreach mode,$(1),$(call power_dir,$(mode))/result.json)
+
+# $(call power_run,MODE): one mode's idle power check on the final netlist
+power_run = rm -f $(call POWER_RESULTS,$(1)); \
+  if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
+    $(POWER) --mode $(1) --spef $(CHECK_SPEF) --clock-tree --breakdown idle --out $(call power_dir,$(1)) $(CHECK_FINAL_NETLIST); \
+  else \
+    echo "check-idle-power: FAIL, no final netlist $(CHECK_FINAL_NETLIST) with its parasitics"; false; \
+  fi
 
 check-idle-power: sram
-	if [ -f "$(CHECK_FINAL_NETLIST)" ]; then \
-	  $(POWER) --spef $(CHECK_SPEF) --clock-tree --breakdown idle --out $(CHECKS_DIR)/power/layout $(CHECK_FINAL_NETLIST); \
-	else \
-	  echo "check-idle-power: FAIL, no final netlist $(CHECK_FINAL_NETLIST) with its parasitics"; exit 1; \
-	fi
+	$(call power_run,$(POWER_MODE))
+
+# every functional mode in turn, then one table; a mode that fails or
+# cannot run fails the target after the others have run
+check-idle-power-modes: sram
+	mkdir -p $(CHECKS_DIR)/power; status=0; \
+	$(foreach mode,$(POWER_MODES),( $(call power_run,$(mode)) ) || status=1;) \
+	python3 scripts/check_idle_power.py summary $(foreach mode,$(POWER_MODES),$(call power_dir,$(mode))) > $(CHECKS_DIR)/power/modes.txt; \
+	summary=$$?; cat $(CHECKS_DIR)/power/modes.txt; \
+	test $$summary -eq 0 && test $$status -eq 0
 
 # both windows by class, unit and clock branch, with the gating candidates,
 # on any routed netlist whose parasitics lie beside it
@@ -64,7 +86,7 @@ BREAKDOWN_DIR ?= $(CHECKS_DIR)/power/breakdown
 
 power-breakdown: sram
 	if [ -f "$(BREAKDOWN_NETLIST)" ]; then \
-	  $(POWER) --spef $(BREAKDOWN_SPEF) --clock-tree --breakdown busy --breakdown idle --out $(BREAKDOWN_DIR) $(BREAKDOWN_NETLIST); \
+	  $(POWER) --mode $(POWER_MODE) --spef $(BREAKDOWN_SPEF) --clock-tree --breakdown busy --breakdown idle --out $(BREAKDOWN_DIR) $(BREAKDOWN_NETLIST); \
 	else \
 	  echo "power-breakdown: FAIL, no routed netlist $(BREAKDOWN_NETLIST)"; exit 1; \
 	fi
@@ -96,8 +118,15 @@ checks-selftest: sram
 	$(call expect_failure,$(SCAN_USED) --log $(SELFTEST_DIR)/scan_stray.log $(CHECK_CASES)/scan_small_spare_stray.v,$(SELFTEST_DIR)/scan_stray.out,spare_0_0_inv_1_1: input A is on chain0_flop2_q)
 	$(call expect_failure,$(SCAN_CASES) --used $(CHECK_CASES)/scan_small_spares_used.txt --log $(SELFTEST_DIR)/scan_used_tied.log $(CHECK_CASES)/scan_small_good.v,$(SELFTEST_DIR)/scan_used_tied.out,spare_0_0_sdfrbpq_1_0: listed as a used spare flop$(abstract_comma) but it is on no chain)
 	$(call expect_failure,$(SCAN_USED) --start-report $(CHECK_CASES)/scan_small_chains_used.txt --log $(SELFTEST_DIR)/scan_not_longer.log $(CHECK_CASES)/scan_small_spare_used.v,$(SELFTEST_DIR)/scan_not_longer.out,chain 0: 4 flops$(abstract_comma) where the start layout's 4 and 1 used spare flops make 5)
-	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
-	$(call expect_failure,$(POWER) --tables $(CHECK_CASES)/power_unmatched_net.txt --out $(SELFTEST_DIR)/power_nets $(SYN_NETLIST),$(SELFTEST_DIR)/power_nets.out,not join to that net)
+	$(call expect_failure,$(POWER) --mode func --tables $(CHECK_CASES)/power_idle_high.txt --out $(SELFTEST_DIR)/power $(SYN_NETLIST),$(SELFTEST_DIR)/power.out,above 15%)
+	$(call expect_failure,$(POWER) --mode func --tables $(CHECK_CASES)/power_unmatched_net.txt --out $(SELFTEST_DIR)/power_nets $(SYN_NETLIST),$(SELFTEST_DIR)/power_nets.out,not join to that net)
+	$(call expect_failure,$(POWER) --mode func_150 --tables $(CHECK_CASES)/power_within_limit.txt --out $(SELFTEST_DIR)/power_mode $(SYN_NETLIST),$(SELFTEST_DIR)/power_mode.out,no mode func_150)
+	$(call expect_failure,$(POWER) --mode shift --tables $(CHECK_CASES)/power_within_limit.txt --out $(SELFTEST_DIR)/power_shift $(SYN_NETLIST),$(SELFTEST_DIR)/power_shift.out,mode shift reads)
+	$(call expect_failure,$(POWER) --mode func_144 --tables $(CHECK_CASES)/power_within_limit.txt --out $(SELFTEST_DIR)/power_period $(SYN_NETLIST),$(SELFTEST_DIR)/power_period.out,where mode func_144 sets 6.944444 ns)
+	$(call expect_failure,$(POWER) --bench $(CHECK_CASES)/power_fixed_clock_tb.sv --mode func_144 --out $(SELFTEST_DIR)/power_bench_clock $(CHECK_CASES)/scan_small_good.v,$(SELFTEST_DIR)/power_bench_clock.out,clocked the core at 7.812 ns)
+	$(POWER) --mode func --tables $(CHECK_CASES)/power_within_limit.txt --out $(SELFTEST_DIR)/power_good $(SYN_NETLIST) > $(SELFTEST_DIR)/power_good.out && tail -1 $(SELFTEST_DIR)/power_good.out
+	$(call expect_failure,python3 scripts/check_idle_power.py summary $(SELFTEST_DIR)/power_good $(SELFTEST_DIR)/power_mode,$(SELFTEST_DIR)/power_summary.out,no result)
+	$(call expect_failure,python3 scripts/check_idle_power.py summary $(SELFTEST_DIR)/power_good $(SELFTEST_DIR)/power,$(SELFTEST_DIR)/power_summary_high.out,FAIL$(abstract_comma) above 15%)
 	$(call expect_failure,$(BREAKDOWN) $(CHECK_CASES)/scan_small_good.v $(CHECK_CASES)/power_instances_short.txt,$(SELFTEST_DIR)/power_breakdown.out,names 0.0%)
 	$(BREAKDOWN_SPLIT) --data-only $(CHECK_CASES)/power_split_good.txt > $(SELFTEST_DIR)/power_split_good.out
 	$(call expect_failure,$(BREAKDOWN_SPLIT) --data-only $(CHECK_CASES)/power_split_bad.txt,$(SELFTEST_DIR)/power_split_bad.out,16.3% apart)
@@ -115,6 +144,6 @@ drop-clock-selftest: sram
 	patch -p1 -s -d $(DROP_CLOCK_DIR) < $(CHECK_CASES)/drop_seen_gated_clock.patch
 	$(call expect_failure,$(call sim_bench,$(addprefix $(DROP_CLOCK_DIR)/,$(RTL_FILES)),+test=drops),$(DROP_CLOCK_DIR)/run.log,clock did not run at an edge that counts a drop)
 
-checks: check-xprop check-scan check-idle-power check-pending
+checks: check-xprop check-scan check-idle-power-modes check-pending
 
-.PHONY: check-xprop check-scan check-idle-power power-breakdown check-pending checks-selftest drop-clock-selftest checks
+.PHONY: check-xprop check-scan check-idle-power check-idle-power-modes check-idle-power-modes power-breakdown check-pending checks-selftest drop-clock-selftest checks
