@@ -146,4 +146,4 @@ drop-clock-selftest: sram
 
 checks: check-xprop check-scan check-idle-power-modes check-pending
 
-.PHONY: check-xprop check-scan check-idle-power check-idle-power-modes check-idle-power-modes power-breakdown check-pending checks-selftest drop-clock-selftest checks
+.PHONY: check-xprop check-scan check-idle-power check-idle-power-modes power-breakdown check-pending checks-selftest drop-clock-selftest checks
