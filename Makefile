@@ -259,7 +259,7 @@ SIGNOFF_FLAGS ?=
 
 # the release, then each of the project's own checks on its layout, every
 # one run even when one before it fails
-RELEASE_CHECKS := size-check checks clock-report no-512x64 floorplan-check flow-check correlation edge-check spare-check \
+RELEASE_CHECKS := size-check checks clock-report clock-reports no-512x64 floorplan-check flow-check correlation edge-check spare-check \
   spare-check-final views abstract-check arrival-table supply-drop flow-drop eco-unchanged eco-metal-unchanged
 
 signoff: $(FINAL_GDS)

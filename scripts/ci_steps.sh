@@ -32,6 +32,8 @@ step layout make final THREADS="$THREADS"
 step flow-result make flow-check
 step correlation-selftest make correlation-selftest
 step clock-report-selftest make clock-report-selftest
+step clock-lead make clock-lead
+step clock-reports-selftest make clock-reports-selftest
 step flow-drop-selftest make flow-drop-selftest
 step eco-selftest make eco-selftest
 step eco-metal-map-selftest make eco-metal-map-selftest
