@@ -481,13 +481,14 @@ check: sram
 	python3 scripts/check_flow_result.py $(FLOW_CASES)/bad_slew.metrics > $(BUILD)/slew_case.log; status=$$?; cat $(BUILD)/slew_case.log; test $$status -eq 1 && grep -q 'FAIL max_slew_headroom' $(BUILD)/slew_case.log
 	python3 scripts/check_flow_result.py --mode func --mode func_144 $(FLOW_CASES)/good_mode_func_144.metrics --pending /dev/null > $(BUILD)/mode_missing_case.log; status=$$?; cat $(BUILD)/mode_missing_case.log; test $$status -eq 1 && grep -q 'no figure setup_wns_slow in mode func of' $(BUILD)/mode_missing_case.log
 	python3 scripts/check_flow_result.py --mode func --mode func_144 $(FLOW_CASES)/good_mode_func_144.metrics $(FLOW_CASES)/bad_mode_func.metrics --pending /dev/null > $(BUILD)/mode_func_case.log; status=$$?; cat $(BUILD)/mode_func_case.log; test $$status -eq 1 && grep -q 'FAIL func setup_wns_slow -0.015' $(BUILD)/mode_func_case.log && grep -q 'pass func_144 setup_wns_slow 0.012' $(BUILD)/mode_func_case.log
+	python3 scripts/check_flow_result.py --hold-buffers $(FLOW_CASES)/hold_buffers_over_goal.metrics --pending /dev/null > $(BUILD)/hold_buffers_case.log; status=$$?; cat $(BUILD)/hold_buffers_case.log; test $$status -eq 1 && grep -q 'FAIL hold_buffers 2283' $(BUILD)/hold_buffers_case.log && grep -q 'pass hold_wns_fast' $(BUILD)/hold_buffers_case.log
 	signoff validate $(SIGNOFF_CONFIG)
 
-# the flow's last figures: router violations, unrouted nets and negative
-# slack in either functional mode fail unless tb/pending lists them, and so
-# does an assign in the final netlist
+# the flow's last figures: router violations, unrouted nets, negative
+# slack in either functional mode and hold buffers over the release's goal
+# fail unless tb/pending lists them, and so does an assign in the final netlist
 flow-check: $(FINAL_DEF) $(FINAL_FUNC_METRICS)
-	python3 scripts/check_flow_result.py --mode func --mode func_144 $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics \
+	python3 scripts/check_flow_result.py --mode func --mode func_144 --hold-buffers $(PNR_DIR)/6_2_route.metrics $(PNR_DIR)/6_3_eco.metrics \
 	  $(PNR_DIR)/6_4_size.metrics $(PNR_DIR)/7_final.metrics $(FINAL_FUNC_METRICS) --netlist $(FINAL_NETLIST)
 
 # FLOORPLAN_DEF names another layout, and SPARES_USED the list of used

@@ -222,7 +222,7 @@ The rows beside the residual memory were full in 1.1, so the detailed
 placer took some new capture flops up to 490 um from their macro pins. The
 routed slack of such a path read up to 0.55 ns below its estimate at
 placement, so the touched paths are repaired at placement to 0.8 ns in
-hand. Hold is repaired to the main flow's 0.08 ns.
+hand. Hold is repaired to the main flow's margin (flow/settings.tcl, 0.06 ns from release 3.0).
 
 The route stage starts an incremental global route, takes every changed net
 off its pins and puts it back, so that the router sees it as changed,

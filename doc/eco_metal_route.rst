@@ -138,7 +138,7 @@ flow does, and make checks that ``4_final.def`` equals ``3_route.def``.
 extraction once for each mode, with the mode's constraints as written, and
 reports the worst setup slack at the slow corner and the worst hold slack
 at the fast corner of the paths through each rerouted net. A hold slack
-under the flow's margin of 0.08 ns is listed with the net. It is mended by
+under the flow's margin (0.08 ns in release 2.1, 0.06 ns from 3.0) is listed with the net. It is mended by
 the patch stage with a spare buffer or by a longer route, and this stage
 adds nothing. The ``func_144`` run reads the functional constraints with
 the flow's clock variables (``FLOW_CLOCK_VARS`` in the Makefile), as

@@ -386,9 +386,31 @@ lead of 0.6 ns left the reads 0.04 to 0.12 ns of slack, and 0.8 ns made the
 whole tree 0.2 ns later, because the macros, at the die's edges, were
 clocked no earlier than 1.5 ns at slow.
 
+Three multipliers get a capture delay on purpose. After the tree is built,
+the tree script moves the clock pins of the first-stage registers
+(``partial``) of the refinement's row multipliers ``u_mult_x`` and
+``u_mult_y`` and of the triangulation's ``u_z_mult``, as
+``late_clock_registers`` in ``flow/settings.tcl`` lists them, behind one
+``sg13g2_buf_8`` on each leaf net that holds them. On the routed block
+their capture is then about 0.1 ns later at slow. The lane's output valid
+flag (``live[OUTPUT]`` of the lane) selects the row multipliers' operands.
+The builder hangs it alone at the end of two padding buffers of the lane's
+branch, among its loads, and without the delay it was clocked 0.12 to
+0.15 ns after the row multipliers' registers at slow. The z multiplier
+takes the working registers' pose from registers up to 0.13 ns later than
+its own. A clock latency set on the flag or on the multipliers before the
+tree is built changes the builder's whole tree (in trials the registers came
+0.04 ns later, or the memory leads moved by up to 0.05 ns), so the delay is
+added once the tree stands. The paths out of these
+registers keep 0.43 ns of setup slack or more, and the run record "Hold
+buffers and capture delay" gives the figures.
+
 The SRAMs need more hold margin at their inputs than the registers do, so
 the flow adds 0.1 ns of hold uncertainty at their clock pins before it
-repairs hold at the fast corner.
+repairs hold at the fast corner. Hold is repaired to 0.06 ns everywhere
+else. The routed stages read hold as sign-off does, so that margin is only
+room for an ECO, and on the routed block the repair pads the ends that meet
+it narrowly to 0.03 to 0.045 ns past it anyway.
 
 Sizing after route
 ------------------

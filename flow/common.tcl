@@ -99,6 +99,9 @@ proc flow_signoff_parasitics {stage def} {
   file copy -force $folder/${::design_top}_typ.spef $::run_dir/$stage.spef
   read_spef -corner slow $folder/${::design_top}_slow.spef
   read_spef -corner fast $folder/${::design_top}_fast.spef
+  # The port budgets count from the mean clock arrival at the registers, so
+  # the constraints are read again on this extraction, as sign-off reads them.
+  flow_read_constraints
   puts "flow: $stage timed on sign-off's extraction at slow and fast, [expr {[clock seconds] - $started}] s"
 }
 

@@ -154,18 +154,34 @@ set cts_buffer_distance 800
 # of 0.8 ns made the whole tree 0.2 ns later.
 set macro_clock_lead 0.7
 set macro_clock_lead_min 0.45
+# First-stage registers of three multipliers whose capture is delayed on
+# purpose by one buffer after the tree is built. The lane's output valid
+# flag (live[OUTPUT] of cvo_lane) selects the operands of the refinement's
+# row multipliers, and the builder left it at the end of two padding buffers
+# of the lane's branch, 0.12 to 0.15 ns after those registers at slow on the
+# routed block. The triangulation's z multiplier takes the working
+# registers' pose from registers up to 0.13 ns later than its own. The
+# paths out of these registers keep 0.43 ns of setup slack or more.
+set late_clock_registers {
+  u_refine.u_rows.u_mult_x.partial*
+  u_refine.u_rows.u_mult_y.partial*
+  u_triangulate.u_z_mult.partial*
+}
+set late_clock_buffer sg13g2_buf_8
 # Slew that the leaves aim at, at the slow corner, where the layout tool
 # takes such an aim. Sign-off allows 150 ps at the registers at typical,
 # and 120 ps here gave at most 81 ps there on the routed block.
 set cts_max_slew 0.12
 
 # Timing repair
-# Sign-off read hold 0.035 ns better than the flow's last figure on the
-# layout of 051559c, and a margin of 0.03 ns left 0.074 ns there, so the
-# flow repairs hold to 0.08 ns to leave room for an ECO. The routed stages
-# now read hold at fast as sign-off does, so the margin is that room alone.
+# The routed stages read hold at fast within about 6 ps of sign-off, so the
+# hold margin is only room for an ECO. On the routed block the repair also
+# pads the ends that meet the margin narrowly, to 0.03 to 0.045 ns past it.
+# With 0.08 ns it lifted all 526 ends under 0.125 ns to 0.125 ns with 1,441
+# buffers. The run record "Hold buffers and capture delay" gives the
+# figures at 0.06 ns.
 set setup_margin 0.0
-set hold_margin 0.08
+set hold_margin 0.06
 # A buffer_1 that setup repair left on a reset branch read 2.568 ns of slew
 # at sign-off against the 2.507 ns limit, 2.4% over, so slew and load are
 # repaired to 15% under their limits after the timing repair.

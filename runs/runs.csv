@@ -16,3 +16,4 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-23,eco-2.1,"metal-only ECO of the 2.1 patch on the 2.0 database: 22 spare gates and 1 spare flop, 74 nets rerouted; setup misses on the odometry enable",105649,4_final,-,-0.353,-1.01,0.119,0,0,2940803,0.703,runs/2026-12-23-release-2.1.rst
 2026-12-23,eco-2.1-release,"metal-only ECO of the 2.1 patch on the 2.0 database, third mapping (the odometry point keeps its repair inverter): 23 spare gates and 1 spare flop, 74 nets rerouted; sign-off setup +0.080 ns, hold +0.109 ns",105649,4_final,-,0.183,0.00,0.119,0,0,2940803,0.703,runs/2026-12-23-release-2.1.rst
 2026-12-23,correlation-b,"3.0 sources at e9b9c6f, routed stages timed on sign-off's extraction, sizing floor 0.02 ns; the sizing stage stopped on the floor and the final stage was run by hand on its DEF; sign-off setup -0.355 ns in func_144",106535,6_4_size,-0.346,-0.356,-29.28,0.121,413,0,2945857,0.704,runs/2026-12-23-correlation.rst
+2026-12-24,capture-delay,"3.0 sources at 8f9549d with a hold margin of 0.06 ns and a capture delay on the row and z multipliers' first-stage registers; 1,875 hold buffers; sign-off timing setup +0.070 ns in func_144 and hold +0.060 ns",125234,7_final,-0.346,0.069,0.00,0.093,390,0,2956825,0.707,runs/2026-12-24-hold-buffers-capture-delay.rst

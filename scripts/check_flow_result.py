@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack in each timed mode and slew a tenth under its limits, unless tb/pending lists the item, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom, tests/cases/flow/bad_mode_func.metrics negative slack in func alone)."""
+"""Holds the layout flow's final figures to zero router violations, zero unrouted nets, no negative slack in each timed mode and slew a tenth under its limits, unless tb/pending lists the item, its hold buffers to the release's goal with --hold-buffers, and its netlists to no assign statement (tests/cases/flow/final_with_assign.v has one, tests/cases/flow/bad_slew.metrics too little slew headroom, tests/cases/flow/bad_mode_func.metrics negative slack in func alone, tests/cases/flow/hold_buffers_over_goal.metrics too many hold buffers)."""
 
 import argparse
 import re
@@ -19,6 +19,11 @@ RULES = [
     # extraction, so the flow keeps a tenth of each limit in hand.
     ("max_slew_headroom", "electrical", lambda value: value >= 0.10),
 ]
+
+# Release 3.0's goal for the buffers that hold repair adds (hold_buffers of
+# the sizing stage), the count of the balanced tree of release 2.0
+HOLD_BUFFER_GOAL = 2282
+HOLD_BUFFER_RULE = ("hold_buffers", "hold_buffers", lambda value: value <= HOLD_BUFFER_GOAL)
 
 
 def read_metrics(path):
@@ -71,6 +76,8 @@ def main():
     parser.add_argument("--level", default="cherbourg_vo", help="sign-off configuration whose pending rows cover the figures")
     parser.add_argument("--mode", dest="modes", action="append", default=[],
                         help="a mode whose slack must be held, from the metrics files that name it; once a mode")
+    parser.add_argument("--hold-buffers", action="store_true",
+                        help=f"hold the sizing stage's hold_buffers to {HOLD_BUFFER_GOAL}")
     args = parser.parse_args()
 
     figures = {}
@@ -95,7 +102,8 @@ def main():
         else:
             print(f"pass {path} has no assign statement")
     checks = []
-    for name, check, good in RULES if args.metrics else []:
+    rules = RULES + [HOLD_BUFFER_RULE] if args.hold_buffers else RULES
+    for name, check, good in rules if args.metrics else []:
         if args.modes and name in SLACK:
             checks += [(f"{mode} ", modes.get(mode, {}), name, check, good) for mode in args.modes]
         else:
