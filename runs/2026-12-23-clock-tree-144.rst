@@ -39,8 +39,11 @@ Sign-off's clock skew is the spread of the mean of early and late arrival
 over the registers of ``clk``, SRAM clock pins aside. That is how its timing
 report lists each sink, and ``make clock-skew`` on the same extraction gives
 the same minimum and maximum to 1 ps. The partial sign-off runs below
-(``--only timing``) print no ``clock_skew_ns`` figure of their own, so the
-skew rows come from the sinks of their reports.
+(``--only timing``) print no ``clock_skew_ns`` figure on their console, so
+the skew rows were taken from the sinks of their reports; their
+``report.json`` does hold the figure (0.214 ns in ``ctree_timing``), as a
+later reading found. It is one figure for the run, the spread at slow, with
+no value a mode.
 
 The size stage stopped both layouts at its 0.1 ns setup floor (-0.345 ns
 before, +0.079 ns after, on the flow's extraction), so neither has a final
