@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 128 MHz
+     - core clock, 128 MHz, or 144 MHz in the 3.0 speed grade
    * - ``rst_n``
      - in
      - 1

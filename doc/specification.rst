@@ -7,7 +7,9 @@ triangulates the previous frame's points, scores random three-point motion
 hypotheses against every track, refines the best one by Gauss-Newton with the
 odometry as a prior, and sends the pose and the wheel slip out as eight 32-bit
 words. It is one flat level, ``cherbourg_vo``, on IHP SG13G2 with the core
-clock at 128 MHz.
+clock at 128 MHz (mode ``func``) or, from release 3.0, at 144 MHz (mode
+``func_144``). The schedule counts core cycles and is the same at both
+clocks; only the times it takes scale with the period.
 
 The ports, the register map, the odometry beats and the result words are in
 the interface specification, Cherbourg-VO interface. This document describes
