@@ -11,9 +11,11 @@ set out_file $::env(CORRELATION_FLOW)
 flow_read_libraries
 read_db $run_dir/7_final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
 read_spef -corner slow $run_dir/7_final_signoff/${design_top}_slow.spef
 read_spef -corner fast $run_dir/7_final_signoff/${design_top}_fast.spef
+# The port budgets count from the mean clock arrival at the registers, so
+# the constraints are read once the extraction is in, as sign-off reads them.
+read_sdc $sdc_func
 
 proc endpoint_object {name} {
   set pins [get_pins -quiet $name]
