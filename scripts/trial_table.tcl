@@ -63,31 +63,14 @@ proc unit_stage {pin_name} {
   return [list $unit $reg]
 }
 
-proc worst_into {inst_pin_list} {
+# worst setup slack over the paths -to or -from the given pins, "" if none
+proc worst_setup {direction pins} {
   set worst ""
-  foreach pin $inst_pin_list {
-    foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
-      if {[$path check_role] ne "setup"} {
-        continue
+  foreach pin $pins {
+    foreach path [find_timing_paths $direction $pin -path_delay max -group_path_count 1] {
+      if {[$path check_role] eq "setup" && ($worst eq "" || [$path slack] < $worst)} {
+        set worst [$path slack]
       }
-      set slack [$path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-proc worst_from {pin} {
-  set worst ""
-  foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 1] {
-    if {[$path check_role] ne "setup"} {
-      continue
-    }
-    set slack [$path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
     }
   }
   return $worst
@@ -122,19 +105,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   set before ""
   set start_cell [get_cells -quiet -of_objects $start_pin]
   if {[llength $start_cell] && ![string match RM_* [get_property $start_cell ref_name]]} {
-    set before [worst_into [get_pins -quiet -of_objects $start_cell -filter "direction == input && is_clock == 0"]]
+    set before [worst_setup -to [get_pins -quiet -of_objects $start_cell -filter "direction == input && is_clock == 0"]]
   }
   # stage after: out of the endpoint register
   set after ""
   set end_cell [get_cells -quiet -of_objects $end_pin]
   if {[llength $end_cell] && ![string match RM_* [get_property $end_cell ref_name]]} {
-    set outs [get_pins -quiet -of_objects $end_cell -filter "direction == output"]
-    foreach out $outs {
-      set w [worst_from $out]
-      if {$w ne "" && ($after eq "" || $w < $after)} {
-        set after $w
-      }
-    }
+    set after [worst_setup -from [get_pins -quiet -of_objects $end_cell -filter "direction == output"]]
   }
   lassign [unit_stage $end_name] end_unit end_reg
   lassign [unit_stage $start_name] start_unit start_reg
