@@ -70,9 +70,11 @@ mapping. A DEF rebuilt with another tool version or thread count that
 differs by one cell is refused in the same way, although it would pass
 sign-off.
 
-The SHA-256 of the 3.0 DEF is known only once 3.0 is signed off, and the
-file is written at release. Until then the check stops every run with a
-patch and names the missing file::
+The SHA-256 of the 3.0 DEF is known only once 3.0 is signed off, so the
+file was written at release, from the release run of commit 9c6a53d
+(0c8ef58e..., run record Release 3.0: a 144 MHz speed grade on a new base
+layer). Without the file the check stops every run with a patch and names
+it::
 
     eco_metal: FAIL, no flow/release_3.0_final_def.sha256, which holds the SHA-256 of the final DEF of release 3.0.
     eco_metal: the metal-only ECO stops until release 3.0 is signed off and that file is written.
@@ -291,8 +293,9 @@ ccc25801...
        ``build/pnr/main/7_final.def`` byte for byte
 
 The whole target took 59 s, and 10 s when called again with nothing
-changed. Without ``METAL_RUN=unchanged`` the same build stops at the start
-check, since ``flow/release_3.0_final_def.sha256`` is not yet written.
+changed. Without ``METAL_RUN=unchanged`` that build, made before the
+release, stopped at the start check, since
+``flow/release_3.0_final_def.sha256`` was not yet written.
 
 Runs
 ----
