@@ -339,3 +339,87 @@ release record gives the figures; the last column says what has run.
        reproduced the SHA-256; the stage stops on a copy with one byte
        changed (``make eco-metal-selftest``)
 
+
+Release 3.0, 144 MHz speed grade
+--------------------------------
+
+The plan for release 3.0 (a 144 MHz grade on a new base layer, signed off at
+128 and 144 MHz with the 2.1 function, schedule and edge) was reviewed by one
+reviewer, who got the requirements and the plan. The release record gives
+the figures; the last column says what has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - Every path loses 0.842 ns at 144 MHz; the worst 2.0 path (the
+       odometry prior into the solver's ``issue_b``) would read -0.762 ns,
+       and correlation gives no slack at sign-off.
+     - high
+     - A trial at 144 MHz through placement and the tree lists the failing
+       endpoints by unit and stage with the cut each needs after skew;
+       cuts within the existing stages only; the flow's correlation is a
+       condition, not slack.
+     - the trial table (``make trial-table``, release record section Trial):
+       after synthesis and repair at 144 MHz only the 224 memory read
+       captures failed and no logic path needed a cut; the RTL cuts tried
+       are on the branch ``rtl-cuts-144`` with their paths and gains, not
+       taken (1,000 more hold buffers); sign-off's setup at slow in
+       ``func_144`` +0.070 ns on the release run; ``make correlation``
+       within 2.3 ps
+   * - R15
+     - A memory read fails by about 0.34 ns at 144 MHz before any wire
+       unless the macro's clock is early, and a tree rebuilt for balance
+       removes the accidental lead of 2.0.
+     - high
+     - The tree script builds each macro's clock pin at least 0.45 ns at
+       slow ahead of its capture registers, on purpose, and reports it per
+       macro; the wrapper's input registers stay beside the macro.
+     - the tree stage's per-macro report and ``make clock-lead``: 0.599
+       to 0.803 ns at slow on the release layout; sign-off's setup in
+       ``func_144`` met on every macro read and input path (release run,
+       slack 57 of 57); macro inputs keep at least 0.687 ns
+   * - R16
+     - Balancing the port registers' branch moves their mean ``clk``
+       arrival later than 1.1's, which the 128 MHz top cannot see from the
+       block's own sign-off; moving a macro fails the edge check.
+     - high
+     - Every processor that takes 3.0 is a new chip revision whose top is
+       timed anew; the integration notes give the new arrival beside
+       1.1's and the change to the 128 MHz top's clock branch; macro places
+       are held.
+     - ``make edge-check`` and the abstract check (lef, pins, sdc in three
+       modes, timing within 10 ps) pass on the release run; ``make
+       arrival-table``: +253, +151 and +96 ps against 1.1's, with the change
+       to the 128 MHz top's branch in the integration notes, section
+       Clocks
+   * - R17
+     - The skew goal and a hold-buffer goal of 1,500 cannot both hold with
+       the leaf gates kept, and "no padding" leaves the port branch early.
+     - medium
+     - The builder may pad to balance; the hold-buffer goal is 2,282, and
+       the record breaks hold buffers down by launch and capture branch.
+     - the clock tree records and the release record: skew 0.230 ns at
+       slow (sign-off's goal, one figure for all modes), 1,875 hold buffers
+       (goal 2,282, held by ``make flow-check``) broken down by launch and
+       capture branch (``make hold-branches``), no path among the 100 worst
+       losing over 0.10 ns to skew off the SRAMs (``make
+       clock-setup-skew``); leaf gates kept
+   * - R18
+     - Five ``set_max_delay 7.8125`` bounds stand for one core period and
+       are too loose in ``func_144``; older releases fail the lock check
+       against the changed lock.
+     - medium
+     - Every one-period bound takes the period of the mode that reads the
+       SDC; older releases are signed off in a checkout of their own
+       against their own limits, where the lock check is N/A.
+     - sign-off's constrained (26 of 26) and exceptions (3 of 3) checks in
+       every mode on the release run, the bounds at 6.944444 ns in
+       ``func_144``; the lock check reads N/A in a checkout of 5539f97 with
+       no lock beside it; the README's release list

@@ -647,6 +647,49 @@ That branch is therefore early against the rest of the block, whose
 registers keep the balanced tree's arrival. The ``hk_clk`` arrival is not
 held to 1.1's: it is 0.435, 0.293 and 0.213 ns at the three corners, against the register port's 10 ns budget.
 
+Release 3.0 is a new base layer with a clock tree rebuilt for balance, and
+its port registers' branch is no longer kept early: it takes the block's
+general arrival, like every other branch (architecture, section Release
+3.0, Clock arrival; design review, row R16). Every processor that takes
+3.0 is therefore a new chip revision whose top is timed anew with 3.0's
+views, and the abstract check no longer holds the arrival to 1.1's. ``make
+arrival-table`` gives it beside 1.1's, from the views of the 3.0 release
+layout (``cherbourg_vo_clocks.txt``, counted from an ideal edge at the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, port registers (566), mean of early and late
+     - slow
+     - typ
+     - fast
+   * - release 1.1
+     - 1.651 ns
+     - 1.068 ns
+     - 0.736 ns
+   * - release 3.0
+     - 1.904 ns
+     - 1.219 ns
+     - 0.832 ns
+   * - difference
+     - +253 ps
+     - +151 ps
+     - +96 ps
+
+The 128 MHz processor's top was balanced to 1.1's arrival. Taking 3.0, its
+clock branch to this block must be shortened by these differences, so that
+the block's port registers see the top's clock when its own registers do:
+about 0.25 ns at slow, 0.15 ns at typical and 0.10 ns at fast. A delay cut
+from a buffered branch scales between corners much as the block's own tree
+does, so removing the equivalent of the difference at typical and timing
+the top again at slow and fast with 3.0's views is the expected change; the
+top's own sign-off, not this block's, shows it holds. Left as it is, the
+top would lose about 0.10 ns of hold into the block at fast and see the
+block's outputs about 0.25 ns later at slow. The 144 MHz processor's top is
+balanced to these figures from the start. The ``hk_clk`` arrival is 0.396,
+0.253 and 0.176 ns at the three corners (``make clock-skew``), against the
+register port's 10 ns budget.
+
 Port budgets
 ------------
 

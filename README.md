@@ -7,190 +7,171 @@ random three-point motion hypotheses against every track, refines the best
 one by Gauss-Newton with the wheel odometry as a prior, and sends the pose
 and the wheel slip out as eight 32-bit words. The register port also reads
 the residual memory through a window (interface specification, section
-Residual window). It is one flat block, `cherbourg_vo`, on IHP SG13G2 at
-128 MHz, with eleven 512x32 SRAMs.
+Residual window) and counts dropped input frames (section Drop counters).
+It is one flat block, `cherbourg_vo`, on IHP SG13G2 with eleven 512x32
+SRAMs. Release 3.0 runs its core clock at 128 MHz (mode `func`) or at
+144 MHz (mode `func_144`, the speed grade for a processor whose camera runs
+its pixel clock at 72 MHz), with the same schedule in cycles at both.
 
-![Routed layout of release 2.0](runs/cherbourg_vo.png)
+![Routed layout of release 3.0](runs/cherbourg_vo.png)
 
-![Placed cells of release 2.0, with the 154 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
+![Placed cells of release 3.0, with the 154 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
-**Status: release 2.1 is signed off; its design inputs are those of
-commit 5539f97.** A clean checkout of 5539f97 ran `make signoff
-SIGNOFF_FLAGS=--record`, which rebuilt release 2.0 with its released DEF
-(SHA-256 de0f5751...) and ended `SIGNOFF PASS cherbourg_vo`, then built
-the metal-only ECO of 2.1 on it and ended `SIGNOFF PASS cherbourg_vo_eco`,
-with every own check passing on both layouts (runs/2026-12-23-release-2.1.rst,
-section Release run). Release 2.1 adds saturating `DROPPED` fields, the
-drop-seen flag in `STATUS` bit 4 and `ID` 0x4356_4F02 (interface
-specification, section Drop counters) as 23 spare gates and one spare flop
-on the 2.0 database, with no cell added, removed, moved or resized. The 2.0
-column below comes from the 2.0 release runs
-(runs/2026-12-23-release-2.0.rst); the 2.1 figures from the 2.1 release
-run and the ECO runs before it, as the 2.1 record says. CI passed all 33 steps on a fresh clone of 5539f97 with an empty HOME;
-the commits after it add records and notes only.
+**Status: release 3.0 is signed off at 128 and 144 MHz; its design inputs
+are those of commit 9c6a53d.** A clean checkout of 9c6a53d built the layout
+(`make final THREADS=8`) and ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS cherbourg_vo: 29
+passed`, with setup and hold met in `func`, `func_144` and `shift` at every
+corner, every goal met, and every own check of the release passing on the
+layout (runs/2026-12-24-release-3.0.rst, section Release run; routed DEF
+SHA-256 0c8ef58e...). The layout inputs are those of 278272e, whose own
+release run passed everything but the correlation report, which read port
+budgets before the extraction; 9c6a53d mends that report only, and both
+runs and CI's own build wrote the same DEF byte for byte. CI passed all
+steps on fresh clones of 278272e and 9c6a53d with an empty HOME; the
+commits after 9c6a53d add records and notes only. Release 3.0 keeps the
+function of 2.1 (the drop counters and `ID` 0x4356_4F02 are now in the
+sources), the schedule (41,977 cycles a frame on the workload, window wait
+1,092 cycles) and the edge of 2.0.
 
-| target | limit | release 2.0 | release 1.1 | run |
+| target | limit or goal | release 3.0 | release 2.1 | run |
 |---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C | 7.8125 ns, slack >= 0 | +0.080 ns | +0.320 ns | whole sign-off |
-| hold at every corner | slack >= 0 | +0.109 ns (fast) | +0.100 ns (fast) | whole sign-off |
-| workload power (typical) | goal at most 85.5 mW | 60.18 mW | 95.0 mW | whole sign-off |
-| standard-cell idle power | at most 15% of the workload's | 4.3% (2.50 of 58.62 mW) | 3.5% | `make check-idle-power` |
-| static IR drop | 3% per rail | 0.060% (0.718 mV) | 0.093% (1.116 mV) | whole sign-off; `make supply-drop`, `make flow-drop` |
+| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.070 ns | - (not a 2.1 mode) | whole sign-off |
+| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.912 ns | +0.080 ns | whole sign-off |
+| hold at every corner, every mode | slack >= 0 | +0.060 ns (fast) | +0.109 ns (fast) | whole sign-off |
+| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.599 to 0.803 ns ahead; reads and macro inputs met | 0.07 to 0.78 ns, by accident | `make clock-lead`, whole sign-off |
+| clock skew at slow (`clock_skew_ns`, one figure for all modes) | goal at most 0.25 ns | 0.230 ns | 0.421 ns | whole sign-off |
+| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.058 ns off the SRAMs | 0.17 to 0.27 ns | `make clock-setup-skew` |
+| hold buffers | goal at most 2,282 | 1,875 | 2,515 | `make flow-check`, `make hold-branches` |
+| workload power at typical, 128 MHz | goal at most 63.2 mW | 60.57 mW | 60.19 mW | whole sign-off |
+| workload power at typical, 144 MHz | reported beside it | 69.50 mW (own script; 61.80 mW at 128 MHz) | - | `make check-idle-power-modes` |
+| standard-cell idle power | at most 15% of the workload's, at both clocks | 2.8% at 128 MHz, 2.7% at 144 MHz | 4.3% | `make check-idle-power-modes` |
+| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | within 2.3 ps (setup 1.3 ps, hold 2.3 ps) | 0.10 ns apart (setup) | `make correlation` |
+| static IR drop | 3% per rail | 0.054% (0.648 mV) | 0.060% | whole sign-off; `make supply-drop`, `make flow-drop` |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977 | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles | 1,092 | 1,092 | bench `test=window` |
-| edge | that of release 1.1 | equal: outline, rows, 364 ports with shapes, places and order, 11 macros | - | `make edge-check`, abstract pins |
-| spare cells | groups on a grid, every cell within about 100 um | 154 groups, 1,694 cells, farthest cell 96.4 um | none | `make spare-check` |
-| tie cells | at most eight pins within 40 um | 3,070 shared (15,733 before sharing) | 16,146 | layout log, `make spare-check` |
-| clock arrival at the port registers | within 20 ps of 1.1's at each corner | +12, -4 and -13 ps (slow, typical, fast) | - | `make abstract-check` |
-| hand-off views | abstract within 10 ps of the routed block | lef, pins, sdc and timing pass; every port group within 7.5 ps | within 8.6 ps | `make abstract-check` |
-| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 105,595 (101,864 logic) | 112,781 (108,429 logic) | whole sign-off, `make size-check` |
+| edge | that of release 1.1 | equal: outline, rows, 364 ports with shapes, places and order, 11 macros | equal | `make edge-check`, abstract pins |
+| clock arrival at the port registers | reported beside 1.1's (3.0 is a new chip revision) | +253, +151, +96 ps against 1.1's (slow, typical, fast) | +13, -3, -12 ps | `make arrival-table` |
+| hand-off views | abstract within 10 ps of the routed block | lef, pins, sdc (three modes) and timing pass | pass | `make abstract-check` |
+| spare cells and ties | groups on a grid; at most eight pins within 40 um on the final DEF | 154 groups, 1,694 cells; 3,073 tie cells, 12 nets split after sizing | 154 groups; one tie net 42.3 um | `make spare-check`, `make spare-check-final` |
+| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 106,535 (103,309 logic) | 105,595 | whole sign-off, `make size-check` |
 | memories | 11 of 512x32, no 512x64 | the same | the same | `make no-512x64` |
-| bench quality | mutants and coverage as the limits give | mutants 93.3% and 100%; coverage 99.7% of lines, 97.1% of branches | 93% and 100%; 99.7%, 97.9% | whole sign-off |
+| bench quality | mutants and coverage as the limits give | mutants 93.3% and 100%; coverage 99.7% of lines, 97.1% of branches | the same | whole sign-off |
 
 ## Releases
 
-Each release is rebuilt from its own commit, in a checkout of its own, with
-`build/` empty or a link to an empty folder:
+Each release is rebuilt from its own commit, with `make signoff`, in a
+checkout of its own with `build/` empty or a link to an empty folder, and
+is judged against the limits committed with it. The checkout must stand in
+a folder whose parent holds no `shared/`: sign-off compares a project with
+a later lock only where `../shared/lock` exists, so there its lock check
+reports N/A. A clone of 5539f97 placed so gave "N/A lock there is no
+../shared/lock, so nothing was compared" (`signoff run
+signoff/cherbourg_vo.toml --only lock`).
 
-- Release 1.0: commit 8af79e0, `make signoff` (routed DEF SHA-256
-  572ef846...).
-- Release 1.1: commit 36225e2, `make signoff`, which rebuilds 1.0 and then
-  runs the functional ECO of 1.1 on it with its own sign-off (ECO DEF
-  SHA-256 ae3519b4...).
-- Release 2.0: commit dd18ad8, `make signoff` (routed DEF SHA-256
-  de0f5751...).
-- Release 2.1: commit 5539f97, `make signoff`, which rebuilds 2.0 and
-  signs it off, then runs the metal-only ECO on its database (`make
-  eco-metal`), its sign-off (`signoff/cherbourg_vo_eco.toml`) and its
-  checks (ECO DEF SHA-256 4534a4b1...).
+- Release 1.0: commit 8af79e0 (routed DEF SHA-256 572ef846...).
+- Release 1.1: commit 36225e2, which rebuilds 1.0 and runs the functional
+  ECO of 1.1 on it with its own sign-off (ECO DEF SHA-256 ae3519b4...).
+- Release 2.0: commit dd18ad8 (routed DEF SHA-256 de0f5751...).
+- Release 2.1: commit 5539f97, which rebuilds 2.0 and signs it off, then
+  runs the metal-only ECO on its database, its sign-off and its checks
+  (ECO DEF SHA-256 4534a4b1...).
+- Release 3.0: commit 9c6a53d (routed DEF SHA-256 0c8ef58e...), at
+  `THREADS=8`, from `make final` and then `make signoff`.
 
-Release 2.0 keeps the functional-ECO stage (`make eco`, doc/eco.rst) for
-the next change: it applies the patches that `eco/` holds (the folder is
-absent while no change is pending), and
-`make eco-unchanged` shows that with no patch it adds, removes, resizes and
-moves nothing on the 2.0 database, spare cells included. Mapping a change
-onto the spare cells is the work of the first metal-only ECO.
+Both ECO stages stay in the flow for the next change, each with its
+no-change run on the 3.0 database in CI and in the release checks: the
+functional stage (`make eco`, `make eco-unchanged`, doc/eco.rst) and the
+metal-only stage (`make eco-metal`, `make eco-metal-unchanged`,
+doc/eco_metal.rst). A patch in `eco/` is mapped by the metal-only stage only
+from a rebuilt 3.0 DEF whose SHA-256 the file
+`flow/release_3.0_final_def.sha256` gives.
 
-`make views` writes the hand-off set from the routed database into
-`build/views/`: the GDS that sign-off read, the abstract LEF, Liberty at
-three corners written one corner a session, the netlist, a SPEF for each
-corner, a stand-alone SDC for each mode, the clock arrivals and the memory
-set-up script.
+## What changed for 144 MHz
+
+Each change names the run that chose it; the release record gives the
+tables (runs/2026-12-24-release-3.0.rst):
+
+- Synthesis and every layout stage time against `func_144`. One SDC serves
+  both functional modes, with the clock's period and setup uncertainty set
+  by the mode's variables, and every bound that stands for one core period
+  takes the mode's period.
+- The trial at 144 MHz (`make trial-table`) found only the memory read
+  captures failing (-0.353 ns on sign-off's extraction) once synthesis and
+  repair ran at 144 MHz; no logic path needed a cut. RTL cuts in the solver
+  and frame control were tried and kept on the branch `rtl-cuts-144`: they
+  gained 0.034 ns of setup but cost about 1,000 hold buffers, so the
+  release keeps the 2.1 RTL.
+- Clock tree: each SRAM's clock pin is built 0.7 ns ahead of its capture
+  registers on purpose; the port registers' branch is balanced like the
+  rest; the first-stage registers of three multipliers take their clock
+  0.1 ns later on purpose; the hold margin is 0.06 ns (floorplan notes,
+  section Clock tree).
+- Correlation: the routed stages time on sign-off's own extraction, so the
+  flow repairs and sizes against sign-off's figures; the downsizing floor
+  is 0.02 ns of setup at slow (floorplan notes, section Extraction after
+  route).
+- A tie stage after sizing splits any tie net that sizing stretched past
+  the rule, and the rule is checked on the final DEF.
+
+The 128 MHz processor takes 3.0 as a new chip revision: its top is timed
+anew with 3.0's views, and its clock branch to the block is shortened by
+the later arrival at the port registers (integration notes, section
+Clocks).
 
 ## Release 2.1, metal-only ECO
 
-The change is made on the routed 2.0 database with its base layers frozen,
-using only its spare cells (doc/eco_metal.rst, doc/eco_metal_route.rst):
-`make eco-metal` checks the 2.0 DEF's SHA-256, synthesizes the patched copy
-of the sources, maps the changed logic onto the spare kinds by rectifying
-the 2.0 netlist with proofs, assigns spares, routes only the changed nets
-against the held wiring of every other net, and writes the GDS.
-
-| figure | goal or limit | release 2.1 | release 2.0 | run |
-|---|---|---|---|---|
-| changed logic | spare kinds only | 23 gates (10 NAND2, 7 NOR2, 5 INV, 1 AOI21) and 1 flop, proved on 37 endpoints | - | mapping |
-| cells added, removed, moved, resized | 0 | 0 | - | sign-off goals, frozen (9 of 9) |
-| nets rerouted | at most 500 | 74 | - | sign-off goals |
-| masks changed | no base layer, TopMetal1 or TopVia1 | Metal2 to Metal5, Via1 to Via4 | - | `make eco-metal-masks` |
-| router DRC, antennas | 0, no diode | 0, 0 | 0, 0 | routing stage |
-| setup at slow | goal +0.050 ns | +0.080 ns (new port path +0.152 ns) | +0.080 ns | whole sign-off |
-| hold at fast | goal +0.080 ns | +0.109 ns | +0.109 ns | whole sign-off |
-| workload power | goal at most 60.8 mW | 60.19 mW | 60.18 mW | whole sign-off |
-| idle power | at most 15% | 4.3% (2.51 of 58.62 mW) | 4.3% | `make eco-metal-idle-power` |
-| drop-seen flop's clock | ungated port leaf, under 8 sinks, about 60 um | `clknet_leaf_42_clk`, 7 sinks with it, 14.9 um; +49, +19, +6 ps against the port registers' mean (slow, typical, fast) | - | `make eco-metal-flop-clock` |
-| clock arrival at the port registers | within 20 ps of 1.1's | +13, -3, -12 ps | +12, -4, -13 ps | `make eco-metal-abstract` |
-| scan chain 0 | the shorter chain, one longer | 1,096 flops, flush passes | 1,095 | `make eco-metal-scan` |
-| DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
+Release 2.1 was made on the routed 2.0 database with its base layers
+frozen, using only its spare cells (doc/eco_metal.rst,
+runs/2026-12-23-release-2.1.rst): 23 gates and one flop, 74 nets rerouted,
+no cell added, removed, moved or resized, masks Metal2 to Metal5 and Via1 to
+Via4. Its patch is now in the sources, and its configuration retired with
+it.
 
 ![Used spares (red) and rerouted wiring of release 2.1 over the cells; cells on the rerouted nets in green](runs/cherbourg_vo_eco_metal_zoom.png)
 
-## What changed for power
-
-Each change was chosen from the breakdown of the 1.1 layout
-(runs/2026-12-23-power-1.1.rst), where the clock pins of registers that
-hold their value and the clock tree were two thirds of the busy window's
-97.4 mW. Gains are given in the run records:
-
-- Leaf clock gates: eighteen gates in the RTL over groups that hold for
-  most of a frame, and inferred gates for the lane's pipelines, whose
-  enables had kept their multiplexers (519 gates against 226).
-- Clock tree: root gates held beside the clock pin, buffers from buf_2,
-  leaves aimed at 120 ps of slew, leaf gates centred on their registers.
-- Downsizing after route, holding 0.1 ns of setup slack at slow in the
-  flow's timer (stage 6_4_size).
-- Data activity: the lane and the refinement use every cycle of a track,
-  so no operand holding was forced.
-
-Busy-window breakdown after the changes: runs/2026-12-23-release-2.0.rst.
-
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact model, the RTL at full size (one
-lane), the locked bench against the model (15 runs, passing in both
-simulators), equivalence of the synthesized and routed netlists, and a
-routed, extracted layout that passes every check of the sign-off command in
-both modes at every corner with the power goal met. Every own check of the
-release passes on the 2.0 layout: four-state, scan flush (16 chains, spare
-flops left out and their tied pins checked), idle power, 512x64, size,
-floorplan, flow result, the edge against 1.1, spare cells, the clock
-report, the abstract check (its LEF, its pins against 1.1's, its
-constraints, its timing views within 10 ps of the routed block, and the
-clock arrival at the port registers within 20 ps of 1.1's), both drop
-figures, and the ECO stage's no-change run. Review rows R6 to R10 are met
-with their runs (doc/design_review.rst). Release 2.1 is closed
-the same way: the specification, model, RTL and bench as a patch (12 runs
-pass, 20 of 20 control mutants caught), the mapping with its final proof,
-the start check, the patch, routing and mask stages, the whole sign-off of
-the ECO configuration with every goal met, and every own check on the ECO
-layout (scan flush with chain 0 one longer, four-state, idle power, 512x64,
-flow result, edge, spare cells used and unused, floorplan, views and the
-abstract check). Review rows R11 to R13 are met with their runs.
+Closed: the specification, the bit-exact model, the RTL at full size, the
+locked bench against the model (every run passing in both simulators),
+equivalence of the synthesized and routed netlists, and a routed, extracted
+layout that passes every check of the sign-off command in `func`,
+`func_144` and `shift` at every corner, with the power and skew goals met.
+Every own check of the release passes on the 3.0 layout: four-state, scan
+flush (16 chains, spare flops left out and their tied pins checked), idle
+power at both clocks, 512x64, size, floorplan, flow result in both
+functional modes with the hold-buffer goal, correlation, the edge against
+1.1, spare cells and the tie rule on the final DEF, the clock report and
+clock reports (SRAM leads, skew, skew on the worst paths, hold buffers by
+branch), the hand-off views with the abstract check, the arrival table,
+both drop figures, and both ECO stages' no-change runs. Review rows R14 to
+R18 are met with their runs (doc/design_review.rst).
 
 Open and weak points:
 
-- The drop-seen flag's scan links run about 1.1 and 1.5 mm to chain 0, the
-  westmost stripe, through two spare buffers; a link on chain 9 lies 19 um
-  from the flop but would make that chain the longest.
-- The mapping's charge for a freed strong driver (doc/eco.rst, section
-  Rectification points) has no small test case of its own; the 2.1 mapping
-  log shows its effect.
-- The 2.0 final DEF breaks the tie rule on one net (`tie_high_2288_net`, a
-  load 42.3 um away against 40) after post-route sizing moved a cell; the
-  2.0 release check ran on the placed DEF, where it passes. The ECO's
-  spare check holds only the nets that the ECO changes.
-- The drop-seen clock assertion runs in `make simulate`, not in sign-off's
-  own bench runs, which allow no hierarchical names.
-
-- The port registers' clock branch is early on purpose: the tree builder
-  balances every branch to the hypothesis datapath's, behind three gates,
-  and the tree script takes the padding out of the branch above the port
-  registers to hold 1.1's arrival (floorplan notes, section Clock tree).
-  Sign-off's clock skew is 0.421 ns and its port skew 0.280 ns (0.233 and
-  0.110 ns before), within the clock check's bounds. The arrival is +12 ps
-  at slow and -13 ps at fast: the removed buffers scale 2.4 times between
-  slow and fast and the offset three times, so both ends stand about 7 ps
-  inside the 20 ps, and a change to the tree can move them out.
-- Hold buffers: 2,515 on the release layout, against 1,203 on a trial
-  layout of the same flow before the leaf gates; the leaf gates' skew and
-  the early port branch cost them, and they were counted, not cut.
+- Hold at fast is +0.060 ns, on a scan input into a point capture register
+  (`scan_in[11]`); the hold margin is 0.06 ns and the block's own sign-off
+  cannot see the top's clock. A top should keep the 4 to 6 ps that flat
+  timing across a hierarchy has cost elsewhere.
+- The RTL cuts that the plan expected were not needed. The branch
+  `rtl-cuts-144` holds them with their gains and their hold-buffer cost; the
+  solver multiplier's partial products (a 32 x 9 product in one cycle) have
+  no cut within their stage and meet timing without one.
+- The first-stage registers of three multipliers are clocked 0.1 ns late on
+  purpose (43 leaf nets behind one buffer each), so that a late lane flag
+  does not cost those paths skew; they are the 0.058 ns paths the skew
+  report lists worst.
 - DRC ran without the kit's extra rules, which a block over 10,000 cells
-  leaves out. The block has not been placed in the processor's top, so the
+  leaves out. The block has not been placed in a processor top, so the
   antennas across its edge and the chip grid's own drop are not checked.
 - The flow's own drop figure (`make flow-drop`) and sign-off's differ by
   tool; `make supply-drop` stays the reconciled figure (integration notes).
 - The mutant that holds the window's read request at the memory's read
-  enable is set aside by sign-off's rule (unused reads). The locked top
-  bench cannot see it; the top smoke bench counts the memory's reads and
-  catches it.
-- Sign-off's setup slack at slow on 2.0 is +0.080 ns where the flow reads
-  +0.183 ns. Timed again on the same ten worst paths, both timers agree
-  within 1 ps on either extraction; the gap is sign-off's extraction (the
-  kit's rules and via resistances, 12% more capacitance at slow) against
-  the flow's nominal one (release 2.1 record). For 3.0 the routed stages
-  time on sign-off's own extraction at slow and fast, and `make
-  correlation` holds the flow within 20 ps of sign-off on sign-off's worst
-  endpoints (floorplan notes, section Extraction after route).
+  enable is set aside by sign-off's rule (unused reads); the locked top
+  bench cannot see it, and the top smoke bench catches it.
+- The drop-seen clock assertion runs in `make simulate`, not in sign-off's
+  own bench runs, which allow no hierarchical names.
 
 ## Building and testing
 
@@ -201,16 +182,19 @@ The test command, which CI runs, is:
 It runs the project's own checks and their self-tests, `signoff run
 signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the layout at full size to the final stage, the flow result
-in both functional modes, the clock report, flow drop and correlation
-self-tests, the ECO stage's no-change run, the metal-only ECO of `eco/` to its final DEF with its flow-result, scan and
-equivalence checks and the ECO configuration's lock, design and bench
-checks, the self-tests of the metal-only stages, the early, floorplan, edge, spare-cell, 512x64, four-state and scan
-checks, the hand-off views with the abstract check, and the two equivalence
+in both functional modes with the hold-buffer goal, the SRAM clock leads,
+the clock report, clock reports, flow drop and correlation self-tests, both
+ECO stages' no-change runs on the layout (with the functional stage's flow,
+scan and equivalence checks), the self-tests of the metal-only stages and
+of its drive charge, the early, floorplan, edge, spare-cell, final tie,
+512x64, four-state and scan checks, the hand-off views with the abstract
+check, and the two equivalence
 proofs. `make signoff` runs the whole sign-off and then every own check of
 the release on its layout (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). Other targets: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make route`, `make gds`, `make picture`, `make views`,
-`make abstract-check`, `make correlation` (after sign-off), `make
+`make abstract-check`, `make arrival-table`, `make trial-table`, `make
+correlation` (after sign-off), `make check-idle-power-modes`, `make
 clock-paths`, `make clock-tree`, `make clock-reports` (SRAM clock lead,
 skew, skew on the worst setup paths and hold buffers by branch), `make
 arrival-reference`, `make checks`, `make power-breakdown`, `make
@@ -234,7 +218,7 @@ Verilator, Yosys, OpenROAD, KLayout, rsync and patch, with the IHP SG13G2 kit in
 | tb/ | top-level testbench (locked), unit benches, check benches, open items (tb/pending) |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | test inputs written by the project |
-| constraints/ | SDC for the functional and the scan shift mode |
+| constraints/ | SDC for the two functional modes (one file, the clock set by the mode) and the scan shift mode |
 | flow/ | layout stages from floorplan to GDS, the ECO stages, their settings, and the summaries of release 1.1 that the edge and arrival checks read |
 | scripts/ | memory set-up copy, own checks, views, GDS merge, pictures |
 | signoff/ | sign-off configuration and the locked limits |
