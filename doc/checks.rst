@@ -148,8 +148,8 @@ target fails when sign-off or any check fails. The list is
    * - ``abstract-check``
      - the abstract matches the layout and release 1.1's pins, the hand-off
        constraints are no looser than sign-off's, the timing views follow
-       the routed block, and the mean ``clk`` arrival at the port registers
-       stays within 20 ps of release 1.1's
+       the routed block (the arrival against 1.1's is a report from
+       release 3.0, ``arrival-table``)
      - the cases of ``tests/cases/views``, ``make abstract-selftest``
    * - ``supply-drop``
      - the static drop at each corner with sign-off's workload activity is
@@ -723,9 +723,14 @@ grid stage adds. ``make edge-check`` is a CI step and a release check.
 Clock arrival against release 1.1
 ---------------------------------
 
-The processor top is balanced to release 1.1's mean ``clk`` arrival at the
-registers on port paths, so the ``arrival`` part of ``make abstract-check``
-holds the views' figure within 20 ps of 1.1's at each corner. It reads the
+Release 3.0 is a new chip revision whose top is timed anew with its views
+(design review, row R16), so ``make abstract-check`` no longer compares the
+arrival, and ``make arrival-table`` reports it beside 1.1's (+253, +151 and
++96 ps at slow, typical and fast on the 3.0 release run). Given
+``--tolerance-ps``, the same comparison is a check again, as releases 2.0
+and 2.1 ran it: their processor top was balanced to release 1.1's mean
+``clk`` arrival at the registers on port paths, so the check held the
+views' figure within 20 ps of 1.1's at each corner. It reads the
 rows of the port registers in ``cherbourg_vo_clocks.txt`` of the views and
 compares them with ``flow/clock_arrival_release_1.1.txt``, which ``make
 arrival-reference`` wrote from release 1.1's routed DEF and views. It fails

@@ -322,7 +322,8 @@ which compares trees but is not the workload's power.
      - +0.275 ns, +0.118 ns
      - +0.205 ns, +0.131 ns
 
-Fewer levels make the tree earlier, but the processor top is balanced to the
+For release 2.0 (3.0 drops the aim, see below): fewer levels make the tree
+earlier, but the processor top is balanced to the
 mean ``clk`` arrival of release 1.1 at the registers on port paths (the
 architecture, section Release 2.0). The hand-off views must hold it within
 20 ps at each corner (the design review, row R9), as the integration notes
