@@ -28,7 +28,8 @@ SHA-256 0c8ef58e...). The layout inputs are those of 278272e, whose own
 release run passed everything but the correlation report, which read port
 budgets before the extraction; 9c6a53d mends that report only, and both
 runs and CI's own build wrote the same DEF byte for byte. CI passed all
-steps on fresh clones of 278272e and 9c6a53d with an empty HOME. The
+steps on fresh clones of 278272e, 9c6a53d and cb747cb with an empty
+HOME. The
 commits after 9c6a53d add records and notes, the tools notes, the 3.0 DEF's
 SHA-256 for the metal-only stage, and one shared procedure in the trial
 table's report; none is an input of the layout or of sign-off. Release 3.0 keeps the
