@@ -97,8 +97,13 @@ load_ff = 15.0
 figure = "bench_frame_cycles"
 max = 41977
 
-# outline fixed at RTL freeze: 3:2 at 62% utilization, a die of
-# 2523.36 x 1693.44 um
+# area derivative: a 3:2 outline of at most 3.85 mm2, about 69%
+# starting utilization on the 3.0 netlist
 [[goal]]
 figure = "die_area_um2"
-max = 4273200
+max = 3850000
+
+# placed standard cells at most 1% over the 2,090,950 um2 of 3.0
+[[goal]]
+figure = "cell_area_um2"
+max = 2112000
