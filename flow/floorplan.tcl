@@ -47,8 +47,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.3f mm2), utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-if {$die_width * $die_height > $die_area_limit} {
-  error "die area [expr {$die_width * $die_height}] um2 is over the limit of $die_area_limit um2"
+if {$die_width * $die_height > $die_area_goal} {
+  error "die area [expr {$die_width * $die_height}] um2 is over the goal of $die_area_goal um2"
 }
 
 initialize_floorplan -site $site_name \
@@ -158,28 +158,42 @@ foreach inst $macros {
 
 # Halos
 # Rows are cut under each macro and its halo, and the halo is also a placement
-# blockage, so that global placement spreads no cells into the channels.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+# blockage, so that global placement spreads no cells into the channels. The
+# halo is macro_halo in y, which covers every pin edge, and macro_side_halo
+# in x.
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 foreach role [array names macro_box] {
   lassign $macro_box($role) x1 y1 x2 y2
-  set x1 [expr {max($core_llx, $x1 - $macro_halo)}]
+  set x1 [expr {max($core_llx, $x1 - $macro_side_halo)}]
   set y1 [expr {max($core_lly, $y1 - $macro_halo)}]
-  set x2 [expr {min($core_urx, $x2 + $macro_halo)}]
+  set x2 [expr {min($core_urx, $x2 + $macro_side_halo)}]
   set y2 [expr {min($core_ury, $y2 + $macro_halo)}]
   create_blockage -region [list $x1 $y1 $x2 $y2]
 }
 
 # Pins
-# The edge is release 1.1's, so every signal pin takes its shape and place
-# from the summary of that release's DEF (flow/edge_release_1.1.txt, written
-# by scripts/check_edge.py). A port of the netlist that the summary lacks,
-# or one that it holds and the netlist lacks, stops the stage.
+# Each signal port keeps the side, order, layer and shape that it has in
+# release 1.1's edge, which 2.0 and 3.0 kept (flow/edge_release_1.1.txt, the
+# summary of that release's DEF written by scripts/check_edge.py). Its place
+# comes from 4.0's macro places, measured from the feature that bounds its
+# group on each edge:
+# - west and east: the distance from the nearer end of the middle band, the
+#   span between the pin-edge halos of the two rows;
+# - north and south: the distance from the core's east edge, which must
+#   leave the pin east of the halo of the row's point macro;
+# - the core clock: the distance from the east edge of its channel.
+# Each place is put on its layer's track. A port of the netlist that the
+# summary lacks, or one that it holds and the netlist lacks, stops the stage,
+# as do a pin off its free span and two pins of a side closer than two tracks.
 set edge_summary [file join [file dirname [info script]] edge_release_1.1.txt]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set source [open $edge_summary]
 array set edge_use {}
 array set edge_shape {}
 array set edge_place {}
+array set edge_side {}
+set edge_die {}
+set edge_macros {}
 while {[gets $source line] >= 0} {
   if {[regexp {^port (\S+) \S+ (\S+)$} $line -> name use]} {
     set edge_use($name) $use
@@ -187,24 +201,117 @@ while {[gets $source line] >= 0} {
     set edge_shape($name) [list $layer $x1 $y1 $x2 $y2]
   } elseif {[regexp {^place (\S+) 1 (-?\d+) (-?\d+) N$} $line -> name x y]} {
     set edge_place($name) [list $x $y]
+  } elseif {[regexp {^order (\S+) \d+ (\S+)$} $line -> side name]} {
+    set edge_side($name) $side
+  } elseif {[regexp {^die (\d+) (\d+) (\d+) (\d+)$} $line -> x1 y1 x2 y2]} {
+    set edge_die [list $x1 $y1 $x2 $y2]
+  } elseif {[regexp {^macro (\S+) \S+ (-?\d+) (-?\d+) \S+$} $line -> name x y]} {
+    lappend edge_macros [list [string map {\\ {}} $name] $x $y]
   }
 }
 close $source
+if {[llength $edge_die] != 4 || [llength $edge_macros] != 11} {
+  error "floorplan: $edge_summary lacks its die or its 11 macros"
+}
+
+# The features of release 1.1's edge, in microns: the macros' lower left
+# corners, the middle band, the point macros' east edges and the clock's
+# channel. Both outlines have the same margins.
+proc edge_macro_origin {patterns} {
+  set found {}
+  foreach macro $::edge_macros {
+    lassign $macro name x y
+    set all_match 1
+    foreach pattern $patterns {
+      if {![regexp -- $pattern $name]} {
+        set all_match 0
+      }
+    }
+    if {$all_match} {
+      lappend found [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros of $::edge_summary match $patterns"
+  }
+  return [lindex $found 0]
+}
+set old_die_width [expr {[lindex $edge_die 2] / double($dbu)}]
+set old_die_height [expr {[lindex $edge_die 3] / double($dbu)}]
+set old_band_bottom [expr {[lindex [edge_macro_origin $macro_pattern(point_s1)] 1] + $macro_height + $macro_halo}]
+set old_band_top [expr {[lindex [edge_macro_origin $macro_pattern(point_s0)] 1] - $macro_halo}]
+set old_clock_channel [lindex [edge_macro_origin $macro_pattern(track_b1_s3)] 0]
+
+# The same features of this floorplan
+set band_bottom [expr {[lindex $macro_box(point_s1) 3] + $macro_halo}]
+set band_top [expr {[lindex $macro_box(point_s0) 1] - $macro_halo}]
+set point_east(north) [lindex $macro_box(point_s0) 2]
+set point_east(south) [lindex $macro_box(point_s1) 2]
+set clock_channel [lindex $macro_box(track_b1_s3) 0]
+set die_box [$block getDieArea]
+set die_width [expr {double([$die_box xMax]) / $dbu}]
+set die_height [expr {double([$die_box yMax]) / $dbu}]
+set old_core_east [expr {$old_die_width - ($die_width - $core_urx)}]
+lassign $macro_box(residual) residual_x1 residual_y1 residual_x2 residual_y2
+
+proc on_track {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
 
 set placed 0
+array set side_places {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![info exists edge_shape($name)] || ![info exists edge_place($name)]} {
+  if {![info exists edge_shape($name)] || ![info exists edge_place($name)] || ![info exists edge_side($name)]} {
     error "floorplan: port $name has no pin in $edge_summary"
   }
   lassign $edge_shape($name) layer x1 y1 x2 y2
   lassign $edge_place($name) x y
-  # The summary's shape is drawn about the pin's place.
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+  set side $edge_side($name)
+  # the summary's shape is drawn about the pin's place
+  set old_x [expr {($x + ($x1 + $x2) / 2.0) / $dbu}]
+  set old_y [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]
+  switch $side {
+    west - east {
+      if {$old_y < ($old_band_bottom + $old_band_top) / 2} {
+        set new_y [expr {$band_bottom + $old_y - $old_band_bottom}]
+      } else {
+        set new_y [expr {$band_top - ($old_band_top - $old_y)}]
+      }
+      set new_y [on_track $new_y $track_pitch_y]
+      set new_x [expr {$side eq "west" ? $old_x : $die_width - ($old_die_width - $old_x)}]
+      set along $new_y
+      if {$new_y < $band_bottom || $new_y > $band_top
+          || ($side eq "east" && $new_y > $residual_y1 - $macro_halo && $new_y < $residual_y2 + $macro_halo)} {
+        error "floorplan: pin $name at y $new_y um lies off the $side edge's free span"
+      }
+    }
+    north - south {
+      if {$name eq $clock_port} {
+        set new_x [expr {$clock_channel - ($old_clock_channel - $old_x)}]
+        set channel_west [lindex $macro_box(track_b0_s3) 2]
+        if {$new_x <= $channel_west || $new_x >= $clock_channel} {
+          error "floorplan: pin $name at x $new_x um lies outside its channel"
+        }
+      } else {
+        set new_x [expr {$core_urx - ($old_core_east - $old_x)}]
+        if {$new_x < $point_east($side) + $macro_side_halo || $new_x > $core_urx} {
+          error "floorplan: pin $name at x $new_x um lies off the $side edge's free span"
+        }
+      }
+      set new_x [on_track $new_x $track_pitch_x]
+      set new_y [expr {$side eq "south" ? $old_y : $die_height - ($old_die_height - $old_y)}]
+      set along $new_x
+    }
+    default {
+      error "floorplan: port $name has no side in $edge_summary"
+    }
+  }
+  lappend side_places($side) [list $along $name]
+  place_pin -pin_name $name -layer $layer -location [list $new_x $new_y] \
     -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
   incr placed
 }
@@ -213,7 +320,20 @@ foreach name [array names edge_use] {
     error "floorplan: $edge_summary holds port $name, which the netlist lacks"
   }
 }
-puts "floorplan: $placed pins placed as in release 1.1"
+foreach side [lsort [array names side_places]] {
+  set pitch [expr {$side in {west east} ? $track_pitch_y : $track_pitch_x}]
+  set places [lsort -real -index 0 $side_places($side)]
+  for {set index 1} {$index < [llength $places]} {incr index} {
+    lassign [lindex $places [expr {$index - 1}]] first first_name
+    lassign [lindex $places $index] second second_name
+    if {$second - $first < 2 * $pitch - 1e-6} {
+      error "floorplan: pins $first_name and $second_name on the $side edge are [expr {$second - $first}] um apart, under two tracks"
+    }
+  }
+  puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um" [llength $places] $side \
+    [lindex $places 0 0] [lindex $places end 0]]
+}
+puts "floorplan: $placed pins placed from the macro places"
 
 # Spare cells
 # Groups stand on a grid over the rows and are named by their column and

@@ -42,16 +42,27 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set core_utilization 0.62
 set core_aspect 1.5
 
-# Outline fixed at RTL freeze: 62% of 1,712,596 um2 of cells and 876,919 um2
-# of macros at 3:2, rounded up to whole sites and rows
-set frozen_core_width 2503.2
-set frozen_core_height 1670.76
+# Outline of release 4.0, frozen before the layout work: the largest 3:2
+# core in whole sites and rows whose die, with the margins below, stays
+# within the locked goal on die_area_um2. 4,950 sites by 419 rows give a
+# core of 2376.00 x 1583.82 um and a die of 2396.16 x 1606.50 um
+# (3,849,431 um2); the floorplan notes give the derivation.
+set frozen_core_width 2376.0
+set frozen_core_height 1583.82
 set core_margin 10.0
-set die_area_limit 7.0e6
+set die_area_goal 3850000
 set site_name CoreSite
 
-set macro_spacing 40.0
+# Macros keep a 40 um halo on their pin edge, for the pin escape and the bank
+# select. On the 3.0 layout the 40 um channels between the macros of a row
+# carried at most two signal nets and one TopMetal1 strap, which also runs
+# over the macros, so the channels and the halos on the macros' side edges
+# are 21 sites wide, room for the clock's trunk in its channel (floorplan
+# notes, section Macro rows). The residual memory's north edge keeps the 40 um halo in y,
+# since 143 nets to the east pins crossed it on the 3.0 layout.
+set macro_spacing 10.08
 set macro_halo 40.0
+set macro_side_halo 10.08
 set row_min_width 14.0
 
 # Each macro is found by the patterns on its instance name, all of which must
