@@ -368,9 +368,9 @@ the figures; the last column says what has run.
        condition, not slack.
      - the trial table (``make trial-table``, release record section Trial):
        after synthesis and repair at 144 MHz only the 224 memory read
-       captures failed and no logic path needed a cut; the RTL cuts tried
-       are on the branch ``rtl-cuts-144`` with their paths and gains, not
-       taken (1,000 more hold buffers); sign-off's setup at slow in
+       captures failed and no logic path needed a cut; an RTL restructure
+       was tried and not taken, and its sources are not in the repository;
+       sign-off's setup at slow in
        ``func_144`` +0.070 ns on the release run; ``make correlation``
        within 2.3 ps
    * - R15

@@ -104,68 +104,13 @@ RTL changes tried (R14)
 
 The trial left the solver's column walk, its divider feed and the
 hypothesis datapath's ``operand_b`` within +0.03 to +0.05 ns on sign-off's
-extraction, so the solver and frame control were restructured within their
-stages for margin, at the paths the trial named. Every change kept the
-cycle behaviour at the ports: the twelve runs of the locked bench and the
-unit benches of the refinement, lane, hypothesis, I/O and top passed, the
-synthesized netlist proved equal to the RTL, and each read-early case got an
-assertion that failed on a broken copy. Slack at the clock tree stage in
-``func_144`` at slow (ns, with the cells on the path), before and after, on
-repeated trial layouts (p0 is the folded 2.1 sources):
-
-.. list-table::
-   :header-rows: 1
-
-   * - path that called for it
-     - change
-     - before
-     - after
-   * - ``u_frame_control.odometry[80]`` to ``u_refine.u_solver.issue_b``
-     - odometry prior, prior weights and update enable copied at solve
-       start beside the operand multiplexer
-     - +0.219, 34 cells
-     - path gone; ``issue_b`` at least +0.45
-   * - ``walk_column`` to ``walk_value``
-     - sums read a cycle early with a one-hot front select from
-       ``front_count``; prior term registered a cycle early
-     - +0.026, 31 cells
-     - +0.358, 28 cells
-   * - ``row`` to ``u_divider.held``
-     - pivot read through a one-hot copy of the column
-     - -0.011, 37 cells
-     - at least +0.45
-   * - ``accumulator`` to ``registers``
-     - write-back fit test from a mask registered a cycle ahead
-     - +0.128, 34 cells
-     - +0.881, 24 cells
-   * - ``u_frame_control.phase`` to the refinement rows' multipliers
-     - ``refine_pass`` registered, decoded a cycle ahead
-     - +0.056, 33 cells
-     - +0.462, 32 cells
-   * - ``engine`` and ``row`` to ``issue_a`` and ``issue_b``
-     - operand selects and scale registered with the sequencer's next state
-     - +0.273, 19 cells
-     - +0.697, 12 cells
-   * - ``remaining`` to ``u_results.words``
-     - phase end registered
-     - +0.403, 21 cells
-     - at least +0.45
-
-A radix-4 divider step and hand-split adders gave nothing and were taken
-out. The solver multiplier's partial products (``issue_b`` to
-``u_mult.partial``, a 32 x 9 product in one cycle, +0.10 to +0.37 ns over the
-trial layouts) found no cut within their stage; they meet timing and need
-none.
-
-The whole change is kept on the branch ``rtl-cuts-144`` (commit 2a5fcd0).
-Laid out with the flow of fa853d3 at six threads, it gave +0.077 ns of setup
-at slow in ``func_144`` against +0.043 ns for the same flow without it, but
-3,306 hold buffers against 2,329 and 1.4% more cell area (107,825 cells
-and 16,991 registers from synthesis, against 106,546 and 16,497): its early
-reads and copies made many short register-to-register paths. With the
-hold-buffer goal at 2,282 and no logic path failing without it, the
-release keeps the 2.1 RTL, and the margins come from the clock tree and the
-flow. No path of the block needed a new cycle.
+extraction, so a restructure of the solver and frame control within their
+stages was tried for margin. Its sources were kept on a branch that is not
+in the repository, so its paths, gains and costs cannot be rebuilt, and this
+record no longer gives them. The release keeps the 2.1 RTL. The solver
+multiplier's partial products (``issue_b`` to ``u_mult.partial``, a 32 x 9
+product in one cycle) meet timing, and no path of the block needed a new
+cycle.
 
 Clock tree before and after (R15, R17)
 --------------------------------------
@@ -356,8 +301,8 @@ What failed on the way
 
 - The first 144 MHz layout (e9b9c6f) stopped at the sizing stage: the
   memory reads missed by 0.35 ns, as the trial showed.
-- The RTL cuts (branch ``rtl-cuts-144``) gained setup but took about 1,000
-  hold buffers; they were not taken.
+- The RTL restructure tried in the solver and frame control was not
+  taken; its sources are not in the repository (section RTL changes tried).
 - The first layout with the new tree and correlation (fa853d3) closed with
   +0.044 ns of setup, but took 2,329 hold buffers against the goal of 2,282
   and left seven paths losing over 0.10 ns to skew; its whole sign-off

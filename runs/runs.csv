@@ -19,5 +19,4 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-24,capture-delay,"3.0 sources at 8f9549d with a hold margin of 0.06 ns and a capture delay on the row and z multipliers' first-stage registers; 1,875 hold buffers; sign-off timing setup +0.070 ns in func_144 and hold +0.060 ns",125234,7_final,-0.346,0.069,0.00,0.093,390,0,2956825,0.707,runs/2026-12-24-hold-buffers-capture-delay.rst
 2026-12-23,trial-144,"folded 2.1 sources at e9b9c6f synthesized and laid out against func_144 with the 2.0 clock tree script; the sizing stage stopped on the memory read captures (-0.353 ns on sign-off's extraction), no logic path under +0.03 ns",106546,6_3_eco,-,-0.350,-28.77,0.125,-,0,2945190,0.704,runs/2026-12-24-release-3.0.rst
 2026-12-24,tree-3.0-first,"3.0 sources at fa853d3: SRAM clocks 0.7 ns early on purpose, routed stages on sign-off's extraction; sign-off passed all but the record check, setup +0.044 ns in func_144, 2,329 hold buffers",106535,7_final,-,0.043,0.00,0.126,-,0,2957263,0.707,runs/2026-12-24-release-3.0.rst
-2026-12-24,rtl-cuts-144,"branch rtl-cuts-144 (2a5fcd0): solver and frame control restructured within their stages, on the flow of fa853d3 at six threads; +0.077 ns of setup but 3,306 hold buffers, not taken",107825,7_final,-,0.077,0.00,0.127,-,0,2997323,0.717,runs/2026-12-24-release-3.0.rst
 2026-12-24,release-3.0,"release 3.0 sources at 9c6a53d from a clean checkout (layout inputs of 278272e): SIGNOFF PASS, setup +0.070 ns in func_144 and +0.912 ns in func, hold +0.060 ns, 1,875 hold buffers, 60.57 mW",106535,7_final,-0.346,0.069,0.00,0.059,-,0,2956825,0.707,runs/2026-12-24-release-3.0.rst

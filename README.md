@@ -102,10 +102,10 @@ tables (runs/2026-12-24-release-3.0.rst):
   takes the mode's period.
 - The trial at 144 MHz (`make trial-table`) found only the memory read
   captures failing (-0.353 ns on sign-off's extraction) once synthesis and
-  repair ran at 144 MHz; no logic path needed a cut. RTL cuts in the solver
-  and frame control were tried and kept on the branch `rtl-cuts-144`: they
-  gained 0.034 ns of setup but cost about 1,000 hold buffers, so the
-  release keeps the 2.1 RTL.
+  repair ran at 144 MHz; no logic path needed a cut, and the release keeps
+  the 2.1 RTL. An RTL restructure of the solver and frame control was
+  tried; its sources are not in the repository, so the record gives no
+  figures for it.
 - Clock tree: each SRAM's clock pin is built 0.7 ns ahead of its capture
   registers on purpose; the port registers' branch is balanced like the
   rest; the first-stage registers of three multipliers take their clock
@@ -157,8 +157,9 @@ Open and weak points:
   (`scan_in[11]`); the hold margin is 0.06 ns and the block's own sign-off
   cannot see the top's clock. A top should keep the 4 to 6 ps that flat
   timing across a hierarchy has cost elsewhere.
-- The RTL cuts that the plan expected were not needed. The branch
-  `rtl-cuts-144` holds them with their gains and their hold-buffer cost; the
+- The RTL cuts that the plan expected were not needed. The restructure
+  that was tried is not in the repository, so its gains and costs cannot be
+  rebuilt; the
   solver multiplier's partial products (a 32 x 9 product in one cycle) have
   no cut within their stage and meet timing without one.
 - The first-stage registers of three multipliers are clocked 0.1 ns late on
