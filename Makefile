@@ -64,6 +64,7 @@ include flow/eco_metal.mk
 include flow/eco_metal_route.mk
 include tools/checks.mk
 include flow/correlation.mk
+include flow/congestion.mk
 
 # kit set-up
 sram:
