@@ -153,10 +153,10 @@ arrival-reference: | sram
 	cat $(ARRIVAL_REFERENCE)
 
 # The views against the routed block: abstract LEF against the layout and
-# its pins against release 1.1's, every bound of the hand-off constraints
-# against sign-off's reading of the project's at each corner, timing views
-# against flat timing at each corner. abstract-selftest shows each part
-# failing.
+# its size and pins against the release's pin summary, every bound of the
+# hand-off constraints against sign-off's reading of the project's at each
+# corner, timing views against flat timing at each corner. abstract-selftest
+# shows each part failing.
 ABSTRACT_CHECK := python3 scripts/check_abstract.py
 ABSTRACT_WORK := $(VIEWS_DIR)/check
 ABSTRACT_VIEWS = --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR)
@@ -166,11 +166,10 @@ ABSTRACT_SESSIONS = $(ABSTRACT_VIEWS) --timer '$(call pnr_run,{script},{log})'
 ABSTRACT_READER = $(ABSTRACT_VIEWS) --timer 'openroad -no_splash -no_init -exit -threads 1 -log {log} {script}' \
   --jobs $(PNR_THREADS) --constraints constraints
 VIEWS_CASES := tests/cases/views
-ABSTRACT_PINS := flow/abstract_pins_release_1.1.txt
 
 abstract-check: | sram
 	$(ABSTRACT_CHECK) lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_DEF) --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-	$(ABSTRACT_CHECK) pins $(VIEWS_DIR)/$(TOP).lef --release $(ABSTRACT_PINS)
+	$(ABSTRACT_CHECK) pins $(VIEWS_DIR)/$(TOP).lef --summary $(PIN_SUMMARY)
 	$(ABSTRACT_CHECK) sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/sdc
 	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
 
@@ -197,8 +196,8 @@ abstract-selftest: | sram
 	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_cut.txt,cut,does not end with 'done')
 	$(ABSTRACT_CHECK) lef $(VIEWS_CASES)/small_good.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ABSTRACT_WORK)/lef_good.out && tail -1 $(ABSTRACT_WORK)/lef_good.out
 	$(call abstract_fails,lef $(VIEWS_CASES)/small_open.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef,lef_open,no obstruction on Metal4)
-	$(ABSTRACT_CHECK) pins $(VIEWS_CASES)/small_good.lef --release $(VIEWS_CASES)/small_pins.txt > $(ABSTRACT_WORK)/pins_good.out && tail -1 $(ABSTRACT_WORK)/pins_good.out
-	$(call abstract_fails,pins $(VIEWS_CASES)/small_pin_moved.lef --release $(VIEWS_CASES)/small_pins.txt,pins_moved,rect b_out Metal2 20.380 0.000 20.580 0.720: only in the abstract)
+	$(ABSTRACT_CHECK) pins $(VIEWS_CASES)/small_good.lef --summary $(VIEWS_CASES)/small_edge.txt > $(ABSTRACT_WORK)/pins_good.out && tail -1 $(ABSTRACT_WORK)/pins_good.out
+	$(call abstract_fails,pins $(VIEWS_CASES)/small_pin_moved.lef --summary $(VIEWS_CASES)/small_edge.txt,pins_moved,rect b_out Metal2 20.380 0.000 20.580 0.720: only in the abstract)
 	$(call abstract_fails,timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/selftest --corners fast --liberty $(VIEWS_DIR)/$(TOP)_slow.lib,swapped,corner fast: trk_ outputs clock to output$(abstract_comma) latest)
 	$(ABSTRACT_CHECK) arrival $(VIEWS_CASES)/clocks_padded.txt --reference $(ARRIVAL_REFERENCE) --tolerance-ps 20 > $(ABSTRACT_WORK)/arrival_good.out && tail -1 $(ABSTRACT_WORK)/arrival_good.out
 	$(ABSTRACT_CHECK) arrival $(VIEWS_CASES)/clocks_fewer_levels.txt --reference $(ARRIVAL_REFERENCE) > $(ABSTRACT_WORK)/arrival_report.out && grep -q 'a report, no tolerance' $(ABSTRACT_WORK)/arrival_report.out
@@ -458,8 +457,17 @@ check: sram
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_within_limit.txt
 	python3 scripts/check_size.py --liberty $(CELL_LIB_SLOW) $(FLOW_CASES)/size_over_limit.txt; test $$? -eq 1
 	python3 scripts/check_floorplan.py tests/cases/floorplan/bad_floorplan.def; test $$? -eq 1
+	$(call expect_failure,python3 scripts/check_floorplan.py $(SPARE_CASES)/die_over_goal.def,$(BUILD)/die_over_goal_case.log,FAIL outline: die 3850973 um2 is over the goal of 3850000 um2)
+	$(call expect_failure,python3 scripts/check_floorplan.py $(SPARE_CASES)/die_over_goal.def --limits $(SPARE_CASES)/limits_other_goal.toml,$(BUILD)/die_goal_differs_case.log,FAIL settings: die area goal 3850000 um2$(abstract_comma) the locked goal 3900000 um2)
+	$(call expect_failure,python3 scripts/check_floorplan.py $(SPARE_CASES)/die_over_goal.def --limits /dev/null,$(BUILD)/die_goal_missing_case.log,has 0 goals on die_area_um2)
 	python3 scripts/check_edge.py tests/cases/floorplan/edge_small.def tests/cases/floorplan/edge_small.txt
 	python3 scripts/check_edge.py tests/cases/floorplan/edge_pin_moved.def tests/cases/floorplan/edge_small.txt > $(BUILD)/edge_case.log; status=$$?; cat $(BUILD)/edge_case.log; test $$status -eq 1 && grep -q 'place odo_data\[0\] 1: 2523000 1210020 N in the summary, 2523000 1210440 N in the DEF' $(BUILD)/edge_case.log
+	python3 scripts/check_edge.py $(SPARE_CASES)/edge_channel.def $(SPARE_CASES)/edge_channel.txt
+	$(call expect_failure,python3 scripts/check_edge.py $(SPARE_CASES)/edge_pin_front.def $(SPARE_CASES)/edge_channel.txt,$(BUILD)/edge_front_case.log,pin odo_data\[1\] on the east side$(abstract_comma) 800.000 to 800.200 um$(abstract_comma) stands in front of macro u_memories.u_residual.u_macro) \
+	  && grep -q 'pins hk_rst_n and hk_clk on the north side on Metal2 are 0.480 um apart' $(BUILD)/edge_front_case.log && ! grep -q 'pin clk ' $(BUILD)/edge_front_case.log
+	rm -f $(BUILD)/edge_front_case.txt
+	$(call expect_failure,python3 scripts/check_edge.py $(SPARE_CASES)/edge_pin_front.def --write $(BUILD)/edge_front_case.txt --commit none,$(BUILD)/edge_front_write_case.log,stands in front of macro u_memories.u_residual.u_macro) \
+	  && test ! -e $(BUILD)/edge_front_case.txt
 	python3 scripts/check_floorplan.py $(SPARE_CASES)/spare_loose_pin.def > $(BUILD)/spare_floorplan_case.log; status=$$?; grep spare $(BUILD)/spare_floorplan_case.log; test $$status -eq 1 && grep -q 'FAIL spare: spare_0_0_sdfrbpq_1_0: input SCE is on no net' $(BUILD)/spare_floorplan_case.log
 	python3 scripts/check_spares.py $(SPARE_CASES)/spare_good.def
 	python3 scripts/check_spares.py $(SPARE_CASES)/spare_loose_pin.def > $(BUILD)/spare_loose_case.log; status=$$?; cat $(BUILD)/spare_loose_case.log; test $$status -eq 1 && grep -q 'FAIL pins: spare_0_0_sdfrbpq_1_0: input SCE is on no net' $(BUILD)/spare_loose_case.log
@@ -501,14 +509,26 @@ spares_used_option = $(if $(SPARES_USED),--used $(SPARES_USED))
 floorplan-check: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) $(spares_used_option)
 
-# The block's edge against release 1.1's: outline, row origin, ports with
-# their shapes, places and order along each side, and macro places. EDGE_DEF
-# names another layout without waking the layout stages.
+# The block's edge against the release's pin summary: outline, row origin,
+# ports with their shapes, places and order along each side, and macro
+# places, with no signal pin in front of a macro or under two tracks from
+# its neighbour. EDGE_DEF names another layout without waking the layout
+# stages. The abstract check compares the hand-off LEF with the same summary.
 EDGE_DEF ?= $(FINAL_DEF)
-EDGE_SUMMARY := flow/edge_release_1.1.txt
+PIN_SUMMARY := flow/edge_release_4.0.txt
 
-edge-check: $(EDGE_DEF)
-	python3 scripts/check_edge.py $(EDGE_DEF) $(EDGE_SUMMARY)
+edge-check: $(EDGE_DEF) | sram
+	python3 scripts/check_edge.py $(EDGE_DEF) $(PIN_SUMMARY)
+
+# Writes the pin summary from EDGE_SUMMARY_DEF, which must be given, made at
+# EDGE_SUMMARY_COMMIT. Nothing is written from a DEF that breaks the pin
+# rules.
+EDGE_SUMMARY_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+
+edge-summary: | sram
+	@test -n "$(EDGE_SUMMARY_DEF)" && test -f "$(EDGE_SUMMARY_DEF)" || \
+	  { echo "edge-summary: FAIL, give EDGE_SUMMARY_DEF, the release layout's DEF"; exit 1; }
+	python3 scripts/check_edge.py $(EDGE_SUMMARY_DEF) --write $(PIN_SUMMARY) --commit $(EDGE_SUMMARY_COMMIT)
 
 # spare groups and shared tie cells; SPARE_DEF=$(FINAL_DEF) takes the routed
 # block, and SPARE_START names the layout that a metal-only ECO started from
@@ -536,4 +556,4 @@ print-%:
 
 FORCE:
 
-.PHONY: spare-check-final arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check no-512x64 ci FORCE
+.PHONY: spare-check-final arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check edge-summary no-512x64 ci FORCE

@@ -108,8 +108,15 @@ target fails when sign-off or any check fails. The list is
        ``sram_512x64_placed.def``, ``make check``
    * - ``floorplan-check``
      - the placed DEF meets the floorplan and scan targets, and every spare
-       cell has its inputs tied and its outputs open
-     - ``tests/cases/floorplan/bad_floorplan.def`` and
+       cell has its inputs tied and its outputs open. The die lies within
+       the locked goal on ``die_area_um2``, which ``die_area_goal`` in the
+       settings must equal, the core is the frozen 3:2 core in whole sites
+       and rows, and cells and macros fill at most 80% of it. Halos are
+       ``macro_side_halo`` in x and ``macro_halo`` in y, macros side by
+       side stand ``macro_spacing`` apart, and one above the other at least
+       ``macro_halo``.
+     - ``tests/cases/floorplan/bad_floorplan.def``, ``die_over_goal.def``
+       (also with ``limits_other_goal.toml`` and with no goal) and
        ``spare_loose_pin.def``, ``make check``
    * - ``flow-check``
      - the route, routed repair, sizing and final stages report no router
@@ -128,11 +135,15 @@ target fails when sign-off or any check fails. The list is
        sign-off run must have timed the final DEF as it stands
      - ``tests/cases/correlation``, ``make correlation-selftest``
    * - ``edge-check``
-     - the final DEF has release 1.1's edge (Edge against release 1.1)
-     - ``tests/cases/floorplan/edge_pin_moved.def``, ``make check``
+     - the final DEF has the edge of the release's pin summary, with no
+       signal pin in front of a macro or under two tracks from its
+       neighbour (Edge of release 4.0)
+     - ``tests/cases/floorplan/edge_pin_moved.def`` and
+       ``edge_pin_front.def``, ``make check``
    * - ``spare-check``
      - the spare groups are complete and on their grid, every spare pin is
-       tied, every cell has a group within 100 um and every tie net meets
+       tied, every cell has a group within 96.84 um (release 3.0's
+       farthest cell, output293 on its final DEF) and every tie net meets
        its limits (Floorplan, power grid and clock tree, section Spare
        cells)
      - ``tests/cases/floorplan/spare_loose_pin.def`` and
@@ -146,7 +157,8 @@ target fails when sign-off or any check fails. The list is
      - every hand-off view is written (Integration notes, section Views)
      - none, since it writes rather than judges
    * - ``abstract-check``
-     - the abstract matches the layout and release 1.1's pins, the hand-off
+     - the abstract matches the layout, and its size and pins the
+       release's pin summary (Edge of release 4.0), the hand-off
        constraints are no looser than sign-off's, the timing views follow
        the routed block (the arrival against 1.1's is a report from
        release 3.0, ``arrival-table``)
@@ -225,7 +237,7 @@ in the Makefile). A missing result fails the check that needs it.
        slack, slew headroom and no assign
    * - ``eco-metal-edge``
      - ``edge-check`` with ``EDGE_DEF`` the ECO's DEF
-     - the edge is release 1.1's
+     - the edge is the release's pin summary, and the pin rules hold
    * - ``eco-metal-spares``
      - ``spare-check`` on the ECO's DEF with the used spares and release
        2.0's final DEF as the start
@@ -587,14 +599,17 @@ which are our own items rather than sign-off checks, with their text. It
 fails only when the list is missing or a row has no text. The flow-result
 check reads the same list.
 
-Edge against release 1.1
-------------------------
+Edge of release 4.0
+-------------------
 
-Release 2.0 keeps the edge of release 1.1, so that the processor top can
-take it in place of 1.1 with new timing views alone (the architecture,
-section Release 2.0). Two checks compare the block with a summary of 1.1's
-edge that their own script wrote from the release's files. The files
-themselves stay outside the project.
+Releases 2.0 to 3.0 kept the edge of release 1.1, and two checks held the
+block to summaries of 1.1's files. Release 4.0 is a new footprint that the
+processor places anew (the architecture, section Release 4.0), so both
+checks now compare the block with one pin summary of 4.0,
+``flow/edge_release_4.0.txt``, which ``check_edge.py`` writes from the
+layout's DEF. The floorplan still reads 1.1's summary,
+``flow/edge_release_1.1.txt``, for each port's side, order, layer and
+shape, and places the port from 4.0's macro places.
 
 .. list-table::
    :header-rows: 1
@@ -602,26 +617,27 @@ themselves stay outside the project.
    * - target
      - script
      - input
-     - summary of release 1.1
+     - compared with the summary
    * - ``edge-check``
      - ``check_edge.py``
      - the final DEF, or the one that ``EDGE_DEF`` names
-     - ``flow/edge_release_1.1.txt``
+     - everything the summary holds
    * - ``abstract-check``, part ``pins``
      - ``check_abstract.py pins``
      - the hand-off LEF in ``build/views``
-     - ``flow/abstract_pins_release_1.1.txt``
+     - the macro's name and size, and every pin's direction, use, layers
+       and rectangles
 
-The edge summary holds the die area, the lower left corner of the rows of
-each site, every macro with its master, place and orientation, and every
-port with its direction and use. For each port it holds the shapes as the
-DEF gives them (layer and rectangle around the pin's origin), the pin's
-place and orientation, and the pin's position in the order along its side.
-A pin's side is the die edge that its shape touches, and the order is
-counted from the west or south end. The straps of the supply pins touch no
-side, so they have shapes but no place in the order. A macro is any
-component whose master is not one of the kit's standard cells
-(``sg13g2_*``), so spare cells and tap cells are not macros.
+The summary holds the die area, the lower left corner of the rows of each
+site, every macro with its master, place and orientation, and every port
+with its direction and use. For each port it holds the shapes as the DEF
+gives them (layer and rectangle around the pin's origin), the pin's place
+and orientation, and the pin's position in the order along its side. A
+pin's side is the die edge that its shape touches, and the order is counted
+from the west or south end. The straps of the supply pins touch no side,
+so they have shapes but no place in the order. A macro is any component
+whose master is not one of the kit's standard cells (``sg13g2_*``), so
+spare cells and tap cells are not macros.
 
 Lines are matched by what they name. A pin's place is matched by pin and
 port, a position in the order by side and number, and a macro by its
@@ -630,35 +646,63 @@ instance. A pin moved by one track therefore reads as one difference::
     FAIL edge: 1 difference (place 1)
       place odo_data[0] 1: 2523000 1210020 N in the summary, 2523000 1210440 N in the DEF
 
-The check counts the differences by kind and lists the first six. It also
-fails when the DEF is missing, lacks its die area, rows, pins or
-components, holds another number of pins or components than its section
-announces, or when the summary was not written by the script or lacks a
-kind of line.
+Every signal pin (any use but POWER and GROUND) must also meet two rules,
+both when the DEF is compared and when a summary is written:
 
-The ``pins`` part of the abstract check reads the macro's name and size and
-every pin's direction, use, layers and rectangles, to 1 nm, from the
-hand-off LEF and compares them with its summary in the same way. A
-rectangle is matched whole, so a moved one shows as one rectangle only in
-the release and one only in the abstract.
+* No pin stands in front of a macro. A pin is in front of a macro when the
+  macro's near edge lies within 80 um of the pin's side and the pin's span
+  along the side overlaps the macro's. The spans are not widened by the
+  halo, because ``clk`` stands in the 10.08 um channel between the third
+  and fourth macros of the south row.
+* Pins of one side on one layer keep at least two tracks between their
+  centres, 0.96 um on Metal2 along the north and south sides and 0.84 um
+  on Metal3 along the west and east sides. The pitches are
+  ``track_pitch_x`` and ``track_pitch_y`` of ``flow/settings.tcl``.
 
-Each summary begins with a line that names the script, the source file,
-its commit and the start of its SHA-256, and is not to be edited by hand.
-Both were written from release 1.1's files::
+The macros' sizes come from the SRAM's LEF that the settings name, so the
+edge check needs ``make sram`` first. A finding reads, for example::
 
-    python3 scripts/check_edge.py DEF --write flow/edge_release_1.1.txt --commit 36225e2
-    python3 scripts/check_abstract.py pins LEF --write flow/abstract_pins_release_1.1.txt --commit 36225e2
+    FAIL pins: 2 findings (front 1, pitch 1)
+      pin odo_data[1] on the east side, 800.000 to 800.200 um, stands in front of macro u_memories.u_residual.u_macro, 706.860 to 898.200 um and 10.14 um from the side
+      pins hk_rst_n and hk_clk on the north side on Metal2 are 0.480 um apart, under two tracks (0.960 um)
 
-The DEF is the routed DEF of 1.1, the ECO's result at commit 36225e2
-(SHA-256 ae3519b4...). The LEF is 1.1's hand-off abstract, written at the
-same commit from that DEF (SHA-256 e54b0f57...). A release that moves its
-edge on purpose needs a new summary written from its own files.
+The check counts the differences and findings by kind and lists the first
+six of each. It also fails when the DEF is missing, lacks its die area,
+rows, pins or components, holds another number of pins or components than
+its section announces, when a macro's master has no size in the LEF, or
+when the summary was not written by the script or lacks a kind of line.
 
-``make check`` runs the edge check on a small DEF cut from 1.1's and on a
-copy with one pin moved, and ``make abstract-selftest`` runs the pins part
-on the small abstract of ``tests/cases/views`` and on a copy with one pin
-moved. Each bad input must end with status 1 and name the moved pin. These
-runs were made on 2026-12-23.
+The ``pins`` part of the abstract check turns each shape of the summary
+into a rectangle in microns from the die's lower left corner, by the pin's
+place and orientation, and compares the macro's name, its size and every
+pin's direction, use, layers and rectangles with the hand-off LEF, to 1 nm.
+A rectangle is matched whole, so a moved one shows as one rectangle only in
+the summary and one only in the abstract. A shape that is not a rectangle
+on a layer fails the check.
+
+The summary begins with a line that names the script, the source DEF, its
+commit and the start of its SHA-256, and is not to be edited by hand. It
+is written with
+
+::
+
+    make edge-summary EDGE_SUMMARY_DEF=DEF EDGE_SUMMARY_COMMIT=COMMIT
+
+which refuses a DEF that breaks a pin rule and then leaves the summary as
+it was. ``EDGE_SUMMARY_COMMIT`` defaults to the checkout's own commit. The
+present summary was written from the power grid stage of the 4.0 floorplan
+(``3_pdn.def``, SHA-256 c7638678...) at commit c594aa8, and the final DEF
+of the main build passes against it (below). It is to be written again from
+the release's final DEF.
+
+``make check`` runs the edge check on a small DEF cut from 1.1's, on a copy
+with one pin moved, on a small DEF cut from 4.0's floorplan and on a copy
+of that with a pin in front of a macro and a pair one track apart, which it
+also tries to write as a summary. ``make abstract-selftest`` runs the pins
+part on the small abstract of ``tests/cases/views`` and on a copy with one
+pin moved, against ``small_edge.txt``, the summary of ``small.def``. Each
+bad input must end with status 1 and name the moved pin or the finding.
+These runs were made on 2026-12-24.
 
 .. list-table::
    :header-rows: 1
@@ -667,58 +711,53 @@ runs were made on 2026-12-23.
      - input
      - result
    * - edge
-     - release 1.1's routed DEF
-     - passes, 364 ports (139 on the west side, 102 east, 36 south, 85
-       north, and the two supply pins) and 11 macros
-   * - edge
-     - release 1.0's routed DEF (SHA-256 572ef846...)
-     - passes, since 1.1 kept the edge of 1.0
-   * - edge
-     - the ECO's final DEF of a run with no change on 1.1's database
-       (Functional ECO on the routed block, section Runs)
-     - passes
-   * - edge
-     - the final DEF of the main flow at eb67b78, built in a build folder of
-       our own
-     - fails with 696 differences, 354 pin places and 342 positions in the
-       order. The die, rows, macros, ports and pin shapes are equal.
-   * - edge
      - ``tests/cases/floorplan/edge_small.def``, nine pins, two macros and
        three rows of 1.1's DEF
      - passes against ``edge_small.txt``
    * - edge
-     - ``tests/cases/floorplan/edge_pin_moved.def``, the same with
-       ``odo_data[0]`` one Metal3 track (0.42 um) higher
+     - ``edge_pin_moved.def``, the same with ``odo_data[0]`` one Metal3
+       track (0.42 um) higher
      - fails with the one difference above
-   * - pins
-     - release 1.1's hand-off LEF
-     - passes, 364 pins and 428 rectangles
-   * - pins
-     - the hand-off LEF that ``make views`` wrote from the final DEF of the
-       main flow at eb67b78
-     - fails with 708 findings, a rectangle only in the release and one
-       only in the abstract for each of the 354 moved pins
+   * - edge
+     - ``edge_channel.def``, seven pins, three macros and three rows of
+       4.0's floorplan, with ``clk`` in its channel
+     - passes against ``edge_channel.txt``
+   * - edge
+     - ``edge_pin_front.def``, the same with ``odo_data[1]`` moved in front
+       of the residual memory and ``hk_rst_n`` one Metal2 track from
+       ``hk_clk``
+     - fails with two places and the two findings above, and ``--write``
+       writes nothing
+   * - edge
+     - 4.0's ``3_pdn.def``, ``4_3_place_detail.def`` and ``7_final.def``
+       (SHA-256 8786de3a...) of the main build
+     - passes, 364 ports (139 on the west side, 102 east, 36 south, 85
+       north, and the two supply pins) and 11 macros
+   * - edge
+     - 4.0's ``1_floorplan.def``
+     - fails on the supply pins only, which the power grid stage adds
+   * - edge
+     - release 3.0's final DEF (SHA-256 0c8ef58e...)
+     - fails with 440 differences (die 1, macro 10, shape 129, place
+       300). Against 1.1's summary it passes, pin rules included.
    * - pins
      - ``tests/cases/views/small_good.lef``
-     - passes against ``small_pins.txt``
+     - passes against ``small_edge.txt``
    * - pins
      - ``tests/cases/views/small_pin_moved.lef``, the same with ``b_out``
        one Metal2 track (0.48 um) east
      - fails with the rectangle of ``b_out`` at x = 19.900 um only in the
-       release and at 20.380 um only in the abstract
-
-At eb67b78 the main flow placed the pins anew from the netlist
-(``place_pins`` within each side's region), and the netlist of 2.0 is not
-that of 1.0, whose pins 1.1 kept. Most pins therefore landed elsewhere on
-their own side, as the failing rows show. ``make abstract-selftest`` passed
-whole on that day, before it had its arrival cases. ``make abstract-check``
-on the views of that layout passed its ``lef`` part and stopped at the
-``pins`` part, so its ``sdc`` and ``timing`` parts did not run there.
-
-The floorplan now takes every signal pin's layer, shape and place from the
-edge summary (commit b44fb11). On the floorplan of the 2.0 netlist at that
-commit the edge check found only the supply pins missing, which the power
-grid stage adds. ``make edge-check`` is a CI step and a release check.
+       summary and at 20.380 um only in the abstract
+   * - pins
+     - an abstract of 4.0's ``7_final.def``, written by OpenROAD's
+       ``write_abstract_lef`` and ``scripts/abstract_lef.py`` outside
+       ``make views``
+     - passes, 2396.160 x 1606.500 um, 364 pins and 425 rectangles
+   * - pins
+     - release 3.0's hand-off LEF
+     - fails with 726 findings, the size and the rectangles of every pin.
+       Against 1.1's summary it passes with 364 pins and 428 rectangles,
+       as it did against 1.1's own pin summary, which is retired.
 
 Clock arrival against release 1.1
 ---------------------------------
@@ -892,9 +931,26 @@ status 1 and the expected reason.
      - ``spare_good.def`` with ``spare_used.txt``
      - ``FAIL spare: spare_0_0_sdfrbpq_1_0: listed as used, but its output
        Q is open``
+   * - floorplan
+     - ``tests/cases/floorplan/die_over_goal.def``, 4.0's core with one
+       site more of margin in x, a die of 3,850,973 um2
+     - ``FAIL outline: die 3850973 um2 is over the goal of 3850000 um2``
+   * - floorplan
+     - ``die_over_goal.def`` with ``limits_other_goal.toml``, a locked
+       goal of 3,900,000 um2
+     - ``FAIL settings: die area goal 3850000 um2, the locked goal 3900000
+       um2``, and nothing on the die
+   * - floorplan
+     - ``die_over_goal.def`` with limits that hold no die goal
+     - ``has 0 goals on die_area_um2``
    * - edge
      - ``tests/cases/floorplan/edge_pin_moved.def``
-     - the moved pin, as Edge against release 1.1 shows
+     - the moved pin, as Edge of release 4.0 shows
+   * - edge
+     - ``edge_pin_front.def`` against ``edge_channel.txt``, and written as
+       a summary
+     - the pin in front of the residual memory and the pair one track
+       apart, as Edge of release 4.0 shows, and nothing on ``clk``
    * - flow drop
      - an activity file that does not exist
      - ``FAIL, no activity file``

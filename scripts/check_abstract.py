@@ -867,11 +867,8 @@ def def_pin(statement, units):
     return name, pin
 
 
-# Pins against a release's abstract, through a summary of its pins that
-# this script writes
-
-SCRIPT = "scripts/check_abstract.py"
-
+# Pins against the release's pin summary, which check_edge.py writes from
+# the layout's DEF. The edge check compares the routed DEF with the same file.
 
 def pin_lines(macro):
     lines = [f"macro {macro['name']}", "size " + " ".join(f"{value:.3f}" for value in macro["size"])]
@@ -883,29 +880,65 @@ def pin_lines(macro):
     return lines
 
 
+def summary_macro(path):
+    """The design, die size and pins of an edge summary, in microns from the die's lower left corner, as an abstract gives them."""
+    try:
+        first, body = check_edge.read_summary(path, check_edge.SCRIPT, ("design", "units", "die", "port", "shape", "place"))
+    except check_edge.EdgeError as error:
+        raise CheckError(str(error)) from None
+    values = {}
+    pins = {}
+    shapes = {}
+    places = {}
+    for line in body:
+        words = line.split()
+        try:
+            if words[0] in ("design", "units", "die"):
+                values[words[0]] = words[1:]
+            elif words[0] == "port":
+                pins[words[1]] = {"direction": words[2], "use": words[3], "shapes": []}
+            elif words[0] == "shape":
+                shapes.setdefault((words[1], words[2]), []).append(words[3:])
+            elif words[0] == "place":
+                places[(words[1], words[2])] = (int(words[3]), int(words[4]), words[5])
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}: line not understood: {line!r}") from None
+    units = int(values["units"][0])
+    die = [int(value) for value in values["die"]]
+    low_x, low_y = min(die[0::2]), min(die[1::2])
+    for (name, port), port_shapes in shapes.items():
+        if name not in pins or (name, port) not in places:
+            raise CheckError(f"{path}: pin {name} port {port} has shapes but no port line or place")
+        x0, y0, orient = places[(name, port)]
+        for shape in port_shapes:
+            points = [int(word) for word in shape[2:] if re.fullmatch(r"-?[0-9]+", word)]
+            if shape[0] != "LAYER" or len(points) != 4 or orient not in check_edge.ORIENT:
+                raise CheckError(f"{path}: pin {name} has a shape that is no rectangle: {' '.join(shape)}")
+            corners = [check_edge.ORIENT[orient](x, y) for x, y in (points[0:2], points[2:4])]
+            xs = [(x0 + x - low_x) / units for x, _ in corners]
+            ys = [(y0 + y - low_y) / units for _, y in corners]
+            pins[name]["shapes"].append((shape[1], (min(xs), min(ys), max(xs), max(ys))))
+    size = ((max(die[0::2]) - low_x) / units, (max(die[1::2]) - low_y) / units)
+    return first, {"name": values["design"][0], "size": size, "pins": pins}
+
+
 def check_pins(args):
-    """The abstract's pins (name, direction, use, layer and rectangles) against a release's."""
+    """The abstract's size and pins (name, direction, use, layer and rectangles) against the release's pin summary."""
     try:
         macro = abstract_lef.read_macro(args.lef)
     except (abstract_lef.LefError, OSError, ValueError, IndexError) as error:
         raise CheckError(str(error)) from None
+    first, release = summary_macro(args.summary)
     lines = pin_lines(macro)
-    if args.write:
-        check_edge.write_summary(args.write, check_edge.header(f"{SCRIPT} pins", args.lef, args.commit), lines)
-        print(f"check_abstract: wrote {args.write}, {len(macro['pins'])} pins")
-        return []
-    try:
-        first, expected = check_edge.read_summary(args.release, SCRIPT, ("macro", "size", "pin", "rect"))
-    except check_edge.EdgeError as error:
-        raise CheckError(str(error)) from None
-    print(f"check_abstract: {args.lef} against {args.release}")
+    print(f"check_abstract: {args.lef} against {args.summary}")
     print(f"check_abstract: {first[2:]}")
-    found = check_edge.differences(expected, lines, "the release", "the abstract")
+    found = check_edge.differences(pin_lines(release), lines, "the summary", "the abstract")
     for _, text in found[:check_edge.SHOWN]:
         print(f"check_abstract: {text}")
     if not found:
         rects = sum(1 for line in lines if line.startswith("rect "))
-        print(f"check_abstract: {len(macro['pins'])} pins and {rects} rectangles as in the release")
+        print(f"check_abstract: size {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um, "
+              f"{len(macro['pins'])} pins and {rects} rectangles as in the summary")
     return [text for _, text in found]
 
 
@@ -998,10 +1031,7 @@ def main():
 
     pins = commands.add_parser("pins", help=check_pins.__doc__)
     pins.add_argument("lef")
-    summary = pins.add_mutually_exclusive_group(required=True)
-    summary.add_argument("--release", help="summary of the release's pins to compare with")
-    summary.add_argument("--write", help="write the summary of the abstract's pins to this file instead")
-    pins.add_argument("--commit", help="commit that the abstract was made from, with --write")
+    pins.add_argument("--summary", required=True, help="the release's pin summary, written by check_edge.py")
 
     figures = commands.add_parser("compare", help=check_figures.__doc__)
     figures.add_argument("block")
@@ -1013,8 +1043,6 @@ def main():
     arrival.add_argument("--tolerance-ps", type=float, help="fail beyond this difference at any corner")
 
     args = parser.parse_args()
-    if args.command == "pins" and args.write and not args.commit:
-        parser.error("--write needs --commit")
     action = {"timing": check_timing, "sdc": check_sdc, "lef": check_lef, "pins": check_pins,
               "compare": check_figures, "arrival": check_arrival}[args.command]
     try:
@@ -1025,8 +1053,6 @@ def main():
     if failures:
         print(f"check_abstract: FAIL {args.command}, {len(failures)} findings: " + "; ".join(failures[:8]))
         sys.exit(1)
-    if args.command == "pins" and args.write:
-        return
     print(f"check_abstract: PASS {args.command}")
 
 

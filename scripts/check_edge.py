@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the block's edge from a DEF as a summary, or compare a DEF with a summary."""
+"""Write the block's edge from a DEF as a summary, or compare a DEF with a summary. Either way every signal pin must stand clear of the macros near its side and two tracks from its neighbours on the same layer (tests/cases/floorplan/edge_pin_front.def breaks both)."""
 
 import argparse
 import hashlib
@@ -7,11 +7,20 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import read_lef_sizes, read_settings
+
 SCRIPT = "scripts/check_edge.py"
 SHOWN = 6
 # Every component whose master is not a standard cell of the kit is a macro.
 CELL_MASTER = re.compile(r"^sg13g2_")
 SIDES = ("west", "east", "south", "north")
+SETTINGS = ["track_pitch_x", "track_pitch_y", "sram_lef"]
+# A pin stands in front of a macro when the macro's near edge lies within
+# this distance of the pin's side and their spans along the side overlap.
+# The spans are not widened by the halo, because the clock pin stands in the
+# 10.08 um channel between two macros of the south row.
+FRONT_DEPTH_UM = 80.0
+SWAPPED = ("E", "W", "FE", "FW")
 
 ORIENT = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
@@ -145,10 +154,14 @@ def read_def(path):
 
 # Summary
 
-def side_of(edge, shapes, place):
-    """The die side that a port's rectangles touch, and the port's centre along it."""
+def die_box(edge):
     die = edge["die"]
-    low_x, low_y, high_x, high_y = min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2])
+    return min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2])
+
+
+def side_shape(edge, shapes, place):
+    """The die side that a port's rectangles touch, with the touching shape's layer and span along the side."""
+    low_x, low_y, high_x, high_y = die_box(edge)
     x0, y0, orient = place
     for shape in shapes:
         if shape[0] != "LAYER":
@@ -161,9 +174,72 @@ def side_of(edge, shapes, place):
                    "south": min(ys) <= low_y, "north": max(ys) >= high_y}
         for side in SIDES:
             if touches[side]:
-                along = (min(ys) + max(ys)) / 2 if side in ("west", "east") else (min(xs) + max(xs)) / 2
-                return side, along
-    return None, None
+                span = (min(ys), max(ys)) if side in ("west", "east") else (min(xs), max(xs))
+                return side, shape[1], span
+    return None, None, None
+
+
+def side_of(edge, shapes, place):
+    """The die side that a port's rectangles touch, and the port's centre along it."""
+    side, _, span = side_shape(edge, shapes, place)
+    return side, None if span is None else (span[0] + span[1]) / 2
+
+
+# Pin rules
+
+def macro_boxes(edge, sizes):
+    """Each macro's box in DEF units, from its place, orientation and the LEF's size."""
+    boxes = {}
+    for name, master, x, y, orient in edge["macros"]:
+        if master not in sizes:
+            raise EdgeError(f"macro {name} is a {master}, whose size no LEF gives")
+        width, height = (round(value * edge["units"]) for value in sizes[master])
+        if orient in SWAPPED:
+            width, height = height, width
+        boxes[name] = (x, y, x + width, y + height)
+    return boxes
+
+
+def pin_problems(edge, boxes, pitch_x, pitch_y):
+    """Signal pins in front of a macro, and pins of one side and layer closer than two tracks."""
+    low_x, low_y, high_x, high_y = die_box(edge)
+    units = edge["units"]
+    depth = FRONT_DEPTH_UM * units
+    found = []
+    lined = {}
+    for name, _, use, ports in sorted(edge["pins"]):
+        if use in ("POWER", "GROUND"):
+            continue
+        for shapes, place in ports:
+            if place is None:
+                continue
+            side, layer, span = side_shape(edge, shapes, place)
+            if side is None:
+                continue
+            lined.setdefault((side, layer), []).append(((span[0] + span[1]) / 2, name))
+            for macro, (x1, y1, x2, y2) in sorted(boxes.items()):
+                distance = {"west": x1 - low_x, "east": high_x - x2, "south": y1 - low_y, "north": high_y - y2}[side]
+                along = (y1, y2) if side in ("west", "east") else (x1, x2)
+                if distance <= depth and span[0] < along[1] and span[1] > along[0]:
+                    found.append(("front", f"pin {name} on the {side} side, {span[0] / units:.3f} to {span[1] / units:.3f} um, "
+                                           f"stands in front of macro {macro}, {along[0] / units:.3f} to {along[1] / units:.3f} um "
+                                           f"and {distance / units:.2f} um from the side"))
+    for (side, layer), centres in sorted(lined.items()):
+        pitch = pitch_y if side in ("west", "east") else pitch_x
+        least = 2 * round(pitch * units)
+        centres.sort()
+        for (first, first_name), (second, second_name) in zip(centres, centres[1:]):
+            if second - first < least:
+                found.append(("pitch", f"pins {first_name} and {second_name} on the {side} side on {layer} are "
+                                       f"{(second - first) / units:.3f} um apart, under two tracks ({least / units:.3f} um)"))
+    return found, {side: sum(len(centres) for (one, _), centres in lined.items() if one == side) for side in SIDES}
+
+
+def check_pins(edge, settings_path):
+    settings = read_settings(settings_path, SETTINGS)
+    sizes = read_lef_sizes([settings["sram_lef"]]) if edge["macros"] else {}
+    boxes = macro_boxes(edge, sizes)
+    return pin_problems(edge, boxes, float(settings["track_pitch_x"]), float(settings["track_pitch_y"]))
 
 
 def summary_lines(edge):
@@ -259,12 +335,12 @@ def differences(reference, candidate, reference_name, candidate_name):
     return found
 
 
-def report(found, title):
+def report(found, title, noun="difference"):
     if found:
         kinds = {}
         for kind, _ in found:
             kinds[kind] = kinds.get(kind, 0) + 1
-        noun = "difference" if len(found) == 1 else "differences"
+        noun = noun if len(found) == 1 else noun + "s"
         print(f"FAIL {title}: {len(found)} {noun} (" + ", ".join(f"{kind} {count}" for kind, count in kinds.items()) + ")")
         for _, line in found[:SHOWN]:
             print(f"  {line}")
@@ -280,15 +356,22 @@ def main():
     parser.add_argument("summary", nargs="?", help="summary to compare the DEF with")
     parser.add_argument("--write", metavar="FILE", help="write the DEF's summary to FILE instead")
     parser.add_argument("--commit", help="commit that the DEF was made from, for the summary's first line")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the layout's settings, for track pitches and the SRAM's LEF")
     args = parser.parse_args()
     if bool(args.summary) == bool(args.write) or (args.write and not args.commit):
         parser.error("give either a summary to compare with, or --write FILE with --commit")
     try:
         edge = read_def(args.def_file)
         lines = summary_lines(edge)
+        problems, on_sides = check_pins(edge, args.settings)
+        counts = ", ".join(f"{side} {on_sides[side]}" for side in SIDES)
         if args.write:
+            if report(problems, "pins", "finding"):
+                print(f"check_edge: {args.write} not written")
+                return 1
             write_summary(args.write, header(SCRIPT, args.def_file, args.commit), lines)
-            print(f"check_edge: wrote {args.write}, {len(lines)} lines")
+            print(f"check_edge: wrote {args.write}, {len(lines)} lines, {len(edge['pins'])} ports ({counts} on the sides), "
+                  f"{len(edge['macros'])} macros")
             return 0
         first, expected = read_summary(args.summary, SCRIPT, ("design", "die", "rows", "port", "place", "order", "macro"))
         print(f"check_edge: {args.def_file} against {args.summary}")
@@ -297,12 +380,10 @@ def main():
     except (EdgeError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL edge: {error}")
         return 1
-    if report(found, "edge"):
+    if report(found, "edge") | report(problems, "pins", "finding"):
         return 1
-    sides = keyed([line for line in lines if line.startswith("order ")])
-    counts = ", ".join(f"{side} {sum(1 for key in sides if key.startswith('order ' + side + ' '))}" for side in SIDES)
     print(f"PASS edge: {len(edge['pins'])} ports ({counts} on the sides), {len(edge['macros'])} macros, "
-          f"die and rows as in the summary")
+          f"die and rows as in the summary, no signal pin in front of a macro or under two tracks from its neighbour")
     return 0
 
 

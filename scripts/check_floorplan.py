@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the layout flow's settings to the floorplan and scan targets, and the spare cells to their tied pins (tests/cases/floorplan/spare_loose_pin.def has a loose one). With --used, the spares that a metal-only ECO used are held to their new connections, and a used spare flop to its place on a chain."""
+"""Hold a placed DEF and the layout flow's settings to the floorplan and scan targets, the die to the locked goal on die_area_um2 (tests/cases/floorplan/die_over_goal.def is over it), and the spare cells to their tied pins (tests/cases/floorplan/spare_loose_pin.def has a loose one). With --used, the spares that a metal-only ECO used are held to their new connections, and a used spare flop to its place on a chain."""
 
 import argparse
 import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 from spare_cells import TIE_CELLS, is_spare, read_lef_cells, read_used, tied_pin_problems, used_spare_problems
 
 SETTINGS = [
-    "core_utilization", "core_aspect", "die_area_limit", "macro_halo", "macro_spacing",
+    "core_aspect", "frozen_core_width", "frozen_core_height", "die_area_goal", "macro_halo", "macro_side_halo",
+    "macro_spacing",
     "sram_master", "pins_west", "pins_east", "pins_north", "pins_south", "clock_port",
     "pin_layer_horizontal", "pin_layer_vertical", "scan_chain_count", "scan_hk_chain",
     "clock_gate_cells", "sync_first_stage_pattern", "signal_layers", "clock_layers",
@@ -20,7 +22,6 @@ SETTINGS = [
 ]
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_LAYER = "TopMetal1"
-UTILIZATION_TARGET = 0.62
 UTILIZATION_CEILING = 0.80
 CHAIN_SPREAD = 0.01
 
@@ -31,13 +32,31 @@ def read_settings(path, names=SETTINGS):
     env = dict(os.environ)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
+    caller = Path(sys.argv[0]).stem
     if result.returncode != 0:
-        sys.exit(f"check_floorplan: cannot read {path}: {result.stderr.strip()}")
+        sys.exit(f"{caller}: FAIL cannot read {path}: {result.stderr.strip()}")
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         values[name] = value
+    # tclsh goes on after an error in a script read from its input, so a
+    # setting that is not set shows only as a missing line.
+    missing = [name for name in names if name not in values]
+    if missing:
+        sys.exit(f"{caller}: FAIL {path} does not set {', '.join(missing)}")
     return values
+
+
+def read_die_goal(path):
+    """The locked goal on die_area_um2, in um2."""
+    try:
+        limits = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ValueError(f"cannot read {path}: {error}") from None
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or not isinstance(goals[0].get("max"), (int, float)):
+        raise ValueError(f"{path} has {len(goals)} goals on die_area_um2, not one with a max")
+    return float(goals[0]["max"])
 
 
 def read_lef_sizes(paths):
@@ -74,9 +93,11 @@ class Design:
         die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         self.die = tuple(int(value) / self.dbu for value in die.groups())
         self.rows = []
+        self.row_steps = set()
         for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu))
+            self.row_steps.add(step_x / self.dbu)
 
         self.components = {}
         self.status = {}
@@ -120,11 +141,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed (or routed) DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/cherbourg_vo.limits.toml", help="the locked limits, for the die goal")
     parser.add_argument("--used", help="the metal-only ECO's list of used spares")
     args = parser.parse_args()
 
     if not Path(args.def_file).is_file():
         sys.exit(f"check_floorplan: {args.def_file} does not exist")
+    try:
+        die_goal = read_die_goal(args.limits)
+    except ValueError as error:
+        sys.exit(f"check_floorplan: FAIL limits: {error}")
     used = {}
     if args.used:
         try:
@@ -141,8 +167,8 @@ def main():
         print(f"FAIL {message}")
 
     # Settings
-    if abs(float(settings["core_utilization"]) - UTILIZATION_TARGET) > 1e-6:
-        fail(f"settings: core utilization {settings['core_utilization']}, not {UTILIZATION_TARGET}")
+    if abs(float(settings["die_area_goal"]) - die_goal) > 0.5:
+        fail(f"settings: die area goal {settings['die_area_goal']} um2, the locked goal {die_goal:.0f} um2")
     if abs(float(settings["core_aspect"]) - 1.5) > 1e-6:
         fail(f"settings: core aspect {settings['core_aspect']}, not 1.5 (3:2)")
     for name in ("signal_layers", "clock_layers", "top_routing_layer"):
@@ -153,26 +179,40 @@ def main():
     # Outline
     die_x1, die_y1, die_x2, die_y2 = design.die
     die_area = (die_x2 - die_x1) * (die_y2 - die_y1)
-    if die_area > float(settings["die_area_limit"]):
-        fail(f"outline: die {die_area / 1e6:.3f} mm2 is over {float(settings['die_area_limit']) / 1e6:.3f} mm2")
+    if die_area > die_goal:
+        fail(f"outline: die {die_area:.0f} um2 is over the goal of {die_goal:.0f} um2")
+    if "sg13g2_inv_1" not in sizes:
+        sys.exit("check_floorplan: FAIL the cell LEF has no sg13g2_inv_1, whose height is the row height")
+    row_height = sizes["sg13g2_inv_1"][1]
     if not design.rows:
         fail("outline: the DEF has no rows")
         core = design.die
     else:
-        row_height = sizes.get("sg13g2_inv_1", (0, 3.78))[1]
         core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
                 max(row[2] for row in design.rows), max(row[1] for row in design.rows) + row_height)
     master = settings["sram_master"]
     macros = {name: value for name, value in design.components.items() if value[0].startswith("RM_IHPSG13")}
     # Rows are cut under the macros, which can stand in the core's corners, so
-    # the core is the die less the smallest margin that the rows leave.
-    margin = min(core[0] - die_x1, core[1] - die_y1, die_x2 - core[2], die_y2 - core[3])
-    core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
+    # the core is the die less the smaller margin that the rows leave on each
+    # axis. The floorplan keeps equal margins on opposite sides.
+    margin_x = min(core[0] - die_x1, die_x2 - core[2])
+    margin_y = min(core[1] - die_y1, die_y2 - core[3])
+    core = (die_x1 + margin_x, die_y1 + margin_y, die_x2 - margin_x, die_y2 - margin_y)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     aspect = core_width / core_height
     if abs(aspect - 1.5) > 0.02:
-        fail(f"outline: core {core_width:.1f} x {core_height:.1f} um has an aspect of {aspect:.3f}, not 1.5")
+        fail(f"outline: core {core_width:.2f} x {core_height:.2f} um has an aspect of {aspect:.3f}, not 1.5")
+    if len(design.row_steps) != 1:
+        fail(f"outline: the rows have {len(design.row_steps)} site widths")
+    else:
+        site_width = next(iter(design.row_steps))
+        sites, rows = core_width / site_width, core_height / row_height
+        if abs(sites - round(sites)) > 1e-3 or abs(rows - round(rows)) > 1e-3:
+            fail(f"outline: core {core_width:.2f} x {core_height:.2f} um is {sites:.2f} sites by {rows:.2f} rows, not whole")
+    frozen = (float(settings["frozen_core_width"]), float(settings["frozen_core_height"]))
+    if abs(core_width - frozen[0]) > 0.001 or abs(core_height - frozen[1]) > 0.001:
+        fail(f"outline: core {core_width:.2f} x {core_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
     # Macros
     if len(macros) != 11:
@@ -184,7 +224,8 @@ def main():
             fail(f"macros: {name} is a {macro_master}, not {master}")
         if orient not in ("N", "FS"):
             fail(f"macros: {name} stands in orientation {orient}, not R0 (N) or MX (FS)")
-    halo = float(settings["macro_halo"])
+    halo_x = float(settings["macro_side_halo"])
+    halo_y = float(settings["macro_halo"])
     spacing = float(settings["macro_spacing"])
     boxes = {}
     for name, (macro_master, x, y, orient) in macros.items():
@@ -200,8 +241,14 @@ def main():
             b = boxes[names[second]]
             gap_x = max(b[0] - a[2], a[0] - b[2])
             gap_y = max(b[1] - a[3], a[1] - b[3])
-            if max(gap_x, gap_y) < spacing - 0.5:
-                fail(f"macros: {names[first]} and {names[second]} are {max(gap_x, gap_y):.1f} um apart, less than {spacing} um")
+            # Side by side, the channel is macro_spacing wide. One above the
+            # other, the pin-edge halo must stay clear of the other macro.
+            if gap_y < 0 and gap_x < spacing - 0.5:
+                fail(f"macros: {names[first]} and {names[second]} are {gap_x:.2f} um apart in x, less than {spacing} um")
+            elif gap_x < 0 and gap_y < halo_y - 0.01:
+                fail(f"macros: {names[first]} and {names[second]} are {gap_y:.2f} um apart in y, less than {halo_y} um")
+            elif max(gap_x, gap_y) < spacing - 0.5:
+                fail(f"macros: {names[first]} and {names[second]} are {max(gap_x, gap_y):.2f} um apart, less than {spacing} um")
 
     # Keep-outs and utilization
     cell_area = 0.0
@@ -216,17 +263,18 @@ def main():
         if not cell_master.startswith("sg13g2_fill"):
             cell_area += width * height
         for box in boxes.values():
-            if x < box[2] + halo - 0.01 and x + width > box[0] - halo + 0.01 and y < box[3] + halo - 0.01 and y + height > box[1] - halo + 0.01:
+            if (x < box[2] + halo_x - 0.01 and x + width > box[0] - halo_x + 0.01
+                    and y < box[3] + halo_y - 0.01 and y + height > box[1] - halo_y + 0.01):
                 intruders += 1
                 if intruders <= 5:
-                    fail(f"keep-out: {name} lies within {halo} um of a macro")
+                    fail(f"keep-out: {name} lies within the halo of a macro ({halo_x} um in x, {halo_y} um in y)")
                 break
     if intruders > 5:
         fail(f"keep-out: {intruders} cells in all lie within a macro halo")
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    if not UTILIZATION_TARGET - 0.02 <= utilization <= UTILIZATION_CEILING:
-        fail(f"utilization: {utilization:.3f} of the core is outside {UTILIZATION_TARGET - 0.02:.2f} to {UTILIZATION_CEILING:.2f}")
+    if utilization > UTILIZATION_CEILING:
+        fail(f"utilization: {utilization:.3f} of the core is over {UTILIZATION_CEILING:.2f}")
 
     # Pins
     sides = {"west": settings["pins_west"], "east": settings["pins_east"], "north": settings["pins_north"],
@@ -401,7 +449,8 @@ def main():
     if len(problems) > 10:
         fail(f"spare: {len(problems)} problems with spare pins in all")
 
-    print(f"die {die_x2 - die_x1:.1f} x {die_y2 - die_y1:.1f} um, core {core_width:.1f} x {core_height:.1f} um, "
+    print(f"die {die_x2 - die_x1:.2f} x {die_y2 - die_y1:.2f} um ({die_area:.0f} um2, goal {die_goal:.0f} um2), "
+          f"core {core_width:.2f} x {core_height:.2f} um, "
           f"utilization {utilization:.3f}, {len(macros)} macros, {len(design.pins)} pins, "
           f"{len(gates)} clock gates, chains {[lengths.get(chain) for chain in range(chain_count)]}, "
           f"{len(spares)} spare cells ({len(used)} used, {len(unused)} unused)")

@@ -13,7 +13,11 @@ from spare_cells import GROUP, NAME, TIE_CELLS, is_spare, pin_place, read_lef_ce
 
 SETTINGS = ["cell_lef", "sram_lef", "macro_halo", "spare_pitch_x", "spare_pitch_y", "spare_shift_limit",
             "tie_max_loads", "tie_max_distance", "tie_max_length"]
-GROUP_REACH = 100.0
+# Release 3.0's farthest cell from a group (output293 on its final DEF, 96.84
+# um, which the release record rounds to 96.8). The 4.0 grid must keep every
+# cell at least as close (the architecture, section Release 4.0, Spares and
+# ECO).
+GROUP_REACH = 96.84
 ANTENNA_CELL = "sg13g2_antennanp"
 
 
@@ -197,8 +201,9 @@ def main():
                    default=math.inf)
         if best > farthest[0]:
             farthest = (best, name)
-    if farthest[0] > GROUP_REACH:
-        fail(f"reach: {farthest[1]} is {farthest[0]:.1f} um from the nearest spare group, over {GROUP_REACH:.0f} um")
+    # to one database unit
+    if farthest[0] > GROUP_REACH + 1 / dbu:
+        fail(f"reach: {farthest[1]} is {farthest[0]:.2f} um from the nearest spare group, over {GROUP_REACH:.2f} um")
 
     # Shared tie cells
     max_loads = int(settings["tie_max_loads"])
@@ -287,7 +292,7 @@ def main():
           f"{len(unused)} unused")
     print(f"spare pins of the unused cells: {inputs} inputs, {outputs} outputs; {len(problems)} problems; "
           f"list in {args.report or '(not written)'}")
-    print(f"reach: farthest cell {farthest[1]} at {farthest[0]:.1f} um from a group (limit {GROUP_REACH:.0f} um)")
+    print(f"reach: farthest cell {farthest[1]} at {farthest[0]:.2f} um from a group (limit {GROUP_REACH:.2f} um)")
     print(f"ties: {len(ties)} tie cells, at most {worst['loads']} loads, farthest load {worst['distance']:.1f} um "
           f"(SRAM pins {worst['macro']:.1f} um), longest net {worst['length']:.1f} um by half perimeter")
     if used:

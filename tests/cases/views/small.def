@@ -4,6 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN small_block ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 30000 ) ;
+ROW ROW_0 CoreSite 2400 3780 N DO 73 BY 1 STEP 480 0 ;
+COMPONENTS 0 ;
+END COMPONENTS
 PINS 4 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
