@@ -24,3 +24,18 @@ congestion-selftest:
 	  test $$status -eq 1 && grep -q 'holds 5 gcells, not 3 x 2' $(CONGESTION_DIR)/missing.log
 
 .PHONY: congestion congestion-selftest
+
+# Wires and straps across the macro channels and the strips along the
+# macros' edges without pins, on a routed DEF
+CHANNEL_DEF ?= $(FINAL_DEF)
+
+channel-wires: | sram
+	python3 scripts/channel_wires.py $(CHANNEL_DEF) --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+channel-wires-selftest: | sram
+	mkdir -p $(CONGESTION_DIR)
+	python3 scripts/channel_wires.py $(CONGESTION_CASES)/no_macro.def --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	  > $(CONGESTION_DIR)/no_macro.log 2>&1; status=$$?; cat $(CONGESTION_DIR)/no_macro.log; \
+	  test $$status -eq 1 && grep -q 'FAIL channel wires: .* has no UNITS or no macro' $(CONGESTION_DIR)/no_macro.log
+
+.PHONY: channel-wires channel-wires-selftest
