@@ -80,15 +80,17 @@ set macro_pattern(residual) {resid}
 
 # Spare cells
 # A group takes two rows, listed from the lower one, west to east. The pitch
-# is 312 sites by 40 rows, and a group that meets a halo moves by at most
-# half of it.
+# is 309 sites by 38 rows, which puts 16 by 11 grid points on the 4.0 core
+# with half a pitch to each edge. 3.0's pitch of 312 sites by 40 rows left
+# the top 147 um of this core uncovered. A group that meets a halo moves by
+# at most 75 um.
 set spare_prefix spare_
 set spare_rows {
   {sg13g2_sdfrbpq_1 sg13g2_mux2_1}
   {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_buf_2}
 }
-set spare_pitch_x 149.76
-set spare_pitch_y 151.2
+set spare_pitch_x 148.32
+set spare_pitch_y 143.64
 set spare_shift_limit 75.0
 set spare_high_pins {RESET_B}
 
