@@ -234,14 +234,20 @@ supply-drop: $(VIEWS_DEF) | sram
 FLOW_DROP_DB ?= $(PNR_DIR)/7_final.odb
 FLOW_DROP_ACTIVITY ?= $(BUILD)/checks/power/layout/busy.saif
 FLOW_DROP_DIR ?= $(PNR_DIR)/drop
+FLOW_DROP_SPEF ?=
 flow_drop_env = FLOW_RUN_DIR=$(PNR_DIR) FLOW_SDC=$(SDC_FUNC) $(MODE_VARS_func) FLOW_SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-  FLOW_THREADS=$(PNR_THREADS) FLOW_DROP_DB=$(FLOW_DROP_DB) FLOW_DROP_ACTIVITY=$(FLOW_DROP_ACTIVITY)
+  FLOW_THREADS=$(PNR_THREADS) FLOW_DROP_DB=$(FLOW_DROP_DB) FLOW_DROP_ACTIVITY=$(FLOW_DROP_ACTIVITY) FLOW_DROP_SPEF=$(FLOW_DROP_SPEF)
 
 flow-drop: | sram
 	mkdir -p $(FLOW_DROP_DIR)
 	$(flow_drop_env) FLOW_DROP_DIR=$(FLOW_DROP_DIR) $(call pnr_run,flow/final_drop.tcl,$(FLOW_DROP_DIR)/drop.log) > /dev/null; \
 	status=$$?; grep -h '^final_drop:' $(FLOW_DROP_DIR)/drop.log; test $$status -eq 0 && grep -q '^final_drop: typ VSS' $(FLOW_DROP_DIR)/drop.log \
 	  || { tail -5 $(FLOW_DROP_DIR)/drop.log; exit 1; }
+
+# The same on the tree stage's database with the placement estimate, to
+# check the strap pitch before routing
+flow-drop-placed:
+	FLOW_DROP_MIN_ANNOTATED=0.9 $(MAKE) flow-drop FLOW_DROP_DB=$(PNR_DIR)/5_cts.odb FLOW_DROP_SPEF=placement FLOW_DROP_DIR=$(PNR_DIR)/drop_placed
 
 # flow-drop must refuse a missing activity file and one that annotates few pins
 flow-drop-selftest: | sram

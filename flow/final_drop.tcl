@@ -5,7 +5,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 set database [setting_from_env FLOW_DROP_DB $run_dir/7_final.odb]
-set parasitics [file rootname $database].spef
+# A database before routing is timed on the placement estimate
+# (FLOW_DROP_SPEF=placement), so that the strap pitch is checked ahead of
+# the routers.
+set parasitics [setting_from_env FLOW_DROP_SPEF [file rootname $database].spef]
 set activity [setting_from_env FLOW_DROP_ACTIVITY build/checks/power/layout/busy.saif]
 set out_dir [setting_from_env FLOW_DROP_DIR $run_dir/drop]
 set kit_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -14,8 +17,11 @@ set supply 1.2
 
 # A pin without activity of its own falls back to the timer's default, which
 # draws four to five times the workload's power. The run therefore stops
-# unless the file annotates at least this share of the pins.
-set min_annotated 0.95
+# unless the file annotates at least this share of the pins. The check
+# before routing reads the last release's activity, whose names miss this
+# layout's new buffers, and takes a lower share, since the default only
+# raises the drop.
+set min_annotated [setting_from_env FLOW_DROP_MIN_ANNOTATED 0.95]
 
 proc drop_fail {message} {
   puts "final_drop: FAIL, $message"
@@ -23,7 +29,11 @@ proc drop_fail {message} {
 }
 
 file delete $out_dir/drop_$corner.txt
-foreach {what file} [list database $database parasitics $parasitics activity $activity "kit LEF" $kit_lef] {
+set inputs [list database $database activity $activity "kit LEF" $kit_lef]
+if {$parasitics ne "placement"} {
+  lappend inputs parasitics $parasitics
+}
+foreach {what file} $inputs {
   if {![file isfile $file]} {
     drop_fail "no $what file $file"
   }
@@ -37,7 +47,11 @@ read_liberty -corner $corner $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
 read_db $database
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-read_spef $parasitics
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $parasitics
+}
 
 # Kit resistances
 # The final database keeps in its layers the estimation values that the flow
