@@ -5,53 +5,67 @@ Cherbourg-VO is laid out as one flat block with ten of its eleven SRAMs in
 two rows along the north and south edges and the residual memory at the east
 end. The track stream enters on the west edge, the data crosses the middle
 band through the triangulation, the hypothesis unit and the lanes, and the
-results leave on the east edge. This note gives the floorplan as the scripts
-in ``flow/`` build it and derives its sizes. The outline, macro, pin and
-power grid figures are those of the run record Layout of the one-lane
-netlist (111,989 cells), where the outline was derived. The spare cells, tie
-cells, clock tree and sizing of release 2.0 come from trial layouts of the
-2.0 flow, and each of those sections names its run.
+results leave on the east edge. This note gives the floorplan of release 4.0
+as the scripts in ``flow/`` build it and derives its sizes. Releases 1.0 to
+3.0 share a larger outline, which their own commits build. Figures marked
+3.0 come from the 3.0 release layout (routed DEF SHA-256 0c8ef58e...); the
+spare cells, tie cells, clock tree and sizing sections name their runs.
 
 Outline
 -------
 
-The core was sized from the synthesized netlist at 62% utilization by
-cells and macros, with a width to height ratio of 3:2. The floorplan script
-adds up the cell area and the macro area, divides by 0.62, and rounds the
-width up to whole sites (0.48 um) and the height up to whole rows (3.78 um).
-A margin of about 10 um between the core and the die lets the router reach
-the pins beside macros that stand flush with the core edge. The outline was
-fixed at RTL freeze of release 1.0 (``frozen_core_width`` and
-``frozen_core_height`` in ``flow/settings.tcl``). Releases 1.1 and 2.0
-keep it, and ``make edge-check`` holds every layout to it.
+Release 4.0 fits a slot of at most 3.85 mm2 in the 144 MHz processor's
+floorplan, so its outline is derived from the locked goal on
+``die_area_um2`` rather than from a utilization. The core is the largest 3:2
+core in whole sites (0.48 um) and rows (3.78 um) whose die, with the margins
+of 1.0 to 3.0 (10.08 um in x, 11.34 um in y), stays within 3,850,000 um2.
+For each row count R the width is the whole number of sites nearest to 1.5
+times the height, and the die is checked against the goal.
 
 .. list-table::
    :header-rows: 1
 
-   * - quantity
-     - derivation
-     - value
-   * - cell area
-     - synthesized netlist
-     - 1,712,596 um2
-   * - macro area
-     - 11 x 416.64 x 191.34 um
-     - 876,920 um2
-   * - core area
-     - (cells + macros) / 0.62
-     - 4,176,640 um2
-   * - core
-     - height sqrt(area / 1.5), width 1.5 x height, rounded up
-     - 2503.2 x 1670.8 um
-   * - die
-     - core + 10.08 um each side in x, 11.34 um in y
-     - 2523.4 x 1693.4 um (4.27 mm2)
+   * - rows
+     - sites
+     - core (um)
+     - die (um)
+     - die area (um2)
+   * - 419
+     - 4,949
+     - 2375.52 x 1583.82
+     - 2395.68 x 1606.50
+     - 3,848,660
+   * - 419
+     - 4,950
+     - 2376.00 x 1583.82
+     - 2396.16 x 1606.50
+     - 3,849,431
+   * - 419
+     - 4,951
+     - 2376.48 x 1583.82
+     - 2396.64 x 1606.50
+     - 3,850,202, over the goal
+   * - 420
+     - 4,961
+     - 2381.28 x 1587.60
+     - 2401.44 x 1610.28
+     - 3,866,991, over the goal
 
-The floorplan script stops when the die would exceed 7 mm2. At four lanes the
-netlist needed 7.45 mm2 and was stopped there. Scan flops, the clock tree and
-the repairs add cells after the outline is fixed, so on the one-lane layout
-of that run record the placed design stood at 69% and the routed one at
-71%.
+The core of 4,950 sites by 419 rows (aspect 1.5002) is frozen in
+``flow/settings.tcl`` (``frozen_core_width``, ``frozen_core_height`` and
+``die_area_goal``), and the floorplan stage stops on a die over the goal.
+A derivation from a utilization would not land here. At 69% the 3.0 rule
+rounds the core up to 2380.80 x 1587.60 um, whose die of 3,866,218 um2
+misses the goal, and only a utilization of 69.3% or more keeps the die
+within it.
+
+On the 3.0 netlist (1,668,451 um2 of cells at synthesis and 876,919 um2 of
+macros) this core starts at 67.6% utilization, against 62% in 3.0. Scan
+flops, the clock tree and the repairs bring the placed design to about 78%
+of the core. ``make floorplan-check`` holds every layout to the frozen core,
+to the locked die goal and to a utilization of at most 80%, and
+``tests/cases/floorplan/die_over_goal.def`` shows it failing on a die over
+the goal.
 
 Macro rows
 ----------
@@ -61,7 +75,8 @@ pins are all on its bottom edge and its supply pins run upright on Metal4, so
 no macro is turned by 90 degrees. The north row stands unrotated (R0) with
 its pins facing south, and the south row is mirrored about the x axis (MX)
 with its pins facing north. Both banks of a slice sit side by side, so the
-bank select after the capture registers stays local.
+bank select after the capture registers stays local. The order is that of
+1.0 to 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -73,27 +88,55 @@ bank select after the capture registers stays local.
    * - north
      - bank 0 slice 0, bank 1 slice 0, bank 0 slice 1, bank 1 slice 1, point slice 0
      - R0
-     - 1489.3 um
+     - 1402.38 um
    * - south
      - bank 0 slice 2, bank 1 slice 2, bank 0 slice 3, bank 1 slice 3, point slice 1
      - MX
-     - 202.7 um
+     - 202.68 um
    * - middle band, east edge
      - residual memory
      - R0
-     - 752.2 um
+     - 706.86 um
 
-The macros of a row stand 40 um apart, so a row is 5 x 416.64 + 4 x 40 =
-2243.2 um long and starts at the west edge of the core. That leaves an east
-pocket of 220 um over the full height, which the refinement, the solver and
-the results share with the east end of the middle band. The residual memory
-stands against the east edge of the core, halfway up the middle band, with
-its pins facing south into the refinement.
+The halo on a pin edge stays at 40 um, for the pin escape and the bank
+select. The channels between the macros of a row and the halos on the
+macros' side edges were set from the wires that crossed them on the 3.0
+layout, counted on its routed DEF by ``scripts/channel_wires.py``
+(``make channel-wires``):
 
-Each macro keeps a halo of 40 um to the logic. The rows are cut under every
-macro and its halo, and each halo is also a placement blockage, so the 40 um
-channels between macros carry wires only. The middle band between the halos
-of the two rows is 1206.6 um high (y from 242.7 to 1449.3 um).
+.. list-table::
+   :header-rows: 1
+
+   * - place on the 3.0 layout (40 um wide)
+     - signal nets
+     - supply straps
+   * - each of the eight channels between the macros of a row
+     - none in five, two in each of the others (the clock's channel among
+       them)
+     - one TopMetal1 strap, which also runs over the macros
+   * - east of point slice 0
+     - 5
+     - Metal5 straps across it
+   * - east of point slice 1
+     - 32, to the south pins
+     - Metal5 straps across it
+   * - north of the residual memory
+     - 143, to the east pins
+     - Metal5 straps along it, TopMetal1 across it
+   * - west of the residual memory
+     - 160
+     - Metal5 straps across it
+
+The channels and the side halos therefore take 10.08 um (21 sites), room
+for the clock's trunk in its channel, and the residual memory keeps 40 um on
+its north edge, where the wires to the east pins pass. A row is then
+5 x 416.64 + 4 x 10.08 = 2123.52 um long and starts at the west edge of the
+core, which leaves an east pocket of 242.5 um beside each row for the
+refinement, the solver, the results and the register port, against 92.8 um
+with 3.0's channels on this core. The rows are cut under every macro and its
+halos, and each halo is also a placement blockage, so the channels carry
+wires only. The middle band between the pin-edge halos of the two rows is
+1119.7 um high (y from 242.68 to 1362.38 um), against 1206.6 um in 3.0.
 
 The placement tool snaps each macro so that its pins meet the routing
 tracks, which moves it up to 0.42 um east of the requested site. The
@@ -103,11 +146,24 @@ would take it past the core edge.
 Pins
 ----
 
-Every signal pin stands where release 1.1 has it. The floorplan reads each
-pin's layer, shape and place from ``flow/edge_release_1.1.txt``, the summary
-of release 1.1's routed DEF, and stops on a port that the netlist or the
-summary lacks. Release 1.1 kept the pins of release 1.0, which the floorplan
-of that release placed within these spans.
+The 362 signal ports keep the sides, order, layers and shapes that they have
+had since release 1.0 (0.2 x 0.72 um on Metal2 on the north and south edges,
+0.72 x 0.2 um on Metal3 on the west and east edges). Their places come from
+4.0's macro places, because the macro rows do not shrink with the outline
+and a pin scaled along its edge would stand in front of a macro. The
+floorplan reads each port's side, order, layer and shape from
+``flow/edge_release_1.1.txt``, the summary of release 1.1's routed DEF, and
+measures each pin from the feature that bounds its group:
+
+- A west or east pin keeps its distance from the nearer end of the middle
+  band, so the lower cluster of the track stream keeps its places and the
+  upper one moves down with the band's top by 86.94 um.
+- A north or south pin keeps its distance from the core's east edge, which
+  leaves each group east of its point macro's halo.
+- ``clk`` keeps its distance from the east edge of its channel.
+
+Each place is put on its layer's track, and the stage stops on a pin off its
+free span or on two pins of a side closer than two tracks.
 
 .. list-table::
    :header-rows: 1
@@ -116,30 +172,43 @@ of that release placed within these spans.
      - ports
      - layer
      - span
+     - nearest pair
    * - west
-     - ``trk_*``
+     - ``trk_*`` (139)
      - Metal3
-     - the middle band, y 242.7 to 1449.3 um
+     - the middle band, y 243.18 to 1361.64 um
+     - 0.84 um
    * - east
-     - ``odo_*``, ``res_*``
+     - ``odo_*``, ``res_*`` (102)
      - Metal3
-     - the east edge outside the residual memory and its halo
+     - north of the residual memory's halo, y 950.88 to 1323.84 um
+     - 0.84 um
    * - north
-     - ``reg_*``, ``hk_clk``, ``hk_rst_n``
+     - ``reg_*``, ``hk_clk``, ``hk_rst_n`` (85)
      - Metal2
-     - east of the north row, x 2293.5 to 2513.3 um
+     - east of point slice 0, x 2166.72 to 2269.44 um
+     - 0.96 um
    * - south
-     - ``rst_n``, ``scan_*``
+     - ``rst_n``, ``scan_*`` (35)
      - Metal2
-     - east of the south row, x 2293.5 to 2513.3 um
+     - east of point slice 1, x 2166.72 to 2385.60 um
+     - 0.96 um
    * - south
      - ``clk``
      - Metal2
-     - the channel between bank 0 slice 3 and bank 1 slice 3, x 1340.6 to 1380.4 um
+     - x 1290.24 um, in the channel between bank 0 slice 3 and bank 1 slice 3
+       (x 1280.58 to 1290.66 um)
+     - 
 
 The core clock enters through the channel in the middle of the south row, so
-that its source lies near the middle of the die's width. No pin stands in
-front of a macro.
+that its source lies near the middle of the die's width. The supply pins are
+the TopMetal1 straps of the grid below (31 of ``VDD`` and 32 of ``VSS``,
+4 um wide and 1584.7 um long). ``flow/edge_release_4.0.txt``, written by
+``scripts/check_edge.py`` from the 4.0 layout (``make edge-summary``), is the
+pin summary of release 4.0. ``make edge-check`` and the abstract check
+compare the routed block and its abstract with it, and ``make edge-check``
+also fails on a signal pin in front of a macro or two pins closer than two
+tracks (``tests/cases/floorplan/edge_pin_front.def``).
 
 Spare cells
 -----------
