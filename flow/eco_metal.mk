@@ -4,7 +4,7 @@
 # Each stage restarts by the hash of its inputs, as in flow/eco.mk, and every
 # run starts by checking that the block is the released one.
 
-METAL_RELEASE := 3.0
+METAL_RELEASE := 4.0
 METAL_RELEASE_SHA := flow/release_$(METAL_RELEASE)_final_def.sha256
 
 # Run with METAL_RUN=unchanged, the stages take the head's synthesized netlist

@@ -66,12 +66,6 @@ proc guarded_load {diode loads} {
   return $guarded
 }
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 # Centre, farthest pin from it and half perimeter of a list of {iterm x y}
 proc cluster_shape {loads} {
   set x_sum 0.0
@@ -284,7 +278,13 @@ proc tie_figures {} {
   set failing {}
   foreach net [constant_nets] {
     set tie [net_tie $net]
-    lassign [inst_centre $tie] tie_x tie_y
+    # Measured from the tie's own pin, as the spare check reads the DEF. Its
+    # centre put one net of a 4.0 trial at 79.6 um here and 80.1 um there.
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $tie} {
+        lassign [pin_place $iterm] tie_x tie_y
+      }
+    }
     set pins [list [list $tie $tie_x $tie_y]]
     set loads 0
     set net_farthest 0.0
