@@ -173,13 +173,18 @@ abstract-check: | sram
 	$(ABSTRACT_CHECK) sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/sdc
 	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
 
-# Mean clock arrival at the port registers beside release 1.1's at each
-# corner, for the integration notes. Releases 2.0 and 2.1 held it within
-# 20 ps of 1.1's; release 3.0 is a new chip revision whose top is timed anew
-# with its views, so the comparison is a report and no longer a check.
+# Mean clock arrival at the port registers beside release 3.0's and 1.1's at
+# each corner, for the integration notes. Releases 2.0 and 2.1 held it within
+# 20 ps of 1.1's; 3.0 and 4.0 are new chip revisions whose tops are timed
+# anew with their views, so the comparison is a report and no longer a check.
+ARRIVAL_REFERENCE_30 := flow/clock_arrival_release_3.0.txt
 ARRIVAL_TABLE := $(VIEWS_DIR)/arrival_against_1.1.txt
+ARRIVAL_TABLE_30 := $(VIEWS_DIR)/arrival_against_3.0.txt
 arrival-table:
 	mkdir -p $(VIEWS_DIR)
+	$(ABSTRACT_CHECK) arrival $(VIEWS_DIR)/$(TOP)_clocks.txt --reference $(ARRIVAL_REFERENCE_30) > $(ARRIVAL_TABLE_30) \
+	  || { cat $(ARRIVAL_TABLE_30); exit 1; }
+	cat $(ARRIVAL_TABLE_30)
 	$(ABSTRACT_CHECK) arrival $(VIEWS_DIR)/$(TOP)_clocks.txt --reference $(ARRIVAL_REFERENCE) > $(ARRIVAL_TABLE) \
 	  || { cat $(ARRIVAL_TABLE); exit 1; }
 	cat $(ARRIVAL_TABLE)
