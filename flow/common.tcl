@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # Options that only the layout tool in use takes, from a file that the make
-# include names
+# include names. A hook file may also define flow_wire_model, which then
+# follows every read of the platform's wire values.
 set tree_options {}
 if {[setting_from_env FLOW_HOOKS ""] ne ""} {
   source $::env(FLOW_HOOKS)
@@ -57,6 +58,9 @@ proc flow_read_constraints {} {
     set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $sram_clock_pins
   }
   source $::platform_dir/setRC.tcl
+  if {[info procs flow_wire_model] ne ""} {
+    flow_wire_model
+  }
   set_dont_use $::dont_use_cells
 }
 

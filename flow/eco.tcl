@@ -14,7 +14,13 @@ read_spef -corner fast $run_dir/6_2_route_signoff/${design_top}_fast.spef
 # Places and masters before the repair, to find what it touched
 set before [flow_cell_record]
 
+# Setup comes first, to the floor that the sizing stage keeps, so that
+# sizing needs no second round of repair. On a 4.0 trial a nand4_1 and a
+# nor2_2 on 48 and 58 fF of routed wire took 1.45 ns of a solver path that
+# global route had put at +0.05 ns. Hold buffers then go onto the repaired
+# paths.
 global_route -start_incremental
+repair_timing -setup -setup_margin [expr {$size_setup_floor + 0.02}] -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_utilization $max_utilization
 flow_buffer_macro_inputs slow $drv_margin
