@@ -191,10 +191,11 @@ set cts_max_slew 0.12
 # hold margin is only room for an ECO. On the routed block the repair also
 # pads the ends that meet the margin narrowly, to 0.03 to 0.045 ns past it.
 # With 0.08 ns it lifted all 526 ends under 0.125 ns to 0.125 ns with 1,441
-# buffers. The run record "Hold buffers and capture delay" gives the
-# figures at 0.06 ns.
+# buffers. On the 4.0 outline the tree's branches spread more, and 0.06 ns
+# took 2,326 buffers, over the goal of 2,282; 0.045 ns took 1,867 and 0.03 ns
+# 1,133 (run record "Release 4.0", section Hold buffers).
 set setup_margin 0.0
-set hold_margin 0.06
+set hold_margin 0.045
 # A buffer_1 that setup repair left on a reset branch read 2.568 ns of slew
 # at sign-off against the 2.507 ns limit, 2.4% over, so slew and load are
 # repaired to 15% under their limits after the timing repair.
