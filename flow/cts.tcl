@@ -103,25 +103,6 @@ foreach port [list $clock_port $hk_clock_port] {
   puts [format "clock: root buffer %s %.1f um from pin %s, moved to %.1f um" [$root_buffer getName] \
     [expr {double($distance) / $dbu}] $port [expr {double(min($distance, $reach)) / $dbu}]]
 }
-
-# Capture delay
-# Each leaf net's share of the late registers is moved behind one new buffer.
-set late_loads [dict create]
-foreach pattern $late_clock_registers {
-  set found [get_cells -quiet $pattern]
-  if {[llength $found] == 0} {
-    puts "clock: FAIL no register matches $pattern"
-    exit 1
-  }
-  foreach pin [get_pins -of_objects $found -filter "is_clock == 1"] {
-    dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-foreach net [dict keys $late_loads] {
-  insert_buffer -buffer_cell $late_clock_buffer -net [get_nets $net] -load_pins [dict get $late_loads $net] \
-    -buffer_name clkdelay -net_name clkdelay_net
-}
-puts "clock: [dict size $late_loads] leaf nets of the late registers buffered"
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again once it exists

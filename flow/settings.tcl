@@ -167,20 +167,6 @@ set cts_buffer_distance 800
 # of 0.8 ns made the whole tree 0.2 ns later.
 set macro_clock_lead 0.7
 set macro_clock_lead_min 0.45
-# First-stage registers of three multipliers whose capture is delayed on
-# purpose by one buffer after the tree is built. The lane's output valid
-# flag (live[OUTPUT] of cvo_lane) selects the operands of the refinement's
-# row multipliers, and the builder left it at the end of two padding buffers
-# of the lane's branch, 0.12 to 0.15 ns after those registers at slow on the
-# routed block. The triangulation's z multiplier takes the working
-# registers' pose from registers up to 0.13 ns later than its own. The
-# paths out of these registers keep 0.43 ns of setup slack or more.
-set late_clock_registers {
-  u_refine.u_rows.u_mult_x.partial*
-  u_refine.u_rows.u_mult_y.partial*
-  u_triangulate.u_z_mult.partial*
-}
-set late_clock_buffer sg13g2_buf_8
 # Slew that the leaves aim at, at the slow corner, where the layout tool
 # takes such an aim. Sign-off allows 150 ps at the registers at typical,
 # and 120 ps here gave at most 81 ps there on the routed block.
