@@ -1,6 +1,5 @@
-# Cherbourg-VO sign-off configuration, release 3.0: the 144 MHz speed grade
-# on a new base layer, with the residual window of release 1.1 and the drop
-# counters of release 2.1 in the sources
+# Cherbourg-VO sign-off configuration, release 4.0: the 144 MHz grade of
+# release 3.0 on a 3.85 mm2 outline, signed off at 128 and 144 MHz
 
 include = ["signoff/cherbourg_vo.limits.toml", "signoff/cherbourg_vo.common.toml"]
 design = "design.json"
