@@ -346,12 +346,12 @@ worst-paths: $(WORST_DEF)
 	mkdir -p $(WORST_DIR)
 	test -f $(WORST_SIGNOFF_SPEF) || { echo "worst-paths: FAIL, no $(WORST_SIGNOFF_SPEF) (run sign-off first)"; exit 1; }
 	$(worst_env) FINAL_SPEF=$(WORST_SIGNOFF_SPEF) WORST_LABEL="$(WORST_MODE) signoff-extraction" \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/signoff.log 2>&1 \
+	  $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/signoff.log 2>&1 \
 	  || { tail -5 $(WORST_DIR)/signoff.log; exit 1; }
 	sed -n '/^worst_paths/,$$p' $(WORST_DIR)/signoff.log > $(WORST_DIR)/signoff.txt
 	awk 'NR > 2 { print $$5 }' $(WORST_DIR)/signoff.txt > $(WORST_DIR)/endpoints.txt
 	$(worst_env) FINAL_SPEF=$(WORST_FLOW_SPEF) WORST_LABEL="$(WORST_MODE) flow-extraction" WORST_ENDPOINTS=$(WORST_DIR)/endpoints.txt \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/flow.log 2>&1 \
+	  $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS) scripts/worst_paths.tcl > $(WORST_DIR)/flow.log 2>&1 \
 	  || { tail -5 $(WORST_DIR)/flow.log; exit 1; }
 	sed -n '/^worst_paths/,$$p' $(WORST_DIR)/flow.log > $(WORST_DIR)/flow.txt
 	cat $(WORST_DIR)/signoff.txt $(WORST_DIR)/flow.txt
@@ -385,7 +385,7 @@ eco-metal-flop-clock: $(ECO_METAL_DEF)
 	  test -f $$spef || { echo "eco-metal-flop-clock: FAIL, no $$spef (run the ECO's sign-off first)"; exit 1; }; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$$corner FINAL_DEF=$(ECO_METAL_DEF) FINAL_SPEF=$$spef \
 	  CLOCK_SDC=$(SDC_FUNC) $(MODE_VARS_func) ECO_CONNECTIONS=$(ECO_METAL_DIR)/connections.txt \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/eco_flop_clock.tcl > $(ECO_FLOP_CLOCK_DIR)/$$corner.log 2>&1 \
+	  $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS) scripts/eco_flop_clock.tcl > $(ECO_FLOP_CLOCK_DIR)/$$corner.log 2>&1 \
 	  || { tail -5 $(ECO_FLOP_CLOCK_DIR)/$$corner.log; exit 1; }; \
 	  grep '^corner' $(ECO_FLOP_CLOCK_DIR)/$$corner.log; \
 	done
@@ -417,7 +417,7 @@ clock-paths: $(FINAL_DEF)
 	for run in slow:setup fast:hold; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$${run%:*} CLOCK_CHECK=$${run#*:} \
 	  FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(SDC_FUNC) $(FLOW_CLOCK_VARS) \
-	  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/clock_paths.tcl > $(CLOCK_PATHS_DIR)/$${run#*:}.log 2>&1 \
+	  $(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS) scripts/clock_paths.tcl > $(CLOCK_PATHS_DIR)/$${run#*:}.log 2>&1 \
 	  || { tail -5 $(CLOCK_PATHS_DIR)/$${run#*:}.log; exit 1; }; \
 	  sed -n '/^corner/,$$p' $(CLOCK_PATHS_DIR)/$${run#*:}.log; \
 	done
@@ -444,7 +444,7 @@ clock-tree:
 # in func; tests/cases/flow/no_clock.sdc makes it fail
 clock_report = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=typ FINAL_DEF=$(FINAL_DEF) $(MODE_VARS_func) \
 	FINAL_SPEF=$(basename $(FINAL_DEF)).spef CLOCK_SDC=$(1) \
-	openroad -no_splash -exit scripts/clock_report.tcl > $(2) 2>&1
+	$(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS) scripts/clock_report.tcl > $(2) 2>&1
 
 clock-report: $(FINAL_DEF)
 	$(call clock_report,$(SDC_FUNC),$(PNR_DIR)/clock_report.log); status=$$?; \
@@ -461,7 +461,29 @@ early: $(EARLY_INPUT)
 FLOW_CASES := tests/cases/flow
 SPARE_CASES := tests/cases/floorplan
 
-check: sram
+# The functional constraints are read on the small scan netlist, which has
+# the top's ports. They must stop when a mode variable is missing and give
+# the mode's period when both are set. The variables are taken out of the
+# environment first, so that the case never reads what the caller exported.
+SDC_CASE_DIR := $(BUILD)/sdc_case
+sdc_read = env -u CVO_CLK_PERIOD -u CVO_CLK_SETUP_UNCERTAINTY $(1) SDC_FILE=$(SDC_FUNC) \
+  SDC_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib SDC_NETLIST=tests/cases/checks/scan_small_good.v \
+  sta -no_splash -no_init -threads 1 -exit scripts/read_constraints.tcl > $(2) 2>&1
+
+sdc-selftest:
+	mkdir -p $(SDC_CASE_DIR)
+	$(call sdc_read,$(MODE_VARS_func),$(SDC_CASE_DIR)/func.log); status=$$?; grep '^read_constraints:' $(SDC_CASE_DIR)/func.log; \
+	  test $$status -eq 0 && grep -q '^read_constraints: clk period 7.812500 ns' $(SDC_CASE_DIR)/func.log
+	$(call sdc_read,$(MODE_VARS_func_144),$(SDC_CASE_DIR)/func_144.log); status=$$?; grep '^read_constraints: clk' $(SDC_CASE_DIR)/func_144.log; \
+	  test $$status -eq 0 && grep -q '^read_constraints: clk period 6.944444 ns' $(SDC_CASE_DIR)/func_144.log
+	$(call sdc_read,,$(SDC_CASE_DIR)/no_variables.log); status=$$?; tail -1 $(SDC_CASE_DIR)/no_variables.log; \
+	  test $$status -ne 0 && grep -q 'CVO_CLK_PERIOD is not set' $(SDC_CASE_DIR)/no_variables.log \
+	  && ! grep -q '^read_constraints:' $(SDC_CASE_DIR)/no_variables.log
+	$(call sdc_read,CVO_CLK_PERIOD=7.8125,$(SDC_CASE_DIR)/no_uncertainty.log); status=$$?; tail -1 $(SDC_CASE_DIR)/no_uncertainty.log; \
+	  test $$status -ne 0 && grep -q 'CVO_CLK_SETUP_UNCERTAINTY is not set' $(SDC_CASE_DIR)/no_uncertainty.log \
+	  && ! grep -q '^read_constraints:' $(SDC_CASE_DIR)/no_uncertainty.log
+
+check: sram sdc-selftest
 	python3 scripts/check_no_512x64.py $(SRAM_DIR)
 	python3 scripts/check_no_512x64.py $(FLOW_CASES)/sram_512x64_netlist.v; test $$? -eq 1
 	python3 scripts/check_no_512x64.py $(FLOW_CASES)/sram_512x64_placed.def; test $$? -eq 1
@@ -567,4 +589,4 @@ print-%:
 
 FORCE:
 
-.PHONY: spare-check-final arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check edge-summary no-512x64 ci FORCE
+.PHONY: sdc-selftest flow-drop-placed spare-check-final arrival-table trial-table eco-metal-checks eco-metal-flop-clock eco-metal-picture worst-paths eco-metal-worst-paths $(ECO_METAL_CHECKS) clock-report-selftest size-check spare-check clock-tree arrival-reference supply-drop flow-drop flow-drop-selftest flow-check clock-report clock-paths all sram synth synth-units reference floorplan place cts route final gds views abstract-check abstract-selftest signoff early check floorplan-check edge-check edge-summary no-512x64 ci FORCE

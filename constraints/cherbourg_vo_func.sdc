@@ -2,15 +2,25 @@
 #
 # Both modes read this file. The core clock's period and setup uncertainty
 # come from the mode's variables CVO_CLK_PERIOD and CVO_CLK_SETUP_UNCERTAINTY,
-# as Tcl or environment variables; without them the file gives func's values.
+# as Tcl or environment variables.
 
-proc cvo_mode_value {name default} {
-  if {[info exists ::$name]} { return [set ::$name] }
-  if {[info exists ::env($name)]} { return $::env($name) }
-  return $default
+# Stop on a missing value. A reader that had lost the mode's variables would
+# otherwise time the block at some default clock without a message.
+proc cvo_mode_value {name} {
+  if {[info exists ::$name]} {
+    set value [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    set value $::env($name)
+  } else {
+    error "cherbourg_vo_func.sdc: $name is not set, and every mode that reads this file must set it (signoff/cherbourg_vo.common.toml)"
+  }
+  if {![string is double -strict $value]} {
+    error "cherbourg_vo_func.sdc: $name is '$value', not a number of ns"
+  }
+  return $value
 }
-set clk_period [cvo_mode_value CVO_CLK_PERIOD 7.8125]
-set clk_setup_uncertainty [cvo_mode_value CVO_CLK_SETUP_UNCERTAINTY 0.234375]
+set clk_period [cvo_mode_value CVO_CLK_PERIOD]
+set clk_setup_uncertainty [cvo_mode_value CVO_CLK_SETUP_UNCERTAINTY]
 
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]

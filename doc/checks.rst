@@ -553,7 +553,9 @@ corner, and time it in ``func_144``. They take the final DEF and its
 beside it), and ``CLOCK_SPEF_DIR`` can point at sign-off's extraction of each
 corner (``cherbourg_vo_slow.spef`` and so on, as the views write them).
 Every arrival is the mean of the early and the late arrival at a clock pin,
-which leaves the derates out. Sign-off's clock skew is the spread of that
+which leaves the derates out. The constraints are read after the
+parasitics, as sign-off reads them, because the port budgets count from the
+mean clock arrival. Sign-off's clock skew is the spread of that
 figure over the registers of ``clk``, SRAM clock pins aside.
 
 .. list-table::
@@ -951,6 +953,15 @@ status 1 and the expected reason.
        a summary
      - the pin in front of the residual memory and the pair one track
        apart, as Edge of release 4.0 shows, and nothing on ``clk``
+   * - constraints
+     - ``constraints/cherbourg_vo_func.sdc`` read by OpenSTA on
+       ``tests/cases/checks/scan_small_good.v`` without the mode variables,
+       then with ``CVO_CLK_PERIOD`` alone (``make sdc-selftest``)
+     - ``CVO_CLK_PERIOD is not set``, then ``CVO_CLK_SETUP_UNCERTAINTY is
+       not set``
+   * - constraints
+     - the same file with the variables of ``func`` and of ``func_144``
+     - passes, with ``clk`` at 7.8125 and 6.944444 ns
    * - flow drop
      - an activity file that does not exist
      - ``FAIL, no activity file``

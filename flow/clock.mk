@@ -1,4 +1,4 @@
-# Clock tree reports on the routed block, one openroad session a corner
+# Clock tree reports on the routed block, one timer session a corner
 
 CLOCK_DEF ?= $(FINAL_DEF)
 # Sign-off's extraction of each corner beside the DEF (TOP_slow.spef and so on,
@@ -12,7 +12,7 @@ clock_spef = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(TOP)_$(1).spef,$(CLOCK_S
 # $(call clock_script,SCRIPT,CORNER,LOG,SETTINGS) with SDC_FUNC timed at func_144
 clock_script = $(FLOW_CLOCK_VARS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLOCK_CORNER=$(2) \
 	FINAL_DEF=$(CLOCK_DEF) FINAL_SPEF=$(call clock_spef,$(2)) CLOCK_SDC=$(SDC_FUNC) $(4) \
-	openroad -no_splash -exit -threads $(PNR_THREADS) scripts/$(1).tcl > $(3) 2>&1
+	$(PNR_TOOL) -no_splash -exit -threads $(PNR_THREADS) scripts/$(1).tcl > $(3) 2>&1
 
 # $(call clock_show,LOG): the report from its header on, failing with the session
 clock_show = status=$$?; sed -n '/^corner/,$$p' $(1); test $$status -eq 0

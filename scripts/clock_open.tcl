@@ -28,7 +28,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 proc mean_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e3 || abs($late) > 1e3} {
     fail "no clock arrival at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]
@@ -91,18 +91,6 @@ proc clock_branch {pin} {
     return [list $root $root]
   }
   return [list $root "$root / $leaf"]
-}
-
-# Clock pin of the register or macro that owns a pin, or "" for a port
-proc owner_clock_pin {pin} {
-  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
-    return ""
-  }
-  set clocks [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-  if {[llength $clocks] == 0} {
-    return ""
-  }
-  return [lindex $clocks 0]
 }
 
 # Registers that take a macro's read data from its outputs, through the

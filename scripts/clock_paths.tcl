@@ -36,18 +36,6 @@ proc branch_label {branch} {
   return $name
 }
 
-# clock pin of the register or macro that owns a pin
-proc clock_pin {pin} {
-  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
-    return ""
-  }
-  set clocks [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-  if {[llength $clocks] == 0} {
-    return ""
-  }
-  return [lindex $clocks 0]
-}
-
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 set paths [lrange [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] 0 [expr {$path_count - 1}]]
 if {[llength $paths] == 0} {
@@ -55,12 +43,13 @@ if {[llength $paths] == 0} {
 }
 
 # Path objects do not survive later queries, so their pins are taken first.
+set ends [lmap path $paths {list [expr {[$path slack] * 1e9}] [$path pin] [[[$path path] start_path] pin]}]
 set rows {}
-foreach path $paths {
-  set pin [$path pin]
-  set launch_pin [clock_pin [[[$path path] start_path] pin]]
-  lappend rows [list [expr {[$path slack] * 1e9}] [get_full_name $pin] \
-    [expr {$launch_pin eq "" ? "" : [get_full_name $launch_pin]}] [clock_pin $pin]]
+foreach end $ends {
+  lassign $end slack pin start
+  set launch_pin [owner_clock_pin $start]
+  lappend rows [list $slack [get_full_name $pin] \
+    [expr {$launch_pin eq "" ? "" : [get_full_name $launch_pin]}] [owner_clock_pin $pin]]
 }
 
 # Skew is taken between the mean of early and late arrival at each clock pin
@@ -144,8 +133,10 @@ if {$check eq "hold"} {
     if {$path eq ""} {
       continue
     }
-    set launch_pin [clock_pin [[[$path path] start_path] pin]]
-    set capture_pin [clock_pin [$path pin]]
+    set start [[[$path path] start_path] pin]
+    set end [$path pin]
+    set launch_pin [owner_clock_pin $start]
+    set capture_pin [owner_clock_pin $end]
     if {$launch_pin ne "" && $capture_pin ne ""} {
       lappend pairs [list [get_full_name $launch_pin] [get_full_name $capture_pin]]
     } elseif {$capture_pin ne ""} {

@@ -34,10 +34,11 @@ foreach buffer $buffers {
     continue
   }
   set start [[[$path path] start_path] pin]
+  set end [$path pin]
   set launch_pin [owner_clock_pin $start]
-  set capture_pin [owner_clock_pin [$path pin]]
+  set capture_pin [owner_clock_pin $end]
   if {$capture_pin eq ""} {
-    set capture [list "port [get_full_name [$path pin]]" "port [get_full_name [$path pin]]"]
+    set capture [list "port [get_full_name $end]" "port [get_full_name $end]"]
   } else {
     set capture [cached_branch $capture_pin]
   }

@@ -7,23 +7,12 @@ source [file join [file dirname [info script]] open_routed.tcl]
 set count [expr {[info exists ::env(WORST_COUNT)] ? $::env(WORST_COUNT) : 10}]
 set label [expr {[info exists ::env(WORST_LABEL)] ? $::env(WORST_LABEL) : $corner}]
 
-proc clock_pin {pin} {
-  if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} {
-    return ""
-  }
-  set clocks [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-  if {[llength $clocks] == 0} {
-    return ""
-  }
-  return [lindex $clocks 0]
-}
-
 proc arrival {pin property} {
   if {$pin eq ""} {
     return "-"
   }
   set value [get_property $pin $property]
-  if {![string is double -strict $value]} {
+  if {![string is double -strict $value] || abs($value) > 1e3} {
     fail "no clock arrival at [get_full_name $pin]"
   }
   return [format %.3f $value]
@@ -68,8 +57,8 @@ puts [format "%8s %8s %8s %8s  %s  <-  %s" slack launch capture skew endpoint st
 foreach row $rows {
   lassign $row slack endpoint start
   set start_name [get_full_name $start]
-  set launch [arrival [clock_pin $start] arrival_max_rise]
-  set capture [arrival [clock_pin [get_pins $endpoint]] arrival_min_rise]
+  set launch [arrival [owner_clock_pin $start] arrival_max_rise]
+  set capture [arrival [owner_clock_pin [get_pins $endpoint]] arrival_min_rise]
   set skew [expr {$launch eq "-" || $capture eq "-" ? "-" : [format %.3f [expr {$capture - $launch}]]}]
   puts [format "%8.3f %8s %8s %8s  %s  <-  %s" [expr {$slack * 1e9}] $launch $capture $skew $endpoint $start_name]
 }
