@@ -56,7 +56,15 @@ if {$arg(keep_units)} {
 }
 
 # constraints
+# gatesyn turns a command that fails in the SDC into a warning (SDC-002). The
+# constraints stop when a mode variable is missing, and here that would leave
+# the core unclocked and the run passing, so the run stops instead.
 read_sdc -read_dir /opt/signoff $arg(sdc)
+foreach clock {clk hk_clk} {
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    error "synth.tcl: the constraints define no clock $clock (see the SDC-002 warnings above)"
+  }
+}
 
 synthesize -stages $out/hints
 
