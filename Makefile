@@ -509,7 +509,7 @@ check: sram sdc-selftest
 	  && grep -q 'FAIL reach: logic_3' $(BUILD)/spare_groups_case.log && grep -q 'FAIL ties: tie_low_0_0_0_net has 9 loads' $(BUILD)/spare_groups_case.log
 	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_tie_far.def,$(BUILD)/spare_tie_far_case.log,FAIL ties: tie_high_0_0_3_net reaches a load 62.5 um from its tie cell)
 	python3 scripts/check_spares.py $(SPARE_CASES)/spare_used.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def
-	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used_far_tie.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def,$(BUILD)/spare_used_far_tie_case.log,FAIL ties: tie_low_0_0_0_net reaches a load 113.9 um)
+	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used_far_tie.def --used $(SPARE_CASES)/spare_used.txt --start $(SPARE_CASES)/spare_good.def,$(BUILD)/spare_used_far_tie_case.log,FAIL ties: tie_low_0_0_0_net reaches a load 109.5 um)
 	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_good.def --used $(SPARE_CASES)/spare_used.txt,$(BUILD)/spare_used_tied_case.log,FAIL pins: spare_0_0_nand2_1_0: listed as used$(abstract_comma) but its output Y is open)
 	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used_stray.def --used $(SPARE_CASES)/spare_used.txt,$(BUILD)/spare_used_stray_case.log,FAIL pins: spare_0_0_inv_1_0: input A is on odo_a)
 	$(call expect_failure,python3 scripts/check_spares.py $(SPARE_CASES)/spare_used.def --used $(SPARE_CASES)/spare_used_unreadable.txt,$(BUILD)/spare_used_unreadable_case.log,line 3: expected a spare instance and its kind)

@@ -919,7 +919,7 @@ status 1 and the expected reason.
    * - spare cells, start layout
      - ``spare_used_far_tie.def``, the used DEF with the input of a corner
        cell on a tie net of group 0,0, against ``spare_good.def``
-     - ``FAIL ties: tie_low_0_0_0_net reaches a load 113.9 um``, while
+     - ``FAIL ties: tie_low_0_0_0_net reaches a load 109.5 um``, while
        ``spare_used.def`` against the same start passes
    * - spare cells, used spares
      - ``spare_used.def`` with ``spare_used_unreadable.txt``, whose last

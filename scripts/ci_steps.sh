@@ -30,6 +30,9 @@ step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,b
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
 step flow-result make flow-check
+step congestion make congestion
+step congestion-selftest make congestion-selftest
+step channel-wires-selftest make channel-wires-selftest
 step correlation-selftest make correlation-selftest
 step clock-report-selftest make clock-report-selftest
 step clock-lead make clock-lead

@@ -10,10 +10,10 @@ SITE = 0.48
 ROW = 3.78
 CORE_X = 10.08
 CORE_Y = 11.34
-SITES = 624
-ROWS = 80
-PITCH_X = 149.76
-PITCH_Y = 151.2
+SITES = 618
+ROWS = 76
+PITCH_X = 148.32
+PITCH_Y = 143.64
 
 # a group's two rows, lower first, with each cell's width and its pins tied low and high
 LOWER = [("sg13g2_sdfrbpq_1", 16.8, ["CLK", "D", "SCD", "SCE"], ["RESET_B"]), ("sg13g2_mux2_1", 4.8, ["A0", "A1", "S"], [])]
