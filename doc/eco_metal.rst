@@ -1,10 +1,11 @@
 Metal-only ECO on the spare cells
 =================================
 
-Since release 2.0 the block carries 154 groups of spare cells so that a
+Since release 2.0 the block carries groups of spare cells so that a
 later fix can be made with new metal masks alone (the architecture,
-sections Release 2.1 and Release 3.0). The metal-only ECO maps a change onto
-unused spares of the routed block of a release, 3.0 at present
+sections Release 2.1 to Release 4.0). There are 154 groups on the outline of
+2.0 to 3.0 and 146 on that of 4.0. The metal-only ECO maps a change onto
+unused spares of the routed block of a release, 4.0 at present
 (``METAL_RELEASE`` in ``flow/eco_metal.mk``). Release 2.1 was made this way
 on 2.0. No cell is added, removed, moved or resized, the fill, decap and tap
 cells stay, and only signal wiring on Metal1 to Metal5 and Via1 to Via4
@@ -25,7 +26,7 @@ settings and inputs, as the other layout stages do.
    * - start
      - ``make eco-metal-check``
      - compares the SHA-256 of ``build/pnr/main/7_final.def`` with the
-       released one in ``flow/release_3.0_final_def.sha256``, which is
+       released one in ``flow/release_4.0_final_def.sha256``, which is
        written at release
      - ``start.sha256``
    * - mapping
@@ -70,17 +71,24 @@ mapping. A DEF rebuilt with another tool version or thread count that
 differs by one cell is refused in the same way, although it would pass
 sign-off.
 
-The SHA-256 of the 3.0 DEF is known only once 3.0 is signed off, so the
-file was written at release, from the release run of commit 9c6a53d
-(0c8ef58e..., run record Release 3.0: a 144 MHz speed grade on a new base
-layer). Without the file the check stops every run with a patch and names
-it::
+The SHA-256 of the 4.0 DEF is known only once 4.0 is signed off, so
+``flow/release_4.0_final_def.sha256`` was written at release, from the
+release run of commit 9b0b85c (9c451053..., run record Release 4.0: an
+area derivative of 3.0 on a 3.85 mm2 outline). Before it was committed,
+the check stopped every run with a patch and named it, as it did when we
+ran ``scripts/eco_metal_start.py`` on that DEF with the head's settings::
 
-    eco_metal: FAIL, no flow/release_3.0_final_def.sha256, which holds the SHA-256 of the final DEF of release 3.0.
-    eco_metal: the metal-only ECO stops until release 3.0 is signed off and that file is written.
+    eco_metal: FAIL, no flow/release_4.0_final_def.sha256, which holds the SHA-256 of the final DEF of release 4.0.
+    eco_metal: the metal-only ECO stops until release 4.0 is signed off and that file is written.
 
-``flow/release_2.0_final_def.sha256`` stays as the record of the database
-that release 2.1 was made on (de0f5751...).
+The files of the earlier releases stay as records.
+``flow/release_3.0_final_def.sha256`` holds the 3.0 database, from the
+release run of commit 9c6a53d (0c8ef58e..., run record Release 3.0: a
+144 MHz speed grade on a new base layer), on which the stage started until
+4.0. ``flow/release_2.0_final_def.sha256`` holds the database that release
+2.1 was made on (de0f5751...). A build of the head has 4.0's outline, so it
+can never match either of them. A metal-only fix for a chip that keeps the
+3.0 slot must start from a rebuild of 3.0's own commit.
 
 Logical patch
 -------------
@@ -97,16 +105,16 @@ comments. Names are the database's (``u_input.dropped_tracks\[0\]``).
      - a new net, numbered
    * - ``gate G KIND {PIN NET ...} {OUTPIN N}``
      - a gate of a spare kind, every input given. ``NET`` is
-       ``{old:NAME}``, a net of the 2.0 layout, ``{new:N}``, ``{tie:0}``
+       ``{old:NAME}``, a net of the released layout, ``{new:N}``, ``{tie:0}``
        or ``{tie:1}``
    * - ``flop F REGISTER {D NET RESET_B NET} {Q N}``
      - a new register, named as in the new synthesized netlist, on a spare
        ``sg13g2_sdfrbpq_1``
    * - ``rewire {INSTANCE} PIN NET``
-     - an input pin of a 2.0 cell moves to ``NET``
+     - an input pin of a cell of the released layout moves to ``NET``
    * - ``free {INSTANCE}``
-     - a 2.0 cell that drives nothing after the patch, whose inputs the
-       stage ties
+     - a cell of the released layout that drives nothing after the patch,
+       whose inputs the stage ties
 
 The stage stops on a line that it cannot read, a kind that no spare group
 holds, a gate without all of its inputs, a new net with no driver or no
@@ -117,21 +125,20 @@ Spare assignment
 ----------------
 
 A spare is unused while every input is on a tie net and every output is
-open. The new flops take their spares first, because the clock fixes
-them. The gates then follow in the order of their inputs, so that every
-new net that a gate reads already has its driver placed. Each gate takes
-the unused spare of its kind that gives the smallest sum of half
-perimeters over the nets it joins, counting the pins placed so far, the
-rewired pins and every pin of the 2.0 nets it names. A second pass moves
-each gate in turn to a better spare while any move shortens its nets, up
-to ten passes.
+open. The new flops take their spares first, because the clock fixes them.
+The gates then follow in the order of their inputs, so that every new net
+that a gate reads already has its driver placed. Each gate takes the unused
+spare of its kind that gives the smallest sum of half perimeters over the
+nets it joins, counting the pins placed so far, the rewired pins and every
+pin of the existing nets it names. A second pass moves each gate in turn to
+a better spare while any move shortens its nets, up to ten passes.
 
 A spare is in reach only where every net that the gate joins has a placed
 pin within 250 um of the spare's pin (``metal_spare_reach`` in
-``flow/eco_metal_settings.tcl``). With the groups 150 um apart a cell has
-several groups in reach. When every spare of the kind is taken or out of
-reach the stage stops and names the gate, the kind, the count left and the
-nearest one, as on the small case::
+``flow/eco_metal_settings.tcl``). With the groups about 150 um apart (148.32
+x 143.64 um on 4.0) a cell has several groups in reach. When every spare of
+the kind is taken or out of reach the stage stops and names the gate, the
+kind, the count left and the nearest one, as on the small case::
 
     eco_metal: FAIL gate g3 (sg13g2_nand2_1) finds no unused spare of its kind within 250 um
     of every net it joins; 2 sg13g2_nand2_1 are unused, the nearest 286.0 um from its connections
@@ -149,12 +156,12 @@ finds is ungated. A candidate leaf is a net of a clock buffer that feeds
 sinks alone, clocks at least one port register and has fewer than eight
 sinks, so that the fan-out limit of eight holds with the new flop on it.
 
-For each candidate the unused spare flop nearest its buffer's output pin
-is taken, and a pair farther apart than 60 um is dropped
-(``metal_clock_reach``). Of the pairs left, the stage takes the one with
-the least clock wire plus distance from the spare to the median of the
-drivers of the 2.0 nets that the flop's logic reads. It stops when no pair
-is left.
+For each candidate the unused spare flop nearest its buffer's output pin is
+taken, and a pair farther apart than 60 um is dropped
+(``metal_clock_reach``). Of the pairs left, the stage takes the one with the
+least clock wire plus distance from the spare to the median of the drivers
+of the existing nets that the flop's logic reads. It stops when no pair is
+left.
 
 The flop's other pins are chosen by the stage:
 
@@ -204,10 +211,10 @@ its inputs went to two tie-high nets of the read data registers.
 Results
 -------
 
-After the connections the stage checks that every cell has its 2.0
-master, place and orientation, that no changed net has gone over eight
-loads, that every new net has one driver and a load, and that every freed
-cell drives nothing. Each changed net then loses its wires
+After the connections the stage checks that every cell keeps the master,
+place and orientation of the released layout, that no changed net has gone
+over eight loads, that every new net has one driver and a load, and that
+every freed cell drives nothing. Each changed net then loses its wires
 (``odb::dbWire_destroy``).
 
 .. list-table::
@@ -234,9 +241,9 @@ cell drives nothing. Each changed net then loses its wires
      - the connections that the stage made, and the facts of the layout
        that the assignment read
 
-The log also gives the leaf's clock arrival on the 2.0 parasitics against
-the port registers' mean, and the slews on the changed nets by the
-placement estimate.
+The log also gives the leaf's clock arrival on the released layout's
+parasitics against the port registers' mean, and the slews on the changed
+nets by the placement estimate.
 
 Checks
 ------
@@ -270,32 +277,43 @@ the final DEF equals the build's, section by section and net by net.
 gate, a used spare, a changed net, changed wiring and a moved cell, on the
 small DEFs of ``tests/cases/metal``.
 
-It ran at four threads on a build of the 3.0 sources that was timed against
-``func`` (7.8125 ns), because the head's build at 144 MHz stopped in the
-sizing stage at -0.345 ns of setup slack. Its final DEF has the SHA-256
+The release run of commit 9b0b85c ran it on the 4.0 layout as a release
+check, from the final DEF with SHA-256 9c451053... Before that it ran at
+four threads on a build of the 3.0 sources that was timed against ``func``
+(7.8125 ns), because the head's build at 144 MHz then stopped in the sizing
+stage at -0.345 ns of setup slack. That final DEF has the SHA-256
 ccc25801...
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - result
+     - 4.0 release run
+     - 3.0 sources at ``func``
    * - mapping
+     - 0 endpoints, an empty patch, 27 s
      - 0 endpoints changed, 9,692 pairs proved equal, an empty patch, 29 s
    * - 2_patch
+     - 1,606 spare cells, all unused; 2,986 tie nets and 16 chains read;
+       0 nets changed, no cell added, removed, moved or resized
      - 1,694 spare cells, all unused; 3,056 tie nets and 16 chains read;
        0 nets changed, no cell added, removed, moved or resized
    * - 3_route
+     - nothing routed; 0 router violations, 0 nets over the antenna rule
      - nothing routed; 0 router violations, 0 unrouted nets, 0 nets over
        the antenna rule; 0 nets differ from the build
-   * - 4_final and the check
+   * - 4_final
+     - ``4_final.def`` and ``2_patch.def`` equal the build's
+       ``7_final.def`` byte for byte
      - ``PASS metal unchanged``; ``4_final.def`` and ``2_patch.def`` equal
        ``build/pnr/main/7_final.def`` byte for byte
 
-The whole target took 59 s, and 10 s when called again with nothing
-changed. Without ``METAL_RUN=unchanged`` that build, made before the
-release, stopped at the start check, since
-``flow/release_3.0_final_def.sha256`` was not yet written.
+The 4.0 figures are read from the logs and files that the target left in
+that build, and we compared the DEFs with ``cmp``. On the 3.0 sources the
+whole target took 59 s, and 10 s when called again with nothing changed.
+Without ``METAL_RUN=unchanged`` that build, made before the release,
+stopped at the start check, since ``flow/release_3.0_final_def.sha256`` was
+not yet written.
 
 Runs
 ----

@@ -202,19 +202,20 @@ free span or on two pins of a side closer than two tracks.
 
 The core clock enters through the channel in the middle of the south row, so
 that its source lies near the middle of the die's width. The supply pins are
-the TopMetal1 straps of the grid below (31 of ``VDD`` and 32 of ``VSS``,
-4 um wide and 1584.7 um long). ``flow/edge_release_4.0.txt``, written by
-``scripts/check_edge.py`` from the 4.0 layout (``make edge-summary``), is the
-pin summary of release 4.0. ``make edge-check`` and the abstract check
-compare the routed block and its abstract with it, and ``make edge-check``
-also fails on a signal pin in front of a macro or two pins closer than two
-tracks (``tests/cases/floorplan/edge_pin_front.def``).
+the TopMetal1 straps of the grid below (31 of ``VDD`` and 32 of ``VSS``, 4
+um wide and 1584.3 to 1584.7 um long). ``flow/edge_release_4.0.txt``,
+written by ``scripts/check_edge.py`` from the 4.0 layout (``make
+edge-summary``), is the pin summary of release 4.0. ``make edge-check`` and
+the abstract check compare the routed block and its abstract with it, and
+``make edge-check`` also fails on a signal pin in front of a macro or two
+pins closer than two tracks (``tests/cases/floorplan/edge_pin_front.def``).
 
 Spare cells
 -----------
 
-Release 2.0 carries groups of spare cells for metal-only fixes. Each group
-holds eleven cells in two rows, which take 21.6 x 7.56 um.
+Since release 2.0 the block carries groups of spare cells for metal-only
+fixes. Each group holds eleven cells in two rows, which take 21.6 x
+7.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -230,24 +231,51 @@ holds eleven cells in two rows, which take 21.6 x 7.56 um.
        ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``
      - 19.2 um
 
-The groups stand on a grid of 312 sites by 40 rows (149.76 x 151.2 um). Its
-points lie half a pitch in from the core's lower left corner, so the core
-holds 17 columns and 11 rows of them. A cell halfway between four groups is
-then 74.9 - 10.8 = 64.1 um from the nearest group in x and 75.6 - 3.8 =
-71.8 um in y, 96.2 um in all, which keeps every cell within the 100 um that
-the architecture asks for.
+The groups stand on a grid of 309 sites by 38 rows (148.32 x 143.64 um).
+Its points lie half a pitch in from the core's lower left corner, so the
+4.0 core holds 16 columns and 11 rows of them, with about half a pitch left
+to each edge. A cell halfway between four groups is then 74.2 - 10.8 =
+63.4 um from the nearest group in x and 71.8 - 3.8 = 68.0 um in y, 93.0 um
+in all. Release 4.0 must keep every cell as close to a group as 3.0 did,
+and ``make spare-check`` holds the farthest cell to 96.84 um, the figure of
+3.0's final DEF. Releases 2.0 to 3.0 used a pitch of 312 sites by 40 rows
+(149.76 x 151.2 um), 17 by 11 points on their core. On the 4.0 core that
+pitch left the top 147 um without a group and a cell 155 um from one.
 
 A grid point whose group would lie in a halo or off the rows moves to the
-nearest free place along its row or column, by at most 75 um, half a pitch.
-Of the 187 points, 124 lie on free rows, 30 move out of a halo (mostly the
-rows just inside the band's edges, and around the residual memory), and 33
-under the macro rows have no free place within reach and are left out. That
-gives 154 groups and 1,694 cells, 23,700 um2 or 0.57% of the core. The plan's
-estimate of about 120 groups counted only the free points. Dropping the 30
-blocked ones left cells at the halo edges up to about 160 um from a group in
-a model of the grid over the free rows, so they are moved rather than
-dropped. On the placed layout of the run record Spare cells and shared tie
-cells, release 2.0, the farthest cell is 98.9 um from a group.
+nearest free place along its row or column, by at most 75 um
+(``spare_shift_limit``), about half a pitch. Points with no free place
+within reach are left out. On the release run of commit 9b0b85c the
+floorplan stage placed the groups as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid points
+     - 4.0 (16 x 11)
+     - 2.0 to 3.0 (17 x 11)
+   * - on free rows
+     - 117
+     - 124
+   * - moved out of a halo
+     - 29
+     - 30
+   * - left out
+     - 30 (28 under the macro rows, 2 at the residual memory)
+     - 33
+   * - groups, cells
+     - 146, 1,606
+     - 154, 1,694
+   * - cell area, share of the core
+     - 22,500 um2, 0.60%
+     - 23,700 um2, 0.57%
+
+The 2.0 plan estimated about 120 groups from the free points alone. Dropping
+the blocked ones left cells at the halo edges up to about 160 um from a
+group in a model of the 2.0 grid, so they are moved rather than dropped.
+On the DEFs of the release run of commit 9b0b85c, ``scripts/check_spares.py``
+reads the farthest cell 94.04 um from a group after placement and 94.36 um
+(``input1``) on the final layout.
 
 The floorplan script places the groups as its last step and fixes them, so
 the scan swap, the power grid and every placement step after it find them in
@@ -263,8 +291,8 @@ no spare flop stands on a chain.
 by master, each cell's tied pins (in ``4_3_place_detail_spares.txt`` beside
 the DEF) and the distance from the farthest cell to its nearest group. It
 fails on a group that is incomplete, spread out or off its grid point while
-that point is free, on a loose spare pin, on a cell more than 100 um from
-every group, and on a tie net over the limits below.
+that point is free, on a loose spare pin, on a cell more than 96.84 um
+from every group, and on a tie net over the limits below.
 ``tests/cases/floorplan/spare_groups_bad.def`` and ``spare_loose_pin.def``
 show it failing, and ``make picture`` marks the groups in blue on the
 picture of the placed block.
@@ -328,6 +356,19 @@ workload's activity, ``make supply-drop`` read at most 0.684 mV on VDD and
 1.293 mV on VSS (fast corner). The integration notes give these figures in
 their section Supply, beside those of ``make flow-drop``, which sets the
 kit's resistances in the flow's own database.
+
+Release 4.0 keeps the grid of 3.0 on the smaller core, with 31 ``VDD`` and
+32 ``VSS`` straps on TopMetal1 where 3.0 had 33 of each, so the denser band
+draws more current through each strap. The strap pitch is therefore checked
+before routing. ``make flow-drop-placed`` runs the flow's drop analysis on
+the tree stage's database, timed on the placement estimate, with the
+activity of the last release's power check. The names of that activity miss
+the new layout's buffers, so the run takes 90% of the pins annotated in
+place of 95%, and the timer's default on the rest only raises the drop. On
+the 4.0 trial it read 0.049% of the supply on ``VDD`` and 0.050% on
+``VSS``, and the straps stay at 75.6 um. On the routed layout of the
+release run of commit 9b0b85c, ``make supply-drop`` read at most 0.598 mV
+on ``VDD`` and 0.644 mV on ``VSS`` (fast corner, 0.049% at most).
 
 Clock tree
 ----------
@@ -427,60 +468,69 @@ within 5 ps of the mean over all registers at each corner, and sign-off's
 clock skew fell from 0.241 to 0.214 ns at slow (run record Clock tree for
 144 MHz, section Figures).
 
-The builder also put the root buffers 343 um from the ``clk`` pin and 634
-um from the ``hk_clk`` pin; each is moved to within 60 um of its pin after
-the tree is built. The timing views lump the pin's net into one pin
-capacitance, and the move brought them from 15.6 to 12.1 ps of the routed
-block. The rest was one slow edge: ``trk_ready``'s last ``buf_2`` drove
-0.19 pF with a 0.60 ns edge at slow, and with an ideal clock edge its view
-was 4.9 ps later than the block, against 1.4 ps with a ``buf_8`` there. The
-sizing stage now sizes up drivers in the outputs' cones until no edge at
-their loads is slower than 0.3 ns at slow (60 drivers on the routed
-layout), and every port group of the views is within 7.5 ps of the block.
+Release 4.0 builds the tree with the same rules on its new placement. On
+the release run of commit 9b0b85c the port registers' mean lies 21 ps
+after the mean over all registers at slow and 15 ps after it at typical and
+fast (views' ``cherbourg_vo_clocks.txt``). Sign-off read 0.188 ns of clock
+skew at slow against the goal of 0.25 ns, and ``make clock-reports`` finds
+no setup path among the 100 worst at slow that loses more than 0.042 ns to
+skew not built on purpose.
+
+The builder also put the root buffers 343 um from the ``clk`` pin and 634 um
+from the ``hk_clk`` pin (321 and 766 um on the 4.0 release run), so each is
+moved to within 60 um of its pin after the tree is built. The timing views
+lump the pin's net into one pin capacitance, and the move brought them from
+15.6 to 12.1 ps of the routed block. The rest was one slow edge:
+``trk_ready``'s last ``buf_2`` drove 0.19 pF with a 0.60 ns edge at slow,
+and with an ideal clock edge its view was 4.9 ps later than the block,
+against 1.4 ps with a ``buf_8`` there. The sizing stage now sizes up drivers
+in the outputs' cones until no edge at their loads is slower than 0.3 ns at
+slow (60 drivers on the routed layout), and every port group of the views is
+within 7.5 ps of the block.
 
 Each SRAM's read data goes straight into its capture registers, which sit
 below a capture gate. At 144 MHz a read misses by about 0.34 ns at slow
-before any wire, since the period less the setup uncertainty leaves
-6.736 ns for 6.78 ns of clock-to-output with the derate and about 0.30 ns
-of setup. Each macro's
-clock pin is therefore built ahead of its capture registers on purpose. The
-tree script sets a clock latency of -``macro_clock_lead`` (0.7 ns) on every
-SRAM clock pin before the tree is built, the builder builds that latency as
-skew and then drops it, and the script reports each macro's lead over the
-mean arrival of its capture registers and stops below
+before any wire, since the period less the setup uncertainty leaves 6.736 ns
+for 6.78 ns of clock-to-output with the derate and about 0.30 ns of setup.
+Each macro's clock pin is therefore built ahead of its capture registers on
+purpose. The tree script sets a clock latency of -``macro_clock_lead`` (0.7
+ns) on every SRAM clock pin before the tree is built, the builder builds
+that latency as skew and then drops it, and the script reports each macro's
+lead over the mean arrival of its capture registers and stops below
 ``macro_clock_lead_min`` (0.45 ns). The macro's inputs give that time up.
 Their address and data pins have negative setup at slow, so the input
 registers stay beside the macro, and on the routed 3.0 layout every macro
-input still had 0.687 ns or more of setup slack at slow. At the tree stage a
-lead of 0.6 ns left the reads 0.04 to 0.12 ns of slack, and 0.8 ns made the
-whole tree 0.2 ns later, because the macros, at the die's edges, were
-clocked no earlier than 1.5 ns at slow.
+input still had 0.687 ns or more of setup slack at slow. On the routed 4.0
+layout of the release run the leads are 0.656 to 0.764 ns at slow. At the
+tree stage a lead of 0.6 ns left the reads 0.04 to 0.12 ns of slack, and 0.8
+ns made the whole tree 0.2 ns later, because the macros, at the die's edges,
+were clocked no earlier than 1.5 ns at slow.
 
-Three multipliers get a capture delay on purpose. After the tree is built,
-the tree script moves the clock pins of the first-stage registers
-(``partial``) of the refinement's row multipliers ``u_mult_x`` and
-``u_mult_y`` and of the triangulation's ``u_z_mult``, as
-``late_clock_registers`` in ``flow/settings.tcl`` lists them, behind one
-``sg13g2_buf_8`` on each leaf net that holds them. On the routed block
-their capture is then about 0.1 ns later at slow. The lane's output valid
-flag (``live[OUTPUT]`` of the lane) selects the row multipliers' operands.
-The builder hangs it alone at the end of two padding buffers of the lane's
-branch, among its loads, and without the delay it was clocked 0.12 to
-0.15 ns after the row multipliers' registers at slow. The z multiplier
-takes the working registers' pose from registers up to 0.13 ns later than
-its own. A clock latency set on the flag or on the multipliers before the
-tree is built changes the builder's whole tree (in trials the registers came
-0.04 ns later, or the memory leads moved by up to 0.05 ns), so the delay is
-added once the tree stands. The paths out of these
-registers keep 0.43 ns of setup slack or more, and the run record "Hold
-buffers and capture delay" gives the figures.
+Release 3.0 delayed the capture of three multipliers on purpose. After the
+tree was built, the tree script moved the clock pins of the first-stage
+registers (``partial``) of the refinement's row multipliers ``u_mult_x`` and
+``u_mult_y`` and of the triangulation's ``u_z_mult`` behind one
+``sg13g2_buf_8`` on each leaf net, about 0.1 ns later at slow, because the
+lane's output valid flag and the working registers' pose launched into them
+late (run record "Hold buffers and capture delay"). On the 4.0 tree these
+registers became the latest sinks and set sign-off's clock skew at 0.291 ns
+against the goal of 0.25 ns, so release 4.0 leaves the delay out. On the
+4.0 trial without it, the registers spread 0.188 ns at slow, no setup path
+among the 100 worst loses more than 0.042 ns to skew, the flow reads
++0.059 ns of setup in ``func_144`` and the hold buffers fall from 1,867 to
+1,680. The release run of commit 9b0b85c gives the same figures.
 
 The SRAMs need more hold margin at their inputs than the registers do, so
 the flow adds 0.1 ns of hold uncertainty at their clock pins before it
-repairs hold at the fast corner. Hold is repaired to 0.06 ns everywhere
-else. The routed stages read hold as sign-off does, so that margin is only
-room for an ECO, and on the routed block the repair pads the ends that meet
-it narrowly to 0.03 to 0.045 ns past it anyway.
+repairs hold at the fast corner. Hold is repaired to 0.045 ns everywhere
+else (``hold_margin``). The routed stages read hold as sign-off does, so
+that margin is only room for an ECO, and on the routed block the repair
+pads the ends that meet it narrowly to 0.03 to 0.045 ns past it anyway. On
+the 4.0 outline the tree's branches spread further than on 3.0's. In
+trials 3.0's margin of 0.06 ns took 2,326 hold buffers against the goal of
+2,282, a margin of 0.045 ns took 1,867 with the capture delay still in, and
+0.03 ns took 1,133. The release run of commit 9b0b85c ended with 1,680 hold
+buffers, and sign-off read +0.104 ns of hold slack at fast.
 
 Sizing after route
 ------------------
@@ -539,6 +589,51 @@ Sign-off read 130 ps less setup slack than the flow before sizing, and
 The gain is small because most cells are already the smallest of their
 kind.
 
+On the 4.0 outline the routed solver paths in the dense east end lost 0.3 to
+0.4 ns that global route had not shown, and the sizing stage could not win
+it back (-0.181 and -0.021 ns at its floor). On one trial a ``nand4_1`` and
+a ``nor2_2`` on 48 and 58 fF of routed wire took 1.45 ns of a solver path
+that global route had put at +0.05 ns. Two changes close that gap in 4.0:
+
+- The routed repair (``flow/eco.tcl``) repairs setup first, on sign-off's
+  extraction, to 0.04 ns (the sizing floor plus 0.02 ns), and only then adds
+  the hold buffers, so that they go onto the repaired paths and sizing needs
+  no second round.
+- The layout tool's wire estimates before routing foretell the extraction
+  from the kit's rules file, the one that sign-off's extractor reads, in
+  place of the platform's per-layer values. The tool's hook file in
+  ``tools/`` defines ``flow_wire_model``, which ``flow/common.tcl`` calls
+  after every read of the platform's values. On a solver net the per-layer
+  values had read 0.029 pF where sign-off's extraction read 0.048 pF. With
+  the rules, a trial read -0.041 ns of setup at global route and +0.013 ns
+  after routing, where the per-layer values had read +0.05 ns and -0.31 to
+  -0.42 ns.
+
+The table gives the release run of commit 9b0b85c, timed in ``func_144``
+on sign-off's extraction by the flow's own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed repair (``6_3_eco``)
+     - after sizing (``6_4_size``)
+   * - setup slack at slow
+     - +0.049 ns
+     - +0.059 ns
+   * - hold slack at fast
+     - +0.094 ns
+     - +0.104 ns
+   * - cells changed
+     - 998 new, moved or resized, with 978 hold buffers inserted
+     - 993 resized, 142 added, in one round
+   * - hold buffers in the block
+     - 1,556
+     - 1,680
+   * - utilization
+     - 78.3%
+     - 78.3%
+
 Extraction after route
 ----------------------
 
@@ -583,8 +678,9 @@ south to north. No chain ends on a synchronizer's first stage. Every clock
 gate's test enable is tied to ``scan_en``, which the repair then drives
 through a tree of buffers with a fanout of 8 at most. On the layout of the
 run record Layout of the one-lane netlist, chain 15 held 57 flops, the core
-chains 1,092 or 1,093, and the ``scan_en`` tree 2,818 buffers. The 154 spare
-flops are left out of the swap and the stitch, since their clock comes from
+chains 1,092 or 1,093, and the ``scan_en`` tree 2,818 buffers. On the 4.0
+release run the core chains hold 1,096 flops each. The spare flops (146 on
+4.0) are left out of the swap and the stitch, since their clock comes from
 a tie cell, and the floorplan and scan checks hold them to their tied pins
 instead.
 
@@ -627,7 +723,11 @@ a metal-only fix that takes a spare never rewires a net of the working logic.
 Every tie net is marked dont_touch, so that no repair buffers or merges it.
 After the setup repair and legalization the script measures every tie net
 again and clusters anew the loads of any net over a limit, up to three
-times.
+times. Distances are measured from the tie cell's own pin, as the spare
+check reads the DEF. Measured from the cell's centre, one net of a 4.0
+trial read 79.6 um in the flow and 80.1 um in the check.
+
+On the first 2.0 layout the shared ties stood as follows.
 
 .. list-table::
    :header-rows: 1
@@ -659,16 +759,22 @@ times.
 
 These 3,049 tie cells replace 19,391 that one for each pin would take, and
 16,146 on the layout of the same netlist with the 1.0 rule. On the placed
-block, as ``make spare-check`` reads it, every tie net meets the limits. A
-tie has at most 8 loads, the farthest load is 34.8 um from its tie (an SRAM
-pin 49.4 um), and the longest net is 70.8 um. The router's wire is longer
-than the half perimeter. The longest routed tie net has 132 um of wire with
-its antenna diodes, the longest without diodes 118 um, and 918 of the 3,049
-tie nets have more than 80 um. The
-diodes that the routing stage puts beside each SRAM input join the SRAMs'
-tie nets, and ``make spare-check`` leaves them out of the loads. The run
-record Spare cells and shared tie cells, release 2.0 compares the layout
-with the one that had a tie for each pin.
+2.0 block, as ``make spare-check`` reads it, every tie net meets the limits.
+A tie has at most 8 loads, the farthest load is 34.8 um from its tie (an
+SRAM pin 49.4 um), and the longest net is 70.8 um. The router's wire is
+longer than the half perimeter. The longest routed tie net has 132 um of
+wire with its antenna diodes, the longest without diodes 118 um, and 918 of
+the 3,049 tie nets have more than 80 um. The diodes that the routing stage
+puts beside each SRAM input join the SRAMs' tie nets, and ``make
+spare-check`` leaves them out of the loads. The run record Spare cells and
+shared tie cells, release 2.0 compares the layout with the one that had a
+tie for each pin.
+
+On the release run of commit 9b0b85c, detailed placement replaced 15,733
+tie cells on 19,235 constant pins by 2,972 shared ones, and 2,983 stood
+after the measure that follows the setup repair. ``scripts/check_spares.py``
+reads the placed 4.0 block with at most 8 loads a tie, the farthest load
+38.5 um from its tie (an SRAM pin 56.1 um) and the longest net 78.1 um.
 
 The routed repair and the sizing stage still move and resize loads of tie
 nets after the ties were shared. On 2.0 this left one net over the rule in
@@ -686,36 +792,40 @@ over a limit, or when the split leaves more nets over the antenna rule than
 there were before it. ``make spare-check-final`` holds the final DEF to the
 rule, as a release check.
 
-On a build of the 3.0 sources timed against ``func`` (7.8125 ns), at four
-threads, one net was over a limit after sizing:
+On the release run of commit 9b0b85c, five nets were over a limit after
+sizing. The table gives ``scripts/check_spares.py`` on that run's DEFs.
 
 .. list-table::
    :header-rows: 1
 
-   * - final tie figures, ``check_spares.py``
+   * - tie figures
      - after sizing (``6_4_size``)
      - final DEF
    * - tie cells
-     - 3,055
-     - 3,056
+     - 2,983
+     - 2,986
    * - most loads on a tie
      - 8
      - 8
    * - farthest load, logic (SRAM pins)
-     - 35.8 um (58.4 um)
-     - 35.8 um (58.4 um)
+     - 46.6 um (61.4 um)
+     - 39.2 um (61.4 um)
    * - longest net by half perimeter
-     - 85.6 um (``tie_high_1852_net``)
-     - 74.5 um
+     - 83.9 um (``tie_low_2955_net``)
+     - 76.8 um
    * - nets over a limit
-     - 1
+     - 5
      - 0
 
-The split replaced the tie cell of that net by two, moved no other cell,
-routed 2 nets again, and left no router violation and no net over the
-antenna rule. The first version of the
-stage counted the diodes as loads and found 28 SRAM tie nets over a limit,
-with up to 16 loads and a diode 71.4 um from its tie.
+The split left three more tie cells, with 10 cells new, moved or resized,
+routed 14 nets again, and left no router violation and no net over the
+antenna rule. On the final DEF the longest routed tie net has 141.6 um of
+wire with its diode branches, and 799 of the 2,986 tie nets have more than
+80 um. On a build of the 3.0 sources timed against ``func`` (7.8125 ns), one
+net was over a limit after sizing (``tie_high_1852_net``, 85.6 um), and the
+split replaced its tie cell by two and routed 2 nets again. The first
+version of the stage counted the diodes as loads and found 28 SRAM tie nets
+over a limit, with up to 16 loads and a diode 71.4 um from its tie.
 
 To exercise the split on SRAM tie nets, the stage also ran by hand on the
 same sizing result with a copy of the flow's settings in which the length

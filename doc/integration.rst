@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Cherbourg-VO goes into the processor top as one hard block of
+Cherbourg-VO goes into the processor top as one hard block. From release
+4.0 it is 2396.16 x 1606.50 um, and releases 1.0 to 3.0 were
 2523.36 x 1693.44 um. Its signal pins sit on the die edge on Metal2 and
 Metal3, its supply pins are the TopMetal1 straps of its own grid, and
 TopMetal2 above it is left to the chip. The top gets the routed GDS, an
@@ -11,26 +12,55 @@ script. This note says what the top needs from each of them and what it must
 give the block in return. The ports and their protocols are in the interface
 specification.
 
-Unless a section says otherwise, the figures here were taken on the layout
-of release 1.0, whose design inputs are those of commit 2c535a3 (routed DEF
+The outline, pins, supply straps, spare cells and clock arrival given here
+are those of release 4.0. They come from the 4.0 pin summary
+(``flow/edge_release_4.0.txt``) and from the release run of commit 9b0b85c
+(routed DEF SHA-256 9c451053...), whose ``make signoff`` ran the release
+checks and wrote the views. Most other figures were taken on the layout of
+release 1.0, whose design inputs are those of commit 2c535a3 (routed DEF
 SHA-256 572ef846...). The whole sign-off of that commit from a clean
 checkout (``make signoff`` with ``--record``) built this layout and passed.
-The views and their checks come from ``make views``, ``make abstract-check``
+Its views and their checks come from ``make views``, ``make abstract-check``
 and ``make clock-paths`` on the same layout, whose routed DEF is byte for
-byte the one that sign-off read. Each section names the run behind its
-figures.
+byte the one that sign-off read. Such figures show what kind of result the
+views give and are not 4.0's own values. Each section names the run behind
+its figures.
 
 Release 1.1 added the residual window to the register port as a functional
 ECO on that routed database, and kept the ports, pins, outline and the place
 of every unchanged cell of 1.0. The run record Release 1.1: the residual
 window as a functional ECO gives the figures that the ECO moved. From
-release 2.0 the window is in the sources. Release 2.0 is a new base layer
-that keeps the edge of release 1.1 (the architecture, section Release 2.0),
-so that the processor top can take its views in place of 1.1's. The outline,
-pins and supply pins below are therefore those that every 2.0 layout must
-keep, and ``make edge-check`` holds each layout to them. Its views come from
-``make views`` on its own layout, as those of 1.0 do. Its tie cells, spare
-cells and clock arrivals are given in their sections.
+release 2.0 the window is in the sources. Releases 2.0 to 3.0 are new base
+layers that keep the outline and edge of release 1.1 (the architecture,
+sections Release 2.0 and Release 3.0). Release 4.0 is an area derivative of
+3.0 on a smaller outline, with the RTL, function, schedule, ports and modes
+of 3.0 (the architecture, section Release 4.0). It fits a slot of at most
+3.85 mm2 in the 144 MHz processor's floorplan. Each release's views come
+from ``make views`` on its own layout, as those of 1.0 do.
+
+Taking release 4.0 in place of 3.0
+----------------------------------
+
+A top that took 3.0 changes the following when it takes 4.0.
+
+* The footprint shrinks from 2523.36 x 1693.44 um (4,273,159 um2) to
+  2396.16 x 1606.50 um (3,849,431 um2), so the block needs a new slot of at
+  most 3.85 mm2.
+* Every signal pin keeps its side, order, layer and shape, but every pin
+  moves along its edge (section Outline and pins). The top's pin
+  assignment and the routes to the block are done again.
+* The supply straps move too, and there are 31 of ``VDD`` and 32 of
+  ``VSS`` on the same 75.6 um pitch, against 33 of each (section Supply).
+  The chip's grid must join every strap at its new place.
+* The mean ``clk`` arrival at the port registers differs from 3.0's, so
+  the top's clock branch to the block is re-timed by the difference at each
+  corner (section Clocks).
+* Every view is replaced by the 4.0 view of the same name.
+* Scan patterns are made again from the 4.0 netlist, because the chains
+  are stitched by location. Their lengths are those of 3.0 (section Scan).
+
+The ports, protocols, modes, port budgets, resets, scan protocol and memory
+set-up are those of 3.0, so nothing else changes at the top.
 
 Views
 -----
@@ -101,15 +131,17 @@ tree derives in its section Tie cells. On the first 2.0 layout (run record
 Spare cells and shared tie cells, release 2.0) 3,049 tie cells (2,345
 tie-high, 704 tie-low) take the place of 16,146, and the routed block
 stands at 71.8% against 73.5% for the same netlist with one tie a pin and
-no spare cells.
+no spare cells. The final DEF of the 4.0 release run holds 2,986 tie
+cells.
 The top sees no difference at the pins, since no tie net reaches a port.
 
 Spare cells
 -----------
 
-Release 2.0 holds 154 groups of spare cells for metal-only fixes, 1,694
-cells in all, on a grid of about 150 um over the standard-cell rows, so that
-every cell of the block has a group within 100 um. They are in the routed
+Release 4.0 holds 146 groups of spare cells for metal-only fixes, 1,606
+cells in all, on a grid of 148.32 x 143.64 um over the standard-cell rows,
+so that every cell of the block has a group within 96.84 um (2.0 to 3.0 had
+154 groups of the same cells on their larger core). They are in the routed
 netlist and the GDS like any other cell, but they drive nothing, and the top
 never connects to them. Each group holds these cells.
 
@@ -165,11 +197,12 @@ spare-check``.
 Outline and pins
 ----------------
 
-The die is 2523.36 x 1693.44 um with the origin at its lower left corner.
+The die is 2396.16 x 1606.50 um with the origin at its lower left corner.
 Every signal pin is a 0.2 x 0.72 um rectangle that touches the die edge. The
-spans below are read from the abstract of the layout of commit 2c535a3. A
-span of a group runs from the outer edge of its first pin to that of its
-last, and a single pin is given by its centre.
+spans below are read from the 4.0 pin summary, ``flow/edge_release_4.0.txt``,
+which ``make edge-check`` and ``make abstract-check`` hold the routed block
+and its abstract to. A span of a group runs from the outer edge of its first
+pin to that of its last, and a single pin is given by its centre.
 
 .. list-table::
    :header-rows: 1
@@ -183,42 +216,46 @@ last, and a single pin is given by its centre.
      - 139
      - west
      - Metal3
-     - y 243.08 to 1448.68 um
+     - y 243.08 to 1361.74 um
    * - ``odo_*``
      - 67
      - east
      - Metal3
-     - y 1037.72 to 1237.00 um
+     - y 950.78 to 1150.06 um
    * - ``res_*``
      - 35
      - east
      - Metal3
-     - y 1049.48 to 1410.88 um
+     - y 962.54 to 1323.94 um
    * - ``reg_*``
      - 83
      - north
      - Metal2
-     - x 2293.82 to 2396.74 um
+     - x 2166.62 to 2269.54 um
    * - ``hk_clk``, ``hk_rst_n``
      - 2
      - north
      - Metal2
-     - x 2355.36 and 2354.40 um
+     - x 2228.16 and 2227.20 um
    * - ``scan_*``
      - 34
      - south
      - Metal2
-     - x 2293.82 to 2512.90 um
+     - x 2166.62 to 2385.70 um
    * - ``rst_n``
      - 1
      - south
      - Metal2
-     - x 2348.64 um
+     - x 2221.44 um
    * - ``clk``
      - 1
      - south
      - Metal2
-     - x 1380.00 um, in the channel between two SRAMs
+     - x 1290.24 um, in the channel between two SRAMs
+
+Pins of one side on one layer are at least two tracks apart, and no signal
+pin stands in front of an SRAM. Floorplan, power grid and clock tree
+derives these places in its section Pins.
 
 The obstructions cover Metal1 to TopMetal1 over the whole die, except for a
 margin round each pin of the layer's widest spacing (0.6 um on Metal2 and
@@ -232,10 +269,11 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block's grid,
-4.0 um wide and 1671.2 um long (y 11.12 to 1682.32 um). The three
-easternmost ``VSS`` straps reach 0.41 um further at each end (y 10.71 to
-1682.73 um). The straps alternate every 37.8 um. These positions are read
-from the abstract of the layout of commit 2c535a3.
+4.0 um wide and 1584.26 um long (y 11.12 to 1595.38 um). The three
+easternmost ``VDD`` straps reach 0.41 um further north (to y 1595.79 um),
+and the four easternmost ``VSS`` straps 0.41 um further south (from y
+10.71 um). The straps alternate every 37.8 um. These positions are read from
+the 4.0 pin summary.
 
 .. list-table::
    :header-rows: 1
@@ -245,20 +283,23 @@ from the abstract of the layout of commit 2c535a3.
      - centre of the first and last
      - pitch
    * - ``VDD``
-     - 33
-     - x 66.78 and 2485.98 um
+     - 31
+     - x 66.78 and 2334.78 um
      - 75.6 um
    * - ``VSS``
-     - 33
-     - x 28.98 and 2448.18 um
+     - 32
+     - x 28.98 and 2372.58 um
      - 75.6 um
 
-The chip's grid joins them from above. Its horizontal TopMetal2 straps cross
-all 66 straps, and TopVia2 arrays are placed at each crossing of like nets. In
-the top's OpenROAD grid this is a macro grid over the block with only
-``add_pdn_connect -layers {TopMetal1 TopMetal2}``, since the block already
-has its straps. Every strap must be joined, because the block's rails meet a
-strap of their own net only every 75.6 um.
+The first strap of each net stands where it stood in 1.0 to 3.0, and the
+narrower core holds two fewer ``VDD`` straps and one fewer ``VSS`` strap
+than the 33 of each on 3.0's outline. The chip's grid joins them from above.
+Its horizontal TopMetal2 straps cross all 63 straps, and TopVia2 arrays are
+placed at each crossing of like nets. In the top's OpenROAD grid this is a
+macro grid over the block with only ``add_pdn_connect -layers {TopMetal1
+TopMetal2}``, since the block already has its straps. Every strap must be
+joined, because the block's rails meet a strap of their own net only every
+75.6 um.
 
 Sign-off's drop check holds the supply ideal at every strap, so its figure
 is the block's own share. The chip's grid adds its drop from the pads or
@@ -270,7 +311,8 @@ tree gives in section Power grid.
 OpenROAD's ``analyze_power_grid`` on the routed DEF with the kit's
 resistances, feeds each net at its TopMetal1 pins and takes the activity of
 every pin from sign-off's workload run. At the typical corner it gives
-sign-off's figures to the microvolt.
+sign-off's figures to the microvolt. On the layout of commit 2c535a3 it
+read these figures.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +349,44 @@ the north-east corner of the core (2511, 1652) um, beyond the easternmost
 supply on each rail, which is the worst figure above (0.098% on ``VSS`` at
 the fast corner) rounded up. That leaves 2.9% to the chip's grid, 31.3 mV
 at 1.08 V.
+
+Release 4.0 keeps that budget. The release run of commit 9b0b85c gave these
+figures (``build/drop/drop_*.txt`` of that build, and sign-off's report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - power
+     - worst drop on ``VDD``
+     - worst drop on ``VSS``
+   * - ``make supply-drop``
+     - slow, 1.08 V
+     - 49.4 mW
+     - 0.496 mV (0.046%)
+     - 0.520 mV (0.048%)
+   * - ``make supply-drop``
+     - typ, 1.2 V
+     - 59.5 mW
+     - 0.538 mV (0.045%)
+     - 0.574 mV (0.048%)
+   * - ``make supply-drop``
+     - fast, 1.32 V
+     - 72.9 mW
+     - 0.598 mV (0.045%)
+     - 0.644 mV (0.049%)
+   * - sign-off's drop check
+     - typ, 1.2 V
+     - 59.7 mW
+     - 0.538 mV (0.045%)
+     - 0.574 mV (0.048%)
+
+The worst ``VDD`` drop lies at (1553, 499) um and the worst ``VSS`` drop
+at (681, 571) um. ``make flow-drop`` on the same layout read 0.972 mV
+(0.081%) on ``VDD`` and 0.818 mV (0.068%) on ``VSS`` at the typical corner
+with 50.5 mW, both worst at clock tree buffers. Every figure is within the
+0.1% that the chip's grid budgets for the block.
 
 The flow's own figure comes from ``make flow-drop``, which runs after the
 final stage and ``make check-idle-power``. It opens the final database in
@@ -498,10 +578,11 @@ figure is the clock buffers.
 Clocks
 ------
 
-``clk`` (128 MHz) enters on the south edge and ``hk_clk`` (40 MHz) on the
-north edge. The two are asynchronous. In scan shift both run at 25 MHz. Each
-has a buffered tree inside the block, and the timing views carry its delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+``clk`` (128 MHz, or 144 MHz in the 144 MHz grade) enters on the south edge
+and ``hk_clk`` (40 MHz) on the north edge. The two are asynchronous. In scan
+shift both run at 25 MHz. Each has a buffered tree inside the block, and the
+timing views carry its delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables.
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +770,58 @@ block's outputs about 0.25 ns later at slow. The 144 MHz processor's top is
 balanced to these figures from the start. The ``hk_clk`` arrival is 0.396,
 0.253 and 0.176 ns at the three corners (``make clock-skew``), against the
 register port's 10 ns budget.
+
+Release 4.0 builds its tree on the new floorplan with 3.0's rules, and the
+port registers still hang on it like every other register (Floorplan,
+power grid and clock tree, section Clock tree). Their mean arrival is
+later than 3.0's at every corner. The table
+gives ``arrival_against_3.0.txt`` and ``arrival_against_1.1.txt`` of the
+release run of commit 9b0b85c, which ``make arrival-table`` writes from the
+views' ``cherbourg_vo_clocks.txt`` and the committed references
+(``flow/clock_arrival_release_3.0.txt`` and ``_1.1.txt``). Each figure
+counts from an ideal edge at the pin and is the mean of early and late
+arrival over the 566 port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``, port registers (566)
+     - slow
+     - typ
+     - fast
+   * - release 1.1
+     - 1.651 ns
+     - 1.068 ns
+     - 0.736 ns
+   * - release 3.0
+     - 1.904 ns
+     - 1.219 ns
+     - 0.832 ns
+   * - release 4.0
+     - 2.015 ns
+     - 1.297 ns
+     - 0.890 ns
+   * - 4.0 against 3.0
+     - +111 ps
+     - +78 ps
+     - +58 ps
+   * - 4.0 against 1.1
+     - +364 ps
+     - +229 ps
+     - +154 ps
+
+A top that took 3.0, the 144 MHz processor's or the 128 MHz one after the
+change above, shortens its clock branch to this block by the difference
+against 3.0, about 0.11 ns at slow, 0.08 ns at typical and 0.06 ns at fast.
+As before, we expect that removing the typical figure's worth of delay and
+timing the top again at slow and fast with the 4.0 views is enough, and
+the top's own sign-off shows whether it holds. Left as it is, the top would
+lose about 0.06 ns of hold into the block at fast and see the block's
+outputs about 0.11 ns later at slow. A top still balanced to 1.1 takes the
+differences against 1.1 instead. Over all 16,440 registers the 4.0 mean is
+1.994, 1.282 and 0.875 ns at the three corners, and the ``hk_clk`` mean is
+0.456, 0.314 and 0.233 ns against the register port's 10 ns budget. The
+release run's sign-off read 0.101 ns of port skew on ``clk``.
 
 Port budgets
 ------------
@@ -884,6 +1017,16 @@ slack at slow (8.5 ps on its clock-to-output), followed by 8.2 ps on
 hide the hold side of one port, so the check lists the ports with the
 largest differences after each group table.
 
+On the 4.0 release run of commit 9b0b85c this part of the check failed on
+one port. At the slow corner the view of ``trk_ready`` gives 11.6 ps less
+setup slack than the routed block, with its latest clock-to-output at
+5.2687 against 5.2572 ns, over the 10 ps allowed. The same view gives 5.0 ps
+more hold slack than the block. Every other port is within 7.1 ps at slow
+(``res_data[2]``), 5.6 ps at typical and 4.5 ps at fast, the resets aside.
+These figures come from ``build/views/check/timing`` of that build. Until the
+view is brought back within the tolerance, the top should time
+``trk_ready`` with the netlist and SPEF.
+
 Resets
 ------
 
@@ -949,7 +1092,10 @@ lengths below are those that the flow stitched on the layout of commit
      - 57
 
 That is 16,440 scan flops, all of the registers of release 1.0. The
-longest chain needs 1,093 shift cycles, 43.7 us at 25 MHz. In release 2.0
+longest chain needs 1,093 shift cycles, 43.7 us at 25 MHz. On the 4.0
+release run of commit 9b0b85c the core chains hold 1,096 flops each and
+chain 15 holds 57, as on 3.0, which makes 16,497 scan flops and 1,096 shift
+cycles (43.8 us at 25 MHz). In release 2.0
 every register is on a chain as before, and only the spare flops are left
 off, as Spare cells says. In shift the whole sign-off
 of commit 2c535a3 read +24.510 ns of setup slack at the slow corner and
@@ -1036,6 +1182,15 @@ layout's netlist, each over 5,872 clock edges. ``make check-scan`` shifted
 every chain of the layout's netlist as the stitch report traces it, and
 ``make check-idle-power`` passed with the figures given under Supply,
 against its limit of 15%.
+
+The release run of commit 9b0b85c ran ``make signoff`` on the 4.0 layout.
+Sign-off passed its 29 checks that had something to judge, with setup
+slack of +0.060 ns in ``func_144`` and +0.902 ns in ``func`` at slow, hold
+slack of +0.104 ns at fast, no DRC or router violation, 0.188 ns of clock
+skew and 59.7 mW. The timing part of its ``make abstract-check`` failed on
+``trk_ready``, as Timing views says. We ran ``scripts/check_edge.py`` and
+``scripts/check_spares.py`` on its final DEF, and both passed against the
+4.0 pin summary and the spare and tie rules.
 
 Not checked:
 
