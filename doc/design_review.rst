@@ -423,3 +423,85 @@ the figures; the last column says what has run.
        every mode on the release run, the bounds at 6.944444 ns in
        ``func_144``; the lock check reads N/A in a checkout of 5539f97 with
        no lock beside it; the README's release list
+
+Release 4.0, area derivative on a smaller outline
+-------------------------------------------------
+
+The plan for release 4.0 (the 3.0 block on an outline of at most 3.85 mm2,
+signed off at 128 and 144 MHz) was reviewed by one reviewer, who got the
+requirements and the plan. The release record (Release 4.0: an area
+derivative of 3.0 on a 3.85 mm2 outline) gives the figures; the last column
+says what has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - An outline derived at 69% by the 3.0 rule gives a die of
+       3,866,218 um2, over the 3.85 mm2 goal, and the floorplan check
+       fails any utilization but 0.62.
+     - high
+     - The core is the largest 3:2 core in whole sites and rows whose die
+       stays within the goal (4,950 sites by 419 rows, die
+       3,849,431 um2), frozen in the settings; the floorplan check takes
+       the locked die goal in place of the 62% start and keeps its 80%
+       ceiling.
+     - ``make floorplan-check`` on the release layout (die 3,849,431 um2,
+       utilization within 80%); ``tests/cases/floorplan/die_over_goal.def``
+       fails it at 3,850,973 um2; sign-off's goal on ``die_area_um2`` met
+       on the release run
+   * - R20
+     - Pins placed as a fraction of their edge land in front of the point
+       macros, ``clk`` leaves its channel, and pairs end one track apart.
+     - high
+     - Pin places come from 4.0's macro places (west and east groups on
+       the band's free span, north and south groups east of the point
+       macros' halos, ``clk`` at the east side of its channel), every
+       pair at least two tracks apart.
+     - ``make edge-check`` on the release layout against
+       ``flow/edge_release_4.0.txt`` (no pin in front of a macro, nearest
+       pairs 0.84 and 0.96 um); ``tests/cases/floorplan/edge_pin_front.def``
+       fails it on a pin in front of the residual memory
+   * - R21
+     - Global route has never ended without overflow on a full-size
+       layout, and meeting that by changing the layer adjustments gives
+       away the detailed router's reserve.
+     - medium
+     - Routability is judged by the detailed router; overflow by layer
+       with 3.0's adjustments is reported beside 3.0's; a change to the
+       adjustments needs its reason.
+     - the density trial through detailed routing and the release layout:
+       no router violation after route, the ECO stage, sizing and the tie
+       stage; overflow by layer beside 3.0's (``make congestion``, 283
+       edges on 3.0, 53 on the trial, 126 on the release); congestion maps
+       in runs/; the adjustments unchanged
+   * - R22
+     - The supply pins cannot keep 3.0's edge, and the abstract check
+       compares with 1.1's pin summary, which no 4.0 outline can pass.
+     - medium
+     - The edge rule covers the 362 signal ports; the supply pins are the
+       new grid's TopMetal1 straps; the edge and abstract checks compare
+       against one 4.0 pin summary.
+     - ``make edge-check`` and ``make abstract-check`` on the release
+       layout, both against ``flow/edge_release_4.0.txt``; the integration
+       notes list the straps
+   * - R23
+     - If the denser layout loses 3.0's setup margin, the only measured
+       RTL cuts cost more hold buffers and area than the goals leave.
+     - medium
+     - The density trial runs through the routed repair on sign-off's
+       extraction before the layout work goes on; any cut is taken one
+       path at a time against the headroom, without early reads and
+       copies.
+     - the trial's figures (setup +0.038 ns, 2,601 hold buffers,
+       2,073,182 um2 by the flow's count); the routed setup loss was
+       mended in the flow, and ``make trial-table`` on the routed layout
+       of the release settings lists no endpoint under 0 ns, so no RTL
+       cut was taken; sign-off's setup in ``func_144`` +0.060 ns, 1,680
+       hold buffers and 2,080,797 um2 on the release run

@@ -20,3 +20,6 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-23,trial-144,"folded 2.1 sources at e9b9c6f synthesized and laid out against func_144 with the 2.0 clock tree script; the sizing stage stopped on the memory read captures (-0.353 ns on sign-off's extraction), no logic path under +0.03 ns",106546,6_3_eco,-,-0.350,-28.77,0.125,-,0,2945190,0.704,runs/2026-12-24-release-3.0.rst
 2026-12-24,tree-3.0-first,"3.0 sources at fa853d3: SRAM clocks 0.7 ns early on purpose, routed stages on sign-off's extraction; sign-off passed all but the record check, setup +0.044 ns in func_144, 2,329 hold buffers",106535,7_final,-,0.043,0.00,0.126,-,0,2957263,0.707,runs/2026-12-24-release-3.0.rst
 2026-12-24,release-3.0,"release 3.0 sources at 9c6a53d from a clean checkout (layout inputs of 278272e): SIGNOFF PASS, setup +0.070 ns in func_144 and +0.912 ns in func, hold +0.060 ns, 1,875 hold buffers, 60.57 mW",106535,7_final,-0.346,0.069,0.00,0.059,-,0,2956825,0.707,runs/2026-12-24-release-3.0.rst
+2026-12-24,density-trial-4.0,"3.0 sources and settings on the 4.0 outline (c594aa8): no router violation, setup +0.038 ns in func_144 after sizing (-0.366 ns after routing), 2,601 hold buffers",106535,7_final,-0.344,0.038,0.00,0.107,56,0,2950101,0.784,runs/2026-12-24-release-4.0.rst
+2026-12-24,trial-4.0-estimates,"4.0 with the layout tool's estimates from the kit's rules and routed setup repair (3cae63e): sign-off passed all but the skew goal (0.291 ns) and the record, setup +0.052 ns, 2,326 hold buffers",106535,7_final,-0.337,0.052,0.00,0.110,178,0,2957246,0.786,runs/2026-12-24-release-4.0.rst
+2026-12-24,release-4.0,"release 4.0 sources at 9b0b85c from a clean checkout: SIGNOFF PASS, setup +0.060 ns in func_144 and +0.902 ns in func, hold +0.104 ns, skew 0.188 ns, 1,680 hold buffers, 59.68 mW, die 3,849,431 um2, cell area 2,080,797 um2",106535,7_final,-0.337,0.059,0.00,0.104,155,0,2946678,0.783,runs/2026-12-24-release-4.0.rst
