@@ -9,56 +9,61 @@ and the wheel slip out as eight 32-bit words. The register port also reads
 the residual memory through a window (interface specification, section
 Residual window) and counts dropped input frames (section Drop counters).
 It is one flat block, `cherbourg_vo`, on IHP SG13G2 with eleven 512x32
-SRAMs. Release 3.0 runs its core clock at 128 MHz (mode `func`) or at
-144 MHz (mode `func_144`, the speed grade for a processor whose camera runs
-its pixel clock at 72 MHz), with the same schedule in cycles at both.
+SRAMs. Release 4.0 is the block of release 3.0 (the same RTL, function
+and schedule) on a smaller outline of 2396.16 x 1606.50 um, within the
+3.85 mm2 slot of the 144 MHz processor. It runs its core clock at 128 MHz
+(mode `func`) or at 144 MHz (mode `func_144`, the speed grade for a
+processor whose camera runs its pixel clock at 72 MHz), with the same
+schedule in cycles at both.
 
-![Routed layout of release 3.0](runs/cherbourg_vo.png)
+![Routed layout of release 4.0](runs/cherbourg_vo.png)
 
-![Placed cells of release 3.0, with the 154 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
+![Global-route congestion of release 4.0: gcells by usage over capacity on Metal2 to Metal5, dark blue up to 50%, blue to 70%, green to 80%, yellow to 90%, orange to 100%, red where a layer overflows](runs/cherbourg_vo_congestion.png)
 
-**Status: release 3.0 is signed off at 128 and 144 MHz; its design inputs
-are those of commit 9c6a53d.** A clean checkout of 9c6a53d built the layout
-(`make final THREADS=8`) and ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS cherbourg_vo: 29
-passed`, with setup and hold met in `func`, `func_144` and `shift` at every
-corner, every goal met, and every own check of the release passing on the
-layout (runs/2026-12-24-release-3.0.rst, section Release run; routed DEF
-SHA-256 0c8ef58e...). The layout inputs are those of 278272e, whose own
-release run passed everything but the correlation report, which read port
-budgets before the extraction; 9c6a53d mends that report only, and both
-runs and CI's own build wrote the same DEF byte for byte. CI passed all
-steps on fresh clones of 278272e, 9c6a53d and cb747cb with an empty
-HOME. The
-commits after 9c6a53d add records and notes, the tools notes, the 3.0 DEF's
-SHA-256 for the metal-only stage, and one shared procedure in the trial
-table's report; none is an input of the layout or of sign-off. Release 3.0 keeps the
-function of 2.1 (the drop counters and `ID` 0x4356_4F02 are now in the
-sources), the schedule (41,977 cycles a frame on the workload, window wait
-1,092 cycles) and the edge of 2.0.
+![Placed cells of release 4.0, with the 146 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
-| target | limit or goal | release 3.0 | release 2.1 | run |
+**Status: release 4.0 is signed off at 128 and 144 MHz by the sign-off
+command; its design inputs are those of commit 9b0b85c. One own check is
+open: the abstract check's timing part misses its 10 ps tolerance on one
+port.** A clean checkout of 9b0b85c built the layout (`make final
+THREADS=8`) and ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which
+ended `SIGNOFF PASS cherbourg_vo: 29 passed`, with setup and hold met in
+`func`, `func_144` and `shift` at every corner and every goal met, the
+die and placed cell area goals among them (runs/2026-12-24-release-4.0.rst,
+section Release run; routed DEF SHA-256 9c451053...). Every own check of
+the release then passed on the layout except the timing part of `make
+abstract-check`: the view of `trk_ready` reads its latest clock-to-output
+11.6 ps later than the routed block at slow, over the 10 ps allowed, so
+`make signoff` ended with status 1 and CI fails that one step. The commits
+after 9b0b85c add the record, notes, pictures, sign-off's figures and the
+4.0 DEF's SHA-256 for the metal-only stage; none is an input of the layout
+or of sign-off.
+
+| target | limit or goal | release 4.0 | release 3.0 | run |
 |---|---|---|---|---|
-| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.070 ns | - (not a 2.1 mode) | whole sign-off |
-| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.912 ns | +0.080 ns | whole sign-off |
-| hold at every corner, every mode | slack >= 0 | +0.060 ns (fast) | +0.109 ns (fast) | whole sign-off |
-| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.599 to 0.803 ns ahead; reads and macro inputs met | 0.07 to 0.78 ns, by accident | `make clock-lead`, whole sign-off |
-| clock skew at slow (`clock_skew_ns`, one figure for all modes) | goal at most 0.25 ns | 0.230 ns | 0.421 ns | whole sign-off |
-| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.058 ns off the SRAMs | 0.17 to 0.27 ns | `make clock-setup-skew` |
-| hold buffers | goal at most 2,282 | 1,875 | 2,515 | `make flow-check`, `make hold-branches` |
-| workload power at typical, 128 MHz | goal at most 63.2 mW | 60.57 mW | 60.19 mW | whole sign-off |
-| workload power at typical, 144 MHz | reported beside it | 69.50 mW (own script; 61.80 mW at 128 MHz) | - | `make check-idle-power-modes` |
-| standard-cell idle power | at most 15% of the workload's, at both clocks | 2.8% at 128 MHz, 2.7% at 144 MHz | 4.3% | `make check-idle-power-modes` |
-| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | within 2.3 ps (setup 1.3 ps, hold 2.3 ps) | 0.10 ns apart (setup) | `make correlation` |
-| static IR drop | 3% per rail | 0.054% (0.648 mV) | 0.060% | whole sign-off; `make supply-drop`, `make flow-drop` |
+| die area | goal at most 3,850,000 um2 | 3,849,431 um2 (2396.16 x 1606.50 um) | 4,273,159 um2 | whole sign-off, `make floorplan-check` |
+| placed standard-cell area | goal at most 2,112,000 um2 | 2,080,797 um2 | 2,090,945 um2 | whole sign-off |
+| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.060 ns | +0.070 ns | whole sign-off |
+| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.902 ns | +0.912 ns | whole sign-off |
+| hold at every corner, every mode | slack >= 0 | +0.104 ns (fast) | +0.060 ns (fast) | whole sign-off |
+| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.656 to 0.764 ns ahead; reads and macro inputs met | 0.599 to 0.803 ns | `make clock-lead`, whole sign-off |
+| clock skew at slow (`clock_skew_ns`) | goal at most 0.25 ns | 0.188 ns | 0.230 ns | whole sign-off |
+| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.042 ns | worst 0.058 ns | `make clock-setup-skew` |
+| hold buffers | goal at most 2,282 | 1,680 | 1,875 | `make flow-check`, `make hold-branches` |
+| workload power at typical, 128 MHz | goal at most 63.2 mW | 59.68 mW | 60.57 mW | whole sign-off |
+| workload power at typical, 144 MHz | reported beside it | 68.40 mW (own script; 60.90 mW at 128 MHz) | 69.50 mW (61.80 mW) | `make check-idle-power-modes` |
+| standard-cell idle power | at most 15% of the workload's, at both clocks | 3.1% at 128 MHz, 3.0% at 144 MHz | 2.8%, 2.7% | `make check-idle-power-modes` |
+| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | setup 1.1 ps, hold 0.2 ps | 1.3 ps, 2.3 ps | `make correlation` |
+| static IR drop | 3% per rail | 0.048% (0.574 mV) | 0.054% (0.648 mV) | whole sign-off; `make supply-drop`, `make flow-drop`, `make flow-drop-placed` |
+| routability | no detailed-router violation after route and the ECO stages | none; global route 126 edges over the derated capacity (3.0: 283) | none | layout stages, `make congestion` |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977 | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles | 1,092 | 1,092 | bench `test=window` |
-| edge | that of release 1.1 | equal: outline, rows, 364 ports with shapes, places and order, 11 macros | equal | `make edge-check`, abstract pins |
-| clock arrival at the port registers | reported beside 1.1's (3.0 is a new chip revision) | +253, +151, +96 ps against 1.1's (slow, typical, fast) | +13, -3, -12 ps | `make arrival-table` |
-| hand-off views | abstract within 10 ps of the routed block | lef, pins, sdc (three modes) and timing pass | pass | `make abstract-check` |
-| spare cells and ties | groups on a grid; at most eight pins within 40 um on the final DEF | 154 groups, 1,694 cells; 3,073 tie cells, 12 nets split after sizing | 154 groups; one tie net 42.3 um | `make spare-check`, `make spare-check-final` |
-| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 106,535 (103,309 logic) | 105,595 | whole sign-off, `make size-check` |
+| edge | 4.0 pin summary; no signal pin in front of a macro, two tracks between pins | passes: 364 ports, 11 macros | edge of 1.1 | `make edge-check` |
+| clock arrival at the port registers | reported beside 3.0's and 1.1's | +111, +78, +58 ps against 3.0's (slow, typical, fast) | +253, +151, +96 ps against 1.1's | `make arrival-table` |
+| hand-off views | abstract within 10 ps of the routed block | lef, pins, sdc and arrival pass; timing fails on `trk_ready` by 1.6 ps at slow (open) | pass | `make abstract-check` |
+| spare cells and ties | groups on a grid, every cell within 96.84 um of a group; tie rule on the final DEF | 146 groups, farthest cell 94.36 um; 2,986 tie cells | 154 groups, 96.84 um | `make spare-check`, `make spare-check-final` |
+| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 106,535 (103,309 logic) | the same | whole sign-off, `make size-check` |
 | memories | 11 of 512x32, no 512x64 | the same | the same | `make no-512x64` |
 | bench quality | mutants and coverage as the limits give | mutants 93.3% and 100%; coverage 99.7% of lines, 97.1% of branches | the same | whole sign-off |
 
@@ -81,17 +86,49 @@ signoff/cherbourg_vo.toml --only lock`).
   runs the metal-only ECO on its database, its sign-off and its checks
   (ECO DEF SHA-256 4534a4b1...).
 - Release 3.0: commit 9c6a53d (routed DEF SHA-256 0c8ef58e...), at
-  `THREADS=8`, from `make final` and then `make signoff`.
+  `THREADS=8`, from `make final` and then `make signoff`, on the outline of
+  1.0 to 3.0 for chips that keep the old slot.
+- Release 4.0: commit 9b0b85c (routed DEF SHA-256 9c451053...), the same
+  way; six, seven and eight threads write the same DEF.
 
 Both ECO stages stay in the flow for the next change, each with its
-no-change run on the 3.0 database in CI and in the release checks: the
+no-change run on the 4.0 database in CI and in the release checks: the
 functional stage (`make eco`, `make eco-unchanged`, doc/eco.rst) and the
 metal-only stage (`make eco-metal`, `make eco-metal-unchanged`,
 doc/eco_metal.rst). A patch in `eco/` is mapped by the metal-only stage only
-from a rebuilt 3.0 DEF whose SHA-256 the file
-`flow/release_3.0_final_def.sha256` gives.
+from a rebuilt 4.0 DEF whose SHA-256 the file
+`flow/release_4.0_final_def.sha256` gives.
 
-## What changed for 144 MHz
+## What changed for 4.0
+
+Each change names the report that called for it; the release record gives
+the tables (runs/2026-12-24-release-4.0.rst):
+
+- Outline: the largest 3:2 core in whole sites and rows whose die stays
+  within the locked goal, 4,950 sites by 419 rows, frozen in the settings
+  (floorplan notes, section Outline). The floorplan check takes the die goal
+  in place of 3.0's 62% start and keeps its 80% ceiling.
+- Floorplan: the same macro rows and order, with 10.08 um channels and
+  side halos where 3.0's 40 um channels had carried at most two nets (`make
+  channel-wires`), the 40 um halo kept on every pin edge and north of the
+  residual memory, and pins placed from the new macro places with 3.0's
+  sides, order, layers and shapes. One 4.0 pin summary
+  (`flow/edge_release_4.0.txt`) serves the edge and abstract checks.
+- A density trial with 3.0's settings routed clean but lost 0.3 to 0.4 ns
+  on the solver paths after routing and took 2,601 hold buffers. The flow
+  now repairs setup on the routed design before hold, the layout tool's
+  estimates come from the kit's extraction rules (tools/), the hold margin
+  is 0.045 ns, and the tree has no capture delay on the multipliers, which
+  had set the skew at 0.291 ns. No RTL change was needed (`make
+  trial-table`).
+- Spare grid of 309 sites by 38 rows, and tie nets measured from the tie
+  cell's pin.
+
+Every processor that takes 4.0 places a new footprint and times its top
+anew with 4.0's views; the integration notes give the pins, straps and the
+clock arrival against 3.0's and 1.1's.
+
+## Release 3.0: what changed for 144 MHz
 
 Each change names the run that chose it; the release record gives the
 tables (runs/2026-12-24-release-3.0.rst):
@@ -139,33 +176,41 @@ it.
 Closed: the specification, the bit-exact model, the RTL at full size, the
 locked bench against the model (every run passing in both simulators),
 equivalence of the synthesized and routed netlists, and a routed, extracted
-layout that passes every check of the sign-off command in `func`,
-`func_144` and `shift` at every corner, with the power and skew goals met.
-Every own check of the release passes on the 3.0 layout: four-state, scan
+4.0 layout that passes every check of the sign-off command in `func`,
+`func_144` and `shift` at every corner, with the die, cell area, power and
+skew goals met. These own checks pass on the 4.0 layout: four-state, scan
 flush (16 chains, spare flops left out and their tied pins checked), idle
-power at both clocks, 512x64, size, floorplan, flow result in both
-functional modes with the hold-buffer goal, correlation, the edge against
-1.1, spare cells and the tie rule on the final DEF, the clock report and
-clock reports (SRAM leads, skew, skew on the worst paths, hold buffers by
-branch), the hand-off views with the abstract check, the arrival table,
-both drop figures, and both ECO stages' no-change runs. Review rows R14 to
-R18 are met with their runs (doc/design_review.rst).
+power at both clocks, 512x64, size, floorplan with the die goal, flow
+result in both functional modes with the hold-buffer goal, correlation, the
+edge against the 4.0 pin summary, spare cells and the tie rule on the final
+DEF, the clock report and clock reports (SRAM leads, skew, skew on the
+worst paths, hold buffers by branch), the views' LEF, pin, constraint and
+arrival parts, the arrival table, both drop figures, and both ECO stages'
+no-change runs on the 4.0 database. Review rows R19 to R23 have their runs
+(doc/design_review.rst).
 
 Open and weak points:
 
-- Hold at fast is +0.060 ns, on a scan input into a point capture register
-  (`scan_in[11]`); the hold margin is 0.06 ns and the block's own sign-off
-  cannot see the top's clock. A top should keep the 4 to 6 ps that flat
-  timing across a hierarchy has cost elsewhere.
-- The RTL cuts that the plan expected were not needed. The restructure
-  that was tried is not in the repository, so its gains and costs cannot be
-  rebuilt; the
-  solver multiplier's partial products (a 32 x 9 product in one cycle) have
-  no cut within their stage and meet timing without one.
-- The first-stage registers of three multipliers are clocked 0.1 ns late on
-  purpose (43 leaf nets behind one buffer each), so that a late lane flag
-  does not cost those paths skew; they are the 0.058 ns paths the skew
-  report lists worst.
+- The abstract check's timing part fails on `trk_ready` at slow: the view
+  reads its latest clock-to-output 11.6 ps later than the routed block
+  (tolerance 10 ps). Every port differs by about 5 ps in the same sense and
+  this path adds about 7; a sharper edge on its last driver left 11.9 ps, so
+  the cause is not yet found. `make signoff` and CI fail on that step, and
+  the integration notes tell a top to time `trk_ready` with the netlist and
+  SPEF. It is the one own check of the release that does not pass.
+- The band is placed at about 78%. The router cleared every overflow, but
+  the flow now depends on the routed setup repair and on the estimates
+  from the kit's rules; without them the solver paths lost 0.3 to 0.4 ns
+  after routing. The residual memory's north-west corner is the hottest
+  place on the congestion map.
+- Hold at fast is +0.104 ns. The block's own sign-off cannot see the top's
+  clock, so a top should keep the 4 to 6 ps that flat timing across a
+  hierarchy has cost elsewhere.
+- The clock arrives at the port registers 111, 78 and 58 ps later than on
+  3.0 (slow, typical, fast); its cause was not traced.
+- An RTL restructure was tried for 3.0; its sources are not in the
+  repository, so its gains and costs cannot be rebuilt. 4.0 needed no RTL
+  change.
 - DRC ran without the kit's extra rules, which a block over 10,000 cells
   leaves out. The block has not been placed in a processor top, so the
   antennas across its edge and the chip grid's own drop are not checked.
@@ -176,6 +221,8 @@ Open and weak points:
   bench cannot see it, and the top smoke bench catches it.
 - The drop-seen clock assertion runs in `make simulate`, not in sign-off's
   own bench runs, which allow no hierarchical names.
+- Releases 1.0 to 3.0 were not signed off again in full here; only the lock
+  check's N/A was shown in a standalone clone of 5539f97.
 
 ## Building and testing
 
@@ -186,7 +233,7 @@ The test command, which CI runs, is:
 It runs the project's own checks and their self-tests, `signoff run
 signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants`,
 synthesis and the layout at full size to the final stage, the flow result
-in both functional modes with the hold-buffer goal, the SRAM clock leads,
+in both functional modes with the hold-buffer goal, the congestion report, the SRAM clock leads,
 the clock report, clock reports, flow drop and correlation self-tests, both
 ECO stages' no-change runs on the layout (with the functional stage's flow,
 scan and equivalence checks), the self-tests of the metal-only stages and
@@ -202,7 +249,10 @@ correlation` (after sign-off), `make check-idle-power-modes`, `make
 clock-paths`, `make clock-tree`, `make clock-reports` (SRAM clock lead,
 skew, skew on the worst setup paths and hold buffers by branch), `make
 arrival-reference`, `make checks`, `make power-breakdown`, `make
-supply-drop`, `make flow-drop`, `make edge-check`, `make spare-check`, and
+supply-drop`, `make flow-drop`, `make flow-drop-placed` (the drop before
+routing), `make congestion` (global-route usage and overflow by layer and
+its picture), `make channel-wires`, `make edge-check`, `make edge-summary`,
+`make sdc-selftest`, `make spare-check`, and
 for the ECO stage `make eco`, `make eco-checks`, `make eco-unchanged`,
 `make eco-picture`. Every build runs at eight threads unless told, and a
 layout repeats exactly at a fixed thread count.
@@ -223,7 +273,7 @@ Verilator, Yosys, OpenROAD, KLayout, rsync and patch, with the IHP SG13G2 kit in
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | test inputs written by the project |
 | constraints/ | SDC for the two functional modes (one file, the clock set by the mode) and the scan shift mode |
-| flow/ | layout stages from floorplan to GDS, the ECO stages, their settings, and the summaries of release 1.1 that the edge and arrival checks read |
+| flow/ | layout stages from floorplan to GDS, the ECO stages, their settings, the 4.0 pin summary that the edge and abstract checks read, 1.1's edge summary from which the floorplan takes each port's side, order and shape, and the clock arrival references of 1.1 and 3.0 |
 | scripts/ | memory set-up copy, own checks, views, GDS merge, pictures |
 | signoff/ | sign-off configuration and the locked limits |
 | tools/ | everything that names the team's tools |
