@@ -5,22 +5,11 @@ import argparse
 import re
 import sys
 from collections import Counter, defaultdict
-from pathlib import Path
+
+from check_floorplan import read_lef_sizes
 
 CELL_MASTER = re.compile(r"^sg13g2_")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-
-
-def read_lef_sizes(path):
-    sizes = {}
-    macro = None
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if len(words) >= 2 and words[0] == "MACRO":
-            macro = words[1]
-        elif macro and len(words) >= 4 and words[0] == "SIZE":
-            sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_macros(def_path, sizes):
@@ -123,7 +112,7 @@ def main():
     parser.add_argument("--strip", type=float, default=40.0, help="width of a strip along an edge, in um")
     args = parser.parse_args()
     try:
-        units, macros = read_macros(args.def_file, read_lef_sizes(args.lef))
+        units, macros = read_macros(args.def_file, read_lef_sizes([args.lef]))
         areas = regions(macros, round(args.strip * units))
         wires, nets = count(args.def_file, areas)
     except (OSError, ValueError, StopIteration) as error:
