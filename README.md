@@ -34,7 +34,9 @@ section Release run; routed DEF SHA-256 9c451053...). Every own check of
 the release then passed on the layout except the timing part of `make
 abstract-check`: the view of `trk_ready` reads its latest clock-to-output
 11.6 ps later than the routed block at slow, over the 10 ps allowed, so
-`make signoff` ended with status 1 and CI fails that one step. The commits
+`make signoff` ended with status 1. CI on a fresh clone of 09814dc with an
+empty HOME passed 39 of 40 steps and failed that one, `abstract-check`; its
+layout wrote the release's DEF byte for byte. The commits
 after 9b0b85c add the record, notes, pictures, sign-off's figures and the
 4.0 DEF's SHA-256 for the metal-only stage; none is an input of the layout
 or of sign-off.
