@@ -155,7 +155,9 @@ arrival-reference: | sram
 # The views against the routed block: abstract LEF against the layout and
 # its size and pins against the release's pin summary, every bound of the
 # hand-off constraints against sign-off's reading of the project's at each
-# corner, timing views against flat timing at each corner. abstract-selftest
+# corner, timing views against flat timing at each corner (a view may be
+# pessimistic by more than it may be optimistic), and, for information, each
+# view against the flat timing of the session that wrote it. abstract-selftest
 # shows each part failing.
 ABSTRACT_CHECK := python3 scripts/check_abstract.py
 ABSTRACT_WORK := $(VIEWS_DIR)/check
@@ -171,6 +173,7 @@ abstract-check: | sram
 	$(ABSTRACT_CHECK) lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_DEF) --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 	$(ABSTRACT_CHECK) pins $(VIEWS_DIR)/$(TOP).lef --summary $(PIN_SUMMARY)
 	$(ABSTRACT_CHECK) sdc $(ABSTRACT_READER) --work $(ABSTRACT_WORK)/sdc
+	$(ABSTRACT_CHECK) writer --views $(VIEWS_DIR)
 	$(ABSTRACT_CHECK) timing $(ABSTRACT_SESSIONS) --work $(ABSTRACT_WORK)/timing
 
 # Mean clock arrival at the port registers beside release 3.0's and 1.1's at
@@ -197,7 +200,12 @@ abstract_fails = $(ABSTRACT_CHECK) $(1) > $(ABSTRACT_WORK)/$(2).out 2>&1; status
 abstract-selftest: | sram
 	mkdir -p $(ABSTRACT_WORK)
 	$(ABSTRACT_CHECK) compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_good.txt > $(ABSTRACT_WORK)/good.out && tail -1 $(ABSTRACT_WORK)/good.out
-	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_drift.txt,drift,FAIL compare$(abstract_comma) 2 findings)
+	$(ABSTRACT_CHECK) compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_pessimistic.txt > $(ABSTRACT_WORK)/pessimistic.out && tail -1 $(ABSTRACT_WORK)/pessimistic.out
+	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_drift.txt,drift,FAIL compare$(abstract_comma) 2 findings.*clock to output$(abstract_comma) latest$(abstract_comma) pessimistic)
+	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_optimistic.txt,optimistic,FAIL compare$(abstract_comma) 2 findings.*clock to output$(abstract_comma) latest$(abstract_comma) optimistic)
+	$(ABSTRACT_CHECK) writer --views $(VIEWS_CASES) --corners slow --liberty $(VIEWS_CASES)/writer_good.lib --flat $(VIEWS_CASES)/writer_flat.txt > $(ABSTRACT_WORK)/writer_good.out && tail -1 $(ABSTRACT_WORK)/writer_good.out
+	$(call abstract_fails,writer --views $(VIEWS_CASES) --corners slow --liberty $(VIEWS_CASES)/writer_slew.lib --flat $(VIEWS_CASES)/writer_flat.txt,writer_slew,start at a clock slew of 0.01 ns)
+	$(call abstract_fails,writer --views $(VIEWS_CASES) --corners slow --liberty $(VIEWS_CASES)/writer_good.lib --flat $(VIEWS_CASES)/writer_flat_cut.txt,writer_cut,does not end with 'done')
 	$(call abstract_fails,compare $(VIEWS_CASES)/block.txt $(VIEWS_CASES)/abstract_cut.txt,cut,does not end with 'done')
 	$(ABSTRACT_CHECK) lef $(VIEWS_CASES)/small_good.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ABSTRACT_WORK)/lef_good.out && tail -1 $(ABSTRACT_WORK)/lef_good.out
 	$(call abstract_fails,lef $(VIEWS_CASES)/small_open.lef --def $(VIEWS_CASES)/small.def --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef,lef_open,no obstruction on Metal4)

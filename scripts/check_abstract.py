@@ -24,13 +24,21 @@ GROUPS = ("trk", "odo", "res", "reg", "scan")
 CLOCKS = ("clk", "hk_clk")
 SESSION_LIMIT_S = 1800
 
-# A timing view lumps each port's net into one pin capacitance, which the
-# driver at the top sees whole, while in the routed block the wire shields
-# part of it. On this block that puts every port path up to about 7 ps late
-# at the slow corner, half of it at the clock pin, so the bound is 10 ps. A
-# view of the wrong corner, or one written with two corners loaded, moves
-# the clock-to-output by hundreds of picoseconds.
-TIMING_TOLERANCE_NS = 0.010
+# The bound on a view against the routed block depends on its side. A view
+# that is optimistic (more slack, an earlier latest or a later earliest
+# clock-to-output than the block) hides a miss at the top, and may differ by
+# 10 ps. A view that is pessimistic costs the top margin only, and may differ
+# by 20 ps: 10 ps for the port's net, which the view lumps into one pin
+# capacitance that the driver at the top sees whole, and for the clock pin;
+# and 10 ps for the model writer's own error, which `writer` measures at
+# each corner (release 4.0: up to +8.9 ps on trk_ready's latest arc at slow,
+# against the same session's flat timing at the same slew and load). A view
+# of the wrong corner, or one written with two corners loaded, moves the
+# clock-to-output by hundreds of picoseconds and fails on either side.
+TIMING_OPTIMISM_NS = 0.010
+TIMING_PESSIMISM_NS = 0.020
+TIMING_BOUNDS_TEXT = (f"bound {TIMING_OPTIMISM_NS * 1000:.0f} ps optimistic, "
+                      f"{TIMING_PESSIMISM_NS * 1000:.0f} ps pessimistic")
 # A hand-off bound may be tighter than sign-off's, never looser. The
 # generator rounds its corrections to the file's 0.1 ps in the tight
 # direction, so only the timer's own rounding may show.
@@ -268,6 +276,9 @@ def read_figures(path, labels, arrivals):
     return figures, clocks
 
 
+# The sign of (candidate - reference) on which a candidate view is optimistic
+OPTIMISTIC_SIGN = {"setup": +1, "hold": +1, "arrival_max": -1, "arrival_min": +1}
+
 QUANTITIES = {
     "setup": "setup slack",
     "hold": "hold slack",
@@ -277,7 +288,10 @@ QUANTITIES = {
 
 
 def compare(title, reference, candidate, reference_name, candidate_name, tolerance, rows):
-    """Print one table; the rows are (key in reference, key in candidate). Returns the failures."""
+    """Print one table; the rows are (key in reference, key in candidate). Returns the failures.
+
+    tolerance is one bound for both sides, or (optimistic, pessimistic) for a
+    view against the block."""
     failures = []
     print(title)
     print(f"{'port group':<14} {'quantity':<27} {reference_name:>12} {candidate_name:>12} {'diff ps':>8}")
@@ -295,11 +309,19 @@ def compare(title, reference, candidate, reference_name, candidate_name, toleran
         else:
             difference = second - first
             shown_diff = f"{difference * 1000:+.1f}"
-            verdict = "FAIL" if abs(difference) > tolerance + 1e-9 else ""
+            if isinstance(tolerance, tuple):
+                optimism, pessimism = tolerance
+                bound = optimism if difference * OPTIMISTIC_SIGN[quantity] > 0 else pessimism
+            else:
+                bound = tolerance
+            verdict = "FAIL" if abs(difference) > bound + 1e-9 else ""
+            if verdict and isinstance(tolerance, tuple):
+                verdict += " optimistic" if bound == optimism else " pessimistic"
         shown = ["none" if item is None else f"{item:.4f}" for item in (first, second)]
         print(f"{name:<14} {QUANTITIES[quantity]:<27} {shown[0]:>12} {shown[1]:>12} {shown_diff:>8} {verdict}".rstrip())
         if verdict:
-            failures.append(f"{title.split(';')[0]}: {name} {QUANTITIES[quantity]}")
+            side = verdict[len("FAIL"):]
+            failures.append(f"{title.split(';')[0]}: {name} {QUANTITIES[quantity]}{side and ','}{side}")
     print()
     return failures
 
@@ -520,9 +542,9 @@ def check_timing(args):
         abstract_figures, _ = read_figures(timer.run(f"abstract_{corner}", abstract), ["abstract"], True)
 
         title = (f"corner {corner}; {Path(liberty).name} against the routed block; "
-                 f"slack and arrival in ns; tolerance {TIMING_TOLERANCE_NS * 1000:.0f} ps")
+                 f"slack and arrival in ns; {TIMING_BOUNDS_TEXT}")
         failures += compare(title, block_figures, abstract_figures, "block", "abstract",
-                            TIMING_TOLERANCE_NS, group_rows("block", "abstract"))
+                            (TIMING_OPTIMISM_NS, TIMING_PESSIMISM_NS), group_rows("block", "abstract"))
         report_ports(corner, block_figures, abstract_figures)
     return failures
 
@@ -989,12 +1011,203 @@ def check_arrival(args):
     return failures
 
 
+# The model writer's own error
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+
+
+def liberty_groups(path):
+    """A Liberty file as nested groups: (name, arguments, attributes, children)."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}") from None
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    tokens = LIBERTY_TOKEN.findall(text)
+    position = 0
+
+    def statement():
+        nonlocal position
+        name = tokens[position]
+        position += 1
+        if tokens[position] == ":":
+            value = tokens[position + 1]
+            position += 2
+            if position < len(tokens) and tokens[position] == ";":
+                position += 1
+            return ("attribute", name, value.strip('"'))
+        if tokens[position] != "(":
+            raise CheckError(f"{path}: cannot read the statement at {name!r}")
+        position += 1
+        arguments = []
+        while tokens[position] != ")":
+            if tokens[position] != ",":
+                arguments.append(tokens[position].strip('"'))
+            position += 1
+        position += 1
+        if position < len(tokens) and tokens[position] == "{":
+            position += 1
+            group = (name, arguments, {}, [])
+            while tokens[position] != "}":
+                kind, *rest = statement()
+                if kind == "attribute":
+                    group[2][rest[0]] = rest[1]
+                elif kind == "complex":
+                    group[2][rest[0]] = rest[1]
+                else:
+                    group[3].append(rest[0])
+            position += 1
+            return ("group", group)
+        if position < len(tokens) and tokens[position] == ";":
+            position += 1
+        return ("complex", name, arguments)
+
+    try:
+        kind, top = statement()
+    except IndexError:
+        raise CheckError(f"{path} ends inside a group") from None
+    if kind != "group" or top[0] != "library":
+        raise CheckError(f"{path} is not a Liberty library")
+    return top
+
+
+def numbers(arguments):
+    return [float(item) for argument in arguments for item in argument.replace(",", " ").split()]
+
+
+def model_first_entries(path):
+    """Each output of the model: its pin capacitance, and for each clock arc the
+    rise and fall delay at the first slew and load of its tables, with those
+    first indices."""
+    library = liberty_groups(path)
+    templates = {}
+    for child in library[3]:
+        if child[0] == "lu_table_template":
+            templates[child[1][0]] = child[2]
+    cells = [child for child in library[3] if child[0] == "cell"]
+    if len(cells) != 1:
+        raise CheckError(f"{path} holds {len(cells)} cells, not one")
+    pins = []
+
+    def collect(group):
+        for child in group[3]:
+            if child[0] == "pin":
+                pins.append(child)
+            elif child[0] == "bus":
+                collect(child)
+
+    collect(cells[0])
+    outputs = {}
+    for name, arguments, attributes, children in pins:
+        if attributes.get("direction") != "output":
+            continue
+        capacitance = float(attributes.get("rise_capacitance", attributes.get("capacitance", "nan")))
+        arcs = []
+        for timing in children:
+            if timing[0] != "timing" or timing[2].get("timing_type") not in ("rising_edge", "falling_edge"):
+                continue
+            arc = {}
+            for table in timing[3]:
+                if table[0] not in ("cell_rise", "cell_fall"):
+                    continue
+                variables = dict(templates.get(table[1][0], {})) if table[1] else {}
+                variables.update(table[2])
+                axes = {}
+                for number in ("1", "2"):
+                    variable = variables.get(f"variable_{number}")
+                    index = variables.get(f"index_{number}")
+                    if variable and index is not None:
+                        axes[variable] = numbers(index)
+                values = numbers(table[2].get("values", []))
+                if not values:
+                    raise CheckError(f"{path}: {arguments[0]} has a {table[0]} without values")
+                arc[table[0]] = (values[0], axes)
+            if arc:
+                arcs.append((timing[2].get("related_pin"), arc))
+        outputs[arguments[0]] = (capacitance, arcs)
+    if not outputs:
+        raise CheckError(f"{path} has no output pins")
+    return outputs
+
+
+FLAT_LINE = re.compile(rf"port (\S+) max_rise {NUMBER} max_fall {NUMBER} min_rise {NUMBER} min_fall {NUMBER}$")
+
+
+def read_flat(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing: the views were written without the writer's figures")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "done":
+        raise CheckError(f"{path} does not end with 'done'")
+    flat = {}
+    for number, line in enumerate(lines[:-1], 1):
+        match = FLAT_LINE.match(line)
+        if not match:
+            raise CheckError(f"{path}:{number}: line not understood: {line!r}")
+        flat[match.group(1)] = tuple(value(item) for item in match.groups()[1:])
+    return flat
+
+
+def check_writer(args):
+    """For information: each corner's timing view at its first table entry
+    against the flat timing of the session that wrote it, at the same clock
+    slew and load. Fails only where a figure is missing."""
+    views = Path(args.views)
+    if (args.flat or args.liberty) and len(args.corners) != 1:
+        raise CheckError("--flat and --liberty stand for the files of one corner: give exactly one of --corners")
+    for corner in args.corners:
+        model = model_first_entries(args.liberty or views / f"{TOP}_{corner}.lib")
+        flat = read_flat(args.flat or views / "logs" / f"writer_flat_{corner}.txt")
+        rows = []
+        for port, (capacitance, arcs) in sorted(model.items()):
+            if port not in flat:
+                raise CheckError(f"corner {corner}: no flat figures for {port}")
+            if not arcs:
+                continue
+            entries = {"rise": [], "fall": []}
+            for related, arc in arcs:
+                for edge in ("rise", "fall"):
+                    if f"cell_{edge}" not in arc:
+                        raise CheckError(f"corner {corner}: {port} has an arc from {related} without cell_{edge}")
+                    delay, axes = arc[f"cell_{edge}"]
+                    slews = axes.get("input_net_transition", [0.0])
+                    loads = axes.get("total_output_net_capacitance")
+                    if slews[0] != 0.0:
+                        raise CheckError(f"corner {corner}: {port}'s tables start at a clock slew of {slews[0]} ns, not 0")
+                    if loads is None or abs(loads[0] - capacitance) > 1e-5:
+                        raise CheckError(f"corner {corner}: {port}'s tables start at a load of "
+                                         f"{loads and loads[0]} pF, not at its pin's {capacitance} pF")
+                    entries[edge].append(delay)
+            max_rise, max_fall, min_rise, min_fall = flat[port]
+            for label, model_value, flat_value in (
+                    ("latest rise", max(entries["rise"]), max_rise), ("latest fall", max(entries["fall"]), max_fall),
+                    ("earliest rise", min(entries["rise"]), min_rise), ("earliest fall", min(entries["fall"]), min_fall)):
+                if flat_value is None:
+                    raise CheckError(f"corner {corner}: no flat {label} arrival at {port}")
+                rows.append((model_value - flat_value, port, label, flat_value, model_value, len(arcs)))
+        if not rows:
+            raise CheckError(f"corner {corner}: no output with a clock arc")
+        print(f"corner {corner}; the model's first table entry (clock slew 0, the port's own net) against the flat "
+              f"timing of the session that wrote it, without derating; ns; for information")
+        late = [row for row in rows if row[2].startswith("latest")]
+        early = [row for row in rows if row[2].startswith("earliest")]
+        print(f"{len(rows) // 4} outputs; latest arcs {min(late)[0] * 1000:+.1f} to {max(late)[0] * 1000:+.1f} ps, "
+              f"earliest arcs {min(early)[0] * 1000:+.1f} to {max(early)[0] * 1000:+.1f} ps against flat")
+        print(f"{'port':<16} {'arrival':<14} {'flat':>9} {'model':>9} {'diff ps':>8} {'arcs':>5}")
+        for difference, port, label, flat_value, model_value, count in sorted(rows, key=lambda row: -abs(row[0]))[:args.rows]:
+            print(f"{port:<16} {label:<14} {flat_value:>9.5f} {model_value:>9.5f} {difference * 1000:>+8.1f} {count:>5}")
+        print()
+    return []
+
+
 def check_figures(args):
     """Compares two files of figures, as the timing check does."""
     reference, _ = read_figures(args.block, ["block"], True)
     candidate, _ = read_figures(args.abstract, ["abstract"], True)
-    return compare(f"{args.abstract} against {args.block}; tolerance {TIMING_TOLERANCE_NS * 1000:.0f} ps",
-                   reference, candidate, "block", "abstract", TIMING_TOLERANCE_NS, group_rows("block", "abstract"))
+    return compare(f"{args.abstract} against {args.block}; {TIMING_BOUNDS_TEXT}",
+                   reference, candidate, "block", "abstract", (TIMING_OPTIMISM_NS, TIMING_PESSIMISM_NS),
+                   group_rows("block", "abstract"))
 
 
 def main():
@@ -1042,9 +1255,16 @@ def main():
     arrival.add_argument("--reference", required=True, help="clocks table of the reference release")
     arrival.add_argument("--tolerance-ps", type=float, help="fail beyond this difference at any corner")
 
+    writer = commands.add_parser("writer", help=check_writer.__doc__)
+    writer.add_argument("--views", required=True, help="folder of the hand-off views")
+    writer.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    writer.add_argument("--liberty", help="timing view to read in place of the corner's own")
+    writer.add_argument("--flat", help="flat figures to read in place of the corner's own, for one corner")
+    writer.add_argument("--rows", type=int, default=8, help="ports to list, largest difference first")
+
     args = parser.parse_args()
     action = {"timing": check_timing, "sdc": check_sdc, "lef": check_lef, "pins": check_pins,
-              "compare": check_figures, "arrival": check_arrival}[args.command]
+              "compare": check_figures, "arrival": check_arrival, "writer": check_writer}[args.command]
     try:
         failures = action(args)
     except CheckError as error:

@@ -103,3 +103,40 @@ if {$corner eq "slow" && !$clocks_only} {
   write_abstract_lef $out/logs/$top.written.lef
   write_verilog -remove_cells $fill_cells $out/$top.v
 }
+
+# The model's own error: each output's latest and earliest arrival in this
+# session under the conditions of the model's first table entry (clock
+# slew 0, no load beyond the port's own net, no derating), for
+# check_abstract.py writer to read beside the model. Last, since it changes
+# the session's constraints.
+if {!$clocks_only} {
+  set_timing_derate -late 1.0
+  set_timing_derate -early 1.0
+  set outputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "output"} {
+      lappend outputs $port
+    }
+  }
+  set_input_transition 0 [get_ports {clk hk_clk}]
+  set_load -pin_load 0 $outputs
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set flat [open $out/logs/writer_flat_$corner.txt w]
+  foreach port $outputs {
+    set pin [sta::get_port_pin $port]
+    set line "port [get_full_name $port]"
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set value [get_property $pin arrival_${side}_$edge]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+          set value none
+        }
+        append line " ${side}_$edge $value"
+      }
+    }
+    puts $flat $line
+  }
+  puts $flat done
+  close $flat
+}
