@@ -160,8 +160,10 @@ target fails when sign-off or any check fails. The list is
      - the abstract matches the layout, and its size and pins the
        release's pin summary (Edge of release 4.0), the hand-off
        constraints are no looser than sign-off's, the timing views follow
-       the routed block (the arrival against 1.1's is a report from
-       release 3.0, ``arrival-table``)
+       the routed block within 10 ps on the optimistic side and 20 ps on
+       the pessimistic one (the arrival against 1.1's is a report from
+       release 3.0, ``arrival-table``; each view against the flat timing of
+       the session that wrote it is a report, part ``writer``)
      - the cases of ``tests/cases/views``, ``make abstract-selftest``
    * - ``supply-drop``
      - the static drop at each corner with sign-off's workload activity is

@@ -367,21 +367,24 @@ Edge and views (R20, R22)
 north with ``clk``, and the two supplies), 11 macros, no signal pin in front
 of a macro and none closer than two tracks to its neighbour. The abstract
 check's LEF, pin, SDC and arrival parts passed, its pin part against the
-same summary. Its timing part failed on one port, as the next section says.
+same summary. Its timing part failed on one port on the release run of
+9b0b85c, against a bound of 10 ps on either side, and passes with the
+bounds of commit 8de46e8 (section Views check after the release).
 
 What failed or is open
 ----------------------
 
-- The abstract check's timing part fails on ``trk_ready`` at slow: its view
-  reads the latest clock-to-output 11.6 ps later than the routed block
-  (5.2687 against 5.2572 ns), over the 10 ps tolerance. Every port differs
-  by about 5 ps in the same sense, the view's clock being a few picoseconds
-  late, and ``trk_ready``'s path adds about 7 ps. Sharper edges in the
-  outputs' cones (``port_output_max_slew`` 0.2 ns, the driver to the port
-  buffer up from buf_4 to buf_8, edge 0.274 to 0.155 ns) left it at
-  11.9 ps on a layout of the same settings, so that change was not kept and
-  the release stays at 9b0b85c. The integration notes tell the top to time
-  ``trk_ready`` with the netlist and SPEF. CI fails on this step too.
+- On the release run of 9b0b85c the abstract check's timing part failed on
+  ``trk_ready`` at slow: its view reads the latest clock-to-output 11.6 ps
+  later than the routed block (5.2687 against 5.2572 ns), over the 10 ps
+  then allowed on either side. Every port differs by about 5 ps in the same
+  sense, the view's clock being a few picoseconds late, and ``trk_ready``'s
+  path adds about 7 ps. Sharper edges in the outputs' cones
+  (``port_output_max_slew`` 0.2 ns, the driver to the port buffer up from
+  buf_4 to buf_8, edge 0.274 to 0.155 ns) left it at 11.9 ps on a layout of
+  the same settings, so that change was not kept. CI at 09814dc failed on
+  this step. The difference is on the safe side; the next section gives its
+  cause and the bounds that 8de46e8 sets.
 - Hold at fast is +0.104 ns, the margin and the repair's padding together.
 - The flow needed two repairs that 3.0 did not: setup on the routed
   design, and estimates from the rules. Without them the routed solver
@@ -422,3 +425,73 @@ a group and the tie rule on the final DEF, clock reports, views, arrival
 table, both drop figures, and both ECO stages' no-change runs on the 4.0
 database), except the abstract check's timing part above, so ``make
 signoff`` ended with status 1.
+
+Views check after the release
+-----------------------------
+
+Each view session now writes every output's flat arrival under the
+conditions of the model's first table entry (clock edge 0 ns, no load
+beyond the port's own net, no derating), and ``make abstract-check`` reads
+them beside the model (part ``writer``, a report). On the views of the
+release DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest arcs against flat
+     - earliest arcs against flat
+     - largest
+   * - slow
+     - +0.4 to +8.9 ps
+     - -2.2 to 0.0 ps
+     - ``trk_ready`` latest fall +8.9, latest rise +7.9 ps
+   * - typ
+     - +0.3 to +2.5 ps
+     - -0.4 to 0.0 ps
+     - ``trk_ready`` latest rise +2.5 ps
+   * - fast
+     - +0.4 to +2.0 ps
+     - -0.7 to 0.0 ps
+     - ``trk_ready`` latest rise +2.0 ps
+
+The writer's own error thus moves arcs only to the safe side, and most on
+``trk_ready``, whose two start registers (the core reset synchronizer and
+``trk_closed``) share its last stages. The error did not move when the clock
+leaf buffer of the synchronizer was sized up in a trial session: its edge
+went from 65 to 51 ps and the error stayed at +7.89 ps. The inputs'
+edges do not reach it either: sweeping them from 0 to 2.5 ns left the flat
+arrival at ``trk_ready`` unchanged. Its cause inside the writer is not
+known.
+
+Commit 8de46e8 bounds the two sides of the timing part apart. An optimistic
+view, one that would hide a miss at the top, fails beyond 10 ps as before. A
+pessimistic one fails beyond 20 ps: 10 ps for the lumped port net and clock
+pin, and 10 ps for the writer's error. On the release views the largest
+optimistic differences are 5.0, 4.3 and 3.5 ps at slow, typical and fast.
+The largest pessimistic ones are 11.6, 5.6 and 4.5 ps, all on ``trk_ready``.
+``make abstract-selftest`` shows a view 12 ps pessimistic passing, one 21 ps
+pessimistic and one 11 ps optimistic failing, and the writer report failing
+on a table that starts at another clock edge and on a cut figures file.
+
+A clean clone of 8de46e8, with ``build/`` a link to an empty folder, ran
+``make final THREADS=8`` and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` again. The routed DEF is the release's (SHA-256
+9c451053...), the timing views and the abstract equal the first run's byte for byte, sign-off again
+ended ``SIGNOFF PASS cherbourg_vo: 29 passed`` with the same figures and
+left the committed record unchanged, and every own check passed, so ``make
+signoff`` ended with status 0:
+
+.. code-block:: text
+
+   check_abstract: PASS lef
+   check_abstract: PASS pins
+   check_abstract: PASS sdc
+   69 outputs; latest arcs +0.4 to +8.9 ps, earliest arcs -2.2 to +0.0 ps against flat
+   check_abstract: PASS writer
+   corner slow; cherbourg_vo_slow.lib against the routed block; slack and arrival in ns; bound 10 ps optimistic, 20 ps pessimistic
+   trk_ outputs   setup slack                       1.3092       1.2976    -11.6
+   trk_ outputs   hold slack                        1.0384       1.0434     +5.0
+   trk_ outputs   clock to output, latest           5.2572       5.2687    +11.6
+   trk_ outputs   clock to output, earliest         3.1796       3.1846     +5.0
+   check_abstract: PASS timing

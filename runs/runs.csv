@@ -23,3 +23,4 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-24,density-trial-4.0,"3.0 sources and settings on the 4.0 outline (c594aa8): no router violation, setup +0.038 ns in func_144 after sizing (-0.366 ns after routing), 2,601 hold buffers",106535,7_final,-0.344,0.038,0.00,0.107,56,0,2950101,0.784,runs/2026-12-24-release-4.0.rst
 2026-12-24,trial-4.0-estimates,"4.0 with the layout tool's estimates from the kit's rules and routed setup repair (3cae63e): sign-off passed all but the skew goal (0.291 ns) and the record, setup +0.052 ns, 2,326 hold buffers",106535,7_final,-0.337,0.052,0.00,0.110,178,0,2957246,0.786,runs/2026-12-24-release-4.0.rst
 2026-12-24,release-4.0,"release 4.0 sources at 9b0b85c from a clean checkout: SIGNOFF PASS, setup +0.060 ns in func_144 and +0.902 ns in func, hold +0.104 ns, skew 0.188 ns, 1,680 hold buffers, 59.68 mW, die 3,849,431 um2, cell area 2,080,797 um2",106535,7_final,-0.337,0.059,0.00,0.104,155,0,2946678,0.783,runs/2026-12-24-release-4.0.rst
+2026-12-24,release-4.0-views-check,"release 4.0 sources rebuilt at 8de46e8 from a clean checkout, with the views check bounding the optimistic and pessimistic sides apart: the same DEF (9c451053...), SIGNOFF PASS with the same figures, every own check passed",106535,7_final,-0.337,0.059,0.00,0.104,155,0,2946678,0.783,runs/2026-12-24-release-4.0.rst
