@@ -41,7 +41,8 @@ of 8de46e8 rebuilt the same DEF and views and ran `make signoff` again:
 `SIGNOFF PASS cherbourg_vo: 29 passed` with the same figures, and every own
 check passed, so `make signoff` ended with status 0 (same record, section
 Views check after the release). CI on a fresh clone of 8de46e8 with an
-empty HOME: see the end of this section. The commits after 9b0b85c add the
+empty HOME passed all 40 steps in about 19 minutes, and its layout wrote
+the release's DEF byte for byte. The commits after 9b0b85c add the
 record, notes, pictures, sign-off's figures, the 4.0 DEF's SHA-256 for the
 metal-only stage, and the views check; none is an input of the layout or of
 sign-off.
