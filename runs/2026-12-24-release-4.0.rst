@@ -481,8 +481,8 @@ SIGNOFF_FLAGS=--record`` again. The routed DEF is the release's (SHA-256
 ended ``SIGNOFF PASS cherbourg_vo: 29 passed`` with the same figures and
 left the committed record unchanged, and every own check passed, so ``make
 signoff`` ended with status 0. CI on a fresh clone of 8de46e8 with an empty
-HOME passed all 40 steps, and its layout wrote the same DEF. From that
-run's ``make abstract-check``:
+HOME passed all 40 steps, and its layout wrote the same DEF. From the
+second release run's ``make abstract-check`` (CI's gave the same lines):
 
 .. code-block:: text
 
