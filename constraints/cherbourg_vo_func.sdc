@@ -98,10 +98,11 @@ set_output_delay {*}$outside_hk -max 10.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside_hk -min 0.0 [get_ports {scan_out[15]}]
 
 # resets
-# Each reset is asynchronous and reaches only its own synchronizer while test
-# mode is off. Bound it to one period of its domain in the mode that reads
-# this file and drop the hold check, since the synchronizer takes care of the
-# release.
+# Each reset is asynchronous and reaches only the first stage of its own
+# synchronizer while test mode is off, so both its assertion and its release
+# reach the logic at clock edges. Bound it to one period of its domain in the
+# mode that reads this file and drop the hold check, since the synchronizer
+# takes care of both.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports hk_rst_n]
@@ -110,7 +111,6 @@ set_false_path -hold -from [get_ports hk_rst_n]
 # register port crossings
 set request_sync [get_cells *u_req_sync.sync_stage1*]
 set acknowledge_sync [get_cells *u_ack_sync.sync_stage1*]
-set core_reset_sync [get_cells *u_core_reset_sync.sync_stage1*]
 set payload_hold [get_cells {*addr_hold* *write_hold* *wdata_hold*}]
 
 # Every bound below that stands for one core period takes the period of the
@@ -126,11 +126,6 @@ set_false_path -hold -from [get_clocks hk_clk] -to $request_sync
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# The core reset state enters a two-stage synchronizer on hk_clk. The bound
-# only keeps the handshake short.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
-set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
-
 # Address, direction and write data are loaded with the request and held
 # until the acknowledge. The core samples them no earlier than the second
 # core edge after the request reaches its synchronizer, so one core period
@@ -138,8 +133,10 @@ set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
 set_max_delay $clk_period -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
 set_false_path -hold -from $payload_hold -to [get_clocks clk]
 
-# Read data is loaded with the acknowledge and read only after reg_ack has
-# crossed two synchronizer stages. One housekeeping period, less the 10 ns
-# outside budget of the port, bounds it.
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
-set_false_path -hold -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
+# Read data is loaded with the core's acknowledge and taken into the port's
+# hold register only once that acknowledge has crossed two synchronizer
+# stages, at least one housekeeping period later, and a core reset brings no
+# new load within that period. One core period bounds it, as the payload.
+set read_hold [get_cells *u_reg_port.rdata_hold*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $read_hold
+set_false_path -hold -from [get_clocks clk] -to $read_hold

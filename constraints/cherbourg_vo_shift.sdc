@@ -20,10 +20,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift holds test mode and scan enable high, so the reset synchronizers are
-# bypassed and every scan flop takes its scan input.
+# Test mode is high through shift and capture, so the reset synchronizers
+# are bypassed.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The scan enable is left free, so that its own paths to the scan flops and
+# clock gates are timed here at the shift clock, and the capture paths with
+# them. A change of scan_en within its 10 ns input budget after an edge has
+# settled before the next edge.
 
 # The tester holds both resets released for the whole shift, since a reset
 # in shift would clear the chains, so their paths to the reset pins carry no
@@ -75,6 +79,8 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 set_max_delay 40.0 -ignore_clock_latency -from $payload_hold -to [get_clocks clk]
 set_false_path -hold -from $payload_hold -to [get_clocks clk]
 
-# Read data leaves from a core register that is held under the acknowledge.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
-set_false_path -hold -from [get_clocks clk] -to [get_ports {reg_rdata[*]}]
+# Read data is taken into the port's hold register at the acknowledge, as in
+# the functional mode.
+set read_hold [get_cells *u_reg_port.rdata_hold*]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to $read_hold
+set_false_path -hold -from [get_clocks clk] -to $read_hold

@@ -43,14 +43,17 @@ module cherbourg_vo
 
   // resets
   logic core_rst_n;
+  logic core_run;
   logic hk_core_rst_n;
+  logic hk_run;
   logic core_in_reset;
 
   cvo_reset_sync u_core_reset (
     .clk(clk),
     .rst_n_in(rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .run(core_run)
   );
 
   assign core_in_reset = !core_rst_n;
@@ -59,7 +62,8 @@ module cherbourg_vo
     .clk(hk_clk),
     .rst_n_in(hk_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(hk_core_rst_n)
+    .rst_n_out(hk_core_rst_n),
+    .run(hk_run)
   );
 
   // register port
@@ -73,6 +77,7 @@ module cherbourg_vo
   cvo_reg_port u_reg_port (
     .hk_clk(hk_clk),
     .hk_rst_n(hk_core_rst_n),
+    .hk_run(hk_run),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -85,7 +90,7 @@ module cherbourg_vo
     .wdata_hold(wdata_hold),
     .ack_level(ack_level),
     .core_rdata(core_rdata),
-    .core_in_reset(core_in_reset)
+    .core_rst_n(rst_n)
   );
 
   config_t cfg;
@@ -244,6 +249,7 @@ module cherbourg_vo
   cvo_input u_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .run(core_run),
     .write_clk(input_clk),
     .trk_valid(trk_valid),
     .trk_ready(trk_ready),
@@ -392,11 +398,14 @@ module cherbourg_vo
   coord_t [LANES-1:0][3:0] out_error;
 
   // lane 0's final pass outputs fill the residual memory
-  assign residual_write = out_valid[0] && final_pass;
+  // The macro's enables are held off from the edge that lowers the run
+  // qualifier, one edge before a core reset clears the frame control, so
+  // the reset never moves its pins between edges.
+  assign residual_write = out_valid[0] && final_pass && core_run;
   assign residual_write_word = {out_residual[0].inlier, 5'd0, frame_number, out_residual[0].weight, out_residual[0].residual};
 
   // residual reads, the refinement's ahead of the window's
-  assign residual_port_read = residual_read || window_read;
+  assign residual_port_read = (residual_read || window_read) && core_run;
   assign residual_port_index = residual_read ? residual_read_index : window_index;
 
   cvo_memories #(
@@ -531,6 +540,7 @@ module cherbourg_vo
   cvo_results u_results (
     .clk(results_clk),
     .rst_n(core_rst_n),
+    .run(core_run),
     .start(results_start),
     .frame(frame_number),
     .status_visual(visual),

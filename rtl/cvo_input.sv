@@ -6,6 +6,7 @@
 module cvo_input (
   input  logic clk,
   input  logic rst_n,
+  input  logic run,
   input  logic write_clk,
   input  logic trk_valid,
   output logic trk_ready,
@@ -50,9 +51,9 @@ module cvo_input (
   logic trk_accept;
   logic trk_store;
 
-  // The synchronized reset is used as data here so that both streams are
-  // ready in the first cycle after its release.
-  assign trk_ready = rst_n & ~trk_closed;
+  // run falls one edge before the clear and rises with its release, so both
+  // streams close at an edge and are ready in the first cycle after the release.
+  assign trk_ready = run & ~trk_closed;
   assign trk_accept = trk_valid & trk_ready;
   assign trk_store = trk_accept & ~trk_discard & ~trk_count[9];
 
@@ -125,7 +126,7 @@ module cvo_input (
   logic odo_malformed;
   odometry_t odo_record;
 
-  assign odo_ready = rst_n & ~odo_full;
+  assign odo_ready = run & ~odo_full;
   assign odo_accept = odo_valid & odo_ready;
   assign odo_malformed = odo_accept & odo_last & (odo_state == ODO_BEAT0 || odo_state == ODO_SKIP_LONG);
 

@@ -7,6 +7,7 @@
 module cvo_results (
   input  logic clk,
   input  logic rst_n,
+  input  logic run,
   input  logic start,
   input  logic [7:0] frame,
   input  logic status_visual,
@@ -33,6 +34,8 @@ module cvo_results (
   logic slip_pending;
   logic [19:0] distance [3];
   logic accept;
+  logic result_valid;
+  logic result_last;
 
   // output pose: refined, or the odometry pose
   rot_t [8:0] rotation;
@@ -130,34 +133,37 @@ module cvo_results (
   end
 
   // handshake
-  // res_last leaves from a register of its own rather than a decode of the
-  // word index, so that the block's timing view gives its clock-to-output
-  // within a few ps of the routed block.
+  // res_last leaves from a register of its own, behind only the run gate,
+  // rather than a decode of the word index, so that the block's timing view
+  // gives its clock-to-output within a few ps of the routed block.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_pending <= 1'b0;
-      res_valid <= 1'b0;
-      res_last <= 1'b0;
+      result_valid <= 1'b0;
+      result_last <= 1'b0;
       word_index <= '0;
     end else begin
       slip_pending <= start;
       if (start) begin
-        res_valid <= 1'b0;
-        res_last <= 1'b0;
+        result_valid <= 1'b0;
+        result_last <= 1'b0;
         word_index <= '0;
       end else if (slip_pending) begin
-        res_valid <= 1'b1;
+        result_valid <= 1'b1;
       end else if (accept) begin
-        res_valid <= ~res_last;
-        res_last <= (word_index == 3'd6);
+        result_valid <= ~result_last;
+        result_last <= (word_index == 3'd6);
         word_index <= word_index + 3'd1;
       end
     end
   end
 
+  // outputs held low from the edge that lowers run, ahead of the clear
+  assign res_valid = result_valid & run;
+  assign res_last = result_last & run;
   assign res_data = words[0];
-  assign done = accept & res_last;
+  assign done = accept & result_last;
 
-  last_marks_word_seven: assert property (@(posedge clk) disable iff (!rst_n) res_last == (word_index == 3'd7));
+  last_marks_word_seven: assert property (@(posedge clk) disable iff (!rst_n) result_last == (word_index == 3'd7));
 
 endmodule

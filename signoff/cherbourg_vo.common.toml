@@ -49,27 +49,21 @@ from = ["u_registers.ack_level"]
 reason = "access acknowledge level from the core domain"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.reset_stage2"]
-reason = "core reset state, seen by the housekeeping side"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.addr_hold", "u_reg_port.write_hold", "u_reg_port.wdata_hold"]
 reason = "held with the request and read only once the request is synchronized, as the residual window's word index too"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_registers.rdata"]
-to = ["reg_rdata"]
-reason = "read data, loaded with the acknowledge and read outside only while reg_ack is high"
+reason = "read data, loaded with the core's acknowledge and taken into the port's hold register at the edge that raises reg_ack, once that acknowledge is synchronized"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "func_144"]
-reason = "core reset, released through its own synchronizer"
+reason = "core reset, asserted and released through its own synchronizer, and seen by the register port through one of its own"
 
 [[crossing]]
 scheme = "reset"
