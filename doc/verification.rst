@@ -243,6 +243,12 @@ Every run checks the following:
 * A result word held under back pressure stays on the port unchanged.
 * While ``rst_n`` is low after a reset in mid-traffic, ``trk_ready``,
   ``odo_ready`` and ``res_valid`` are low, and ``reg_ack`` does not rise.
+  The bench asks for this from the first rising edge after ``rst_n`` falls,
+  and for ``reg_ack`` low one ``hk_clk`` cycle after ``hk_rst_n`` falls. The
+  block samples its resets at clock edges and lowers these outputs at the
+  second or third edge, so the runs ``reset_core``, ``reset_hk``,
+  ``window_resets`` and ``drops`` fail at these two checks and are listed in
+  ``tb/pending``.
 * ``FRAMES`` and ``FRAME_CYCLES`` agree with the frames seen at the ports.
 * A watchdog ends the run at 3 ms of simulated time, and every wait has its
   own cycle limit.
@@ -610,6 +616,48 @@ every edge of either clock at which ``reg_ack`` is high, and each word must
 carry the frame's number. ``scripts/check_xprop.py`` fails when fewer than
 two window reads were made or any was bad. In the RTL of release 1.1 it
 passed with 6,021 edges checked and both window reads known.
+
+Reset bench
+-----------
+
+``tb/units/cvo_reset_tb.sv``, run by ``scripts/unit_resets.sh`` (``make
+unit-resets``), drives the whole top with ``clk`` at 128 MHz and ``hk_clk`` at
+40 MHz from phases that are odd numbers of ps, so no edges of the two clocks
+meet. The model writes a 12-track case at run time. There are three tests,
+each run at two or three phases.
+
+* R reads ``FOCAL`` while a core reset comes during the read. In the first
+  case the requester holds ``reg_req`` for 12 ``hk_clk`` cycles after
+  ``reg_ack`` rises, and a reset of 2 to 5 ``hk_clk`` periods starts after
+  the rise. In the second it lowers ``reg_req`` at once, and a reset of three
+  core periods starts 6.5 to 11.5 core cycles after ``reg_req`` rises. While
+  ``reg_ack`` is high ``reg_rdata`` must not change, and its value must be
+  the written one or the reset value.
+* A asserts and releases each reset 0.1 ns before an edge, 0.3 of a period
+  after one, and at other times, 12 core resets and 8 housekeeping resets
+  while the streams, the results and register accesses run. ``trk_ready``,
+  ``odo_ready``, ``res_valid`` and ``res_last`` may change only in the time
+  step of a rising ``clk`` edge, and ``reg_ack`` only in that of a rising
+  ``hk_clk`` edge. They must be low once the reset has been low for four
+  edges, and the block must run a whole frame and register accesses after
+  the last release.
+* B asserts a core reset 0.1 ns before each edge of a final pass, and 0.3 of
+  a period after some, in 32 runs. The residual macro's ``A_MEN``,
+  ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` may change only in the time
+  step of a rising ``clk`` edge. A clean frame after the resets must match
+  the model and write its 12 words.
+
+On the RTL of commit ca23bfe every run of the three tests failed (R with
+``reg_rdata`` changing from 0x0000_10E5 to 0x0000_3200 under ``reg_ack``,
+A and B with the outputs and pins changing when the reset fell). On the RTL
+of commit 34c7b21 every run passed. The script takes under a minute.
+
+The simulation has no delays, so the tests say in which time step a change
+falls, and nothing of glitches or metastability. B checks the pins only
+from the end of the configuration, because between frames ``A_ADDR``
+follows the held window index, which changes on ``hk_clk`` edges while
+``A_MEN`` is low. Only one lane is run, both resets at once are not applied,
+and window reads across a core reset are not aimed at.
 
 Checks seen to fail
 -------------------

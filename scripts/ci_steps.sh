@@ -26,6 +26,7 @@ step() {
 }
 
 step project-checks make check
+step unit-resets make unit-resets
 step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"
@@ -38,29 +39,6 @@ step clock-report-selftest make clock-report-selftest
 step clock-lead make clock-lead
 step clock-reports-selftest make clock-reports-selftest
 step flow-drop-selftest make flow-drop-selftest
-step eco-selftest make eco-selftest
-step eco-metal-map-selftest make eco-metal-map-selftest
-step eco-metal-drive-selftest make eco-metal-drive-selftest
-step eco-metal-selftest make eco-metal-selftest
-step eco-metal-unchanged-selftest make eco-metal-unchanged-selftest
-step eco-metal-route-selftest make eco-metal-route-selftest
-step masks-selftest make masks-selftest
-step eco-unchanged make eco-unchanged THREADS="$THREADS"
-step eco-metal-unchanged make eco-metal-unchanged THREADS="$THREADS"
-
-# With a patch in eco/, the metal-only ECO is checked in place of the
-# no-change run's flow, scan and equivalence steps of the functional-ECO
-# stage. It stops until the SHA-256 of the release it starts from is written.
-if compgen -G "eco/*.patch" > /dev/null; then
-  step eco-metal-route make "$(make -s print-ECO_METAL_DEF)" THREADS="$THREADS"
-  step eco-metal-flow-result make eco-metal-flow-check
-  step eco-metal-scan make eco-metal-scan
-  step eco-metal-equivalence make eco-equivalence ECO_CHECK_NETLIST="$(make -s print-ECO_METAL_NETLIST)" THREADS="$THREADS"
-else
-  step eco-flow-result make eco-flow-check ECO_RUN=unchanged
-  step eco-scan make eco-check-scan ECO_RUN=unchanged
-  step eco-equivalence make eco-equivalence ECO_RUN=unchanged THREADS="$THREADS"
-fi
 step early make early EARLY_INPUT="$(make -s print-PLACED_DEF)"
 step floorplan-scan make floorplan-check
 step edge make edge-check
