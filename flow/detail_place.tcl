@@ -88,6 +88,64 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $moved port buffers moved beside their pins"
 
+# SRAM capture registers beside their read data pins
+# The macro's clock-to-output takes about 6.8 ns of the 6.94 ns period at
+# slow, so a capture register that the placer pulls toward its loads misses
+# setup on the wire. Each register that a read data pin drives alone, also
+# through buffers or inverters that the timing-driven placement put in, is
+# put just outside the pin edge's halo at the pin's x, with those cells.
+proc sole_load {net driver} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $driver && [$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set captures 0
+foreach macro [flow_sram_instances] {
+  set box [$macro getBBox]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set load [sole_load [$iterm getNet] $iterm]
+    while {$load ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+      set cell [$load getInst]
+      lappend chain $cell
+      set load ""
+      foreach candidate [$cell getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set load [sole_load [$candidate getNet] $candidate]
+        }
+      }
+    }
+    if {$load eq "" || [[$load getMTerm] getName] ne "D"} {
+      continue
+    }
+    set register [$load getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y < $middle_y} {
+      set y [expr {[$box yMin] - int(($macro_halo + 2.0) * $dbu) - [[$register getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + int(($macro_halo + 2.0) * $dbu)}]
+    }
+    foreach cell [concat $chain [list $register]] {
+      $cell setLocation $pin_x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr captures
+  }
+}
+puts "sram: $captures capture registers moved beside their read data pins"
+
 repair_design -max_utilization $max_utilization
 
 # Root clock gates
