@@ -623,7 +623,7 @@ Reset bench
 ``tb/units/cvo_reset_tb.sv``, run by ``scripts/unit_resets.sh`` (``make
 unit-resets``), drives the whole top with ``clk`` at 128 MHz and ``hk_clk`` at
 40 MHz from phases that are odd numbers of ps, so no edges of the two clocks
-meet. The model writes a 12-track case at run time. There are three tests,
+meet. The model writes a 12-track case at run time. There are four tests,
 each run at two or three phases.
 
 * R reads ``FOCAL`` while a core reset comes during the read. In the first
@@ -641,16 +641,32 @@ each run at two or three phases.
   ``hk_clk`` edge. They must be low once the reset has been low for four
   edges, and the block must run a whole frame and register accesses after
   the last release.
+* L measures the wait of a register access across a core reset, over
+  resets of 3 to 16 core cycles. A request raised during the reset, or one
+  that the reset cut before the core performed it, must raise ``reg_ack``
+  at the fourth to sixth rising ``hk_clk`` edge after ``rst_n`` rises, and
+  a read performed after the release must return the reset value. An access
+  that the core had performed before the reset may raise it in the first
+  two cycles of the reset, or, after a reset shorter than 100 ns, at the
+  first or second edge after the release. The run prints the edges seen:
+  4 to 5 for every access performed after the release, and early
+  acknowledges after resets of up to 46.9 ns only. The bench reads the
+  core's acknowledge and clear by their hierarchical names to tell which
+  accesses the core had performed.
 * B asserts a core reset 0.1 ns before each edge of a final pass, and 0.3 of
   a period after some, in 32 runs. The residual macro's ``A_MEN``,
   ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` may change only in the time
   step of a rising ``clk`` edge. A clean frame after the resets must match
   the model and write its 12 words.
 
-On the RTL of commit ca23bfe every run of the three tests failed (R with
+On the RTL of commit ca23bfe every run of tests R, A and B failed (R with
 ``reg_rdata`` changing from 0x0000_10E5 to 0x0000_3200 under ``reg_ack``,
 A and B with the outputs and pins changing when the reset fell). On the RTL
-of commit 34c7b21 every run passed. The script takes under a minute.
+of commit 34c7b21 every run of the four tests passed. Each check of test L
+was seen to fail on a copy of the RTL with a fault put in (an acknowledge
+kept through the reset, a one-stage port synchronizer, a port that ignores
+the core reset, a read data register that the reset clears, and a register
+that the reset does not clear). The script takes about a minute.
 
 The simulation has no delays, so the tests say in which time step a change
 falls, and nothing of glitches or metastability. B checks the pins only

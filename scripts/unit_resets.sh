@@ -42,7 +42,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --time
 # Each test runs at two or three housekeeping phases. The phases are odd in
 # ps, so that no hk_clk edge meets a clk edge.
 status=0
-for run in R:6641 R:4297 R:10547 A:6641 A:10547 B:6641 B:9767; do
+for run in R:6641 R:4297 R:10547 L:6641 L:4297 L:10547 A:6641 A:10547 B:6641 B:9767; do
   test=${run%%:*}
   phase=${run#*:}
   log="$out/test_${test}_${phase}.log"

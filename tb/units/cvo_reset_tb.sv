@@ -14,7 +14,6 @@ module cvo_reset_tb #(
   localparam realtime EDGE_LEAD = 0.1;
 
   localparam int MAX_TRACKS = 64;
-  localparam int REPORT_LIMIT = 60;
   localparam int ACCESS_TIMEOUT = 40;
   localparam int RESULT_TIMEOUT = 30000;
 
@@ -133,10 +132,11 @@ module cvo_reset_tb #(
   string test_name = "";
   string step = "start";
   int failures = 0;
+  int report_limit = 60;
 
   task automatic fail(input string message);
     failures++;
-    if (failures <= REPORT_LIMIT) begin
+    if (failures <= report_limit) begin
       $display("BENCH FAIL test %s, %s, at %0.3f ns: %s", test_name, step, $realtime, message);
     end
   endtask
@@ -867,6 +867,362 @@ module cvo_reset_tb #(
     check_clean_frame("after the resets");
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Test L, wait of a register access across a core reset
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {
+    BEFORE_FALL,
+    IN_RESET,
+    RELEASED
+  } reset_state_t;
+
+  int hk_edge_count = 0;
+  int fall_edge_count = 0;
+  int release_edge_count = 0;
+  reset_state_t reset_state = BEFORE_FALL;
+  bit measuring = 1'b0;
+  int measured_rises = 0;
+  reset_state_t ack_state;
+  int ack_edges;
+  realtime reset_length;
+  bit core_cleared;
+  bit core_performed;
+
+  always @(posedge hk_clk) begin
+    hk_edge_count++;
+  end
+
+  // The core has performed the access once its acknowledge is up outside
+  // its clear. Sampling at the falling edge skips the zero-width pulse of an
+  // acknowledge set at the very edge that asserts the clear.
+  always @(negedge clk) begin
+    if (measuring) begin
+      if (!dut.core_rst_n) begin
+        core_cleared = 1'b1;
+      end else if (reg_req && dut.ack_level && !core_cleared) begin
+        core_performed = 1'b1;
+      end
+    end
+  end
+
+  // The wait counts the hk_clk edges from the reset edge up to and including
+  // the one that raises reg_ack. That edge has already been counted here,
+  // because reg_ack moves only once the port's registers have been updated.
+  always @(posedge reg_ack) begin
+    if (measuring) begin
+      measured_rises++;
+      ack_state = reset_state;
+      ack_edges = hk_edge_count - ((reset_state == RELEASED) ? release_edge_count : fall_edge_count);
+    end
+  end
+
+  // The reset edges are moved off every clock edge by a picosecond or two,
+  // so that neither synchronizer meets a race in the simulator.
+  function automatic realtime off_edges(input realtime moment);
+    longint picoseconds = longint'(moment * 1000.0);
+    while (picoseconds % 3906 == 0 || (picoseconds - hk_phase_ps) % 12500 == 0) begin
+      picoseconds++;
+    end
+    return picoseconds / 1000.0;
+  endfunction
+
+  // reg_req rises at an hk_clk falling edge, rst_n falls fall_offset later
+  task automatic access_across_reset(input logic write, input logic [31:0] data, input realtime fall_offset,
+                                     input int cycles, output logic [31:0] read_data);
+    realtime request_time;
+    realtime fall_time;
+    realtime rise_time;
+    int waited;
+
+    @(negedge hk_clk);
+    request_time = $realtime + 4 * HK_PERIOD;
+    fall_time = off_edges(request_time + fall_offset);
+    rise_time = off_edges(fall_time + cycles * CLK_PERIOD);
+    reset_length = rise_time - fall_time;
+    reset_state = BEFORE_FALL;
+    measured_rises = 0;
+    ack_edges = -1;
+    core_cleared = 1'b0;
+    core_performed = 1'b0;
+    measuring = 1'b1;
+    read_data = 'x;
+
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        fall_edge_count = hk_edge_count;
+        reset_state = IN_RESET;
+        #(rise_time - $realtime);
+        rst_n = 1'b1;
+        release_edge_count = hk_edge_count;
+        reset_state = RELEASED;
+      end
+      begin
+        repeat (4) @(negedge hk_clk);
+        reg_write = write;
+        reg_addr = ADDR_FOCAL;
+        reg_wdata = data;
+        reg_req = 1'b1;
+        waited = 0;
+        while (!reg_ack && waited < ACCESS_TIMEOUT) begin
+          @(negedge hk_clk);
+          waited++;
+        end
+        if (reg_ack) begin
+          read_data = reg_rdata;
+        end else begin
+          fail($sformatf("no reg_ack within %0d hk_clk cycles", ACCESS_TIMEOUT));
+        end
+        reg_req = 1'b0;
+        wait_ack_low();
+      end
+    join
+    measuring = 1'b0;
+
+    if (measured_rises > 1) begin
+      fail($sformatf("reg_ack rose %0d times in one access", measured_rises));
+    end
+  endtask
+
+  // wait figures, index 3 holds case 2 after resets of four hk_clk periods or more
+  int wait_min [4] = '{1000, 1000, 1000, 1000};
+  int wait_max [4] = '{-1, -1, -1, -1};
+  int wait_count [4] = '{0, 0, 0, 0};
+  int wait_histogram [int];
+  int in_reset_acks = 0;
+  int early_acks [3] = '{0, 0, 0};
+  int longest_early_cycles = 0;
+  realtime longest_early_length = 0.0;
+
+  typedef enum int {
+    NO_ACK,
+    ACK_BEFORE_FALL,
+    ACK_IN_RESET,
+    ACK_EARLY,
+    ACK_NEW
+  } ack_kind_t;
+
+  task automatic take_figure(input int index);
+    wait_min[index] = (ack_edges < wait_min[index]) ? ack_edges : wait_min[index];
+    wait_max[index] = (ack_edges > wait_max[index]) ? ack_edges : wait_max[index];
+    wait_count[index]++;
+  endtask
+
+  // An acknowledge in the first two hk_clk cycles of the reset, or in the
+  // first two after the release of a reset shorter than four hk_clk periods,
+  // is allowed only for an access that the core performed before its clear.
+  // Every other access must be acknowledged at hk edge 4 to 6 after the
+  // release.
+  task automatic take_wait(input int group, input int cycles, output string outcome, output ack_kind_t kind);
+    bit short_reset;
+
+    short_reset = reset_length < 4 * HK_PERIOD;
+    kind = NO_ACK;
+    if (measured_rises == 0) begin
+      outcome = "no reg_ack";
+      return;
+    end
+
+    case (ack_state)
+      BEFORE_FALL: begin
+        kind = ACK_BEFORE_FALL;
+        outcome = "reg_ack before rst_n fell";
+        fail("reg_ack rose before rst_n fell, so the reset did not cut the access");
+      end
+      IN_RESET: begin
+        kind = ACK_IN_RESET;
+        outcome = $sformatf("reg_ack at hk edge %0d of the reset, before the release", ack_edges);
+        in_reset_acks++;
+        if (group != 2 || !core_performed) begin
+          fail($sformatf("reg_ack rose at hk_clk edge %0d of the reset for an access that the core had not performed",
+                         ack_edges));
+        end else if (ack_edges > 2) begin
+          fail($sformatf("reg_ack rose at hk_clk edge %0d after rst_n fell, with rst_n still low", ack_edges));
+        end
+      end
+      default: begin
+        outcome = $sformatf("reg_ack at hk edge %0d after the release", ack_edges);
+        take_figure(0);
+        take_figure(group);
+        if (group == 2 && !short_reset) begin
+          take_figure(3);
+        end
+        wait_histogram[ack_edges] = wait_histogram.exists(ack_edges) ? wait_histogram[ack_edges] + 1 : 1;
+
+        if (ack_edges >= 4 && ack_edges <= 6) begin
+          kind = ACK_NEW;
+        end else if (ack_edges >= 1 && ack_edges <= 2) begin
+          kind = ACK_EARLY;
+          early_acks[0]++;
+          early_acks[ack_edges]++;
+          if (reset_length > longest_early_length) begin
+            longest_early_length = reset_length;
+            longest_early_cycles = cycles;
+          end
+          if (group != 2) begin
+            fail({$sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose for a request raised in the reset",
+                            ack_edges), ", expected 4 to 6"});
+          end else if (!short_reset) begin
+            fail({$sformatf("reg_ack rose at hk_clk edge %0d after a reset of %0.3f ns, four hk_clk periods or more",
+                            ack_edges, reset_length), ", expected 4 to 6"});
+          end else if (!core_performed) begin
+            fail({$sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose for an access that the core had",
+                            ack_edges), " not performed, expected 4 to 6"});
+          end
+        end else begin
+          fail($sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose, outside 4 to 6", ack_edges));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic focal_reads(input logic [31:0] first, input logic [31:0] second, input string when,
+                             output logic [31:0] value);
+    register_access(1'b0, ADDR_FOCAL, '0, value);
+    if (value !== first && value !== second) begin
+      fail($sformatf("FOCAL reads %08x %s, expected %08x%s", value, when, first,
+                     (second === first) ? "" : $sformatf(" or %08x", second)));
+    end
+  endtask
+
+  // case 1, read raised inside the reset
+  task automatic read_inside_reset(input int cycles, input real position);
+    logic [31:0] value;
+    realtime lead;
+    string outcome;
+    ack_kind_t kind;
+
+    lead = position * cycles * CLK_PERIOD;
+    step = $sformatf("case 1, read %0.2f ns into a reset of %0d core cycles", lead, cycles);
+    write_register(ADDR_FOCAL, 32'h0000_1A7B);
+    access_across_reset(1'b0, '0, -lead, cycles, value);
+    take_wait(1, cycles, outcome, kind);
+    if (value !== FOCAL_RESET) begin
+      fail($sformatf("the read returned %08x, expected the reset value %08x", value, FOCAL_RESET));
+    end
+    $display("L case 1, read %0.2f ns into a reset of %0d core cycles: %s, reg_rdata %08x", lead, cycles, outcome,
+             value);
+  endtask
+
+  // case 2, write or read raised before the reset falls
+  task automatic access_before_reset(input logic write, input int half_cycles, input int cycles);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] after_reset;
+    string outcome;
+    string kind_name;
+    string shown;
+    ack_kind_t kind;
+
+    // The simulator pads a string taken from a conditional expression.
+    if (write) begin
+      kind_name = "write";
+      shown = "FOCAL then reads";
+      data = 32'h0000_2000 + 32'(half_cycles * 16 + cycles);
+    end else begin
+      kind_name = "read";
+      shown = "reg_rdata";
+      data = 32'h0000_1D5E;
+    end
+    step = $sformatf("case 2, %s %0.1f core cycles before a reset of %0d core cycles", kind_name, half_cycles / 2.0,
+                     cycles);
+    write_register(ADDR_FOCAL, write ? 32'h0000_1A7B : data);
+    access_across_reset(write, data, half_cycles * CLK_HALF, cycles, value);
+    take_wait(2, cycles, outcome, kind);
+    if (core_performed) begin
+      outcome = {outcome, ", performed before the clear"};
+    end
+
+    // A write performed before the reset is undone by it, and one that is
+    // acknowledged early may still be performed again after the release.
+    if (write) begin
+      if (kind == ACK_NEW) begin
+        focal_reads(data, data, "after the write performed after the release", value);
+      end else begin
+        focal_reads(data, FOCAL_RESET, "after the write acknowledged before the release", value);
+      end
+    end else begin
+      case (kind)
+        ACK_IN_RESET: begin
+          if (value !== data) begin
+            fail($sformatf("the read acknowledged in the reset returned %08x, expected %08x", value, data));
+          end
+        end
+        ACK_EARLY: begin
+          if (value !== data && value !== FOCAL_RESET) begin
+            fail($sformatf("the read returned %08x, expected %08x or the reset value %08x", value, data,
+                           FOCAL_RESET));
+          end
+        end
+        ACK_NEW: begin
+          if (core_performed && value !== data && value !== FOCAL_RESET) begin
+            fail($sformatf("the read performed twice returned %08x, expected %08x or the reset value %08x", value,
+                           data, FOCAL_RESET));
+          end else if (!core_performed && value !== FOCAL_RESET) begin
+            fail($sformatf("the read performed after the release returned %08x, expected the reset value %08x",
+                           value, FOCAL_RESET));
+          end
+        end
+        default: ;
+      endcase
+      focal_reads(FOCAL_RESET, FOCAL_RESET, "after the reset", after_reset);
+    end
+    $display("L case 2, %s %0.1f core cycles before a reset of %0d core cycles (%0.1f ns): %s, %s %08x", kind_name,
+             half_cycles / 2.0, cycles, reset_length, outcome, shown, value);
+  endtask
+
+  task automatic test_access_wait();
+    int reset_cycles [7] = '{3, 4, 5, 6, 8, 10, 12};
+    real positions [4] = '{0.03, 0.3, 0.6, 0.97};
+    // 12 core cycles are 93.7 ns and 13 are 101.6 ns, either side of four hk_clk periods
+    int cut_cycles [12] = '{3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 16};
+    string histogram;
+
+    foreach (reset_cycles[i]) begin
+      foreach (positions[j]) begin
+        read_inside_reset(reset_cycles[i], positions[j]);
+      end
+    end
+    // An access raised 11.5 core cycles or more ahead of the fall is
+    // acknowledged before it.
+    foreach (cut_cycles[i]) begin
+      for (int half_cycles = 0; half_cycles <= 20; half_cycles++) begin
+        access_before_reset(1'b1, half_cycles, cut_cycles[i]);
+        access_before_reset(1'b0, half_cycles, cut_cycles[i]);
+      end
+    end
+
+    step = "figures";
+    $display("L case 1 figure: reg_ack at hk edges %0d to %0d after the release of rst_n over %0d accesses",
+             wait_min[1], wait_max[1], wait_count[1]);
+    $display("L case 2 figure: reg_ack at hk edges %0d to %0d after the release of rst_n over %0d accesses",
+             wait_min[2], wait_max[2], wait_count[2]);
+    $display("L figure: reg_ack at hk edges %0d to %0d after the release of rst_n over %0d accesses",
+             wait_min[0], wait_max[0], wait_count[0]);
+    histogram = "";
+    foreach (wait_histogram[edges]) begin
+      histogram = {histogram, $sformatf(" %0d:%0d", edges, wait_histogram[edges])};
+    end
+    $display("L accesses by hk edge of reg_ack after the release:%s", histogram);
+    $display("L %0d reg_ack rises before the release, in the first hk_clk cycles of the reset, not counted",
+             in_reset_acks);
+    $display("L case 2 figure after resets of four hk_clk periods or more: reg_ack at hk edges %0d to %0d",
+             wait_min[3], wait_max[3], " after the release of rst_n over %0d accesses", wait_count[3]);
+    if (early_acks[0] == 0) begin
+      $display("L early reg_ack after the release: none");
+    end else begin
+      $display("L early reg_ack after the release: %0d accesses (%0d at hk edge 1, %0d at hk edge 2),",
+               early_acks[0], early_acks[1], early_acks[2], " longest reset that gave one %0d core cycles (%0.3f ns)",
+               longest_early_cycles, longest_early_length);
+    end
+    if (wait_count[1] == 0 || wait_count[2] == 0 || wait_count[3] == 0) begin
+      fail("a case gave no access acknowledged after the release");
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -874,6 +1230,7 @@ module cvo_reset_tb #(
 
     watchdog_cycles = 400000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("report_limit=%d", report_limit));
     repeat (watchdog_cycles) @(posedge clk);
     fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
     finish_test();
@@ -882,7 +1239,7 @@ module cvo_reset_tb #(
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
-      fail("no +test=R, A or B given");
+      fail("no +test=R, A, B or L given");
       finish_test();
     end
 
@@ -906,7 +1263,7 @@ module cvo_reset_tb #(
     read_expected = '0;
     rdata_seen = '0;
 
-    if (test_name != "R") begin
+    if (test_name == "A" || test_name == "B") begin
       read_case();
     end
 
@@ -923,7 +1280,8 @@ module cvo_reset_tb #(
       "R": test_read_data();
       "A": test_handshakes();
       "B": test_residual_macro();
-      default: fail("unknown test, give +test=R, A or B");
+      "L": test_access_wait();
+      default: fail("unknown test, give +test=R, A, B or L");
     endcase
     finish_test();
   end
