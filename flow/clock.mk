@@ -26,6 +26,14 @@ clock-lead: $(CLOCK_DEF)
 	done
 
 # arrival and skew by group at each corner, port registers among them
+# scan_en against the shift clock, at slow (setup) and fast (hold)
+scan-enable-timing: $(CLOCK_DEF)
+	mkdir -p $(CLOCK_REPORTS_DIR)
+	for corner in slow fast; do \
+	  $(call clock_script,scan_enable_timing,$$corner,$(CLOCK_REPORTS_DIR)/scan_enable_$$corner.log,CLOCK_SDC=$(SDC_SHIFT)); \
+	  $(call clock_show,$(CLOCK_REPORTS_DIR)/scan_enable_$$corner.log) || exit 1; \
+	done
+
 clock-skew: $(CLOCK_DEF)
 	mkdir -p $(CLOCK_REPORTS_DIR)
 	for corner in slow typ fast; do \
@@ -46,7 +54,7 @@ hold-branches: $(CLOCK_DEF)
 	$(call clock_script,hold_buffer_branches,fast,$(CLOCK_REPORTS_DIR)/hold_branches.log); \
 	$(call clock_show,$(CLOCK_REPORTS_DIR)/hold_branches.log)
 
-clock-reports: clock-lead clock-skew clock-setup-skew hold-branches
+clock-reports: clock-lead clock-skew clock-setup-skew hold-branches scan-enable-timing
 
 # Each report fails on a missing parasitics file and on its bad input.
 # $(call clock_expect_failure,SCRIPT,CORNER,NAME,SETTINGS,MESSAGE)
@@ -62,5 +70,6 @@ clock-reports-selftest: $(CLOCK_DEF)
 	$(call clock_expect_failure,clock_report,slow,no_clock,CLOCK_SDC=$(FLOW_CASES)/no_clock.sdc,FAIL the constraints define no clock clk)
 	$(call clock_expect_failure,clock_paths,slow,skew_limit,CLOCK_CHECK=setup CLOCK_PATHS=100 CLOCK_SKEW_LIMIT=-1,worst setup paths lose more than -1 ns to skew)
 	$(call clock_expect_failure,hold_buffer_branches,fast,no_clock,CLOCK_SDC=$(FLOW_CASES)/no_clock.sdc,hold buffers lie on no timed path)
+	$(call clock_expect_failure,scan_enable_timing,slow,scan_enable_held,CLOCK_SDC=$(SDC_FUNC),FAIL no timed path from scan_en)
 
-.PHONY: clock-lead clock-skew clock-setup-skew hold-branches clock-reports clock-reports-selftest
+.PHONY: scan-enable-timing clock-lead clock-skew clock-setup-skew hold-branches clock-reports clock-reports-selftest
