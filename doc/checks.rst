@@ -18,8 +18,8 @@ open. We answer each with a make target of our own. The rules are in
      - passes when
    * - ``check-xprop``
      - ``check_xprop.py``
-     - no control output is X or Z at any clock edge, in the RTL, the
-       synthesized netlist and the final netlist
+     - no control output is X or Z at any clock edge once the resets have
+       acted, in the RTL, the synthesized netlist and the final netlist
    * - ``check-scan``
      - ``check_scan.py``
      - all 16 chains of the final netlist trace cleanly from ``scan_in[k]``
@@ -369,7 +369,8 @@ Unknown control outputs
 -----------------------
 
 The bench ``cvo_xprop_tb`` asserts both resets at time 0, releases them
-between clock edges after eight core cycles, and then runs two phases.
+between clock edges once each has been taken at three rising edges of its
+clock (after nine core cycles), and then runs two phases.
 
 #. Idle, 400 core cycles with every input at a known constant.
 #. Traffic. We read ``ID``, set ``HYPOTHESES`` to 4 and ``ITERATIONS`` to 1,
@@ -381,11 +382,16 @@ between clock edges after eight core cycles, and then runs two phases.
 
 The control outputs are ``trk_ready``, ``odo_ready``, ``res_valid``,
 ``res_last``, ``reg_ack`` and the 16 bits of ``scan_out``. They are sampled
-0.1 ns after every edge of ``clk`` and of ``hk_clk``, from the first rising
-edge of each clock on, so that every value an output holds at an edge is
-seen. The bench fails on any X or Z, and also when the traffic does not
-produce a result frame within 20,000 cycles, because the check would then not
-have covered the result path. For each output it prints how many edges were
+0.1 ns after every edge of ``clk`` and of ``hk_clk``, so that every value an
+output holds at an edge is seen. The reset synchronizers have no clear of
+their own, so each output is judged from the edge at which the reset makes
+it known: the four stream outputs from the second rising edge of ``clk``
+with ``rst_n`` low, ``reg_ack`` from the second of ``hk_clk``, and
+``scan_out`` once both clocks have had three. The RTL's assertions are held
+off until then, because the terms they test are unknown until the clears
+are asserted. The bench fails on any X or Z, and also when the traffic does
+not produce a result frame within 20,000 cycles, because the check would then
+not have covered the result path. For each output it prints how many edges were
 unknown and the first time.
 
 The RTL run takes the Makefile's lane count (``LANES``), which the rule
@@ -812,8 +818,8 @@ seen to fail.
    * - X
      - ``xprop_unreset_valid.v``, a stand-in top whose ``res_valid`` register
        has no reset
-     - fails with ``res_valid`` and ``res_last`` unknown from the first edge,
-       and with no result frame
+     - fails with ``res_valid`` and ``res_last`` unknown from the first edge
+       at which they are judged, and with no result frame
    * - X
      - ``xprop_window_unknown.v``, a stand-in top whose read data register
        has no reset and no read loads it

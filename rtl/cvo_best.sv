@@ -183,6 +183,6 @@ module cvo_best
   end
 
   // a copy is reused only after its count has been judged
-  copy_judged_before_reuse: assert property (@(posedge clk) disable iff (!rst_n) load |-> (7'(load_number - judge_number) < 7'(2 * LANES)));
+  copy_judged_before_reuse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> (7'(load_number - judge_number) < 7'(2 * LANES)));
 
 endmodule

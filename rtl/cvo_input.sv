@@ -230,6 +230,6 @@ module cvo_input (
   assign ready_odo = odo_record;
 
   // frame control starts a frame only while one is ready
-  frame_start_when_ready: assert property (@(posedge clk) disable iff (!rst_n) frame_start |-> frame_ready);
+  frame_start_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_start |-> frame_ready);
 
 endmodule

@@ -164,6 +164,6 @@ module cvo_results (
   assign res_data = words[0];
   assign done = accept & result_last;
 
-  last_marks_word_seven: assert property (@(posedge clk) disable iff (!rst_n) result_last == (word_index == 3'd7));
+  last_marks_word_seven: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_last == (word_index == 3'd7));
 
 endmodule

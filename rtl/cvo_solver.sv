@@ -903,8 +903,12 @@ module cvo_solver (
 
   assign write_data = walk_stage_valid ? walk_result : result;
 
+  // The state is unknown after power-up until the clear has acted, so it is
+  // judged only while the clear is known to be released.
   always_ff @(posedge clk) begin
-    assert (!(walk_stage_valid && write_register));
+    if (rst_n === 1'b1) begin
+      assert (!(walk_stage_valid && write_register));
+    end
   end
 
   // The register file is written only during a solve, so its clock is gated

@@ -90,14 +90,31 @@ module cvo_xprop_tb;
     endcase
   endfunction
 
+  // The reset synchronizers have no clear of their own, so a domain is
+  // unknown until its clock has sampled the reset low. Its run qualifier,
+  // which gates the handshake outputs, is known from the second rising edge
+  // and the clear, which resets every other flop, from the third. Each
+  // output is checked from the edge at which it must be known, and the scan
+  // outputs once both clears are asserted, since a chain may end in either
+  // domain.
+  int clk_reset_edges = 0;
+  int hk_reset_edges = 0;
+
+  always @(posedge clk) if (rst_n === 1'b0 && clk_reset_edges < 3) clk_reset_edges++;
+  always @(posedge hk_clk) if (hk_rst_n === 1'b0 && hk_reset_edges < 3) hk_reset_edges++;
+
   task automatic check_outputs(input string edge_name);
     logic [CONTROLS-1:0] control;
+    logic [CONTROLS-1:0] known;
     bit any_unknown;
     control = {trk_ready, odo_ready, res_valid, res_last, reg_ack, scan_out};
+    known = {{4{clk_reset_edges >= 2}}, hk_reset_edges >= 2,
+             {16{clk_reset_edges >= 3 && hk_reset_edges >= 3}}};
+    if (known == '0) return;
     edges_checked++;
     any_unknown = 1'b0;
     for (int index = 0; index < CONTROLS; index++) begin
-      if (control[index] !== 1'b0 && control[index] !== 1'b1) begin
+      if (known[index] && control[index] !== 1'b0 && control[index] !== 1'b1) begin
         if (unknown_edges[index] == 0) begin
           first_unknown_ns[index] = $realtime;
           first_unknown_phase[index] = phase;
@@ -115,22 +132,14 @@ module cvo_xprop_tb;
     end
   endtask
 
-  // Checks start at each clock's first rising edge, since the start of a
-  // clock at time 0 is no edge.
-  bit clk_started = 1'b0;
-  bit hk_clk_started = 1'b0;
-
-  always @(posedge clk) clk_started = 1'b1;
-  always @(posedge hk_clk) hk_clk_started = 1'b1;
-
   always @(clk) begin
     #0.1;
-    if (clk_started) check_outputs("clk");
+    check_outputs("clk");
   end
 
   always @(hk_clk) begin
     #0.1;
-    if (hk_clk_started) check_outputs("hk_clk");
+    check_outputs("hk_clk");
   end
 
   // result stream, ready two cycles in three
@@ -248,8 +257,20 @@ module cvo_xprop_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    // release the resets between edges
+    // The RTL's assertions test flops that stay unknown until the clears are
+    // asserted, so they are held off until then.
+    $assertoff;
+    fork
+      begin
+        wait (clk_reset_edges >= 3 && hk_reset_edges >= 3);
+        $asserton;
+      end
+    join_none
+
+    // release the resets between edges, once each has been taken at three
+    // rising edges of its clock
     repeat (8) @(posedge clk);
+    while (hk_reset_edges < 3) @(posedge clk);
     #1.7;
     hk_rst_n = 1'b1;
     #2.9;

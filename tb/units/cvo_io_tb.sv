@@ -8,6 +8,8 @@ module cvo_io_tb;
   localparam int CLK_HALF = 3906;
   localparam int RESULT_FIELDS = 17;
   localparam int MAX_FRAMES = 64;
+  // A reset pulse must span a clock edge to be taken at all.
+  localparam int CORE_RESET_MIN = 2 * CLK_HALF + 100;
 
   int errors = 0;
   int checks = 0;
@@ -23,6 +25,9 @@ module cvo_io_tb;
   logic rst_n;
   logic hk_rst_n;
   logic scan_rst_n;
+  logic core_run;
+  logic hk_run;
+  logic scan_run;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -35,21 +40,24 @@ module cvo_io_tb;
     .clk(clk),
     .rst_n_in(rst_n_raw),
     .scan_mode(1'b0),
-    .rst_n_out(rst_n)
+    .rst_n_out(rst_n),
+    .run(core_run)
   );
 
   cvo_reset_sync u_hk_reset (
     .clk(hk_clk),
     .rst_n_in(hk_rst_n_raw),
     .scan_mode(1'b0),
-    .rst_n_out(hk_rst_n)
+    .rst_n_out(hk_rst_n),
+    .run(hk_run)
   );
 
   cvo_reset_sync u_scan_reset (
     .clk(clk),
     .rst_n_in(rst_n_raw),
     .scan_mode(1'b1),
-    .rst_n_out(scan_rst_n)
+    .rst_n_out(scan_rst_n),
+    .run(scan_run)
   );
 
   task automatic fail(input string message);
@@ -69,6 +77,49 @@ module cvo_io_tb;
   function automatic int random_range(input int low, input int high);
     return low + int'($urandom % (high - low + 1));
   endfunction
+
+  // Each synchronizer must lower run at the second edge that follows an
+  // assertion of its raw reset and the clear at the third, and raise both
+  // at the third edge after the release. The samples below are taken at the
+  // same edges as the synchronizer's, and compared half a period later.
+  logic [2:0] core_samples = '0;
+  logic [2:0] hk_samples = '0;
+  int core_sampled = 0;
+  int hk_sampled = 0;
+
+  always @(posedge clk) begin
+    core_samples <= {core_samples[1:0], rst_n_raw};
+    core_sampled <= core_sampled + 1;
+  end
+
+  always @(posedge hk_clk) begin
+    hk_samples <= {hk_samples[1:0], hk_rst_n_raw};
+    hk_sampled <= hk_sampled + 1;
+  end
+
+  always @(negedge clk) begin
+    if (core_sampled >= 3) begin
+      checks++;
+      if (rst_n !== core_samples[2] || core_run !== (core_samples[2] & core_samples[1])) begin
+        fail($sformatf("core reset synchronizer: rst_n %b run %b after raw samples %b", rst_n, core_run,
+                       core_samples));
+      end
+    end
+    checks++;
+    if (scan_rst_n !== rst_n_raw || scan_run !== rst_n_raw) begin
+      fail($sformatf("scan bypass: rst_n %b run %b with the raw reset at %b", scan_rst_n, scan_run, rst_n_raw));
+    end
+  end
+
+  always @(negedge hk_clk) begin
+    if (hk_sampled >= 3) begin
+      checks++;
+      if (hk_rst_n !== hk_samples[2] || hk_run !== (hk_samples[2] & hk_samples[1])) begin
+        fail($sformatf("housekeeping reset synchronizer: rst_n %b run %b after raw samples %b", hk_rst_n,
+                       hk_run, hk_samples));
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // input unit with its write gate and the track banks
@@ -109,6 +160,7 @@ module cvo_io_tb;
   cvo_input u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .run(core_run),
     .write_clk(write_clk),
     .trk_valid(trk_valid),
     .trk_ready(trk_ready),
@@ -399,15 +451,35 @@ module cvo_io_tb;
     end
   end
 
-  // ready outputs low while the core is in reset
+  // Handshake outputs low from the edge that lowers run, one edge ahead of
+  // the clear, and frame_ready low while the clear is asserted. Together
+  // with the synchronizer timing this holds them low from the second edge
+  // after the raw reset falls.
   logic res_valid;
+  logic res_last;
 
   always @(posedge clk) begin
+    if (!core_run) begin
+      checks++;
+      if (trk_ready || odo_ready || res_valid || res_last) begin
+        fail("a ready or valid output is high with run low");
+      end
+    end
     if (!rst_n) begin
       checks++;
-      if (trk_ready || odo_ready || frame_ready || res_valid) begin
-        fail("a ready or valid output is high in reset");
+      if (frame_ready) begin
+        fail("frame_ready high in reset");
       end
+    end
+  end
+
+  // The handshake outputs come from clk registers behind the run gate, so
+  // they move only at rising edges of clk, a reset assertion included.
+  always @(trk_ready or odo_ready or res_valid or res_last) begin
+    checks++;
+    if ($time != 0 && $time % (2 * CLK_HALF) != CLK_HALF) begin
+      fail($sformatf("a handshake output moved between clk edges: trk_ready %b odo_ready %b res_valid %b res_last %b",
+                     trk_ready, odo_ready, res_valid, res_last));
     end
   end
 
@@ -543,6 +615,7 @@ module cvo_io_tb;
   cvo_reg_port u_reg_port (
     .hk_clk(hk_clk),
     .hk_rst_n(hk_rst_n),
+    .hk_run(hk_run),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -555,7 +628,7 @@ module cvo_io_tb;
     .wdata_hold(wdata_hold),
     .ack_level(ack_level),
     .core_rdata(core_rdata),
-    .core_in_reset(~rst_n)
+    .core_rst_n(rst_n_raw)
   );
 
   // the top's gate of the register unit, open during a core reset
@@ -662,6 +735,8 @@ module cvo_io_tb;
   // accesses performed by the core since the last request rose
   int performed = 0;
   logic access_cut = 1'b0;
+  logic raised_in_hk_reset = 1'b0;
+  logic raised_ahead_of_clear = 1'b0;
   int ack_cycles_min = 1000;
   int ack_cycles_max = 0;
   int idle_cycles_min = 1000;
@@ -670,6 +745,40 @@ module cvo_io_tb;
   always @(posedge clk) begin
     if (u_registers.access) begin
       performed++;
+    end
+  end
+
+  // reg_ack and reg_rdata leave from hk_clk registers, reg_ack behind the
+  // run gate. reg_ack is low from the edge that lowers hk_run, and
+  // reg_rdata loads only at an edge that finds reg_ack low, so it holds for
+  // as long as reg_ack is high, a core reset included.
+  time hk_rise_time = 0;
+  logic ack_at_rise = 1'b0;
+
+  always @(posedge hk_clk) begin
+    hk_rise_time = $time;
+    ack_at_rise = reg_ack;
+    if (!hk_run) begin
+      checks++;
+      if (reg_ack) begin
+        fail("reg_ack high with run low");
+      end
+    end
+  end
+
+  always @(reg_ack) begin
+    checks++;
+    if ($time != hk_rise_time) begin
+      fail($sformatf("reg_ack moved to %b between hk_clk edges", reg_ack));
+    end
+  end
+
+  always @(reg_rdata) begin
+    checks++;
+    if ($time != hk_rise_time) begin
+      fail($sformatf("reg_rdata moved to %h between hk_clk edges", reg_rdata));
+    end else if (ack_at_rise) begin
+      fail($sformatf("reg_rdata moved to %h while reg_ack was high", reg_rdata));
     end
   end
 
@@ -699,6 +808,8 @@ module cvo_io_tb;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    raised_in_hk_reset = !hk_rst_n_raw;
+    raised_ahead_of_clear = !hk_rst_n_raw && hk_rst_n;
     performed = 0;
     access_cut = 1'b0;
     timeout = 0;
@@ -799,6 +910,8 @@ module cvo_io_tb;
   int repeated_accesses = 0;
   int cut_performed = 0;
   int cut_dropped = 0;
+  int raised_in_reset = 0;
+  int raised_twice = 0;
 
   task automatic register_tests();
     logic [31:0] rdata;
@@ -939,7 +1052,7 @@ module cvo_io_tb;
         end
         begin
           #(delay);
-          pulse_core_reset(random_range(1000, 90000));
+          pulse_core_reset(random_range(CORE_RESET_MIN, 90000));
         end
       join
       check(completed, "access lost across a core reset");
@@ -957,6 +1070,7 @@ module cvo_io_tb;
       fork
         pulse_core_reset(random_range(40000, 120000));
         begin
+          @(negedge rst_n);
           #(random_range(1000, 30000));
           register_write(ADDR_THRESHOLD, 32'(trial + 300));
         end
@@ -964,7 +1078,7 @@ module cvo_io_tb;
       expect_register(ADDR_THRESHOLD, 32'(trial + 300));
       // a request in the first core cycle after the release
       rst_n_raw = 1'b0;
-      #(random_range(1000, 50000));
+      #(random_range(CORE_RESET_MIN, 50000));
       rst_n_raw = 1'b1;
       @(posedge rst_n);
       register_access(1'b1, ADDR_BASELINE, 32'(trial + 500), rdata, completed, 1'b1);
@@ -989,21 +1103,30 @@ module cvo_io_tb;
           hk_rst_n_raw = 1'b0;
           reg_req = 1'b0;
           access_cut = 1'b1;
-          #(random_range(1000, 60000));
+          #(random_range(2 * hk_half + 100, 60000));
           hk_rst_n_raw = 1'b1;
+          // the clear may be asserted only after the raw reset rises
+          @(posedge hk_rst_n);
         end
       join
       cut_count = performed;
-      if (cut_count == 1) begin
-        cut_performed++;
+      if (raised_in_hk_reset) begin
+        // A request raised after the raw reset fell but before the clear is
+        // started, cut by the clear and, still held, performed again after
+        // the release.
+        raised_in_reset++;
+        raised_twice += (cut_count == 2);
+        check(completed && cut_count >= 1 && cut_count <= (raised_ahead_of_clear ? 2 : 1),
+              $sformatf("request raised in a housekeeping reset performed %0d times", cut_count));
       end else begin
-        cut_dropped++;
+        if (cut_count == 1) begin
+          cut_performed++;
+        end else begin
+          cut_dropped++;
+        end
+        check(cut_count <= 1, $sformatf("access performed %0d times across a housekeeping reset", cut_count));
       end
-      check(cut_count <= 1, $sformatf("access performed %0d times across a housekeeping reset", cut_count));
       // a request in the first cycle after the housekeeping reset is released
-      if (!hk_rst_n) begin
-        @(posedge hk_rst_n);
-      end
       register_access(1'b0, ADDR_FOCAL, '0, rdata, completed, 1'b1);
       check(completed, "read in the first cycle after a housekeeping reset");
       check(rdata == 32'h0100 || rdata == value,
@@ -1011,6 +1134,61 @@ module cvo_io_tb;
       check(performed == 1, "extra access after a housekeeping reset");
     end
     hk_half = 12500;
+
+    // A housekeeping reset under a high reg_ack whose request is still held:
+    // reg_ack stays up to the edge that lowers hk_run and falls there.
+    repeat (4) @(negedge hk_clk);
+    register_write(ADDR_SEED, 32'h5EED_0001);
+    @(negedge hk_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_SEED;
+    reg_req = 1'b1;
+    delay = 0;
+    while (!reg_ack && delay < 2000) begin
+      @(negedge hk_clk);
+      delay++;
+    end
+    check(reg_ack && reg_rdata == 32'h5EED_0001, "read before the held housekeeping reset");
+    hk_rst_n_raw = 1'b0;
+    @(negedge hk_clk);
+    check(reg_ack && hk_run, "reg_ack fell at the first edge after a housekeeping reset");
+    @(negedge hk_clk);
+    check(!reg_ack && !hk_run, "reg_ack high after the edge that lowers hk_run");
+    reg_req = 1'b0;
+    @(negedge hk_clk);
+    hk_rst_n_raw = 1'b1;
+    @(posedge hk_rst_n);
+    repeat (4) @(negedge hk_clk);
+    expect_register(ADDR_SEED, 32'h5EED_0001);
+
+    // A core reset under a high reg_ack whose read is still held: the core
+    // performs the read again after the release, from the reset value, and
+    // reg_rdata keeps the word that reg_ack rose with.
+    register_write(ADDR_THRESHOLD, 32'h77);
+    @(negedge hk_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_THRESHOLD;
+    reg_req = 1'b1;
+    performed = 0;
+    delay = 0;
+    while (!reg_ack && delay < 2000) begin
+      @(negedge hk_clk);
+      delay++;
+    end
+    check(reg_ack && reg_rdata == 32'h77, "read before the held core reset");
+    pulse_core_reset(CORE_RESET_MIN);
+    delay = 0;
+    while (performed < 2 && delay < 200) begin
+      @(negedge hk_clk);
+      delay++;
+    end
+    repeat (4) @(negedge hk_clk);
+    check(performed == 2 && reg_ack && reg_rdata == 32'h77,
+          $sformatf("read held across a core reset: performed %0d times, reg_ack %b, reg_rdata %h", performed,
+                    reg_ack, reg_rdata));
+    reg_req = 1'b0;
+    repeat (8) @(negedge hk_clk);
+    expect_register(ADDR_THRESHOLD, 32'd64);
   endtask
 
 
@@ -1154,10 +1332,10 @@ module cvo_io_tb;
             access_cut = 1'b1;
             repeat (2) @(negedge hk_clk);
             hk_rst_n_raw = 1'b1;
+            @(posedge hk_rst_n);
           end
         join
         check(!completed, "window read completed across a housekeeping reset");
-        @(posedge hk_rst_n);
         register_write(ADDR_THRESHOLD, 32'h0BAD);
         check(final_pass, "the write came after the final pass");
         expect_register(ADDR_THRESHOLD, 32'h0BAD);
@@ -1178,7 +1356,7 @@ module cvo_io_tb;
           window_read_check(402);
           begin
             repeat (30) @(negedge clk);
-            pulse_core_reset(random_range(5000, 20000));
+            pulse_core_reset(random_range(CORE_RESET_MIN, 20000));
           end
         join
       end
@@ -1248,12 +1426,12 @@ module cvo_io_tb;
   logic [9:0] result_count = '0;
   logic res_ready = 1'b0;
   logic [31:0] res_data;
-  logic res_last;
   logic result_done;
 
   cvo_results u_results (
     .clk(clk),
     .rst_n(rst_n),
+    .run(core_run),
     .start(result_start),
     .frame(result_frame),
     .status_visual(result_visual),
@@ -1348,6 +1526,42 @@ module cvo_io_tb;
     res_ready = 1'b0;
   endtask
 
+  // A core reset while the last word waits under back pressure: res_valid
+  // and res_last hold up to the edge that lowers run and fall there, and
+  // stay low after the release.
+  task automatic result_reset_test();
+    int timeout;
+    @(negedge clk);
+    result_start = 1'b1;
+    @(negedge clk);
+    result_start = 1'b0;
+    res_ready = 1'b1;
+    timeout = 0;
+    while (!(res_valid && res_last) && timeout < 100) begin
+      @(negedge clk);
+      timeout++;
+    end
+    res_ready = 1'b0;
+    check(res_valid && res_last, "last word never presented");
+    repeat (3) @(negedge clk);
+    check(res_valid && res_last, "last word not held under back pressure");
+    #(1);
+    rst_n_raw = 1'b0;
+    @(negedge clk);
+    check(res_valid && res_last && core_run, "result stream dropped at the first edge after a core reset");
+    @(negedge clk);
+    check(!res_valid && !res_last && !core_run, "result stream up after the edge that lowers run");
+    #(random_range(0, CORE_RESET_MIN));
+    rst_n_raw = 1'b1;
+    @(posedge rst_n);
+    res_ready = 1'b1;
+    repeat (12) begin
+      @(negedge clk);
+      check(!res_valid && !result_done, "result stream up after a core reset");
+    end
+    res_ready = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------
   // sequence
   // ------------------------------------------------------------------
@@ -1380,13 +1594,18 @@ module cvo_io_tb;
       $fatal(1, "no result cases in %s", case_file);
     end
 
-    // both resets released, scan bypass of the reset synchronizer
-    #(20000);
-    check(scan_rst_n == 1'b0, "scan-mode reset not following its input");
+    // Both resets are held over three edges of each clock, since the
+    // synchronizers start unknown and take the reset only at edges. Then
+    // both are released, with the scan bypass of the synchronizer.
+    #(80000);
+    check(rst_n === 1'b0 && core_run === 1'b0 && hk_rst_n === 1'b0 && hk_run === 1'b0,
+          "reset not asserted three edges after power-up");
+    check(scan_rst_n == 1'b0 && scan_run == 1'b0, "scan-mode reset not following its input");
     rst_n_raw = 1'b1;
     hk_rst_n_raw = 1'b1;
     #(1);
-    check(scan_rst_n == 1'b1 && rst_n == 1'b0, "reset synchronizer released early or scan bypass broken");
+    check(scan_rst_n == 1'b1 && scan_run == 1'b1 && rst_n == 1'b0 && core_run == 1'b0,
+          "reset synchronizer released early or scan bypass broken");
 
     // streams after reset: the first record on each stream is discarded
     new_segment();
@@ -1455,13 +1674,24 @@ module cvo_io_tb;
       check(timeout < 100000, "reset point never reached");
       #(1);
       rst_n_raw = 1'b0;
-      base_dropped_tracks = 0;
-      base_dropped_odometry = 0;
-      $display("segment %0d: core reset with the streams at frame %0d and record %0d", segment,
-               trk_pos, odo_pos);
-      expect_pairs(trk_pos + 1, odo_pos + 1);
-      #(random_range(1000, 40000));
-      rst_n_raw = 1'b1;
+      // The streams accept up to the edge that lowers run, so the cut frame
+      // and record are the ones open after that edge.
+      fork
+        begin
+          #(random_range(CORE_RESET_MIN, 40000));
+          rst_n_raw = 1'b1;
+        end
+        begin
+          @(negedge core_run);
+          @(negedge clk);
+          #(1);
+          base_dropped_tracks = 0;
+          base_dropped_odometry = 0;
+          $display("segment %0d: core reset with the streams at frame %0d and record %0d", segment,
+                   trk_pos, odo_pos);
+          expect_pairs(trk_pos + 1, odo_pos + 1);
+        end
+      join
       wait_segment_end();
     end
 
@@ -1480,6 +1710,8 @@ module cvo_io_tb;
     register_tests();
     $display("register port: %0d accesses repeated across a core reset, %0d cut accesses performed, %0d not",
              repeated_accesses, cut_performed, cut_dropped);
+    $display("register port: %0d requests raised in a housekeeping reset, %0d performed twice",
+             raised_in_reset, raised_twice);
     $display("register port at 40 MHz: reg_ack %0d to %0d cycles after reg_req, idle %0d to %0d cycles after reg_ack",
              ack_cycles_min, ack_cycles_max, idle_cycles_min, idle_cycles_max);
 
@@ -1490,6 +1722,7 @@ module cvo_io_tb;
     $display("residual window: WINDOW pass count wrapped at 65,536 and counted on to %0d", window_passes);
 
     result_tests(result_cases);
+    result_reset_test();
     $display("result unit: %0d cases", result_cases);
 
     $display("%0d checks, %0d errors", checks, errors);
