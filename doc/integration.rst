@@ -1055,15 +1055,35 @@ from the block's outputs that the paragraph above asks for.
 Resets
 ------
 
-``rst_n`` and ``hk_rst_n`` are asynchronous, active low, and released inside
-the block through a two-stage synchronizer in their own domain. The top may
-assert and release either one alone, at any time. The interface
-specification, section Resets, says what each does to the other domain.
-The constraints bound each reset port by one period of its domain (7.8125 ns
-and 25 ns) from the port, without the clock latency and without a hold
-check, since the synchronizer takes care of the release. With ``scan_mode``
-high the synchronizers are bypassed and the tester drives the resets. In
-scan shift both are held released, because a reset would clear the chains.
+``rst_n`` and ``hk_rst_n`` are asynchronous and active low. Each is sampled
+inside the block by a two-stage synchronizer on its own clock, which has no
+asynchronous clear, so the assertion and the release both reach the logic at
+clock edges. The top may assert and release either one alone, at any time,
+and need not time them against its clocks. It must hold a reset low for at
+least two periods of its clock with the clock running, at power-up too, and
+its partners must take no transfer at power-up before the reset has been
+sampled at three edges, since the outputs are undefined until then. The
+interface specification, section Resets, gives the edges at which the
+outputs fall and rise, and what each reset does to the other domain.
+
+A third register after each synchronizer drives the clear of the domain's
+logic. The handshake outputs (``trk_ready``, ``odo_ready``, ``res_valid``,
+``res_last`` and ``reg_ack``) and the residual memory's enables are gated by
+a run level that falls one edge before that clear and rises with its
+release. A partner that keeps running therefore sees these outputs change
+only in the timed window after an edge, also when a reset is asserted, and
+no port takes a transfer while the logic behind it is cleared. The residual
+macro's pins likewise change only after an edge, so a final pass cut by a
+core reset leaves whole words.
+
+The constraints bound each reset port by one period of its domain in the
+mode (7.8125 ns in ``func``, 6.944 ns in ``func_144`` and 25 ns for
+``hk_rst_n``) from the port to the first stage of its synchronizers, without
+the clock latency and without a hold check, since the synchronizers take
+care of both edges. Everything after the first stage is timed as ordinary
+paths of the domain. With ``scan_mode`` high the synchronizers are bypassed
+and the tester drives the resets. In scan shift both are held released,
+because a reset would clear the chains.
 
 The timing views carry the reset pins as setup checks against their clock,
 with the clock latency inside. The bound leaves the latency out, which a
@@ -1081,14 +1101,14 @@ crosses back through a two-stage synchronizer on ``hk_clk``. An access raises
 ``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``, as the interface
 specification gives in section Register port.
 
-``reg_rdata`` comes from a core register that is loaded with the
-acknowledge, on the register unit's gated branch of ``clk``. The top must
-take it only while ``reg_ack`` is high, after its own ``hk_clk`` has seen
-``reg_ack``. The constraints bound the path from ``clk`` to ``reg_rdata`` by
-one housekeeping period (25 ns), less the 10 ns budget outside, and check no
-hold on it. The timing views hold the clock latency inside their arcs, so at
-the top the bound takes the latency in too. That costs about 1.7 ns of the
-25 ns at the slow corner, the insertion delay of ``clk`` in Clocks.
+``reg_rdata`` comes from a hold register on ``hk_clk`` that takes the core's
+read data at the edge that raises ``reg_ack``, and it holds that value until
+``reg_ack`` falls. The top takes it on its own ``hk_clk`` while ``reg_ack``
+is high, as an ordinary output of ``hk_clk`` within the port's 10 ns budget.
+The constraints bound the crossing from the core's read data register to
+the hold register by one core period and check no hold on it, since the
+core loads its read data at least one housekeeping period before the hold
+register takes it (unit notes, section Register port).
 
 Scan
 ----
@@ -1127,6 +1147,16 @@ of commit 2c535a3 read +24.510 ns of setup slack at the slow corner and
 +0.107 ns of hold slack at the fast one. The chains are stitched by
 location, so their order changes with every layout, and patterns are made
 from the final netlist.
+
+The shift mode also times ``scan_en`` itself, from the pin to every scan
+flop and clock gate. The tester may change it up to 10 ns after a rising
+edge of both clocks (the port budget of the shift constraints), and it has
+settled everywhere before the next edge, one 40 ns shift period later. On
+the 4.1 layout the longest of these paths takes 6.0 ns at slow, plus
+0.41 ns of setup, which leaves 21.4 ns of slack, and a change right at the
+edge keeps 0.32 ns of hold slack at fast (``make scan-enable-timing``). So
+one shift period between the last shift edge and the capture edge, and
+between the capture edge and the next shift, is enough.
 
 Memories
 --------

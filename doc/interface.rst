@@ -493,6 +493,9 @@ window read can return a word of that pass. To read a frame's words
 consistently, read ``WINDOW``, read the words below N, and read ``WINDOW``
 again. When the two counts are equal, every word read in between belongs to
 that final pass. When they differ, the sweep met a final pass and is repeated.
+A core reset clears the count, so equal counts prove a consistent sweep only
+when no core reset came between the two reads, and a sweep that a core reset
+may have met is repeated.
 
 Latency. The core sees a request in its access cycle, the first cycle in
 which the synchronized request is high and the acknowledge low. A register
@@ -616,24 +619,43 @@ came from.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. With ``scan_mode`` high the synchronizers are
+Each reset may change at any time, and a two-stage synchronizer in its own
+domain samples it at the rising edges of its clock, so both its assertion
+and its release reach the block only at clock edges. ``trk_ready``,
+``odo_ready``, ``res_valid`` and ``res_last`` fall just after the second or
+third rising edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` just
+after the second or third rising edge of ``hk_clk`` after ``hk_rst_n``
+falls. The logic behind them is cleared at the next edge. After the reset
+rises, the logic is released and the outputs may rise again from the third
+or fourth edge on. A reset must be held low for at least two periods of its
+clock, with the clock running. With ``scan_mode`` high the synchronizers are
 bypassed.
 
 The rules for a core reset also hold at power-up, so the first beats up to
-each stream's first last marker after power-up are discarded.
+each stream's first last marker after power-up are discarded. Both clocks
+must run while the resets are held low at power-up. Until a reset has been
+sampled low at three rising edges of its clock, the outputs of its domain
+are undefined, so a partner must take no transfer before then.
 
 A core reset (``rst_n``) alone aborts the frame in progress, empties both
 track banks and odometry buffers, returns the configuration and the counters
 to their reset values, and keeps ``trk_ready``, ``odo_ready`` and
-``res_valid`` low until it is released. After the release each input stream
+``res_valid`` low until after its release. After the release each input stream
 accepts and discards beats up to and including its next last marker. The
 register port holds a request that arrives during a core reset and performs
 it after the release, and raises no ``reg_ack`` while the core is in reset.
-The port learns of the core reset through a two-stage synchronizer, so the
-acknowledge of an access that the core performed just before the reset can
-still rise in the first two ``hk_clk`` cycles of the reset. A request in
-flight when the core reset is asserted can be performed twice.
+The port learns of the core reset from the ``rst_n`` pin through a two-stage
+synchronizer on ``hk_clk``. An access that the core performed just before
+the reset is undone by it, but its acknowledge can still rise in the first
+two ``hk_clk`` cycles of the reset, or, after a reset shorter than four
+``hk_clk`` periods, in the first two ``hk_clk`` cycles after the release. A
+request that arrives during the reset, or one that the reset cut before the
+core performed it, is performed as a new access once the core's reset
+synchronizer has released, and a register access then raises ``reg_ack`` at
+the fourth to sixth rising edge of ``hk_clk`` after ``rst_n`` rises. A
+request in flight when the core reset is asserted can be performed twice. A
+read performed twice returns the value of one of its performances, and
+``reg_rdata`` holds that value while ``reg_ack`` is high.
 
 With the other counters, a core reset clears both fields of ``DROPPED``, and
 it clears ``STATUS`` bit 4. The first access after the release reads them as
@@ -652,9 +674,11 @@ until the first final pass ends.
 
 A housekeeping reset (``hk_rst_n``) alone clears the port's handshake state
 and lowers ``reg_ack``. The core keeps running. An access whose request had
-already reached the core is completed there; one that had not is not
-performed. The address, direction and data held for an access are not reset,
-so the core never sees them change under a request.
+already reached the core is completed there, and one that had not is not
+performed. A request that the requester holds through a housekeeping reset
+is started again after the release, so it can be performed twice. The
+address, direction and data held for an access are not reset, so the core
+never sees them change under a request.
 
 A window read is the exception. One whose request had reached the core is
 dropped when the synchronized request falls, at any point before its
@@ -669,7 +693,7 @@ write whose request had reached the core clears the bit, and one whose
 request had not is not performed, so the bit stays as the drops left it. The
 first access after the reset reads the fields and the bit as they stand.
 
-In the first cycle after either reset is released the block accepts beats
-and requests as in normal operation. After a housekeeping reset the port
-starts a request only once it has seen the core's acknowledge low, which
-takes two ``hk_clk`` cycles after the release.
+In the first cycle after either reset has reached the logic's release, the
+block accepts beats and requests as in normal operation. After a
+housekeeping reset the port starts a request only once it has seen the
+core's acknowledge low, which takes two more ``hk_clk`` cycles.

@@ -518,7 +518,9 @@ F - (2N + 64) cycles, about 319 us on the workload. A sweep of N words takes
 N register reads of about eight ``hk_clk`` cycles each, about 100 us at
 N = 512, so it fits when it starts soon after ``WINDOW`` changes. The
 processor must compare ``WINDOW`` before and after the sweep, or the frame
-number in each word, to see a sweep that met a final pass.
+number in each word, to see a sweep that met a final pass. A core reset
+clears the count in ``WINDOW``, so equal counts prove nothing for a sweep
+that a core reset may have met, and such a sweep is repeated.
 
 A window read that meets a final pass holds the register port for up to
 2N + 68 core cycles, and every access behind it waits as long.

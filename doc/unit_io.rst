@@ -16,12 +16,14 @@ closed flag and a discard flag. The odometry side keeps a beat state and a
 full flag, and writes beat 0 and beat 1 straight into the fields of the
 fill-side record, so a record that turns out malformed costs nothing but the
 drop count. ``trk_ready`` is the inverse of the closed flag and ``odo_ready``
-the inverse of the full flag, both ANDed with the synchronized core reset.
+the inverse of the full flag, both ANDed with ``run`` from the core's reset
+synchronizer.
 
-We use the synchronized reset as data there because the interface asks for
-beats to be accepted in the first cycle after the release. A registered ready
-would lose that cycle. Synthesis must time this path from the reset
-synchronizer's second stage to the two ports.
+``run`` falls one edge before the clear of a core reset is asserted and
+rises with its release, so both readies fall at a clock edge, are low while
+the unit is cleared, and rise in the first cycle after the release. A
+registered ready would lose that cycle. The paths from the synchronizer's
+registers to the two ports are timed like any other output.
 
 The pairing compare runs in the cycle after both sides are complete, as an
 8-bit subtraction of the two frame numbers. Its result is registered, so
@@ -90,11 +92,12 @@ Register port
 -------------
 
 The crossing is a four-phase level handshake with the idle value 0 on both
-sides. Only ``req_level``, ``ack_level`` and the core's reset state pass
-through synchronizers. The address, direction and write data come from
-registers of ``cvo_reg_port`` that have no reset and load only when an
-access starts, and the read data comes from a register of ``cvo_registers``
-that has no reset and loads only at a read.
+sides. Only ``req_level``, ``ack_level`` and the ``rst_n`` pin pass through
+synchronizers. The address, direction and write data come from registers of
+``cvo_reg_port`` that have no reset and load only when an access starts. The
+read data comes from a register of ``cvo_registers`` that has no reset and
+loads only at a read, and ``cvo_reg_port`` takes it into a hold register of
+its own at the edge that raises ``reg_ack``.
 
 .. list-table:: cvo_reg_port
    :header-rows: 1
@@ -103,10 +106,10 @@ that has no reset and loads only at a read.
      - direction
      - width
      - meaning
-   * - ``hk_clk``, ``hk_rst_n``
+   * - ``hk_clk``, ``hk_rst_n``, ``hk_run``
      - in
-     - 1, 1
-     - housekeeping clock and its synchronized reset
+     - 1, 1, 1
+     - housekeeping clock, its synchronized reset (the clear) and ``run``
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 16, 32
@@ -114,7 +117,7 @@ that has no reset and loads only at a read.
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
-     - ``reg_rdata`` is ``core_rdata`` passed through
+     - ``reg_ack`` gated by ``hk_run``, ``reg_rdata`` from the hold register
    * - ``req_level``
      - out
      - 1
@@ -127,16 +130,16 @@ that has no reset and loads only at a read.
      - in
      - 1, 32
      - from ``cvo_registers``, asynchronous
-   * - ``core_in_reset``
+   * - ``core_rst_n``
      - in
      - 1
-     - 1 while the core is in reset (the inverse of the synchronized core
-       reset)
+     - the ``rst_n`` pin, synchronized here
 
 An access starts at an ``hk_clk`` edge where ``reg_req`` is high, the port is
 idle (``req_level`` and ``reg_ack`` low) and the synchronized acknowledge is
 low. ``reg_ack`` rises at the edge after the synchronized acknowledge is seen
-high, provided the synchronized core reset state is 0. Once ``reg_req``
+high, provided the synchronized ``rst_n`` is high, and the hold register
+takes ``core_rdata`` at that edge. Once ``reg_req``
 falls, ``req_level`` and ``reg_ack`` fall at the next edge. On the core side
 the access is performed at the edge where the synchronized request is high
 and ``ack_level`` is still low, and ``ack_level`` is simply the synchronized
@@ -146,17 +149,26 @@ At 128 and 40 MHz the bench sees ``reg_ack`` high 4 ``hk_clk`` cycles after
 ``reg_req`` rises, and the port can start the next access 3 cycles after
 ``reg_req`` falls, so back-to-back accesses take about 8 cycles each.
 
-Both synchronizers of ``cvo_reg_port`` reset to 1. After a housekeeping reset
-the port therefore waits until it has seen the core's acknowledge low through
-both stages before it starts an access. Without this, a short housekeeping
+After a housekeeping reset the acknowledge synchronizer reads 1 and the
+``rst_n`` synchronizer 0. The port therefore waits until it has seen the
+core's acknowledge low through both stages before it starts an access, and
+takes the core as in reset until it has seen ``rst_n`` high. Without this, a short housekeeping
 reset that cut an acknowledged access could let the next request meet the old
 acknowledge, which the core had not yet lowered, and receive ``reg_ack`` for
 an access that was never performed. A request raised in the first cycle after
 the release is held for those two cycles and then runs as usual.
 
 An acknowledge that is already high stays high through a core reset until
-``reg_req`` falls. The read data register has no reset, so the value under
-it is still the one that was read.
+``reg_req`` falls. The core reset clears ``ack_level`` and the request
+synchronizer of ``cvo_registers``, so the core performs a held request again
+after the release and reloads its read data. The hold register has no reset
+and loads only at the rise of ``reg_ack``, so ``reg_rdata`` keeps the value
+taken there until ``reg_ack`` falls. The take is safe because the core loads
+its read data at the edge that raises ``ack_level``, and a read performed
+again after a core reset loads it at least four core cycles after the clear
+lowered ``ack_level`` (27.8 ns at 144 MHz). That is longer than the 25 ns
+between the two synchronizer stages, so the data have not changed since the
+first stage saw the acknowledge.
 
 Only the request synchronizer, ``ack_level``, the three window control
 flops and, from release 2.1, ``drop_seen`` of ``cvo_registers`` run on
@@ -313,15 +325,18 @@ Wrappers
 ``A_WEN`` and ``A_REN`` from ``enable`` and ``write``, so the macro sees no
 access while ``enable`` is low. ``cvo_clock_gate`` holds one
 ``sg13g2_slgcp_1``. ``cvo_sync`` has the stages ``sync_stage1`` and
-``sync_stage2`` with a reset value parameter, and ``cvo_reset_sync`` has the
-stages ``reset_stage1`` and ``reset_stage2``, with the raw reset selected
-after them while ``scan_mode`` is high.
+``sync_stage2`` with a reset value parameter. ``cvo_reset_sync`` samples the
+raw reset in ``reset_stage1`` and ``reset_stage2``, which have no
+asynchronous clear, and delays it once more in ``clear_stage``, which drives
+the clear (``rst_n_out``). ``run`` is ``reset_stage2`` AND ``clear_stage``,
+so it falls one edge before the clear and rises with its release. While
+``scan_mode`` is high both outputs follow the raw reset.
 
 Constraints
 -----------
 
-The crossing needs these exceptions beside the false paths through the
-synchronizers' first stages.
+The crossing needs these exceptions beside the bounds on the synchronizers'
+first stages.
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +347,12 @@ synchronizers' first stages.
      - reason
    * - ``addr_hold``, ``write_hold``, ``wdata_hold``
      - ``clk`` registers of ``cvo_registers``
-     - 15 ns, data path only
+     - one core period, data path only
      - the core uses them at least two ``clk`` periods after they change
    * - read data register of ``cvo_registers``
-     - ``reg_rdata``
-     - 15 ns, data path only
-     - loaded with ``ack_level``, read three ``hk_clk`` edges later
+     - hold register of ``cvo_reg_port``
+     - one core period, data path only
+     - loaded with ``ack_level``, taken at least one ``hk_clk`` period later
 
 Unit testbench
 --------------
@@ -366,7 +381,9 @@ between 31 and 56 MHz, each reset alone at a random point of an access, a
 request raised during a core reset, and a request raised in the first cycle
 after each reset. Every acknowledge must follow at least one access performed
 by the core. An access that is not cut is performed exactly once, and one cut
-by a housekeeping reset at most once.
+by a housekeeping reset at most once. A request raised after the
+housekeeping reset pin falls but before the reset reaches the port can be
+performed twice, once before the reset and once after the release.
 
 The window part is described in Cherbourg-VO verification, section Unit
 bench and four-state check. It ends with the wrap of the pass count in

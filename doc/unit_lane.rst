@@ -80,8 +80,10 @@ written as all zeros, so bit 60 is clear.
 The second condition of step 2 is exactly the condition for q to fit 24
 bits. It changes the outcome only for a focal length below 2,048 (128 px),
 because for any larger focal length a quotient of 2^24 or more already puts z
-above 2^19 - 1. The 16-bit scale of q keeps the error of z below one unit for
-every focal length.
+above 2^19 - 1. Truncating q and then z loses less than one unit each, so z
+is below f b / d by less than two units and never above it. The reference
+model gives z = 15,000 for focal 65,440, baseline 6,167 and d = 26,901,
+where f b / d is 15,001.99.
 
 For example, with the reset configuration (focal 12,800, baseline 1,920) and
 the pair uL = 160, vL = -320, uR = -96, the disparity is 256 (16 px) and q is
