@@ -1140,7 +1140,9 @@ That is 16,440 scan flops, all of the registers of release 1.0. The
 longest chain needs 1,093 shift cycles, 43.7 us at 25 MHz. On the 4.0
 release run of commit 9b0b85c the core chains hold 1,096 flops each and
 chain 15 holds 57, as on 3.0, which makes 16,497 scan flops and 1,096 shift
-cycles (43.8 us at 25 MHz). In release 2.0
+cycles (43.8 us at 25 MHz). The 4.1 release run traced 16,531 scan flops,
+with the 34 registers that 4.1 adds (the read data hold register on chain
+15 among them). In release 2.0
 every register is on a chain as before, and only the spare flops are left
 off, as Spare cells says. In shift the whole sign-off
 of commit 2c535a3 read +24.510 ns of setup slack at the slow corner and

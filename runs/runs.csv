@@ -24,3 +24,5 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-24,trial-4.0-estimates,"4.0 with the layout tool's estimates from the kit's rules and routed setup repair (3cae63e): sign-off passed all but the skew goal (0.291 ns) and the record, setup +0.052 ns, 2,326 hold buffers",106535,7_final,-0.337,0.052,0.00,0.110,178,0,2957246,0.786,runs/2026-12-24-release-4.0.rst
 2026-12-24,release-4.0,"release 4.0 sources at 9b0b85c from a clean checkout: SIGNOFF PASS, setup +0.060 ns in func_144 and +0.902 ns in func, hold +0.104 ns, skew 0.188 ns, 1,680 hold buffers, 59.68 mW, die 3,849,431 um2, cell area 2,080,797 um2",106535,7_final,-0.337,0.059,0.00,0.104,155,0,2946678,0.783,runs/2026-12-24-release-4.0.rst
 2026-12-24,release-4.0-views-check,"release 4.0 sources rebuilt at 8de46e8 from a clean checkout, with the views check bounding the optimistic and pessimistic sides apart: the same DEF (9c451053...), SIGNOFF PASS with the same figures, every own check passed",106535,7_final,-0.337,0.059,0.00,0.104,155,0,2946678,0.783,runs/2026-12-24-release-4.0.rst
+2026-12-25,first-layout-4.1,"4.1 RTL at 34c7b21 on the 4.0 settings: stopped at the sizing floor, setup -0.096 ns at slow on residual_capture[14], placed 750 um from its macro",107115,6_4_size,-0.546,-0.096,-0.10,0.100,429,0,2948973,0.784,runs/2026-12-25-release-4.1.rst
+2026-12-25,release-4.1,"release 4.1 sources at bc768be from a clean checkout, checks of 83712e7: SIGNOFF OPEN (only the locked bench's four reset runs and what they stop), setup +0.051 ns in func_144 and +0.893 ns in func, hold +0.104 ns, skew 0.173 ns, 1,095 hold buffers, 59.12 mW, every own check passed",107115,7_final,-0.333,0.050,0.00,0.104,234,0,2941296,0.782,runs/2026-12-25-release-4.1.rst
