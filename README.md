@@ -9,71 +9,75 @@ and the wheel slip out as eight 32-bit words. The register port also reads
 the residual memory through a window (interface specification, section
 Residual window) and counts dropped input frames (section Drop counters).
 It is one flat block, `cherbourg_vo`, on IHP SG13G2 with eleven 512x32
-SRAMs. Release 4.0 is the block of release 3.0 (the same RTL, function
-and schedule) on a smaller outline of 2396.16 x 1606.50 um, within the
-3.85 mm2 slot of the 144 MHz processor. It runs its core clock at 128 MHz
+SRAMs. Release 4.1 is the block of release 4.0, on its outline of
+2396.16 x 1606.50 um within the 3.85 mm2 slot of the 144 MHz processor,
+with its resets sampled at clock edges, its register read data held under
+the acknowledge and its scan enable timed in shift. It runs its core clock at 128 MHz
 (mode `func`) or at 144 MHz (mode `func_144`, the speed grade for a
 processor whose camera runs its pixel clock at 72 MHz), with the same
 schedule in cycles at both.
 
-![Routed layout of release 4.0](runs/cherbourg_vo.png)
+![Routed layout of release 4.1](runs/cherbourg_vo.png)
 
-![Global-route congestion of release 4.0: gcells by usage over capacity on Metal2 to Metal5, dark blue up to 50%, blue to 70%, green to 80%, yellow to 90%, orange to 100%, red where a layer overflows](runs/cherbourg_vo_congestion.png)
+![Global-route congestion of release 4.1: gcells by usage over capacity on Metal2 to Metal5, dark blue up to 50%, blue to 70%, green to 80%, yellow to 90%, orange to 100%, red where a layer overflows](runs/cherbourg_vo_congestion.png)
 
-![Placed cells of release 4.0, with the 146 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
+![Placed cells of release 4.1, with the 146 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
-**Status: release 4.0 is closed. It is signed off at 128 and 144 MHz by
-the sign-off command, and every own check passes; its design inputs are
-those of commit 9b0b85c, and its checks those of commit 8de46e8.** A clean
-checkout of 9b0b85c built the layout (`make final THREADS=8`) and ran `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
-cherbourg_vo: 29 passed`, with setup and hold met in `func`, `func_144` and
-`shift` at every corner and every goal met, the die and placed cell area
-goals among them (runs/2026-12-24-release-4.0.rst, section Release run;
-routed DEF SHA-256 9c451053...). Its own checks passed except the timing
-part of `make abstract-check`, whose bound was then 10 ps on either side:
-the view of `trk_ready` reads its latest clock-to-output 11.6 ps later than
-the routed block at slow, the safe side for a top. Commit 8de46e8 measures
-the model writer's own error beside each view (up to +8.9 ps on
-`trk_ready`'s latest arcs at slow, and never on the unsafe side) and bounds
-the two sides apart: 10 ps optimistic, 20 ps pessimistic. A clean checkout
-of 8de46e8 rebuilt the same DEF and views and ran `make signoff` again:
-`SIGNOFF PASS cherbourg_vo: 29 passed` with the same figures, and every own
-check passed, so `make signoff` ended with status 0 (same record, section
-Views check after the release). CI on a fresh clone of 8de46e8 with an
-empty HOME passed all 40 steps in about 19 minutes, and its layout wrote
-the release's DEF byte for byte. The commits after 9b0b85c add the
-record, notes, pictures, sign-off's figures, the 4.0 DEF's SHA-256 for the
-metal-only stage, and the views check; none is an input of the layout or of
-sign-off.
+**Status: release 4.1 is laid out and every check of the sign-off command
+passes except the items of the locked testbench that ask for the outputs
+low at the first clock edge after a reset falls, so the verdict is SIGNOFF
+OPEN, not SIGNOFF PASS. Its design inputs are those of commit bc768be, and
+its checks those of commit 83712e7.** A clean checkout of bc768be built the
+layout (`make final THREADS=8`, routed DEF SHA-256 b981b4bc...), and at
+83712e7, which adds only `tb/pending` rows, ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--record`: `SIGNOFF OPEN cherbourg_vo: 25 passed; open: bench,
+coverage, mutants, gatesim`, with setup and hold met in `func`, `func_144`
+and `shift` at every corner and every goal met
+(runs/2026-12-25-release-4.1.rst, section Release run). The open items are
+the runs `reset_core`, `reset_hk`, `window_resets` and `drops` of the locked
+bench, on the RTL and on both netlists, and the coverage and mutant checks,
+which need every run to pass. 4.1 samples each reset at clock edges and
+lowers the outputs at the second or third edge, on purpose (interface
+specification, section Resets); a copy of the bench with only those two
+checks moved later passed all 16 runs, coverage and mutants, as a
+diagnostic outside the repository. Every own check of `make signoff` passed
+(it ended with status 0), and `make unit-resets` passes. CI on a fresh
+clone of eca445c with an empty HOME passed all 29 steps and wrote the
+release's DEF byte for byte. The commits after bc768be add `tb/pending`
+rows, documents, records and pictures; none is an input of the layout.
+Release 4.0 (commit 9b0b85c) was signed off with
+SIGNOFF PASS and has the three faults that 4.1 mends.
 
-| target | limit or goal | release 4.0 | release 3.0 | run |
+| target | limit or goal | release 4.1 | release 4.0 | run |
 |---|---|---|---|---|
-| die area | goal at most 3,850,000 um2 | 3,849,431 um2 (2396.16 x 1606.50 um) | 4,273,159 um2 | whole sign-off, `make floorplan-check` |
-| placed standard-cell area | goal at most 2,112,000 um2 | 2,080,797 um2 | 2,090,945 um2 | whole sign-off |
-| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.060 ns | +0.070 ns | whole sign-off |
-| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.902 ns | +0.912 ns | whole sign-off |
-| hold at every corner, every mode | slack >= 0 | +0.104 ns (fast) | +0.060 ns (fast) | whole sign-off |
-| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.656 to 0.764 ns ahead; reads and macro inputs met | 0.599 to 0.803 ns | `make clock-lead`, whole sign-off |
-| clock skew at slow (`clock_skew_ns`) | goal at most 0.25 ns | 0.188 ns | 0.230 ns | whole sign-off |
-| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.042 ns | worst 0.058 ns | `make clock-setup-skew` |
-| hold buffers | goal at most 2,282 | 1,680 | 1,875 | `make flow-check`, `make hold-branches` |
-| workload power at typical, 128 MHz | goal at most 63.2 mW | 59.68 mW | 60.57 mW | whole sign-off |
-| workload power at typical, 144 MHz | reported beside it | 68.40 mW (own script; 60.90 mW at 128 MHz) | 69.50 mW (61.80 mW) | `make check-idle-power-modes` |
-| standard-cell idle power | at most 15% of the workload's, at both clocks | 3.1% at 128 MHz, 3.0% at 144 MHz | 2.8%, 2.7% | `make check-idle-power-modes` |
-| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | setup 1.1 ps, hold 0.2 ps | 1.3 ps, 2.3 ps | `make correlation` |
-| static IR drop | 3% per rail | 0.048% (0.574 mV) | 0.054% (0.648 mV) | whole sign-off; `make supply-drop`, `make flow-drop`, `make flow-drop-placed` |
-| routability | no detailed-router violation after route and the ECO stages | none; global route 126 edges over the derated capacity (3.0: 283) | none | layout stages, `make congestion` |
+| die area | goal at most 3,850,000 um2 | 3,849,431 um2 (2396.16 x 1606.50 um) | the same | whole sign-off, `make floorplan-check` |
+| placed standard-cell area | goal at most 2,112,000 um2 | 2,075,427 um2 | 2,080,797 um2 | whole sign-off |
+| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.051 ns | +0.060 ns | whole sign-off |
+| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.893 ns | +0.902 ns | whole sign-off |
+| setup in `shift` at slow, with `scan_en` now timed | 40 ns, slack >= 0 | +18.937 ns; `scan_en` paths +21.406 ns | +24.80 ns, `scan_en` untimed | whole sign-off, `make scan-enable-timing` |
+| hold at every corner, every mode | slack >= 0 | +0.104 ns (fast) | +0.104 ns (fast) | whole sign-off |
+| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.705 to 0.831 ns ahead; reads and macro inputs met | 0.656 to 0.764 ns | `make clock-lead`, whole sign-off |
+| clock skew at slow (`clock_skew_ns`) | goal at most 0.25 ns | 0.173 ns | 0.188 ns | whole sign-off |
+| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.055 ns | worst 0.042 ns | `make clock-setup-skew` |
+| hold buffers | goal at most 2,282 | 1,095 | 1,680 | `make flow-check`, `make hold-branches` |
+| workload power at typical, 128 MHz | goal at most 63.2 mW | 59.12 mW | 59.68 mW | whole sign-off |
+| workload power at typical, 144 MHz | reported beside it | 67.80 mW (own script; 60.30 mW at 128 MHz) | 68.40 mW (60.90 mW) | `make check-idle-power-modes` |
+| standard-cell idle power | at most 15% of the workload's, at both clocks | 3.2% at 128 MHz, 3.1% at 144 MHz | 3.1%, 3.0% | `make check-idle-power-modes` |
+| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | setup 1.7 ps, hold 0.1 ps | 1.1 ps, 0.2 ps | `make correlation` |
+| static IR drop | 3% per rail | 0.045% (0.538 mV) | 0.048% (0.574 mV) | whole sign-off; `make supply-drop`, `make flow-drop` |
+| routability | no detailed-router violation after route and sizing | none; global route 207 edges over the derated capacity | none; 126 edges | layout stages, `make congestion` |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
+| reset behaviour | outputs and residual macro pins change only after a clock edge; `reg_rdata` constant under `reg_ack` | passes `make unit-resets` (tests R, A, B, L) | fails tests R, A and B | `make unit-resets` |
+| locked bench | every run passes | 12 of 16 runs; the four reset runs fail at the first-edge checks (`tb/pending`) | 16 of 16 | whole sign-off |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977 | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles | 1,092 | 1,092 | bench `test=window` |
-| edge | 4.0 pin summary; no signal pin in front of a macro, two tracks between pins | passes: 364 ports, 11 macros | edge of 1.1 | `make edge-check` |
-| clock arrival at the port registers | reported beside 3.0's and 1.1's | +111, +78, +58 ps against 3.0's (slow, typical, fast) | +253, +151, +96 ps against 1.1's | `make arrival-table` |
-| hand-off views | timing views within 10 ps of the routed block on the optimistic side and 20 ps on the pessimistic one (3.0: 10 ps on either side) | pass; largest 5.0 ps optimistic and 11.6 ps pessimistic (`trk_ready`, slow) | pass | `make abstract-check` |
-| spare cells and ties | groups on a grid, every cell within 96.84 um of a group; tie rule on the final DEF | 146 groups, farthest cell 94.36 um; 2,986 tie cells | 154 groups, 96.84 um | `make spare-check`, `make spare-check-final` |
-| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 106,535 (103,309 logic) | the same | whole sign-off, `make size-check` |
+| edge | 4.0 pin summary; no signal pin in front of a macro, two tracks between pins | passes: 364 ports, 11 macros | the same | `make edge-check` |
+| clock arrival at the port registers | reported beside 3.0's and 1.1's | +81, +45, +27 ps against 3.0's (slow, typical, fast) | +111, +78, +58 ps | `make arrival-table` |
+| hand-off views | timing views within 10 ps of the routed block on the optimistic side and 20 ps on the pessimistic one | pass; largest single port 7.7 ps (`trk_ready`, slow) | pass; 11.6 ps | `make abstract-check` |
+| spare cells and ties | groups on a grid, every cell within 96.84 um of a group; tie rule on the final DEF | 146 groups, farthest cell 94.04 um; 3,013 tie cells | 146 groups, 94.36 um; 2,986 | `make spare-check`, `make spare-check-final` |
+| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 107,115 (104,029 logic) | 106,535 (103,309) | whole sign-off, `make size-check` |
 | memories | 11 of 512x32, no 512x64 | the same | the same | `make no-512x64` |
-| bench quality | mutants and coverage as the limits give | mutants 93.3% and 100%; coverage 99.7% of lines, 97.1% of branches | the same | whole sign-off |
+| bench quality | mutants and coverage as the limits give | not measured: the locked bench's reset runs fail (`tb/pending`); the diagnostic copy gave mutants 93.3% and 100%, coverage 99.7% of lines and 97.0% of branches | mutants 93.3% and 100%; coverage 99.7%, 97.1% | whole sign-off |
 
 ## Releases
 
@@ -98,14 +102,46 @@ signoff/cherbourg_vo.toml --only lock`).
   1.0 to 3.0 for chips that keep the old slot.
 - Release 4.0: commit 9b0b85c (routed DEF SHA-256 9c451053...), the same
   way; six, seven and eight threads write the same DEF.
+- Release 4.1: commit bc768be (routed DEF SHA-256 b981b4bc...), the same
+  way, as a new layout run on the 4.0 outline.
 
-Both ECO stages stay in the flow for the next change, each with its
-no-change run on the 4.0 database in CI and in the release checks: the
-functional stage (`make eco`, `make eco-unchanged`, doc/eco.rst) and the
-metal-only stage (`make eco-metal`, `make eco-metal-unchanged`,
-doc/eco_metal.rst). A patch in `eco/` is mapped by the metal-only stage only
-from a rebuilt 4.0 DEF whose SHA-256 the file
-`flow/release_4.0_final_def.sha256` gives.
+The functional and metal-only ECO stages (`make eco`, `make eco-unchanged`,
+doc/eco.rst; `make eco-metal`, `make eco-metal-unchanged`,
+doc/eco_metal.rst) served the 4.0 database and run at commit ca23bfe, where
+a patch in `eco/` is mapped only from a rebuilt 4.0 DEF whose SHA-256
+`flow/release_4.0_final_def.sha256` gives. Release 4.1 is a new layout and
+does not use them, so they are outside its build, `make signoff` and CI;
+their scripts stay in the tree.
+
+## What changed for 4.1
+
+Release 4.1 mends three faults of 4.0 on the same outline, limits and
+schedule (runs/2026-12-25-release-4.1.rst):
+
+- Resets: each reset synchronizer samples its reset at clock edges, with no
+  asynchronous clear, and a run level gates `trk_ready`, `odo_ready`,
+  `res_valid`, `res_last`, `reg_ack` and the residual memory's enables one
+  edge ahead of the clear. These outputs and the residual macro's pins now
+  change only after an edge of their clock, also when a reset is asserted,
+  and fall at the second or third edge after the reset falls, where 4.0
+  lowered them at once (interface specification, section Resets).
+- Register port: `reg_rdata` comes from a hold register on `hk_clk` loaded
+  at the edge that raises `reg_ack`, so a read that the core performs again
+  after a core reset no longer changes it while `reg_ack` is high.
+- Scan: the shift mode times `scan_en` to the scan flops and clock gates,
+  and the integration notes (section Scan) give its settle time.
+- Layout: each SRAM's capture registers stand beside its read data pins,
+  after a first layout lost the residual read by 0.096 ns on one register
+  that the placer had pulled 750 um away.
+- Documents: the window sweep across a core reset, the triangulation error
+  bound, the reset bounds at 144 MHz, the wait of an access across a core
+  reset, a request held through a housekeeping reset, and the read data of
+  a read performed twice.
+
+The new `make unit-resets` bench failed on the RTL of ca23bfe and passes on
+4.1. The locked bench asks for the outputs low at the first edge after a
+reset falls, so four of its runs fail there and stand in `tb/pending`, with
+the coverage and mutant checks that they stop.
 
 ## What changed for 4.0
 
@@ -181,47 +217,61 @@ it.
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact model, the RTL at full size, the
-locked bench against the model (every run passing in both simulators),
-equivalence of the synthesized and routed netlists, and a routed, extracted
-4.0 layout that passes every check of the sign-off command in `func`,
-`func_144` and `shift` at every corner, with the die, cell area, power and
-skew goals met. These own checks pass on the 4.0 layout: four-state, scan
-flush (16 chains, spare flops left out and their tied pins checked), idle
-power at both clocks, 512x64, size, floorplan with the die goal, flow
-result in both functional modes with the hold-buffer goal, correlation, the
-edge against the 4.0 pin summary, spare cells and the tie rule on the final
-DEF, the clock report and clock reports (SRAM leads, skew, skew on the
-worst paths, hold buffers by branch), the views' LEF, pin, constraint,
-timing and arrival parts (timing with the bounds of 8de46e8), the writer
-report beside each view, the arrival table, both drop figures, and both ECO stages'
-no-change runs on the 4.0 database. Review rows R19 to R23 have their runs
-(doc/design_review.rst).
+Closed: the specification, the bit-exact model, the RTL at full size,
+equivalence of the synthesized and routed netlists, and a routed,
+extracted 4.1 layout that passes every physical, timing, power and
+electrical check of the sign-off command in `func`, `func_144` and `shift`
+at every corner, with the die, cell area, power and skew goals met. The
+own reset bench (`make unit-resets`) and the unit benches pass. These own
+checks pass on the 4.1 layout: four-state, scan flush, idle power at both
+clocks, 512x64, size, floorplan with the die goal, flow result in both
+functional modes with the hold-buffer goal, correlation, the edge against
+the 4.0 pin summary, spare cells and the tie rule on the final DEF, the
+clock report and clock reports (SRAM leads, skew, skew on the worst paths,
+hold buffers by branch, `scan_en` against the shift clock), the views'
+LEF, pin, constraint, timing, writer and arrival parts, the arrival table,
+and both drop figures.
 
 Open and weak points:
 
-- The timing view of `trk_ready` is 11.6 ps pessimistic at slow against
-  the routed block: its latest clock-to-output is later and its setup slack
-  smaller. It failed the views check's earlier bound of 10 ps on either
-  side. Up to 8.9 ps of it is the model writer's own error, measured against
-  the flat timing of the session that wrote the view; its cause inside the
-  writer is not known, and two sharper-edge trials did not reduce it. The
-  check now allows 20 ps on the pessimistic side and keeps 10 ps on the
-  optimistic one, where the views reach 5.0 ps (hold on paths from the
-  outputs, at slow), so a top should keep 5 ps of hold margin there.
-- The band is placed at about 78%. The router cleared every overflow, but
-  the flow now depends on the routed setup repair and on the estimates
-  from the kit's rules; without them the solver paths lost 0.3 to 0.4 ns
-  after routing. The residual memory's north-west corner is the hottest
-  place on the congestion map.
+- Sign-off ends SIGNOFF OPEN, not PASS. The locked bench checks that the
+  stream outputs are low at the first clock edge after `rst_n` falls, and
+  `reg_ack` one `hk_clk` cycle after `hk_rst_n` falls. 4.1 lowers them at
+  the second or third edge, because it samples its resets at clock edges,
+  so the runs `reset_core`, `reset_hk`, `window_resets` and `drops` fail
+  there on the RTL and on both netlists, and the coverage and mutant
+  checks cannot run. They are rows of `tb/pending` until the locked bench
+  takes the new edges. A copy of the bench with only those checks moved
+  later passed all runs, coverage (99.7% of lines, 97.0% of branches) and
+  mutants (93.3%, 100%); that copy is a diagnostic outside the repository.
+- At power-up the outputs are undefined until each reset has been sampled
+  at three edges of its clock, and a reset must be held for two clock
+  periods with the clock running (interface specification, section
+  Resets). 4.0 lowered them at once, also with the clocks stopped.
+- An access that the core performed just before a core reset shorter than
+  four `hk_clk` periods can be acknowledged after the release, although the
+  reset undid it; test L saw this after resets of up to 46.9 ns.
+- The safe take of the read data into the port's hold register rests on
+  four core periods being longer than one `hk_clk` period (a core clock
+  below 160 MHz with `hk_clk` at 40 MHz).
+- Between frames the residual macro's address follows the held window
+  index, which changes at `hk_clk` edges while the macro is not enabled, as
+  in 4.0; the reset bench checks the pins only during frames.
+- The reset bench runs in zero-delay simulation, at one lane, and does not
+  apply both resets at once except at power-up.
+- The `scan_en` tree is long chains of small buffers (6.0 ns at slow), met
+  with 21.4 ns to spare in shift but not sized for a faster shift clock.
+- The band is placed at about 78%, the flow depends on the routed setup
+  repair and on the estimates from the kit's rules, and the global route
+  had 207 edges over the derated capacity (4.0: 126), hottest west of the
+  residual memory and in the south-east; the router cleared them.
 - Hold at fast is +0.104 ns. The block's own sign-off cannot see the top's
   clock, so a top should keep the 4 to 6 ps that flat timing across a
   hierarchy has cost elsewhere.
-- The clock arrives at the port registers 111, 78 and 58 ps later than on
+- The clock arrives at the port registers 81, 45 and 27 ps later than on
   3.0 (slow, typical, fast); its cause was not traced.
-- An RTL restructure was tried for 3.0; its sources are not in the
-  repository, so its gains and costs cannot be rebuilt. 4.0 needed no RTL
-  change.
+- The views' model writer adds its own error on the latest arcs (7.7 ps on
+  `trk_ready` at slow); its cause inside the writer is not known.
 - DRC ran without the kit's extra rules, which a block over 10,000 cells
   leaves out. The block has not been placed in a processor top, so the
   antennas across its edge and the chip grid's own drop are not checked.
@@ -232,8 +282,8 @@ Open and weak points:
   bench cannot see it, and the top smoke bench catches it.
 - The drop-seen clock assertion runs in `make simulate`, not in sign-off's
   own bench runs, which allow no hierarchical names.
-- Releases 1.0 to 3.0 were not signed off again in full here; only the lock
-  check's N/A was shown in a standalone clone of 5539f97.
+- The ECO stages were not run again here; they belong to the 4.0 database
+  at ca23bfe. Releases 1.0 to 4.0 were not signed off again in full here.
 
 ## Building and testing
 
@@ -241,17 +291,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the project's own checks and their self-tests, `signoff run
-signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants`,
+It runs the project's own checks and their self-tests, the own reset bench
+(`make unit-resets`), `signoff run signoff/cherbourg_vo.toml --only
+lock,design,bench,coverage,mutants` (OPEN on the `tb/pending` rows),
 synthesis and the layout at full size to the final stage, the flow result
-in both functional modes with the hold-buffer goal, the congestion report, the SRAM clock leads,
-the clock report, clock reports, flow drop and correlation self-tests, both
-ECO stages' no-change runs on the layout (with the functional stage's flow,
-scan and equivalence checks), the self-tests of the metal-only stages and
-of its drive charge, the early, floorplan, edge, spare-cell, final tie,
+in both functional modes with the hold-buffer goal, the congestion report,
+the SRAM clock leads, the clock report, clock reports, flow drop and
+correlation self-tests, the early, floorplan, edge, spare-cell, final tie,
 512x64, four-state and scan checks, the hand-off views with the abstract
-check, and the two equivalence
-proofs. `make signoff` runs the whole sign-off and then every own check of
+check, and the two equivalence proofs. `make signoff` runs the whole sign-off and then every own check of
 the release on its layout (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). Other targets: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make route`, `make gds`, `make picture`, `make views`,
@@ -263,9 +311,9 @@ arrival-reference`, `make checks`, `make power-breakdown`, `make
 supply-drop`, `make flow-drop`, `make flow-drop-placed` (the drop before
 routing), `make congestion` (global-route usage and overflow by layer and
 its picture), `make channel-wires`, `make edge-check`, `make edge-summary`,
-`make sdc-selftest`, `make spare-check`, and
-for the ECO stage `make eco`, `make eco-checks`, `make eco-unchanged`,
-`make eco-picture`. Every build runs at eight threads unless told, and a
+`make sdc-selftest`, `make spare-check`, `make unit-resets` and `make
+scan-enable-timing` (scan_en against the shift clock, also part of the
+clock reports). Every build runs at eight threads unless told, and a
 layout repeats exactly at a fixed thread count.
 
 The project needs the `signoff` command, which is its sign-off: only
@@ -284,7 +332,7 @@ Verilator, Yosys, OpenROAD, KLayout, rsync and patch, with the IHP SG13G2 kit in
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | test inputs written by the project |
 | constraints/ | SDC for the two functional modes (one file, the clock set by the mode) and the scan shift mode |
-| flow/ | layout stages from floorplan to GDS, the ECO stages, their settings, the 4.0 pin summary that the edge and abstract checks read, 1.1's edge summary from which the floorplan takes each port's side, order and shape, and the clock arrival references of 1.1 and 3.0 |
+| flow/ | layout stages from floorplan to GDS, their settings, the ECO stages of 4.0 (run at ca23bfe), the 4.0 pin summary that the edge and abstract checks read, 1.1's edge summary from which the floorplan takes each port's side, order and shape, and the clock arrival references of 1.1 and 3.0 |
 | scripts/ | memory set-up copy, own checks, views, GDS merge, pictures |
 | signoff/ | sign-off configuration and the locked limits |
 | tools/ | everything that names the team's tools |
