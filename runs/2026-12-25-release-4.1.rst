@@ -175,8 +175,8 @@ check of ``make signoff`` passed, and it ended with status 0. Among them:
    11 macros, least lead required at slow 0.45 ns (leads 0.705 to 0.831 ns)
    check_abstract: PASS timing (largest single port 7.7 ps, trk_ready at slow)
 
-CI on a fresh clone of eca445c, with an empty HOME, passed all 29 steps
-and wrote the same DEF.
+CI on fresh clones of eca445c and 472aab2, with an empty HOME, passed all
+29 steps and wrote the same DEF.
 
 What was not checked
 --------------------

@@ -41,9 +41,9 @@ lowers the outputs at the second or third edge, on purpose (interface
 specification, section Resets); a copy of the bench with only those two
 checks moved later passed all 16 runs, coverage and mutants, as a
 diagnostic outside the repository. Every own check of `make signoff` passed
-(it ended with status 0), and `make unit-resets` passes. CI on a fresh
-clone of eca445c with an empty HOME passed all 29 steps and wrote the
-release's DEF byte for byte. The commits after bc768be add `tb/pending`
+(it ended with status 0), and `make unit-resets` passes. CI on fresh
+clones of eca445c and 472aab2 with an empty HOME passed all 29 steps and
+wrote the release's DEF byte for byte. The commits after bc768be add `tb/pending`
 rows, documents, records and pictures; none is an input of the layout.
 Release 4.0 (commit 9b0b85c) was signed off with
 SIGNOFF PASS and has the three faults that 4.1 mends.
