@@ -83,12 +83,12 @@ module cvo_reg_port (
   // reg_ack falls at the edge that lowers hk_run, ahead of the clear
   assign reg_ack = ack_held & hk_run;
 
-  // The core loads its read data at the edge that raises its acknowledge.
-  // A read performed again after a core reset loads it at least four core
-  // cycles after the clear lowered the acknowledge, which is more than the
-  // housekeeping period between the two synchronizer stages, so the data is
-  // stable when it is taken here, and a later load never reaches reg_rdata
-  // while reg_ack is high.
+  // The core loads its read data at the edge that raises its acknowledge,
+  // two housekeeping periods or more before the take here. A read performed
+  // again after a core reset loads it ten core periods or more after the
+  // clear lowered the acknowledge, which is later than this take by at least
+  // one core period, so the data is stable when it is taken, and a later
+  // load never reaches reg_rdata while reg_ack is high.
   always_ff @(posedge hk_clk) begin
     if (acknowledge) begin
       rdata_hold <= core_rdata;

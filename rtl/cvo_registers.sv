@@ -86,7 +86,27 @@ module cvo_registers (
     .data_out(req_sync)
   );
 
-  assign access = req_sync & ~ack_level;
+  // A read performed again after a core reset reloads rdata, and the
+  // housekeeping side may still take the earlier value up to two of its
+  // periods after the clear lowered ack_level. No access is therefore
+  // performed until the eighth edge after the clear is released, which puts
+  // the reload at least ten core periods after the clear.
+  logic [2:0] settle_count;
+  logic settled;
+  logic req_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+  assign req_seen = req_sync & settled;
+
+  assign access = req_seen & ~ack_level;
   assign write_access = access & write_async;
   assign read_access = access & ~write_async;
 
@@ -105,7 +125,7 @@ module cvo_registers (
   // refinement takes its word from the capture register two edges after its
   // own read edge, and a later read reaches that register one edge later
   // still, so only the refinement's read cycle itself is excluded.
-  assign window_read = window_waiting & req_sync & ~final_pass & ~residual_read;
+  assign window_read = window_waiting & req_seen & ~final_pass & ~residual_read;
 
   // A fall of the synchronized request drops the read at any step. The
   // window control stays on clk so that this happens even where the fall
@@ -116,9 +136,9 @@ module cvo_registers (
       window_capture <= 1'b0;
       window_load <= 1'b0;
     end else begin
-      window_waiting <= window_access | (window_waiting & req_sync & ~window_read);
+      window_waiting <= window_access | (window_waiting & req_seen & ~window_read);
       window_capture <= window_read;
-      window_load <= window_capture & req_sync;
+      window_load <= window_capture & req_seen;
     end
   end
 
@@ -134,7 +154,7 @@ module cvo_registers (
     if (!rst_n) begin
       ack_level <= 1'b0;
     end else begin
-      ack_level <= req_sync & ~window_access & ~window_waiting & ~window_capture;
+      ack_level <= req_seen & ~window_access & ~window_waiting & ~window_capture;
     end
   end
 
