@@ -135,8 +135,10 @@ set_false_path -hold -from $payload_hold -to [get_clocks clk]
 
 # Read data is loaded with the core's acknowledge and taken into the port's
 # hold register only once that acknowledge has crossed two synchronizer
-# stages, at least one housekeeping period later, and a core reset brings no
-# new load within that period. One core period bounds it, as the payload.
+# stages, two housekeeping periods or more later. A read that the core
+# performs again after a core reset reloads it ten core periods or more after
+# the clear, at least one core period after the latest take. One core period
+# bounds it, as the payload, and the reload leaves no hold check to make.
 set read_hold [get_cells *u_reg_port.rdata_hold*]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $read_hold
 set_false_path -hold -from [get_clocks clk] -to $read_hold
