@@ -580,17 +580,23 @@ module cherbourg_vo_tb;
     res_data_q = res_data;
   end
 
+  // rising clk edges since rst_n fell
+  int core_reset_edges = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     trk_taken = rst_n && trk_valid && trk_ready_q;
     odo_taken = rst_n && odo_valid && odo_ready_q;
 
     if (!rst_n) begin
-      if (reset_checked && (trk_ready || odo_ready || res_valid)) begin
+      // the outputs fall just after the second or third rising edge of clk after rst_n falls
+      core_reset_edges++;
+      if (reset_checked && core_reset_edges > 3 && (trk_ready || odo_ready || res_valid)) begin
         fail($sformatf("core in reset but trk_ready %b odo_ready %b res_valid %b",
                        trk_ready, odo_ready, res_valid));
       end
     end else begin
+      core_reset_edges = 0;
       // stream acceptance
       if (trk_taken) begin
         trk_taken_edge = cycle;
@@ -1143,9 +1149,10 @@ module cherbourg_vo_tb;
       #(HK_PERIOD_NS * 0.2);
       hk_rst_n = 1'b0;
       reg_req = 1'b0;
+      // reg_ack falls just after the second or third rising edge of hk_clk after hk_rst_n falls
+      repeat (3) @(posedge hk_clk);
       @(negedge hk_clk);
-      if (reg_ack) fail("reg_ack high during the housekeeping reset");
-      repeat (3) @(negedge hk_clk);
+      if (reg_ack) fail("reg_ack high after the third hk_clk edge of the housekeeping reset");
       #(HK_PERIOD_NS * 0.3);
       hk_rst_n = 1'b1;
       reg_read_word(ADDR_BASELINE, data);
@@ -1300,7 +1307,9 @@ module cherbourg_vo_tb;
   endfunction
 
   // A core reset drops a pass that has not begun, leaves a cut pass's words
-  // below the track it reached, and clears WINDOW.
+  // below the track it reached, and clears WINDOW. rst_n is sampled at clk
+  // edges: the clear acts just after the third or fourth edge after it falls,
+  // and the residual memory takes no write from the edge before the clear.
   function automatic void window_core_reset();
     window_state_t last;
     window_state_t after;
@@ -1308,10 +1317,10 @@ module cherbourg_vo_tb;
     if (window_states.size() == 0) return;
     now = cycle;
     last = window_states[window_states.size() - 1];
-    if (last.is_pass && now < last.latest) begin
+    if (last.is_pass && now + 2 < last.latest) begin
       void'(window_states.pop_back());
       after = window_states[window_states.size() - 1];
-      if (now >= last.pass_start) begin
+      if (now + 3 >= last.pass_start) begin
         after.cut = 1'b1;
         after.old_row = after.row;
         after.row = last.row;
@@ -1319,10 +1328,10 @@ module cherbourg_vo_tb;
     end else begin
       after = last;
     end
-    after.pass_start = now;
-    after.pass_end = now;
-    after.earliest = now;
-    after.latest = now;
+    after.pass_start = now + 3;
+    after.pass_end = now + 3;
+    after.earliest = now + 3;
+    after.latest = now + 4;
     after.cleared = 1'b1;
     after.is_pass = 1'b0;
     window_states.push_back(after);
