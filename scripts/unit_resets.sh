@@ -39,21 +39,27 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --time
   $files "$root/tb/units/RM_IHPSG13_1P_512x32_c2_bm_bist.sv" "$root/tb/units/sg13g2_slgcp_1.sv" \
   "$root/tb/units/cvo_reset_tb.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-# Each test runs at two or three housekeeping phases. The phases are odd in
-# ps, so that no hk_clk edge meets a clk edge.
+# Each test runs at two or three housekeeping phases, with clk at 128 MHz
+# (func) and at 144 MHz (func_144). The phases are odd in ps and the core half
+# periods even, so that no hk_clk edge meets a clk edge.
 status=0
-for run in R:6641 R:4297 R:10547 L:6641 L:4297 L:10547 A:6641 A:10547 B:6641 B:9767; do
-  test=${run%%:*}
-  phase=${run#*:}
-  log="$out/test_${test}_${phase}.log"
-  timeout 300 "$out/obj/cvo_reset_tb" "+test=$test" "+hk_phase_ps=$phase" "+case=$out/case" > "$log" 2>&1 || true
-  if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
-    echo "test $test, hk_clk phase $phase ps: PASS"
-  else
-    echo "test $test, hk_clk phase $phase ps: FAIL ($log)"
-    grep 'BENCH FAIL' "$log" | head -6 || echo "  no verdict in the log"
-    status=1
-  fi
+for rate in 128:3906 144:3472; do
+  mhz=${rate%%:*}
+  half=${rate#*:}
+  for run in R:6641 R:4297 R:10547 L:6641 L:4297 L:10547 T:6641 T:4297 T:10547 A:6641 A:10547 B:6641 B:9767; do
+    test=${run%%:*}
+    phase=${run#*:}
+    log="$out/test_${test}_${mhz}_${phase}.log"
+    timeout 300 "$out/obj/cvo_reset_tb" "+test=$test" "+clk_half_ps=$half" "+hk_phase_ps=$phase" "+case=$out/case" \
+      > "$log" 2>&1 || true
+    if grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
+      echo "test $test, clk $mhz MHz, hk_clk phase $phase ps: PASS"
+    else
+      echo "test $test, clk $mhz MHz, hk_clk phase $phase ps: FAIL ($log)"
+      grep 'BENCH FAIL' "$log" | head -6 || echo "  no verdict in the log"
+      status=1
+    fi
+  done
 done
 
 if [ "$status" -eq 0 ]; then

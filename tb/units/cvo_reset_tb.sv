@@ -5,10 +5,6 @@ module cvo_reset_tb #(
   parameter int LANES = 1
 );
 
-  // The core half period is rounded to the 1 ps step, so that every wait below
-  // lands where it is meant to, relative to the edges that the simulator makes.
-  localparam realtime CLK_HALF = 3.906;
-  localparam realtime CLK_PERIOD = 2 * CLK_HALF;
   localparam realtime HK_HALF = 12.5;
   localparam realtime HK_PERIOD = 2 * HK_HALF;
   localparam realtime EDGE_LEAD = 0.1;
@@ -97,13 +93,22 @@ module cvo_reset_tb #(
   assign macro_din = dut.u_memories.u_residual.u_macro.A_DIN;
 
   // clocks
-  // The housekeeping phase is given in ps and should be odd, so that no edge
-  // of hk_clk ever falls on an edge of clk.
+  // The core half period is given in whole ps (3906 for 128 MHz, 3472 for
+  // 144 MHz), so that every wait below lands where it is meant to, relative
+  // to the edges that the simulator makes. It must be even and the
+  // housekeeping phase odd, so that no edge of hk_clk ever falls on an edge
+  // of clk.
+  int clk_half_ps = 3906;
   int hk_phase_ps = 6641;
+  realtime clk_half = 3.906;
+  realtime clk_period = 7.812;
 
   initial begin
+    void'($value$plusargs("clk_half_ps=%d", clk_half_ps));
+    clk_half = clk_half_ps / 1000.0;
+    clk_period = 2 * clk_half;
     clk = 1'b0;
-    forever #(CLK_HALF) clk = !clk;
+    forever #(clk_half) clk = !clk;
   end
 
   initial begin
@@ -318,7 +323,7 @@ module cvo_reset_tb #(
   // after the last.
   task automatic to_clk_offset(input realtime offset);
     @(posedge clk);
-    #((offset < 0.0) ? CLK_PERIOD + offset : offset);
+    #((offset < 0.0) ? clk_period + offset : offset);
   endtask
 
   task automatic to_hk_offset(input realtime offset);
@@ -533,9 +538,9 @@ module cvo_reset_tb #(
     request_time = $realtime;
     fork
       begin
-        #(half_cycles * CLK_HALF);
+        #(half_cycles * clk_half);
         rst_n = 1'b0;
-        #(3 * CLK_PERIOD);
+        #(3 * clk_period);
         rst_n = 1'b1;
       end
       begin
@@ -560,6 +565,7 @@ module cvo_reset_tb #(
   endtask
 
   task automatic test_read_data();
+    start_take_checks();
     for (int periods = 2; periods <= 5; periods++) begin
       read_across_reset(13.7, periods);
       read_across_reset(38.3, periods);
@@ -567,6 +573,8 @@ module cvo_reset_tb #(
     for (int half_cycles = 13; half_cycles <= 23; half_cycles++) begin
       read_with_early_reset(half_cycles);
     end
+    step = "figures";
+    report_take_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -658,17 +666,17 @@ module cvo_reset_tb #(
 
   task automatic test_core_resets();
     core_case_t cases [12] = '{
-      '{WHILE_TRACKS, -EDGE_LEAD, 6, 0.3 * CLK_PERIOD},
-      '{WHILE_ODOMETRY, 0.3 * CLK_PERIOD, 3, -EDGE_LEAD},
-      '{WHILE_RESULT, -EDGE_LEAD, 5, 0.53 * CLK_PERIOD},
-      '{WHILE_LAST, 0.3 * CLK_PERIOD, 8, -EDGE_LEAD},
-      '{AFTER_RELEASE, -EDGE_LEAD, 4, 0.09 * CLK_PERIOD},
-      '{INSIDE_FRAME, 0.71 * CLK_PERIOD, 2, -EDGE_LEAD},
-      '{WHILE_TRACKS, 0.3 * CLK_PERIOD, 12, 0.3 * CLK_PERIOD},
-      '{WHILE_RESULT, 0.11 * CLK_PERIOD, 1, -EDGE_LEAD},
-      '{WHILE_ODOMETRY, -EDGE_LEAD, 4, -0.37 * CLK_PERIOD},
-      '{WHILE_LAST, -EDGE_LEAD, 5, 0.3 * CLK_PERIOD},
-      '{AFTER_RELEASE, 0.3 * CLK_PERIOD, 2, -EDGE_LEAD},
+      '{WHILE_TRACKS, -EDGE_LEAD, 6, 0.3 * clk_period},
+      '{WHILE_ODOMETRY, 0.3 * clk_period, 3, -EDGE_LEAD},
+      '{WHILE_RESULT, -EDGE_LEAD, 5, 0.53 * clk_period},
+      '{WHILE_LAST, 0.3 * clk_period, 8, -EDGE_LEAD},
+      '{AFTER_RELEASE, -EDGE_LEAD, 4, 0.09 * clk_period},
+      '{INSIDE_FRAME, 0.71 * clk_period, 2, -EDGE_LEAD},
+      '{WHILE_TRACKS, 0.3 * clk_period, 12, 0.3 * clk_period},
+      '{WHILE_RESULT, 0.11 * clk_period, 1, -EDGE_LEAD},
+      '{WHILE_ODOMETRY, -EDGE_LEAD, 4, -0.37 * clk_period},
+      '{WHILE_LAST, -EDGE_LEAD, 5, 0.3 * clk_period},
+      '{AFTER_RELEASE, 0.3 * clk_period, 2, -EDGE_LEAD},
       '{WHILE_RESULT, -EDGE_LEAD, 7, -EDGE_LEAD}
     };
 
@@ -822,7 +830,7 @@ module cvo_reset_tb #(
     end
 
     wait (clk_edges >= frame_start_edge + reset_edge - 2);
-    core_reset(assert_offset, 5, 0.41 * CLK_PERIOD);
+    core_reset(assert_offset, 5, 0.41 * clk_period);
     repeat (12) @(posedge clk);
     check_macro = 1'b0;
     marker_needed = 1'b1;
@@ -860,13 +868,127 @@ module cvo_reset_tb #(
       run_frame(reset_edge, -EDGE_LEAD);
     end
     for (int reset_edge = first; reset_edge <= last; reset_edge += 5) begin
-      run_frame(reset_edge, 0.3 * CLK_PERIOD);
+      run_frame(reset_edge, 0.3 * clk_period);
     end
 
     run_frame(-1, 0.0);
     check_clean_frame("after the resets");
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Takes of the read data against the core's loads (tests R, L and T)
+  // ---------------------------------------------------------------------------
+
+  // The port takes core_rdata into rdata_hold at every hk_clk edge where its
+  // acknowledge is high. The constraints give that crossing one core period
+  // and drop its hold check, so no load of u_registers.rdata may come within
+  // one core period of a take on either side. A load counts also where it
+  // writes the word that the register already holds, as a window read
+  // performed twice does.
+  bit check_takes = 1'b0;
+  int takes_checked = 0;
+  int loads_checked = 0;
+  int ack_rises_at_start = 0;
+  realtime last_load_time = -1.0e6;
+  realtime last_take_time = -1.0e6;
+  logic [31:0] last_taken = '0;
+
+  // closest figures, by the read kind of the take: 0 register, 1 window
+  int take_kind = 0;
+  int last_take_kind = 0;
+  realtime closest_before [2] = '{1.0e6, 1.0e6};
+  realtime closest_after [2] = '{1.0e6, 1.0e6};
+  string closest_before_step [2] = '{"", ""};
+  string closest_after_step [2] = '{"", ""};
+
+  always @(posedge hk_clk) begin
+    if (dut.u_reg_port.acknowledge) begin
+      last_taken = dut.core_rdata;
+      if (check_takes) begin
+        takes_checked++;
+        if ($realtime - last_load_time < closest_before[take_kind]) begin
+          closest_before[take_kind] = $realtime - last_load_time;
+          closest_before_step[take_kind] = step;
+        end
+        if ($realtime - last_load_time < clk_period) begin
+          fail($sformatf("rdata_hold took %08x %0.3f ns after the load of u_registers.rdata at %0.3f ns", last_taken,
+                         $realtime - last_load_time, last_load_time));
+        end
+      end
+      last_take_time = $realtime;
+      last_take_kind = take_kind;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_registers.window_load || dut.u_registers.register_read) begin
+      if (check_takes) begin
+        loads_checked++;
+        if ($realtime - last_take_time < closest_after[last_take_kind]) begin
+          closest_after[last_take_kind] = $realtime - last_take_time;
+          closest_after_step[last_take_kind] = step;
+        end
+        if ($realtime - last_take_time < clk_period) begin
+          fail($sformatf("u_registers.rdata, holding %08x, was loaded %0.3f ns after rdata_hold took %08x at %0.3f ns",
+                         dut.u_registers.rdata, $realtime - last_take_time, last_taken, last_take_time));
+        end
+      end
+      last_load_time = $realtime;
+    end
+  end
+
+  // The register has no reset, so it changes only at a load.
+  always @(dut.u_registers.rdata) begin
+    if (check_takes && $realtime != last_load_time) begin
+      fail($sformatf("u_registers.rdata changed to %08x with no load seen", dut.u_registers.rdata));
+    end
+  end
+
+  task automatic start_take_checks();
+    check_takes = 1'b1;
+    ack_rises_at_start = ack_rises;
+  endtask
+
+  task automatic report_take_checks();
+    check_takes = 1'b0;
+    $display("%s %0d takes of rdata_hold and %0d loads of u_registers.rdata checked", test_name, takes_checked,
+             loads_checked);
+    for (int kind = 0; kind < 2; kind++) begin
+      string taken;
+
+      // The simulator pads a string taken from a conditional expression.
+      if (kind == 0) begin
+        taken = "a register access";
+      end else begin
+        taken = "a window read";
+      end
+      if (closest_before_step[kind] != "") begin
+        $display("%s closest load before a take of %s: %0.3f ns, %s", test_name, taken, closest_before[kind],
+                 closest_before_step[kind]);
+      end
+      if (closest_after_step[kind] != "") begin
+        $display("%s closest load after a take of %s: %0.3f ns, %s", test_name, taken, closest_after[kind],
+                 closest_after_step[kind]);
+      end
+    end
+    if (takes_checked != ack_rises - ack_rises_at_start) begin
+      fail($sformatf("%0d takes seen for %0d rises of reg_ack", takes_checked, ack_rises - ack_rises_at_start));
+    end
+    if (takes_checked == 0 || loads_checked == 0) begin
+      fail("no take or no load seen");
+    end
+  endtask
+
+  // The reset edges are moved off every clock edge by a picosecond or two,
+  // so that neither synchronizer meets a race in the simulator.
+  function automatic realtime off_edges(input realtime moment);
+    longint picoseconds = longint'(moment * 1000.0);
+    while (picoseconds % clk_half_ps == 0 || (picoseconds - hk_phase_ps) % 12500 == 0) begin
+      picoseconds++;
+    end
+    return picoseconds / 1000.0;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Test L, wait of a register access across a core reset
@@ -889,20 +1011,27 @@ module cvo_reset_tb #(
   realtime reset_length;
   bit core_cleared;
   bit core_performed;
+  bit core_performed_again;
+  bit again_at_ack;
 
   always @(posedge hk_clk) begin
     hk_edge_count++;
   end
 
   // The core has performed the access once its acknowledge is up outside
-  // its clear. Sampling at the falling edge skips the zero-width pulse of an
-  // acknowledge set at the very edge that asserts the clear.
+  // its clear, before or after it. Sampling at the falling edge skips the
+  // zero-width pulse of an acknowledge set at the very edge that asserts the
+  // clear.
   always @(negedge clk) begin
     if (measuring) begin
       if (!dut.core_rst_n) begin
         core_cleared = 1'b1;
-      end else if (reg_req && dut.ack_level && !core_cleared) begin
-        core_performed = 1'b1;
+      end else if (reg_req && dut.ack_level) begin
+        if (core_cleared) begin
+          core_performed_again = 1'b1;
+        end else begin
+          core_performed = 1'b1;
+        end
       end
     end
   end
@@ -914,38 +1043,33 @@ module cvo_reset_tb #(
     if (measuring) begin
       measured_rises++;
       ack_state = reset_state;
+      again_at_ack = core_performed_again;
       ack_edges = hk_edge_count - ((reset_state == RELEASED) ? release_edge_count : fall_edge_count);
     end
   end
 
-  // The reset edges are moved off every clock edge by a picosecond or two,
-  // so that neither synchronizer meets a race in the simulator.
-  function automatic realtime off_edges(input realtime moment);
-    longint picoseconds = longint'(moment * 1000.0);
-    while (picoseconds % 3906 == 0 || (picoseconds - hk_phase_ps) % 12500 == 0) begin
-      picoseconds++;
-    end
-    return picoseconds / 1000.0;
-  endfunction
-
   // reg_req rises at an hk_clk falling edge, rst_n falls fall_offset later
   task automatic access_across_reset(input logic write, input logic [31:0] data, input realtime fall_offset,
-                                     input int cycles, output logic [31:0] read_data);
+                                     input realtime length, output logic [31:0] read_data);
     realtime request_time;
     realtime fall_time;
     realtime rise_time;
+    int lead_periods;
     int waited;
 
+    lead_periods = 4 + ((fall_offset < 0.0) ? int'($ceil(-fall_offset / HK_PERIOD)) : 0);
     @(negedge hk_clk);
-    request_time = $realtime + 4 * HK_PERIOD;
+    request_time = $realtime + lead_periods * HK_PERIOD;
     fall_time = off_edges(request_time + fall_offset);
-    rise_time = off_edges(fall_time + cycles * CLK_PERIOD);
+    rise_time = off_edges(fall_time + length);
     reset_length = rise_time - fall_time;
     reset_state = BEFORE_FALL;
     measured_rises = 0;
     ack_edges = -1;
     core_cleared = 1'b0;
     core_performed = 1'b0;
+    core_performed_again = 1'b0;
+    again_at_ack = 1'b0;
     measuring = 1'b1;
     read_data = 'x;
 
@@ -961,7 +1085,7 @@ module cvo_reset_tb #(
         reset_state = RELEASED;
       end
       begin
-        repeat (4) @(negedge hk_clk);
+        repeat (lead_periods) @(negedge hk_clk);
         reg_write = write;
         reg_addr = ADDR_FOCAL;
         reg_wdata = data;
@@ -987,16 +1111,6 @@ module cvo_reset_tb #(
     end
   endtask
 
-  // wait figures, index 3 holds case 2 after resets of four hk_clk periods or more
-  int wait_min [4] = '{1000, 1000, 1000, 1000};
-  int wait_max [4] = '{-1, -1, -1, -1};
-  int wait_count [4] = '{0, 0, 0, 0};
-  int wait_histogram [int];
-  int in_reset_acks = 0;
-  int early_acks [3] = '{0, 0, 0};
-  int longest_early_cycles = 0;
-  realtime longest_early_length = 0.0;
-
   typedef enum int {
     NO_ACK,
     ACK_BEFORE_FALL,
@@ -1005,21 +1119,41 @@ module cvo_reset_tb #(
     ACK_NEW
   } ack_kind_t;
 
-  task automatic take_figure(input int index);
-    wait_min[index] = (ack_edges < wait_min[index]) ? ack_edges : wait_min[index];
-    wait_max[index] = (ack_edges > wait_max[index]) ? ack_edges : wait_max[index];
-    wait_count[index]++;
+  typedef enum int {
+    RAISED_IN_RESET,
+    CUT_BEFORE_PERFORMED,
+    PERFORMED_TWICE,
+    EARLY
+  } wait_group_t;
+
+  // edges of reg_ack after the release, by group
+  int wait_histogram [4][int];
+  int in_reset_acks = 0;
+  realtime longest_early [int];
+  int new_first;
+  int new_last;
+
+  task automatic take_figure(input wait_group_t group);
+    wait_histogram[group][ack_edges] = wait_histogram[group].exists(ack_edges) ? wait_histogram[group][ack_edges] + 1
+                                                                                : 1;
   endtask
 
-  // An acknowledge in the first two hk_clk cycles of the reset, or in the
-  // first two after the release of a reset shorter than four hk_clk periods,
-  // is allowed only for an access that the core performed before its clear.
-  // Every other access must be acknowledged at hk edge 4 to 6 after the
-  // release.
-  task automatic take_wait(input int group, input int cycles, output string outcome, output ack_kind_t kind);
-    bit short_reset;
+  // An access that the core performs after the release is acknowledged at
+  // new_first to new_last. One that it performed before its clear may
+  // instead be acknowledged in the first two hk_clk cycles of the reset, or
+  // after the release from its earlier acknowledge.
+  // The port samples the core's acknowledge and rst_n at the same edge, two
+  // edges ahead of reg_ack. A rise at hk edge 1 or 2 after the release thus
+  // needs a sample ahead of the fall, so the reset is shorter than 2 or 1
+  // hk_clk periods. A rise at hk edge 3 needs a sample between the release
+  // and the core's clear, which only a reset shorter than three core periods
+  // leaves.
+  function automatic bit early_allowed();
+    return (ack_edges >= 1 && ack_edges <= 2 && reset_length < (3 - ack_edges) * HK_PERIOD) ||
+           (ack_edges == 3 && reset_length < 3 * clk_period);
+  endfunction
 
-    short_reset = reset_length < 4 * HK_PERIOD;
+  task automatic take_wait(input bit raised_in_reset, output string outcome, output ack_kind_t kind);
     kind = NO_ACK;
     if (measured_rises == 0) begin
       outcome = "no reg_ack";
@@ -1036,7 +1170,7 @@ module cvo_reset_tb #(
         kind = ACK_IN_RESET;
         outcome = $sformatf("reg_ack at hk edge %0d of the reset, before the release", ack_edges);
         in_reset_acks++;
-        if (group != 2 || !core_performed) begin
+        if (raised_in_reset || !core_performed) begin
           fail($sformatf("reg_ack rose at hk_clk edge %0d of the reset for an access that the core had not performed",
                          ack_edges));
         end else if (ack_edges > 2) begin
@@ -1044,36 +1178,29 @@ module cvo_reset_tb #(
         end
       end
       default: begin
-        outcome = $sformatf("reg_ack at hk edge %0d after the release", ack_edges);
-        take_figure(0);
-        take_figure(group);
-        if (group == 2 && !short_reset) begin
-          take_figure(3);
-        end
-        wait_histogram[ack_edges] = wait_histogram.exists(ack_edges) ? wait_histogram[ack_edges] + 1 : 1;
-
-        if (ack_edges >= 4 && ack_edges <= 6) begin
+        if (again_at_ack) begin
           kind = ACK_NEW;
-        end else if (ack_edges >= 1 && ack_edges <= 2) begin
-          kind = ACK_EARLY;
-          early_acks[0]++;
-          early_acks[ack_edges]++;
-          if (reset_length > longest_early_length) begin
-            longest_early_length = reset_length;
-            longest_early_cycles = cycles;
-          end
-          if (group != 2) begin
-            fail({$sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose for a request raised in the reset",
-                            ack_edges), ", expected 4 to 6"});
-          end else if (!short_reset) begin
-            fail({$sformatf("reg_ack rose at hk_clk edge %0d after a reset of %0.3f ns, four hk_clk periods or more",
-                            ack_edges, reset_length), ", expected 4 to 6"});
-          end else if (!core_performed) begin
-            fail({$sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose for an access that the core had",
-                            ack_edges), " not performed, expected 4 to 6"});
+          outcome = $sformatf("reg_ack at hk edge %0d after the release, performed after it", ack_edges);
+          take_figure(raised_in_reset ? RAISED_IN_RESET : core_performed ? PERFORMED_TWICE : CUT_BEFORE_PERFORMED);
+          if (ack_edges < new_first || ack_edges > new_last) begin
+            fail($sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose, outside %0d to %0d", ack_edges,
+                           new_first, new_last));
           end
         end else begin
-          fail($sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose, outside 4 to 6", ack_edges));
+          kind = ACK_EARLY;
+          outcome = $sformatf("reg_ack at hk edge %0d after the release, before the core performed it again",
+                              ack_edges);
+          take_figure(EARLY);
+          if (!longest_early.exists(ack_edges) || reset_length > longest_early[ack_edges]) begin
+            longest_early[ack_edges] = reset_length;
+          end
+          if (raised_in_reset || !core_performed) begin
+            fail({$sformatf("reg_ack rose at hk_clk edge %0d after rst_n rose for an access", ack_edges),
+                  " that the core had not performed"});
+          end else if (!early_allowed()) begin
+            fail({$sformatf("reg_ack rose at hk_clk edge %0d after a reset of %0.3f ns", ack_edges, reset_length),
+                  " from the core's performance before it"});
+          end
         end
       end
     endcase
@@ -1089,26 +1216,26 @@ module cvo_reset_tb #(
   endtask
 
   // case 1, read raised inside the reset
-  task automatic read_inside_reset(input int cycles, input real position);
+  task automatic read_inside_reset(input real periods, input real position);
     logic [31:0] value;
     realtime lead;
     string outcome;
     ack_kind_t kind;
 
-    lead = position * cycles * CLK_PERIOD;
-    step = $sformatf("case 1, read %0.2f ns into a reset of %0d core cycles", lead, cycles);
+    lead = position * periods * clk_period;
+    step = $sformatf("case 1, read %0.2f ns into a reset of %0.2f core periods", lead, periods);
     write_register(ADDR_FOCAL, 32'h0000_1A7B);
-    access_across_reset(1'b0, '0, -lead, cycles, value);
-    take_wait(1, cycles, outcome, kind);
+    access_across_reset(1'b0, '0, -lead, periods * clk_period, value);
+    take_wait(1'b1, outcome, kind);
     if (value !== FOCAL_RESET) begin
       fail($sformatf("the read returned %08x, expected the reset value %08x", value, FOCAL_RESET));
     end
-    $display("L case 1, read %0.2f ns into a reset of %0d core cycles: %s, reg_rdata %08x", lead, cycles, outcome,
-             value);
+    $display("L case 1, read %0.2f ns into a reset of %0.2f core periods: %s, reg_rdata %08x", lead, periods,
+             outcome, value);
   endtask
 
   // case 2, write or read raised before the reset falls
-  task automatic access_before_reset(input logic write, input int half_cycles, input int cycles);
+  task automatic access_before_reset(input logic write, input int quarters, input real periods);
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] after_reset;
@@ -1121,17 +1248,17 @@ module cvo_reset_tb #(
     if (write) begin
       kind_name = "write";
       shown = "FOCAL then reads";
-      data = 32'h0000_2000 + 32'(half_cycles * 16 + cycles);
+      data = 32'h0000_2000 + 32'(quarters);
     end else begin
       kind_name = "read";
       shown = "reg_rdata";
       data = 32'h0000_1D5E;
     end
-    step = $sformatf("case 2, %s %0.1f core cycles before a reset of %0d core cycles", kind_name, half_cycles / 2.0,
-                     cycles);
+    step = $sformatf("case 2, %s %0.2f core periods before a reset of %0.2f core periods", kind_name, quarters / 4.0,
+                     periods);
     write_register(ADDR_FOCAL, write ? 32'h0000_1A7B : data);
-    access_across_reset(write, data, half_cycles * CLK_HALF, cycles, value);
-    take_wait(2, cycles, outcome, kind);
+    access_across_reset(write, data, quarters * clk_period / 4, periods * clk_period, value);
+    take_wait(1'b0, outcome, kind);
     if (core_performed) begin
       outcome = {outcome, ", performed before the clear"};
     end
@@ -1170,56 +1297,158 @@ module cvo_reset_tb #(
       endcase
       focal_reads(FOCAL_RESET, FOCAL_RESET, "after the reset", after_reset);
     end
-    $display("L case 2, %s %0.1f core cycles before a reset of %0d core cycles (%0.1f ns): %s, %s %08x", kind_name,
-             half_cycles / 2.0, cycles, reset_length, outcome, shown, value);
+    $display("L case 2, %s %0.2f core periods before a reset of %0.2f core periods (%0.3f ns): %s, %s %08x",
+             kind_name, quarters / 4.0, periods, reset_length, outcome, shown, value);
   endtask
 
-  task automatic test_access_wait();
-    int reset_cycles [7] = '{3, 4, 5, 6, 8, 10, 12};
-    real positions [4] = '{0.03, 0.3, 0.6, 0.97};
-    // 12 core cycles are 93.7 ns and 13 are 101.6 ns, either side of four hk_clk periods
-    int cut_cycles [12] = '{3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 16};
-    string histogram;
+  function automatic string edge_list(input wait_group_t group);
+    string text = "";
+    foreach (wait_histogram[group][edges]) begin
+      text = {text, $sformatf(" %0d:%0d", edges, wait_histogram[group][edges])};
+    end
+    return (text == "") ? " none" : text;
+  endfunction
 
-    foreach (reset_cycles[i]) begin
+  task automatic test_access_wait();
+    // in core periods, from the shortest reset allowed to ten hk_clk periods at 144 MHz
+    real lengths [21] = '{2.0, 2.25, 2.5, 2.75, 3.0, 3.5, 4.0, 5.0, 6.0, 7.0, 8.0, 9.0, 10.0, 11.0, 12.0, 13.0, 14.0,
+                          16.0, 20.0, 26.0, 36.0};
+    real positions [4] = '{0.03, 0.3, 0.6, 0.97};
+
+    // The core performs an access held over a reset at the eleventh clk edge
+    // after rst_n rises, 10 to 11 core periods later, and reg_ack rises at the
+    // third hk_clk edge after that.
+    new_first = int'($floor(10 * clk_period / HK_PERIOD)) + 3;
+    new_last = int'($floor(11 * clk_period / HK_PERIOD)) + 4;
+
+    start_take_checks();
+    foreach (lengths[i]) begin
       foreach (positions[j]) begin
-        read_inside_reset(reset_cycles[i], positions[j]);
+        read_inside_reset(lengths[i], positions[j]);
       end
     end
-    // An access raised 11.5 core cycles or more ahead of the fall is
+    // An access raised 3.5 hk_clk periods or more ahead of the fall is
     // acknowledged before it.
-    foreach (cut_cycles[i]) begin
-      for (int half_cycles = 0; half_cycles <= 20; half_cycles++) begin
-        access_before_reset(1'b1, half_cycles, cut_cycles[i]);
-        access_before_reset(1'b0, half_cycles, cut_cycles[i]);
+    foreach (lengths[i]) begin
+      for (int quarters = 0; quarters * clk_period / 4 < 3.5 * HK_PERIOD; quarters++) begin
+        access_before_reset(1'b1, quarters, lengths[i]);
+        access_before_reset(1'b0, quarters, lengths[i]);
       end
     end
 
     step = "figures";
-    $display("L case 1 figure: reg_ack at hk edges %0d to %0d after the release of rst_n over %0d accesses",
-             wait_min[1], wait_max[1], wait_count[1]);
-    $display("L case 2 figure: reg_ack at hk edges %0d to %0d after the release of rst_n over %0d accesses",
-             wait_min[2], wait_max[2], wait_count[2]);
-    $display("L figure: reg_ack at hk edges %0d to %0d after the release of rst_n over %0d accesses",
-             wait_min[0], wait_max[0], wait_count[0]);
-    histogram = "";
-    foreach (wait_histogram[edges]) begin
-      histogram = {histogram, $sformatf(" %0d:%0d", edges, wait_histogram[edges])};
+    report_take_checks();
+    $display("L bound for an access performed after the release: reg_ack at hk edge %0d to %0d", new_first,
+             new_last);
+    $display("L reg_ack by hk edge after the release, read raised in the reset:%s", edge_list(RAISED_IN_RESET));
+    $display("L reg_ack by hk edge after the release, access cut before the core performed it:%s",
+             edge_list(CUT_BEFORE_PERFORMED));
+    $display("L reg_ack by hk edge after the release, access performed before the clear and again after it:%s",
+             edge_list(PERFORMED_TWICE));
+    $display({"L reg_ack by hk edge after the release, access performed before the clear and acknowledged from",
+              " that performance:", edge_list(EARLY)});
+    foreach (longest_early[edges]) begin
+      $display("L longest reset with reg_ack from the earlier performance at hk edge %0d: %0.3f ns", edges,
+               longest_early[edges], " (%0.2f core periods)", longest_early[edges] / clk_period);
     end
-    $display("L accesses by hk edge of reg_ack after the release:%s", histogram);
-    $display("L %0d reg_ack rises before the release, in the first hk_clk cycles of the reset, not counted",
-             in_reset_acks);
-    $display("L case 2 figure after resets of four hk_clk periods or more: reg_ack at hk edges %0d to %0d",
-             wait_min[3], wait_max[3], " after the release of rst_n over %0d accesses", wait_count[3]);
-    if (early_acks[0] == 0) begin
-      $display("L early reg_ack after the release: none");
-    end else begin
-      $display("L early reg_ack after the release: %0d accesses (%0d at hk edge 1, %0d at hk edge 2),",
-               early_acks[0], early_acks[1], early_acks[2], " longest reset that gave one %0d core cycles (%0.3f ns)",
-               longest_early_cycles, longest_early_length);
-    end
-    if (wait_count[1] == 0 || wait_count[2] == 0 || wait_count[3] == 0) begin
+    $display("L %0d reg_ack rises in the first hk_clk cycles of the reset, before the release", in_reset_acks);
+    if (wait_histogram[RAISED_IN_RESET].size() == 0 || wait_histogram[CUT_BEFORE_PERFORMED].size() == 0) begin
       fail("a case gave no access acknowledged after the release");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test T, take of the read data across short core resets
+  // ---------------------------------------------------------------------------
+
+  localparam logic [15:0] ADDR_WINDOW_WORD = 16'h1000;
+  localparam logic [31:0] FOCAL_WRITTEN = 32'h0000_1B6D;
+
+  int reads_performed_twice [2] = '{0, 0};
+  int reads_swept [2] = '{0, 0};
+  int window_index = 0;
+
+  // reg_req rises at an hk_clk falling edge, rst_n falls fall_offset later
+  task automatic read_with_short_reset(input bit window, input realtime length, input realtime fall_offset,
+                                       input int idle_periods);
+    realtime request_time;
+    realtime fall_time;
+    realtime rise_time;
+    logic [15:0] address;
+    logic [31:0] value;
+    int loads;
+
+    take_kind = 0;
+    if (window) begin
+      address = ADDR_WINDOW_WORD + 16'(4 * window_index);
+      window_index = (window_index + 1) % 512;
+    end else begin
+      address = ADDR_FOCAL;
+      write_register(ADDR_FOCAL, FOCAL_WRITTEN);
+    end
+    step = $sformatf("read of %04x, reset of %0.3f ns falling %0.3f ns after reg_req rose", address, length,
+                     fall_offset);
+
+    repeat (idle_periods) @(negedge hk_clk);
+    request_time = $realtime + 2 * HK_PERIOD;
+    fall_time = off_edges(request_time + fall_offset);
+    rise_time = off_edges(fall_time + length);
+    loads = loads_checked;
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(rise_time - $realtime);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge hk_clk);
+        take_kind = window;
+        reg_write = 1'b0;
+        reg_addr = address;
+        reg_req = 1'b1;
+        wait_ack_high();
+        value = reg_rdata;
+        reg_req = 1'b0;
+        wait_ack_low();
+      end
+    join
+    repeat (2) @(negedge hk_clk);
+
+    reads_swept[window]++;
+    if (loads_checked - loads > 1) begin
+      reads_performed_twice[window]++;
+    end
+    if (!window && value !== FOCAL_WRITTEN && value !== FOCAL_RESET) begin
+      fail($sformatf("FOCAL read %08x, expected %08x or the reset value %08x", value, FOCAL_WRITTEN, FOCAL_RESET));
+    end
+  endtask
+
+  // Resets of 2 to 3 core periods in quarter steps, falling from three core
+  // periods ahead of the request to five hk_clk periods after it, in eighths
+  // of a core period. The take comes 3.5 hk_clk periods after the request of
+  // a register read and 4.5 after that of a window read.
+  // At both rates an hk_clk period is a fifth of a core period off a whole
+  // number of them (3.2 or 3.6), so one to five idle hk_clk periods ahead of
+  // the request give five phases of clk against it, which then drift slowly.
+  task automatic test_read_take();
+    start_take_checks();
+    for (int window = 0; window <= 1; window++) begin
+      for (int quarters = 8; quarters <= 12; quarters++) begin
+        for (int eighths = -24; eighths * clk_period / 8 < 5 * HK_PERIOD; eighths++) begin
+          for (int idle_periods = 1; idle_periods <= 5; idle_periods++) begin
+            read_with_short_reset(window[0], quarters * clk_period / 4, eighths * clk_period / 8, idle_periods);
+          end
+        end
+      end
+    end
+
+    step = "figures";
+    report_take_checks();
+    $display("T %0d register reads and %0d window reads swept, %0d and %0d of them performed twice",
+             reads_swept[0], reads_swept[1], reads_performed_twice[0], reads_performed_twice[1]);
+    if (reads_performed_twice[0] == 0 || reads_performed_twice[1] == 0) begin
+      fail("no read was performed twice");
     end
   endtask
 
@@ -1228,7 +1457,7 @@ module cvo_reset_tb #(
   initial begin
     int watchdog_cycles;
 
-    watchdog_cycles = 400000;
+    watchdog_cycles = 2000000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("report_limit=%d", report_limit));
     repeat (watchdog_cycles) @(posedge clk);
@@ -1239,7 +1468,7 @@ module cvo_reset_tb #(
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
-      fail("no +test=R, A, B or L given");
+      fail("no +test=R, A, B, L or T given");
       finish_test();
     end
 
@@ -1269,6 +1498,10 @@ module cvo_reset_tb #(
 
     // power-up reset of both domains
     repeat (8) @(posedge hk_clk);
+    if (clk_half_ps % 2 != 0 || hk_phase_ps % 2 == 0) begin
+      fail($sformatf("clk half period %0d ps and hk_clk phase %0d ps, expected even and odd", clk_half_ps,
+                     hk_phase_ps));
+    end
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge hk_clk);
@@ -1281,7 +1514,8 @@ module cvo_reset_tb #(
       "A": test_handshakes();
       "B": test_residual_macro();
       "L": test_access_wait();
-      default: fail("unknown test, give +test=R, A, B or L");
+      "T": test_read_take();
+      default: fail("unknown test, give +test=R, A, B, L or T");
     endcase
     finish_test();
   end
