@@ -1106,9 +1106,14 @@ read data at the edge that raises ``reg_ack``, and it holds that value until
 ``reg_ack`` falls. The top takes it on its own ``hk_clk`` while ``reg_ack``
 is high, as an ordinary output of ``hk_clk`` within the port's 10 ns budget.
 The constraints bound the crossing from the core's read data register to
-the hold register by one core period and check no hold on it, since the
-core loads its read data at least one housekeeping period before the hold
-register takes it (unit notes, section Register port).
+the hold register by one core period and check no hold on it. The core
+loads its read data at least two housekeeping periods before the hold
+register takes it, and a read that the core performs again after a core
+reset reloads them ten core periods or more after the core's clear, which
+is at least 19 ns after the latest take at 144 MHz (unit notes, section
+Register port). This holds while nine core periods are longer than two
+``hk_clk`` periods, so a core clock above 180 MHz with ``hk_clk`` at 40 MHz
+would need a longer hold-off.
 
 Scan
 ----

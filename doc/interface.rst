@@ -647,15 +647,18 @@ it after the release, and raises no ``reg_ack`` while the core is in reset.
 The port learns of the core reset from the ``rst_n`` pin through a two-stage
 synchronizer on ``hk_clk``. An access that the core performed just before
 the reset is undone by it, but its acknowledge can still rise in the first
-two ``hk_clk`` cycles of the reset, or, after a reset shorter than four
-``hk_clk`` periods, in the first two ``hk_clk`` cycles after the release. A
-request that arrives during the reset, or one that the reset cut before the
-core performed it, is performed as a new access once the core's reset
-synchronizer has released, and a register access then raises ``reg_ack`` at
-the fourth to sixth rising edge of ``hk_clk`` after ``rst_n`` rises. A
-request in flight when the core reset is asserted can be performed twice. A
-read performed twice returns the value of one of its performances, and
-``reg_rdata`` holds that value while ``reg_ack`` is high.
+two ``hk_clk`` cycles of the reset, or after the release: at the first
+rising edge of ``hk_clk`` after ``rst_n`` rises if the reset was shorter
+than two ``hk_clk`` periods, at the second if it was shorter than one, and at
+the third if it was shorter than three core periods. A request that arrives
+during the reset, or one that the reset cut before the core performed it, is
+performed as a new access at the eleventh rising edge of ``clk`` after
+``rst_n`` rises or later, and a register access then raises ``reg_ack`` at
+the sixth or seventh rising edge of ``hk_clk`` after ``rst_n`` rises at
+128 MHz, and at the fifth to seventh at 144 MHz. A request in flight when
+the core reset is asserted can be performed twice. A read performed twice
+returns the value of one of its performances, and ``reg_rdata`` holds that
+value while ``reg_ack`` is high.
 
 With the other counters, a core reset clears both fields of ``DROPPED``, and
 it clears ``STATUS`` bit 4. The first access after the release reads them as

@@ -141,9 +141,10 @@ low. ``reg_ack`` rises at the edge after the synchronized acknowledge is seen
 high, provided the synchronized ``rst_n`` is high, and the hold register
 takes ``core_rdata`` at that edge. Once ``reg_req``
 falls, ``req_level`` and ``reg_ack`` fall at the next edge. On the core side
-the access is performed at the edge where the synchronized request is high
-and ``ack_level`` is still low, and ``ack_level`` is simply the synchronized
-request delayed by one register, except for a read of the residual window.
+the access is performed at the edge where the synchronized request is high,
+``ack_level`` is still low and the settle count has saturated (see below),
+and ``ack_level`` is simply the synchronized request delayed by one
+register, except for a read of the residual window.
 
 At 128 and 40 MHz the bench sees ``reg_ack`` high 4 ``hk_clk`` cycles after
 ``reg_req`` rises, and the port can start the next access 3 cycles after
@@ -163,16 +164,29 @@ An acknowledge that is already high stays high through a core reset until
 synchronizer of ``cvo_registers``, so the core performs a held request again
 after the release and reloads its read data. The hold register has no reset
 and loads only at the rise of ``reg_ack``, so ``reg_rdata`` keeps the value
-taken there until ``reg_ack`` falls. The take is safe because the core loads
-its read data at the edge that raises ``ack_level``, and a read performed
-again after a core reset loads it at least four core cycles after the clear
-lowered ``ack_level`` (27.8 ns at 144 MHz). That is longer than the 25 ns
-between the two synchronizer stages, so the data have not changed since the
-first stage saw the acknowledge.
+taken there until ``reg_ack`` falls.
 
-Only the request synchronizer, ``ack_level``, the three window control
-flops and, from release 2.1, ``drop_seen`` of ``cvo_registers`` run on
-``clk`` itself. Drops come between frames, while ``gated_clk`` is closed,
+The take must never meet a load of the core's read data. The core loads
+them at the edge that raises ``ack_level``, and the port takes them two
+``hk_clk`` edges after its first synchronizer stage has seen ``ack_level``
+high, so the data are at least 50 ns old at the take. A core reset shorter
+than one ``hk_clk`` period can pass between two port edges unseen, and its
+clear can lower ``ack_level`` just after the first stage sampled it, so the
+take can come up to 50 ns after the clear. The core then performs the held
+read again and reloads its read data. To keep that reload away from the
+take, a three-bit count (``settle_count``), cleared with the core, holds off
+the synchronized request until it saturates at the seventh edge after the
+clear is released. No access is performed before the eighth edge, so the
+reload comes ten core periods or more after the clear (69.4 ns at 144 MHz,
+78.1 ns at 128 MHz). Test T of the reset bench (commit 4f9796d) measured
+the closest load 19.5 ns after a take at 144 MHz and 28.2 ns at 128 MHz,
+and 50.0 ns before one. The margin lasts while nine core periods are longer
+than two ``hk_clk`` periods, that is, below 180 MHz with ``hk_clk`` at
+40 MHz.
+
+Only the request synchronizer, the settle count, ``ack_level``, the three
+window control flops and, from release 2.1, ``drop_seen`` of
+``cvo_registers`` run on ``clk`` itself. Drops come between frames, while ``gated_clk`` is closed,
 so ``drop_seen`` cannot go on the gated branch. It takes ``drop`` at every
 edge and is otherwise held unless the access is a write to ``DROPPED``, so
 a drop in the cycle of that write leaves it set. Every other register of the

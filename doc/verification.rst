@@ -621,10 +621,11 @@ Reset bench
 -----------
 
 ``tb/units/cvo_reset_tb.sv``, run by ``scripts/unit_resets.sh`` (``make
-unit-resets``), drives the whole top with ``clk`` at 128 MHz and ``hk_clk`` at
-40 MHz from phases that are odd numbers of ps, so no edges of the two clocks
-meet. The model writes a 12-track case at run time. There are four tests,
-each run at two or three phases.
+unit-resets``), drives the whole top with ``clk`` at 128 MHz and at
+144 MHz (``+clk_half_ps``) and ``hk_clk`` at 40 MHz from phases that are odd
+numbers of ps, so no edges of the two clocks meet. The model writes a
+12-track case at run time. There are five tests, each run at both core
+rates and at two or three phases.
 
 * R reads ``FOCAL`` while a core reset comes during the read. In the first
   case the requester holds ``reg_req`` for 12 ``hk_clk`` cycles after
@@ -641,18 +642,32 @@ each run at two or three phases.
   ``hk_clk`` edge. They must be low once the reset has been low for four
   edges, and the block must run a whole frame and register accesses after
   the last release.
-* L measures the wait of a register access across a core reset, over
-  resets of 3 to 16 core cycles. A request raised during the reset, or one
-  that the reset cut before the core performed it, must raise ``reg_ack``
-  at the fourth to sixth rising ``hk_clk`` edge after ``rst_n`` rises, and
-  a read performed after the release must return the reset value. An access
-  that the core had performed before the reset may raise it in the first
-  two cycles of the reset, or, after a reset shorter than 100 ns, at the
-  first or second edge after the release. The run prints the edges seen:
-  4 to 5 for every access performed after the release, and early
-  acknowledges after resets of up to 46.9 ns only. The bench reads the
-  core's acknowledge and clear by their hierarchical names to tell which
-  accesses the core had performed.
+* L measures the wait of a register access across a core reset, over 21
+  reset lengths from 2 to 36 core periods. An access that the core performs
+  after the release must raise ``reg_ack`` at edge floor(10T/25) + 3 to
+  floor(11T/25) + 4 of ``hk_clk`` after ``rst_n`` rises (T the core period
+  in ns), 6 to 7 at 128 MHz and 5 to 7 at 144 MHz, and a read performed
+  after the release must return the reset value. An access that the core
+  had performed before the reset may raise it in the first two cycles of
+  the reset, or after the release at edge 1 only after a reset shorter than
+  two ``hk_clk`` periods, edge 2 shorter than one, and edge 3 shorter than
+  three core periods. The runs saw edges 6 and 7 (128 MHz) and 5 to 7
+  (144 MHz) after the release, and early acknowledges at edge 1 after
+  resets of up to 46.9 ns (128 MHz) and 48.6 ns (144 MHz), edge 2 up to
+  24.3 ns and edge 3 up to 19.5 ns. The bench reads the core's acknowledge
+  and clear by their hierarchical names to tell which accesses the core
+  had performed.
+* T checks the take of the read data into the port's hold register against
+  the loads of the core's read data register, which it reads by
+  hierarchical name. It reads ``FOCAL``, written away from its reset value,
+  and residual window words, with a core reset of 2 to 3 core periods in
+  quarter steps whose fall moves in eighth-period steps from 3 core periods
+  before the request to 5 ``hk_clk`` periods after it, at five ``clk``
+  phases against ``hk_clk``: 7,650 reads at 128 MHz and 8,450 at 144 MHz in
+  each run. No load may come within one core period of a take on either
+  side, a load that writes the same word again included. The number of
+  takes must equal the rises of ``reg_ack``, and the read data may change
+  only at a load. Tests R and L make the same take check.
 * B asserts a core reset 0.1 ns before each edge of a final pass, and 0.3 of
   a period after some, in 32 runs. The residual macro's ``A_MEN``,
   ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` may change only in the time
@@ -662,18 +677,30 @@ each run at two or three phases.
 On the RTL of commit ca23bfe every run of tests R, A and B failed (R with
 ``reg_rdata`` changing from 0x0000_10E5 to 0x0000_3200 under ``reg_ack``,
 A and B with the outputs and pins changing when the reset fell). On the RTL
-of commit 34c7b21 every run of the four tests passed. Each check of test L
-was seen to fail on a copy of the RTL with a fault put in (an acknowledge
-kept through the reset, a one-stage port synchronizer, a port that ignores
-the core reset, a read data register that the reset clears, and a register
-that the reset does not clear). The script takes about a minute.
+of commit 34c7b21 every run of the four tests then in the bench passed. On
+the RTL of commit 1335077 every run of tests T and L fails, T with
+``rdata_hold took 00003200 5.813 ns after the load of u_registers.rdata``
+(128 MHz) or 0.281 ns after it (144 MHz), and L with ``reg_ack`` at edge 4
+or 5, and R, A and B pass. On the RTL of commit 646e738, which holds off
+the core's request after a reset, every run passes, with the closest load
+50.0 ns before a take and 19.5 ns (144 MHz) and 28.2 ns (128 MHz) after
+one. Each check of test L was seen to fail on a copy of the RTL with a
+fault put in (an acknowledge kept through the reset, a one-stage port
+synchronizer, a port that ignores the core reset, a read data register that
+the reset clears, a register that the reset does not clear, and a
+three-stage acknowledge synchronizer), and the take checks on a read data
+register that the reset clears and on a port that takes at every edge of a
+held request. The checks that every run did perform a read twice and see a
+take and a load have not been seen to fail. The script takes about a
+minute and a half.
 
 The simulation has no delays, so the tests say in which time step a change
 falls, and nothing of glitches or metastability. B checks the pins only
 from the end of the configuration, because between frames ``A_ADDR``
 follows the held window index, which changes on ``hk_clk`` edges while
-``A_MEN`` is low. Only one lane is run, both resets at once are not applied,
-and window reads across a core reset are not aimed at.
+``A_MEN`` is low. Only one lane is run, and both resets at once are not
+applied. Window reads across a core reset are aimed at by test T only,
+outside frames.
 
 Checks seen to fail
 -------------------
