@@ -191,4 +191,7 @@ What was not checked
 - The safe take of the read data rests on the clocks of the interface
   specification: four core periods must be longer than one ``hk_clk``
   period, which holds for ``hk_clk`` at 40 MHz and ``clk`` below 160 MHz.
-  No check measures it on silicon timing.
+  No check measures it on silicon timing. This reasoning counted one
+  ``hk_clk`` period from the first synchronizer stage to the take, where
+  there are two, and the take could meet a reload; release 4.2 mends it
+  (runs/2026-12-25-release-4.2.rst).
