@@ -1147,7 +1147,10 @@ release run of commit 9b0b85c the core chains hold 1,096 flops each and
 chain 15 holds 57, as on 3.0, which makes 16,497 scan flops and 1,096 shift
 cycles (43.8 us at 25 MHz). The 4.1 release run traced 16,531 scan flops,
 with the 34 registers that 4.1 adds (the read data hold register on chain
-15 among them). In release 2.0
+15 among them). The 4.2 release run traced 16,534, with the three flops of
+the register unit's settle count: the core chains hold 1,096 or 1,097 flops
+and chain 15 holds 90, which makes 1,097 shift cycles (43.9 us at 25 MHz).
+In release 2.0
 every register is on a chain as before, and only the spare flops are left
 off, as Spare cells says. In shift the whole sign-off
 of commit 2c535a3 read +24.510 ns of setup slack at the slow corner and
@@ -1159,8 +1162,8 @@ The shift mode also times ``scan_en`` itself, from the pin to every scan
 flop and clock gate. The tester may change it up to 10 ns after a rising
 edge of both clocks (the port budget of the shift constraints), and it has
 settled everywhere before the next edge, one 40 ns shift period later. On
-the 4.1 layout the longest of these paths takes 6.0 ns at slow, plus
-0.41 ns of setup, which leaves 21.4 ns of slack, and a change right at the
+the 4.2 layout the longest of these paths takes 5.1 ns at slow, plus
+0.42 ns of setup, which leaves 22.2 ns of slack, and a change right at the
 edge keeps 0.32 ns of hold slack at fast (``make scan-enable-timing``). So
 one shift period between the last shift edge and the capture edge, and
 between the capture edge and the next shift, is enough.

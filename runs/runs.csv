@@ -26,3 +26,4 @@ date,run,netlist,cells,stage_reached,placed_wns_ns,wns_ns,tns_ns,hold_fast_ns,ov
 2026-12-24,release-4.0-views-check,"release 4.0 sources rebuilt at 8de46e8 from a clean checkout, with the views check bounding the optimistic and pessimistic sides apart: the same DEF (9c451053...), SIGNOFF PASS with the same figures, every own check passed",106535,7_final,-0.337,0.059,0.00,0.104,155,0,2946678,0.783,runs/2026-12-24-release-4.0.rst
 2026-12-25,first-layout-4.1,"4.1 RTL at 34c7b21 on the 4.0 settings: stopped at the sizing floor, setup -0.096 ns at slow on residual_capture[14], placed 750 um from its macro",107115,6_4_size,-0.546,-0.096,-0.10,0.100,429,0,2948973,0.784,runs/2026-12-25-release-4.1.rst
 2026-12-25,release-4.1,"release 4.1 sources at bc768be from a clean checkout, checks of 83712e7: SIGNOFF OPEN (only the locked bench's four reset runs and what they stop), setup +0.051 ns in func_144 and +0.893 ns in func, hold +0.104 ns, skew 0.173 ns, 1,095 hold buffers, 59.12 mW, every own check passed",107115,7_final,-0.333,0.050,0.00,0.104,234,0,2941296,0.782,runs/2026-12-25-release-4.1.rst
+2026-12-25,release-4.2,"release 4.2 sources at d578011 from a clean checkout, checks of 0bbba93: SIGNOFF PASS, setup +0.026 ns in func_144 and +0.868 ns in func, hold +0.100 ns, skew 0.207 ns, 1,587 hold buffers, 58.95 mW, every own check passed",107217,7_final,-0.336,0.026,0.00,0.100,179,0,2957602,0.786,runs/2026-12-25-release-4.2.rst

@@ -5,19 +5,19 @@ cherbourg_vo,bench_frame_cycles,41977
 cherbourg_vo,bench_idle_end_ns,1.00665e+06
 cherbourg_vo,bench_idle_start_ns,989464
 cherbourg_vo,bench_window_wait_cycles,1092
-cherbourg_vo,cell_area_um2,2.07543e+06
+cherbourg_vo,cell_area_um2,2.09172e+06
 cherbourg_vo,core_area_um2,3.76316e+06
 cherbourg_vo,die_area_um2,3.84943e+06
-cherbourg_vo,excepted_endpoints,1786
+cherbourg_vo,excepted_endpoints,1790
 cherbourg_vo,exceptions,25
-cherbourg_vo,hold_slack_ns,0.1045
+cherbourg_vo,hold_slack_ns,0.100403
 cherbourg_vo,max_delays_ns,79.7569
 cherbourg_vo,period_ns,7.8125
-cherbourg_vo,power_mw,59.1201
-cherbourg_vo,setup_slack_ns,0.051203
-cherbourg_vo,synth_cells,107115
-cherbourg_vo,timed_endpoints,123362
-cherbourg_vo,wire_length_um,5.92383e+06
+cherbourg_vo,power_mw,58.9523
+cherbourg_vo,setup_slack_ns,0.026264
+cherbourg_vo,synth_cells,107217
+cherbourg_vo,timed_endpoints,123391
+cherbourg_vo,wire_length_um,5.90241e+06
 cherbourg_vo_eco,bench_busy_end_ns,989300
 cherbourg_vo_eco,bench_busy_start_ns,5511.37
 cherbourg_vo_eco,bench_frame_cycles,41977

@@ -9,75 +9,67 @@ and the wheel slip out as eight 32-bit words. The register port also reads
 the residual memory through a window (interface specification, section
 Residual window) and counts dropped input frames (section Drop counters).
 It is one flat block, `cherbourg_vo`, on IHP SG13G2 with eleven 512x32
-SRAMs. Release 4.1 is the block of release 4.0, on its outline of
+SRAMs. Release 4.2 is the block of release 4.1, on the outline of 4.0,
 2396.16 x 1606.50 um within the 3.85 mm2 slot of the 144 MHz processor,
-with its resets sampled at clock edges, its register read data held under
-the acknowledge and its scan enable timed in shift. It runs its core clock at 128 MHz
-(mode `func`) or at 144 MHz (mode `func_144`, the speed grade for a
-processor whose camera runs its pixel clock at 72 MHz), with the same
-schedule in cycles at both.
+with the core's read data kept clear of the register port's take after a
+short core reset. It runs its core clock at 128 MHz (mode `func`) or at
+144 MHz (mode `func_144`, the speed grade for a processor whose camera runs
+its pixel clock at 72 MHz), with the same schedule in cycles at both.
 
-![Routed layout of release 4.1](runs/cherbourg_vo.png)
+![Routed layout of release 4.2](runs/cherbourg_vo.png)
 
-![Global-route congestion of release 4.1: gcells by usage over capacity on Metal2 to Metal5, dark blue up to 50%, blue to 70%, green to 80%, yellow to 90%, orange to 100%, red where a layer overflows](runs/cherbourg_vo_congestion.png)
+![Global-route congestion of release 4.2: gcells by usage over capacity on Metal2 to Metal5, dark blue up to 50%, blue to 70%, green to 80%, yellow to 90%, orange to 100%, red where a layer overflows](runs/cherbourg_vo_congestion.png)
 
-![Placed cells of release 4.1, with the 146 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
+![Placed cells of release 4.2, with the 146 spare-cell groups in blue](runs/cherbourg_vo_placed.png)
 
-**Status: release 4.1 is laid out and every check of the sign-off command
-passes except the items of the locked testbench that ask for the outputs
-low at the first clock edge after a reset falls, so the verdict is SIGNOFF
-OPEN, not SIGNOFF PASS. Its design inputs are those of commit bc768be, and
-its checks those of commit 83712e7.** A clean checkout of bc768be built the
-layout (`make final THREADS=8`, routed DEF SHA-256 b981b4bc...), and at
-83712e7, which adds only `tb/pending` rows, ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`: `SIGNOFF OPEN cherbourg_vo: 25 passed; open: bench,
-coverage, mutants, gatesim`, with setup and hold met in `func`, `func_144`
-and `shift` at every corner and every goal met
-(runs/2026-12-25-release-4.1.rst, section Release run). The open items are
-the runs `reset_core`, `reset_hk`, `window_resets` and `drops` of the locked
-bench, on the RTL and on both netlists, and the coverage and mutant checks,
-which need every run to pass. 4.1 samples each reset at clock edges and
-lowers the outputs at the second or third edge, on purpose (interface
-specification, section Resets); a copy of the bench with only those two
-checks moved later passed all 16 runs, coverage and mutants, as a
-diagnostic outside the repository. Every own check of `make signoff` passed
-(it ended with status 0), and `make unit-resets` passes. CI on fresh
-clones of eca445c and 472aab2 with an empty HOME passed all 29 steps and
-wrote the release's DEF byte for byte. The commits after bc768be add `tb/pending`
-rows, documents, records and pictures; none is an input of the layout.
-Release 4.0 (commit 9b0b85c) was signed off with
-SIGNOFF PASS and has the three faults that 4.1 mends.
+**Status: release 4.2 is signed off: SIGNOFF PASS, with every own check
+passed. Its design inputs are those of commit d578011, and its checks those
+of commit 0bbba93.** A clean checkout of d578011 built the layout (`make
+final THREADS=8`, routed DEF SHA-256 202dde0e...), and at 0bbba93, which
+adds the reset bench's test T and documents, none of them an input of the
+layout, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record`: `SIGNOFF PASS
+cherbourg_vo: 29 passed`, with the locked testbench of the edge-sampled
+resets passing all 16 runs on the RTL and both netlists, coverage and
+mutants measured, setup and hold met in `func`, `func_144` and `shift` at
+every corner and every goal met (runs/2026-12-25-release-4.2.rst, section
+Release run). Every own check of `make signoff` passed, with no failure
+printed and no error from make, and `make unit-resets` passes at 128 and
+144 MHz. CI on a fresh clone of 5241f10 with an empty HOME passed all 29
+steps and wrote the release's DEF byte for byte. The commits after d578011
+add the reset bench's test T, documents, records and pictures; none is an
+input of the layout. Release 4.1 (commit bc768be) ended SIGNOFF OPEN on the
+locked bench of its time and has the fault that 4.2 mends.
 
-| target | limit or goal | release 4.1 | release 4.0 | run |
+| target | limit or goal | release 4.2 | release 4.1 | run |
 |---|---|---|---|---|
 | die area | goal at most 3,850,000 um2 | 3,849,431 um2 (2396.16 x 1606.50 um) | the same | whole sign-off, `make floorplan-check` |
-| placed standard-cell area | goal at most 2,112,000 um2 | 2,075,427 um2 | 2,080,797 um2 | whole sign-off |
-| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.051 ns | +0.060 ns | whole sign-off |
-| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.893 ns | +0.902 ns | whole sign-off |
-| setup in `shift` at slow, with `scan_en` now timed | 40 ns, slack >= 0 | +18.937 ns; `scan_en` paths +21.406 ns | +24.80 ns, `scan_en` untimed | whole sign-off, `make scan-enable-timing` |
-| hold at every corner, every mode | slack >= 0 | +0.104 ns (fast) | +0.104 ns (fast) | whole sign-off |
-| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.705 to 0.831 ns ahead; reads and macro inputs met | 0.656 to 0.764 ns | `make clock-lead`, whole sign-off |
-| clock skew at slow (`clock_skew_ns`) | goal at most 0.25 ns | 0.173 ns | 0.188 ns | whole sign-off |
-| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.055 ns | worst 0.042 ns | `make clock-setup-skew` |
-| hold buffers | goal at most 2,282 | 1,095 | 1,680 | `make flow-check`, `make hold-branches` |
-| workload power at typical, 128 MHz | goal at most 63.2 mW | 59.12 mW | 59.68 mW | whole sign-off |
-| workload power at typical, 144 MHz | reported beside it | 67.80 mW (own script; 60.30 mW at 128 MHz) | 68.40 mW (60.90 mW) | `make check-idle-power-modes` |
-| standard-cell idle power | at most 15% of the workload's, at both clocks | 3.2% at 128 MHz, 3.1% at 144 MHz | 3.1%, 3.0% | `make check-idle-power-modes` |
-| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | setup 1.7 ps, hold 0.1 ps | 1.1 ps, 0.2 ps | `make correlation` |
-| static IR drop | 3% per rail | 0.045% (0.538 mV) | 0.048% (0.574 mV) | whole sign-off; `make supply-drop`, `make flow-drop` |
-| routability | no detailed-router violation after route and sizing | none; global route 207 edges over the derated capacity | none; 126 edges | layout stages, `make congestion` |
+| placed standard-cell area | goal at most 2,112,000 um2 | 2,091,722 um2 | 2,075,427 um2 | whole sign-off |
+| setup at slow_1p08V_125C, 144 MHz (`func_144`) | 6.944444 ns, slack >= 0 | +0.026 ns | +0.051 ns | whole sign-off |
+| setup at slow_1p08V_125C, 128 MHz (`func`) | 7.8125 ns, slack >= 0 | +0.868 ns | +0.893 ns | whole sign-off |
+| setup in `shift` at slow, `scan_en` timed | 40 ns, slack >= 0 | +18.056 ns; `scan_en` paths +22.243 ns | +18.937 ns; +21.406 ns | whole sign-off, `make scan-enable-timing` |
+| hold at every corner, every mode | slack >= 0 | +0.100 ns (fast) | +0.104 ns (fast) | whole sign-off |
+| memory reads at 144 MHz | SRAM clock at least 0.45 ns ahead of its capture registers at slow | 0.739 to 0.891 ns ahead; reads and macro inputs met | 0.705 to 0.831 ns | `make clock-lead`, whole sign-off |
+| clock skew at slow (`clock_skew_ns`) | goal at most 0.25 ns | 0.207 ns | 0.173 ns | whole sign-off |
+| setup paths losing skew | none of the 100 worst at slow loses over 0.10 ns unless on purpose | worst 0.051 ns | worst 0.055 ns | `make clock-setup-skew` |
+| hold buffers | goal at most 2,282 | 1,587 | 1,095 | `make flow-check`, `make hold-branches` |
+| workload power at typical, 128 MHz | goal at most 63.2 mW | 58.95 mW | 59.12 mW | whole sign-off |
+| workload power at typical, 144 MHz | reported beside it | 67.60 mW (own script; 60.10 mW at 128 MHz) | 67.80 mW (60.30 mW) | `make check-idle-power-modes` |
+| standard-cell idle power | at most 15% of the workload's, at both clocks | 3.3% at 128 MHz, 3.3% at 144 MHz | 3.2%, 3.1% | `make check-idle-power-modes` |
+| flow against sign-off | within 20 ps on sign-off's ten worst setup (slow) and hold (fast) endpoints in `func_144` | setup 0.4 ps, hold 0.2 ps | 1.7 ps, 0.1 ps | `make correlation` |
+| static IR drop | 3% per rail | 0.050% (0.600 mV, VSS) | 0.045% | whole sign-off; `make supply-drop`, `make flow-drop` |
+| routability | no detailed-router violation after route and sizing | none; global route 179 edges over the derated capacity | none; 207 edges | layout stages, `make congestion` |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
-| reset behaviour | outputs and residual macro pins change only after a clock edge; `reg_rdata` constant under `reg_ack` | passes `make unit-resets` (tests R, A, B, L) | fails tests R, A and B | `make unit-resets` |
-| locked bench | every run passes | 12 of 16 runs; the four reset runs fail at the first-edge checks (`tb/pending`) | 16 of 16 | whole sign-off |
+| reset behaviour | outputs and residual macro pins change only after a clock edge; `reg_rdata` constant under `reg_ack`; no load of the core's read data within one core period of the port's take | passes `make unit-resets` (tests R, A, B, L, T at 128 and 144 MHz); closest load 19.5 ns after a take at 144 MHz | passed R, A, B, L at 128 MHz; fails T and L of the current bench | `make unit-resets` |
+| locked bench | every run passes | 16 of 16, also on both netlists | 12 of 16 on the bench of its time | whole sign-off |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977 | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles | 1,092 | 1,092 | bench `test=window` |
 | edge | 4.0 pin summary; no signal pin in front of a macro, two tracks between pins | passes: 364 ports, 11 macros | the same | `make edge-check` |
-| clock arrival at the port registers | reported beside 3.0's and 1.1's | +81, +45, +27 ps against 3.0's (slow, typical, fast) | +111, +78, +58 ps | `make arrival-table` |
-| hand-off views | timing views within 10 ps of the routed block on the optimistic side and 20 ps on the pessimistic one | pass; largest single port 7.7 ps (`trk_ready`, slow) | pass; 11.6 ps | `make abstract-check` |
-| spare cells and ties | groups on a grid, every cell within 96.84 um of a group; tie rule on the final DEF | 146 groups, farthest cell 94.04 um; 3,013 tie cells | 146 groups, 94.36 um; 2,986 | `make spare-check`, `make spare-check-final` |
-| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 107,115 (104,029 logic) | 106,535 (103,309) | whole sign-off, `make size-check` |
+| clock arrival at the port registers | reported beside 3.0's and 1.1's | +116, +79, +57 ps against 3.0's (slow, typical, fast) | +81, +45, +27 ps | `make arrival-table` |
+| hand-off views | timing views within 10 ps of the routed block on the optimistic side and 20 ps on the pessimistic one | pass; largest single port 7.1 ps (`trk_ready`, slow) | pass; 7.7 ps | `make abstract-check` |
+| spare cells and ties | groups on a grid, every cell within 96.84 um of a group; tie rule on the final DEF | 146 groups, farthest cell 94.04 um; 2,991 tie cells | 146 groups, 94.04 um; 3,013 | `make spare-check`, `make spare-check-final` |
+| synthesized cells | at most 210,000 (own check: 157,500 logic cells) | 107,217 (103,738 logic) | 107,115 (104,029) | whole sign-off, `make size-check` |
 | memories | 11 of 512x32, no 512x64 | the same | the same | `make no-512x64` |
-| bench quality | mutants and coverage as the limits give | not measured: the locked bench's reset runs fail (`tb/pending`); the diagnostic copy gave mutants 93.3% and 100%, coverage 99.7% of lines and 97.0% of branches | mutants 93.3% and 100%; coverage 99.7%, 97.1% | whole sign-off |
+| bench quality | mutants and coverage as the limits give | mutants 93.3% and 100%; coverage 99.7% of lines and 97.0% of branches | not measured (bench rows pending) | whole sign-off |
 
 ## Releases
 
@@ -103,15 +95,39 @@ signoff/cherbourg_vo.toml --only lock`).
 - Release 4.0: commit 9b0b85c (routed DEF SHA-256 9c451053...), the same
   way; six, seven and eight threads write the same DEF.
 - Release 4.1: commit bc768be (routed DEF SHA-256 b981b4bc...), the same
+  way, as a new layout run on the 4.0 outline; SIGNOFF OPEN on the locked
+  bench of its time.
+- Release 4.2: commit d578011 (routed DEF SHA-256 202dde0e...), the same
   way, as a new layout run on the 4.0 outline.
 
 The functional and metal-only ECO stages (`make eco`, `make eco-unchanged`,
 doc/eco.rst; `make eco-metal`, `make eco-metal-unchanged`,
 doc/eco_metal.rst) served the 4.0 database and run at commit ca23bfe, where
 a patch in `eco/` is mapped only from a rebuilt 4.0 DEF whose SHA-256
-`flow/release_4.0_final_def.sha256` gives. Release 4.1 is a new layout and
-does not use them, so they are outside its build, `make signoff` and CI;
-their scripts stay in the tree.
+`flow/release_4.0_final_def.sha256` gives. Releases 4.1 and 4.2 are new
+layouts and do not use them, so they are outside the build, `make signoff`
+and CI; their scripts stay in the tree.
+
+## What changed for 4.2
+
+Release 4.2 mends one fault of 4.1 on the same outline, limits and schedule
+(runs/2026-12-25-release-4.2.rst). The register port takes the core's read
+data two `hk_clk` edges after its first synchronizer stage saw the core's
+acknowledge. A core reset shorter than one `hk_clk` period could pass
+unseen by the port, and the core then performed the read again and
+reloaded its read data five core cycles after its clear, so the take could
+land within a core period of the reload. A three-bit settle count, cleared
+with the core, now holds off the core's request until the eighth `clk` edge
+after the clear is released, so a reload comes ten core periods or more
+after the clear, at least 19 ns after any take at 144 MHz. The first
+register access after a core reset is acknowledged one or two `hk_clk`
+cycles later than in 4.1 (interface specification, section Resets).
+
+Test T of `make unit-resets` checks every take against the loads of the
+core's read data at 128 and 144 MHz; it fails on the RTL of 4.1 (a take
+0.281 ns after a reload at 144 MHz) and passes on 4.2. The locked testbench
+now follows 4.1's edge-sampled resets, so `tb/pending` holds no bench,
+netlist, coverage or mutant row, and sign-off passes.
 
 ## What changed for 4.1
 
@@ -219,58 +235,51 @@ it.
 
 Closed: the specification, the bit-exact model, the RTL at full size,
 equivalence of the synthesized and routed netlists, and a routed,
-extracted 4.1 layout that passes every physical, timing, power and
-electrical check of the sign-off command in `func`, `func_144` and `shift`
-at every corner, with the die, cell area, power and skew goals met. The
-own reset bench (`make unit-resets`) and the unit benches pass. These own
-checks pass on the 4.1 layout: four-state, scan flush, idle power at both
-clocks, 512x64, size, floorplan with the die goal, flow result in both
-functional modes with the hold-buffer goal, correlation, the edge against
-the 4.0 pin summary, spare cells and the tie rule on the final DEF, the
-clock report and clock reports (SRAM leads, skew, skew on the worst paths,
-hold buffers by branch, `scan_en` against the shift clock), the views'
-LEF, pin, constraint, timing, writer and arrival parts, the arrival table,
-and both drop figures.
+extracted 4.2 layout signed off by the sign-off command (SIGNOFF PASS) in
+`func`, `func_144` and `shift` at every corner, with the locked testbench,
+coverage and mutants passing and the die, cell area, power and skew goals
+met. The own reset bench (`make unit-resets`, at 128 and 144 MHz) and the
+unit benches pass. These own checks pass on the 4.2 layout: four-state,
+scan flush, idle power at both clocks, 512x64, size, floorplan with the die
+goal, flow result in both functional modes with the hold-buffer goal,
+correlation, the edge against the 4.0 pin summary, spare cells and the tie
+rule on the final DEF, the clock report and clock reports (SRAM leads,
+skew, skew on the worst paths, hold buffers by branch, `scan_en` against
+the shift clock), the views' LEF, pin, constraint, timing, writer and
+arrival parts, the arrival table, and both drop figures.
 
 Open and weak points:
 
-- Sign-off ends SIGNOFF OPEN, not PASS. The locked bench checks that the
-  stream outputs are low at the first clock edge after `rst_n` falls, and
-  `reg_ack` one `hk_clk` cycle after `hk_rst_n` falls. 4.1 lowers them at
-  the second or third edge, because it samples its resets at clock edges,
-  so the runs `reset_core`, `reset_hk`, `window_resets` and `drops` fail
-  there on the RTL and on both netlists, and the coverage and mutant
-  checks cannot run. They are rows of `tb/pending` until the locked bench
-  takes the new edges. A copy of the bench with only those checks moved
-  later passed all runs, coverage (99.7% of lines, 97.0% of branches) and
-  mutants (93.3%, 100%); that copy is a diagnostic outside the repository.
 - At power-up the outputs are undefined until each reset has been sampled
   at three edges of its clock, and a reset must be held for two clock
   periods with the clock running (interface specification, section
-  Resets). 4.0 lowered them at once, also with the clocks stopped.
-- An access that the core performed just before a core reset shorter than
-  four `hk_clk` periods can be acknowledged after the release, although the
-  reset undid it; test L saw this after resets of up to 46.9 ns.
-- The safe take of the read data into the port's hold register rests on
-  four core periods being longer than one `hk_clk` period (a core clock
-  below 160 MHz with `hk_clk` at 40 MHz).
+  Resets).
+- An access that the core performed just before a short core reset can be
+  acknowledged after the release, at the first to third `hk_clk` edge,
+  although the reset undid it (interface specification, section Resets).
+- The read data take is kept clear of a reload by the settle count while
+  nine core periods are longer than two `hk_clk` periods (a core clock
+  below 180 MHz with `hk_clk` at 40 MHz). The reset bench measures the
+  margin in zero-delay simulation only (19.5 ns at 144 MHz).
 - Between frames the residual macro's address follows the held window
   index, which changes at `hk_clk` edges while the macro is not enabled, as
   in 4.0; the reset bench checks the pins only during frames.
 - The reset bench runs in zero-delay simulation, at one lane, and does not
   apply both resets at once except at power-up.
-- The `scan_en` tree is long chains of small buffers (6.0 ns at slow), met
-  with 21.4 ns to spare in shift but not sized for a faster shift clock.
-- The band is placed at about 78%, the flow depends on the routed setup
+- The `scan_en` tree is long chains of small buffers, met with 22.2 ns to
+  spare in shift but not sized for a faster shift clock.
+- The band is placed at about 79%, the flow depends on the routed setup
   repair and on the estimates from the kit's rules, and the global route
-  had 207 edges over the derated capacity (4.0: 126), hottest west of the
-  residual memory and in the south-east; the router cleared them.
-- Hold at fast is +0.104 ns. The block's own sign-off cannot see the top's
+  had 179 edges over the derated capacity, hottest west of the residual
+  memory, in the south-east and in the north-west of the logic; the router
+  cleared them. Setup at 144 MHz has 26 ps to spare at slow.
+- Hold at fast is +0.100 ns. The block's own sign-off cannot see the top's
   clock, so a top should keep the 4 to 6 ps that flat timing across a
   hierarchy has cost elsewhere.
-- The clock arrives at the port registers 81, 45 and 27 ps later than on
-  3.0 (slow, typical, fast); its cause was not traced.
-- The views' model writer adds its own error on the latest arcs (7.7 ps on
+- The clock arrives at the port registers 116, 79 and 57 ps later than on
+  3.0 (slow, typical, fast), 35 ps more at slow than on 4.1; its cause was
+  not traced.
+- The views' model writer adds its own error on the latest arcs (7.1 ps on
   `trk_ready` at slow); its cause inside the writer is not known.
 - DRC ran without the kit's extra rules, which a block over 10,000 cells
   leaves out. The block has not been placed in a processor top, so the
@@ -283,7 +292,7 @@ Open and weak points:
 - The drop-seen clock assertion runs in `make simulate`, not in sign-off's
   own bench runs, which allow no hierarchical names.
 - The ECO stages were not run again here; they belong to the 4.0 database
-  at ca23bfe. Releases 1.0 to 4.0 were not signed off again in full here.
+  at ca23bfe. Releases 1.0 to 4.1 were not signed off again in full here.
 
 ## Building and testing
 
@@ -293,7 +302,7 @@ The test command, which CI runs, is:
 
 It runs the project's own checks and their self-tests, the own reset bench
 (`make unit-resets`), `signoff run signoff/cherbourg_vo.toml --only
-lock,design,bench,coverage,mutants` (OPEN on the `tb/pending` rows),
+lock,design,bench,coverage,mutants` (PARTIAL, since it leaves checks out),
 synthesis and the layout at full size to the final stage, the flow result
 in both functional modes with the hold-buffer goal, the congestion report,
 the SRAM clock leads, the clock report, clock reports, flow drop and
