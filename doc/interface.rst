@@ -261,7 +261,8 @@ The registers live in the core domain. The request crosses into ``clk``
 through a two-stage synchronizer, the access is performed at one core edge,
 and the acknowledge crosses back through a two-stage synchronizer. An access
 raises ``reg_ack`` about four ``hk_clk`` cycles after ``reg_req``. A read of the
-residual window takes longer, as `Residual window`_ gives. No register has a
+residual window takes longer, as `Residual window`_ gives, and so can an
+access raised just after a core reset, as `Resets`_ gives. No register has a
 read side effect.
 
 .. list-table::
@@ -605,7 +606,8 @@ case is:
    * - at an index at or above the latest final pass's N
      - returns whatever that word last held
    * - in the first cycle after a core reset or a housekeeping reset
-     - performed as in normal operation
+     - performed as in normal operation, after a core reset no earlier than
+       `Resets`_ gives
    * - after power-up, before the first final pass has ended
      - returns an undefined word, since the memory is not initialized
 
@@ -651,14 +653,18 @@ two ``hk_clk`` cycles of the reset, or after the release: at the first
 rising edge of ``hk_clk`` after ``rst_n`` rises if the reset was shorter
 than two ``hk_clk`` periods, at the second if it was shorter than one, and at
 the third if it was shorter than three core periods. A request that arrives
-during the reset, or one that the reset cut before the core performed it, is
-performed as a new access at the eleventh rising edge of ``clk`` after
-``rst_n`` rises or later, and a register access then raises ``reg_ack`` at
-the sixth or seventh rising edge of ``hk_clk`` after ``rst_n`` rises at
-128 MHz, and at the fifth to seventh at 144 MHz. A request in flight when
-the core reset is asserted can be performed twice. A read performed twice
-returns the value of one of its performances, and ``reg_rdata`` holds that
-value while ``reg_ack`` is high.
+during the reset or is raised before the third rising edge of ``hk_clk``
+after ``rst_n`` rises, or one that the reset cut before the core performed
+it, is performed as a new access at the eleventh rising edge of ``clk``
+after ``rst_n`` rises or later, and a register access then raises
+``reg_ack`` at the sixth or seventh rising edge of ``hk_clk`` after
+``rst_n`` rises at 128 MHz, and at the fifth to seventh at 144 MHz. For a
+request raised after the release this is up to two ``hk_clk`` cycles longer
+than in normal operation. A request raised after the third rising edge of
+``hk_clk`` after ``rst_n`` rises waits as in normal operation. A request in
+flight when the core reset is asserted can be performed twice. A read
+performed twice returns the value of one of its performances, and
+``reg_rdata`` holds that value while ``reg_ack`` is high.
 
 With the other counters, a core reset clears both fields of ``DROPPED``, and
 it clears ``STATUS`` bit 4. The first access after the release reads them as
@@ -697,6 +703,7 @@ request had not is not performed, so the bit stays as the drops left it. The
 first access after the reset reads the fields and the bit as they stand.
 
 In the first cycle after either reset has reached the logic's release, the
-block accepts beats and requests as in normal operation. After a
+block accepts beats and requests as in normal operation, and after a core
+reset it performs a request no earlier than given above. After a
 housekeeping reset the port starts a request only once it has seen the
 core's acknowledge low, which takes two more ``hk_clk`` cycles.
