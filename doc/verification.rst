@@ -163,6 +163,10 @@ frame start takes a commit.
        of 0x01 ends on beat 0 and the first record of 0x02 has four beats.
        Frame 0xFE has three inliers and gives a visual estimate, 0x02 has
        two and does not.
+   * - ``focal_long``, ``focal_edge``, ``focal_wrap``
+     - ``FOCAL`` 0x9C40, 0x7FC0 and 0xFFC0, H = 8, G = 2, ``min_inliers`` 4
+     - one frame of 40 tracks each, run by the top's smoke bench, given
+       below
 
 Each ``ranges`` frame reaches one value that the other cases leave out.
 
@@ -190,6 +194,47 @@ Each ``ranges`` frame reaches one value that the other cases leave out.
    * - 0x84
      - a climb of 2.3 m, points 5 m to 15 m away
      - t_y of the refined pose below -2.048 m, saturated in word 1
+
+Every other case keeps ``FOCAL`` at its reset value 0x3200. The lane takes
+the gain, focal x inv_z, one signed 8-bit digit of the focal length at a
+time: focal = low + 2^8 high + 2^16 carry, where low is bits 7:0 as a signed
+digit, high is bits 15:8 plus bit 7 as a signed digit, and the carry digit
+is 1 when bit 15 is set or bits 14:7 are all set. At 0x3200 bit 7 is clear
+and the carry digit is 0, so those cases reach neither term of the carry.
+The three focal cases do, each with its own scene from the scene model at
+its focal length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``FOCAL``
+     - what it reaches
+   * - ``focal_long``
+     - 0x9C40, 2,500 pixels
+     - a carry digit from bit 15, with bit 7 clear
+   * - ``focal_edge``
+     - 0x7FC0, 2,044 pixels
+     - a carry digit from bit 7 alone, which raises a high byte of 0x7F to
+       0x80
+   * - ``focal_wrap``
+     - 0xFFC0, 4,092 pixels
+     - both terms, with the high digit wrapping to 0
+
+They also take the refinement's focal reciprocal at shifts of 0 and 1 (the
+reset value takes 2). The best hypothesis of each frame has 39, 31 and 33
+inliers of 40, and each gives a visual estimate.
+
+The locked testbench cannot run these cases: its runs and their cases are
+fixed in its source, and the limits allow it no more runs. ``make
+focal-cases`` runs each in the top's smoke bench
+(``tb/units/cvo_top_smoke_tb.sv``) from reset, at the RTL's lane count, and
+compares the eight result words, ``FRAME_CYCLES``, ``FRAMES``, ``STATUS`` and
+the residual macro's reads with the model. ``make focal-cases-selftest``
+runs ``focal_long`` on a copy of the RTL patched with
+``tests/cases/checks/focal_carry_and.patch``, which takes the carry digit
+only when bit 15 and bits 14:7 are all set, and fails unless that run fails
+at word 0. CI runs both.
 
 The two residual window cases are written by ``python3 model/make_cases.py
 window window_resets``, which the first line of each of their files repeats.
@@ -577,6 +622,25 @@ of the draw that found the mutant was not at hand, so the copy follows the
 description above. Sign-off's mutant check runs the top-level testbench, so
 it would still report this mutant as a survivor.
 
+One more mutant, outside sign-off's draws, passed every CI test of commit
+b4b8108: in ``cvo_lane``, the focal carry's OR made an AND, so that the carry
+digit is taken only when bit 15 and bits 14:7 are all set. No case then set
+``FOCAL`` to a value whose carry differs under it, and the lane's unit bench
+(``scripts/unit_lane.sh``, not part of CI) uses 0x3200, 0x1F40, 0x0400 and
+0xFFFF, for which both forms give the same carry. On the patched copy,
+``focal_long`` fails with ``BENCH FAIL word 0 is 90020000, model 90031427``
+and seven more failed checks, and ``focal_edge`` fails at word 0 too;
+``focal_wrap`` passes, since both terms hold at 0xFFC0. Sign-off's mutant
+check runs only the locked testbench, so it would still report this mutant
+as a survivor.
+
+The baseline is split into digits in the same way (``baseline_carry`` in
+``cvo_lane``), and no bench tells its OR from an AND: every top-level case
+keeps ``BASELINE`` at 0x0780, and the lane unit bench's baselines (0x0780,
+0x0C80, 0xFFFF and 0x0010) give the same carry under the OR and the AND.
+The same one-line fault there would survive every test. We found this by
+reading the case values, and ran no mutant for it.
+
 Unit bench and four-state check
 -------------------------------
 
@@ -865,6 +929,12 @@ the power of any routed netlist for the choice of power changes.
 
 Not covered
 -----------
+
+``BASELINE`` keeps its reset value 0x0780 in every case at the top, so the
+carry digit of its split (bit 15, or bits 14:7 all set, that is 2,040 mm
+and over) is never 1 at the top and in no bench differs between the OR and
+an AND of its terms. The focal-length cases run in the smoke bench, not in
+the locked testbench.
 
 The testbench cannot place a register access at a chosen core cycle across
 the crossing, so the case of a staging write in the same cycle as a frame
