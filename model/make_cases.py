@@ -260,24 +260,31 @@ def ranges_case():
     return RANGES_CONFIG, frames, odometry_stream(f['odo'] for f in frames)
 
 
-# Focal lengths whose split into signed 8-bit digits needs the carry digit of
-# 2^16: bit 15 set with bit 7 clear (2,500 px), the high digit 0x7F raised to
-# 0x80 by bit 7 (2,044 px), and the high digit 0xFF wrapping to 0 (4,092 px)
-FOCAL_CONFIGS = {
+# Focal lengths and baselines whose split into signed 8-bit digits needs the
+# carry digit of 2^16: bit 15 set with bit 7 clear (0x9C40: 2,500 px or
+# 2,500 mm), the high digit 0x7F raised to 0x80 by bit 7 (0x7FC0: 2,044), and
+# the high digit 0xFF wrapping to 0 (0xFFC0: 4,092)
+CARRY_CONFIGS = {
     'focal_long': dict(REGISTER_RESET, focal=0x9C40, hypotheses=8, iterations=2, min_inliers=4,
                        seed=0x6A09E667),
     'focal_edge': dict(REGISTER_RESET, focal=0x7FC0, hypotheses=8, iterations=2, min_inliers=4,
                        seed=0xBB67AE85),
     'focal_wrap': dict(REGISTER_RESET, focal=0xFFC0, hypotheses=8, iterations=2, min_inliers=4,
                        seed=0x3C6EF372),
+    'baseline_long': dict(REGISTER_RESET, baseline=0x9C40, hypotheses=8, iterations=2,
+                          min_inliers=4, seed=0xA54FF53A),
+    'baseline_edge': dict(REGISTER_RESET, baseline=0x7FC0, hypotheses=8, iterations=2,
+                          min_inliers=4, seed=0x510E527F),
+    'baseline_wrap': dict(REGISTER_RESET, baseline=0xFFC0, hypotheses=8, iterations=2,
+                          min_inliers=4, seed=0x9B05688C),
 }
-FOCAL_SIZES = (40,)
+CARRY_SIZES = (40,)
 
 
-def focal_case(name, seed, first_number):
-    config = FOCAL_CONFIGS[name]
+def carry_case(name, seed, first_number):
+    config = CARRY_CONFIGS[name]
     rng = np.random.default_rng(seed)
-    frames = small_frames(rng, clamp_config(config), first_number, FOCAL_SIZES)
+    frames = small_frames(rng, clamp_config(config), first_number, CARRY_SIZES)
     return config, frames, odometry_stream(f['odo'] for f in frames)
 
 
@@ -316,9 +323,12 @@ CASES = {
     'pairing': pairing_case,
     'wide': wide_case,
     'ranges': ranges_case,
-    'focal_long': lambda: focal_case('focal_long', 909, 0x90),
-    'focal_edge': lambda: focal_case('focal_edge', 910, 0x98),
-    'focal_wrap': lambda: focal_case('focal_wrap', 911, 0xA0),
+    'focal_long': lambda: carry_case('focal_long', 909, 0x90),
+    'focal_edge': lambda: carry_case('focal_edge', 910, 0x98),
+    'focal_wrap': lambda: carry_case('focal_wrap', 911, 0xA0),
+    'baseline_long': lambda: carry_case('baseline_long', 912, 0xA8),
+    'baseline_edge': lambda: carry_case('baseline_edge', 913, 0xB0),
+    'baseline_wrap': lambda: carry_case('baseline_wrap', 914, 0xB8),
     'window': window_case,
     'window_resets': window_resets_case,
 }
