@@ -92,12 +92,14 @@ simulate: sram
 	mkdir -p $(BUILD)/sim
 	$(call sim_bench,$(RTL_FILES),$(SIM_PLUSARGS)) > $(BUILD)/sim/run.log 2>&1; status=$$?; tail -5 $(BUILD)/sim/run.log; exit $$status
 
-# The top's smoke bench (tb/units/cvo_top_smoke_tb.sv) on the first frame of each
-# focal-length case of tests/cases, and on a copy of the RTL with the bad case
-# tests/cases/checks/focal_carry_and.patch, on which the first case must fail.
+# The top's smoke bench (tb/units/cvo_top_smoke_tb.sv) on each case of
+# tests/cases whose focal length or baseline needs the carry digit of its
+# split, and on copies of the RTL with the bad cases of tests/cases/checks, on
+# each of which the two cases named with it must fail at word 0.
 # These cases are not in the design's bench, whose runs the limits fix.
-FOCAL_CASES := focal_long focal_edge focal_wrap
-FOCAL_DIR := $(BUILD)/focal
+CARRY_CASES := focal_long focal_edge focal_wrap baseline_long baseline_edge baseline_wrap
+CARRY_BAD_CASES := focal_carry_and:focal_long:focal_edge baseline_carry_and:baseline_long:baseline_edge
+CARRY_DIR := $(BUILD)/carry
 
 # $(call smoke_bench,RTL,PLUSARGS): the top's smoke bench on the RTL files given
 smoke_bench = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(1) tb/units/cvo_top_smoke_tb.sv $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(addprefix -v ,$(CELL_MODELS)) --top cvo_top_smoke_tb -GLANES=$(LANES) --threads $(SIM_THREADS) --seed 1 $(2)
@@ -105,22 +107,27 @@ smoke_bench = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps $(1) tb/units/cvo_t
 # passes when the log holds BENCH PASS and no BENCH FAIL
 smoke_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-focal-cases: sram
-	mkdir -p $(FOCAL_DIR)
-	@status=0; for name in $(FOCAL_CASES); do \
-	  $(call smoke_bench,$(RTL_FILES),+case=tests/cases/$$name) > $(FOCAL_DIR)/$$name.log 2>&1; \
-	  if $(call smoke_passed,$(FOCAL_DIR)/$$name.log); then echo "$$name: PASS"; \
-	  else echo "$$name: FAIL ($(FOCAL_DIR)/$$name.log)"; grep 'BENCH FAIL' $(FOCAL_DIR)/$$name.log || tail -5 $(FOCAL_DIR)/$$name.log; status=1; fi; \
+carry-cases: sram
+	mkdir -p $(CARRY_DIR)
+	@status=0; for name in $(CARRY_CASES); do \
+	  $(call smoke_bench,$(RTL_FILES),+case=tests/cases/$$name) > $(CARRY_DIR)/$$name.log 2>&1; \
+	  if $(call smoke_passed,$(CARRY_DIR)/$$name.log); then echo "$$name: PASS"; \
+	  else echo "$$name: FAIL ($(CARRY_DIR)/$$name.log)"; grep 'BENCH FAIL' $(CARRY_DIR)/$$name.log || tail -5 $(CARRY_DIR)/$$name.log; status=1; fi; \
 	done; exit $$status
 
-focal-cases-selftest: sram
-	rm -rf $(FOCAL_DIR)/selftest
-	mkdir -p $(FOCAL_DIR)/selftest
-	cp -r rtl $(FOCAL_DIR)/selftest/rtl
-	patch -p1 -s -d $(FOCAL_DIR)/selftest < tests/cases/checks/focal_carry_and.patch
-	$(call smoke_bench,$(addprefix $(FOCAL_DIR)/selftest/,$(RTL_FILES)),+case=tests/cases/focal_long) > $(FOCAL_DIR)/selftest/run.log 2>&1; \
-	grep 'BENCH' $(FOCAL_DIR)/selftest/run.log; if $(call smoke_passed,$(FOCAL_DIR)/selftest/run.log); then exit 1; fi; \
-	grep -q 'BENCH FAIL word 0 is' $(FOCAL_DIR)/selftest/run.log
+# Passes when every named case fails at word 0 on its patched copy.
+carry-cases-selftest: sram
+	rm -rf $(CARRY_DIR)/selftest
+	@status=0; for item in $(CARRY_BAD_CASES); do \
+	  bad=$${item%%:*}; dir=$(CARRY_DIR)/selftest/$$bad; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -p1 -s -d $$dir < tests/cases/checks/$$bad.patch || { echo "$$bad: patch does not apply"; status=1; continue; }; \
+	  for name in $$(echo $${item#*:} | tr ':' ' '); do \
+	    $(call smoke_bench,$(addprefix $$dir/,$(RTL_FILES)),+case=tests/cases/$$name) > $$dir/$$name.log 2>&1; \
+	    if $(call smoke_passed,$$dir/$$name.log); then echo "$$bad on $$name: passes, must fail"; status=1; \
+	    elif grep -q 'BENCH FAIL word 0 is' $$dir/$$name.log; then echo "$$bad on $$name: fails as it must"; grep -m1 'BENCH FAIL word 0 is' $$dir/$$name.log; \
+	    else echo "$$bad on $$name: fails, but not at word 0 ($$dir/$$name.log)"; tail -5 $$dir/$$name.log; status=1; fi; \
+	  done; \
+	done; exit $$status
 
 tool-versions:
 	@$(SYNTH_TOOL) --version
@@ -128,4 +135,4 @@ tool-versions:
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
 
-.PHONY: equivalence equivalence-layout simulate focal-cases focal-cases-selftest tool-versions
+.PHONY: equivalence equivalence-layout simulate carry-cases carry-cases-selftest tool-versions
