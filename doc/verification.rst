@@ -167,6 +167,11 @@ frame start takes a commit.
      - ``FOCAL`` 0x9C40, 0x7FC0 and 0xFFC0, H = 8, G = 2, ``min_inliers`` 4
      - one frame of 40 tracks each, run by the top's smoke bench, given
        below
+   * - ``baseline_long``, ``baseline_edge``, ``baseline_wrap``
+     - ``BASELINE`` 0x9C40, 0x7FC0 and 0xFFC0, H = 8, G = 2,
+       ``min_inliers`` 4
+     - one frame of 40 tracks each, run by the top's smoke bench, given
+       below
 
 Each ``ranges`` frame reaches one value that the other cases leave out.
 
@@ -195,46 +200,67 @@ Each ``ranges`` frame reaches one value that the other cases leave out.
      - a climb of 2.3 m, points 5 m to 15 m away
      - t_y of the refined pose below -2.048 m, saturated in word 1
 
-Every other case keeps ``FOCAL`` at its reset value 0x3200. The lane takes
-the gain, focal x inv_z, one signed 8-bit digit of the focal length at a
-time: focal = low + 2^8 high + 2^16 carry, where low is bits 7:0 as a signed
-digit, high is bits 15:8 plus bit 7 as a signed digit, and the carry digit
-is 1 when bit 15 is set or bits 14:7 are all set. At 0x3200 bit 7 is clear
-and the carry digit is 0, so those cases reach neither term of the carry.
-The three focal cases do, each with its own scene from the scene model at
-its focal length:
+The lane multiplies by the focal length (the gain, focal x inv_z) and by
+the baseline (baseline x gain) one signed 8-bit digit at a time: value =
+low + 2^8 high + 2^16 carry, where low is bits 7:0 as a signed digit, high
+is bits 15:8 plus bit 7 as a signed digit, and the carry digit is 1 when
+bit 15 is set or bits 14:7 are all set. The other cases keep ``FOCAL`` at
+0x3200 and ``BASELINE`` at 0x0780, where the carry digit is 0, so they reach
+neither term of either carry. The high digit's bit-7 term is reached by
+every case for the baseline (bit 7 of 0x0780 is set) and by ``focal_edge``
+and ``focal_wrap`` for the focal length. Six cases reach the carry, each
+with its own scene from the scene model, the other register at its reset
+value:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - ``FOCAL``
+     - value
      - what it reaches
+     - word 0 (best hypothesis, inliers of 40)
    * - ``focal_long``
-     - 0x9C40, 2,500 pixels
+     - ``FOCAL`` 0x9C40, 2,500 pixels
      - a carry digit from bit 15, with bit 7 clear
+     - 90031427 (5, 39)
    * - ``focal_edge``
-     - 0x7FC0, 2,044 pixels
-     - a carry digit from bit 7 alone, which raises a high byte of 0x7F to
-       0x80
+     - ``FOCAL`` 0x7FC0, 2,044 pixels
+     - a carry digit from bits 14:7 alone, which raise a high byte of 0x7F
+       to 0x80
+     - 98031c1f (7, 31)
    * - ``focal_wrap``
-     - 0xFFC0, 4,092 pixels
+     - ``FOCAL`` 0xFFC0, 4,092 pixels
      - both terms, with the high digit wrapping to 0
+     - a0030821 (2, 33)
+   * - ``baseline_long``
+     - ``BASELINE`` 0x9C40, 2,500 mm
+     - a carry digit from bit 15, with bit 7 clear
+     - a8031024 (4, 36)
+   * - ``baseline_edge``
+     - ``BASELINE`` 0x7FC0, 2,044 mm
+     - a carry digit from bits 14:7 alone
+     - b0030027 (0, 39)
+   * - ``baseline_wrap``
+     - ``BASELINE`` 0xFFC0, 4,092 mm
+     - both terms, with the high digit wrapping to 0
+     - b8030028 (0, 40)
 
-They also take the refinement's focal reciprocal at shifts of 0 and 1 (the
-reset value takes 2). The best hypothesis of each frame has 39, 31 and 33
-inliers of 40, and each gives a visual estimate.
+Each frame gives a visual estimate. The focal cases also take the
+refinement's focal reciprocal at shifts of 0 and 1 (the reset value takes
+2).
 
 The locked testbench cannot run these cases: its runs and their cases are
 fixed in its source, and the limits allow it no more runs. ``make
-focal-cases`` runs each in the top's smoke bench
+carry-cases`` runs each in the top's smoke bench
 (``tb/units/cvo_top_smoke_tb.sv``) from reset, at the RTL's lane count, and
 compares the eight result words, ``FRAME_CYCLES``, ``FRAMES``, ``STATUS`` and
-the residual macro's reads with the model. ``make focal-cases-selftest``
-runs ``focal_long`` on a copy of the RTL patched with
-``tests/cases/checks/focal_carry_and.patch``, which takes the carry digit
-only when bit 15 and bits 14:7 are all set, and fails unless that run fails
-at word 0. CI runs both.
+the residual macro's reads with the model. ``make carry-cases-selftest``
+applies each bad case to its own copy of the RTL and fails unless both
+cases named with it fail at word 0:
+``tests/cases/checks/focal_carry_and.patch`` on ``focal_long`` and
+``focal_edge``, and ``tests/cases/checks/baseline_carry_and.patch`` on
+``baseline_long`` and ``baseline_edge``. Each patch takes its carry digit
+only when bit 15 and bits 14:7 are all set. CI runs both.
 
 The two residual window cases are written by ``python3 model/make_cases.py
 window window_resets``, which the first line of each of their files repeats.
@@ -622,24 +648,40 @@ of the draw that found the mutant was not at hand, so the copy follows the
 description above. Sign-off's mutant check runs the top-level testbench, so
 it would still report this mutant as a survivor.
 
-One more mutant, outside sign-off's draws, passed every CI test of commit
-b4b8108: in ``cvo_lane``, the focal carry's OR made an AND, so that the carry
+Two more mutants, outside sign-off's draws, passed every CI test before
+the carry cases: in ``cvo_lane``, the OR of the focal carry (``focal_carry``)
+or of the baseline carry (``baseline_carry``) made an AND, so that the carry
 digit is taken only when bit 15 and bits 14:7 are all set. No case then set
-``FOCAL`` to a value whose carry differs under it, and the lane's unit bench
-(``scripts/unit_lane.sh``, not part of CI) uses 0x3200, 0x1F40, 0x0400 and
-0xFFFF, for which both forms give the same carry. On the patched copy,
-``focal_long`` fails with ``BENCH FAIL word 0 is 90020000, model 90031427``
-and seven more failed checks, and ``focal_edge`` fails at word 0 too;
-``focal_wrap`` passes, since both terms hold at 0xFFC0. Sign-off's mutant
-check runs only the locked testbench, so it would still report this mutant
-as a survivor.
+``FOCAL`` or ``BASELINE`` to a value whose carry differs under it, and the
+lane's unit bench (``scripts/unit_lane.sh``, not part of CI) uses focal
+lengths 0x3200, 0x1F40, 0x0400 and 0xFFFF and baselines 0x0780, 0x0C80,
+0xFFFF and 0x0010, for which both forms give the same carry. On the patched
+copies, in the top's smoke bench:
 
-The baseline is split into digits in the same way (``baseline_carry`` in
-``cvo_lane``), and no bench tells its OR from an AND: every top-level case
-keeps ``BASELINE`` at 0x0780, and the lane unit bench's baselines (0x0780,
-0x0C80, 0xFFFF and 0x0010) give the same carry under the OR and the AND.
-The same one-line fault there would survive every test. We found this by
-reading the case values, and ran no mutant for it.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - case
+     - result
+   * - focal carry AND
+     - ``focal_long``
+     - ``BENCH FAIL word 0 is 90020000, model 90031427`` and seven more
+       failed checks
+   * - focal carry AND
+     - ``focal_edge``
+     - ``BENCH FAIL word 0 is 98020000, model 98031c1f``
+   * - baseline carry AND
+     - ``baseline_long``
+     - ``BENCH FAIL word 0 is a8020000, model a8031024``
+   * - baseline carry AND
+     - ``baseline_edge``
+     - ``BENCH FAIL word 0 is b0020000, model b0030027``
+
+``focal_wrap`` and ``baseline_wrap`` pass on their copies, since both terms
+hold at 0xFFC0. ``make carry-cases-selftest`` repeats the four runs of the
+table. Sign-off's mutant check runs only the locked testbench, so it would
+still report either mutant as a survivor.
 
 Unit bench and four-state check
 -------------------------------
@@ -930,11 +972,8 @@ the power of any routed netlist for the choice of power changes.
 Not covered
 -----------
 
-``BASELINE`` keeps its reset value 0x0780 in every case at the top, so the
-carry digit of its split (bit 15, or bits 14:7 all set, that is 2,040 mm
-and over) is never 1 at the top and in no bench differs between the OR and
-an AND of its terms. The focal-length cases run in the smoke bench, not in
-the locked testbench.
+The focal-length and baseline cases run in the smoke bench, not in the
+locked testbench.
 
 The testbench cannot place a register access at a chosen core cycle across
 the crossing, so the case of a staging write in the same cycle as a frame

@@ -27,8 +27,8 @@ step() {
 
 step project-checks make check
 step unit-resets make unit-resets
-step focal-cases make focal-cases
-step focal-cases-selftest make focal-cases-selftest
+step carry-cases make carry-cases
+step carry-cases-selftest make carry-cases-selftest
 step signoff-function signoff run signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step synthesis make synth THREADS="$THREADS"
 step layout make final THREADS="$THREADS"

@@ -37,8 +37,9 @@ printed and no error from make, and `make unit-resets` passes at 128 and
 144 MHz. CI on a fresh clone of 2e5a81c with an empty HOME passed all 31
 steps, the focal-length cases and their bad case among them, and wrote the
 release's DEF byte for byte. The commits after d578011
-add the reset bench's test T, the focal-length cases with their smoke-bench
-runs, documents, records and pictures; none is an input of the layout.
+add the reset bench's test T, the focal-length and baseline cases with
+their smoke-bench runs, documents, records and pictures; none is an input
+of the layout.
 Release 4.1 (commit bc768be) ended SIGNOFF OPEN on the locked bench of its
 time and has the fault that 4.2 mends.
 
@@ -62,7 +63,7 @@ time and has the fault that 4.2 mends.
 | routability | no detailed-router violation after route and sizing | none; global route 179 edges over the derated capacity | none; 207 edges | layout stages, `make congestion` |
 | DRC and LVS | no marker | 0 DRC markers (main deck), LVS clean | the same | whole sign-off |
 | reset behaviour | outputs and residual macro pins change only after a clock edge; `reg_rdata` constant under `reg_ack`; no load of the core's read data within one core period of the port's take | passes `make unit-resets` (tests R, A, B, L, T at 128 and 144 MHz); closest load 19.5 ns after a take at 144 MHz | passed R, A, B, L at 128 MHz; fails T and L of the current bench | `make unit-resets` |
-| focal lengths with a carry digit | result words, frame length and status equal to the model's, for `FOCAL` 0x9C40, 0x7FC0 and 0xFFC0 | 3 of 3 on the 4.2 RTL; the bad case (carry OR made an AND) fails | not run | `make focal-cases`, `make focal-cases-selftest` |
+| focal lengths and baselines with a carry digit | result words, frame length and status equal to the model's, for `FOCAL` and `BASELINE` each at 0x9C40, 0x7FC0 and 0xFFC0 | 6 of 6 on the 4.2 RTL; both bad cases (a carry's OR made an AND) fail at word 0 | not run | `make carry-cases`, `make carry-cases-selftest` |
 | locked bench | every run passes | 16 of 16, also on both netlists | 12 of 16 on the bench of its time | whole sign-off |
 | frame cycles | at most 41,977, equal to the model's schedule | 41,977, equal | 41,977 | bench `test=workload` |
 | window read wait | at most 2N + 68 core cycles | 1,092 | 1,092 | bench `test=window` |
@@ -292,12 +293,10 @@ Open and weak points:
 - The mutant that holds the window's read request at the memory's read
   enable is set aside by sign-off's rule (unused reads); the locked top
   bench cannot see it, and the top smoke bench catches it.
-- The focal-length cases run in the top smoke bench, since the locked
-  bench allows no more runs; sign-off's mutant check would still report the
-  focal carry's OR made an AND as a survivor. `BASELINE` keeps 0x0780 in
-  every top-level case, so an AND in place of the OR of the baseline's
-  carry digit (2,040 mm and over) would survive every test (Cherbourg-VO
-  verification, sections Mutation check and Not covered).
+- The focal-length and baseline cases run in the top smoke bench, since
+  the locked bench allows no more runs; sign-off's mutant check would still
+  report a carry's OR made an AND as a survivor (Cherbourg-VO verification,
+  section Mutation check).
 - The drop-seen clock assertion runs in `make simulate`, not in sign-off's
   own bench runs, which allow no hierarchical names.
 - The ECO stages were not run again here; they belong to the 4.0 database
@@ -310,8 +309,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the project's own checks and their self-tests, the own reset bench
-(`make unit-resets`), the focal-length cases in the top smoke bench and
-their bad case (`make focal-cases`, `make focal-cases-selftest`), `signoff
+(`make unit-resets`), the focal-length and baseline cases in the top
+smoke bench and their bad cases (`make carry-cases`, `make
+carry-cases-selftest`), `signoff
 run signoff/cherbourg_vo.toml --only lock,design,bench,coverage,mutants` (PARTIAL, since it leaves checks out),
 synthesis and the layout at full size to the final stage, the flow result
 in both functional modes with the hold-buffer goal, the congestion report,
