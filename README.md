@@ -34,9 +34,9 @@ mutants measured, setup and hold met in `func`, `func_144` and `shift` at
 every corner and every goal met (runs/2026-12-25-release-4.2.rst, section
 Release run). Every own check of `make signoff` passed, with no failure
 printed and no error from make, and `make unit-resets` passes at 128 and
-144 MHz. CI on a fresh clone of 2e5a81c with an empty HOME passed all 31
-steps, the focal-length cases and their bad case among them, and wrote the
-release's DEF byte for byte. The commits after d578011
+144 MHz. CI on a fresh clone of 52d58e0 with an empty HOME passed all 31
+steps, the focal-length and baseline cases and their bad cases among them,
+and wrote the release's DEF byte for byte. The commits after d578011
 add the reset bench's test T, the focal-length and baseline cases with
 their smoke-bench runs, documents, records and pictures; none is an input
 of the layout.
